@@ -1,0 +1,407 @@
+Chalcocite-FEC interface
+========================
+
+All ports are registered inside the block unless the table says otherwise.
+Times are for the ``func`` mode; in ``shift`` every port is timed against
+``scan_clk`` with 20% of its period outside the block.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - dir
+     - width
+     - clock
+     - edge
+     - meaning
+   * - ``lclk``
+     - in
+     - 1
+     - 
+     - south
+     - link clock, 1.0 GHz
+   * - ``lrst_n``
+     - in
+     - 1
+     - async
+     - south
+     - lclk domain reset, active low
+   * - ``fclk``
+     - in
+     - 1
+     - 
+     - north
+     - fabric clock, 1.1 GHz
+   * - ``frst_n``
+     - in
+     - 1
+     - async
+     - north
+     - fclk domain reset, active low
+   * - ``scan_clk``
+     - in
+     - 1
+     - 
+     - west
+     - scan shift clock, 100 MHz
+   * - ``phy_rx_valid``
+     - in
+     - 1
+     - lclk
+     - south
+     - a receive beat is present
+   * - ``phy_rx_sof``
+     - in
+     - 1
+     - lclk
+     - south
+     - the beat is beat 0 of a flit
+   * - ``phy_rx_data``
+     - in
+     - 512
+     - lclk
+     - south
+     - receive beat
+   * - ``phy_tx_valid``
+     - out
+     - 1
+     - lclk
+     - south
+     - a transmit beat is present
+   * - ``phy_tx_sof``
+     - out
+     - 1
+     - lclk
+     - south
+     - the beat is beat 0 of a flit
+   * - ``phy_tx_data``
+     - out
+     - 512
+     - lclk
+     - south
+     - transmit beat
+   * - ``pl_tx_valid``
+     - in
+     - 1
+     - lclk
+     - north
+     - an ingress beat is offered
+   * - ``pl_tx_sof``
+     - in
+     - 1
+     - lclk
+     - north
+     - the beat is the first of a unit
+   * - ``pl_tx_cfg``
+     - in
+     - 1
+     - lclk
+     - north
+     - the beat is a configuration beat
+   * - ``pl_tx_data``
+     - in
+     - 512
+     - lclk
+     - north
+     - ingress beat
+   * - ``pl_tx_ready``
+     - out
+     - 1
+     - lclk
+     - north
+     - payload beats can be taken
+   * - ``pl_cfg_ready``
+     - out
+     - 1
+     - lclk
+     - north
+     - a configuration beat can be taken
+   * - ``pl_cfg_rsp_valid``
+     - out
+     - 1
+     - lclk
+     - north
+     - a configuration response is present (one cycle)
+   * - ``pl_cfg_rsp_data``
+     - out
+     - 64
+     - lclk
+     - north
+     - configuration response
+   * - ``fab_rx_valid``
+     - out
+     - 1
+     - fclk
+     - north
+     - an egress beat is present
+   * - ``fab_rx_sof``
+     - out
+     - 1
+     - fclk
+     - north
+     - the beat is beat 0 of a flit
+   * - ``fab_rx_data``
+     - out
+     - 512
+     - fclk
+     - north
+     - egress beat
+   * - ``fab_rx_credit``
+     - in
+     - 1
+     - fclk
+     - north
+     - one flit of fabric buffer returned
+   * - ``ha_in_data``
+     - in
+     - 576
+     - fclk
+     - west
+     - pass-through in
+   * - ``ha_out_data``
+     - out
+     - 576
+     - fclk
+     - east
+     - pass-through out, two cycles later
+   * - ``scan_en``
+     - in
+     - 1
+     - scan_clk
+     - west
+     - scan shift enable, also the clock gates' test enable
+   * - ``test_mode``
+     - in
+     - 1
+     - static
+     - west
+     - selects scan_clk at the clock roots
+   * - ``scan_in``
+     - in
+     - 16
+     - scan_clk
+     - west
+     - scan chain inputs
+   * - ``scan_out``
+     - out
+     - 16
+     - scan_clk
+     - west
+     - scan chain outputs, 0 in the RTL
+
+Port budgets in ``func``: PHY 350 ps, protocol ingress 450 ps, fabric egress
+455 ps, pass-through 500 ps, each against the mean clock arrival at the port
+registers. Every port is driven by a ``BUFx4_ASAP7_75t_R`` and loads 10 fF.
+
+PHY receive
+-----------
+
+- A flit is four beats on consecutive cycles with ``phy_rx_valid`` high;
+  ``phy_rx_sof`` marks beat 0. Cycles with ``phy_rx_valid`` low may come
+  between flits, never inside one.
+- A beat with ``phy_rx_valid`` high and ``phy_rx_sof`` low outside a flit is
+  ignored. A flit that is cut short (``phy_rx_valid`` low or ``phy_rx_sof`` high
+  before beat 3) is dropped without any other effect; the sequence gap that
+  follows raises the NAK.
+- Beats are ignored while the lclk logic is in reset.
+
+PHY transmit
+------------
+
+- After the lclk logic leaves reset, ``phy_tx_valid`` is high in every cycle
+  and every fourth beat has ``phy_tx_sof`` high. It is low from the cycle
+  ``lrst_n`` falls.
+- The PHY takes every beat; there is no ready.
+
+Protocol ingress
+----------------
+
+The protocol layer hands over units of four beats. Bytes 6 to 241 of a unit are
+the payload of one flit; bytes 0 to 5 and 242 to 255 are ignored.
+
+- A payload beat is taken when ``pl_tx_valid`` and ``pl_tx_ready`` are high and
+  ``pl_tx_cfg`` is low. The first beat of a unit has ``pl_tx_sof`` high.
+- ``pl_tx_ready`` is high for a first beat only when the staging can take the
+  whole unit. Once a first beat is taken, ``pl_tx_ready`` stays high until the
+  unit's fourth beat is taken. Cycles with ``pl_tx_valid`` low may come inside
+  a unit.
+- A first beat that has not been taken may be withdrawn: the protocol layer may
+  drop ``pl_tx_valid`` or offer a configuration beat in its place, and offer the
+  unit again later. This is how configuration reaches the block while payload
+  is stalled.
+- A configuration beat (``pl_tx_cfg`` high) is taken when ``pl_tx_valid`` and
+  ``pl_cfg_ready`` are high. It may come only between units.
+- With units offered back to back and the ring not full, one unit is taken
+  every four cycles.
+- ``pl_tx_ready`` and ``pl_cfg_ready`` are low from the cycle ``lrst_n`` falls
+  until the logic has left reset.
+
+Fabric egress
+-------------
+
+- Each ``fab_rx_credit`` pulse (one fclk cycle high) returns one flit of fabric
+  buffer. The block holds at most 63 credits; the fabric never returns more.
+  After ``frst_n`` the block holds no credits.
+- A flit is sent as four beats on consecutive cycles with ``fab_rx_valid`` high
+  and ``fab_rx_sof`` on beat 0, only while a credit is held. The flit is the
+  received flit as delivered: corrected in FEC mode, raw in bypass. The fabric
+  uses bytes 6 to 241.
+- ``fab_rx_data`` and ``fab_rx_sof`` keep their last values while
+  ``fab_rx_valid`` is low.
+- Flits leave in the order in which they were accepted, without loss or
+  duplication, except that a reset discards the flits in the receive buffer.
+
+Pass-through
+------------
+
+``ha_out_data`` is ``ha_in_data`` two fclk cycles later. Both stages are 0
+while fclk is in reset.
+
+Configuration
+-------------
+
+A configuration beat uses ``pl_tx_data[63:0]``; the other bits are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 1:0
+     - operation: 0 none, 1 register write, 2 register read, 3 log read
+   * - 15:8
+     - register address
+   * - 24:16
+     - log index
+   * - 63:32
+     - write data
+
+Every operation other than 0 gives exactly one response, in order, as a
+one-cycle ``pl_cfg_rsp_valid`` pulse. A register read or write responds with
+the register's value after the operation in ``pl_cfg_rsp_data[31:0]``, bits
+63:32 zero. A log read responds with the 34-bit entry in bits 33:0. Register
+responses come two cycles after the beat is taken. A log read waits for a cycle
+in which the log is not written, so its response can be later.
+``pl_cfg_ready`` is low while a response is outstanding. ``pl_cfg_rsp_data``
+keeps its last value while ``pl_cfg_rsp_valid`` is low.
+
+Registers
+~~~~~~~~~
+
+All registers are 32 bits. Counters saturate at all ones and are cleared only
+by ``lrst_n``. Unknown addresses read 0, and writes to them or to read-only
+registers are ignored.
+
+.. list-table::
+   :header-rows: 1
+
+   * - address
+     - name
+     - access
+     - reset
+     - contents
+   * - 0x00
+     - MODE_CTRL
+     - rw
+     - 0
+     - bits 1:0 override: 0 or 3 monitor, 1 force FEC, 2 force bypass
+   * - 0x01
+     - WINDOW
+     - rw
+     - 1024
+     - bits 15:0 flits per monitor window; 0 acts as 1
+   * - 0x02
+     - FEC_THRESHOLD
+     - rw
+     - 2
+     - bits 15:0 errors in a window above which the vote is FEC at once
+   * - 0x03
+     - BYPASS_THRESHOLD
+     - rw
+     - 0
+     - bits 15:0 errors in a window at or below which the vote is bypass
+   * - 0x04
+     - REPLAY_TIMEOUT
+     - rw
+     - 768
+     - bits 15:0 replay timer limit in lclk cycles; at least 64 must be written
+   * - 0x10
+     - STATUS
+     - ro
+     - 
+     - 1:0 link state (0 INIT_WAIT, 1 INIT_SEEN, 2 RUN), 2 receive bypass, 3
+       local vote, 4 far vote, 5 armed, 6 announcing, 7 ring full, 15:8
+       unacknowledged flits
+   * - 0x11
+     - CORRECTED_FLITS
+     - ro
+     - 0
+     - good flits with at least one corrected codeword
+   * - 0x12
+     - FAILED_FLITS
+     - ro
+     - 0
+     - flits that failed their verdict
+   * - 0x13
+     - NAK_EVENTS
+     - ro
+     - 0
+     - NAK events raised by the receiver
+   * - 0x14
+     - REPLAYS
+     - ro
+     - 0
+     - replays started by NAK or timer
+   * - 0x15
+     - INIT_DISCARDS
+     - ro
+     - 0
+     - unacknowledged flits discarded at INIT
+   * - 0x16
+     - LOG_COUNT
+     - ro
+     - 0
+     - error log entries written; the next entry goes to LOG_COUNT mod 512
+   * - 0x17
+     - ACCEPTED_FLITS
+     - ro
+     - 0
+     - PAYLOAD flits accepted into the receive buffer
+
+Shared resources
+----------------
+
+Where two requests meet on one resource, the outcome is fixed as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - resource
+     - requests
+     - outcome
+   * - replay ring
+     - replay read and new-flit write
+     - both happen one cycle before T0, in different flit slots, so they never
+       meet
+   * - error log port
+     - log write and configuration read
+     - the write wins; the read waits for a cycle without a write
+   * - receive buffer write port
+     - last beat of one flit and first beat of the next at a mode switch
+     - cannot meet, since the data delay is the same in both modes
+   * - ingress
+     - payload first beat and configuration beat
+     - the beat with ``pl_tx_cfg`` decides; an untaken first beat may be
+       replaced by a configuration beat
+   * - configuration registers
+     - configuration write and a counter increment in the same cycle
+     - counters are read-only; a write to a read-only register is ignored
+   * - fabric credits
+     - credit returned and flit started in the same cycle
+     - both count: the credit is added and the flit's credit taken
+   * - receive buffer space
+     - flit accepted and a halt beginning
+     - the halt wins; the flit is not accepted and raises a NAK

@@ -1,0 +1,25 @@
+// Behavioural model of the fakeram_256x128 SRAM macro, with the LEF's pins.
+module fakeram_256x128 (
+  input  wire             clk,
+  input  wire             ce_in,
+  input  wire             we_in,
+  input  wire [7:0] addr_in,
+  input  wire [127:0] wd_in,
+  output reg  [127:0] rd_out
+);
+
+  reg [127:0] mem [0:255];
+
+  // Read data is undefined after a write or an idle cycle
+  always @(posedge clk) begin
+    if (ce_in && we_in) begin
+      mem[addr_in] <= wd_in;
+      rd_out       <= {128{1'bx}};
+    end else if (ce_in) begin
+      rd_out <= mem[addr_in];
+    end else begin
+      rd_out <= {128{1'bx}};
+    end
+  end
+
+endmodule
