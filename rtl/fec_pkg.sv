@@ -70,4 +70,23 @@ package fec_pkg;
     return (last - byte_index) / 3;
   endfunction
 
+  // RECEIVE PATH
+
+  // x^exponent modulo the CRC polynomial
+  function automatic logic [63:0] crc_power(input int exponent);
+    logic [63:0] value;
+    value = 64'd1;
+    for (int i = 0; i < exponent; i++)
+      value = {value[62:0], 1'b0} ^ (value[63] ? CRC_POLY : 64'd0);
+    return value;
+  endfunction
+
+  // Residue weight of an error byte: CRC(corrected) = CRC(raw) ^ value * x^(8*(249 - index)).
+  // The same weight covers bytes 242 to 249, because the CRC field sits just past the message.
+  function automatic logic [63:0] crc_byte_weight(input int byte_index);
+    if (byte_index >= CHECK_FIRST)
+      return 64'd0;
+    return crc_power(8 * (CHECK_FIRST - 1 - byte_index));
+  endfunction
+
 endpackage

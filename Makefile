@@ -1,0 +1,40 @@
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+CONFIG := signoff/chalcocite_fec.toml
+
+include flow/flow.mk
+-include model/model.mk
+
+.PHONY: help lock bench mutants coverage early ci signoff
+
+help:
+	@echo "make ci         what CI runs: lock, design, bench, mutants, flow to placement, equivalence, early sign-off"
+	@echo "make bench      sign-off checks lock, design and bench on the RTL"
+	@echo "make place      synthesis, floorplan, power grid, scan and placement into build/flow"
+	@echo "make model      the Murphi protocol models (outside CI)"
+	@echo "make signoff    every level from a clean checkout, then the sign-off command"
+
+# FUNCTION
+lock:
+	signoff lock
+
+bench:
+	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run $(CONFIG) --only mutants --out build/signoff/mutants
+
+coverage:
+	signoff run $(CONFIG) --only coverage --out build/signoff/coverage
+
+# EARLY SIGN-OFF ON THE PLACED LAYOUT
+early: $(FLOW_DIR)/placed.def
+	signoff run $(CONFIG) --early $(FLOW_DIR)/placed.def --out build/signoff/early
+
+# CI
+ci:
+	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
+	$(MAKE) --no-print-directory flow-ci
+	$(MAKE) --no-print-directory equivalence
+	$(MAKE) --no-print-directory early

@@ -1,0 +1,175 @@
+Design review
+=============
+
+The plan was reviewed against the requirements alone, by readers who had no
+part in it, in three reads: ordinary operation; limits, errors and mode changes;
+and the budgets. A second read of the plan gave the cases C1 to C4. Each row
+gives the failing case, its severity, the fix now in the plan and the test or
+run that covers it, with its latest result and the run or commit that gave it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by, result
+   * - R1
+     - With a read register after the ring, a replay read and the last beat
+       write of a new flit in the same bank meet on one edge; one access is lost
+     - serious
+     - every ring access, read or write, is one cycle before T0
+     - bench run ``replay`` (same-bank replay right after a new flit); pipeline
+       Murphi model
+   * - R2
+     - four ingress beats are 256 bytes but a flit carries 236 payload bytes;
+       a bubble inside a flit left T0 without a beat
+     - serious
+     - flit-shaped units with ``pl_tx_sof``, one-unit staging, configuration
+       beats only between units
+     - bench run ``config`` (bubbles, configuration beats between units, every
+       payload byte checked at the far end)
+   * - R3
+     - in bypass with one correctable error in every flit, the announcement to
+       return to FEC is never read, so the link NAKs forever
+     - serious
+     - a receiver returns to FEC by itself on its own or the far vote
+     - message Murphi model with a channel that corrupts every flit; bench run
+       ``modes``
+   * - R4
+     - after an lclk reset of one end, the far end rewinds to ack + 1 = 0 and
+       replays stale slots as new sequences
+     - serious
+     - INIT exchange, link state discarded on both ends, acks outside the window
+       ignored
+     - message Murphi model with a reset of one end; bench run ``reset_lclk``
+   * - R5
+     - a reset in one domain clears the write pointer while the read side still
+       reads, so the fabric receives a delivered flit again
+     - serious
+     - both sides halt; each clears its pointer only after seeing the other
+       halted
+     - bench runs ``reset_lclk``, ``reset_fclk`` and ``reset_both`` (a start in
+       each cycle of a pointer transfer)
+   * - R6
+     - four receive-buffer macros on one channel need about 530 nets against
+       481 usable tracks
+     - serious
+     - ring pairs hold one 128-bit slice of both banks; receive-buffer channels
+       serve two macros
+     - congestion map at global route
+   * - R7
+     - SRAM, eight XOR levels and the muxes do not fit one cycle from the ring
+       to T0
+     - serious
+     - T0 registers CRC partial sums and T1 finishes them
+     - placed timing at SS
+   * - R8
+     - the fclk output ports leave 382 ps for insertion, clock to output and
+       wire
+     - serious
+     - fclk output registers scheduled about 80 to 100 ps early, SDFHx4 port
+       flops
+     - routed port timing at SS and the skew schedule check
+   * - R9
+     - north port registers over 42 to 84 um of macro from their pins
+     - serious
+     - a 12 um band of rows along the north edge
+     - placed port timing and the floorplan check
+   * - R10
+     - an own two-clock macro is not needed
+     - serious
+     - the kit's ``fakeregfile_128x64`` behind ``sram_2c_128x64`` with a model
+       of our own
+     - sign-off macros check
+   * - R11
+     - at a mode switch the last FEC beat and the first bypass beat meet on the
+       buffer's write port
+     - minor
+     - the same data delay in both modes
+     - bench run ``modes`` (switches both ways in mid-traffic)
+   * - R12
+     - a replayed flit that fails again raises nothing, so only the timer
+       recovers
+     - minor
+     - the echo rule ends ``nak_pending`` once the replay has begun
+     - message Murphi model; bench run ``replay``
+   * - R13
+     - configuration blocked while the ring is full
+     - minor
+     - registered ``pl_cfg_ready``
+     - bench run ``config`` (override and log read with the ring full)
+   * - R14
+     - ``pl_tx_ready`` accepts beats for two or three edges after the reset pin
+       falls
+     - minor
+     - handshake outputs forced low by the asynchronous synchronizer output
+     - bench reset runs; four-state reset simulation
+   * - R15
+     - with 192 flits the sequence number modulo the depth aliases
+     - minor
+     - a ring index of its own
+     - bench run ``workload`` past a sequence wrap
+   * - R16
+     - the round trip against the ring depth
+     - minor
+     - the 512 ns are counted from ring write to slot release
+     - bench run ``workload`` (interval at 4 cycles)
+   * - R17
+     - up to three log writes per flit and configuration reads share one port
+     - minor
+     - writes win, reads wait
+     - bench run ``config`` (log reads during an error burst)
+   * - R18
+     - the macro row takes 288 to 294 um of a 293 um core
+     - minor
+     - kit register file, 2 x 2 receive-buffer pairs, positions from the LEFs,
+       the floorplan script fails if the row does not fit
+     - floorplan check in CI
+   * - R19
+     - 576 M6 tracks over the macro band
+     - minor
+     - the bus spread over the whole height; M8 pitch leaves 60% of M6
+     - M6 congestion at global route
+   * - R20
+     - ring clock pins at the channel's dead end
+     - minor
+     - R0 with the clock from the north band
+     - clock tree report, lclk insertion at most 350 ps
+   * - R21
+     - the SRAM views are typical only
+     - minor
+     - SRAM slacks and offsets are marked as estimates
+     - README and run records
+   * - C1
+     - after a reset of one end with a long round trip, every one of about 100
+       INITs makes the far end discard again, or payload is lost silently
+     - serious
+     - INIT and INIT_SEEN; discard only on INIT received in RUN; ordered channel
+       keeps stale INITs ahead of the first running flit
+     - message Murphi model; bench run ``far_reset``
+   * - C2
+     - an asynchronously asserted reset reaches the D logic of flops whose
+       neighbours in the other domain still run, so the buffer pointers can
+       differ for a cycle
+     - serious
+     - logic resets pass two further plain flops; the other domain's reset is
+       taken through a plain synchronizer; pointers clear only after both sides
+       halt
+     - bench reset runs; sign-off crossings check
+   * - C3
+     - a stalled first payload beat blocks the configuration beat needed to lift
+       a bypass override
+     - serious
+     - an untaken first beat may be withdrawn for a configuration beat;
+       ``pl_tx_ready`` is high for a first beat only when the whole unit fits
+     - bench run ``config`` (withdrawn first beat with the ring full)
+   * - C4
+     - hold padding at 1,605 input ports with a minimum input delay of 0 can
+       exceed the 10% hold-buffer limit
+     - serious
+     - input port registers on a short early clock branch; the remaining hold
+       cells budgeted before the outline freezes
+     - hold-buffer share at sign-off
