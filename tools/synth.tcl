@@ -1,0 +1,53 @@
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set out_dir $::env(SYNTH_DIR)
+set top $::env(DESIGN_TOP)
+
+set_thread_count $::env(FLOW_THREADS)
+
+# LIBRARIES
+# The slow corner's cells come first, since the first library sets the units (ps, fF), and the macros last
+foreach vt $::env(SYNTH_VT) {
+  read_liberty $lib_dir/asap7sc7p5t_INVBUF_${vt}_SS_nldm_220122.lib.gz
+  foreach group {SIMPLE AO OA} {
+    read_liberty $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_211120.lib.gz
+  }
+  read_liberty $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+}
+foreach macro $::env(DESIGN_MACROS) {
+  read_liberty $lib_dir/$macro.lib
+}
+
+read_lef -tech $platform/lef/asap7_tech_1x_201209.lef
+foreach vt $::env(SYNTH_VT) {
+  set lef_tag [dict get {RVT R LVT L SLVT SL} $vt]
+  read_lef -library $platform/lef/asap7sc7p5t_28_${lef_tag}_1x_220121a.lef
+}
+foreach macro $::env(DESIGN_MACROS) {
+  read_lef -library $platform/lef/$macro.lef
+}
+
+# CELLS
+# Flops are limited to DFFHQNx1 to x3, whose scan twins (SDFHx1 to x3) replace them after the floorplan.
+# FAx1 is barred because its weak sum output took over 300 ps at the slow corner inside the XOR trees.
+set_dont_use {FAx1* *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* SDF* DHL* DLL* ICGx2* ICGx3* ICGx4* ICGx5* ICGx6* ICGx8*}
+
+# SETTINGS
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+set_clock_gating -cells ICGx1_ASAP7_75t_R
+
+# DESIGN
+read_rtl -top $top {*}$::env(DESIGN_FILES)
+read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+
+synthesize -stages $out_dir/stages
+write_hints $out_dir/hints
+
+# RESULTS
+report_results > $out_dir/results.txt
+report_cell_usage -flat > $out_dir/cells.txt
+report_estimate > $out_dir/estimate.txt
+report_checks -path_count 10 > $out_dir/paths.txt
+write_netlist $out_dir/$top.v
