@@ -33,7 +33,7 @@ early: $(FLOW_DIR)/placed.def
 	signoff run $(CONFIG) --early $(FLOW_DIR)/placed.def --out build/signoff/early
 
 # CI
-ci:
+ci: tools-check
 	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
 	$(MAKE) --no-print-directory flow-ci
 	$(MAKE) --no-print-directory equivalence

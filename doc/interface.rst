@@ -232,6 +232,8 @@ the payload of one flit; bytes 0 to 5 and 242 to 255 are ignored.
   drop ``pl_tx_valid`` or offer a configuration beat in its place, and offer the
   unit again later. This is how configuration reaches the block while payload
   is stalled.
+- A payload beat with ``pl_tx_sof`` low outside a unit is taken and dropped;
+  ``pl_tx_sof`` high inside a unit is ignored.
 - A configuration beat (``pl_tx_cfg`` high) is taken when ``pl_tx_valid`` and
   ``pl_cfg_ready`` are high. It may come only between units.
 - With units offered back to back and the ring not full, one unit is taken
@@ -285,7 +287,8 @@ the register's value after the operation in ``pl_cfg_rsp_data[31:0]``, bits
 63:32 zero. A log read responds with the 34-bit entry in bits 33:0. Register
 responses come two cycles after the beat is taken. A log read waits for a cycle
 in which the log is not written, so its response can be later.
-``pl_cfg_ready`` is low while a response is outstanding. ``pl_cfg_rsp_data``
+``pl_cfg_ready`` is low while a response is outstanding. ``pl_cfg_rsp_valid``
+is low while the lclk logic is in reset. ``pl_cfg_rsp_data``
 keeps its last value while ``pl_cfg_rsp_valid`` is low.
 
 Registers

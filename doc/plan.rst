@@ -206,6 +206,20 @@ configuration register) a replay starts from ``acked + 1`` as for a NAK, and
 the echo is unchanged. The timer covers a lost NAK and the loss of every flit
 of a replay.
 
+Further transmitter rules:
+
+- Acks that arrive during a replay do not move its pointer, so flits acked
+  meanwhile may be sent again; the far receiver drops them as duplicates.
+- A slot in which a NAK or the timer starts a replay never carries a new flit.
+  Room for a new flit is judged on the unacknowledged count before that
+  cycle's ack.
+- A NAK event with nothing unacknowledged still counts in ``REPLAYS``.
+- The timer expires when it equals ``REPLAY_TIMEOUT``. Lowering the register
+  below a running count delays expiry until the 16-bit count wraps.
+- ``bypass_sequence`` is 0 whenever announce is 0.
+- After the lclk reset ends, the first beat at the transmit port is beat 0 of
+  an INIT flit, four cycles after the logic leaves reset.
+
 At each transmit flit boundary the source is chosen in this order: INIT or
 INIT_SEEN while the link is not in RUN, a replayed flit while a replay is
 running, a new PAYLOAD when a whole unit is staged and fewer than 128 flits are

@@ -1,0 +1,300 @@
+source flow/settings.tcl
+source flow/libraries.tcl
+source flow/constraints.tcl
+source flow/ports.tcl
+
+# DESIGN
+source flow/lefs.tcl
+read_verilog $::env(FLOW_NETLIST)
+link_design $design_top
+read_constraints $func_sdc
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# MACROS BY MASTER
+proc macros_of {block master_name} {
+  set names {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $master_name} {
+      lappend names [$inst getName]
+    }
+  }
+  return [lmap name [lsort -dictionary $names] {$block findInst $name}]
+}
+
+set ring [macros_of $block $ring_master]
+set rx_buffer [macros_of $block $rx_buffer_master]
+set error_log [macros_of $block $error_log_master]
+if {[llength $ring] != 8 || [llength $rx_buffer] != 8 || [llength $error_log] != 2} {
+  error "floorplan: expected 8 $ring_master, 8 $rx_buffer_master and 2 $error_log_master, found [llength $ring], [llength $rx_buffer] and [llength $error_log]"
+}
+
+# CORE SIZE
+# Cells and macros at the planned utilization, in a 2:1 outline
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set site_width 0.054
+set row_height 0.270
+set core_width [expr {sqrt(($cell_area + $macro_area) / $core_utilization / $core_aspect)}]
+set sites [expr {int(ceil($core_width / $site_width))}]
+set rows [expr {int(ceil($core_width * $core_aspect / $row_height))}]
+puts "floorplan: cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2, core $sites sites x $rows rows"
+
+initialize_floorplan -site asap7sc7p5t -sites $sites -rows $rows -core_space $core_margin
+source $platform_dir/openRoad/make_tracks.tcl
+
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+
+# MACRO ROW
+# Positions are snapped to 0.432 um in x (sites and M5 tracks) and 2.16 um in y (rows and M4 tracks), so macro
+# widths and channels are counted in whole steps of 0.432 um
+proc snap_down {value step} {
+  expr {floor($value / $step + 1e-9) * $step}
+}
+proc snap_up {value step} {
+  expr {ceil($value / $step - 1e-9) * $step}
+}
+proc master_size {inst} {
+  set master [$inst getMaster]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  list [expr {double([$master getWidth]) / $dbu}] [expr {double([$master getHeight]) / $dbu}]
+}
+lassign [master_size [lindex $ring 0]] ring_width ring_height
+lassign [master_size [lindex $rx_buffer 0]] rx_buffer_width rx_buffer_height
+lassign [master_size [lindex $error_log 0]] error_log_width error_log_height
+set ring_width [snap_up $ring_width 0.432]
+set rx_buffer_width [snap_up $rx_buffer_width 0.432]
+set error_log_width [snap_up $error_log_width 0.432]
+set ring_channel [snap_up $ring_channel 0.432]
+set rx_buffer_channel [snap_up $rx_buffer_channel 0.432]
+set error_log_channel [snap_up $error_log_channel 0.432]
+
+set ring_span [expr {4 * (2 * $ring_width + $ring_channel)}]
+set rx_buffer_span [expr {2 * (2 * $rx_buffer_width + $rx_buffer_channel)}]
+set error_log_span [expr {$error_log_width + $error_log_channel}]
+set row_span [expr {2 * $edge_column + $rx_buffer_span + $error_log_span + $ring_span}]
+if {$row_span > $core_right - $core_left} {
+  error "floorplan: the macro row needs [format %.2f $row_span] um and the core is [format %.2f [expr {$core_right - $core_left}]] um wide"
+}
+set macro_top [expr {$core_top - $north_band}]
+if {$macro_top - $ring_height - 2.16 < $core_bottom + 2 * $north_band} {
+  error "floorplan: the core is too low for the macro row and the logic below it"
+}
+set ring_left [snap_down [expr {$core_right - $edge_column - $ring_span}] 0.432]
+set error_log_left [snap_down [expr {$ring_left - $error_log_channel - $error_log_width}] 0.432]
+set rx_buffer_left [expr {$core_left + $edge_column}]
+set logic_gap [expr {$error_log_left - $rx_buffer_left - $rx_buffer_span}]
+if {$logic_gap < $row_min_width} {
+  set rx_buffer_left [snap_down [expr {$error_log_left - $rx_buffer_span}] 0.432]
+}
+puts "floorplan: macro row [format %.2f $row_span] um of [format %.2f [expr {$core_right - $core_left}]], top at y [format %.2f $macro_top]"
+
+# A facing pair has its west macro mirrored (MY) and its east one upright (R0), so that both rows of M4 pins face the channel
+proc place_pair {west east left bottom width channel} {
+  place_macro -macro_name [$west getName] -location [list $left $bottom] -orientation MY -exact
+  place_macro -macro_name [$east getName] -location [list [expr {$left + $width + $channel}] $bottom] -orientation R0 -exact
+}
+
+# REPLAY RING
+# A pair holds one 128-bit slice of both banks, so its two macros share write data and address nets
+set ring_pairs {}
+set unpaired $ring
+while {[llength $unpaired]} {
+  set first [lindex $unpaired 0]
+  set data_net [[$first findITerm {wd_in[0]}] getNet]
+  set partner ""
+  foreach other [lrange $unpaired 1 end] {
+    if {[[$other findITerm {wd_in[0]}] getNet] eq $data_net} {
+      set partner $other
+    }
+  }
+  if {$partner eq ""} {
+    error "floorplan: [$first getName] shares its write data with no other ring macro"
+  }
+  lappend ring_pairs [list $first $partner]
+  set unpaired [lsearch -all -inline -not -exact [lrange $unpaired 1 end] $partner]
+}
+set ring_bottom [snap_down [expr {$macro_top - $ring_height}] 2.16]
+set pair_pitch [expr {2 * $ring_width + $ring_channel}]
+foreach pair $ring_pairs index {0 1 2 3} {
+  place_pair {*}$pair [expr {$ring_left + $index * $pair_pitch}] $ring_bottom $ring_width $ring_channel
+}
+
+# RECEIVE BUFFER
+# Two rows of two facing pairs, west of the error log
+set pair_pitch [expr {2 * $rx_buffer_width + $rx_buffer_channel}]
+set upper_bottom [snap_down [expr {$macro_top - $rx_buffer_height}] 2.16]
+set rx_buffer_bottom [snap_down [expr {$upper_bottom - $rx_buffer_gap - $rx_buffer_height}] 2.16]
+foreach {west east} $rx_buffer index {0 1 2 3} {
+  set left [expr {$rx_buffer_left + ($index % 2) * $pair_pitch}]
+  set bottom [expr {$index < 2 ? $upper_bottom : $rx_buffer_bottom}]
+  place_pair $west $east $left $bottom $rx_buffer_width $rx_buffer_channel
+}
+
+# ERROR LOG
+# One column, pins facing east into the channel before the ring
+set upper_bottom [snap_down [expr {$macro_top - $error_log_height}] 2.16]
+set error_log_bottom [snap_down [expr {$upper_bottom - $error_log_height}] 2.16]
+foreach macro $error_log bottom [list $upper_bottom $error_log_bottom] {
+  place_macro -macro_name [$macro getName] -location [list $error_log_left $bottom] -orientation MY -exact
+}
+
+foreach inst [concat $ring $rx_buffer $error_log] {
+  $inst setPlacementStatus FIRM
+}
+
+# CHANNELS
+# The channels between facing pins carry only escape routes, so no cell may be placed there
+proc block_between {west east} {
+  set block [$west getBlock]
+  set west_box [$west getBBox]
+  set east_box [$east getBBox]
+  set bottom [expr {max([$west_box yMin], [$east_box yMin])}]
+  set top [expr {min([$west_box yMax], [$east_box yMax])}]
+  odb::dbBlockage_create $block [$west_box xMax] $bottom [$east_box xMin] $top
+}
+foreach pair $ring_pairs {
+  block_between {*}$pair
+}
+foreach {west east} $rx_buffer {
+  block_between $west $east
+}
+foreach macro $error_log {
+  block_between $macro [lindex $ring_pairs 0 0]
+}
+
+# TAPS
+# Taps also cut the rows around the macros and drop row pieces too short for a tap
+tapcell -tapcell_master $tap_master -endcap_master $tap_master -distance $tap_distance \
+  -halo_width_x $macro_halo -halo_width_y $macro_halo -row_min_width $row_min_width
+
+# PINS
+# Each interface gets its own stretch of one edge, in bus order at an even pitch on the routing tracks
+set die [$block getDieArea]
+set die_width [expr {double([$die dx]) / $dbu}]
+set die_height [expr {double([$die dy]) / $dbu}]
+foreach {edge patterns from to} $pin_groups {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [lsort -dictionary [get_ports $pattern]] {
+      lappend names [get_full_name $port]
+    }
+  }
+  set names [lsort -dictionary -unique $names]
+  if {$edge in {south north}} {
+    set layer $vertical_pin_layer
+    set track 0.048
+    set offset 0.012
+    set length $die_width
+  } else {
+    set layer $horizontal_pin_layer
+    set track 0.048
+    set offset 0.012
+    set length $die_height
+  }
+  if {$to < 0} {
+    set to [expr {$length + $to}]
+  }
+  set pitch [expr {floor(double($to - $from) / [llength $names] / $track) * $track}]
+  if {$pitch < $track} {
+    error "floorplan: [llength $names] pins do not fit between $from and $to um on the $edge edge"
+  }
+  set start [expr {$from + (($to - $from) - $pitch * ([llength $names] - 1)) / 2.0}]
+  set start [expr {$offset + round(($start - $offset) / $track) * $track}]
+  foreach name $names index [lsearch -all $names *] {
+    set along [expr {$start + $index * $pitch}]
+    switch $edge {
+      south { set location [list $along 0] }
+      north { set location [list $along $die_height] }
+      west { set location [list 0 $along] }
+      east { set location [list $die_width $along] }
+    }
+    place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+  }
+}
+
+# PORT REGISTERS
+# The registers behind each interface are held to a band along the edge, in slices of a few dozen ports,
+# each slice over its own pins, so that every port path stays short. Other cells may share the bands.
+set held {}
+foreach {edge patterns from to} $pin_groups {
+  if {[lsearch -regexp $patterns {^(lclk|fclk|scan_clk)$}] >= 0} {
+    continue
+  }
+  set ports {}
+  foreach pattern $patterns {
+    set pattern [string map {[ \\[ ] \\]} $pattern]
+    foreach bterm [$block getBTerms] {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend ports $bterm
+      }
+    }
+  }
+  set along [expr {$edge in {south north} ? "x" : "y"}]
+  set ports [lsort -unique $ports]
+  set keyed [lmap bterm $ports {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    list [expr {$along eq "x" ? ([$box xMin] + [$box xMax]) / 2 : ([$box yMin] + [$box yMax]) / 2}] $bterm
+  }]
+  set keyed [lsort -integer -index 0 $keyed]
+  for {set first 0} {$first < [llength $keyed]} {incr first $port_slice} {
+    set slice [lrange $keyed $first [expr {$first + $port_slice - 1}]]
+    set members {}
+    foreach item $slice {
+      foreach inst [port_registers [lindex $item 1]] {
+        if {![dict exists $held [$inst getName]]} {
+          dict set held [$inst getName] 1
+          lappend members $inst
+        }
+      }
+    }
+    if {![llength $members]} {
+      continue
+    }
+    set low [expr {[lindex $slice 0 0] / double($dbu) - $port_band_overhang}]
+    set high [expr {[lindex $slice end 0] / double($dbu) + $port_band_overhang}]
+    switch $edge {
+      south { set box [list [expr {max($low, $core_left)}] $core_bottom [expr {min($high, $core_right)}] [expr {$core_bottom + $port_band}]] }
+      north { set box [list [expr {max($low, $core_left)}] [expr {$core_top - $port_band}] [expr {min($high, $core_right)}] $core_top] }
+      west { set box [list $core_left [expr {max($low, $core_bottom)}] [expr {$core_left + $port_band}] [expr {min($high, $core_top)}]] }
+      east { set box [list [expr {$core_right - $port_band}] [expr {max($low, $core_bottom)}] $core_right [expr {min($high, $core_top)}]] }
+    }
+    set name "port_registers_[regsub -all {[^A-Za-z0-9_]} [[lindex $slice 0 1] getName] _]"
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region {*}[lmap value $box {expr {round($value * $dbu)}}]
+    $region setRegionType INCLUSIVE
+    set group [odb::dbGroup_create $region $name]
+    foreach inst $members {
+      $group addInst $inst
+    }
+  }
+}
+puts "floorplan: [dict size $held] port registers held near their pins"
+
+# CHECKS
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  if {![llength [$bterm getBPins]]} {
+    lappend unplaced [$bterm getName]
+  }
+}
+if {[llength $unplaced]} {
+  error "floorplan: [llength $unplaced] ports have no pin, such as [lindex $unplaced 0]"
+}
+
+write_db $results_dir/floorplan.odb
+write_def $results_dir/floorplan.def

@@ -1,0 +1,51 @@
+source flow/settings.tcl
+source flow/libraries.tcl
+source flow/constraints.tcl
+
+read_db $results_dir/scan.odb
+read_constraints $func_sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers
+set_dont_use {FAx1* *x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* ICG* DHL* DLL*}
+
+# FIRST PLACEMENT
+# A quick placement gives the scan flops places to stitch by
+global_placement -timing_driven -density $place_density
+
+source flow/scan_stitch.tcl
+write_db $results_dir/stitched.odb
+write_def $results_dir/stitched.def
+
+# GLOBAL PLACEMENT
+global_placement -incremental -timing_driven -density $place_density
+estimate_parasitics -placement
+
+# REPAIR
+buffer_ports
+repair_design
+
+# DETAILED PLACEMENT
+detailed_placement
+check_placement -verbose
+
+# SUPPLY CHECK
+global_connect
+set block [ord::get_db_block]
+set floating {}
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+      lappend floating "[$inst getName]/[[$iterm getMTerm] getName]"
+    }
+  }
+}
+if {[llength $floating]} {
+  error "place: [llength $floating] supply pins are unconnected, such as [lindex $floating 0]"
+}
+foreach net {VDD VSS} {
+  check_power_grid -net $net
+}
+
+write_db $results_dir/placed.odb
+write_def $results_dir/placed.def
+write_verilog $results_dir/placed.v

@@ -1,0 +1,70 @@
+# DESIGN
+set design_top $::env(DESIGN_TOP)
+set results_dir $::env(FLOW_RESULTS)
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform_dir/lib/NLDM
+set threshold_flavors $::env(FLOW_VT)
+set func_sdc constraints/func.sdc
+
+set ring_master fakeram_256x128
+set rx_buffer_master fakeregfile_128x64
+set error_log_master fakeram7_256x34
+
+# FLOORPLAN
+set core_utilization 0.52
+set core_aspect 0.5                            ;# height over width
+set core_margin 2.16                           ;# core to die on every side
+set north_band 12.0                            ;# rows above the macro row
+set ring_channel 11.0
+set rx_buffer_channel 10.0
+set rx_buffer_gap 10.0                         ;# between the two rows of receive-buffer pairs
+set error_log_channel 10.0
+set edge_column 16.0                           ;# least logic width at the west and east ends of the macro row
+set macro_halo 1.0
+set row_min_width 14.0                         ;# shorter row pieces get no taps and are removed
+
+# PINS
+# Ranges are in um from the die's lower left corner
+set pin_groups {
+  south {phy_rx_valid phy_rx_sof phy_rx_data[*]} 5 100
+  south {lclk lrst_n} 101 109
+  south {phy_tx_valid phy_tx_sof phy_tx_data[*]} 110 285
+  north {fab_rx_valid fab_rx_sof fab_rx_data[*] fab_rx_credit} 5 100
+  north {fclk frst_n} 101 109
+  north {pl_tx_valid pl_tx_sof pl_tx_cfg pl_tx_data[*] pl_tx_ready pl_cfg_ready pl_cfg_rsp_valid pl_cfg_rsp_data[*]} 110 285
+  west {scan_clk scan_en test_mode scan_in[*] scan_out[*]} 2 12
+  west {ha_in_data[*]} 14 -16
+  east {ha_out_data[*]} 14 -16
+}
+set port_band 12.0                             ;# depth of the band that holds an interface's registers
+set port_band_overhang 5.0                     ;# a slice of the band reaches this far past its pins
+set port_slice 32                              ;# ports whose registers share one slice of the band
+set vertical_pin_layer M5
+set horizontal_pin_layer M4
+
+# POWER
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set rail_width 0.018
+set rail_pitch 0.54
+set m5_width 0.12
+set m5_pitch 4.32
+set m8_width 0.8
+set m8_pitch 10.8
+set m9_width 1.6
+set m9_pitch 21.6
+
+# SCAN
+set scan_chains {lclk 14 fclk 2}               ;# chains per clock domain, numbered in this order
+set scan_port_drive 4                          ;# fclk output port registers take SDFHx4
+set scan_strip 10.0                            ;# width of the strips that a chain snakes through
+
+# PLACEMENT
+set place_density 0.60
+set signal_layers M2-M7
+
+# CHECKS
+set utilization_limit 0.70                     ;# cells, taps and macros over the core after placement
+set port_register_reach 40.0                   ;# longest distance from a port register to its pin
+set top_signal_layer M7
+set supply_pin_layer M9
