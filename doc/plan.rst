@@ -193,7 +193,10 @@ Every good NOP or PAYLOAD header received in RUN updates the transmitter:
 1. The ack is taken as above.
 2. If its NAK field differs from ``far_nak`` (the last far NAK number acted
    on), ``far_nak`` and the transmitted echo take the new value and a replay
-   starts from ``acked + 1``. A repeated number starts nothing.
+   starts from ``acked + 1``, with ``acked`` as it was before this header's
+   ack. A repeated number starts nothing. Flits that the same header acks may
+   therefore be sent again, and the far receiver drops them as duplicates; this
+   keeps the ack comparison off the ring address path.
 
 A replay sends the ring's flits from ``acked + 1`` up to ``next - 1`` in order,
 with fresh headers, then new traffic resumes. A replay that is running restarts
@@ -512,7 +515,8 @@ halted and emptied on both sides. ``fab_egress`` keeps its credits and finishes
 a flit that it has started to the fabric. The pass-through is not affected.
 
 An fclk reset alone clears ``fab_egress`` (no credits, no valid), both stages
-of ``ha_pipe`` (``ha_out_data`` is 0 in reset) and, through the halt handshake,
+of ``ha_pipe`` (``ha_out_data`` is 0 from the second fclk edge of the logic
+reset until it ends) and, through the halt handshake,
 the receive buffer on both sides. Flits in the buffer are lost. While the buffer
 is halted the receiver treats it as full, so incoming flits raise a NAK and are
 replayed after the halt ends; the link itself keeps running.

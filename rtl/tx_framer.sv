@@ -88,6 +88,8 @@ module tx_framer
   // REPLAY START
   // A replay starts on a new far NAK number or when the timer reaches its limit, in any cycle; the
   // first replayed flit goes out in the next slot, or in this one when the cycle is a slot boundary.
+  // It starts from the slot after the ack held before this cycle, so that the ack comparison stays
+  // off the ring address; flits that the same header acks are sent again and dropped as duplicates.
   logic nak_new;
   logic timer_expired;
   logic replay_start;
@@ -96,7 +98,7 @@ module tx_framer
   assign nak_new       = far_valid && far_nak_num != echo;
   assign timer_expired = replay_timer == cfg_replay_timeout;
   assign replay_start  = nak_new || timer_expired;
-  assign replay_empty  = ack_taken ? far_ack_seq == next_sequence - 1'b1 : unacked == '0;
+  assign replay_empty  = unacked == '0;
 
   // SOURCE CHOICE
   // A slot in which a replay starts never takes a new flit, even when the replay turns out to be
@@ -110,8 +112,8 @@ module tx_framer
 
   assign open_slot          = boundary && run && !link_discard;
   assign replay_candidate   = replay_start ? !replay_empty : replay_active;
-  assign candidate_sequence = replay_start ? acked_after + 1'b1 : replay_sequence;
-  assign candidate_index    = replay_start ? oldest_after : replay_index;
+  assign candidate_sequence = replay_start ? acked_sequence + 1'b1 : replay_sequence;
+  assign candidate_index    = replay_start ? ring_oldest : replay_index;
   assign choose_replay      = open_slot && replay_candidate;
   assign choose_new         = open_slot && !replay_start && !replay_active && unit_staged && !ring_full;
 
@@ -182,8 +184,8 @@ module tx_framer
       replay_sequence <= candidate_sequence + 1'b1;
       replay_index    <= ring_advance(candidate_index, 8'd1);
     end else if (replay_start) begin
-      replay_sequence <= acked_after + 1'b1;
-      replay_index    <= oldest_after;
+      replay_sequence <= acked_sequence + 1'b1;
+      replay_index    <= ring_oldest;
     end
   end
 
