@@ -80,3 +80,11 @@ flow-ci:
 
 flow-early: $(FLOW_DIR)/placed.def
 	signoff run signoff/$(DESIGN_TOP).toml --early $(FLOW_DIR)/placed.def
+
+# PICTURE
+# The picture is drawn without a window, so the offscreen Qt platform is named
+.PHONY: picture
+picture: $(FLOW_DIR)/placed.png
+
+$(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
