@@ -246,13 +246,14 @@ Fabric egress
 
 - Each ``fab_rx_credit`` pulse (one fclk cycle high) returns one flit of fabric
   buffer. The block holds at most 63 credits; the fabric never returns more.
-  After ``frst_n`` the block holds no credits.
+  After ``frst_n`` the block holds no credits, and a credit pulse while the
+  fclk logic is in reset is dropped.
 - A flit is sent as four beats on consecutive cycles with ``fab_rx_valid`` high
   and ``fab_rx_sof`` on beat 0, only while a credit is held. The flit is the
   received flit as delivered: corrected in FEC mode, raw in bypass. The fabric
   uses bytes 6 to 241.
 - ``fab_rx_data`` and ``fab_rx_sof`` keep their last values while
-  ``fab_rx_valid`` is low.
+  ``fab_rx_valid`` is low; the fclk reset clears ``fab_rx_sof``.
 - Flits leave in the order in which they were accepted, without loss or
   duplication, except that a reset discards the flits in the receive buffer.
 

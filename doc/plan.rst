@@ -285,15 +285,16 @@ Mode votes and bypass
   FEC or bypass.
 - The far vote is the vote field of the last good NOP or PAYLOAD header in RUN,
   FEC after reset and INIT.
-- The receiver decodes in FEC at once whenever the local or the far vote is FEC,
-  and clears any arming.
+- The receiver decodes in FEC whenever the local or the far vote is FEC, from
+  the cycle after the vote shows it, and clears any arming. At the last flit of
+  a window the end-of-window vote wins over the vote for FEC at once.
 - The transmitter announces bypass while both votes are bypass: when the
   condition becomes true it sets ``S = next + 2`` and sends announce 1 with
   that S in every header while the condition holds; otherwise announce is 0.
 - The receiver arms on a good header with announce 1 when both votes are bypass
-  and ``(S - expected) mod 1024 < 512``, and it decodes in bypass from the
-  moment ``expected = S`` while armed. A lost announcement leaves the link in
-  FEC.
+  and ``(S - expected) mod 1024 < 512``, with ``expected`` as it stood before
+  that flit is accepted, and it decodes in bypass from the moment
+  ``expected = S`` while armed. A lost announcement leaves the link in FEC.
 
 A receiver in bypass that is losing flits counts errors, votes FEC and returns
 to FEC by itself, so it never waits for a header that it cannot read.
@@ -465,7 +466,10 @@ byte index of a corrected byte or 0xFF for an uncorrectable codeword (bits
 23:16) and the flit's sequence field as decoded (bits 33:24). One entry is
 written for each codeword with a nonzero syndrome in FEC mode, up to three per
 flit, at the next free index modulo 512. Log writes win over configuration reads,
-which wait for a free cycle.
+which wait for a free cycle. Index 0xFF serves both byte 255 and an
+uncorrectable codeword; the syndromes tell them apart, since only a correction
+of byte 255 has ``S1 = S0``. The monitor counts and logs every completed flit
+in any link state.
 
 Clocks and resets
 -----------------

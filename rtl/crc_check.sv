@@ -56,12 +56,13 @@ module crc_check
     return rows;
   endfunction
 
-  // All-ones start carried over the 242 message bytes
+  // Start value carried over the 242 message bytes
   function automatic logic [63:0] start_residue();
     logic [63:0] value;
     value = '0;
     for (int bit_index = 0; bit_index < 64; bit_index++)
-      value = value ^ crc_power(bit_index + 8 * CRC_FIRST);
+      if (CRC_INIT[bit_index])
+        value = value ^ crc_power(bit_index + 8 * CRC_FIRST);
     return value;
   endfunction
 
