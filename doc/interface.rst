@@ -247,7 +247,8 @@ Fabric egress
 - Each ``fab_rx_credit`` pulse (one fclk cycle high) returns one flit of fabric
   buffer. The block holds at most 63 credits; the fabric never returns more.
   After ``frst_n`` the block holds no credits, and a credit pulse while the
-  fclk logic is in reset is dropped.
+  fclk logic is in reset is dropped. The fabric returns its first credit no
+  earlier than eight fclk cycles after ``frst_n`` rises.
 - A flit is sent as four beats on consecutive cycles with ``fab_rx_valid`` high
   and ``fab_rx_sof`` on beat 0, only while a credit is held. The flit is the
   received flit as delivered: corrected in FEC mode, raw in bypass. The fabric
@@ -285,7 +286,8 @@ A configuration beat uses ``pl_tx_data[63:0]``; the other bits are ignored.
 Every operation other than 0 gives exactly one response, in order, as a
 one-cycle ``pl_cfg_rsp_valid`` pulse. A register read or write responds with
 the register's value after the operation in ``pl_cfg_rsp_data[31:0]``, bits
-63:32 zero. A log read responds with the 34-bit entry in bits 33:0. Register
+63:32 zero. A log read responds with the 34-bit entry in bits 33:0, bits 63:34
+zero. Register
 responses come two cycles after the beat is taken. A log read waits for a cycle
 in which the log is not written, so its response can be later.
 ``pl_cfg_ready`` is low while a response is outstanding. ``pl_cfg_rsp_valid``

@@ -463,7 +463,8 @@ and is not used otherwise. The receive buffer's wrapper carries its own model of
 
 Error log entries are 34 bits: ``S1`` and ``S0`` (bits 15:0, S1 in 15:8), the
 byte index of a corrected byte or 0xFF for an uncorrectable codeword (bits
-23:16) and the flit's sequence field as decoded (bits 33:24). One entry is
+23:16) and the flit's sequence field as decoded, that is from the header after
+correction even when the CRC then fails (bits 33:24). One entry is
 written for each codeword with a nonzero syndrome in FEC mode, up to three per
 flit, at the next free index modulo 512. Log writes win over configuration reads,
 which wait for a free cycle. Index 0xFF serves both byte 255 and an

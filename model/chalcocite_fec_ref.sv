@@ -224,7 +224,7 @@ module chalcocite_fec (
     edge_count++;
     log_writes = 0;
 
-    // transmit: T0 picks the flit, the port shows beat 0 two cycles later
+    // T0 picks the flit, and the port shows its beat 0 two cycles later
     if (edge_count % 4 == 0) begin
       tx_flit.push_back(engine.transmit());
       tx_start.push_back(edge_count + 2);
@@ -242,7 +242,7 @@ module chalcocite_fec (
     end
     engine.tick();
 
-    // receive: the verdict comes three cycles after the last beat, two in bypass
+    // verdict three cycles after the last beat, two in bypass
     while (verdict_edge.size() > 0 && verdict_edge[0] <= edge_count) begin
       verdict(verdict_flit.pop_front());
       void'(verdict_edge.pop_front());

@@ -155,7 +155,7 @@ package fec_ref_pkg;
     return value;
   endfunction
 
-  // Discrete logarithm to base alpha; the argument must not be zero
+  // Discrete logarithm to base alpha, of a nonzero argument
   function automatic int gf_log(logic [7:0] value);
     if (!tables_ready)
       fill_tables();

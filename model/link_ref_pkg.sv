@@ -114,7 +114,7 @@ package link_ref_pkg;
       replayed_flits = 0;
     endfunction
 
-    // An lclk reset of this end; staged units are kept by the protocol layer
+    // An lclk reset of this end, which keeps the units that its protocol layer has staged
     function void reset();
       state = STATE_INIT_WAIT;
       clear_link();
@@ -431,7 +431,7 @@ package link_ref_pkg;
       last_data = '0;
     endfunction
 
-    // Reset of this end: it stays silent, then starts with INIT
+    // Reset of this end, silent for a while and then sending INIT
     function void reset(int cycles);
       engine.reset();
       tx_beat = 0;

@@ -57,8 +57,12 @@ package bench_pkg;
     endfunction
 
     function void allow_loss();
-      if (taken > lossable_below)
-        lossable_below = taken;
+      allow_loss_below(taken);
+    endfunction
+
+    function void allow_loss_below(int id);
+      if (id > lossable_below)
+        lossable_below = id;
     endfunction
 
     function string deliver(payload_t payload);
@@ -124,7 +128,7 @@ package bench_pkg;
     endfunction
   endclass
 
-  // Beats pass with a fixed delay; chosen flits get chosen bytes inverted or are cut short
+  // Beats pass with a fixed delay, and chosen flits get chosen bytes inverted or are cut short
   class channel;
     string      name;
     int         delay;
@@ -293,6 +297,15 @@ package bench_pkg;
         if (worst[phase] < result)
           result = worst[phase];
       return result;
+    endfunction
+
+    // A fixed pipeline waits at most three cycles for a boundary, so the phases differ by at most three
+    function int spread();
+      int most = worst[0];
+      foreach (worst[phase])
+        if (worst[phase] > most)
+          most = worst[phase];
+      return most - least();
     endfunction
 
     function string summary();

@@ -173,6 +173,8 @@ module chalcocite_fec_tb;
   int     gap_percent;
   bit     first_beat_offered;
   int     withdrawn_first_beats;
+  logic [63:0] last_rsp_data;
+  bit     rsp_data_known;
 
   function automatic logic [511:0] unit_beat_data(int id, int beat);
     flit_t flit = '0;
@@ -209,6 +211,7 @@ module chalcocite_fec_tb;
   bit     dut_in_replay;
   int     dut_nak_seen;
   int     dut_nak_events_seen;
+  int     dut_ack_seen;
   int     dut_init_seen_entries;
   int     dut_inits_sent;
   bit     far_epoch_matches;          // the block's ack refers to the far end's current numbering
@@ -221,12 +224,15 @@ module chalcocite_fec_tb;
   longint last_payload_end;
   int     latency_mode;               // 0 off, 1 FEC, 2 bypass
   int     far_seq_of_id[int];
+  int     far_id_of_seq[int];
+  longint fclk_loss_due;              // when the block's ack bounds the flits that an fclk reset may lose
   int     far_discards_seen;
   int     far_last_run_ack;
   int     far_pending_ack;
   bit     far_supply_on;
   int     far_units_offered;
   bit     garbage_inputs;
+  bit     ingress_random;             // the last ingress beat came from drive_garbage
   int     dut_next_new_at_discard;
 
   // Receive prediction for a block that decodes in FEC mode
@@ -309,8 +315,10 @@ module chalcocite_fec_tb;
   function automatic void drive_ingress();
     bit in_reset = !lrst_n;
 
-    // handshakes of the cycle that just ended
-    if (pl_tx_valid && !pl_tx_cfg && pl_tx_ready) begin
+    // handshakes of the cycle that just ended, unless the beat was random input
+    if (ingress_random) begin
+      ingress_random = 0;
+    end else if (pl_tx_valid && !pl_tx_cfg && pl_tx_ready) begin
       if (in_reset)
         fail("payload beat taken while lrst_n is low");
       if (unit_beat == 0 && !pl_tx_sof)
@@ -322,8 +330,7 @@ module chalcocite_fec_tb;
         units_taken++;
         board_far.mark_taken(units_taken);
       end
-    end
-    if (pl_tx_valid && pl_tx_cfg && pl_cfg_ready) begin
+    end else if (pl_tx_valid && pl_tx_cfg && pl_cfg_ready && cfg_waiting.size() > 0) begin
       cfg_request_t request = cfg_waiting.pop_front();
       if (in_reset)
         fail("configuration beat taken while lrst_n is low");
@@ -380,9 +387,6 @@ module chalcocite_fec_tb;
         !pl_cfg_rsp_valid)
       fail("pl_cfg_ready high while a response is outstanding");
   endfunction
-
-  logic [63:0] last_rsp_data;
-  bit          rsp_data_known;
 
   function automatic void take_cfg_response();
     if (!pl_cfg_rsp_valid) begin
@@ -459,6 +463,7 @@ module chalcocite_fec_tb;
         dut_state_seen = STATE_RUN;
         dut_nak_events_seen += (int'(header.nak) - dut_nak_seen + 16) % 16;
         dut_nak_seen = header.nak;
+        dut_ack_seen = header.ack;
         if (far.engine.state == STATE_RUN && far_epoch_matches &&
             ((far.engine.next_seq - 1 - int'(header.ack) + 2048) % 1024) >= 512)
           fail($sformatf("transmitted ack %0d is ahead of the far end's last sequence %0d",
@@ -573,6 +578,15 @@ module chalcocite_fec_tb;
       dut_tx_flit_done();
   endfunction
 
+  // An fclk reset loses the flits that the block had accepted into its buffer, which its ack shows
+  // 20 cycles later, after the halt and the ack latency. Flits accepted after the halt must arrive.
+  function automatic void bound_fclk_loss();
+    if (dut_state_seen == STATE_RUN && far_epoch_matches && far_id_of_seq.exists(dut_ack_seen))
+      board_near.allow_loss_below(far_id_of_seq[dut_ack_seen] + 1);
+    else
+      board_near.allow_loss();
+  endfunction
+
   // What the block receives, for latency and for the counters
   function automatic void watch_phy_rx(bit valid, bit sof, beat_t data);
     if (!valid) begin
@@ -626,6 +640,7 @@ module chalcocite_fec_tb;
   endfunction
 
   function automatic void drive_garbage();
+    ingress_random = 1;
     phy_rx_valid <= 1'($urandom);
     phy_rx_sof <= 1'($urandom);
     pl_tx_valid <= 1'($urandom);
@@ -675,8 +690,10 @@ module chalcocite_fec_tb;
       header_t header = header_t'(data[47:0]);
       if (header.kind == KIND_PAYLOAD) begin
         int id = unit_id(get_payload(far.tx_flit));
-        if (!far_seq_of_id.exists(id))
+        if (!far_seq_of_id.exists(id)) begin
           far_seq_of_id[id] = header.seq;
+          far_id_of_seq[int'(header.seq)] = id;
+        end
       end
       far_pending_ack = (header.kind == KIND_NOP || header.kind == KIND_PAYLOAD) ? int'(header.ack) : -1;
     end
@@ -691,6 +708,8 @@ module chalcocite_fec_tb;
     shadow_nak[cycle % 16] = shadow.nak;
 
     // scoreboards
+    if (cycle == fclk_loss_due)
+      bound_fclk_loss();
     board_near.mark_taken(far.engine.units_assigned);
     if (far.engine.discard_events != far_discards_seen) begin
       far_discards_seen = far.engine.discard_events;
@@ -849,7 +868,7 @@ module chalcocite_fec_tb;
   always @(negedge frst_n) begin
     frst_fall_fclk = fclk_cycle;
     frst_seen = 1;
-    board_near.allow_loss();
+    fclk_loss_due = cycle + 20;
     #0.01;
     if (checks_on && fab_rx_valid !== 1'b0)
       fail("fab_rx_valid not low just after frst_n fell");
@@ -1093,6 +1112,8 @@ module chalcocite_fec_tb;
     wait_cycles(100);
     measure_interval("bypass", bypass_interval);
     $display("FIGURE flit_interval_cycles %0.3f", fec_interval > bypass_interval ? fec_interval : bypass_interval);
+    if ($rtoi(fec_interval * 1000.0 + 0.5) > 4000 || $rtoi(bypass_interval * 1000.0 + 0.5) > 4000)
+      fail("fewer than one flit every 4 cycles with units offered back to back");
 
     drain("workload");
     if (dut_next_new < dut_new_flits % 1024 || dut_new_flits < 1100 || board_near.delivered < 1100)
@@ -1122,6 +1143,8 @@ module chalcocite_fec_tb;
     phase_latency figures[4];
     string names[4] = '{"ack_latency_cycles", "bypass_ack_latency_cycles",
                         "replay_latency_cycles", "bypass_replay_latency_cycles"};
+    int    limits[4] = '{10, 7, 11, 8};
+    int    planned[4] = '{7, 6, 8, 7};
     bring_up("latency");
     force_mode(1);
     traffic_to_far = 1;
@@ -1134,10 +1157,19 @@ module chalcocite_fec_tb;
     figures = '{ack_fec, ack_bypass, replay_fec, replay_bypass};
     foreach (figures[index]) begin
       $display("%s", figures[index].summary());
-      if (!figures[index].complete())
+      if (!figures[index].complete()) begin
         fail($sformatf("%s not measured at every phase", names[index]));
-      else
-        $display("FIGURE %s %0d", names[index], figures[index].least());
+        continue;
+      end
+      $display("FIGURE %s %0d", names[index], figures[index].least());
+      if (figures[index].least() > limits[index])
+        fail($sformatf("%s %0d above the limit of %0d", names[index], figures[index].least(), limits[index]));
+      else if (figures[index].least() > planned[index])
+        fail($sformatf("%s %0d above the %0d stages of the planned pipeline", names[index],
+                       figures[index].least(), planned[index]));
+      if (figures[index].spread() > 3)
+        fail($sformatf("%s differs by %0d cycles between phases, more than a boundary wait",
+                       names[index], figures[index].spread()));
     end
     drain("latency");
   endtask
@@ -1193,13 +1225,29 @@ module chalcocite_fec_tb;
     wait_rules(down, 4000, "errors");
     wait_rules(up, 4000, "errors");
 
-    // one corrected byte in each codeword of 180 flits, so the error log wraps
-    rule = new(MATCH_ANY, 180);
-    rule.add_byte(7, 8'h40);
-    rule.add_byte(8, 8'h02);
-    rule.add_byte(9, 8'h11);
-    down.add(rule);
-    wait_rules(down, 2000, "errors log burst");
+    // random errors, up to one per codeword and now and then two in one
+    for (int index = 0; index < 150; index++) begin
+      rule = new(MATCH_ANY, 1, index);
+      for (int codeword = 0; codeword < 3; codeword++)
+        if ($urandom_range(1)) begin
+          int first = codeword + 3 * $urandom_range(codeword == 0 ? 85 : 84);
+          rule.add_byte(first, 8'($urandom_range(1, 255)));
+          if ($urandom_range(15) == 0)
+            rule.add_byte(first == codeword ? first + 3 : first - 3, 8'($urandom_range(1, 255)));
+        end
+      down.add(rule);
+    end
+    wait_rules(down, 2000, "errors random");
+
+    // one corrected byte in each codeword at every byte position, twice, so the error log wraps
+    for (int index = 0; index < 172; index++) begin
+      int position = 3 * (index % 86);
+      rule = new(MATCH_ANY, 1, index);
+      for (int codeword = 0; codeword < 3 && position + codeword < FLIT_BYTES; codeword++)
+        rule.add_byte(position + codeword, index < 86 ? 8'(1 << ((index + codeword) % 8)) : 8'($urandom_range(1, 255)));
+      down.add(rule);
+    end
+    wait_rules(down, 2000, "errors position sweep");
     wait_cycles(200);
     drain("errors");
     check_counters("errors");
@@ -1423,7 +1471,7 @@ module chalcocite_fec_tb;
     bubble_percent = 0;
     gap_percent = 0;
 
-    // ring full: the far end stops acknowledging
+    // ring full while the far end stops acknowledging
     cfg_write(REG_REPLAY_TIMEOUT, 16'hFFFF);
     far.engine.replay_timeout = 60000;
     far.engine.ack_hold = 1;
@@ -1439,6 +1487,16 @@ module chalcocite_fec_tb;
     end
     if (withdrawn_first_beats == 0)
       fail("config: no first beat was withdrawn for a configuration beat while the ring was full");
+
+    // a NAK with the ring full replays all 128 flits, across both banks
+    begin
+      int starts_before = dut_replay_starts;
+      up.add(uncorrectable(MATCH_ANY));
+      wait_rules(up, 200, "config full ring replay");
+      wait_cycles(600);
+      if (dut_replay_starts == starts_before)
+        fail("config: no replay of the full ring");
+    end
     if (units_taken > taken_at_full + 2)
       fail($sformatf("config: %0d units taken with the ring full", units_taken - taken_at_full));
     far.engine.ack_hold = 0;
@@ -1512,13 +1570,14 @@ module chalcocite_fec_tb;
     traffic_to_far = 1;
     wait_cycles(400);
     entries_before = dut_init_seen_entries;
-    for (int round = 0; round < 3; round++) begin
+    // the release moves by a cycle each round against the replays that the halt causes
+    for (int round = 0; round < 14; round++) begin
       int delivered_before;
-      fab_probe_after_reset = round != 1;
-      pulse_resets(0, 1, MINIMUM_RESET_CYCLES, 0.21 + 0.31 * round);
+      fab_probe_after_reset = round % 3 != 1;
+      pulse_resets(0, 1, MINIMUM_RESET_CYCLES + round % 8, 0.21 + 0.29 * round);
       delivered_before = board_near.delivered;
-      wait_cycles(600);
-      if (board_near.delivered < delivered_before + 50)
+      wait_cycles(250);
+      if (board_near.delivered < delivered_before + 20)
         fail("reset_fclk: delivery did not resume");
     end
     drain("reset_fclk");
@@ -1704,6 +1763,7 @@ module chalcocite_fec_tb;
     dut_in_replay = 0;
     dut_nak_seen = 0;
     dut_nak_events_seen = 0;
+    dut_ack_seen = 1023;
     dut_init_seen_entries = 0;
     dut_inits_sent = 0;
     far_epoch_matches = 0;
@@ -1718,7 +1778,9 @@ module chalcocite_fec_tb;
     far_pending_ack = -1;
     far_supply_on = 1;
     far_units_offered = 0;
+    fclk_loss_due = -1;
     garbage_inputs = 0;
+    ingress_random = 0;
     dut_next_new_at_discard = 0;
     predict_on = 0;
     predicted_corrected = 0;
