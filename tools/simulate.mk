@@ -1,0 +1,16 @@
+ifndef SIMULATE_MK
+SIMULATE_MK := 1
+
+# THREADS
+# The scan shift and reset checks run on cores of their own, beside the flow's
+CHECK_CPUS ?= 8-11
+CHECK_THREADS ?= 4
+CHECK_TIMEOUT ?= 600
+
+# SIMULATION
+# simulate: file list, top module, log, plusargs. The simulator runs in four states from X, stops at
+# CHECK_TIMEOUT seconds (status 124), and exits 1 on $error.
+simulate = timeout $(CHECK_TIMEOUT) taskset -c $(CHECK_CPUS) poppy sim --threads $(CHECK_THREADS) --seed 1 \
+  -f $(1) --top $(2) $(4) > $(3) 2>&1
+
+endif
