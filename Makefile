@@ -4,6 +4,7 @@ SHELL := /bin/bash
 CONFIG := signoff/chalcocite_fec.toml
 
 include flow/flow.mk
+include tests/checks.mk
 -include model/model.mk
 
 .PHONY: help lock bench mutants coverage early ci signoff
@@ -13,6 +14,8 @@ help:
 	@echo "make bench      sign-off checks lock, design and bench on the RTL"
 	@echo "make place      synthesis, floorplan, power grid, scan and placement into build/flow"
 	@echo "make model      the Murphi protocol models (outside CI)"
+	@echo "make scan-shift shift a pattern through every scan chain of the placed netlist"
+	@echo "make reset-x    four-state simulation: no control output unknown after reset"
 	@echo "make signoff    every level from a clean checkout, then the sign-off command"
 
 # FUNCTION
@@ -38,3 +41,4 @@ ci: tools-check
 	$(MAKE) --no-print-directory flow-ci
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory early
+	$(MAKE) --no-print-directory scan-shift scan-shift-case reset-x reset-x-case
