@@ -232,8 +232,18 @@ new traffic but never the link.
 INIT exchange
 ~~~~~~~~~~~~~
 
-After its lclk reset a block is in INIT_WAIT. The states and transitions below
-act only on good flits; a failed flit is ignored outside RUN and raises no NAK.
+After its lclk reset a block is in INIT_WAIT and sends INIT. For the first
+1023 lclk cycles after its logic leaves reset it ignores every received flit
+(the quiet time); the error monitor still counts them. The quiet time is longer
+than the round trip, so an INIT_SEEN that the far end sent to the block before
+this reset, in answer to an INIT of the block's earlier life, has arrived and
+been dropped before the block listens. Without it, a second reset within one
+round trip of link-up lets the block take that stale INIT_SEEN, go to RUN while
+the far end has not seen the new block's INIT, and lose its first payload
+silently (found by the message model, see Protocol models).
+
+The states and transitions below act only on good flits after the quiet time;
+a failed flit is ignored outside RUN and raises no NAK.
 
 .. list-table::
    :header-rows: 1

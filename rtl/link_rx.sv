@@ -32,6 +32,23 @@ module link_rx
   output logic        write_start
 );
 
+  // QUIET TIME
+  // After its reset the block ignores every received flit for 1023 cycles, longer than the round
+  // trip, so that an INIT_SEEN that the far end sent to the block before this reset is never taken.
+  logic [9:0] quiet_count;
+  logic       quiet;
+  logic       heard;
+
+  assign quiet = ~&quiet_count;
+  assign heard = verdict_valid & ~quiet;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      quiet_count <= '0;
+    else if (quiet)
+      quiet_count <= quiet_count + 10'd1;
+  end
+
   // HEADER FIELDS
   logic [47:0] header;
   logic [1:0]  flit_type;
@@ -140,7 +157,7 @@ module link_rx
       rx_nak_num  <= '0;
       nak_pending <= 1'b0;
       far_vote    <= 1'b0;
-    end else if (verdict_valid) begin
+    end else if (heard) begin
       link_state  <= verdict_good ? good_state : link_state;
       rx_ack_seq  <= verdict_good ? good_ack : rx_ack_seq;
       rx_nak_num  <= verdict_good ? good_nak : bad_nak;
@@ -156,9 +173,9 @@ module link_rx
       link_discard <= 1'b0;
       count_nak    <= 1'b0;
     end else begin
-      far_valid    <= verdict_valid & verdict_good & run_flit;
-      link_discard <= verdict_valid & verdict_good & discard;
-      count_nak    <= verdict_valid & (verdict_good ? good_raise : bad_raise);
+      far_valid    <= heard & verdict_good & run_flit;
+      link_discard <= heard & verdict_good & discard;
+      count_nak    <= heard & (verdict_good ? good_raise : bad_raise);
     end
   end
 
@@ -179,7 +196,7 @@ module link_rx
 
   assign leave_bypass    = ~local_vote | ~far_vote;
   assign bypass_distance = flit_bypass_sequence - rx_ack_seq - 10'd1;
-  assign arm             = verdict_valid & verdict_good & run_flit & flit_announce & flit_vote & ~bypass_distance[SEQ_BITS-1];
+  assign arm             = heard & verdict_good & run_flit & flit_announce & flit_vote & ~bypass_distance[SEQ_BITS-1];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -208,8 +225,8 @@ module link_rx
       start_bypass      <= 1'b0;
       start_bypass_late <= 1'b0;
     end else begin
-      start_fec         <= verdict_valid & verdict_good & accept & ~verdict_bypass;
-      start_bypass      <= verdict_valid & verdict_good & accept & verdict_bypass;
+      start_fec         <= heard & verdict_good & accept & ~verdict_bypass;
+      start_bypass      <= heard & verdict_good & accept & verdict_bypass;
       start_bypass_late <= start_bypass;
     end
   end
