@@ -561,8 +561,77 @@ driven low; the chains replace it after the floorplan.
 Protocol models
 ---------------
 
-The link protocol is model-checked in Murphi (``make model``, outside CI): a
-message model of two ends over an ordered channel that corrupts flits, with a
-reset of one end, and a pipeline model of the transmit and receive pipelines
-cycle by cycle. What they found and what they leave out is recorded in
-Verification below.
+The link protocol is model-checked in Murphi with ``make model``, outside CI.
+The make fragment installs the Debian package rumur if it is missing, compiles
+with ``-O2 -mcx16`` and fails on any error or after five minutes.
+
+Message model
+~~~~~~~~~~~~~
+
+``model/link_messages.m`` holds two ends with the transmitter and receiver
+state of the Link protocol section, joined by one ordered channel per
+direction. The sizes are the smallest at which requests collide: 3-bit
+sequence numbers, a replay ring of two flits and 2-bit NAK event numbers.
+Payload carries a counter value from the protocol layer of end 0, so loss,
+duplication and order can be seen; end 1 sends headers only. One run explores
+three start states:
+
+- both ends after reset, with loss of any flit, a full receive buffer and a
+  reset of either end at any time, two flits in flight per direction;
+- both ends running, then one reset of end 0 with four flits in flight per
+  direction, so end 0 sends up to four INIT flits before the first answer;
+- both ends running with votes and the bypass announcement, on a channel that
+  loses nothing until it starts to hit one byte of every flit, which FEC
+  corrects and bypass does not.
+
+The model checks that delivered payload values follow each other unless the
+skipped ones were discarded at INIT or lost in a reset of the sender, that an
+ack frees only delivered flits, that no unacknowledged slot is overwritten and
+a replay reads the slot written for its sequence, that an INIT taken in RUN
+follows a new reset of the far end, and that one reset of end 0 gives exactly
+one discard at end 1. From every state both ends must reach RUN with nothing
+unacknowledged within 40 rounds once the channel stops losing flits, with the
+timer firing every eight rounds. Every pair of link state and flit type has
+its action, and any other pair is an error.
+
+.. list-table::
+   :header-rows: 1
+
+   * - start state
+     - rules without the quiet time
+     - rules as specified
+   * - after reset, loss and resets
+     - fails after about 10,000 states
+     - no error
+   * - one reset of end 0
+     - no error, 3,040,768 states
+     - no error, 3,041,753 states
+   * - votes and bypass, then one bad byte in every flit
+     - no error, 386,883 states
+     - no error, 386,883 states
+   * - all three in one run (``make model``)
+     - fails in under a second
+     - no error, 6,245,951 states, 139 s
+
+Findings and decisions:
+
+- Without the quiet time, a block reset a second time within one round trip of
+  link-up takes an INIT_SEEN sent to its earlier life and loses its first
+  payload without a discard (``tests/cases/link_stale_init_seen.trace``). The
+  quiet time after the lclk reset fixes it; the model ends the quiet time only
+  once every flit sent before the reset has arrived, which is what the
+  1023-cycle count guarantees for a round trip under 1 us.
+- Returning to FEC at once on the receiver's own vote is needed: without it
+  the link makes no progress once every flit is hit (review finding R3).
+- Acks outside the unacknowledged window never arrive once the INIT exchange
+  is correct; the window check stays as a guard.
+- The replay timer is the only recovery for a flit lost with no payload after
+  it, since a NOP carries no sequence number and shows no gap.
+- Without the echo rule the link still recovers through the timer, so the
+  model does not show that rule to be needed; it shortens recovery.
+
+The message model leaves out the monitor's counts, the override, the error log
+and flit timing. The quiet time and the timer are abstracted as described,
+the timer does not fire during a replay, and payload runs one way. Loss
+together with votes and bypass was run once outside ``make model`` (8,425,974
+states, no error, 240 s).

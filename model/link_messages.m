@@ -7,7 +7,9 @@ const
   NAKS: 4;                  -- 2-bit NAK event numbers
   DEPTH: 4;                 -- flits in flight per direction, at most
   VALUES: 6;                -- payload values, relative to the last delivered one
-  QUIET: false;             -- INIT_WAIT ignores every flit for one round trip after reset
+  QUIET: true;              -- INIT_WAIT ignores every flit for one round trip after reset
+  ROUNDS: 40;               -- rounds allowed for progress on a clean channel
+  TIMER_ROUNDS: 8;
 
 -- TYPES
 
@@ -24,7 +26,8 @@ type
 
   -- LOSSY_RESETS: loss, full buffers and resets of either end at any time
   -- ONE_RESET: both ends running, one reset of end 0, a long round trip
-  -- NOISE: votes and bypass, then one bad byte in every flit
+  -- NOISE: votes and bypass on a channel that loses nothing, then one bad
+  -- byte in every flit
   Scenario: enum { LOSSY_RESETS, ONE_RESET, NOISE };
 
   Flit: record
@@ -68,7 +71,6 @@ type
     nak_pending: boolean;
 
     vote: boolean;
-    window_error: boolean;
     far_vote: boolean;
     announcing: boolean;
     bypass_sequence: Sequence;
@@ -83,15 +85,14 @@ var
   scenario: Scenario;
   node: array [Side] of Node;
   channel: array [Side] of Channel;     -- channel[s] carries the flits sent by s
-  calm: boolean;                        -- no more loss, resets or full buffers
   noisy: boolean;                       -- every flit from now on has one bad byte
   resets_left: 0..1;
 
   -- checking state
   value_next: array [Side] of Value;    -- next payload value that s takes from its protocol layer
   abandoned_below: array [Side] of Value;  -- values from 1 up to this one, sent to s, were discarded
-  old_count: array [Side] of Position;  -- flits at the head of channel[s] sent before the last reset of s
-  stale_count: array [Side] of Position;   -- flits at the head of channel[s] sent before s saw those
+  old_count: array [Side] of Position;  -- old flits, at the head of channel[s], sent before the last reset of s
+  stale_count: array [Side] of Position;   -- flits at the head of channel[s] sent before s got every old flit
   run_from_old: array [Side] of boolean;   -- s entered RUN on a flit from before a far reset
   far_reset_in_run: array [Side] of boolean;  -- the far end was reset since s entered RUN
   discards: 0..1;                       -- discards at end 1 in ONE_RESET
@@ -157,7 +158,7 @@ end;
 procedure Shift(s: Side; amount: Value);
 begin
   for i: Index do
-    if node[s].ring[i].valid then
+    if !isundefined(node[s].ring[i].value) then
       if node[s].ring[i].value > amount then
         node[s].ring[i].value := node[s].ring[i].value - amount;
       else
@@ -299,9 +300,6 @@ begin
       n.nak := (n.nak + 1) % NAKS;
       n.nak_pending := true;
     endif;
-    if scenario = NOISE then
-      n.window_error := true;
-    endif;
   endalias;
 end;
 
@@ -310,6 +308,28 @@ begin
   node[s].replaying := false;
   undefine node[s].replay_sequence;
   undefine node[s].replay_index;
+end;
+
+-- A released slot keeps its flit while a running replay may still send it,
+-- since acks do not move the replay pointer.
+procedure Forget(s: Side);
+var ahead: Count;
+begin
+  alias n: node[s] do
+    for i: Index do
+      if !n.ring[i].valid & !isundefined(n.ring[i].sequence) then
+        ahead := 0;
+        if n.replaying then
+          ahead := (n.next - n.replay_sequence + SEQUENCES) % SEQUENCES;
+        endif;
+        if n.replaying ->
+           (i - n.replay_index + RING) % RING >= ahead then
+          undefine n.ring[i].sequence;
+          undefine n.ring[i].value;
+        endif;
+      endif;
+    endfor;
+  endalias;
 end;
 
 procedure StartReplay(s: Side);
@@ -323,10 +343,11 @@ begin
       StopReplay(s);
     endif;
   endalias;
+  Forget(s);
 end;
 
 procedure TakeAck(s: Side; ack: Sequence);
-var taken: Count; first: Index; position: Sequence;
+var taken: Count; first: Index;
 begin
   alias n: node[s] do
     if (ack - n.acked + SEQUENCES) % SEQUENCES >= 1
@@ -339,28 +360,13 @@ begin
             assert slot.valid & slot.sequence = (n.acked + 1 + k) % SEQUENCES "ack frees a slot it does not cover";
             assert slot.value = 0 "ack covers a flit that was never delivered";
             slot.valid := false;
-            undefine slot.sequence;
-            undefine slot.value;
           endalias;
         endif;
       endfor;
-
-      -- replay pointer held at or after the oldest unacknowledged flit
-      if n.replaying then
-        position := (n.replay_sequence - n.acked - 1 + SEQUENCES) % SEQUENCES;
-        if position < taken then
-          n.replay_sequence := (ack + 1) % SEQUENCES;
-          n.replay_index := (first + taken) % RING;
-        endif;
-      endif;
       n.acked := ack;
-      if n.replaying then
-        if n.replay_sequence = n.next then
-          StopReplay(s);
-        endif;
-      endif;
     endif;
   endalias;
+  Forget(s);
 end;
 
 -- RECEIVE
@@ -374,11 +380,12 @@ begin
       n.nak_pending := false;
     endif;
 
-    TakeAck(s, flit.ack);
+    -- a new NAK replays from the ack held before this header
     if flit.nak != n.far_nak then
       n.far_nak := flit.nak;
       StartReplay(s);
     endif;
+    TakeAck(s, flit.ack);
 
     if scenario = NOISE then
       n.far_vote := flit.vote;
@@ -496,14 +503,214 @@ begin
   ClearLink(s);
   node[s].state := INIT_WAIT;
   node[s].vote := false;
-  node[s].window_error := false;
   node[s].quiet := QUIET;
   far_reset_in_run[Other(s)] := true;
 
-  -- everything in flight towards s comes from before the reset
+  -- every flit in flight, either way, comes from before the reset
   old_count[s] := channel[s].count;
   if QUIET then
     stale_count[Other(s)] := channel[Other(s)].count;
+  endif;
+end;
+
+-- SEND AND RECEIVE STEPS
+
+function CanSendInit(s: Side): boolean;
+begin
+  return node[s].state != RUN & Room(s);
+end;
+
+procedure SendInit(s: Side);
+begin
+  if node[s].state = INIT_WAIT then
+    Push(s, Header(s, INIT_FLIT));
+  else
+    Push(s, Header(s, INIT_SEEN_FLIT));
+  endif;
+end;
+
+function CanReplay(s: Side): boolean;
+begin
+  return node[s].state = RUN & node[s].replaying & Room(s);
+end;
+
+procedure SendReplay(s: Side);
+var flit: Flit;
+begin
+  alias n: node[s] do
+    alias slot: n.ring[n.replay_index] do
+      assert !isundefined(slot.sequence) "replay reads a slot that holds no flit";
+      assert slot.sequence = n.replay_sequence "replay reads a slot that is not its flit";
+      flit := Header(s, PAYLOAD_FLIT);
+      flit.sequence := slot.sequence;
+      flit.value := slot.value;
+    endalias;
+    Push(s, flit);
+    n.replay_sequence := (n.replay_sequence + 1) % SEQUENCES;
+    n.replay_index := (n.replay_index + 1) % RING;
+    if n.replay_sequence = n.next then
+      StopReplay(s);
+    endif;
+  endalias;
+  Forget(s);
+end;
+
+-- payload goes from end 0 to end 1 only, and end 1 sends headers
+function CanSendNew(s: Side): boolean;
+begin
+  return node[s].state = RUN & !node[s].replaying & Unacked(s) < RING
+         & value_next[s] < VALUES & Room(s) & s = 0;
+end;
+
+procedure SendNew(s: Side);
+var flit: Flit;
+begin
+  alias n: node[s] do
+    alias slot: n.ring[n.write_index] do
+      assert !slot.valid "ring slot overwritten while unacknowledged";
+      slot.valid := true;
+      slot.sequence := n.next;
+      slot.value := value_next[s];
+    endalias;
+    flit := Header(s, PAYLOAD_FLIT);
+    flit.sequence := n.next;
+    flit.value := value_next[s];
+    Push(s, flit);
+    n.next := (n.next + 1) % SEQUENCES;
+    n.write_index := (n.write_index + 1) % RING;
+    value_next[s] := value_next[s] + 1;
+  endalias;
+end;
+
+-- a NOP only into an empty channel, since a queue of headers adds nothing
+function CanSendNop(s: Side): boolean;
+begin
+  return node[s].state = RUN & !node[s].replaying & channel[s].count = 0;
+end;
+
+function CanTime(s: Side): boolean;
+begin
+  return node[s].state = RUN & Unacked(s) > 0 & !node[s].replaying;
+end;
+
+procedure ReceiveHead(s: Side; good: boolean; full: boolean);
+var flit: Flit; decoded: boolean; old: boolean;
+begin
+  flit := channel[Other(s)].flits[0];
+  old := old_count[Other(s)] > 0;
+  Pop(Other(s));
+  decoded := good & !(noisy & node[s].bypass);
+  Receive(s, flit, decoded, full, old);
+  Rebase(0);
+  Rebase(1);
+end;
+
+function CanEndQuiet(s: Side): boolean;
+begin
+  return node[s].quiet & old_count[s] = 0 & stale_count[Other(s)] = 0;
+end;
+
+function Progress(): boolean;
+begin
+  return node[0].state = RUN & node[1].state = RUN & Unacked(0) = 0 & Unacked(1) = 0;
+end;
+
+-- SYMMETRY
+
+-- Without resets the protocol only compares and increments sequence and NAK
+-- numbers, so in NOISE each stream is turned to start at the oldest
+-- unacknowledged flit and at the last NAK acted on. The ring is turned the
+-- same way.
+procedure TurnSequences(amount: Sequence);
+begin
+  alias a: node[0] do
+    a.next := (a.next - amount + SEQUENCES) % SEQUENCES;
+    a.acked := (a.acked - amount + SEQUENCES) % SEQUENCES;
+    for i: Index do
+      if !isundefined(a.ring[i].sequence) then
+        a.ring[i].sequence := (a.ring[i].sequence - amount + SEQUENCES) % SEQUENCES;
+      endif;
+    endfor;
+    if a.replaying then
+      a.replay_sequence := (a.replay_sequence - amount + SEQUENCES) % SEQUENCES;
+    endif;
+    if a.announcing then
+      a.bypass_sequence := (a.bypass_sequence - amount + SEQUENCES) % SEQUENCES;
+    endif;
+  endalias;
+  alias b: node[1] do
+    b.expected := (b.expected - amount + SEQUENCES) % SEQUENCES;
+    if b.armed then
+      b.armed_sequence := (b.armed_sequence - amount + SEQUENCES) % SEQUENCES;
+    endif;
+  endalias;
+  for i: 0..DEPTH-1 do
+    if i < channel[0].count then
+      alias flit: channel[0].flits[i] do
+        if flit.kind = PAYLOAD_FLIT then
+          flit.sequence := (flit.sequence - amount + SEQUENCES) % SEQUENCES;
+        endif;
+        if flit.kind = PAYLOAD_FLIT | flit.kind = NOP_FLIT then
+          if flit.announce then
+            flit.bypass_sequence := (flit.bypass_sequence - amount + SEQUENCES) % SEQUENCES;
+          endif;
+        endif;
+      endalias;
+    endif;
+    if i < channel[1].count then
+      alias flit: channel[1].flits[i] do
+        if flit.kind = PAYLOAD_FLIT | flit.kind = NOP_FLIT then
+          flit.ack := (flit.ack - amount + SEQUENCES) % SEQUENCES;
+        endif;
+      endalias;
+    endif;
+  endfor;
+end;
+
+procedure TurnNaks(s: Side; amount: NakNumber);
+begin
+  node[Other(s)].nak := (node[Other(s)].nak - amount + NAKS) % NAKS;
+  node[s].far_nak := (node[s].far_nak - amount + NAKS) % NAKS;
+  for i: 0..DEPTH-1 do
+    if i < channel[Other(s)].count then
+      alias flit: channel[Other(s)].flits[i] do
+        if flit.kind = PAYLOAD_FLIT | flit.kind = NOP_FLIT then
+          flit.nak := (flit.nak - amount + NAKS) % NAKS;
+        endif;
+      endalias;
+    endif;
+    if i < channel[s].count then
+      alias flit: channel[s].flits[i] do
+        if flit.kind = PAYLOAD_FLIT | flit.kind = NOP_FLIT then
+          flit.echo := (flit.echo - amount + NAKS) % NAKS;
+        endif;
+      endalias;
+    endif;
+  endfor;
+end;
+
+procedure TurnRing(amount: Index);
+var ring: array [Index] of Slot;
+begin
+  alias a: node[0] do
+    ring := a.ring;
+    for i: Index do
+      a.ring[i] := ring[(i + amount) % RING];
+    endfor;
+    a.write_index := (a.write_index - amount + RING) % RING;
+    if a.replaying then
+      a.replay_index := (a.replay_index - amount + RING) % RING;
+    endif;
+  endalias;
+end;
+
+procedure Canonical();
+begin
+  if scenario = NOISE then
+    TurnSequences((node[0].acked + 1) % SEQUENCES);
+    TurnRing(Oldest(0));
+    TurnNaks(0, node[0].far_nak);
+    TurnNaks(1, node[1].far_nak);
   endif;
 end;
 
@@ -511,154 +718,173 @@ end;
 
 ruleset s: Side do
 
-  rule "send INIT"
-    node[s].state = INIT_WAIT & Room(s)
+  rule "send INIT or INIT_SEEN"
+    CanSendInit(s)
   ==>
   begin
-    Push(s, Header(s, INIT_FLIT));
-  endrule;
-
-  rule "send INIT_SEEN"
-    node[s].state = INIT_SEEN & Room(s)
-  ==>
-  begin
-    Push(s, Header(s, INIT_SEEN_FLIT));
+    SendInit(s);
+    Canonical();
   endrule;
 
   rule "send replayed flit"
-    node[s].state = RUN & node[s].replaying & Room(s)
+    CanReplay(s)
   ==>
-  var flit: Flit;
   begin
-    alias n: node[s] do
-      alias slot: n.ring[n.replay_index] do
-        assert slot.valid & slot.sequence = n.replay_sequence "replay reads a slot that is not its flit";
-        flit := Header(s, PAYLOAD_FLIT);
-        flit.sequence := slot.sequence;
-        flit.value := slot.value;
-      endalias;
-      Push(s, flit);
-      n.replay_sequence := (n.replay_sequence + 1) % SEQUENCES;
-      n.replay_index := (n.replay_index + 1) % RING;
-      if n.replay_sequence = n.next then
-        StopReplay(s);
-      endif;
-    endalias;
+    SendReplay(s);
+    Canonical();
   endrule;
 
-  -- end 1 takes payload only in ONE_RESET, to keep the other runs small
   rule "send new flit"
-    node[s].state = RUN & !node[s].replaying & Unacked(s) < RING
-    & value_next[s] < VALUES & Room(s) & (s = 0 | scenario = ONE_RESET)
+    CanSendNew(s)
   ==>
-  var flit: Flit;
   begin
-    alias n: node[s] do
-      alias slot: n.ring[n.write_index] do
-        assert !slot.valid "ring slot overwritten while unacknowledged";
-        slot.valid := true;
-        slot.sequence := n.next;
-        slot.value := value_next[s];
-      endalias;
-      flit := Header(s, PAYLOAD_FLIT);
-      flit.sequence := n.next;
-      flit.value := value_next[s];
-      Push(s, flit);
-      n.next := (n.next + 1) % SEQUENCES;
-      n.write_index := (n.write_index + 1) % RING;
-      value_next[s] := value_next[s] + 1;
-    endalias;
+    SendNew(s);
+    Canonical();
   endrule;
 
-  -- a NOP only into an empty channel, since a queue of headers adds nothing
   rule "send NOP"
-    node[s].state = RUN & !node[s].replaying & channel[s].count = 0
+    CanSendNop(s)
   ==>
   begin
     Push(s, Header(s, NOP_FLIT));
+    Canonical();
   endrule;
 
   rule "replay timer"
-    node[s].state = RUN & Unacked(s) > 0 & !node[s].replaying
+    CanTime(s)
   ==>
   begin
     StartReplay(s);
+    Canonical();
   endrule;
 
   ruleset good: boolean; full: boolean do
     rule "receive"
       channel[Other(s)].count > 0
-      & (good | !calm)
-      & (!full | (!calm & good & scenario = LOSSY_RESETS
+      & (good | scenario = LOSSY_RESETS | (scenario = ONE_RESET & resets_left = 0))
+      & (!full | (good & scenario = LOSSY_RESETS
                   & channel[Other(s)].flits[0].kind = PAYLOAD_FLIT))
     ==>
-    var flit: Flit; decoded: boolean; old: boolean;
     begin
-      flit := channel[Other(s)].flits[0];
-      old := old_count[Other(s)] > 0;
-      Pop(Other(s));
-      decoded := good;
-      if noisy then
-        if node[s].bypass then
-          decoded := false;
-        else
-          node[s].window_error := true;
-        endif;
-      endif;
-      Receive(s, flit, decoded, full, old);
-      Rebase(0);
-      Rebase(1);
+      ReceiveHead(s, good, full);
+      Canonical();
     endrule;
   endruleset;
 
   rule "reset"
-    !calm & (scenario = LOSSY_RESETS | (scenario = ONE_RESET & s = 0 & resets_left > 0))
+    scenario = LOSSY_RESETS | (scenario = ONE_RESET & s = 0 & resets_left > 0)
   ==>
   begin
-    resets_left := 0;
+    if scenario = ONE_RESET then
+      resets_left := 0;
+    endif;
     Reset(s);
     Rebase(0);
     Rebase(1);
+    Canonical();
   endrule;
 
   rule "quiet time ends"
-    node[s].quiet & old_count[s] = 0 & stale_count[Other(s)] = 0
+    CanEndQuiet(s)
   ==>
   begin
     node[s].quiet := false;
+    Canonical();
   endrule;
 
-  rule "window ends"
-    scenario = NOISE & (node[s].window_error | !node[s].vote)
+  -- Any window may vote either way while the channel is clean. Once every
+  -- flit has a bad byte, every window has errors and the vote is FEC.
+  rule "vote changes"
+    scenario = NOISE & (!noisy | node[s].vote)
   ==>
   begin
-    node[s].vote := !node[s].window_error;
-    node[s].window_error := false;
+    node[s].vote := !node[s].vote;
     UpdateModes(s);
-  endrule;
-
-  rule "errors over threshold"
-    scenario = NOISE & node[s].window_error & node[s].vote
-  ==>
-  begin
-    node[s].vote := false;
-    UpdateModes(s);
+    Canonical();
   endrule;
 
 endruleset;
-
-rule "channel turns quiet"
-  !calm
-==>
-begin
-  calm := true;
-endrule;
 
 rule "channel starts hitting every flit"
   scenario = NOISE & !noisy
 ==>
 begin
   noisy := true;
+  Canonical();
+endrule;
+
+-- PROGRESS
+
+-- From every state the link is driven on a channel that loses nothing, with
+-- no new payload and no reset, in rounds of one receive and one send at each
+-- end. The timer fires every TIMER_ROUNDS rounds. Progress must come within
+-- ROUNDS rounds, after which the state is put back.
+rule "progress on a clean channel"
+  true
+==>
+var
+  saved_node: array [Side] of Node;
+  saved_channel: array [Side] of Channel;
+  saved_value_next: array [Side] of Value;
+  saved_abandoned_below: array [Side] of Value;
+  saved_old_count: array [Side] of Position;
+  saved_stale_count: array [Side] of Position;
+  saved_run_from_old: array [Side] of boolean;
+  saved_far_reset_in_run: array [Side] of boolean;
+  saved_discards: 0..1;
+  reached: boolean;
+begin
+  saved_node := node;
+  saved_channel := channel;
+  saved_value_next := value_next;
+  saved_abandoned_below := abandoned_below;
+  saved_old_count := old_count;
+  saved_stale_count := stale_count;
+  saved_run_from_old := run_from_old;
+  saved_far_reset_in_run := far_reset_in_run;
+  saved_discards := discards;
+
+  reached := Progress();
+  for round: 1..ROUNDS do
+    if !reached then
+      for s: Side do
+        if channel[Other(s)].count > 0 then
+          ReceiveHead(s, true, false);
+        endif;
+      endfor;
+      for s: Side do
+        if CanEndQuiet(s) then
+          node[s].quiet := false;
+        endif;
+        if noisy & node[s].vote then
+          node[s].vote := false;
+          UpdateModes(s);
+        endif;
+        if round % TIMER_ROUNDS = 0 & CanTime(s) then
+          StartReplay(s);
+        endif;
+        if CanSendInit(s) then
+          SendInit(s);
+        elsif CanReplay(s) then
+          SendReplay(s);
+        elsif CanSendNop(s) then
+          Push(s, Header(s, NOP_FLIT));
+        endif;
+      endfor;
+      reached := Progress();
+    endif;
+  endfor;
+  assert reached "no progress on a clean channel";
+
+  node := saved_node;
+  channel := saved_channel;
+  value_next := saved_value_next;
+  abandoned_below := saved_abandoned_below;
+  old_count := saved_old_count;
+  stale_count := saved_stale_count;
+  run_from_old := saved_run_from_old;
+  far_reset_in_run := saved_far_reset_in_run;
+  discards := saved_discards;
 endrule;
 
 -- START
@@ -670,7 +896,6 @@ begin
     ClearLink(s);
     node[s].state := state;
     node[s].vote := false;
-    node[s].window_error := false;
     channel[s].count := 0;
     undefine channel[s].flits;
     value_next[s] := 1;
@@ -678,7 +903,6 @@ begin
     old_count[s] := 0;
     stale_count[s] := 0;
   endfor;
-  calm := false;
   noisy := false;
   resets_left := 1;
   discards := 0;
@@ -701,10 +925,11 @@ endstartstate;
 
 -- PROPERTIES
 
-invariant "replay pointer inside the unacknowledged window"
+invariant "replay pointer at most a ring behind the next sequence"
   forall s: Side do
     node[s].replaying ->
-      (node[s].replay_sequence - node[s].acked - 1 + SEQUENCES) % SEQUENCES < Unacked(s)
+      ((node[s].next - node[s].replay_sequence + SEQUENCES) % SEQUENCES >= 1
+       & (node[s].next - node[s].replay_sequence + SEQUENCES) % SEQUENCES <= RING)
   endforall;
 
 invariant "valid slots are exactly the unacknowledged flits"
@@ -721,6 +946,3 @@ invariant "link state clean before RUN"
 
 invariant "one reset of end 0 is answered by one discard at end 1"
   scenario = ONE_RESET & resets_left = 0 & node[0].state = RUN -> discards = 1;
-
-liveness "payload acknowledged once the channel is quiet"
-  !calm | (node[0].state = RUN & node[1].state = RUN & Unacked(0) = 0 & Unacked(1) = 0);
