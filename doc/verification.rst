@@ -55,7 +55,9 @@ checked in every cycle.
        first cycle after each reset
    * - ``far_reset``
      - the far end resets alone and sends INIT for a long round trip: one
-       discard, then payload in order
+       discard, then payload in order; each end reset a second time within
+       one round trip of link-up (the message model's counterexample), with
+       no payload lost silently
    * - ``stress``
      - random errors, stalls and configuration traffic together
 
@@ -80,13 +82,18 @@ Results at commit 021e02c, from ``signoff run --only lock,design,bench``,
    * - mutants
      - pass: 29 of 30 over all modules, 19 of 20 in control logic
 
+In every run the bench also checks that neither end leaves the INIT exchange
+before the other has received an INIT sent after its reset. With the quiet time
+removed (``tests/cases/no_quiet_time.patch``, a sign-off fault entry) the
+``far_reset`` run fails on payload lost without a discard.
+
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
 - Mutant 7 survives: bit 14 of the monitor's window counter stuck at 0. It
   shows only with a window of more than 16,384 flits, which is too long for a
   bench run.
-- Mutant 109 survives: the receive buffer's write side keeps its halt only
+- Mutant 110 survives: the receive buffer's write side keeps its halt only
   while a halt cause is present. Every reset of legal length covers the halt
   handshake, so no port shows the difference. The rule matters only for a reset
   shorter than the specification's minimum.

@@ -3,6 +3,7 @@ package link_ref_pkg;
   import fec_ref_pkg::*;
 
   localparam int REPLAY_FLITS = 128;
+  localparam int QUIET_CYCLES = 1023;
 
   localparam int STATE_INIT_WAIT = 0;
   localparam int STATE_INIT_SEEN = 1;
@@ -35,6 +36,7 @@ package link_ref_pkg;
 
     // link state
     int state;
+    int quiet;                        // cycles left in which received flits are ignored
 
     // transmitter
     int       next_seq;
@@ -75,6 +77,7 @@ package link_ref_pkg;
     int timer_replays;
     int new_flits;
     int replayed_flits;
+    int inits_received;
 
     // protocol layer on both sides
     payload_t  tx_units[$];
@@ -112,11 +115,13 @@ package link_ref_pkg;
       timer_replays = 0;
       new_flits = 0;
       replayed_flits = 0;
+      inits_received = 0;
     endfunction
 
     // An lclk reset of this end, which keeps the units that its protocol layer has staged
     function void reset();
       state = STATE_INIT_WAIT;
+      quiet = QUIET_CYCLES;
       clear_link();
       window_flits = 0;
       window_errors = 0;
@@ -252,6 +257,12 @@ package link_ref_pkg;
       end
       if (!rx_bypass && result.any_corrected)
         corrected_flits++;
+      if (header.kind == KIND_INIT)
+        inits_received++;
+
+      // An INIT_SEEN sent to this end's earlier life may still be on its way
+      if (quiet > 0)
+        return;
 
       case (state)
         STATE_INIT_WAIT: begin
@@ -389,6 +400,8 @@ package link_ref_pkg;
     // One lclk cycle of the replay timer
     function void tick();
       cycle++;
+      if (quiet > 0)
+        quiet--;
       if (replay_countdown > 0) begin
         replay_countdown--;
         if (replay_countdown == 0)
@@ -431,9 +444,11 @@ package link_ref_pkg;
       last_data = '0;
     endfunction
 
-    // Reset of this end, silent for a while and then sending INIT
+    // Reset of this end, silent for a while and then sending INIT. The quiet
+    // time starts when the silence ends, as it does when the logic leaves reset.
     function void reset(int cycles);
       engine.reset();
+      engine.quiet += cycles;
       tx_beat = 0;
       rx_beat = 0;
       silent_cycles = cycles;

@@ -27,3 +27,9 @@ model = ["model/macros/fakeram7_256x34.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["model/macros/fakeregfile_128x64.v"]
+
+# PLANTED FAULTS
+# A block reset twice within one round trip of link-up must not lose payload silently
+[[fault]]
+patch = "tests/cases/no_quiet_time.patch"
+fails = "bench"

@@ -235,6 +235,14 @@ module chalcocite_fec_tb;
   bit     ingress_random;             // the last ingress beat came from drive_garbage
   int     dut_next_new_at_discard;
 
+  // INIT exchange across resets
+  longint far_reset_cycle;
+  longint up_sent_cycle;              // when the flit arriving at the far end left phy_tx
+  longint down_sent_cycle;            // when the flit arriving at phy_rx left the far end
+  bit     far_heard_new_init;         // the far end has received an INIT sent after lrst_n fell
+  bit     near_heard_new_init;        // the block has received an INIT sent after the far end's reset
+  bit     far_in_run;                 // the far end's last flit was NOP or PAYLOAD
+
   // Receive prediction for a block that decodes in FEC mode
   link_end    shadow;                 // the block's receiver, fed with the same flits
   bit         shadow_on;
@@ -545,6 +553,15 @@ module chalcocite_fec_tb;
     end
   endfunction
 
+  // An INIT_SEEN taken from the far end's answer to an earlier life of the block would let the
+  // block run before the far end has seen it restart
+  function automatic void check_run_entry(header_t header);
+    if ((header.kind == KIND_NOP || header.kind == KIND_PAYLOAD) && dut_state_seen != STATE_RUN &&
+        !far_heard_new_init)
+      fail($sformatf("block sent %s before the far end received an INIT sent after lrst_n",
+                     kind_name(header.kind)));
+  endfunction
+
   function automatic void watch_phy_tx();
     longint beat_cycle = cycle - 1;
     if (!lrst_n || cycle <= lrst_fall_cycle + 1) begin
@@ -569,6 +586,7 @@ module chalcocite_fec_tb;
       fail($sformatf("phy_tx_sof is %0d on transmit beat %0d", phy_tx_sof, dut_tx_beat));
     dut_tx_flit[512*dut_tx_beat +: 512] = phy_tx_data;
     if (dut_tx_beat == 0) begin
+      check_run_entry(header_t'(phy_tx_data[47:0]));
       measure_latency(header_t'(phy_tx_data[47:0]), beat_cycle);
       if (shadow_on)
         compare_shadow(header_t'(phy_tx_data[47:0]));
@@ -596,6 +614,7 @@ module chalcocite_fec_tb;
     if (sof) begin
       down_rx_flit[511:0] = data;
       down_rx_beat = 1;
+      down_sent_cycle = cycle - down.delay;
       return;
     end
     if (down_rx_beat == 0)
@@ -626,6 +645,8 @@ module chalcocite_fec_tb;
       end
       if (!result.fec_good || !lclk_live)
         return;
+      if (header.kind == KIND_INIT && down_sent_cycle > far_reset_cycle)
+        near_heard_new_init = 1;
       if (header.kind == KIND_PAYLOAD) begin
         ack_wait[int'(header.seq)] = cycle;
         last_payload_end = cycle;
@@ -668,6 +689,7 @@ module chalcocite_fec_tb;
     bit    valid_out;
     bit    sof_out;
     beat_t data_out;
+    int    inits_before;
 
     if (checks_on) begin
       check_known_lclk();
@@ -679,7 +701,12 @@ module chalcocite_fec_tb;
     // block to far end
     up.pass(checks_on && phy_tx_valid === 1'b1, phy_tx_sof === 1'b1, phy_tx_data,
             valid_out, sof_out, data_out);
+    if (valid_out && sof_out)
+      up_sent_cycle = cycle - up.delay;
+    inits_before = far.engine.inits_received;
     void'(far.take(valid_out, sof_out, data_out));
+    if (far.engine.inits_received != inits_before && up_sent_cycle > lrst_fall_cycle)
+      far_heard_new_init = 1;
     far.engine.tick();
 
     // far end to block
@@ -696,6 +723,10 @@ module chalcocite_fec_tb;
         end
       end
       far_pending_ack = (header.kind == KIND_NOP || header.kind == KIND_PAYLOAD) ? int'(header.ack) : -1;
+      if (far_pending_ack >= 0 && !far_in_run && !near_heard_new_init)
+        fail($sformatf("far end sent %s before the block received an INIT sent after the far end's reset",
+                       kind_name(header.kind)));
+      far_in_run = far_pending_ack >= 0;
     end
     if (valid && far.tx_beat == 0 && far_pending_ack >= 0)
       far_last_run_ack = far_pending_ack;
@@ -704,6 +735,7 @@ module chalcocite_fec_tb;
     phy_rx_sof <= sof_out;
     phy_rx_data <= data_out;
     watch_phy_rx(valid_out, sof_out, data_out);
+    shadow.tick();
     shadow_ack[cycle % 16] = (shadow.expected + 1023) % 1024;
     shadow_nak[cycle % 16] = shadow.nak;
 
@@ -855,6 +887,7 @@ module chalcocite_fec_tb;
   // RESET EDGES
   always @(negedge lrst_n) begin
     lrst_fall_cycle = cycle;
+    far_heard_new_init = 0;
     board_far.allow_loss();
     board_near.allow_loss();
     #0.01;
@@ -1621,9 +1654,31 @@ module chalcocite_fec_tb;
     drain("reset_both");
   endtask
 
+  // The far end resets alone and sends INIT until the block answers. Gives the count that the
+  // block's discard adds to INIT_DISCARDS, from the last ack that the far end sent before.
+  task automatic reset_far_end(string what, output int discards);
+    int far_ack = far_last_run_ack;
+    int entries_before = dut_init_seen_entries;
+    far.reset(MINIMUM_RESET_CYCLES);
+    far_reset_cycle = cycle;
+    near_heard_new_init = 0;
+    far_epoch_matches = 0;
+    far.engine.set_override(1);
+    board_near.allow_loss();
+    for (int index = 0; index < 8000 && dut_init_seen_entries == entries_before; index++)
+      @(posedge lclk);
+    if (dut_init_seen_entries == entries_before)
+      fail($sformatf("%s: block did not discard after the far end's reset", what));
+    discards = (dut_next_new_at_discard - 1 - far_ack + 2048) % 1024;
+  endtask
+
   task automatic test_far_reset();
-    int far_ack;
-    int inits_before;
+    int          expected;
+    int          added;
+    int          inits_before;
+    int          lost_before;
+    int          far_discards_before;
+    int          new_before;
     logic [31:0] discards;
     up.set_delay(150);
     down.set_delay(150);
@@ -1632,24 +1687,58 @@ module chalcocite_fec_tb;
     force_mode(1);
     traffic_to_far = 1;
     wait_cycles(800);
-    far_ack = far_last_run_ack;
     inits_before = dut_inits_sent;
-    far.reset(MINIMUM_RESET_CYCLES);
-    far_epoch_matches = 0;
-    far.engine.set_override(1);
-    board_near.allow_loss();
-    while (dut_init_seen_entries == 0 && cycle < 20000)
-      @(posedge lclk);
+    lost_before = board_far.lost;
+
+    // far end reset in RUN
+    reset_far_end("far_reset", expected);
     wait_link_up("far_reset");
     wait_cycles(800);
-    drain("far_reset");
+
+    // Far end reset in RUN, then again right after its first PAYLOAD, while the block still sends
+    // INIT_SEEN. The INIT_SEEN flits that answered its earlier life are then on their way to it.
+    reset_far_end("far_reset twice", added);
+    expected += added;
+    new_before = far.engine.new_flits;
+    for (int index = 0; index < 8000 && far.engine.new_flits == new_before; index++)
+      @(posedge lclk);
+    while (far.tx_beat != 0)
+      @(posedge lclk);
+    if (far.engine.new_flits == new_before || dut_state_seen != STATE_INIT_SEEN)
+      fail("far_reset twice: block not in INIT_SEEN when the far end sent its first PAYLOAD");
+    reset_far_end("far_reset twice", added);
+    expected += added;
+    wait_link_up("far_reset twice");
+    wait_cycles(800);
     cfg_read(REG_INIT_DISCARDS, discards);
-    if (int'(discards) != (dut_next_new_at_discard - 1 - far_ack + 2048) % 1024)
-      fail($sformatf("far_reset: INIT_DISCARDS %0d, expected %0d", discards,
-                     (dut_next_new_at_discard - 1 - far_ack + 2048) % 1024));
-    if (dut_init_seen_entries != 1 || dut_inits_sent != inits_before || far.engine.discard_events != 0)
+    if (int'(discards) != expected)
+      fail($sformatf("far_reset: INIT_DISCARDS %0d, expected %0d", discards, expected));
+    if (board_far.lost - lost_before > int'(discards))
+      fail($sformatf("far_reset: %0d units lost at the far end resets, only %0d counted in INIT_DISCARDS",
+                     board_far.lost - lost_before, discards));
+    if (dut_init_seen_entries != 3 || dut_inits_sent != inits_before || far.engine.discard_events != 0)
       fail($sformatf("far_reset: block entered INIT_SEEN %0d times and sent %0d INIT flits",
                      dut_init_seen_entries, dut_inits_sent - inits_before));
+    $display("far_reset: %0d units discarded over three far end resets, %0d lost", discards,
+             board_far.lost - lost_before);
+
+    // Block reset in RUN, then again right after its first PAYLOAD, while the far end still sends
+    // INIT_SEEN. Every unit taken after that must reach the far end.
+    far_discards_before = far.engine.discard_events;
+    pulse_resets(1, 0, MINIMUM_RESET_CYCLES, 0.23);
+    new_before = dut_new_flits;
+    for (int index = 0; index < 8000 && dut_new_flits == new_before; index++)
+      @(posedge lclk);
+    if (dut_new_flits == new_before || far.engine.state != STATE_INIT_SEEN)
+      fail("block reset twice: far end not in INIT_SEEN when the block sent its first PAYLOAD");
+    pulse_resets(1, 0, MINIMUM_RESET_CYCLES, 0.41);
+    wait_link_up("block reset twice");
+    wait_cycles(800);
+    if (far.engine.discard_events != far_discards_before + 2)
+      fail($sformatf("block reset twice: far end discarded %0d times",
+                     far.engine.discard_events - far_discards_before));
+    expect_register(REG_INIT_DISCARDS, '1, 0, "block reset twice");
+    drain("far_reset");
   endtask
 
   // Random errors, stalls and mode changes in both directions
@@ -1782,6 +1871,12 @@ module chalcocite_fec_tb;
     garbage_inputs = 0;
     ingress_random = 0;
     dut_next_new_at_discard = 0;
+    far_reset_cycle = 0;
+    up_sent_cycle = -1;
+    down_sent_cycle = -1;
+    far_heard_new_init = 0;
+    near_heard_new_init = 0;
+    far_in_run = 0;
     predict_on = 0;
     predicted_corrected = 0;
     predicted_failed = 0;

@@ -54,6 +54,13 @@ module link_model_tb;
     a_boundary = 0;
   endfunction
 
+  // Both ends start from a reset, so nothing is taken before their quiet time ends
+  function automatic void start(int delay_ab, int delay_ba, int unit_count_a, int unit_count_b);
+    build(delay_ab, delay_ba, unit_count_a, unit_count_b);
+    run(QUIET_CYCLES);
+    ack_wait.delete();
+  endfunction
+
   // One cycle of both ends, both channels and the scoreboards
   function automatic void step();
     bit    valid;
@@ -113,6 +120,14 @@ module link_model_tb;
 
   function automatic void run(int cycles);
     for (int index = 0; index < cycles; index++)
+      step();
+  endfunction
+
+  function automatic void run_until_new_flit(link_phy side, int limit);
+    int flits_before = side.engine.new_flits;
+    for (int index = 0; index < limit && side.engine.new_flits == flits_before; index++)
+      step();
+    while (side.tx_beat != 0)
       step();
   endfunction
 
@@ -232,7 +247,7 @@ module link_model_tb;
   task automatic test_clean();
     int first_cycle;
     int first_count;
-    build(3, 5, 2600, 2600);
+    start(3, 5, 2600, 2600);
     run(400);
     first_cycle = int'(cycle);
     first_count = board_ab.delivered;
@@ -252,7 +267,7 @@ module link_model_tb;
 
   task automatic test_errors();
     corruption rule;
-    build(2, 2, 1500, 1500);
+    start(2, 2, 1500, 1500);
     for (int index = 0; index < 40; index++) begin
       rule = new(MATCH_ANY, 1, 7 + index * 13);
       rule.add_byte((index * 53) % 256, 8'(index + 1));
@@ -274,7 +289,7 @@ module link_model_tb;
 
   task automatic test_replay();
     corruption rule;
-    build(2, 3, 800, 800);
+    start(2, 3, 800, 800);
     run(300);
     // a lost NAK, a replayed flit lost again, and a lost new flit
     rule = new(MATCH_SEQ, 1, 0, end_a.engine.next_seq + 3);
@@ -304,7 +319,7 @@ module link_model_tb;
 
   task automatic test_modes();
     corruption rule;
-    build(2, 2, 2000, 2000);
+    start(2, 2, 2000, 2000);
     end_a.engine.window = 16;
     end_b.engine.window = 16;
     run(400);
@@ -331,7 +346,7 @@ module link_model_tb;
   task automatic test_bypass_errors();
     corruption rule;
     int delivered_before;
-    build(2, 2, 1500, 1500);
+    start(2, 2, 1500, 1500);
     end_a.engine.window = 16;
     end_b.engine.window = 16;
     run(300);
@@ -353,7 +368,7 @@ module link_model_tb;
   endtask
 
   task automatic test_reset_a();
-    build(4, 4, 1500, 1500);
+    start(4, 4, 1500, 1500);
     run(1200);
     end_a.reset(32);
     board_ab.allow_loss();
@@ -363,7 +378,7 @@ module link_model_tb;
   endtask
 
   task automatic test_reset_b_far();
-    build(120, 120, 1200, 1200);
+    start(120, 120, 1200, 1200);
     end_a.engine.replay_timeout = 2000;
     end_b.engine.replay_timeout = 2000;
     run(1500);
@@ -374,9 +389,27 @@ module link_model_tb;
       fail($sformatf("reset B far: discards A %0d B %0d", end_a.engine.discard_events, end_b.engine.discard_events));
   endtask
 
+  // A reset again within one round trip of its link-up, while B still sends INIT_SEEN
+  task automatic test_reset_a_twice();
+    start(150, 150, 1200, 1200);
+    end_a.engine.replay_timeout = 2000;
+    end_b.engine.replay_timeout = 2000;
+    run(1500);
+    end_a.reset(32);
+    board_ab.allow_loss();
+    run_until_new_flit(end_a, 4000);
+    if (end_b.engine.state != STATE_INIT_SEEN)
+      fail("reset A twice: B not in INIT_SEEN when A sent its first PAYLOAD");
+    end_a.reset(32);
+    board_ab.allow_loss();
+    drain("reset twice", 20000);
+    if (end_b.engine.discard_events != 2 || end_a.engine.discard_events != 0)
+      fail($sformatf("reset A twice: discards A %0d B %0d", end_a.engine.discard_events, end_b.engine.discard_events));
+  endtask
+
   task automatic test_ring_full();
     int most = 0;
-    build(700, 700, 1000, 300);
+    start(700, 700, 1000, 300);
     end_a.engine.replay_timeout = 4000;
     end_b.engine.replay_timeout = 4000;
     for (int index = 0; index < 3000; index++) begin
@@ -399,6 +432,7 @@ module link_model_tb;
     test_bypass_errors();
     test_reset_a();
     test_reset_b_far();
+    test_reset_a_twice();
     test_ring_full();
     if (failures == 0)
       $display("BENCH PASS");
