@@ -301,10 +301,11 @@ Mode votes and bypass
 - The transmitter announces bypass while both votes are bypass: when the
   condition becomes true it sets ``S = next + 2`` and sends announce 1 with
   that S in every header while the condition holds; otherwise announce is 0.
-- The receiver arms on a good header with announce 1 when both votes are bypass
-  and ``(S - expected) mod 1024 < 512``, with ``expected`` as it stood before
-  that flit is accepted, and it decodes in bypass from the moment
-  ``expected = S`` while armed. A lost announcement leaves the link in FEC.
+- The receiver arms on a good header with announce 1 when both votes are
+  bypass, and while armed it decodes in bypass once
+  ``(expected - S) mod 1024 < 512``. An announcement that arrives with flit S
+  or later therefore switches at the next flit. A lost announcement leaves the
+  link in FEC.
 
 A receiver in bypass that is losing flits counts errors, votes FEC and returns
 to FEC by itself, so it never waits for a header that it cannot read.
@@ -635,3 +636,37 @@ and flit timing. The quiet time and the timer are abstracted as described,
 the timer does not fire during a replay, and payload runs one way. Loss
 together with votes and bypass was run once outside ``make model`` (8,425,974
 states, no error, 240 s).
+
+Pipeline model
+~~~~~~~~~~~~~~
+
+``model/link_pipeline.m`` follows both pipelines cycle by cycle, register for
+register, at 3-bit sequence numbers and a ring of four slots in two banks.
+Flits start at the receive port in any free cycle, so far headers arrive at
+every slot phase; verdicts take any header, and units, votes and the timer
+change freely. The pipelines share only the far registers and the T0 phase, so
+one run explores two start states: the transmit side in full with far headers
+and a free receive mode, and the receive side in full with a transmit side
+that sends NOP slots.
+
+The model checks that no cycle wants both a ring read and a ring write, that
+every beat at T0 is the beat written for its sequence, and that no
+unacknowledged slot is overwritten. A replay must start at ``acked + 1`` as
+held before the header, send in order and always end. Beat 0 at T0 must carry
+the ack and NAK registers of its cycle within three cycles of a change, and a
+new far NAK number must give a replayed beat at T0 within four, which gives 7
+and 6 cycles for the ack and 8 and 7 for a replay at the port, plus the
+boundary wait. Bypass must never follow a FEC vote, and once armed the
+receiver must decode in bypass from S on and never before. With the rules of
+this plan it passes (267,588 states, 119 s); rings of three and two slots pass
+too.
+
+It found that a receiver that armed on flit S itself, with the arming window
+judged against ``expected``, stayed in FEC until the sequence numbers wrapped
+(``tests/cases/link_pipeline_stale_arm.trace``). The arming rule of Mode votes
+and bypass is the fix. Taking every ring access one cycle before T0 was
+confirmed, including a same-bank replay right after a new flit.
+
+The pipeline model leaves out INIT, the quiet time, configuration, the
+monitor, the transmitter's own announcement, CRC and Reed-Solomon data, and
+the timer count (the timer may fire in any cycle while it runs).

@@ -1,6 +1,6 @@
 # PROTOCOL MODELS
 
-MODEL_NAMES ?= link_messages
+MODEL_NAMES ?= link_messages link_pipeline
 MODEL_BUILD ?= build/model
 MODEL_THREADS ?= 4
 MODEL_SECONDS ?= 300

@@ -187,16 +187,16 @@ module link_rx
 
   // RECEIVE MODE
   // FEC is taken a cycle after either vote shows FEC, also after a discard, which clears the far vote.
-  // Bypass is armed by an announcement that both votes allow and that lies ahead of the expected
-  // sequence, and starts when expected reaches it.
+  // Bypass is armed by an announcement that both votes allow, and starts once expected has reached S.
+  // Comparing for equality alone would miss S when the announcement comes with flit S itself.
   logic       leave_bypass;
   logic [9:0] bypass_distance;
   logic       arm;
   logic [9:0] bypass_start;
 
   assign leave_bypass    = ~local_vote | ~far_vote;
-  assign bypass_distance = flit_bypass_sequence - rx_ack_seq - 10'd1;
-  assign arm             = heard & verdict_good & run_flit & flit_announce & flit_vote & ~bypass_distance[SEQ_BITS-1];
+  assign bypass_distance = rx_ack_seq + 10'd1 - bypass_start;
+  assign arm             = heard & verdict_good & run_flit & flit_announce & flit_vote;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -204,7 +204,7 @@ module link_rx
       rx_bypass <= 1'b0;
     end else begin
       rx_armed  <= ~leave_bypass & (rx_armed | arm);
-      rx_bypass <= ~leave_bypass & (rx_bypass | (rx_armed & (rx_ack_seq + 10'd1 == bypass_start)));
+      rx_bypass <= ~leave_bypass & (rx_bypass | (rx_armed & ~bypass_distance[SEQ_BITS-1]));
     end
   end
 
