@@ -11,6 +11,7 @@ SYNTHESIZE = taskset -c $(FLOW_CPUS) gatesyn tools/synth.tcl
 
 # LAYOUT
 LAYOUT = taskset -c $(FLOW_CPUS) laypnr -threads $(FLOW_THREADS) -exit
+export FLOW_TOOL_OPTIONS := tools/layout_options.tcl
 
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real build folder
