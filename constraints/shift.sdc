@@ -9,6 +9,8 @@ set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 set_case_analysis 1 [get_ports test_mode]
 # In scan shift scan flops take SI and clock gates are held open
 set_case_analysis 1 [get_ports scan_en]
+# The functional clocks are stopped while scan_clk shifts, and they reach only the muxes' unselected inputs
+set_case_analysis 0 [get_ports {lclk fclk}]
 
 # DERATES
 set_timing_derate -early 0.95
@@ -35,3 +37,7 @@ set_input_delay {*}$scan_outside -min 0 $inputs
 set outputs [all_outputs]
 set_output_delay {*}$scan_outside -max 2000 $outputs
 set_output_delay {*}$scan_outside -min 0 $outputs
+
+# RESETS
+# lrst_n and frst_n reach only the reset synchronizers, which release the reset on scan_clk, so removal is not timed
+set_false_path -hold -from [get_ports {lrst_n frst_n}]

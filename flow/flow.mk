@@ -27,7 +27,7 @@ endef
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan power scan place timing check-floorplan check-floorplan-case flow-ci flow-early
+.PHONY: synth floorplan power scan place timing cts hold global-route route final check-floorplan check-floorplan-case flow-ci flow-early
 
 # SYNTHESIS
 synth: $(SYNTH_DIR)/$(DESIGN_TOP).v
@@ -54,6 +54,33 @@ $(FLOW_DIR)/scan.odb: $(FLOW_DIR)/power.odb flow/scan_replace.tcl
 
 $(FLOW_DIR)/placed.def $(FLOW_DIR)/placed.v &: $(FLOW_DIR)/scan.odb flow/place.tcl flow/scan_stitch.tcl
 	$(call step,$(LAYOUT) flow/place.tcl,$(FLOW_DIR)/place.log)
+
+# CLOCK TREE, HOLD AND ROUTING
+cts: $(FLOW_DIR)/cts.def
+hold: $(FLOW_DIR)/hold.def
+global-route: $(FLOW_DIR)/global_route.def
+route: $(FLOW_DIR)/routed.def
+final: $(FLOW_DIR)/final.gds
+
+$(FLOW_DIR)/cts.odb $(FLOW_DIR)/cts.def &: $(FLOW_DIR)/placed.def flow/cts.tcl tools/layout_options.tcl
+	$(call step,$(LAYOUT) flow/cts.tcl,$(FLOW_DIR)/cts.log)
+
+$(FLOW_DIR)/hold.odb $(FLOW_DIR)/hold.def &: $(FLOW_DIR)/cts.def flow/hold.tcl flow/corners.tcl constraints/shift.sdc
+	$(call step,FLOW_MODE=func $(LAYOUT) flow/hold.tcl,$(FLOW_DIR)/hold_func.log)
+	$(call step,FLOW_MODE=shift $(LAYOUT) flow/hold.tcl,$(FLOW_DIR)/hold_shift.log)
+
+$(FLOW_DIR)/global_route.odb $(FLOW_DIR)/global_route.def &: $(FLOW_DIR)/hold.def flow/global_route.tcl
+	$(call step,$(LAYOUT) flow/global_route.tcl,$(FLOW_DIR)/global_route.log)
+
+$(FLOW_DIR)/routed.odb $(FLOW_DIR)/routed.def &: $(FLOW_DIR)/global_route.def flow/route.tcl
+	$(call step,$(LAYOUT) flow/route.tcl,$(FLOW_DIR)/route.log)
+
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(FLOW_DIR)/routed.def flow/final.tcl
+	$(call step,$(LAYOUT) flow/final.tcl,$(FLOW_DIR)/final.log)
+
+# The macros have no layout in the platform, so their cells stay empty in the GDS
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/merge_gds.py
+	$(call step,klayout -zz -rd def_file=$< -rd gds_file=$@ -rd empty='fake.*' -r flow/merge_gds.py,$(FLOW_DIR)/merge_gds.log)
 
 timing: $(FLOW_DIR)/placed_timing.rpt
 
@@ -83,8 +110,43 @@ flow-early: $(FLOW_DIR)/placed.def
 
 # PICTURE
 # The picture is drawn without a window, so the offscreen Qt platform is named
-.PHONY: picture
+.PHONY: picture picture-final
 picture: $(FLOW_DIR)/placed.png
+picture-final: $(FLOW_DIR)/final.png
+
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def flow/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(FLOW_DIR)/picture_final.log 2>&1
 
 $(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.def flow/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+
+# OWN LAYOUT CHECKS
+# Hold-buffer share, SLVT share and the skew schedule on the final layout
+.PHONY: check-layout check-layout-cases
+check-layout: $(FLOW_DIR)/final.def
+	python3 scripts/hold_share.py $(FLOW_DIR)/final.def
+	python3 scripts/slvt_share.py $(FLOW_DIR)/final.def
+	$(call step,$(LAYOUT) scripts/check_skew.tcl,$(FLOW_DIR)/check_skew.log)
+	@grep -h "^check_skew" $(FLOW_DIR)/check_skew.log
+
+# Each check must fail, and not crash, on its own bad input
+check-layout-cases: $(FLOW_DIR)/final.def
+	@python3 scripts/hold_share.py tests/cases/hold_share_heavy.def; test $$? -eq 1
+	@python3 scripts/slvt_share.py tests/cases/slvt_share_heavy.def; test $$? -eq 1
+	@if SKEW_SCHEDULE=tests/cases/skew_schedule_unbuilt_offset.tsv $(LAYOUT) scripts/check_skew.tcl > $(FLOW_DIR)/check_skew_case.log 2>&1; then \
+	  echo "check_skew passed a schedule that the layout does not have"; exit 1; \
+	fi
+	@grep -h "FAIL" $(FLOW_DIR)/check_skew_case.log
+
+# SIGN-OFF
+# Everything is built again from the sources, then the sign-off command and the own checks run. The own
+# checks run even where the sign-off command fails, and make fails if either did.
+SIGNOFF_JOBS ?= 4
+.PHONY: signoff
+signoff:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory final
+	status=0; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-layout check-layout-cases || status=1; \
+	exit $$status

@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/libraries.tcl
 source flow/constraints.tcl
+source flow/ports.tcl
 
 read_db $results_dir/scan.odb
 read_constraints $func_sdc
@@ -22,6 +23,9 @@ estimate_parasitics -placement
 
 # REPAIR
 buffer_ports
+puts "place: [place_port_buffers [ord::get_db_block]] port buffers moved beside their pins"
+detailed_placement
+estimate_parasitics -placement
 repair_design
 
 # DETAILED PLACEMENT

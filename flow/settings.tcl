@@ -68,3 +68,30 @@ set utilization_limit 0.70                     ;# cells, taps and macros over th
 set port_register_reach 40.0                   ;# longest distance from a port register to its pin
 set top_signal_layer M7
 set supply_pin_layer M9
+
+# CLOCK TREE
+set clock_layer M5                             ;# tree wires are estimated on the layer they are routed on
+set clock_flavor SLVT                          ;# tree buffers only, to keep lclk insertion near 350 ps
+set clock_root_buffer BUFx24_ASAP7_75t_SL
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set clock_tree_options {}                      ;# the tool layer may add its own
+set sram_clock_pins {clk wclk rclk}
+set sram_clock_buffer BUFx12f_ASAP7_75t_SL
+set clock_gate_cluster 24                     ;# registers behind one copy of a clock gate
+set clock_gate_copy ICGx4_ASAP7_75t_L
+
+# REPAIR
+set setup_margin 5.0
+set hold_margin 5.0
+set slew_margin 20                              ;# percent of the slew limit kept in hand for routing
+set hold_slew_margin 35                        ;# behind the weak delay cells
+set hold_delay_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}
+
+# ROUTING
+set routing_adjustment 0.25                    ;# share of each layer's tracks kept back in global routing
+set filler_cells [concat {*}[lmap tag {R L SL} {list FILLER_ASAP7_75t_$tag FILLERxp5_ASAP7_75t_$tag}]]
+
+# TOOL OPTIONS
+if {[info exists ::env(FLOW_TOOL_OPTIONS)] && $::env(FLOW_TOOL_OPTIONS) ne ""} {
+  source $::env(FLOW_TOOL_OPTIONS)
+}

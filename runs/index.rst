@@ -42,3 +42,58 @@ rest on the typical-only macro views and are estimates.
      - not routed
      - 12,023
      - placement.rst
+   * - C1
+     - 1bb2538
+     - clock tree (trial)
+     - -101.1
+     - 
+     - -579.9
+     - not run
+     - not routed
+     - not routed
+     - 12,086
+     - clock_tree.rst
+   * - H1
+     - 1bb2538
+     - hold repair
+     - +18.4
+     - 
+     - 0
+     - fails: 16.7% hold buffers
+     - not routed
+     - not routed
+     - 14,682
+     - hold_repair.rst
+   * - G1
+     - 1bb2538
+     - global route
+     - -436.0
+     - 
+     - 
+     - +25.4 ps
+     - 2,536 tracks
+     - not routed
+     - 13,831
+     - routing.rst
+   * - R1
+     - 1bb2538+
+     - detailed route
+     - +3.6
+     - +3.6
+     - 0
+     - +34.5 ps SS, +7.6 ps FF
+     - 779 tracks
+     - 1,705
+     - 13,634
+     - routing.rst
+   * - R2
+     - 1bb2538+
+     - GDS
+     - +45.3
+     - +45.3
+     - 0
+     - +23.8 ps SS, 7.6% hold buffers
+     - 565 tracks
+     - 0
+     - 13,224
+     - routing.rst

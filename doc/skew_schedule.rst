@@ -1,0 +1,115 @@
+Chalcocite-FEC skew schedule
+============================
+
+Both functional clocks are built as balanced trees. The schedule in this
+layout holds no intentional offset: every register of lclk and every register
+of fclk is clocked at its tree's mean arrival, within the skew that the tree
+leaves. The offsets that the plan named were measured against the placed and
+routed paths and dropped, for the reasons below. The schedule itself is the
+file ``flow/skew_schedule.tsv``, which ``scripts/check_skew.tcl`` compares with
+the routed arrivals at the slow corner.
+
+Clock trees
+-----------
+
+Each clock mux of ``clock_reset`` (an OA222 cell after synthesis) is the root
+of its tree. Placement had pulled both muxes to the west test pins through
+``scan_clk``, which is a constant in functional mode, so the tree stage moves
+each mux to the middle of its loads before the tree is built. The wire from
+the clock pin to the mux is buffered by the tree builder, and the ``scan_clk``
+wire to both muxes by the shift-mode hold stage.
+
+- Tree buffers are SLVT (``BUFx24`` at the root, ``BUFx12f`` and ``BUFx16f``
+  below). Clock wires are estimated on M5, where the tree is routed.
+- Each clock gate with more than 24 registers is copied, one copy for each
+  cluster of 24 registers, with the same enable and test enable. A single gate
+  for 512 registers spread along a port band needed a deep tree of its own
+  behind it, and the rest of the tree was padded to match it (lclk arrivals
+  up to 640 ps in the first trial).
+- The SRAM clock pins are taken off their nets before the tree is built, so
+  that the tree builder does not give the macros a tree of their own. Each pin
+  then gets a buffer beside the macro, fed from the net that drives the
+  nearest leaf buffer, so that the macro is clocked ungated at the depth of
+  the registers around it.
+- The port register bands of placement are regions, and the legalizer keeps
+  every cell that is not in a region's group out of it. The bands are dropped
+  before the tree, once the port registers have their places, or tree
+  buffers and clock gate copies in the north band were pushed far along it.
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - target
+     - how it is measured
+   * - lclk insertion
+     - at most 350 ps
+     - mean arrival over the lclk registers, from the ``lclk`` pin
+   * - lclk skew outside the offsets
+     - at most 80 ps
+     - largest minus smallest arrival over the lclk registers
+   * - each scheduled offset
+     - within 15 ps of its target
+     - arrival minus the clock's mean arrival, for every register it names
+
+Arrivals are taken at the slow corner on extracted wires, as the midpoint of
+the early and late arrival, which takes the 5% derates off. Clock gates and
+SRAM clock pins are not registers for these figures, as in the port budgets.
+
+Planned offsets
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - planned
+     - path it was to serve
+     - decision
+   * - fclk output port registers (``u_ha_pipe.out_data``,
+       ``u_fab_egress.fab_rx_*``)
+     - 80 to 100 ps early
+     - register to ``ha_out_data`` and ``fab_rx_*`` with 500 and 455 ps
+       outside the block
+     - not built, see below
+   * - replay ring SRAM clock pins
+     - early, only if needed
+     - ring read data to the T0 registers of ``tx_pipe``
+     - not built: 245 ps of setup slack at the slow corner
+
+The port budgets count from the mean clock arrival of the registers, as the
+constraints state them with ``at_mean_arrival``. The fclk insertion therefore
+falls out of the output budget, and the path to an output port holds only
+clock to output, the output buffer and the pin wire. On the routed layout
+with no offset, ``ha_out_data`` has 158 ps and ``fab_rx_*`` 133 ps of setup
+slack at the slow corner. An early offset would instead have cost each of the
+1,090 output paths hold time against the same reference at the fast corner,
+where the output hold budget is 0, and it would have taken 80 to 100 ps from
+the pass-through path from ``first_stage`` to ``out_data``, which crosses the
+block from west to east. The sign-off clocks check holds port registers to
+5% of the period or 30 ps of the mean unless an offset is listed, so no
+``[[timing.offset]]`` entry is needed.
+
+Further offsets
+---------------
+
+No placed or routed path called for one. After routing the worst setup slack
+at the slow corner is +64.8 ps on lclk (a ``pl_tx_data`` input to its port
+register) and +109.4 ps on fclk (a ``ha_in_data`` input), so no register
+borrows time from its neighbour. A future offset is added as a line of
+``flow/skew_schedule.tsv`` (clock, register pattern, offset in ps, reason),
+built with ``insert_buffer -load_pins`` on its leaf nets after the tree, and
+listed under ``[[timing.offset]]`` when it moves a port register.
+
+Check
+-----
+
+``make check-layout`` runs ``scripts/check_skew.tcl`` on the final layout.
+It fails on any offset more than 15 ps from its target, on lclk skew over
+80 ps and on lclk insertion over 350 ps, and on a schedule line that names no
+register. ``make check-layout-cases`` runs it on
+``tests/cases/skew_schedule_unbuilt_offset.tsv``, which asks for the planned
+early offset on ``out_data``, and requires it to fail.

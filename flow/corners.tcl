@@ -1,0 +1,21 @@
+# SLOW AND FAST CORNER LIBERTY
+# Hold is repaired at both corners in one session. The SRAM views have one typical condition, which serves both.
+define_corners slow fast
+foreach {corner condition} {slow SS fast FF} {
+  foreach flavor $threshold_flavors {
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${flavor}_${condition}_nldm_220122.lib.gz
+    foreach group {SIMPLE AO OA} {
+      read_liberty -corner $corner $lib_dir/asap7sc7p5t_${group}_${flavor}_${condition}_nldm_211120.lib.gz
+    }
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_SEQ_${flavor}_${condition}_nldm_220123.lib
+  }
+  if {$clock_flavor ni $threshold_flavors} {
+    read_liberty -corner $corner $lib_dir/asap7sc7p5t_INVBUF_${clock_flavor}_${condition}_nldm_220122.lib.gz
+  }
+  foreach macro [list $ring_master $rx_buffer_master $error_log_master] {
+    read_liberty -corner $corner $lib_dir/$macro.lib
+  }
+}
+if {$clock_flavor ni $threshold_flavors} {
+  set_dont_use [get_lib_cells *_ASAP7_75t_[dict get {RVT R LVT L SLVT SL} $clock_flavor]]
+}

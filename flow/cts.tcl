@@ -1,0 +1,276 @@
+source flow/settings.tcl
+source flow/libraries.tcl
+source flow/constraints.tcl
+
+read_db $results_dir/placed.odb
+read_constraints $func_sdc
+source $platform_dir/setRC.tcl
+set_routing_layers -signal $signal_layers
+set_dont_use {FAx1* *x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* ICG* DHL* DLL*}
+unset_dont_use [get_lib_cells [concat $clock_root_buffer $clock_buffers]]
+set_wire_rc -clock -layer $clock_layer
+estimate_parasitics -placement
+
+set block [ord::get_db_block]
+proc pin_center {iterm} {
+  set box [$iterm getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# SRAM CLOCK PINS
+# The SRAM clock pins leave their nets before the tree is built, so that the tree builder does not give
+# the macros a tree of their own, and they are hung on the register tree afterwards
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach pin $sram_clock_pins {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lappend sram_clocks [list $iterm [$iterm getNet]]
+    $iterm disconnect
+  }
+}
+puts "cts: [llength $sram_clocks] SRAM clock pins taken off their nets"
+
+# PORT REGISTER BANDS
+# The legalizer keeps every cell out of a region whose group it is not in. The port registers have their
+# places by now, so the bands are dropped, and the tree, the clock gate copies and the repairs can use the rows
+# beside the pins.
+foreach group [$block getGroups] {
+  foreach inst [$group getInsts] {
+    $group removeInst $inst
+  }
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
+# CLOCK ROOTS
+# The clock muxes were pulled to the west test pins by scan_clk, which is idle in functional mode. Each is
+# moved to the middle of its registers, where the tree starts, and the wire from the clock pin is buffered.
+foreach port {lclk fclk} {
+  foreach load [[[$block findBTerm $port] getNet] getITerms] {
+    set mux [$load getInst]
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach output [$mux getITerms] {
+      if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+        continue
+      }
+      foreach sink [[$output getNet] getITerms] {
+        if {[$sink isInputSignal]} {
+          lassign [[$sink getInst] getLocation] x y
+          incr sum_x $x
+          incr sum_y $y
+          incr count
+        }
+      }
+    }
+    $mux setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    $mux setPlacementStatus PLACED
+    puts "cts: [$mux getName] of $port moved to the middle of its $count loads"
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+
+# PORT BUFFERS
+# Every port keeps its buffer, as sign-off asks, so the buffers and the nets from the pins are left untouched
+# by the repairs, which would otherwise put hold cells on the port nets and then take the buffers out
+set port_buffers 0
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {[string match BUF* [[$inst getMaster] getName]]} {
+    $net setDoNotTouch 1
+    $inst setDoNotTouch 1
+    incr port_buffers
+  }
+}
+puts "cts: $port_buffers port buffers kept"
+
+# CLOCK GATE COPIES
+# A gate whose registers spread over the die would need a deep tree of its own behind it, and the rest of the
+# tree would be padded to match. Each gate is copied once for every cluster of its registers, and each copy
+# stands in the middle of its cluster with the same enable and test enable.
+proc register_clusters {sinks size} {
+  set count [expr {int(ceil(double([llength $sinks]) / $size))}]
+  set columns [expr {int(ceil(sqrt($count)))}]
+  set by_x [lsort -integer -index 1 $sinks]
+  set per_column [expr {int(ceil(double([llength $by_x]) / $columns))}]
+  set clusters {}
+  for {set first 0} {$first < [llength $by_x]} {incr first $per_column} {
+    set column [lsort -integer -index 2 [lrange $by_x $first [expr {$first + $per_column - 1}]]]
+    for {set start 0} {$start < [llength $column]} {incr start $size} {
+      lappend clusters [lrange $column $start [expr {$start + $size - 1}]]
+    }
+  }
+  return $clusters
+}
+set db [ord::get_db]
+set gate_master [$db findMaster $clock_gate_copy]
+set copies 0
+foreach gate [$block getInsts] {
+  if {![string match ICG* [[$gate getMaster] getName]]} {
+    continue
+  }
+  set gated_net [[$gate findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$gated_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [pin_center $iterm] x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {[llength $sinks] <= $clock_gate_cluster} {
+    continue
+  }
+  set clusters [register_clusters $sinks $clock_gate_cluster]
+  foreach cluster [lrange $clusters 1 end] index [lsearch -all [lrange $clusters 1 end] *] {
+    set name "[$gate getName]_copy[expr {$index + 1}]"
+    set copy [odb::dbInst_create $block $gate_master $name]
+    foreach pin {CLK ENA SE} {
+      [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+    }
+    set net [odb::dbNet_create $block "${name}_gclk"]
+    [$copy findITerm GCLK] connect $net
+    set sum_x 0
+    set sum_y 0
+    foreach sink $cluster {
+      lassign $sink iterm x y
+      $iterm disconnect
+      $iterm connect $net
+      incr sum_x $x
+      incr sum_y $y
+    }
+    $copy setLocation [expr {$sum_x / [llength $cluster]}] [expr {$sum_y / [llength $cluster]}]
+    $copy setPlacementStatus PLACED
+    incr copies
+  }
+  set sum_x 0
+  set sum_y 0
+  foreach sink [lindex $clusters 0] {
+    incr sum_x [lindex $sink 1]
+    incr sum_y [lindex $sink 2]
+  }
+  $gate swapMaster $gate_master
+  $gate setLocation [expr {$sum_x / [llength [lindex $clusters 0]]}] [expr {$sum_y / [llength [lindex $clusters 0]]}]
+  $gate setPlacementStatus PLACED
+}
+puts "cts: $copies clock gate copies"
+detailed_placement
+estimate_parasitics -placement
+
+# CONSTANT NETS
+# test_mode, scan_clk and scan_en are constants in functional mode, so repairs leave their nets alone. With the
+# muxes moved and the clock gates copied, their nets are long or heavily loaded, so they are repaired here with
+# the case analysis lifted for the call.
+unset_case_analysis [get_ports {test_mode scan_clk scan_en}]
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin
+set_case_analysis 0 [get_ports {test_mode scan_clk scan_en}]
+estimate_parasitics -placement
+
+# TREES
+clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
+
+# SRAM CLOCK PINS BACK ON THE TREE
+# Each pin gets a buffer of its own beside the macro, fed from the net that drives the leaf buffer nearest to
+# the pin, so that the macro is clocked ungated, at the depth of the registers around it, without loading a leaf
+proc leaf_buffers {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending]} {
+    set pending [lassign $pending current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set out [[$inst findITerm Y] getNet]
+      if {$out eq "NULL"} {
+        continue
+      }
+      lappend pending $out
+      foreach sink [$out getITerms] {
+        if {[$sink isClocked] && [regexp {^SDF|^DFF} [[[$sink getInst] getMaster] getName]]} {
+          lappend leaves $inst
+          break
+        }
+      }
+    }
+  }
+  return $leaves
+}
+set leaves_of {}
+set sram_buffer_master [$db findMaster $sram_clock_buffer]
+foreach item $sram_clocks {
+  lassign $item iterm net
+  if {![dict exists $leaves_of [$net getName]]} {
+    dict set leaves_of [$net getName] [leaf_buffers $net]
+  }
+  lassign [pin_center $iterm] pin_x pin_y
+  set best ""
+  set best_distance inf
+  foreach leaf [dict get $leaves_of [$net getName]] {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    error "cts: no leaf buffer of [$net getName] for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  set macro [$iterm getInst]
+  set name "clkbuf_sram_[regsub -all {[^A-Za-z0-9]+} [$macro getName]_[[$iterm getMTerm] getName] _]"
+  set buffer [odb::dbInst_create $block $sram_buffer_master $name]
+  [$buffer findITerm A] connect [[$best findITerm A] getNet]
+  set clock_net [odb::dbNet_create $block "${name}_net"]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm Y] connect $clock_net
+  $iterm connect $clock_net
+  # Placed at the end of the macro nearest the pin, since the channel beside the pins holds no cells
+  set box [$macro getBBox]
+  set x [expr {min(max($pin_x, [$box xMin]), [$box xMax])}]
+  set y [expr {$pin_y - [$box yMin] < [$box yMax] - $pin_y ? [$box yMin] - 1000 : [$box yMax] + 1000}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  puts [format "cts: %s/%s buffered from the input of %s, %.1f um away" [$macro getName] \
+    [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+}
+detailed_placement
+
+# CONSTRAINTS AFTER THE TREE
+# Port budgets now count from the mean arrival of the built tree
+set ::clock_tree_built 1
+read_constraints $func_sdc
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_clock_skew -digits 1
+
+# SETUP REPAIR
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max -digits 1
+report_tns -digits 1
+
+global_connect
+write_db $results_dir/cts.odb
+write_def $results_dir/cts.def

@@ -1,0 +1,28 @@
+source flow/settings.tcl
+source flow/corners.tcl
+source flow/constraints.tcl
+
+# The ECO stage, where there is one, stands between routing and fill
+set from [expr {[info exists ::env(FLOW_FINAL_FROM)] ? $::env(FLOW_FINAL_FROM) : "routed"}]
+read_db $results_dir/$from.odb
+set ::clock_tree_built 1
+read_constraints $func_sdc
+set_propagated_clock [all_clocks]
+source $platform_dir/setRC.tcl
+
+# FILL
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+
+write_db $results_dir/final.odb
+write_def $results_dir/final.def
+write_verilog -remove_cells $filler_cells $results_dir/final.v
+
+# TIMING ON EXTRACTED WIRES
+# A quick look at both corners; the sign-off command extracts and times the layout again
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+foreach corner {slow fast} {
+  puts "final: $corner setup [format %.1f [worst_slack -max -corner $corner]] tns [format %.1f [total_negative_slack -max -corner $corner]] hold [format %.1f [worst_slack -min -corner $corner]]"
+}
+write_spef $results_dir/final.spef
