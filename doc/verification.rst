@@ -43,7 +43,9 @@ checked in every cycle.
        outside the window
    * - ``modes``
      - monitor and override both ways in mid-traffic, bypass with one
-       correctable error in every flit
+       correctable error in every flit, a bypass announcement first seen in
+       flit S itself (the pipeline model's counterexample), the announced S in
+       every transmitted header
    * - ``config``
      - ring full, log reads during an error burst, bubbles and configuration
        beats between units, a first beat withdrawn for a configuration beat
@@ -85,7 +87,10 @@ Results at commit 021e02c, from ``signoff run --only lock,design,bench``,
 In every run the bench also checks that neither end leaves the INIT exchange
 before the other has received an INIT sent after its reset. With the quiet time
 removed (``tests/cases/no_quiet_time.patch``, a sign-off fault entry) the
-``far_reset`` run fails on payload lost without a discard.
+``far_reset`` run fails on payload lost without a discard. With the old bypass
+switch (``tests/cases/bypass_switch_on_equal.patch``, also a fault entry) the
+``modes`` run fails: the block stays armed in FEC and corrects a flit that it
+must NAK in bypass.
 
 Known weaknesses
 ~~~~~~~~~~~~~~~~
@@ -101,3 +106,9 @@ Known weaknesses
   the channel delay.
 - Bytes 250 to 255 of a flit at the fabric egress are not compared.
 - Whether ``REPLAYS`` counts a NAK with nothing unacknowledged is not tested.
+- A receiver that switches to bypass as soon as it is armed, before S, is not
+  caught: ``modes``, ``latency``, ``workload`` and ``stress`` all pass with
+  that change made by hand. A case with a correctable error in flit S - 1 that
+  must be corrected and one in S + 1 that must be NAKed would catch it.
+- The bench accepts an announced S of next + 3 as well as next + 2 when the
+  announcement starts in the slot that takes the next new flit.

@@ -305,8 +305,7 @@ package link_ref_pkg;
 
       // arming for bypass
       update_mode();
-      if (header.announce && local_vote() == VOTE_BYPASS && far_vote == VOTE_BYPASS &&
-          ((int'(header.bypass_seq) - expected + 1024) % 1024) < 512) begin
+      if (header.announce && local_vote() == VOTE_BYPASS && far_vote == VOTE_BYPASS) begin
         armed = 1;
         armed_seq = header.bypass_seq;
       end
@@ -332,7 +331,8 @@ package link_ref_pkg;
         end
       end
 
-      if (armed && expected == armed_seq) begin
+      // An announcement carried by flit S itself, or a later one, switches at the next flit
+      if (armed && ((expected - armed_seq + 1024) % 1024) < 512) begin
         rx_bypass = 1;
         armed = 0;
       end

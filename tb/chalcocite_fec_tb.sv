@@ -215,6 +215,8 @@ module chalcocite_fec_tb;
   int     dut_init_seen_entries;
   int     dut_inits_sent;
   bit     far_epoch_matches;          // the block's ack refers to the far end's current numbering
+  bit     dut_announcing;             // the last RUN header sent announced bypass
+  int     dut_announce_seq;
 
   int     down_rx_beat;
   flit_t  down_rx_flit;
@@ -451,6 +453,7 @@ module chalcocite_fec_tb;
         dut_nak_seen = 0;
         dut_in_replay = 0;
         dut_new_may_skip = 1;
+        dut_announcing = 0;
       end
       KIND_INIT_SEEN: begin
         if (dut_state_seen == STATE_RUN) begin
@@ -464,6 +467,7 @@ module chalcocite_fec_tb;
         dut_nak_seen = 0;
         dut_in_replay = 0;
         dut_new_may_skip = 1;
+        dut_announcing = 0;
       end
       default: begin
         if (dut_state_seen != STATE_RUN)
@@ -472,6 +476,7 @@ module chalcocite_fec_tb;
         dut_nak_events_seen += (int'(header.nak) - dut_nak_seen + 16) % 16;
         dut_nak_seen = header.nak;
         dut_ack_seen = header.ack;
+        check_announcement(header);
         if (far.engine.state == STATE_RUN && far_epoch_matches &&
             ((far.engine.next_seq - 1 - int'(header.ack) + 2048) % 1024) >= 512)
           fail($sformatf("transmitted ack %0d is ahead of the far end's last sequence %0d",
@@ -482,6 +487,21 @@ module chalcocite_fec_tb;
           dut_in_replay = 0;
       end
     endcase
+  endfunction
+
+  // A new announcement names the flit two after the next new one, or three when this slot already
+  // took the next new one, and S stays as it is while the announcement runs
+  function automatic void check_announcement(header_t header);
+    int  ahead = (int'(header.bypass_seq) - dut_next_new + 1024) % 1024;
+    bit  new_flit = header.kind == KIND_PAYLOAD && int'(header.seq) == dut_next_new;
+    bit  fresh = ahead == 2 || (ahead == 3 && new_flit);
+    if (!header.announce && header.bypass_seq != 0)
+      fail($sformatf("transmitted bypass_sequence %0d without announce", header.bypass_seq));
+    if (header.announce && !(dut_announcing && int'(header.bypass_seq) == dut_announce_seq) && !fresh)
+      fail($sformatf("transmitted announcement of bypass from %0d with the next new flit %0d",
+                     header.bypass_seq, dut_next_new));
+    dut_announcing = header.announce;
+    dut_announce_seq = header.bypass_seq;
   endfunction
 
   function automatic void dut_payload_flit(header_t header, flit_t flit);
@@ -1356,6 +1376,90 @@ module chalcocite_fec_tb;
     check_counters("replay");
   endtask
 
+  // The far end announces bypass from S while the block still votes FEC, and the block's vote
+  // returns to bypass only between flits S-1 and S, so flit S carries the first announcement that
+  // the block can arm on. The block's flits are cut on the way to the far end meanwhile, so the far
+  // end keeps its last bypass vote as it would over a long round trip.
+  task automatic bypass_announced_in_flit_s();
+    corruption   cut;
+    int          bypass_start;
+    longint      sent;
+    logic [31:0] status;
+    logic [31:0] failed_before;
+    logic [31:0] corrected_before;
+    int          naks_before;
+
+    // block votes bypass, far end votes FEC
+    traffic_to_far = 0;
+    cfg_write(REG_MODE_CTRL, 2);
+    far.engine.set_override(1);
+    wait_both_receivers(0, 400, "modes flit S set-up");
+    for (int index = 0; index < 2000; index++) begin
+      if (board_far.pending() == 0 && far.engine.far_vote == VOTE_BYPASS)
+        break;
+      @(posedge lclk);
+    end
+    if (far.engine.far_vote != VOTE_BYPASS)
+      fail("modes flit S: far end never saw the block's bypass vote");
+
+    // block votes FEC unheard
+    cut = new(MATCH_ANY, -1);
+    cut.cut = 1;
+    up.add(cut);
+    cfg_write(REG_MODE_CTRL, 1);
+    expect_register(REG_STATUS, 32'h3C, 32'h00, "modes flit S block votes FEC");
+
+    // far end announces S
+    far.engine.set_override(2);
+    for (int index = 0; index < 16 && !far.engine.announcing; index++)
+      @(posedge lclk);
+    if (!far.engine.announcing)
+      fail("modes flit S: far end did not announce bypass");
+    bypass_start = far.engine.announce_seq;
+
+    // flit S held back until the block votes bypass again
+    for (int index = 0; index < 32 && far.engine.next_seq != bypass_start; index++)
+      @(posedge lclk);
+    if (far.engine.next_seq != bypass_start)
+      fail($sformatf("modes flit S: far end did not send flit %0d", (bypass_start + 1023) % 1024));
+    far.hold_cycles = 64;
+    wait_cycles(16);
+    cfg_write(REG_MODE_CTRL, 2);
+    expect_register(REG_STATUS, 32'h3C, 32'h18, "modes flit S both votes bypass, not armed");
+    if (far.engine.next_seq != bypass_start)
+      fail("modes flit S: flit S left the far end before the block voted bypass");
+
+    // bypass within a few flits of S
+    for (int index = 0; index < 200 && far.engine.next_seq == bypass_start; index++)
+      @(posedge lclk);
+    sent = cycle;
+    do
+      cfg_read(REG_STATUS, status);
+    while (!status[2] && cycle < sent + 32);
+    if (!status[2])
+      fail($sformatf("modes flit S: announcement in flit %0d itself left the block in FEC", bypass_start));
+    else
+      $display("modes: bypass announced in flit %0d itself, STATUS shows bypass %0d cycles after it was sent",
+               bypass_start, cycle - sent);
+    cut.count = 0;
+
+    // a correctable error now fails and is NAKed
+    cfg_read(REG_FAILED_FLITS, failed_before);
+    cfg_read(REG_CORRECTED_FLITS, corrected_before);
+    naks_before = dut_nak_events_seen;
+    down.add(correctable(MATCH_NEW, 100, 8'h01));
+    wait_rules(down, 200, "modes flit S error");
+    wait_cycles(40);
+    expect_register(REG_FAILED_FLITS, '1, failed_before + 1, "modes flit S error in bypass");
+    expect_register(REG_CORRECTED_FLITS, '1, corrected_before, "modes flit S error in bypass");
+    if (dut_nak_events_seen == naks_before)
+      fail("modes flit S: flit with a correctable error was not NAKed in bypass");
+    expect_register(REG_STATUS, 32'h04, 32'h04, "modes flit S stays in bypass");
+
+    cfg_write(REG_MODE_CTRL, 3);
+    far.engine.set_override(0);
+  endtask
+
   task automatic test_modes();
     int delivered_before;
     corruption every_near;
@@ -1410,6 +1514,7 @@ module chalcocite_fec_tb;
     every_near.count = 0;
     every_far.count = 0;
     wait_both_receivers(1, 3000, "modes clean again");
+    bypass_announced_in_flit_s();
     drain("modes");
   endtask
 
@@ -1856,6 +1961,8 @@ module chalcocite_fec_tb;
     dut_init_seen_entries = 0;
     dut_inits_sent = 0;
     far_epoch_matches = 0;
+    dut_announcing = 0;
+    dut_announce_seq = 0;
     down_rx_beat = 0;
     down_rx_flit = '0;
     down_last_nak = 0;
