@@ -30,7 +30,13 @@ source /opt/signoff/sdc.tcl
 # The test controller drives and samples every pin on scan_clk, with 20% of the period outside the block
 set scan_outside [at_mean_arrival scan_clk]
 
-set inputs [all_inputs -no_clocks]
+# The resets are left out here and bounded below
+set inputs {}
+foreach port [all_inputs -no_clocks] {
+  if {[get_name $port] ni {lrst_n frst_n}} {
+    lappend inputs $port
+  }
+}
 set_input_delay {*}$scan_outside -max 2000 $inputs
 set_input_delay {*}$scan_outside -min 0 $inputs
 
@@ -39,5 +45,7 @@ set_output_delay {*}$scan_outside -max 2000 $outputs
 set_output_delay {*}$scan_outside -min 0 $outputs
 
 # RESETS
-# lrst_n and frst_n reach only the reset synchronizers, which release the reset on scan_clk, so removal is not timed
+# lrst_n and frst_n are asynchronous at the pins and reach only reset synchronizers, so their wire is bounded instead of timed to scan_clk
+set_max_delay 500 -ignore_clock_latency -from [get_ports {lrst_n frst_n}]
+# Removal is covered by the synchronizers, which release the reset on scan_clk
 set_false_path -hold -from [get_ports {lrst_n frst_n}]

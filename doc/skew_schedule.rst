@@ -78,13 +78,13 @@ Planned offsets
    * - replay ring SRAM clock pins
      - early, only if needed
      - ring read data to the T0 registers of ``tx_pipe``
-     - not built: 245 ps of setup slack at the slow corner
+     - not built: 231 ps of setup slack at the slow corner
 
 The port budgets count from the mean clock arrival of the registers, as the
 constraints state them with ``at_mean_arrival``. The fclk insertion therefore
 falls out of the output budget, and the path to an output port holds only
 clock to output, the output buffer and the pin wire. On the routed layout
-with no offset, ``ha_out_data`` has 158 ps and ``fab_rx_*`` 133 ps of setup
+with no offset, ``ha_out_data`` has 74 ps and ``fab_rx_*`` 124 ps of setup
 slack at the slow corner. An early offset would instead have cost each of the
 1,090 output paths hold time against the same reference at the fast corner,
 where the output hold budget is 0, and it would have taken 80 to 100 ps from
@@ -97,12 +97,24 @@ Further offsets
 ---------------
 
 No placed or routed path called for one. After routing the worst setup slack
-at the slow corner is +64.8 ps on lclk (a ``pl_tx_data`` input to its port
-register) and +109.4 ps on fclk (a ``ha_in_data`` input), so no register
-borrows time from its neighbour. A future offset is added as a line of
+at the slow corner is +135.6 ps on lclk (a ``pl_tx_data`` input to its port
+register) and +73.8 ps on fclk (a register to ``ha_out_data``), so no
+register borrows time from its neighbour. A future offset is added as a line of
 ``flow/skew_schedule.tsv`` (clock, register pattern, offset in ps, reason),
 built with ``insert_buffer -load_pins`` on its leaf nets after the tree, and
 listed under ``[[timing.offset]]`` when it moves a port register.
+
+Routed figures
+--------------
+
+On the routed layout that the sign-off run F2 judged (Sign-off runs, F2),
+``scripts/check_skew.tcl`` gives:
+
+.. code-block:: text
+
+   check_skew lclk skew pass: 29.6 ps, limit 80.0 (12085 registers from 208.4 to 238.1 ps, mean 226.7 ps)
+   check_skew lclk insertion pass: mean 226.7 ps, limit 350.0
+   check_skew fclk: 19.8 ps of skew (1755 registers from 209.8 to 229.6 ps, mean 221.1 ps)
 
 Check
 -----

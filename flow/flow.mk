@@ -27,7 +27,7 @@ endef
 
 .DELETE_ON_ERROR:
 
-.PHONY: synth floorplan power scan place timing cts hold global-route route final check-floorplan check-floorplan-case flow-ci flow-early
+.PHONY: synth floorplan power scan place timing cts hold global-route route eco final check-floorplan check-floorplan-case flow-ci flow-early
 
 # SYNTHESIS
 synth: $(SYNTH_DIR)/$(DESIGN_TOP).v
@@ -60,6 +60,7 @@ cts: $(FLOW_DIR)/cts.def
 hold: $(FLOW_DIR)/hold.def
 global-route: $(FLOW_DIR)/global_route.def
 route: $(FLOW_DIR)/routed.def
+eco: $(FLOW_DIR)/eco.def
 final: $(FLOW_DIR)/final.gds
 
 $(FLOW_DIR)/cts.odb $(FLOW_DIR)/cts.def &: $(FLOW_DIR)/placed.def flow/cts.tcl tools/layout_options.tcl
@@ -75,8 +76,12 @@ $(FLOW_DIR)/global_route.odb $(FLOW_DIR)/global_route.def &: $(FLOW_DIR)/hold.de
 $(FLOW_DIR)/routed.odb $(FLOW_DIR)/routed.def &: $(FLOW_DIR)/global_route.def flow/route.tcl
 	$(call step,$(LAYOUT) flow/route.tcl,$(FLOW_DIR)/route.log)
 
-$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(FLOW_DIR)/routed.def flow/final.tcl
-	$(call step,$(LAYOUT) flow/final.tcl,$(FLOW_DIR)/final.log)
+# The ECO stage repairs the slew and hold misses that show only on extracted wires
+$(FLOW_DIR)/eco.odb $(FLOW_DIR)/eco.def &: $(FLOW_DIR)/routed.def flow/eco.tcl
+	$(call step,$(LAYOUT) flow/eco.tcl,$(FLOW_DIR)/eco.log)
+
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(FLOW_DIR)/eco.def flow/final.tcl
+	$(call step,FLOW_FINAL_FROM=eco $(LAYOUT) flow/final.tcl,$(FLOW_DIR)/final.log)
 
 # The macros have no layout in the platform, so their cells stay empty in the GDS
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/merge_gds.py

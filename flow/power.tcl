@@ -27,7 +27,7 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # M5 straps over each macro join its M4 supply pins and rise to M8
 define_pdn_grid -name macros -macro -cells [list $ring_master $rx_buffer_master $error_log_master] \
   -voltage_domains CORE
-add_pdn_stripe -grid macros -layer M5 -width $m5_width -pitch $m5_pitch -offset 1.0
+add_pdn_stripe -grid macros -layer M5 -width $m5_width -pitch $macro_m5_pitch -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078
 

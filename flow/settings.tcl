@@ -49,10 +49,11 @@ set rail_width 0.018
 set rail_pitch 0.54
 set m5_width 0.12
 set m5_pitch 4.32
-set m8_width 0.8
+set macro_m5_pitch 2.16                        ;# straps over the SRAMs, which draw 3 mW each
+set m8_width 0.544                              ;# the M6 and M7 pads of the stacks from M5 take this height, and M6 allows 640 nm
 set m8_pitch 10.8
 set m9_width 1.6
-set m9_pitch 21.6
+set m9_pitch 10.8                              ;# halved from 21.6: the receive buffer dropped 3.4% at sign-off
 
 # SCAN
 set scan_chains {lclk 14 fclk 2}               ;# chains per clock domain, numbered in this order

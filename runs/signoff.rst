@@ -1,0 +1,102 @@
+Sign-off runs
+=============
+
+Each run below was made by ``signoff run signoff/chalcocite_fec.toml`` on the
+routed layout of the flow (``build/flow/final.def`` and ``final.gds``), with
+four cores. S1 and S2 ran only the groups slack, electrical and clocks, the
+whole runs F1 and F2 ran from ``make signoff``. Slack through the SRAMs rests
+on their typical-only views and is an estimate.
+
+S1 and S2: timing between layouts
+---------------------------------
+
+S1 ran on the first routed layout (run R2 of runs/routing.rst).
+
+.. code-block:: text
+
+   FAIL  electrical   8 of 13 items passed
+         fail slew/func/SS: 11 pins over; worst _063085_/A1 0.5193 ns (at most 0.32)
+         fail port_buffers: 11 ports meet logic with no buffer or pad between: ha_in_data[129], ...
+   FAIL  slack        42 of 45 items passed
+         fail removal/shift/SS: -0.072728 ns, frst_n to u_clock_reset.u_frst_sync.u_stage1/SETN
+
+Causes and fixes:
+
+- The clock muxes, moved to the middle of their trees, kept the select net
+  from one ``INVx1`` beside the test pins. ``test_mode``, ``scan_clk`` and
+  ``scan_en`` are constants in both modes, so no repair looks at their nets.
+  The tree stage now repairs them once with the case analysis lifted, after
+  the clock gates are copied (the copies also load ``scan_en``).
+- Hold repair put delay cells on the nets of 11 ``ha_in_data`` ports, and the
+  repair at global route then took out their input buffers. The tree stage
+  now marks each port buffer and its port net untouchable.
+- The shift mode timed removal from ``lrst_n`` and ``frst_n`` against
+  ``scan_clk``. The shift constraints now treat both resets as the functional
+  ones are treated: no input delay, a 500 ps bound on the wire, and no hold
+  check, since the synchronizers release them.
+
+S2 ran after the first two fixes: slack passed in all 42 items, and 60 delay
+cells still broke the slew limit at SS on routed wires. The hold stage now
+repairs slew with a 35% margin after the first hold repair, and an ECO stage
+on the routed database (``flow/eco.tcl``) repairs the slew that the extracted
+wires still show and routes the touched nets again.
+
+F1: first whole run
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - result
+     - figure
+     - cause
+   * - slack, clocks, corners, parasitics, sdc, exceptions
+     - pass
+     -
+     -
+   * - routing, lvs, placement, grid, macros, power
+     - pass
+     - no router marker
+     -
+   * - bench, gatesim, coverage, mutants, goals, design, size
+     - pass
+     -
+     -
+   * - electrical
+     - fail
+     - 10 pins over the 320 ps slew limit at SS, worst ``hold39106/Y`` 411 ps
+     - delay cells on routed wires, before the ECO stage
+   * - ir
+     - fail
+     - VDD 3.36%, VSS 3.14% (at most 3%) at the receive-buffer macros
+     - M9 straps 21.6 um apart and two M5 straps over each 8.4 um macro
+   * - drc
+     - fail
+     - 436 markers of M6.W.2 (M6 at most 640 nm tall) in 100 of 496 windows
+     - the M6 pads of the supply stacks from M5 to M8 take the 800 nm width of
+       the M8 straps
+   * - constrained
+     - fail
+     - ``port_hold``: ``lrst_n`` and ``frst_n`` timed for setup with hold cut
+     - the first shift-mode fix cut removal without a bound on the wire
+   * - equiv, rtl
+     - fail
+     - 13,817 of 13,822 registers and the 16 ``scan_out`` ports differ
+     - the configuration did not yet name the scan that the layout inserts
+   * - structure
+     - fail
+     - 30 constant outputs (``pl_cfg_rsp_data[34]`` and up)
+     - the RTL ties them, and no ``[[allow]]`` entry gives the reason
+   * - crossings
+     - fail
+     - 20 crossings with no ``[[crossing]]`` entry
+     - the configuration lists no crossing scheme yet
+
+The run was stopped in its ``faults`` check, so ``faults`` and ``record`` were
+not judged.
+
+Fixes before F2: the ECO stage, M9 straps 10.8 um apart, M5 straps 2.16 um
+apart over the macros, M8 straps 544 nm wide, the shift-mode reset bound, and
+an ``[[inserted]]`` entry for scan (``scan_en`` held at 0, the scan ports not
+compared).
