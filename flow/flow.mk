@@ -27,12 +27,38 @@ endef
 
 .DELETE_ON_ERROR:
 
+# CONTENT DIGESTS
+# Each stage depends on a digest of its source files, rewritten only when their content changes, so
+# a fresh checkout over a kept build folder reruns only the stages whose inputs really changed.
+STAMP_DIR := build/stamps
+SOURCES_synth := design.json $(DESIGN_FILES) $(SYNTH_SDC) tools/synth.tcl
+SOURCES_floorplan := flow/floorplan.tcl $(FLOW_SETTINGS) tools/tools.mk
+SOURCES_power := flow/power.tcl $(FLOW_SETTINGS)
+SOURCES_scan := flow/scan_replace.tcl $(FLOW_SETTINGS)
+SOURCES_place := flow/place.tcl flow/scan_stitch.tcl $(FLOW_SETTINGS)
+SOURCES_cts := flow/cts.tcl tools/layout_options.tcl constraints/shift.sdc $(FLOW_SETTINGS)
+SOURCES_hold := flow/hold.tcl flow/corners.tcl constraints/shift.sdc $(FLOW_SETTINGS)
+SOURCES_global_route := flow/global_route.tcl flow/corners.tcl $(FLOW_SETTINGS)
+SOURCES_route := flow/route.tcl flow/corners.tcl $(FLOW_SETTINGS)
+SOURCES_eco := flow/eco.tcl flow/corners.tcl $(FLOW_SETTINGS)
+SOURCES_final := flow/final.tcl flow/corners.tcl $(FLOW_SETTINGS)
+SOURCES_gds := flow/merge_gds.py
+digest = $(STAMP_DIR)/$(1).sha
+
+$(STAMP_DIR)/%.sha: FORCE
+	@mkdir -p $(STAMP_DIR)
+	@sha256sum $(SOURCES_$*) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
+
 .PHONY: synth floorplan power scan place timing cts hold global-route route eco final check-floorplan check-floorplan-case flow-ci flow-early
 
 # SYNTHESIS
 synth: $(SYNTH_DIR)/$(DESIGN_TOP).v
 
-$(SYNTH_DIR)/$(DESIGN_TOP).v $(SYNTH_DIR)/hints &: design.json $(DESIGN_FILES) $(SYNTH_SDC) tools/synth.tcl
+$(SYNTH_DIR)/$(DESIGN_TOP).v $(SYNTH_DIR)/hints &: $(call digest,synth)
 	@rm -rf $(SYNTH_DIR) && mkdir -p $(SYNTH_DIR)
 	$(call step,$(SYNTHESIZE),$(SYNTH_DIR)/synth.log)
 	@grep -h "^cells\|^area\|^worst\|^total" $(SYNTH_DIR)/results.txt
@@ -43,16 +69,16 @@ power: $(FLOW_DIR)/power.odb
 scan: $(FLOW_DIR)/scan.odb
 place: $(FLOW_DIR)/placed.def
 
-$(FLOW_DIR)/floorplan.odb: $(SYNTH_DIR)/$(DESIGN_TOP).v flow/floorplan.tcl $(FLOW_SETTINGS)
+$(FLOW_DIR)/floorplan.odb: $(SYNTH_DIR)/$(DESIGN_TOP).v $(call digest,floorplan)
 	$(call step,$(LAYOUT) flow/floorplan.tcl,$(FLOW_DIR)/floorplan.log)
 
-$(FLOW_DIR)/power.odb: $(FLOW_DIR)/floorplan.odb flow/power.tcl
+$(FLOW_DIR)/power.odb: $(FLOW_DIR)/floorplan.odb $(call digest,power)
 	$(call step,$(LAYOUT) flow/power.tcl,$(FLOW_DIR)/power.log)
 
-$(FLOW_DIR)/scan.odb: $(FLOW_DIR)/power.odb flow/scan_replace.tcl
+$(FLOW_DIR)/scan.odb: $(FLOW_DIR)/power.odb $(call digest,scan)
 	$(call step,$(LAYOUT) flow/scan_replace.tcl,$(FLOW_DIR)/scan.log)
 
-$(FLOW_DIR)/placed.def $(FLOW_DIR)/placed.v &: $(FLOW_DIR)/scan.odb flow/place.tcl flow/scan_stitch.tcl
+$(FLOW_DIR)/placed.def $(FLOW_DIR)/placed.v &: $(FLOW_DIR)/scan.odb $(call digest,place)
 	$(call step,$(LAYOUT) flow/place.tcl,$(FLOW_DIR)/place.log)
 
 # CLOCK TREE, HOLD AND ROUTING
@@ -63,28 +89,28 @@ route: $(FLOW_DIR)/routed.def
 eco: $(FLOW_DIR)/eco.def
 final: $(FLOW_DIR)/final.gds
 
-$(FLOW_DIR)/cts.odb $(FLOW_DIR)/cts.def &: $(FLOW_DIR)/placed.def flow/cts.tcl tools/layout_options.tcl
+$(FLOW_DIR)/cts.odb $(FLOW_DIR)/cts.def &: $(FLOW_DIR)/placed.def $(call digest,cts)
 	$(call step,$(LAYOUT) flow/cts.tcl,$(FLOW_DIR)/cts.log)
 
-$(FLOW_DIR)/hold.odb $(FLOW_DIR)/hold.def &: $(FLOW_DIR)/cts.def flow/hold.tcl flow/corners.tcl constraints/shift.sdc
+$(FLOW_DIR)/hold.odb $(FLOW_DIR)/hold.def &: $(FLOW_DIR)/cts.def $(call digest,hold)
 	$(call step,FLOW_MODE=func $(LAYOUT) flow/hold.tcl,$(FLOW_DIR)/hold_func.log)
 	$(call step,FLOW_MODE=shift $(LAYOUT) flow/hold.tcl,$(FLOW_DIR)/hold_shift.log)
 
-$(FLOW_DIR)/global_route.odb $(FLOW_DIR)/global_route.def &: $(FLOW_DIR)/hold.def flow/global_route.tcl
+$(FLOW_DIR)/global_route.odb $(FLOW_DIR)/global_route.def &: $(FLOW_DIR)/hold.def $(call digest,global_route)
 	$(call step,$(LAYOUT) flow/global_route.tcl,$(FLOW_DIR)/global_route.log)
 
-$(FLOW_DIR)/routed.odb $(FLOW_DIR)/routed.def &: $(FLOW_DIR)/global_route.def flow/route.tcl
+$(FLOW_DIR)/routed.odb $(FLOW_DIR)/routed.def &: $(FLOW_DIR)/global_route.def $(call digest,route)
 	$(call step,$(LAYOUT) flow/route.tcl,$(FLOW_DIR)/route.log)
 
 # The ECO stage repairs the slew and hold misses that show only on extracted wires
-$(FLOW_DIR)/eco.odb $(FLOW_DIR)/eco.def &: $(FLOW_DIR)/routed.def flow/eco.tcl
+$(FLOW_DIR)/eco.odb $(FLOW_DIR)/eco.def &: $(FLOW_DIR)/routed.def $(call digest,eco)
 	$(call step,$(LAYOUT) flow/eco.tcl,$(FLOW_DIR)/eco.log)
 
-$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(FLOW_DIR)/eco.def flow/final.tcl
+$(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(FLOW_DIR)/eco.def $(call digest,final)
 	$(call step,FLOW_FINAL_FROM=eco $(LAYOUT) flow/final.tcl,$(FLOW_DIR)/final.log)
 
 # The macros have no layout in the platform, so their cells stay empty in the GDS
-$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/merge_gds.py
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def $(call digest,gds)
 	$(call step,klayout -zz -rd def_file=$< -rd gds_file=$@ -rd empty='fake.*' -r flow/merge_gds.py,$(FLOW_DIR)/merge_gds.log)
 
 timing: $(FLOW_DIR)/placed_timing.rpt
