@@ -63,7 +63,7 @@ checked in every cycle.
    * - ``stress``
      - random errors, stalls and configuration traffic together
 
-Results at commit 021e02c, from ``signoff run --only lock,design,bench``,
+Results at commit a1c6aed (RTL) from the whole sign-off run F2, from ``signoff run --only lock,design,bench``,
 ``--only coverage`` and ``--only mutants``:
 
 .. list-table::

@@ -180,4 +180,6 @@ signoff:
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-layout check-layout-cases || status=1; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_DIR)/final.v || status=1; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory reset-x || status=1; \
 	exit $$status

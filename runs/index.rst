@@ -45,8 +45,8 @@ rest on the typical-only macro views and are estimates.
    * - C1
      - 1bb2538
      - clock tree (trial)
-     - -101.1
-     - 
+     - -101.1 (both clocks)
+     -
      - -579.9
      - not run
      - not routed
@@ -56,10 +56,10 @@ rest on the typical-only macro views and are estimates.
    * - H1
      - 1bb2538
      - hold repair
-     - +18.4
-     - 
+     - +18.4 (both clocks)
+     -
      - 0
-     - fails: 16.7% hold buffers
+     - 16.7% hold buffers (fails)
      - not routed
      - not routed
      - 14,682
@@ -67,10 +67,10 @@ rest on the typical-only macro views and are estimates.
    * - G1
      - 1bb2538
      - global route
-     - -436.0
-     - 
-     - 
-     - +25.4 ps
+     - -436.0 (both clocks)
+     -
+     -
+     - +25.4 ps SS
      - 2,536 tracks
      - not routed
      - 13,831
@@ -78,8 +78,8 @@ rest on the typical-only macro views and are estimates.
    * - R1
      - 1bb2538+
      - detailed route
-     - +3.6
-     - +3.6
+     - +3.6 (both clocks)
+     -
      - 0
      - +34.5 ps SS, +7.6 ps FF
      - 779 tracks
@@ -88,12 +88,34 @@ rest on the typical-only macro views and are estimates.
      - routing.rst
    * - R2
      - 1bb2538+
-     - GDS
-     - +45.3
-     - +45.3
+     - GDS, sign-off S1
+     - +64.8
+     - +109.4
      - 0
-     - +23.8 ps SS, 7.6% hold buffers
+     - removal misses in shift (S1)
      - 565 tracks
      - 0
      - 13,224
-     - routing.rst
+     - routing.rst, signoff.rst
+   * - F1
+     - 1bb2538+
+     - whole sign-off
+     - met (slack check)
+     - met
+     - 0
+     - met, 6.9% hold buffers
+     - 426 tracks
+     - 436 (M6.W.2)
+     - 13,306
+     - signoff.rst
+   * - F2
+     - 1bb2538+
+     - whole sign-off
+     - +75.1
+     - +55.7
+     - 0
+     - +12.0 ps func FF, 6.7% hold buffers
+     - 780 tracks
+     - 0 (deck passes)
+     - 13,179
+     - signoff.rst

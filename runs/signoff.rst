@@ -4,7 +4,9 @@ Sign-off runs
 Each run below was made by ``signoff run signoff/chalcocite_fec.toml`` on the
 routed layout of the flow (``build/flow/final.def`` and ``final.gds``), with
 four cores. S1 and S2 ran only the groups slack, electrical and clocks, the
-whole runs F1 and F2 ran from ``make signoff``. Slack through the SRAMs rests
+whole runs F1 and F2 ran from ``make signoff``. All four ran on the working
+tree after commit 1bb2538 with the change to ``rtl/link_rx.sv`` that was then
+in it, which the run table marks 1bb2538+. Slack through the SRAMs rests
 on their typical-only views and is an estimate.
 
 S1 and S2: timing between layouts
@@ -100,3 +102,50 @@ Fixes before F2: the ECO stage, M9 straps 10.8 um apart, M5 straps 2.16 um
 apart over the macros, M8 straps 544 nm wide, the shift-mode reset bound, and
 an ``[[inserted]]`` entry for scan (``scan_en`` held at 0, the scan ports not
 compared).
+
+F2: second whole run
+--------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - F1
+     - F2
+   * - electrical
+     - 10 pins over the slew limit at SS
+     - pass
+   * - ir
+     - VDD 3.36%, VSS 3.14%
+     - VDD 2.08%, VSS 1.74% (pass)
+   * - drc
+     - 436 markers of M6.W.2
+     - pass (100 of 496 windows)
+   * - equiv, rtl
+     - 13,817 registers differ
+     - pass
+   * - slack
+     - pass
+     - pass: setup at SS +75.1 ps on lclk (an SRAM write-data pin) and
+       +55.7 ps on fclk (``ha_out_data``), hold +12.0 ps (func, FF) and
+       +6.7 ps (shift, FF)
+   * - structure, crossings
+     - fail
+     - fail (the configuration entries for both were added after F2 began)
+   * - faults
+     - not judged
+     - pass
+   * - record
+     - not judged
+     - error: ``runs/signoff.csv`` has no row yet
+
+Clocks, sdc, constrained, exceptions, routing, lvs, placement, grid, macros,
+power, bench, gatesim, coverage, mutants and goals passed as well. The routed layout has 11,995 hold cells (6.68% of the
+standard-cell area) and 0.65% SLVT cells, and ``scripts/check_skew.tcl``
+measures lclk at 226.7 ps mean insertion with 29.6 ps of skew.
+
+The verdict was ``SIGNOFF FAIL``: 27 checks passed, and structure, crossings
+and record failed. The own checks that ``make signoff`` runs after the command
+passed on the layout and failed, as they must, on their bad inputs in
+``tests/cases/``. Not yet run: a whole run with the structure and crossing
+entries in the configuration and with ``--record``.
