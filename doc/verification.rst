@@ -63,8 +63,8 @@ checked in every cycle.
    * - ``stress``
      - random errors, stalls and configuration traffic together
 
-Results at commit a1c6aed (RTL) from the whole sign-off run F2, from ``signoff run --only lock,design,bench``,
-``--only coverage`` and ``--only mutants``:
+Results on the RTL of commit a1c6aed, from the whole sign-off run F2
+(runs/signoff.rst):
 
 .. list-table::
    :header-rows: 1
@@ -72,7 +72,8 @@ Results at commit a1c6aed (RTL) from the whole sign-off run F2, from ``signoff r
    * - item
      - result
    * - bench, 12 runs
-     - all pass, 2.2 s of simulation in all
+     - all pass, 4.1 s of simulation in all; gate simulation passes on the
+       synthesized and final netlists
    * - flit interval
      - 4.0 lclk cycles
    * - ack latency, FEC and bypass
