@@ -21,135 +21,131 @@ run that covers it, with its latest result and the run or commit that gave it.
        write of a new flit in the same bank meet on one edge; one access is lost
      - serious
      - every ring access, read or write, is one cycle before T0
-     - bench run ``replay`` (same-bank replay right after a new flit); pipeline
-       Murphi model
+     - bench run ``replay`` (same-bank replay right after a new flit, full-ring replay over both banks): pass; pipeline Murphi model: no error, 267,588 states
    * - R2
      - four ingress beats are 256 bytes but a flit carries 236 payload bytes;
        a bubble inside a flit left T0 without a beat
      - serious
      - flit-shaped units with ``pl_tx_sof``, one-unit staging, configuration
        beats only between units
-     - bench run ``config`` (bubbles, configuration beats between units, every
-       payload byte checked at the far end)
+     - bench run ``config`` (bubbles, configuration beats between units, every payload byte checked at the far end): pass
    * - R3
      - in bypass with one correctable error in every flit, the announcement to
        return to FEC is never read, so the link NAKs forever
      - serious
      - a receiver returns to FEC by itself on its own or the far vote
-     - message Murphi model with a channel that corrupts every flit; bench run
-       ``modes``
+     - message Murphi model, votes and bypass with every flit hit: no error, and no progress without the rule; bench run ``modes``: pass
    * - R4
      - after an lclk reset of one end, the far end rewinds to ack + 1 = 0 and
        replays stale slots as new sequences
      - serious
      - INIT exchange, link state discarded on both ends, acks outside the window
        ignored
-     - message Murphi model with a reset of one end; bench run ``reset_lclk``
+     - message Murphi model with a reset of one end: no error; bench run ``reset_lclk``: pass
    * - R5
      - a reset in one domain clears the write pointer while the read side still
        reads, so the fabric receives a delivered flit again
      - serious
      - both sides halt; each clears its pointer only after seeing the other
        halted
-     - bench runs ``reset_lclk``, ``reset_fclk`` and ``reset_both`` (a start in
-       each cycle of a pointer transfer)
+     - bench runs ``reset_lclk``, ``reset_fclk`` and ``reset_both`` (starts over every cycle of a pointer transfer): pass
    * - R6
      - four receive-buffer macros on one channel need about 530 nets against
        481 usable tracks
      - serious
      - ring pairs hold one 128-bit slice of both banks; receive-buffer channels
        serve two macros
-     - congestion map at global route
+     - global route: 780 tracks of overflow, all within raw capacity, M5 15 to 32% and M7 8 to 30% used in the ring channels; detailed route 0 violations (runs/routing.rst)
    * - R7
      - SRAM, eight XOR levels and the muxes do not fit one cycle from the ring
        to T0
      - serious
      - T0 registers CRC partial sums and T1 finishes them
-     - placed timing at SS
+     - placed setup at SS +23.3 ps (P2); sign-off F2 setup +55.7 ps, SRAM to T0 +231 ps, an estimate on typical SRAM views
    * - R8
      - the fclk output ports leave 382 ps for insertion, clock to output and
        wire
      - serious
      - fclk output registers scheduled about 80 to 100 ps early, SDFHx4 port
        flops
-     - routed port timing at SS and the skew schedule check
+     - sign-off F2: ``ha_out_data`` +74 ps and ``fab_rx_*`` +124 ps with no offset, since budgets count from the mean arrival; the planned early offset was not needed (doc/skew_schedule.rst)
    * - R9
      - north port registers over 42 to 84 um of macro from their pins
      - serious
      - a 12 um band of rows along the north edge
-     - placed port timing and the floorplan check
+     - floorplan check: farthest port register 24.6 um from its pin; sign-off port skew 28.5 ps
    * - R10
      - an own two-clock macro is not needed
      - serious
      - the kit's ``fakeregfile_128x64`` behind ``sram_2c_128x64`` with a model
        of our own
-     - sign-off macros check
+     - sign-off macros check (LEF, Liberty and model agree): pass in F2
    * - R11
      - at a mode switch the last FEC beat and the first bypass beat meet on the
        buffer's write port
      - minor
      - the same data delay in both modes
-     - bench run ``modes`` (switches both ways in mid-traffic)
+     - bench run ``modes`` (switches both ways in mid-traffic): pass
    * - R12
      - a replayed flit that fails again raises nothing, so only the timer
        recovers
      - minor
      - the echo rule ends ``nak_pending`` once the replay has begun
-     - message Murphi model; bench run ``replay``
+     - message Murphi model (recovers, through the timer without the echo rule); bench run ``replay`` (replayed flit corrupted again): pass
    * - R13
      - configuration blocked while the ring is full
      - minor
      - registered ``pl_cfg_ready``
-     - bench run ``config`` (override and log read with the ring full)
+     - bench run ``config`` (override and log read with the ring full): pass
    * - R14
      - ``pl_tx_ready`` accepts beats for two or three edges after the reset pin
        falls
      - minor
      - handshake outputs forced low by the asynchronous synchronizer output
-     - bench reset runs; four-state reset simulation
+     - bench reset runs: pass; four-state reset check ``make reset-x``: pass, fails with the gating removed
    * - R15
      - with 192 flits the sequence number modulo the depth aliases
      - minor
      - a ring index of its own
-     - bench run ``workload`` past a sequence wrap
+     - bench run ``workload`` past a sequence wrap: pass
    * - R16
      - the round trip against the ring depth
      - minor
      - the 512 ns are counted from ring write to slot release
-     - bench run ``workload`` (interval at 4 cycles)
+     - bench run ``workload``: interval 4.0 cycles
    * - R17
      - up to three log writes per flit and configuration reads share one port
      - minor
      - writes win, reads wait
-     - bench run ``config`` (log reads during an error burst)
+     - bench run ``config`` (log reads during an error burst): pass
    * - R18
      - the macro row takes 288 to 294 um of a 293 um core
      - minor
      - kit register file, 2 x 2 receive-buffer pairs, positions from the LEFs,
        the floorplan script fails if the row does not fit
-     - floorplan check in CI
+     - floorplan check in CI: the macro row takes 286.5 of 304.1 um: pass
    * - R19
      - 576 M6 tracks over the macro band
      - minor
      - the bus spread over the whole height; M8 pitch leaves 60% of M6
-     - M6 congestion at global route
+     - global route: M6 44% used; 84% of M6 tracks free of supply via stacks
    * - R20
      - ring clock pins at the channel's dead end
      - minor
      - R0 with the clock from the north band
-     - clock tree report, lclk insertion at most 350 ps
+     - routed clock tree at SS: lclk insertion 226.7 ps, skew 29.6 ps (``scripts/check_skew.tcl``)
    * - R21
      - the SRAM views are typical only
      - minor
      - SRAM slacks and offsets are marked as estimates
-     - README and run records
+     - README, run records and the skew schedule mark SRAM slacks and arrivals as estimates
    * - C1
      - after a reset of one end with a long round trip, every one of about 100
        INITs makes the far end discard again, or payload is lost silently
      - serious
      - INIT and INIT_SEEN; discard only on INIT received in RUN; ordered channel
        keeps stale INITs ahead of the first running flit
-     - message Murphi model; bench run ``far_reset``
+     - message Murphi model found the stale INIT_SEEN case; with the quiet time: no error, 6,245,951 states; bench run ``far_reset`` (each end reset twice within a round trip): pass, fails without the quiet time (sign-off fault)
    * - C2
      - an asynchronously asserted reset reaches the D logic of flops whose
        neighbours in the other domain still run, so the buffer pointers can
@@ -158,18 +154,19 @@ run that covers it, with its latest result and the run or commit that gave it.
      - logic resets pass two further plain flops; the other domain's reset is
        taken through a plain synchronizer; pointers clear only after both sides
        halt
-     - bench reset runs; sign-off crossings check
+     - bench reset runs: pass; sign-off crossings lists the reset and pointer schemes
    * - C3
      - a stalled first payload beat blocks the configuration beat needed to lift
        a bypass override
      - serious
      - an untaken first beat may be withdrawn for a configuration beat;
        ``pl_tx_ready`` is high for a first beat only when the whole unit fits
-     - bench run ``config`` (withdrawn first beat with the ring full)
+     - bench run ``config`` (withdrawn first beat with the ring full): pass
    * - C4
      - hold padding at 1,605 input ports with a minimum input delay of 0 can
        exceed the 10% hold-buffer limit
      - serious
-     - input port registers on a short early clock branch; the remaining hold
-       cells budgeted before the outline freezes
-     - hold-buffer share at sign-off
+     - none in the design: with the input delay counted from the registers'
+       mean arrival, only their spread around it needs hold cells, which the
+       hold stage repairs
+     - wrong as a case: the budgets count from the mean clock arrival at the port registers, not from the clock source; sign-off F2 hold buffers 6.68% of cell area, hold +12.0 ps at FF
