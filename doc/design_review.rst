@@ -5,7 +5,8 @@ The plan was reviewed against the requirements alone, by readers who had no
 part in it, in three reads: ordinary operation; limits, errors and mode changes;
 and the budgets. A second read of the plan gave the cases C1 to C4. Each row
 gives the failing case, its severity, the fix now in the plan and the test or
-run that covers it, with its latest result and the run or commit that gave it.
+run that covers it, with its latest result. Sign-off figures come from run F2
+(runs/signoff.rst) on the RTL of commit a1c6aed.
 
 .. list-table::
    :header-rows: 1
