@@ -119,3 +119,14 @@ rest on the typical-only macro views and are estimates.
      - 0 (deck passes)
      - 13,179
      - signoff.rst
+   * - F3
+     - 32247bd
+     - whole sign-off, SIGNOFF PASS
+     - +75.1
+     - +55.7
+     - 0
+     - +12.0 ps func FF, +6.7 ps shift FF, 6.68% hold buffers
+     - 780 tracks
+     - 0 (deck passes)
+     - 13,179
+     - signoff.rst

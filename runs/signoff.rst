@@ -149,3 +149,72 @@ and record failed. The own checks that ``make signoff`` runs after the command
 passed on the layout and failed, as they must, on their bad inputs in
 ``tests/cases/``. Not yet run: a whole run with the structure and crossing
 entries in the configuration and with ``--record``.
+
+F3: whole run with the crossing and structure entries
+-----------------------------------------------------
+
+F3 ran ``signoff run signoff/chalcocite_fec.toml --record`` with eight cores on
+the same routed layout as F2 (RTL of commit a1c6aed), after the crossing
+entries (receive-buffer synchronizers, reset pins), the ``[[allow]]`` entry for
+the tied response bits 63:34 and the two planted faults were added to the
+configuration. It wrote runs/signoff.csv. The own checks ran on the same
+layout: ``make check-layout`` (hold buffers 6.68%, SLVT 0.65%, lclk insertion
+226.7 ps and skew 29.6 ps), ``make scan-shift`` on ``final.v`` (16 chains,
+14,262 bits compared) and ``make reset-x``; all passed.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  size         2 of 2 items passed, 29 s
+   PASS  placement    4 of 4 items passed, 37 s
+   PASS  structure    7 of 7 items passed, 42 s
+   PASS  grid         7 of 7 items passed, 64 s
+   PASS  crossings    4 of 4 items passed, 90 s
+   PASS  design       14 of 14 items passed, 102 s
+   PASS  equiv        6 of 6 items passed, 138 s
+   PASS  parasitics   3 of 3 items passed, 210 s
+   PASS  electrical   13 of 13 items passed, 211 s
+   PASS  slack        42 of 42 items passed, 214 s
+   PASS  corners      11 of 11 items passed, 216 s
+   PASS  lvs          7 of 7 items passed, 255 s
+   PASS  bench        17 of 17 items passed, 362 s
+   PASS  rtl          7 of 7 items passed, 380 s
+   PASS  coverage     3 of 3 items passed, 471 s
+   PASS  macros       15 of 15 items passed, 556 s
+   PASS  power        4 of 4 items passed, 613 s
+   PASS  routing      6 of 6 items passed, 680 s
+   PASS  gatesim      24 of 24 items passed, 747 s
+   PASS  ir           2 of 2 items passed, 812 s
+   PASS  drc          3 of 3 items passed, 991 s
+   PASS  mutants      2 of 2 items passed, 1087 s
+   PASS  exceptions   3 of 3 items passed, 1620 s
+   PASS  clocks       13 of 13 items passed, 1620 s
+   PASS  constrained  19 of 19 items passed, 1620 s
+   PASS  sdc          22 of 22 items passed, 1623 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  faults       2 of 2 items passed, 270 s
+   SIGNOFF PASS chalcocite_fec: 29 passed; not applicable: frozen, antenna, rebuilt, levels, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - F2
+     - F3
+   * - structure
+     - 30 unlisted constant outputs
+     - pass
+   * - crossings
+     - 20 unlisted crossings
+     - pass
+   * - record
+     - no runs/signoff.csv
+     - written (not compared in the recording run)
+   * - verdict
+     - SIGNOFF FAIL
+     - SIGNOFF PASS
+
+Not run in F3: the layout was not rebuilt from a clean checkout for it; F2
+had been made by ``make signoff`` from the same scripts. DRC is judged on the
+command's sample of windows.
+

@@ -11,15 +11,17 @@ is flat ASAP7 at 1.0 GHz with 18 SRAM macros.
 
 ![routed layout](runs/final.png)
 
-The block is **not signed off yet**: the last whole sign-off run (F2 in
-runs/signoff.rst) passed every check but structure and crossings, whose
-configuration entries were added after it started, and record, which needs a
-recorded run. Every specification target below is met in that run.
+The block is **signed off**: the whole sign-off run F3 (runs/signoff.rst)
+ended SIGNOFF PASS on the layout of commit 32247bd with the RTL of commit
+a1c6aed, and the own checks (skew, hold-buffer and SLVT shares, scan shift,
+four-state reset, floorplan) passed on the same layout. Every specification
+target below is met.
 
 ## Targets and results
 
-Figures come from the whole sign-off run F2 on the layout of commit 32247bd
-(RTL of commit a1c6aed) unless a row says otherwise. Slack through the SRAMs
+Figures come from the whole sign-off run F3 on the layout of commit 32247bd
+(RTL of commit a1c6aed) unless a row says otherwise; F2 gave the same layout
+figures. Slack through the SRAMs
 rests on their typical-only Liberty views and is an estimate.
 
 | target (specification) | measured | source |
@@ -58,10 +60,9 @@ testbench (12 runs), the flow to GDS with its ECO stage, the skew schedule and
 the own checks (floorplan, scan shift, four-state reset, skew, hold-buffer and
 SLVT shares).
 
-Open: a whole sign-off run with the crossing and structure entries and a
-recorded runs/signoff.csv, which is what SIGNOFF PASS needs; signoff/pending
-lists what that run leaves. Hand-off views other than GDS (LEF, Liberty at SS
-and FF, SPEF, SDC, pin order) are not written yet.
+Open: the hand-off views other than GDS (LEF, Liberty at SS and FF, SPEF,
+SDC, pin order) are not written by the flow yet. Shift-mode hold at FF has
+6.7 ps of margin. No sign-off item is pending.
 
 ## Using the repository
 
