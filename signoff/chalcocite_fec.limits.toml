@@ -95,3 +95,15 @@ max = 11
 [[goal]]
 figure = "bench_bypass_replay_latency_cycles"
 max = 8
+
+# OUTLINE
+# Fixed at RTL freeze: cells 9,557 um2 and macros 14,233 um2 at 52% utilization, 2:1 wide east-west
+[[goal]]
+figure = "die_area_um2"
+max = 48400
+
+[[goal]]
+figure = "die_aspect"
+value = "die_width_um / die_height_um"
+min = 1.9
+max = 2.1
