@@ -169,6 +169,8 @@ check-layout-cases: $(FLOW_DIR)/final.def
 	fi
 	@grep -h "FAIL" $(FLOW_DIR)/check_skew_case.log
 
+include flow/views.mk
+
 # SIGN-OFF
 # Everything is built again from the sources, then the sign-off command and the own checks run. The own
 # checks run even where the sign-off command fails, and make fails if either did.
