@@ -549,6 +549,66 @@ No port accepts a transfer while the logic behind it is in reset: the ready
 and valid outputs are low from the cycle the reset pin falls until the logic
 has left reset.
 
+Clock trees
+~~~~~~~~~~~
+
+Each clock mux of ``clock_reset`` (an OA222 cell after synthesis) is the root
+of its tree, and in scan shift ``scan_clk`` enters both trees through the same
+muxes. Placement draws the muxes to the west test pins through ``scan_clk``,
+so the tree stage moves each mux to the middle of its registers before the
+tree is built and buffers the wire from the clock pin.
+
+- Tree buffers are SLVT: ``BUFx24`` at the root, ``BUFx12f`` and ``BUFx16f``
+  below. They are the only SLVT cells of the block.
+- Every clock gate that drives more than 24 registers is copied, one
+  ``ICGx4`` for each cluster of 24 registers, with the same enable and test
+  enable. One gate for a whole port band would need a deep tree of its own,
+  and the rest of the tree would be padded to match it.
+- The 26 SRAM clock pins (``clk`` of the ring and log macros, ``wclk`` and
+  ``rclk`` of the receive buffer) are not sinks of the tree. Each gets its own
+  ``BUFx12f`` beside the macro, fed from the net that drives the nearest leaf
+  buffer, so that the macros are clocked ungated at the depth of the
+  registers around them.
+- The port register bands of placement (see Floorplan) are dropped before the
+  tree, so that tree buffers and gate copies may stand beside the pins.
+
+The schedule holds no intentional offset. Why the planned early offsets on
+the fclk output registers were dropped is given in the skew schedule note
+(Chalcocite-FEC skew schedule, Planned offsets).
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - limit
+     - layout of run F3
+   * - lclk insertion, mean over the lclk registers
+     - 350 ps, to balance with the PHY
+     - 330.3 ps (317.2 to 346.0 ps)
+   * - lclk skew, largest minus smallest arrival
+     - 80 ps
+     - 28.8 ps over 12,085 registers
+   * - fclk insertion and skew
+     - none, the port budgets take the insertion
+     - 316.2 ps mean, 20.1 ps over 1,755 registers
+   * - port registers against their clock's mean
+     - 5% of the period
+     - 13.1 ps on lclk, 8.7 ps on fclk (sign-off clocks check)
+   * - SLVT cells
+     - 32% of the cells
+     - 569 of 86,926 (0.65%)
+   * - clock gates
+     -
+     - 11 in the netlist, 275 after copying
+
+Arrivals are taken at the slow corner as the midpoint of the early and late
+arrival, which takes the derates off. Clock gates and SRAM clock pins are not
+counted as registers. The insertion and skew rows were measured on the F3
+layout with the SS parasitics of the sign-off run, and the port register row
+is the sign-off run's own. ``scripts/check_skew.tcl`` reported 226.7 ps of lclk
+insertion on the same layout because its extraction did not reach the timer,
+so its insertion figure leaves out the clock wires.
+
 Design for test
 ---------------
 
@@ -558,6 +618,381 @@ floorplan. In scan shift (``test_mode`` = 1, ``scan_en`` = 1) the clock muxes in
 take ``scan_en`` as their test enable. The reset synchronizers are not scanned,
 and no chain ends on a synchronizer's first stage. In the RTL ``scan_out`` is
 driven low; the chains replace it after the floorplan.
+
+Floorplan
+---------
+
+The block is a flat rectangle twice as wide as it is tall. The 18 macros
+stand in one row across the upper part of the core, with 12 um of rows above
+them and the logic below and at both ends. The PHY is on the south edge, the
+protocol layer and the fabric on the north edge, and the pass-through enters
+on the west edge and leaves on the east edge. Figures below come from the
+layout that the whole sign-off run F3 judged (Sign-off runs, F3) unless a row
+says otherwise.
+
+Size
+~~~~
+
+Synthesis of the frozen RTL gives 62,570 cells, 13,822 of them registers,
+where the plan first counted on about 50,000. The locked limits plan 100,000
+cells and the sign-off size check allows 150,000, so the larger count changes
+no limit. Taps, port buffers, tree buffers and hold cells bring the placed
+count to 86,926 in run F3.
+
+``REPLAY_FLITS`` stays 128. A new flit leaves every 4 ns, and its ring slot is
+freed only when the ack returns after the 512 ns round trip, so the ring must
+hold 512 / 4 = 128 flits.
+
+Outline
+~~~~~~~
+
+The outline was fixed at RTL freeze and is now a constant of the floorplan
+settings (5,637 sites by 564 rows). It was derived from the synthesized
+netlist at 52% starting utilization in a 2:1 core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - content
+     - count
+     - size (um)
+     - area (um2)
+   * - standard cells, by their LEF footprints
+     - 62,570
+     -
+     - 9,851
+   * - replay ring, ``fakeram_256x128``
+     - 8
+     - 16.72 x 84.00
+     - 11,236
+   * - receive buffer, ``fakeregfile_128x64``
+     - 8
+     - 8.36 x 33.60
+     - 2,247
+   * - error log, ``fakeram7_256x34``
+     - 2
+     - 8.93 x 42.00
+     - 750
+   * - total
+     -
+     -
+     - 24,084
+
+- Core area at 52%: 24,084 / 0.52 = 46,315 um2.
+- Width at 2:1: sqrt(2 x 46,315) = 304.35 um, rounded up to 5,637 sites of
+  0.054 um, 304.40 um.
+- Height: 152.17 um, rounded up to 564 rows of 0.270 um, 152.28 um.
+- Core 304.40 x 152.28 um = 46,354 um2, starting utilization 52.0%.
+- Core margin 2.16 um (eight rows) on every side gives the die of
+  308.72 x 156.60 um = 48,345 um2, width over height 1.97.
+
+The die area (at most 48,400 um2) and the aspect (1.9 to 2.1) are locked
+limits. The floorplan stage fails if a later netlist would start more than a
+point above 52%, that is above 24,568 um2 of cells and macros, which leaves
+the cells 484 um2 (4.9%) of growth.
+
+The synthesis report's total of 23,791 um2 counts the macros at their Liberty
+area of 13,940 um2. The cell area of 9,557 um2 quoted with the locked limits
+is that total less the LEF macro area, and it falls 294 um2 short of the
+cells' footprint.
+
+Macro row
+~~~~~~~~~
+
+Every macro has its signal pins on M4 along one long edge, its west edge when
+upright (R0). The macros of a pair face each other across a channel, the west
+one mirrored (MY) and the east one upright, and neighbouring pairs stand back
+to back. Positions are snapped to 0.432 um in x (sites and M5 tracks) and to
+2.16 um in y (rows and M4 tracks).
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - arrangement
+     - signal pins a pair
+     - nets a pair
+     - channel planned (um)
+     - channel built (um)
+   * - receive buffer
+     - two rows of two pairs, west end
+     - 416
+     - 273
+     - 10.0
+     - 10.65
+   * - error log
+     - one column of two, MY, pins east
+     - 156
+     - 113
+     - 10.0
+     - 10.51
+   * - replay ring
+     - four pairs, east end
+     - 532
+     - 395
+     - 11.0
+     - 11.36
+
+A ring pair holds one 128-bit lane of both banks, so its two macros share the
+write data and address nets (137 of the 395). The receive buffer's write masks
+are tied, which leaves 273 nets for 416 pins. The error log's channel lies
+between the log and the back of the first ring macro, so it serves the log
+alone. Clock pins are counted in neither column.
+
+The channel width follows from the nets of its pair. Each net leaves the
+channel north or south on a vertical layer, and M5 (0.048 um pitch) and M7
+(0.064 um pitch) give 36.5 tracks per um together. The ring pair's 395 nets
+need 10.8 um, and the channel is 11.0 um. The receive-buffer and error-log
+pairs need 7.5 and 3.1 um and are given 10.0 um, which leaves at least a
+quarter of their tracks free. No cell may be placed in a channel, and every
+macro has a 1 um halo.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part of the row, west to east
+     - x (um)
+     - y (um)
+   * - logic column
+     - 2.16 to 18.16
+     - full height
+   * - receive buffer, upper row
+     - 18.16 to 73.18
+     - 108.00 to 141.60
+   * - receive buffer, lower row
+     - 18.16 to 73.18
+     - 62.64 to 96.24
+   * - error log
+     - 91.15 to 100.08
+     - 56.16 to 141.36
+   * - replay ring
+     - 110.59 to 290.18
+     - 58.32 to 142.32
+   * - logic column
+     - 290.18 to 306.56
+     - full height
+
+The row takes 286.45 um of the 304.40 um core, and the floorplan stage fails if
+it does not fit. Its top is at 142.44 um, which leaves a north band of 12 um
+(about 44 rows) under the north pins. The band holds the protocol and fabric
+port registers, which would otherwise stand 42 to 84 um from their pins beyond
+the macros. Below the row 54 um of rows are left to the logic.
+
+Pins and port registers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each interface has its own stretch of one edge. Its pins are spread in bus
+order at an even pitch on the layer's tracks and centred in the stretch.
+Distances are along the edge from the die's lower left corner.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - edge
+     - range (um)
+     - layer
+     - pitch (um)
+   * - PHY receive
+     - ``phy_rx_*`` (514)
+     - south
+     - 5 to 100
+     - M5
+     - 0.144
+   * - link clock and reset
+     - ``lclk``, ``lrst_n``
+     - south
+     - 101 to 109
+     - M5
+     - 3.984
+   * - PHY transmit
+     - ``phy_tx_*`` (514)
+     - south
+     - 110 to 285
+     - M5
+     - 0.336
+   * - fabric egress
+     - ``fab_rx_*`` (515)
+     - north
+     - 5 to 100
+     - M5
+     - 0.144
+   * - fabric clock and reset
+     - ``fclk``, ``frst_n``
+     - north
+     - 101 to 109
+     - M5
+     - 3.984
+   * - protocol ingress and configuration
+     - ``pl_tx_*``, ``pl_cfg_*`` (582)
+     - north
+     - 110 to 285
+     - M5
+     - 0.288
+   * - test
+     - ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out`` (35)
+     - west
+     - 2 to 12
+     - M4
+     - 0.240
+   * - pass-through in
+     - ``ha_in_data`` (576)
+     - west
+     - 14 to 140.6
+     - M4
+     - 0.192
+   * - pass-through out
+     - ``ha_out_data`` (576)
+     - east
+     - 14 to 140.6
+     - M4
+     - 0.192
+   * - supplies
+     - ``VDD``, ``VSS``
+     - over the core
+     - every M9 strap
+     - M9
+     - 10.8 per net
+
+During placement the registers behind each interface are held to a band
+12 um deep along its edge, in slices of 32 ports that reach 5 um past their
+pins, so that every port path stays short. Other cells may share the bands.
+The bands are dropped before the clock tree, once the registers have their
+places. The floorplan check requires the register of every data port within
+40 um of its pin.
+
+Power grid
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - layer
+     - shapes
+     - width (um)
+     - pitch a net (um)
+   * - M1, M2
+     - rails on every row
+     - 0.018
+     - 0.54
+   * - M5
+     - vertical straps over the logic
+     - 0.12
+     - 4.32
+   * - M5
+     - vertical straps over the macros, on their M4 supply pins
+     - 0.12
+     - 2.16
+   * - M6, M7
+     - landings of the stacks from M5 to M8, nothing else
+     -
+     -
+   * - M8
+     - horizontal straps
+     - 0.544
+     - 10.8
+   * - M9
+     - vertical straps, the supply pins (28 of each net)
+     - 1.6
+     - 10.8
+
+The stacks from M5 to M8 land on M6 pads as tall as the M8 strap is wide, and
+M6 allows at most 640 nm. The M8 straps are therefore 0.544 um wide. At 0.8 um
+run F1 found 436 markers of M6.W.2.
+
+The specification allows a static drop of 3% per rail, 21 mV of 0.7 V. The
+sign-off analysis holds every M9 strap at the supply along its whole length,
+so the budget covers the path from M9 down to the cells and macro pins.
+
+The receive buffer sets the pitch. The specification's 3 mW a macro is 4.3 mA
+at 0.7 V, but the analysis adds each macro's Liberty power on the workload,
+and run F3 loads every receive-buffer macro with 8.9 mW (12.6 mA) and every
+ring and log macro with 5.8 mW. A receive-buffer macro draws that on 281 um2,
+45 uA/um2 against 5.9 uA/um2 for a ring macro, and lanes 1 and 2 stand back to
+back as a block 17 um wide. The estimate below takes three terms there:
+
+- M8 run to the nearest M9 strap. Each M8 strap of a net serves 10.8 um of a
+  macro's 33.6 um height, 4.1 mA a macro, or j = 0.49 mA per um along the
+  pair. Midway between M9 straps P apart the drop is r j P^2 / 8.
+- M5 over the macro, loaded evenly between M8 straps 10.8 um apart, with a
+  drop of r j L^2 / 8 for L = 10.8 um.
+- The stack from M5 to M8 (cuts of 11.8, 8.2 and 8.2 ohm on V5, V6 and V7),
+  carrying a macro's 4.1 mA shared by its M5 straps.
+
+The platform's extraction rules give 19.0 ohm/um for M5 at 24 nm and
+8.45 ohm/um for M8 at 40 nm, that is 0.456 and 0.338 ohm per square, so an M5
+strap has r = 3.8 ohm/um and an M8 strap 0.42 ohm/um at 0.8 um and
+0.62 ohm/um at 0.544 um. The technology LEF gives no resistance, and the cut
+resistances come from the platform's RC settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term
+     - grid of run F1
+     - run F3, VDD
+     - run F3, VSS
+   * - M9 pitch
+     - 21.6 um
+     - 10.8 um
+     - 10.8 um
+   * - M8 width
+     - 0.8 um
+     - 0.544 um
+     - 0.544 um
+   * - M5 straps of the net over each receive-buffer macro
+     - 2
+     - 3
+     - 4
+   * - M8 run
+     - 12.0 mV
+     - 4.4 mV
+     - 4.4 mV
+   * - M5 over the macro
+     - 10.4 mV
+     - 7.0 mV
+     - 5.2 mV
+   * - stacks (10 cuts a level in F1, 7 in F3)
+     - 5.7 mV
+     - 5.5 mV
+     - 4.1 mV
+   * - estimate
+     - 28.1 mV (4.0%)
+     - 16.8 mV (2.4%)
+     - 13.7 mV (2.0%)
+   * - measured
+     - VDD 23.5 mV (3.36%), VSS 22.0 mV (3.14%)
+     - 14.6 mV (2.08%)
+     - 12.2 mV (1.74%)
+
+The estimate runs 12 to 20% above the measurements, which is close enough to
+size the grid by. At the specification's 3 mW alone every term is a third as
+large, and the first grid (M9 at 21.6 um) would estimate at 9.5 mV.
+
+With the widest M8 that M6 allows and three VDD straps over each macro, the
+M5 and stack terms take 12.4 mV. The remaining 8.6 mV bound the M9 pitch to
+sqrt(8 x 8.6 mV / (0.62 ohm/um x 0.49 mA/um)) = 15.1 um. We use 10.8 um, the
+M8 pitch, which makes the top mesh square and keeps about 30% of the budget
+in hand. The drop is static, and the macro loads rest on their typical-only
+Liberty views, so these figures are estimates.
+
+Routing layers
+~~~~~~~~~~~~~~
+
+Signals and clocks are routed on M2 to M7 (M1 inside the cells). M8 and M9
+carry only the supply straps. Signal pins are on M4 and M5, and the supply
+pins on M9.
+
+M6 is horizontal, as is the pass-through bus, which crosses the block from west
+to east on 576 tracks. At least 60% of the M6 tracks must stay clear of supply
+shapes. The only supply shapes on M6 are the stack landings, 0.52 um tall, in
+one row under each M8 strap. A row closes 9 to 10 tracks of 0.064 um at the
+40 nm spacing (11 at the 72 nm spacing of wide metal). At the 10.8 um pitch
+there are two rows (VDD and VSS) in every 169 tracks, about 20 tracks or 12%.
+Over the core of the F3 layout the rows close 281 of the 2,379 M6 tracks (310
+at the wide-metal spacing), which leaves 87 to 88% against the 60% required.
+Global routing used 44% of M6 (Routing, G3).
 
 Protocol models
 ---------------
