@@ -240,8 +240,9 @@ package link_ref_pkg;
       update_mode();
     endfunction
 
-    // A whole flit from the PHY receive port
-    function void receive(flit_t raw);
+    // A whole flit from the PHY receive port. A flit that arrived in the quiet time is ignored even
+    // when the end's turnaround lets it act later.
+    function void receive(flit_t raw, bit arrived_quiet = 0);
       decode_t result = decode(raw);
       bit good = rx_bypass ? result.raw_good : result.fec_good;
       flit_t flit = rx_bypass ? raw : result.corrected;
@@ -261,7 +262,7 @@ package link_ref_pkg;
         inits_received++;
 
       // An INIT_SEEN sent to this end's earlier life may still be on its way
-      if (quiet > 0)
+      if (quiet > 0 || arrived_quiet)
         return;
 
       case (state)
@@ -432,6 +433,16 @@ package link_ref_pkg;
     int      cut_flits;
     beat_t   last_data;
 
+    // turnaround: cycles from a flit's last beat to its effect, drawn for each flit
+    int      turnaround_least;
+    int      turnaround_most;
+    longint  now;
+    flit_t   held_flit[$];
+    longint  held_due[$];
+    longint  held_tag[$];
+    bit      held_quiet[$];
+    longint  heard_tag;               // tag of the flit that the engine took last
+
     function new(string name);
       engine = new(name);
       tx_beat = 0;
@@ -442,6 +453,22 @@ package link_ref_pkg;
       tx_flit = '0;
       rx_flit = '0;
       last_data = '0;
+      turnaround_least = 0;
+      turnaround_most = 0;
+      now = 0;
+      heard_tag = 0;
+    endfunction
+
+    function void set_turnaround(int least, int most);
+      turnaround_least = least;
+      turnaround_most = most;
+    endfunction
+
+    function void drop_held();
+      held_flit.delete();
+      held_due.delete();
+      held_tag.delete();
+      held_quiet.delete();
     endfunction
 
     // Reset of this end, silent for a while and then sending INIT. The quiet
@@ -449,6 +476,7 @@ package link_ref_pkg;
     function void reset(int cycles);
       engine.reset();
       engine.quiet += cycles;
+      drop_held();
       tx_beat = 0;
       rx_beat = 0;
       silent_cycles = cycles;
@@ -475,8 +503,10 @@ package link_ref_pkg;
       last_data = data;
     endfunction
 
-    // Beat received in this cycle; returns 1 when a whole flit completes
-    function bit take(bit valid, bit sof, beat_t data);
+    // Beat received in this cycle, with a tag that comes back in heard_tag when the flit acts.
+    // Returns 1 when a flit acts on the engine, at most one a cycle and in the order received.
+    function bit take(bit valid, bit sof, beat_t data, longint tag = 0);
+      now++;
       if (silent_cycles > 0) begin
         rx_beat = 0;
         return 0;
@@ -485,26 +515,37 @@ package link_ref_pkg;
         if (rx_beat != 0)
           cut_flits++;
         rx_beat = 0;
-        return 0;
-      end
-      if (sof) begin
+      end else if (sof) begin
         if (rx_beat != 0)
           cut_flits++;
         rx_flit = '0;
         rx_flit[511:0] = data;
         rx_beat = 1;
-        return 0;
+      end else if (rx_beat != 0) begin
+        rx_flit[512*rx_beat +: 512] = data;
+        rx_beat++;
+        if (rx_beat == 4) begin
+          longint due = now;
+          rx_beat = 0;
+          if (turnaround_most > turnaround_least)
+            due += $urandom_range(turnaround_most, turnaround_least);
+          else
+            due += turnaround_least;
+          if (held_due.size() > 0 && due <= held_due[$])
+            due = held_due[$] + 1;
+          held_flit.push_back(rx_flit);
+          held_due.push_back(due);
+          held_tag.push_back(tag);
+          held_quiet.push_back(engine.quiet > 0);
+        end
       end
-      if (rx_beat == 0)
+
+      if (held_due.size() == 0 || held_due[0] > now)
         return 0;
-      rx_flit[512*rx_beat +: 512] = data;
-      rx_beat++;
-      if (rx_beat == 4) begin
-        rx_beat = 0;
-        engine.receive(rx_flit);
-        return 1;
-      end
-      return 0;
+      heard_tag = held_tag.pop_front();
+      void'(held_due.pop_front());
+      engine.receive(held_flit.pop_front(), held_quiet.pop_front());
+      return 1;
     endfunction
 
   endclass
