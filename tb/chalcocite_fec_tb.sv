@@ -88,6 +88,9 @@ module chalcocite_fec_tb;
   localparam int REG_ACCEPTED_FLITS   = 8'h17;
 
   localparam int MINIMUM_RESET_CYCLES = 32;
+  localparam int LONG_WINDOW          = 16400;  // monitor window past bit 14 of its count
+  localparam int FAR_TURNAROUND_MOST  = 128;    // far end's longest turnaround in lclk cycles
+  localparam int ROUND_TRIP_MOST      = 505;    // port to port, 512 from ring write to slot release
 
   // RUN CONTROL
   string   test_name;
@@ -217,6 +220,11 @@ module chalcocite_fec_tb;
   bit     far_epoch_matches;          // the block's ack refers to the far end's current numbering
   bit     dut_announcing;             // the last RUN header sent announced bypass
   int     dut_announce_seq;
+  bit     block_forced_fec;           // MODE_CTRL forces FEC, so the block corrects every flit
+  logic [47:0] raw_check_bytes[int][$]; // check bytes of raw copies of a unit that bypass may deliver
+  longint rx_flits_since_reset;       // flits completed at phy_rx since lrst_n rose
+  longint round_trip_start[int];      // new sequence to the cycle its beat 0 left phy_tx
+  int     round_trip_most;
 
   int     down_rx_beat;
   flit_t  down_rx_flit;
@@ -447,6 +455,7 @@ module chalcocite_fec_tb;
     case (header.kind)
       KIND_INIT: begin
         dut_inits_sent++;
+        round_trip_start.delete();
         dut_state_seen = STATE_INIT_WAIT;
         dut_next_new = 0;
         dut_id_of_seq.delete();
@@ -462,6 +471,7 @@ module chalcocite_fec_tb;
           board_far.allow_loss();
         end
         dut_state_seen = STATE_INIT_SEEN;
+        round_trip_start.delete();
         dut_next_new = 0;
         dut_id_of_seq.delete();
         dut_nak_seen = 0;
@@ -489,12 +499,11 @@ module chalcocite_fec_tb;
     endcase
   endfunction
 
-  // A new announcement names the flit two after the next new one, or three when this slot already
-  // took the next new one, and S stays as it is while the announcement runs
+  // A new announcement names S two above the next new sequence before this slot, which is the
+  // slot's own sequence when it carries a new flit, and S stays as it is while the announcement runs
   function automatic void check_announcement(header_t header);
     int  ahead = (int'(header.bypass_seq) - dut_next_new + 1024) % 1024;
-    bit  new_flit = header.kind == KIND_PAYLOAD && int'(header.seq) == dut_next_new;
-    bit  fresh = ahead == 2 || (ahead == 3 && new_flit);
+    bit  fresh = ahead == 2;
     if (!header.announce && header.bypass_seq != 0)
       fail($sformatf("transmitted bypass_sequence %0d without announce", header.bypass_seq));
     if (header.announce && !(dut_announcing && int'(header.bypass_seq) == dut_announce_seq) && !fresh)
@@ -525,6 +534,7 @@ module chalcocite_fec_tb;
       dut_next_new = (dut_next_new + 1) % 1024;
       dut_new_flits++;
       dut_new_cycles.push_back(cycle - 4);
+      round_trip_start[seq] = cycle - 4;
       dut_in_replay = 0;
     end else begin
       if (!dut_id_of_seq.exists(seq))
@@ -648,6 +658,11 @@ module chalcocite_fec_tb;
       decode_t result = decode(down_rx_flit);
       header_t header = get_header(result.corrected);
       bit      lclk_live = lrst_n && cycle > lrst_rise_cycle + 8;
+      if (lrst_n)
+        rx_flits_since_reset++;
+      if (lclk_live && result.raw_good && !block_forced_fec && get_header(down_rx_flit).kind == KIND_PAYLOAD &&
+          rs_encode(down_rx_flit) != down_rx_flit)
+        raw_check_bytes[unit_id(get_payload(down_rx_flit))].push_back(down_rx_flit[8*CHECK_FIRST +: 48]);
       if (predict_on && lclk_live) begin
         for (int codeword = 0; codeword < 3; codeword++)
           if (result.outcome[codeword] != CW_CLEAN) begin
@@ -670,6 +685,17 @@ module chalcocite_fec_tb;
       if (header.kind == KIND_PAYLOAD) begin
         ack_wait[int'(header.seq)] = cycle;
         last_payload_end = cycle;
+      end
+      if (header.kind == KIND_NOP || header.kind == KIND_PAYLOAD) begin
+        int acked[$];
+        foreach (round_trip_start[seq])
+          if (((int'(header.ack) - seq + 1024) % 1024) < 512)
+            acked.push_back(seq);
+        foreach (acked[index]) begin
+          if (cycle - round_trip_start[acked[index]] > round_trip_most)
+            round_trip_most = int'(cycle - round_trip_start[acked[index]]);
+          round_trip_start.delete(acked[index]);
+        end
       end
       if ((header.kind == KIND_NOP || header.kind == KIND_PAYLOAD) && int'(header.nak) != down_last_nak)
         nak_wait = cycle;
@@ -724,8 +750,8 @@ module chalcocite_fec_tb;
     if (valid_out && sof_out)
       up_sent_cycle = cycle - up.delay;
     inits_before = far.engine.inits_received;
-    void'(far.take(valid_out, sof_out, data_out));
-    if (far.engine.inits_received != inits_before && up_sent_cycle > lrst_fall_cycle)
+    void'(far.take(valid_out, sof_out, data_out, up_sent_cycle));
+    if (far.engine.inits_received != inits_before && far.heard_tag > lrst_fall_cycle)
       far_heard_new_init = 1;
     far.engine.tick();
 
@@ -795,6 +821,15 @@ module chalcocite_fec_tb;
     fab_data_known = 0;
   endfunction
 
+  function automatic bit raw_copy_matches(int id, logic [47:0] check_bytes);
+    if (!raw_check_bytes.exists(id))
+      return 0;
+    foreach (raw_check_bytes[id][index])
+      if (raw_check_bytes[id][index] == check_bytes)
+        return 1;
+    return 0;
+  endfunction
+
   function automatic void watch_fabric();
     if ($isunknown(fab_rx_valid))
       fail("fab_rx_valid unknown");
@@ -839,6 +874,10 @@ module chalcocite_fec_tb;
         fail("egress flit whose CRC field does not match bytes 0 to 241");
       if (far_seq_of_id.exists(id) && int'(header.seq) != far_seq_of_id[id])
         fail($sformatf("egress unit %0d with sequence %0d, sent as %0d", id, header.seq, far_seq_of_id[id]));
+      if (rs_encode(fab_flit) != fab_flit && !raw_copy_matches(id, fab_flit[8*CHECK_FIRST +: 48]))
+        fail($sformatf("egress unit %0d: bytes 250 to 255 are %h, neither its check bytes nor a copy received in bypass",
+                       id, fab_flit[8*CHECK_FIRST +: 48]));
+      raw_check_bytes.delete(id);
       check(board_near.deliver(payload));
       fab_return_time.push_back(fclk_cycle + fab_return_delay);
     end
@@ -907,6 +946,7 @@ module chalcocite_fec_tb;
   // RESET EDGES
   always @(negedge lrst_n) begin
     lrst_fall_cycle = cycle;
+    block_forced_fec = 0;
     far_heard_new_init = 0;
     board_far.allow_loss();
     board_near.allow_loss();
@@ -915,8 +955,10 @@ module chalcocite_fec_tb;
       fail("handshake outputs not low just after lrst_n fell");
   end
 
-  always @(posedge lrst_n)
+  always @(posedge lrst_n) begin
     lrst_rise_cycle = cycle;
+    rx_flits_since_reset = 0;
+  end
 
   always @(negedge frst_n) begin
     frst_fall_fclk = fclk_cycle;
@@ -940,9 +982,13 @@ module chalcocite_fec_tb;
     request.data = data;
     request.tag = tag;
     request.taken_cycle = 0;
+    if (op == OP_WRITE && address == REG_MODE_CTRL && data[1:0] != 2'd1)
+      block_forced_fec = 0;
     cfg_waiting.push_back(request);
     while (!cfg_result.exists(tag) && !cfg_cancelled.exists(tag))
       @(posedge lclk);
+    if (op == OP_WRITE && address == REG_MODE_CTRL && data[1:0] == 2'd1 && cfg_result.exists(tag))
+      block_forced_fec = 1;
     result = cfg_result.exists(tag) ? cfg_result[tag] : '1;
     cfg_result.delete(tag);
   endtask
@@ -1374,6 +1420,24 @@ module chalcocite_fec_tb;
     if (dut_replay_starts < far.engine.nak_events)
       fail($sformatf("replay: %0d replays seen for %0d far NAK events", dut_replay_starts, far.engine.nak_events));
     check_counters("replay");
+
+    // a NAK with nothing unacknowledged counts in REPLAYS and sends nothing again
+    begin
+      int starts_before = dut_replay_starts;
+      int far_naks_before = far.engine.nak_events;
+      logic [31:0] replays_before;
+      cfg_read(REG_REPLAYS, replays_before);
+      expect_register(REG_STATUS, 32'hFF00, 32'h0000, "replay idle before the empty NAK");
+      up.add(uncorrectable(MATCH_NOP));
+      wait_rules(up, 200, "replay empty NAK");
+      wait_cycles(100);
+      if (far.engine.nak_events != far_naks_before + 1 || far.engine.nak_pending)
+        fail($sformatf("replay: far end raised %0d NAK events for one lost NOP and %s the echo",
+                       far.engine.nak_events - far_naks_before, far.engine.nak_pending ? "never saw" : "saw"));
+      expect_register(REG_REPLAYS, '1, replays_before + 1, "replay NAK with nothing unacknowledged");
+      if (dut_replay_starts != starts_before)
+        fail("replay: flits sent again after a NAK with nothing unacknowledged");
+    end
   endtask
 
   // The far end announces bypass from S while the block still votes FEC, and the block's vote
@@ -1460,6 +1524,60 @@ module chalcocite_fec_tb;
     far.engine.set_override(0);
   endtask
 
+  // The block already holds the far end's bypass vote when the far end announces S, so it arms on
+  // the first announcing flit, S - 2. Flit S - 1 must still be decoded in FEC and flit S + 1 in bypass.
+  task automatic bypass_from_flit_s();
+    corruption   rule;
+    int          bypass_start;
+    int          naks_before;
+    logic [31:0] failed_before;
+    logic [31:0] corrected_before;
+
+    // far end votes bypass, block votes FEC
+    cfg_write(REG_MODE_CTRL, 1);
+    far.engine.set_override(2);
+    wait_both_receivers(0, 400, "modes S - 1 set-up");
+    wait_status(32'h7C, 32'h10, 400, "modes S - 1 far vote bypass, not armed");
+    for (int index = 0; index < 100 && far.engine.far_vote != VOTE_FEC; index++)
+      @(posedge lclk);
+    wait_cycles(8);
+    if (far.engine.far_vote != VOTE_FEC || far.engine.announcing)
+      fail("modes S - 1: far end did not hear the block's FEC vote");
+
+    // block votes bypass, far end announces
+    cfg_read(REG_FAILED_FLITS, failed_before);
+    cfg_read(REG_CORRECTED_FLITS, corrected_before);
+    naks_before = dut_nak_events_seen;
+    cfg_write(REG_MODE_CTRL, 2);
+    for (int index = 0; index < 200 && !far.engine.announcing; index++)
+      @(posedge lclk);
+    if (!far.engine.announcing) begin
+      fail("modes S - 1: far end did not announce bypass");
+      return;
+    end
+    bypass_start = far.engine.announce_seq;
+    far.hold_cycles = 4;
+
+    // one correctable error in flit S - 1 and one in flit S + 1
+    rule = new(MATCH_SEQ, 1, 0, (bypass_start + 1023) % 1024);
+    rule.add_byte(100, 8'h01);
+    down.add(rule);
+    rule = new(MATCH_SEQ, 1, 0, (bypass_start + 1) % 1024);
+    rule.add_byte(100, 8'h01);
+    down.add(rule);
+    wait_rules(down, 400, "modes S - 1 and S + 1");
+    wait_cycles(60);
+    expect_register(REG_CORRECTED_FLITS, '1, corrected_before + 1, "modes flit S - 1 corrected in FEC");
+    expect_register(REG_FAILED_FLITS, '1, failed_before + 1, "modes flit S + 1 failed in bypass");
+    if (dut_nak_events_seen != naks_before + 1)
+      fail($sformatf("modes S - 1: %0d NAK events for the errors in flits %0d and %0d, expected 1",
+                     dut_nak_events_seen - naks_before, (bypass_start + 1023) % 1024, (bypass_start + 1) % 1024));
+    expect_register(REG_STATUS, 32'h04, 32'h04, "modes bypass from flit S");
+
+    cfg_write(REG_MODE_CTRL, 3);
+    far.engine.set_override(0);
+  endtask
+
   task automatic test_modes();
     int delivered_before;
     corruption every_near;
@@ -1515,6 +1633,7 @@ module chalcocite_fec_tb;
     every_far.count = 0;
     wait_both_receivers(1, 3000, "modes clean again");
     bypass_announced_in_flit_s();
+    bypass_from_flit_s();
     drain("modes");
   endtask
 
@@ -1645,12 +1764,32 @@ module chalcocite_fec_tb;
     check_error_log("config");
   endtask
 
+  // The first window after the reset is longer than 2^14 flits, so the vote after reset, FEC, must
+  // hold until the window's last flit and turn to bypass right after it on a clean link
+  task automatic long_window_vote(string what);
+    logic [31:0] status;
+    while (rx_flits_since_reset < LONG_WINDOW - 8)
+      @(posedge lclk);
+    expect_register(REG_STATUS, 32'h08, 32'h00, {what, " vote just before the long window ends"});
+    do
+      cfg_read(REG_STATUS, status);
+    while (!status[3] && rx_flits_since_reset < LONG_WINDOW + 8);
+    if (!status[3])
+      fail($sformatf("%s: the monitor's window of %0d flits had not ended %0d flits after the reset", what,
+                     LONG_WINDOW, rx_flits_since_reset));
+    else
+      $display("%s: window of %0d flits ended, vote bypass seen %0d flits after the reset", what,
+               LONG_WINDOW, rx_flits_since_reset);
+  endtask
+
   task automatic test_credits();
     fab_capacity = 2;
     fab_return_delay = 30;
     fabric_reset_state();
     bring_up("credits");
-    force_mode(1);
+    cfg_write(REG_WINDOW, LONG_WINDOW);
+    if (rx_flits_since_reset > 1000)
+      fail("credits: the window was set after the first window of 1024 flits could end");
     traffic_to_far = 1;
 
     // a slow fabric fills the receive buffer
@@ -1670,6 +1809,15 @@ module chalcocite_fec_tb;
     wait_cycles(2000);
     drain("credits");
     expect_register(REG_ACCEPTED_FLITS, '1, board_near.delivered, "credits");
+    expect_register(REG_STATUS, 32'h0C, 32'h00, "credits FEC inside the long window");
+
+    // the long window ends and the link moves to bypass
+    long_window_vote("credits");
+    traffic_to_far = 1;
+    far_supply_on = 1;
+    wait_both_receivers(1, 2000, "credits after the long window");
+    wait_cycles(400);
+    drain("credits in bypass");
   endtask
 
   task automatic test_reset_lclk();
@@ -1765,6 +1913,7 @@ module chalcocite_fec_tb;
     int far_ack = far_last_run_ack;
     int entries_before = dut_init_seen_entries;
     far.reset(MINIMUM_RESET_CYCLES);
+    round_trip_start.delete();
     far_reset_cycle = cycle;
     near_heard_new_init = 0;
     far_epoch_matches = 0;
@@ -1788,6 +1937,7 @@ module chalcocite_fec_tb;
     up.set_delay(150);
     down.set_delay(150);
     far.engine.replay_timeout = 2000;
+    far.set_turnaround(0, FAR_TURNAROUND_MOST);
     bring_up("far_reset");
     force_mode(1);
     traffic_to_far = 1;
@@ -1844,11 +1994,23 @@ module chalcocite_fec_tb;
                      far.engine.discard_events - far_discards_before));
     expect_register(REG_INIT_DISCARDS, '1, 0, "block reset twice");
     drain("far_reset");
+    check_round_trip("far_reset");
+  endtask
+
+  // The far end's turnaround must leave the round trip within the ring's 512 cycles
+  task automatic check_round_trip(string what);
+    $display("%s: round trip at most %0d cycles from beat 0 at phy_tx to the last beat of its ack at phy_rx",
+             what, round_trip_most);
+    if (round_trip_most == 0)
+      fail($sformatf("%s: no round trip measured", what));
+    else if (round_trip_most > ROUND_TRIP_MOST)
+      fail($sformatf("%s: round trip of %0d cycles, more than %0d", what, round_trip_most, ROUND_TRIP_MOST));
   endtask
 
   // Random errors, stalls and mode changes in both directions
   task automatic test_stress();
     logic [31:0] value;
+    far.set_turnaround(0, FAR_TURNAROUND_MOST);
     bring_up("stress");
     cfg_write(REG_WINDOW, 64);
     far.engine.window = 64;
@@ -1891,6 +2053,7 @@ module chalcocite_fec_tb;
     drain("stress");
     expect_register(REG_ACCEPTED_FLITS, '1, board_near.delivered, "stress");
     expect_register(REG_NAK_EVENTS, '1, dut_nak_events_seen, "stress");
+    check_round_trip("stress");
   endtask
 
   task automatic run_test(string name);
@@ -1963,6 +2126,9 @@ module chalcocite_fec_tb;
     far_epoch_matches = 0;
     dut_announcing = 0;
     dut_announce_seq = 0;
+    block_forced_fec = 0;
+    rx_flits_since_reset = 0;
+    round_trip_most = 0;
     down_rx_beat = 0;
     down_rx_flit = '0;
     down_last_nak = 0;
@@ -2008,7 +2174,7 @@ module chalcocite_fec_tb;
     if (!$value$plusargs("test=%s", test_name))
       test_name = "workload";
     if (!$value$plusargs("watchdog=%d", watchdog_cycles))
-      watchdog_cycles = 60000;
+      watchdog_cycles = test_name == "credits" ? 100000 : 60000;
 
     fork
       begin
