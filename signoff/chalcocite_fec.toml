@@ -39,6 +39,11 @@ fails = "bench"
 patch = "tests/cases/bypass_switch_on_equal.patch"
 fails = "bench"
 
+# A receiver armed before flit S must keep decoding in FEC until flit S
+[[fault]]
+patch = "tests/cases/bypass_switch_when_armed.patch"
+fails = "bench"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
