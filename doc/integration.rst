@@ -1,0 +1,342 @@
+Chalcocite-FEC integration
+==========================
+
+Chalcocite-FEC is taken into the chip as a hard macro of 308.718 x 156.6 um
+(48,345 um2) in ASAP7. It runs on two asynchronous clocks, ``lclk`` from the
+PHY at 1.0 GHz and ``fclk`` from the fabric at 1.1 GHz, plus ``scan_clk`` for
+scan shift. The ports and their protocols are in the interface note
+(Chalcocite-FEC interface), and the floorplan, grid and clock trees are
+derived in the plan (Chalcocite-FEC design plan, Floorplan and Clock trees).
+This note collects what the top level must match.
+
+Figures come from the layout that the whole sign-off run F3 judged (Sign-off
+runs, F3) or from views run V1 on the same layout (Chalcocite-FEC hand-off
+views). Everything that passes through an SRAM rests on the macros'
+typical-only Liberty views and is an estimate.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - pin
+     - period
+     - insertion, mean at SS
+     - skew at SS
+     - target
+   * - ``lclk``
+     - south, M5, x = 103.0 um
+     - 1000 ps
+     - 330.3 ps (317.2 to 346.0 ps)
+     - 28.8 ps
+     - insertion at most 350 ps, to balance with the PHY, skew at most 80 ps
+   * - ``fclk``
+     - north, M5, x = 103.0 um
+     - 909 ps
+     - 316.2 ps (311.4 to 331.5 ps)
+     - 20.1 ps
+     - none
+   * - ``scan_clk``
+     - west, M4, y = 2.94 um
+     - 10 ns
+     - through both trees
+     -
+     - none
+
+Insertion is the mean arrival over the clock's registers from its pin, taken as
+the midpoint of the early and late arrival. It was measured on the F3 layout
+with the SS parasitics of the sign-off run. The sign-off clocks check of run F3
+gives the mean arrival at the port registers at each corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - SS
+     - TT
+     - FF
+   * - ``lclk``
+     - 329.1 ps
+     - 253.4 ps
+     - 214.1 ps
+   * - ``fclk``
+     - 314.9 ps
+     - 246.0 ps
+     - 210.2 ps
+
+The timing models of views run V1 carry the tree delay as
+``min_clock_tree_path`` and ``max_clock_tree_path`` (lclk 280.7 to 328.9 ps at
+SS at zero clock slew), and these are the figures to balance the PHY against.
+The lclk insertion has about 20 ps left below the 350 ps target.
+
+In functional mode ``test_mode``, ``scan_en`` and ``scan_clk`` must be held
+at 0. With ``test_mode`` at 1 the clock muxes at the tree roots take
+``scan_clk`` in place of ``lclk`` and ``fclk``.
+
+Port budgets
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - time outside the block, input and output
+     - least time outside (hold)
+   * - ``phy_rx_*``, ``phy_tx_*``
+     - ``lclk``
+     - 350 ps
+     - 0 ps
+   * - ``pl_tx_*``, ``pl_cfg_*``
+     - ``lclk``
+     - 450 ps
+     - 0 ps
+   * - ``fab_rx_*``
+     - ``fclk``
+     - 455 ps
+     - 0 ps
+   * - ``ha_in_data``, ``ha_out_data``
+     - ``fclk``
+     - 500 ps
+     - 0 ps
+   * - ``scan_in``, ``scan_out`` 0 to 13 (functional mode)
+     - ``lclk``
+     - 200 ps
+     - 0 ps
+   * - ``scan_in``, ``scan_out`` 14 and 15 (functional mode)
+     - ``fclk``
+     - 182 ps
+     - 0 ps
+   * - every port in scan shift
+     - ``scan_clk``
+     - 2 ns (20% of the period)
+     - 0 ps
+   * - ``lrst_n``, ``frst_n``
+     - none
+     - 500 ps on the wire from the pin
+     - not checked
+
+Each budget counts from the clock's mean arrival over the block's registers,
+not from the clock pin. The block holds every port register within 5% of the
+period of that mean (run F3: 13.1 ps on lclk, 8.7 ps on fclk, at SS). An
+input must therefore arrive at its pin no later than the budget after the
+clock edge reaches the block's registers, and an output may be taken up to the
+budget after it. The sign-off constraints find the reference with
+``at_mean_arrival``. In the hand-off SDC each reference is written out as the
+clock pin of the register nearest the mean at SS (``-reference_pin``), so a
+top-level session needs no part of the block's flow. The register chosen at SS
+need not be the one nearest the mean at FF.
+
+The block's own constraints drive every input through a ``BUFx4_ASAP7_75t_R``
+and load every output with 10 fF. The timing models leave the driver out,
+since the top level puts its own in front of each pin.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - reset
+     - domain
+     - active
+     - shortest pulse
+     - notes
+   * - ``lrst_n``
+     - ``lclk``
+     - low, asynchronous at the pin
+     - 32 lclk cycles (32 ns)
+     - ``pl_tx_ready``, ``pl_cfg_ready`` and ``phy_tx_valid`` fall with the
+       pin
+   * - ``frst_n``
+     - ``fclk``
+     - low, asynchronous at the pin
+     - 32 lclk cycles (32 ns)
+     - ``fab_rx_valid`` falls with the pin, and the first credit must come no
+       earlier than eight fclk cycles after the pin rises
+
+Each reset is released on its own clock by two-flop synchronizers inside the
+block, so the top level need not release it on a clock edge. The shortest
+pulse covers both domains' synchronizers and the receive buffer's halt
+handshake (Chalcocite-FEC design plan, Resets).
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - layer
+     - ports, west to east or south to north
+   * - south
+     - M5
+     - ``phy_rx_*`` (15.6 to 89.4 um), ``lclk`` and ``lrst_n``, ``phy_tx_*``
+       (111.3 to 283.7 um)
+   * - north
+     - M5
+     - ``fab_rx_*`` (15.5 to 89.5 um), ``fclk`` and ``frst_n``, ``pl_cfg_*``
+       and ``pl_tx_*`` (113.8 to 281.1 um)
+   * - west
+     - M4
+     - ``scan_clk``, ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode``
+       (2.9 to 11.1 um), ``ha_in_data`` (22.1 to 132.5 um)
+   * - east
+     - M4
+     - ``ha_out_data`` (22.1 to 132.5 um)
+
+The pin order file (``views/chalcocite_fec.pins.txt``) gives every pin with
+its side, layer, position, direction, kind and clock. ``ha_in_data[i]`` and
+``ha_out_data[i]`` sit at the same height, so the pass-through can be lined up
+with its neighbours on both sides.
+
+Power
+-----
+
+The supply pins are the block's M9 straps, 1.6 um wide, running the height of
+the core (y = 2.15 to 154.45 um). There are 28 of each net, 10.8 um apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - strap centres (um)
+     - static drop in the block, run F3
+   * - ``VDD``
+     - x = 11.56 + 10.8 k, k = 0 to 27
+     - 14.6 mV (2.08%), at the receive buffer (lane 2)
+   * - ``VSS``
+     - x = 6.16 + 10.8 k, k = 0 to 27
+     - 12.2 mV (1.74%), at the receive buffer (lane 4)
+
+The drop was found with every M9 strap held at the supply along its whole
+length, so the top grid should meet each strap along its length, not only at
+its ends. The block draws 199.4 mW at TT on the bench workload (run F3), about
+285 mA at 0.7 V, of which the 18 macros take 129.2 mW.
+
+The specification's 3% is per rail and counts from the supply to each cell.
+In a hierarchy the drops of the levels add, so the top grid may lose no more
+than the rest at the block's straps: 6.4 mV (0.92%) on VDD and 8.8 mV (1.26%)
+on VSS if the chip keeps the same 3%. The macro loads come from typical-only
+Liberty views plus the specification's 3 mW a macro, so the block's figures
+are estimates.
+
+Routing over the block
+----------------------
+
+The block routes signals and clocks on M1 to M7. M8 (0.544 um straps) and M9
+(1.6 um straps) carry only its supply grid, both at 10.8 um per net. The LEF
+abstract closes M1 to M8 over the block except a 2 um band along the edge,
+where the block's own shapes are kept around the pins. Top-level signals may
+cross the block only on M9 between the straps. The gap between neighbouring
+VDD and VSS straps is 3.8 um, and at the 1.0 um spacing that M9 asks beside
+wide metal about a third of the M9 tracks over the block stay free.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - chains
+     - flops
+     - tree in shift
+     - ports
+   * - 0 to 12
+     - 863 each
+     - ``lclk``
+     - ``scan_in[0..12]``, ``scan_out[0..12]``
+   * - 13
+     - 854
+     - ``lclk``
+     - ``scan_in[13]``, ``scan_out[13]``
+   * - 14
+     - 873
+     - ``fclk``
+     - ``scan_in[14]``, ``scan_out[14]``
+   * - 15
+     - 872
+     - ``fclk``
+     - ``scan_in[15]``, ``scan_out[15]``
+
+The chains hold 13,818 flops, every register but the four reset-synchronizer
+flops, and each chain stays within one clock domain. In shift ``test_mode``
+and ``scan_en`` are 1 and ``scan_clk`` (100 MHz) clocks both trees through the
+clock muxes. ``scan_en`` is also the test enable of every clock gate, so the
+gates are open during shift. ``test_mode`` is static and is not timed.
+Each link runs from ``QN`` of one flop to ``SI`` of the next, so a bit is
+inverted at every flop it passes. No chain ends on the first stage of a
+synchronizer. The stitch stage writes the
+chain order to ``build/flow/scan_chains.txt``. On the F3 netlist the scan
+shift check passed on all 16 chains (14,262 bits compared).
+
+Skew schedule
+-------------
+
+The schedule holds no intentional offset. Every register is clocked at its
+tree's mean arrival, within the skew above, and the planned early offsets on
+the fclk output registers were dropped (Chalcocite-FEC skew schedule, Planned
+offsets). The top level therefore needs no per-port clock correction beyond
+the reference described under Port budgets. The views carry the schedule file
+and the routed arrivals that ``scripts/check_skew.tcl`` printed.
+
+Views
+-----
+
+``make views`` writes every view from the routed database into
+``build/views`` and reads each SDC back in a plain session. The LEF abstract
+and the pin order are also committed under ``views/``. How each is made and
+what its arcs contain is in the views note (Chalcocite-FEC hand-off views).
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - made by
+     - checked by
+   * - GDS
+     - copy of the flow's merged ``final.gds``
+     - sign-off DRC and LVS (run F3)
+   * - LEF abstract
+     - ``flow/views_layout.tcl``
+     - committed copy, rebuilt by sign-off
+   * - Liberty at SS and FF
+     - ``flow/views_model.tcl``, one session a corner
+     - ``make check-views`` against flat timing, 3,279 ports within 2 ps
+       (run V1: worst +0.94 ps at SS, +0.48 ps at FF), and a damaged model
+       that must fail
+   * - netlist without fill
+     - ``flow/views_layout.tcl``
+     -
+   * - SPEF, one extraction for both RC corners
+     - ``flow/views_layout.tcl``
+     -
+   * - SDC for ``func`` and ``shift``
+     - ``flow/views_sdc.tcl``
+     - read back on the netlist and SPEF by ``flow/views_readback.tcl`` (run
+       V1: func setup +26.6 ps, shift setup +144.0 ps at SS)
+   * - pin order
+     - ``flow/views_layout.tcl``
+     - committed copy
+   * - skew schedule and arrivals
+     - copies, ``scripts/check_skew.tcl``
+     -
+
+Known limits
+------------
+
+- The SRAM views are typical only and serve every corner, so slack, clock
+  arrivals, power and IR drop through the macros are estimates.
+- DRC was judged on the sign-off command's sample of 100 of the die's 496
+  windows, with the macros as black boxes taken from their LEF pins.
+- The IR drop is static.
+- ``scripts/check_skew.tcl`` extracts the wires, but its timing does not see
+  them, so it reports lclk at 226.7 ps and fclk at 221.1 ps on this layout.
+  The insertion figures above include the wires.
+- The timing models drop the 800 ps bounds into the synchronizers, so they
+  are tighter than the block on those paths. Clock to output and tree delays
+  carry no derate, and the top level must apply its own.
+- Hold in scan shift at FF has 6.7 ps of margin (run F3).
+- Neither the abstract nor the models have been tried in a top-level run.
