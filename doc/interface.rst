@@ -253,6 +253,10 @@ Fabric egress
   and ``fab_rx_sof`` on beat 0, only while a credit is held. The flit is the
   received flit as delivered: corrected in FEC mode, raw in bypass. The fabric
   uses bytes 6 to 241.
+- Bytes 250 to 255 carry the flit's Reed-Solomon check bytes as received. In
+  FEC mode they are corrected like every other byte, so a flit delivered in FEC
+  mode is a whole codeword. In bypass they are passed on unchanged, errors
+  included.
 - ``fab_rx_data`` and ``fab_rx_sof`` keep their last values while
   ``fab_rx_valid`` is low; the fclk reset clears ``fab_rx_sof``.
 - Flits leave in the order in which they were accepted, without loss or

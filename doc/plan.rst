@@ -216,7 +216,8 @@ Further transmitter rules:
 - A slot in which a NAK or the timer starts a replay never carries a new flit.
   Room for a new flit is judged on the unacknowledged count before that
   cycle's ack.
-- A NAK event with nothing unacknowledged still counts in ``REPLAYS``.
+- A NAK event with nothing unacknowledged still counts in ``REPLAYS``, and no
+  flit is sent again.
 - The timer expires when it equals ``REPLAY_TIMEOUT``. Lowering the register
   below a running count delays expiry until the 16-bit count wraps.
 - ``bypass_sequence`` is 0 whenever announce is 0.
@@ -301,6 +302,8 @@ Mode votes and bypass
 - The transmitter announces bypass while both votes are bypass: when the
   condition becomes true it sets ``S = next + 2`` and sends announce 1 with
   that S in every header while the condition holds; otherwise announce is 0.
+  ``next`` is taken before the first announcing slot is given a flit, so when
+  that slot carries new flit N, S is N + 2.
 - The receiver arms on a good header with announce 1 when both votes are
   bypass, and while armed it decodes in bypass once
   ``(expected - S) mod 1024 < 512``. An announcement that arrives with flit S
