@@ -31,7 +31,7 @@ if {[llength $ring] != 8 || [llength $rx_buffer] != 8 || [llength $error_log] !=
 }
 
 # CORE SIZE
-# Cells and macros at the planned utilization, in a 2:1 outline
+# The outline is a constant, so a later netlist only moves the utilization, which must stay near the plan
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -45,12 +45,15 @@ foreach inst [$block getInsts] {
 }
 set site_width 0.054
 set row_height 0.270
-set core_width [expr {sqrt(($cell_area + $macro_area) / $core_utilization / $core_aspect)}]
-set sites [expr {int(ceil($core_width / $site_width))}]
-set rows [expr {int(ceil($core_width * $core_aspect / $row_height))}]
-puts "floorplan: cells [format %.0f $cell_area] um2, macros [format %.0f $macro_area] um2, core $sites sites x $rows rows"
+set core_area [expr {$core_sites * $site_width * $core_rows * $row_height}]
+set start_utilization [expr {($cell_area + $macro_area) / $core_area}]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %d sites x %d rows (%.1f x %.1f um), starting utilization %.1f%%" \
+  $cell_area $macro_area $core_sites $core_rows [expr {$core_sites * $site_width}] [expr {$core_rows * $row_height}] [expr {100 * $start_utilization}]]
+if {$start_utilization > $core_utilization + 0.01} {
+  error [format "floorplan: starting utilization %.1f%% is more than a point above the planned %.0f%%" [expr {100 * $start_utilization}] [expr {100 * $core_utilization}]]
+}
 
-initialize_floorplan -site asap7sc7p5t -sites $sites -rows $rows -core_space $core_margin
+initialize_floorplan -site asap7sc7p5t -sites $core_sites -rows $core_rows -core_space $core_margin
 source $platform_dir/openRoad/make_tracks.tcl
 
 set core [$block getCoreArea]

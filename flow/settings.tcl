@@ -11,9 +11,13 @@ set rx_buffer_master fakeregfile_128x64
 set error_log_master fakeram7_256x34
 
 # FLOORPLAN
-set core_utilization 0.52
-set core_aspect 0.5                            ;# height over width
+# The outline was fixed at RTL freeze: the synthesized netlist's 9,851 um2 of cell footprint and 14,233 um2 of
+# macros at 52% in 2:1 give a core of 304.4 x 152.3 um, and the die adds the margin on every side (308.7 x 156.6 um)
+set core_sites 5637                            ;# 0.054 um each
+set core_rows 564                              ;# 0.270 um each
 set core_margin 2.16                           ;# core to die on every side
+set core_utilization 0.52                      ;# planned start, cells and macros over the core
+set core_aspect 0.5                            ;# height over width
 set north_band 12.0                            ;# rows above the macro row
 set ring_channel 11.0
 set rx_buffer_channel 10.0

@@ -64,7 +64,20 @@ set utilization [expr {$used / $core_area}]
 set aspect [expr {double([$core dy]) / [$core dx]}]
 result utilization [expr {$utilization < $core_utilization - 0.01 || $utilization > $utilization_limit}] \
   [format "%.1f%% of %.0f um2, between %.0f%% and %.0f%%" [expr {100 * $utilization}] $core_area [expr {100 * $core_utilization}] [expr {100 * $utilization_limit}]]
-result outline [expr {abs($aspect - $core_aspect) > 0.02}] [format "core %.1f x %.1f um, height over width %.3f" [microns [$core dx]] [microns [$core dy]] $aspect]
+
+# OUTLINE
+# The core and die are the constants fixed at RTL freeze, and the die is 2:1 wide east-west
+set core_width [expr {$core_sites * 0.054}]
+set core_height [expr {$core_rows * 0.270}]
+set die_width [microns [$die dx]]
+set die_height [microns [$die dy]]
+set die_aspect [expr {$die_width / $die_height}]
+set outline_wrong [expr {abs([microns [$core dx]] - $core_width) > 0.001 || abs([microns [$core dy]] - $core_height) > 0.001 ||
+  abs($die_width - $core_width - 2 * $core_margin) > 0.001 || abs($die_height - $core_height - 2 * $core_margin) > 0.001}]
+result outline $outline_wrong [format "core %.1f x %.1f um (fixed %.1f x %.1f), die %.1f x %.1f um" \
+  [microns [$core dx]] [microns [$core dy]] $core_width $core_height $die_width $die_height]
+result aspect [expr {abs($aspect - $core_aspect) > 0.02 || $die_aspect < 1.9 || $die_aspect > 2.1}] \
+  [format "core height over width %.3f, die width over height %.3f (1.9 to 2.1)" $aspect $die_aspect]
 
 # MACROS
 # Every macro is fixed inside the core, overlaps no other, and is MY or R0 so that a pair's pins face its channel

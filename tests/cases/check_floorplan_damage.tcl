@@ -1,4 +1,4 @@
-# Damage that the floorplan check must report: a ring macro turned upside down and a cell moved into a channel
+# Damage that the floorplan check must report: a ring macro turned upside down, a cell moved into a channel and a wider die
 set block [ord::get_db_block]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "fakeram_256x128"} {
@@ -17,3 +17,7 @@ foreach inst [$block getInsts] {
     break
   }
 }
+
+# The die widened by 10 um, away from the fixed outline
+set die [$block getDieArea]
+$block setDieArea [odb::new_Rect [$die xMin] [$die yMin] [expr {[$die xMax] + 10 * [$block getDbUnitsPerMicron]}] [$die yMax]]
