@@ -27,6 +27,125 @@ if {$mode eq "shift"} {
   estimate_parasitics -placement
 }
 
+# SCAN CLOCK BALANCE
+# In scan shift scan_clk drives both trees, and the scan port budgets count from the mean arrival over both. The
+# fclk tree is shallower, so without a delay on its branch the fclk port registers are clocked early, and every
+# ha_out_data and fab_rx output takes hold cells that then cost setup in functional mode. Buffers on the scan_clk
+# input of the fclk mux close the gap, which leaves functional mode untouched.
+if {$mode eq "shift"} {
+  set block [ord::get_db_block]
+  proc clock_mux_of {block port} {
+    set net [[$block findBTerm $port] getNet]
+    while 1 {
+      set mux ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          set mux [$iterm getInst]
+        }
+      }
+      if {![string match BUF* [[$mux getMaster] getName]]} {
+        return $mux
+      }
+      set net [[$mux findITerm Y] getNet]
+    }
+  }
+  proc registers_behind {mux} {
+    set pending {}
+    set registers {}
+    foreach iterm [$mux getITerms] {
+      if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend pending [$iterm getNet]
+      }
+    }
+    while {[llength $pending]} {
+      set pending [lassign $pending net]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(BUF|ICG)} $master]} {
+          set out [$inst findITerm [expr {[string match ICG* $master] ? "GCLK" : "Y"}]]
+          if {[$out getNet] ne "NULL"} {
+            lappend pending [$out getNet]
+          }
+        } elseif {[regexp {^(SDF|DFF)} $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+          dict set registers [string map {\\ ""} "[$inst getName]/CLK"] 1
+        }
+      }
+    }
+    return $registers
+  }
+  proc mean_late_arrival {registers} {
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins] {
+      if {[dict exists $registers [get_full_name $pin]]} {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr count
+      }
+    }
+    expr {$sum / $count}
+  }
+  proc driven_from_port {net port} {
+    while {$net ne "NULL"} {
+      foreach bterm [$net getBTerms] {
+        if {[$bterm getName] eq $port} {
+          return 1
+        }
+      }
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+        return 0
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    return 0
+  }
+
+  set lclk_registers [registers_behind [clock_mux_of $block lclk]]
+  set fclk_mux [clock_mux_of $block fclk]
+  set fclk_registers [registers_behind $fclk_mux]
+  set scan_pin ""
+  foreach iterm [$fclk_mux getITerms] {
+    if {[$iterm isInputSignal] && [driven_from_port [$iterm getNet] scan_clk]} {
+      set scan_pin $iterm
+    }
+  }
+  if {$scan_pin eq ""} {
+    error "hold: no scan_clk input on the fclk clock mux [$fclk_mux getName]"
+  }
+
+  set balance_master [[ord::get_db] findMaster $scan_balance_buffer]
+  lassign [$fclk_mux getLocation] mux_x mux_y
+  set gap [expr {[mean_late_arrival $lclk_registers] - [mean_late_arrival $fclk_registers]}]
+  puts [format "hold: scan_clk reaches the fclk registers %.1f ps before the lclk registers" $gap]
+  for {set index 0} {$index < $scan_balance_limit && $gap > $scan_balance_step / 2} {incr index} {
+    set buffer [odb::dbInst_create $block $balance_master "scan_balance_$index"]
+    set net [odb::dbNet_create $block "scan_balance_${index}_net"]
+    set feed [$scan_pin getNet]
+    $scan_pin disconnect
+    [$buffer findITerm A] connect $feed
+    [$buffer findITerm Y] connect $net
+    $scan_pin connect $net
+    $buffer setLocation $mux_x $mux_y
+    $buffer setPlacementStatus PLACED
+    estimate_parasitics -placement
+    set new_gap [expr {[mean_late_arrival $lclk_registers] - [mean_late_arrival $fclk_registers]}]
+    set scan_balance_step [expr {$gap - $new_gap}]
+    set gap $new_gap
+    puts [format "hold: scan balance buffer %d, gap %.1f ps" $index $gap]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+
 # HOLD REPAIR
 # Setup is held at the slow corner while buffers are added for hold at both
 report_worst_slack -min -digits 1
