@@ -19,3 +19,15 @@ foreach {corner condition} {slow SS fast FF} {
 if {$clock_flavor ni $threshold_flavors} {
   set_dont_use [get_lib_cells *_ASAP7_75t_[dict get {RVT R LVT L SLVT SL} $clock_flavor]]
 }
+
+# EXTRACTED WIRES
+# extract_parasitics fills the database but not the timer: the timer reads the wires back from a SPEF, once for
+# each corner, since one read serves only the first corner
+proc read_extracted_wires {spef} {
+  global platform_dir
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  foreach corner {slow fast} {
+    read_spef -corner $corner $spef
+  }
+}

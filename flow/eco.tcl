@@ -12,7 +12,7 @@ set_dont_use {FAx1* *x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* ICG* DHL* DLL*}
 unset_dont_use [get_lib_cells $hold_delay_cells]
 
 # TIMING ON EXTRACTED WIRES
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+read_extracted_wires $results_dir/eco_before.spef
 report_check_types -max_slew -max_capacitance -violators -digits 1
 foreach corner {slow fast} {
   puts "eco: before $corner setup [format %.1f [worst_slack -max -corner $corner]] hold [format %.1f [worst_slack -min -corner $corner]]"
@@ -29,7 +29,7 @@ global_route -end_incremental
 detailed_route -output_drc $results_dir/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer $top_signal_layer -verbose 1
 check_wiring
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+read_extracted_wires $results_dir/eco_after.spef
 report_check_types -max_slew -max_capacitance -violators -digits 1
 foreach corner {slow fast} {
   puts "eco: after $corner setup [format %.1f [worst_slack -max -corner $corner]] hold [format %.1f [worst_slack -min -corner $corner]]"

@@ -21,8 +21,7 @@ write_verilog -remove_cells $filler_cells $results_dir/final.v
 
 # TIMING ON EXTRACTED WIRES
 # A quick look at both corners; the sign-off command extracts and times the layout again
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+read_extracted_wires $results_dir/final.spef
 foreach corner {slow fast} {
   puts "final: $corner setup [format %.1f [worst_slack -max -corner $corner]] tns [format %.1f [total_negative_slack -max -corner $corner]] hold [format %.1f [worst_slack -min -corner $corner]]"
 }
-write_spef $results_dir/final.spef

@@ -19,7 +19,7 @@ views:
 	$(call step,VIEWS_MODE=shift $(LAYOUT) flow/views_sdc.tcl,$(VIEWS_LOGS)/sdc_shift.log)
 	$(call step,VIEWS_MODE=func $(LAYOUT) flow/views_readback.tcl,$(VIEWS_LOGS)/readback_func.log)
 	$(call step,VIEWS_MODE=shift $(LAYOUT) flow/views_readback.tcl,$(VIEWS_LOGS)/readback_shift.log)
-	$(call step,SKEW_LAYOUT=$(VIEWS_INPUT)/final.odb $(LAYOUT) scripts/check_skew.tcl,$(VIEWS_LOGS)/skew.log)
+	$(call step,SKEW_LAYOUT=$(VIEWS_INPUT)/final.odb SKEW_SPEF=$(VIEWS_DIR)/work/skew.spef $(LAYOUT) scripts/check_skew.tcl,$(VIEWS_LOGS)/skew.log)
 	@grep -h "^check_skew" $(VIEWS_LOGS)/skew.log > $(VIEWS_DIR)/skew_arrivals.txt
 	cp doc/skew_schedule.rst flow/skew_schedule.tsv views/README.rst $(VIEWS_DIR)/
 	@grep -h "^views_readback" $(VIEWS_LOGS)/readback_*.log

@@ -14,9 +14,14 @@ set ::clock_tree_built 1
 read_constraints $func_sdc
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
-if {[llength [[ord::get_db_block] getNets]] && [file exists $platform_dir/rcx_patterns.rules]} {
-  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+# The extracted wires reach the timer only through a SPEF
+if {![file exists $platform_dir/rcx_patterns.rules]} {
+  error "check_skew: no extraction rules at $platform_dir/rcx_patterns.rules"
 }
+set spef [expr {[info exists ::env(SKEW_SPEF)] ? $::env(SKEW_SPEF) : "$results_dir/check_skew.spef"}]
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $spef
+read_spef $spef
 
 set failures 0
 proc result {name failed detail} {
