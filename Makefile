@@ -10,13 +10,15 @@ include model/model.mk
 .PHONY: help lock bench mutants coverage early ci signoff
 
 help:
-	@echo "make ci         what CI runs: lock, design, bench, mutants, flow to placement, equivalence, early sign-off"
+	@echo "make ci         what CI runs: lock, design, bench, mutants, coverage, flow to placement, equivalence, early sign-off"
 	@echo "make bench      sign-off checks lock, design and bench on the RTL"
 	@echo "make place      synthesis, floorplan, power grid, scan and placement into build/flow"
 	@echo "make model      the Murphi protocol models (outside CI)"
 	@echo "make scan-shift shift a pattern through every scan chain of the placed netlist"
 	@echo "make reset-x    four-state simulation: no control output unknown after reset"
-	@echo "make signoff    every level from a clean checkout, then the sign-off command"
+	@echo "make final      the whole flow to the routed, filled layout and its GDS in build/flow"
+	@echo "make views      the hand-off views of the routed layout into build/views"
+	@echo "make signoff    every level from a clean checkout, the views, the sign-off command and the own checks"
 
 # FUNCTION
 lock:
@@ -37,7 +39,7 @@ early: $(FLOW_DIR)/placed.def
 
 # CI
 ci: tools-check
-	signoff run $(CONFIG) --only lock,design,bench,mutants --out build/signoff/ci
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci
 	$(MAKE) --no-print-directory flow-ci
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory early

@@ -139,17 +139,17 @@ flow-ci:
 flow-early: $(FLOW_DIR)/placed.def
 	signoff run signoff/$(DESIGN_TOP).toml --early $(FLOW_DIR)/placed.def
 
-# PICTURE
-# The picture is drawn without a window, so the offscreen Qt platform is named
+# PICTURES
+# The floorplan with the cells by kind, and the placement density, drawn from the DEF
 .PHONY: picture picture-final
 picture: $(FLOW_DIR)/placed.png
-picture-final: $(FLOW_DIR)/final.png
+picture-final: $(FLOW_DIR)/final.png $(FLOW_DIR)/final_density.png
 
-$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def flow/picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(FLOW_DIR)/picture_final.log 2>&1
+$(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def flow/picture.py
+	python3 flow/picture.py $< $@ --kind floorplan
 
-$(FLOW_DIR)/placed.png: $(FLOW_DIR)/placed.def flow/picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen openroad -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+$(FLOW_DIR)/final_density.png: $(FLOW_DIR)/final.def flow/picture.py
+	python3 flow/picture.py $< $@ --kind density
 
 # OWN LAYOUT CHECKS
 # Hold-buffer share, SLVT share and the skew schedule on the final layout
@@ -164,7 +164,7 @@ check-layout: $(FLOW_DIR)/final.def
 check-layout-cases: $(FLOW_DIR)/final.def
 	@python3 scripts/hold_share.py tests/cases/hold_share_heavy.def; test $$? -eq 1
 	@python3 scripts/slvt_share.py tests/cases/slvt_share_heavy.def; test $$? -eq 1
-	@if SKEW_SCHEDULE=tests/cases/skew_schedule_unbuilt_offset.tsv $(LAYOUT) scripts/check_skew.tcl > $(FLOW_DIR)/check_skew_case.log 2>&1; then \
+	@if SKEW_SCHEDULE=tests/cases/skew_schedule_unbuilt_offset.tsv SKEW_SPEF=$(FLOW_DIR)/check_skew_case.spef $(LAYOUT) scripts/check_skew.tcl > $(FLOW_DIR)/check_skew_case.log 2>&1; then \
 	  echo "check_skew passed a schedule that the layout does not have"; exit 1; \
 	fi
 	@grep -h "FAIL" $(FLOW_DIR)/check_skew_case.log
@@ -172,16 +172,33 @@ check-layout-cases: $(FLOW_DIR)/final.def
 include flow/views.mk
 
 # SIGN-OFF
-# Everything is built again from the sources, then the sign-off command and the own checks run. The own
-# checks run even where the sign-off command fails, and make fails if either did.
+# Everything is built again from the sources, the hand-off views with it, then the sign-off command and the
+# own checks run. The own checks run even where the sign-off command fails, and make fails if either did.
 SIGNOFF_JOBS ?= 4
-.PHONY: signoff
+SIGNOFF_OUT ?= build/signoff/full
+.PHONY: signoff own-checks
 signoff:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory final
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory views picture-final
 	status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full || status=1; \
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-layout check-layout-cases || status=1; \
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_DIR)/final.v || status=1; \
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory reset-x || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory own-checks || status=1; \
+	if [ $$status -eq 0 ]; then echo "make signoff: SIGNOFF PASS and every own check passed"; else echo "make signoff: FAILED"; fi; \
 	exit $$status
+
+# The own checks on the routed layout, each with the bad input on which it must fail. Every check runs, and
+# the target fails if any did.
+OWN_CHECKS := check-floorplan check-floorplan-case check-layout check-layout-cases check-views check-views-case \
+  scan-shift-final scan-shift-case reset-x reset-x-case
+own-checks:
+	@status=0; failed=; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check || { status=1; failed="$$failed $$check"; }; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "own checks: all $(words $(OWN_CHECKS)) passed"; else echo "own checks FAILED:$$failed"; fi; \
+	exit $$status
+
+.PHONY: scan-shift-final
+scan-shift-final: $(FLOW_DIR)/final.v
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_DIR)/final.v

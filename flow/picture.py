@@ -1,0 +1,232 @@
+#!/usr/bin/env python3
+"""Pictures of a placed or routed DEF: the floorplan with its cells by kind, or the placement density."""
+
+import argparse
+import os
+import re
+import struct
+import sys
+import zlib
+
+import numpy
+
+sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "scripts"))
+from def_cells import ReadError, def_components, kit_lefs, lef_sizes  # noqa: E402
+
+# COLOURS
+BACKGROUND = (16, 16, 24)
+OUTLINE = (230, 230, 230)
+KINDS = {
+    "logic": (70, 170, 90),
+    "register": (70, 120, 230),
+    "hold": (240, 150, 40),
+    "clock": (240, 230, 60),
+}
+MACRO_FILL = (60, 60, 80)
+
+
+def kind_of(name, master):
+    if re.match(r"^(hold|eco_hold)\d+$", name):
+        return "hold"
+    if name.startswith("clkbuf") or master.startswith("ICG"):
+        return "clock"
+    if re.match(r"^(SDF|DFF|DHL|DLL)", master):
+        return "register"
+    return "logic"
+
+
+def read_placement(path):
+    """Die box, and (name, master, x, y, orient) of every placed component, in DEF units."""
+    die = None
+    units = None
+    placed = []
+    with open(path) as design:
+        for line in design:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                units = float(line.split()[3])
+            elif line.startswith("DIEAREA"):
+                numbers = [int(word) for word in re.findall(r"-?\d+", line)]
+                die = (numbers[0], numbers[1], numbers[2], numbers[3])
+            elif line.startswith("COMPONENTS"):
+                break
+    if die is None or units is None:
+        raise ReadError(path + " has no DIEAREA or UNITS")
+    for name, master in def_components(path):
+        placed.append((name, master))
+    positions = {}
+    with open(path) as design:
+        inside = False
+        statement = ""
+        for line in design:
+            if line.startswith("COMPONENTS"):
+                inside = True
+                continue
+            if line.startswith("END COMPONENTS"):
+                break
+            if not inside:
+                continue
+            statement += line
+            if ";" not in line:
+                continue
+            match = re.search(r"^\s*-\s+(\S+)\s+\S+.*\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", statement, re.S)
+            if match:
+                positions[match.group(1).replace("\\", "")] = (int(match.group(2)), int(match.group(3)), match.group(4))
+            statement = ""
+    return die, units, [(name, master) + positions[name] for name, master in placed if name in positions]
+
+
+def lef_dimensions(paths):
+    dimensions = {}
+    for path in paths:
+        macro = None
+        with open(path) as lef:
+            for line in lef:
+                words = line.split()
+                if words[:1] == ["MACRO"]:
+                    macro = words[1]
+                elif macro and words[:1] == ["SIZE"]:
+                    dimensions[macro] = (float(words[1]), float(words[3]))
+    return dimensions
+
+
+def write_png(path, pixels):
+    height, width, _ = pixels.shape
+    raw = b"".join(b"\x00" + pixels[row].astype(numpy.uint8).tobytes() for row in range(height))
+
+    def chunk(kind, data):
+        body = kind + data
+        return struct.pack(">I", len(data)) + body + struct.pack(">I", zlib.crc32(body) & 0xFFFFFFFF)
+
+    with open(path, "wb") as image:
+        image.write(b"\x89PNG\r\n\x1a\n")
+        image.write(chunk(b"IHDR", struct.pack(">IIBBBBB", width, height, 8, 2, 0, 0, 0)))
+        image.write(chunk(b"IDAT", zlib.compress(raw, 9)))
+        image.write(chunk(b"IEND", b""))
+
+
+def box(pixels, left, bottom, right, top, colour, fill=False):
+    height = pixels.shape[0]
+    x0, x1 = int(left), max(int(left) + 1, int(right))
+    y0, y1 = height - max(int(bottom) + 1, int(top)), height - int(bottom)
+    if fill:
+        pixels[y0:y1, x0:x1] = colour
+    else:
+        pixels[y0:y1, x0] = colour
+        pixels[y0:y1, x1 - 1] = colour
+        pixels[y0, x0:x1] = colour
+        pixels[y1 - 1, x0:x1] = colour
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("def_file")
+    parser.add_argument("png_file")
+    parser.add_argument("--kind", choices=["floorplan", "density"], default="floorplan")
+    parser.add_argument("--width", type=int, default=900)
+    parser.add_argument("--bin", type=float, default=5.4, help="density bin in um")
+    arguments = parser.parse_args()
+
+    platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
+    macro_lefs = [os.path.join(platform, name + ".lef") for name in ("fakeram_256x128", "fakeram7_256x34", "fakeregfile_128x64")]
+    dimensions = lef_dimensions(kit_lefs() + macro_lefs)
+    _, classes = lef_sizes(kit_lefs() + macro_lefs)
+    die, units, placed = read_placement(arguments.def_file)
+    if not placed:
+        raise ReadError(arguments.def_file + " has no placed component")
+
+    die_width = (die[2] - die[0]) / units
+    die_height = (die[3] - die[1]) / units
+    scale = arguments.width / die_width
+    width = arguments.width
+    height = int(round(die_height * scale))
+
+    # CELLS AND MACROS
+    cells = []
+    macros = []
+    for name, master, x, y, orient in placed:
+        if master not in dimensions:
+            raise ReadError("no LEF size for %s (%s)" % (master, name))
+        size_x, size_y = dimensions[master]
+        if orient in ("E", "W", "FE", "FW"):
+            size_x, size_y = size_y, size_x
+        left = (x - die[0]) / units
+        bottom = (y - die[1]) / units
+        if classes.get(master, "").startswith("BLOCK"):
+            macros.append((left, bottom, size_x, size_y))
+        elif not re.match(r"(FILLER|TAPCELL|DECAP)", master):
+            cells.append((left, bottom, size_x, size_y, kind_of(name, master)))
+
+    pixels = numpy.zeros((height, width, 3))
+    pixels[:] = BACKGROUND
+    for left, bottom, size_x, size_y in macros:
+        box(pixels, left * scale, bottom * scale, (left + size_x) * scale, (bottom + size_y) * scale, MACRO_FILL, fill=True)
+
+    if arguments.kind == "floorplan":
+        # Cells are smaller than a pixel, so each pixel takes the colours of its cells weighted by their area
+        coverage = numpy.zeros((height, width, len(KINDS)))
+        kinds = list(KINDS)
+        for left, bottom, size_x, size_y, kind in cells:
+            column = min(width - 1, int((left + size_x / 2) * scale))
+            row = min(height - 1, height - 1 - int((bottom + size_y / 2) * scale))
+            coverage[row, column, kinds.index(kind)] += size_x * size_y * scale * scale
+        total = coverage.sum(axis=2)
+        mixed = coverage @ numpy.array([KINDS[kind] for kind in kinds], dtype=float)
+        occupied = total > 0
+        weight = numpy.minimum(1.0, total)[..., None]
+        colour = numpy.where(occupied[..., None], mixed / numpy.maximum(total, 1e-9)[..., None], 0)
+        pixels = numpy.where(occupied[..., None], weight * colour + (1 - weight) * pixels, pixels)
+        legend = [(kind, KINDS[kind]) for kind in kinds]
+    else:
+        # Standard-cell area over each bin's free area
+        bins_x = int(numpy.ceil(die_width / arguments.bin))
+        bins_y = int(numpy.ceil(die_height / arguments.bin))
+        used = numpy.zeros((bins_y, bins_x))
+        for left, bottom, size_x, size_y, _ in cells:
+            used[int((bottom + size_y / 2) / arguments.bin), int((left + size_x / 2) / arguments.bin)] += size_x * size_y
+        blocked = numpy.zeros((bins_y, bins_x))
+        for left, bottom, size_x, size_y in macros:
+            for row in range(int(bottom / arguments.bin), min(bins_y, int(numpy.ceil((bottom + size_y) / arguments.bin)))):
+                for column in range(int(left / arguments.bin), min(bins_x, int(numpy.ceil((left + size_x) / arguments.bin)))):
+                    low_x = max(left, column * arguments.bin)
+                    high_x = min(left + size_x, (column + 1) * arguments.bin)
+                    low_y = max(bottom, row * arguments.bin)
+                    high_y = min(bottom + size_y, (row + 1) * arguments.bin)
+                    blocked[row, column] += max(0, high_x - low_x) * max(0, high_y - low_y)
+        free = numpy.maximum(arguments.bin * arguments.bin - blocked, 1e-9)
+        density = numpy.where(free > 0.1 * arguments.bin * arguments.bin, used / free, 0)
+        for row in range(bins_y):
+            for column in range(bins_x):
+                if density[row, column] <= 0:
+                    continue
+                level = min(1.0, density[row, column])
+                colour = (40 + 215 * level, 60 + 120 * (1 - abs(2 * level - 1)), 200 * (1 - level))
+                box(pixels, column * arguments.bin * scale, row * arguments.bin * scale,
+                    min(width, (column + 1) * arguments.bin * scale), min(height, (row + 1) * arguments.bin * scale), colour, fill=True)
+        legend = [("%d%%" % (100 * level), (40 + 215 * level, 60 + 120 * (1 - abs(2 * level - 1)), 200 * (1 - level)))
+                  for level in (0.2, 0.5, 0.8, 1.0)]
+        print("picture: density peak %.0f%%, bins over 90%%: %d of %d with cells"
+              % (100 * density.max(), int((density > 0.9).sum()), int((density > 0).sum())))
+
+    # OUTLINES
+    for left, bottom, size_x, size_y in macros:
+        box(pixels, left * scale, bottom * scale, (left + size_x) * scale, (bottom + size_y) * scale, OUTLINE)
+    box(pixels, 0, 0, width, height, OUTLINE)
+
+    # LEGEND
+    # A small swatch per colour in the lower right corner, without text, since no font is at hand
+    for index, (_, colour) in enumerate(legend):
+        right = width - 6 - 14 * (len(legend) - 1 - index)
+        box(pixels, right - 10, 6, right, 16, colour, fill=True)
+
+    write_png(arguments.png_file, pixels)
+    print("picture: %s, %d x %d pixels, %d cells, %d macros, swatches left to right: %s"
+          % (arguments.png_file, width, height, len(cells), len(macros), ", ".join(name for name, _ in legend)))
+    return 0
+
+
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except (OSError, ValueError, IndexError, ReadError) as error:
+        print("FAIL: %s" % error)
+        sys.exit(2)
