@@ -71,3 +71,96 @@ a 20% slew margin after the first hold repair and repairs hold once more.
 
 Not checked here: hold at the typical corner, which only the sign-off run
 times.
+
+Hold cells by cause
+-------------------
+
+``scripts/hold_causes.py`` follows each chain of hold cells on the routed DEF
+from the cell that drives it to the pins that it feeds, and counts it under
+the first cause that fits: a chain that feeds an SRAM pin, one driven by an
+input port or its port buffer, one that feeds an output port or its buffer,
+one that feeds only scan inputs (``SI``, the link from one flop's ``QN`` to
+the next flop in shift), and every other chain. Areas are the cells' LEF
+footprints; the share is of the standard-cell area without fill and taps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - F3 layout: cells
+     - F3: area (um2)
+     - F4 layout: cells
+     - F4: area (um2)
+     - F4: share
+   * - SRAM inputs
+     - 722
+     - 45.7
+     - 742
+     - 46.8
+     - 0.35%
+   * - input ports
+     - 3,161
+     - 272.4
+     - 3,163
+     - 271.8
+     - 2.03%
+   * - output ports
+     - 2,050
+     - 177.4
+     - 1,555
+     - 135.8
+     - 1.01%
+   * - scan links in shift
+     - 4,392
+     - 259.3
+     - 8,725
+     - 512.0
+     - 3.82%
+   * - other
+     - 1,670
+     - 125.3
+     - 2,403
+     - 180.8
+     - 1.35%
+   * - all
+     - 11,995
+     - 880.1
+     - 16,588
+     - 1,147.2
+     - 8.55%
+
+F3 is the layout that the whole sign-off run F3 judged (commit 32247bd); F4 is
+the layout of the clean rebuild for release 1.0 (runs/signoff.rst, F4 and F5).
+Two flow changes lie between them:
+
+- The shift mode now puts one ``BUFx2`` on ``scan_clk``'s branch into the
+  fclk clock mux (``flow/hold.tcl``, scan clock balance), since in shift
+  ``scan_clk`` reached the fclk registers 32.8 ps before the lclk registers,
+  against whose mean arrival every port is timed in that mode. The gap fell to
+  -1.8 ps, the shift repair in the hold stage inserted 4,905 cells where it
+  had inserted 5,380, and the output ports need 495 fewer.
+- The ECO stage on the routed database now times the extracted wires; before,
+  its extraction never reached the timer, so it repaired on wires of no
+  resistance. With the real wires, hold repair pads the 8,655 endpoints whose
+  margin is narrower than coupling and variation may take, as the global-route
+  repair already did for 6,599 on estimated wires, and inserted 2,837 cells.
+  Most are on scan links, whose hold is met by a few picoseconds on short
+  wires between neighbouring flops.
+
+.. code-block:: text
+
+   hold_func:    Inserted 6053 hold buffers.
+   hold_shift:   hold: scan balance buffer 0, gap -1.8 ps
+                 Inserted 4905 hold buffers.
+   global_route: RSZ-9495 6599 endpoints meet hold too narrowly for coupling and variation.
+                 Inserted 2791 hold buffers.
+   eco:          before slow setup 24.3 hold 50.6, fast setup 214.0 hold 15.6
+                 RSZ-9495 8655 endpoints meet hold too narrowly for coupling and variation.
+                 Inserted 2837 hold buffers.
+   hold_share pass: 8.55% (16588 hold buffers, 1147.2 um2 of 13413.3 um2 of standard cells), limit under 10%
+
+The hold cells stay under the 10% limit with 1.45 points in hand. Not tried:
+shift-mode constraints that time only the scan ports against ``scan_clk``,
+which would free most of the output-port cells; the shift constraints time
+every port against ``scan_clk``, since the test controller drives and samples
+every pin on it.
