@@ -9,10 +9,10 @@ scan shift. The ports and their protocols are in the interface note
 derived in the plan (Chalcocite-FEC design plan, Floorplan and Clock trees).
 This note collects what the top level must match.
 
-Figures come from the layout that the whole sign-off run F3 judged (Sign-off
-runs, F3) or from views run V1 on the same layout (Chalcocite-FEC hand-off
-views). Everything that passes through an SRAM rests on the macros'
-typical-only Liberty views and is an estimate.
+Figures come from the release 1.0 layout (commit 265eca1, run F5), which
+``make signoff`` builds, judges with the sign-off command and checks with the
+views and our own checks (Sign-off runs, F5). Everything that passes through an
+SRAM rests on the macros' typical-only Liberty views and is an estimate.
 
 Clocks
 ------
@@ -29,14 +29,14 @@ Clocks
    * - ``lclk``
      - south, M5, x = 103.0 um
      - 1000 ps
-     - 330.3 ps (317.2 to 346.0 ps)
-     - 28.8 ps
+     - 327.9 ps (315.0 to 341.7 ps)
+     - 26.7 ps
      - insertion at most 350 ps, to balance with the PHY, skew at most 80 ps
    * - ``fclk``
      - north, M5, x = 103.0 um
      - 909 ps
-     - 316.2 ps (311.4 to 331.5 ps)
-     - 20.1 ps
+     - 310.7 ps (307.0 to 324.0 ps)
+     - 17.1 ps
      - none
    * - ``scan_clk``
      - west, M4, y = 2.94 um
@@ -46,9 +46,11 @@ Clocks
      - none
 
 Insertion is the mean arrival over the clock's registers from its pin, taken as
-the midpoint of the early and late arrival. It was measured on the F3 layout
-with the SS parasitics of the sign-off run. The sign-off clocks check of run F3
-gives the mean arrival at the port registers at each corner:
+the midpoint of the early and late arrival. ``scripts/check_skew.tcl`` measured
+it in run F5 on the extracted wires, which it now writes to a SPEF and reads
+back. Before that fix the extraction never reached its timer, and its figures
+left out the clock wires. The sign-off clocks check of run F5 gives the mean
+arrival over each clock's registers at each corner:
 
 .. list-table::
    :header-rows: 1
@@ -58,18 +60,18 @@ gives the mean arrival at the port registers at each corner:
      - TT
      - FF
    * - ``lclk``
-     - 329.1 ps
-     - 253.4 ps
-     - 214.1 ps
+     - 328.3 ps
+     - 252.9 ps
+     - 213.8 ps
    * - ``fclk``
-     - 314.9 ps
-     - 246.0 ps
-     - 210.2 ps
+     - 313.2 ps
+     - 244.4 ps
+     - 208.7 ps
 
-The timing models of views run V1 carry the tree delay as
-``min_clock_tree_path`` and ``max_clock_tree_path`` (lclk 280.7 to 328.9 ps at
-SS at zero clock slew), and these are the figures to balance the PHY against.
-The lclk insertion has about 20 ps left below the 350 ps target.
+The timing models of run F5 carry the tree delay as ``min_clock_tree_path``
+and ``max_clock_tree_path`` (lclk 280.7 to 327.7 ps for a rising edge at SS at
+zero clock slew), and these are the figures to balance the PHY against. The
+lclk insertion has about 22 ps left below the 350 ps target.
 
 In functional mode ``test_mode``, ``scan_en`` and ``scan_clk`` must be held
 at 0. With ``test_mode`` at 1 the clock muxes at the tree roots take
@@ -120,7 +122,7 @@ Port budgets
 
 Each budget counts from the clock's mean arrival over the block's registers,
 not from the clock pin. The block holds every port register within 5% of the
-period of that mean (run F3: 13.1 ps on lclk, 8.7 ps on fclk, at SS). An
+period of that mean (run F5: 14.0 ps on lclk, 8.8 ps on fclk, at SS). An
 input must therefore arrive at its pin no later than the budget after the
 clock edge reaches the block's registers, and an output may be taken up to the
 budget after it. The sign-off constraints find the reference with
@@ -203,7 +205,7 @@ the core (y = 2.15 to 154.45 um). There are 28 of each net, 10.8 um apart.
 
    * - net
      - strap centres (um)
-     - static drop in the block, run F3
+     - static drop in the block, run F5
    * - ``VDD``
      - x = 11.56 + 10.8 k, k = 0 to 27
      - 14.6 mV (2.08%), at the receive buffer (lane 2)
@@ -213,7 +215,7 @@ the core (y = 2.15 to 154.45 um). There are 28 of each net, 10.8 um apart.
 
 The drop was found with every M9 strap held at the supply along its whole
 length, so the top grid should meet each strap along its length, not only at
-its ends. The block draws 199.4 mW at TT on the bench workload (run F3), about
+its ends. The block draws 199.5 mW at TT on the bench workload (run F5), about
 285 mA at 0.7 V, of which the 18 macros take 129.2 mW.
 
 The specification's 3% is per rail and counts from the supply to each cell.
@@ -269,8 +271,9 @@ gates are open during shift. ``test_mode`` is static and is not timed.
 Each link runs from ``QN`` of one flop to ``SI`` of the next, so a bit is
 inverted at every flop it passes. No chain ends on the first stage of a
 synchronizer. The stitch stage writes the
-chain order to ``build/flow/scan_chains.txt``. On the F3 netlist the scan
-shift check passed on all 16 chains (14,262 bits compared).
+chain order to ``build/flow/scan_chains.txt``. On the final netlist of run F5
+the scan shift check passed on all 16 chains (13,818 flops, 14,262 bits
+compared).
 
 Skew schedule
 -------------
@@ -298,14 +301,14 @@ what its arcs contain is in the views note (Chalcocite-FEC hand-off views).
      - checked by
    * - GDS
      - copy of the flow's merged ``final.gds``
-     - sign-off DRC and LVS (run F3)
+     - sign-off DRC and LVS (run F5)
    * - LEF abstract
      - ``flow/views_layout.tcl``
      - committed copy, rebuilt by sign-off
    * - Liberty at SS and FF
      - ``flow/views_model.tcl``, one session a corner
      - ``make check-views`` against flat timing, 3,279 ports within 2 ps
-       (run V1: worst +0.94 ps at SS, +0.48 ps at FF), and a damaged model
+       (run F5: worst +0.93 ps at SS, +0.50 ps at FF), and a damaged model
        that must fail
    * - netlist without fill
      - ``flow/views_layout.tcl``
@@ -316,7 +319,7 @@ what its arcs contain is in the views note (Chalcocite-FEC hand-off views).
    * - SDC for ``func`` and ``shift``
      - ``flow/views_sdc.tcl``
      - read back on the netlist and SPEF by ``flow/views_readback.tcl`` (run
-       V1: func setup +26.6 ps, shift setup +144.0 ps at SS)
+       F5: func setup +24.0 ps, shift setup +162.3 ps at SS)
    * - pin order
      - ``flow/views_layout.tcl``
      - committed copy
@@ -332,11 +335,9 @@ Known limits
 - DRC was judged on the sign-off command's sample of 100 of the die's 496
   windows, with the macros as black boxes taken from their LEF pins.
 - The IR drop is static.
-- ``scripts/check_skew.tcl`` extracts the wires, but its timing does not see
-  them, so it reports lclk at 226.7 ps and fclk at 221.1 ps on this layout.
-  The insertion figures above include the wires.
 - The timing models drop the 800 ps bounds into the synchronizers, so they
   are tighter than the block on those paths. Clock to output and tree delays
   carry no derate, and the top level must apply its own.
-- Hold in scan shift at FF has 6.7 ps of margin (run F3).
+- Hold at FF has 11.2 ps of margin in scan shift and 14.6 ps in functional
+  mode (run F5).
 - Neither the abstract nor the models have been tried in a top-level run.

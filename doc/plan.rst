@@ -562,7 +562,7 @@ so the tree stage moves each mux to the middle of its registers before the
 tree is built and buffers the wire from the clock pin.
 
 - Tree buffers are SLVT: ``BUFx24`` at the root, ``BUFx12f`` and ``BUFx16f``
-  below. They are the only SLVT cells of the block.
+  below. Apart from fill, they are the only SLVT cells of the block.
 - Every clock gate that drives more than 24 registers is copied, one
   ``ICGx4`` for each cluster of 24 registers, with the same enable and test
   enable. One gate for a whole port band would need a deep tree of its own,
@@ -575,6 +575,14 @@ tree is built and buffers the wire from the clock pin.
 - The port register bands of placement (see Floorplan) are dropped before the
   tree, so that tree buffers and gate copies may stand beside the pins.
 
+In shift, every port is timed against the mean arrival of ``scan_clk`` over
+all registers, most of them lclk registers, and without a buffer ``scan_clk``
+reaches the fclk registers 32.8 ps earlier (run F5, on the estimated wires of
+the hold stage). The shift-mode hold stage therefore puts one ``BUFx2`` on the
+``scan_clk`` branch into the fclk mux, after which the fclk registers see
+``scan_clk`` 1.8 ps after the lclk registers, and the fclk outputs need less
+hold padding in shift.
+
 The schedule holds no intentional offset. Why the planned early offsets on
 the fclk output registers were dropped is given in the skew schedule note
 (Chalcocite-FEC skew schedule, Planned offsets).
@@ -584,33 +592,34 @@ the fclk output registers were dropped is given in the skew schedule note
 
    * - item
      - limit
-     - layout of run F3
+     - release 1.0 layout, run F5
    * - lclk insertion, mean over the lclk registers
      - 350 ps, to balance with the PHY
-     - 330.3 ps (317.2 to 346.0 ps)
+     - 327.9 ps (315.0 to 341.7 ps)
    * - lclk skew, largest minus smallest arrival
      - 80 ps
-     - 28.8 ps over 12,085 registers
+     - 26.7 ps over 12,085 registers
    * - fclk insertion and skew
      - none, the port budgets take the insertion
-     - 316.2 ps mean, 20.1 ps over 1,755 registers
+     - 310.7 ps mean, 17.1 ps over 1,755 registers
    * - port registers against their clock's mean
      - 5% of the period
-     - 13.1 ps on lclk, 8.7 ps on fclk (sign-off clocks check)
+     - 14.0 ps on lclk, 8.8 ps on fclk (sign-off clocks check)
    * - SLVT cells
      - 32% of the cells
-     - 569 of 86,926 (0.65%)
+     - 569 of 91,495 (0.62%)
    * - clock gates
      -
      - 11 in the netlist, 275 after copying
 
 Arrivals are taken at the slow corner as the midpoint of the early and late
 arrival, which takes the derates off. Clock gates and SRAM clock pins are not
-counted as registers. The insertion and skew rows were measured on the F3
-layout with the SS parasitics of the sign-off run, and the port register row
-is the sign-off run's own. ``scripts/check_skew.tcl`` reported 226.7 ps of lclk
-insertion on the same layout because its extraction did not reach the timer,
-so its insertion figure leaves out the clock wires.
+counted as registers. The insertion and skew rows are what
+``scripts/check_skew.tcl`` reports on the extracted wires, and the port
+register row is the sign-off run's own. The script now writes the extracted
+wires to a SPEF and reads them back, as the ECO stage and the final report do.
+Before that fix its extraction never reached the timer, and on the F3 layout
+it reported 226.7 ps of lclk insertion without the clock wires.
 
 Design for test
 ---------------
@@ -630,8 +639,8 @@ stand in one row across the upper part of the core, with 12 um of rows above
 them and the logic below and at both ends. The PHY is on the south edge, the
 protocol layer and the fabric on the north edge, and the pass-through enters
 on the west edge and leaves on the east edge. Figures below come from the
-layout that the whole sign-off run F3 judged (Sign-off runs, F3) unless a row
-says otherwise.
+release 1.0 layout (commit 265eca1), which run F5 built and judged (Sign-off
+runs, F5), unless a row says otherwise.
 
 Size
 ~~~~
@@ -639,8 +648,10 @@ Size
 Synthesis of the frozen RTL gives 62,570 cells, 13,822 of them registers,
 where the plan first counted on about 50,000. The locked limits plan 100,000
 cells and the sign-off size check allows 150,000, so the larger count changes
-no limit. Taps, port buffers, tree buffers and hold cells bring the placed
-count to 86,926 in run F3.
+no limit. Port buffers, tree buffers and hold cells bring the final layout to
+91,495 standard cells in run F5, without fill and the 3,897 tap cells. Of
+these, 16,588 are hold cells, with 8.55% of the standard-cell area (1,147.2 of
+13,413.3 um2) against a limit under 10%.
 
 ``REPLAY_FLITS`` stays 128. A new flit leaves every 4 ns, and its ring slot is
 freed only when the ack returns after the 512 ns round trip, so the ring must
@@ -690,9 +701,10 @@ netlist at 52% starting utilization in a 2:1 core.
   308.72 x 156.60 um = 48,345 um2, width over height 1.97.
 
 The die area (at most 48,400 um2) and the aspect (1.9 to 2.1) are locked
-limits. The floorplan stage fails if a later netlist would start more than a
-point above 52%, that is above 24,568 um2 of cells and macros, which leaves
-the cells 484 um2 (4.9%) of growth.
+limits, and the floorplan check holds the core and the die to the constant
+outline and the core to 2:1. The floorplan stage fails if a later netlist
+would start more than a point above 52%, that is above 24,568 um2 of cells and
+macros, which leaves the cells 484 um2 (4.9%) of growth.
 
 The synthesis report's total of 23,791 um2 counts the macros at their Liberty
 area of 13,940 um2. The cell area of 9,557 um2 quoted with the locked limits
@@ -910,7 +922,7 @@ so the budget covers the path from M9 down to the cells and macro pins.
 
 The receive buffer sets the pitch. The specification's 3 mW a macro is 4.3 mA
 at 0.7 V, but the analysis adds each macro's Liberty power on the workload,
-and run F3 loads every receive-buffer macro with 8.9 mW (12.6 mA) and every
+and run F5 loads every receive-buffer macro with 8.9 mW (12.7 mA) and every
 ring and log macro with 5.8 mW. A receive-buffer macro draws that on 281 um2,
 45 uA/um2 against 5.9 uA/um2 for a ring macro, and lanes 1 and 2 stand back to
 back as a block 17 um wide. The estimate below takes three terms there:
@@ -934,8 +946,8 @@ resistances come from the platform's RC settings.
 
    * - term
      - grid of run F1
-     - run F3, VDD
-     - run F3, VSS
+     - run F5, VDD
+     - run F5, VSS
    * - M9 pitch
      - 21.6 um
      - 10.8 um
@@ -956,7 +968,7 @@ resistances come from the platform's RC settings.
      - 10.4 mV
      - 7.0 mV
      - 5.2 mV
-   * - stacks (10 cuts a level in F1, 7 in F3)
+   * - stacks (10 cuts a level in F1, 7 in F5)
      - 5.7 mV
      - 5.5 mV
      - 4.1 mV
@@ -995,6 +1007,7 @@ one row under each M8 strap. A row closes 9 to 10 tracks of 0.064 um at the
 there are two rows (VDD and VSS) in every 169 tracks, about 20 tracks or 12%.
 Over the core of the F3 layout the rows close 281 of the 2,379 M6 tracks (310
 at the wide-metal spacing), which leaves 87 to 88% against the 60% required.
+The release 1.0 layout has the same core and grid.
 Global routing used 44% of M6 (Routing, G3).
 
 Protocol models

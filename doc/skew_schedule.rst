@@ -17,7 +17,11 @@ of its tree. Placement had pulled both muxes to the west test pins through
 ``scan_clk``, which is a constant in functional mode, so the tree stage moves
 each mux to the middle of its loads before the tree is built. The wire from
 the clock pin to the mux is buffered by the tree builder, and the ``scan_clk``
-wire to both muxes by the shift-mode hold stage.
+wire to both muxes by the shift-mode hold stage. That stage also puts one
+``BUFx2`` on the ``scan_clk`` branch into the fclk mux, since in shift
+``scan_clk`` reaches the fclk registers 32.8 ps before the lclk registers
+without it. With it the fclk registers see ``scan_clk`` 1.8 ps after the lclk
+registers (run F5, on the estimated wires of that stage).
 
 - Tree buffers are SLVT (``BUFx24`` at the root, ``BUFx12f`` and ``BUFx16f``
   below). Clock wires are estimated on M5, where the tree is routed.
@@ -78,43 +82,65 @@ Planned offsets
    * - replay ring SRAM clock pins
      - early, only if needed
      - ring read data to the T0 registers of ``tx_pipe``
-     - not built: 231 ps of setup slack at the slow corner
+     - not built: every T0 register has at least 70.8 ps of setup slack at
+       the slow corner (run F5, an estimate on the SRAMs' typical-only views)
 
 The port budgets count from the mean clock arrival of the registers, as the
 constraints state them with ``at_mean_arrival``. The fclk insertion therefore
 falls out of the output budget, and the path to an output port holds only
-clock to output, the output buffer and the pin wire. On the routed layout
-with no offset, ``ha_out_data`` has 74 ps and ``fab_rx_*`` 124 ps of setup
-slack at the slow corner. An early offset would instead have cost each of the
-1,090 output paths hold time against the same reference at the fast corner,
-where the output hold budget is 0, and it would have taken 80 to 100 ps from
-the pass-through path from ``first_stage`` to ``out_data``, which crosses the
-block from west to east. The sign-off clocks check holds port registers to
-5% of the period or 30 ps of the mean unless an offset is listed, so no
-``[[timing.offset]]`` entry is needed.
+clock to output, the output buffer and the pin wire. On the release 1.0 layout
+with no offset, ``ha_out_data`` has 75.4 ps and ``fab_rx_*`` 114.9 ps of setup
+slack at the slow corner (run F5). An early offset would instead have cost
+each of the 1,090 output paths hold time against the same reference at the
+fast corner, where the output hold budget is 0, and it would have taken 80 to
+100 ps from the pass-through path from ``first_stage`` to ``out_data``, which
+crosses the block from west to east. The sign-off clocks check holds port
+registers to 5% of the period or 30 ps of the mean unless an offset is listed,
+so no ``[[timing.offset]]`` entry is needed.
 
 Further offsets
 ---------------
 
-No placed or routed path called for one. After routing the worst setup slack
-at the slow corner is +135.6 ps on lclk (a ``pl_tx_data`` input to its port
-register) and +73.8 ps on fclk (a register to ``ha_out_data``), so no
-register borrows time from its neighbour. A future offset is added as a line of
-``flow/skew_schedule.tsv`` (clock, register pattern, offset in ps, reason),
-built with ``insert_buffer -load_pins`` on its leaf nets after the tree, and
-listed under ``[[timing.offset]]`` when it moves a port register.
+No placed or routed path called for one. On the release 1.0 layout the worst
+setup slack at the slow corner is +36.2 ps on lclk and +45.7 ps on fclk (run
+F5), so no register borrows time from its neighbour:
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - worst setup at SS
+     - path
+   * - lclk
+     - +36.2 ps
+     - ``u_cfg_regs.replays[0]`` to ``replays[31]``, the carry chain of a
+       32-bit counter
+   * - fclk
+     - +45.7 ps
+     - input ``ha_in_data[427]`` to ``u_ha_pipe.first_stage[427]``, through
+       three hold delay cells of 218 ps together
+
+A future offset is added as a line of ``flow/skew_schedule.tsv`` (clock,
+register pattern, offset in ps, reason), built with
+``insert_buffer -load_pins`` on its leaf nets after the tree, and listed under
+``[[timing.offset]]`` when it moves a port register.
 
 Routed figures
 --------------
 
-On the routed layout that the sign-off run F2 judged (Sign-off runs, F2),
-``scripts/check_skew.tcl`` gives:
+On the release 1.0 layout (commit 265eca1), which run F5 built and judged
+(Sign-off runs, F5), ``scripts/check_skew.tcl`` gives:
 
 .. code-block:: text
 
-   check_skew lclk skew pass: 29.6 ps, limit 80.0 (12085 registers from 208.4 to 238.1 ps, mean 226.7 ps)
-   check_skew lclk insertion pass: mean 226.7 ps, limit 350.0
-   check_skew fclk: 19.8 ps of skew (1755 registers from 209.8 to 229.6 ps, mean 221.1 ps)
+   check_skew lclk skew pass: 26.7 ps, limit 80.0 (12085 registers from 315.0 to 341.7 ps, mean 327.9 ps)
+   check_skew lclk insertion pass: mean 327.9 ps, limit 350.0
+   check_skew fclk: 17.1 ps of skew (1755 registers from 307.0 to 324.0 ps, mean 310.7 ps)
+
+The script writes the extracted wires to a SPEF and reads them back, so the
+figures above include the wires. Before that fix its extraction never reached
+the timer, and on the F2 layout it reported an lclk mean of 226.7 ps without
+the clock wires.
 
 Check
 -----
