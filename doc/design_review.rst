@@ -134,7 +134,7 @@ run that covers it, with its latest result. Sign-off figures come from run F2
      - ring clock pins at the channel's dead end
      - minor
      - R0 with the clock from the north band
-     - routed clock tree at SS: lclk insertion 226.7 ps, skew 29.6 ps (``scripts/check_skew.tcl``)
+     - routed clock tree at SS on the extracted wires: lclk insertion 327.9 ps, skew 26.7 ps (``scripts/check_skew.tcl``, run F5)
    * - R21
      - the SRAM views are typical only
      - minor
@@ -170,4 +170,4 @@ run that covers it, with its latest result. Sign-off figures come from run F2
      - none in the design: with the input delay counted from the registers'
        mean arrival, only their spread around it needs hold cells, which the
        hold stage repairs
-     - wrong as a case: the budgets count from the mean clock arrival at the port registers, not from the clock source; sign-off F2 hold buffers 6.68% of cell area, hold +12.0 ps at FF
+     - wrong as a case: the budgets count from the mean clock arrival at the port registers, not from the clock source; run F5 hold cells 8.55% of cell area, 3,163 of them on input ports (2.03%), hold +14.6 ps at FF
