@@ -130,3 +130,47 @@ rest on the typical-only macro views and are estimates.
      - 0 (deck passes)
      - 13,179
      - signoff.rst
+   * - F4
+     - 265eca1
+     - whole sign-off with --record, SIGNOFF PASS
+     - +36.2
+     - +45.7
+     - 0
+     - +14.6 ps func FF, +11.2 ps shift FF, 8.55% hold cells
+     - 718 tracks
+     - 0 (deck passes)
+     - 13,413
+     - signoff.rst
+   * - X1
+     - 265eca1 with the constraints read again on the wires
+     - GDS (flow only)
+     - +26.4 (flow's timer, both clocks)
+     -
+     - 0
+     - 8.54% hold cells
+     - 717 tracks
+     - 0 (router)
+     - 13,422
+     - signoff.rst
+   * - F5
+     - 265eca1 (release 1.0)
+     - make signoff from a fresh clone
+     - +36.2
+     - +45.7
+     - 0
+     - +14.6 ps func FF, +11.2 ps shift FF, 8.55% hold cells
+     - 718 tracks
+     - 0 (deck passes)
+     - 13,413
+     - signoff.rst
+   * - F6
+     - 265eca1 (release 1.0)
+     - whole sign-off with --release on the build of F5
+     - +36.2
+     - +45.7
+     - 0
+     - +14.6 ps func FF, +11.2 ps shift FF, 8.55% hold cells
+     - 718 tracks
+     - 0 (deck passes)
+     - 13,413
+     - signoff.rst

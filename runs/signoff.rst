@@ -218,3 +218,210 @@ Not run in F3: the layout was not rebuilt from a clean checkout for it; F2
 had been made by ``make signoff`` from the same scripts. DRC is judged on the
 command's sample of windows.
 
+
+Release 1.0: F4, F5 and F6
+--------------------------
+
+Release 1.0 is commit 265eca1, with the RTL of commit a1c6aed. Between F3 and
+this layout the flow changed in four ways: the outline became a constant of
+the floorplan settings, the shift mode balances ``scan_clk`` into the fclk
+clock mux with one buffer, the ECO stage and the final report time the
+extracted wires (before, the extraction never reached their timer), and
+``make signoff`` builds the hand-off views and runs every own check. The
+layout therefore differs from F3's: 16,588 hold cells where F3 had 11,995
+(runs/hold_repair.rst), 91,495 standard cells where F3 had 86,926, and setup
+slack at SS of +36.2 ps where F3 had +55.7 ps.
+
+- F4 ran ``signoff run signoff/chalcocite_fec.toml --record -j 8`` on the
+  layout built in the working tree from the files of commit 265eca1, before
+  the figures were committed, and wrote runs/signoff.csv.
+- F5 ran ``make signoff SIGNOFF_JOBS=8`` in a fresh clone of commit 265eca1
+  with no build folder: synthesis, the flow to GDS, the views, the sign-off
+  command and the own checks.
+- F6 ran ``signoff run signoff/chalcocite_fec.toml --release -j 8`` on the
+  build of F5.
+
+The flow ran on eight pinned threads in both builds and drew the same layout:
+the final DEF of F5 has the SHA-256 of F4's (8f947333...), so the record check
+of F5 compares like with like.
+
+F5 gave SIGNOFF PASS in 41 minutes (2,456 s, synthesis to the end of the own
+checks), and every own check passed on the layout and failed, as it must, on
+its bad input:
+
+.. code-block:: text
+
+   synth 7 s, place 30 s, cts 19 s, hold 23 s, global_route 12 s, route 11 s, eco 12 s, merge_gds 60 s, views 31 s
+   PASS  rebuilt      2 of 2 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 261 s
+   PASS  slack        42 of 42 items passed, 494 s
+   PASS  ir           2 of 2 items passed, 904 s
+   PASS  drc          3 of 3 items passed, 1321 s
+   PASS  clocks       13 of 13 items passed, 1971 s
+   PASS  faults       3 of 3 items passed, 170 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS chalcocite_fec: 31 passed; not applicable: frozen, antenna, levels
+   check_floorplan: all checks pass
+   hold_share pass: 8.55% (16588 hold buffers, 1147.2 um2 of 13413.3 um2 of standard cells), limit under 10%
+   slvt_share pass: 0.62% (569 of 91495 standard cells), limit 32%
+   check_skew lclk skew pass: 26.7 ps, limit 80.0 (12085 registers from 315.0 to 341.7 ps, mean 327.9 ps)
+   check_skew lclk insertion pass: mean 327.9 ps, limit 350.0
+   check_timing_models: pass (SS worst +0.93 ps, FF worst +0.50 ps, tolerance 2.0 ps, 3279 ports)
+   scan_shift: PASS 16 chains, 1754 shifts, 14262 bits compared
+   reset_x: PASS resets of 32 lclk cycles, 5063 lclk and 4466 fclk samples
+   own checks: all 10 passed
+   make signoff: SIGNOFF PASS and every own check passed
+
+The other 23 checks of the command passed as well. Its figures line equals
+F4's, and the views that F5 built equal the committed LEF, pin order and
+pictures.
+
+F6 ran the command with ``--release`` on the build of F5 and passed in 37
+minutes (2,210 s), with nothing open and nothing pending:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      2 of 2 items passed, 0 s
+   PASS  slack        42 of 42 items passed
+   PASS  drc          3 of 3 items passed, 1198 s
+   PASS  mutants      2 of 2 items passed, 1277 s
+   PASS  sdc          22 of 22 items passed, 1807 s
+   PASS  faults       3 of 3 items passed, 389 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS chalcocite_fec: 31 passed; not applicable: frozen, antenna, levels
+
+Its report gives the verdict PASS with the release bars set and no check left
+unrun. Not run for release 1.0: DRC outside the command's sample of 100 of
+the 496 windows.
+
+Worst paths
+~~~~~~~~~~~
+
+From the timing reports of F5, one per clock for setup at SS (0.63 V, 100 C)
+and one per mode for hold at FF. Slack through the SRAMs rests on their
+typical-only views and is an estimate; none of these paths touches an SRAM.
+
+.. code-block:: text
+
+   setup, func, SS, lclk: u_cfg_regs.replays[0] -> u_cfg_regs.replays[31]
+     clock at launch register 353.3 ps, QN 100.0 ps, INV 45.3 ps
+     17 AND gates of the carry 636.6 ps, INV + AO33 + AO32 108.0 ps
+     arrival 1243.2 ps, required 1279.4 ps, slack +36.2 ps
+
+The limit is the ``REPLAYS`` counter of the configuration registers, a 32-bit
+incrementer that synthesis built as a ripple of AND gates, so the carry to
+bit 31 passes 17 gates. The next lclk paths, from the received beat into the
+CRC and syndrome logic, follow within 8 ps. A lookahead carry would give the
+counter room, but the RTL is frozen and the path meets timing.
+
+.. code-block:: text
+
+   setup, func, SS, fclk: ha_in_data[427] -> u_ha_pipe.first_stage[427]
+     input delay 500 ps after the reference register's clock (338.8 ps), port buffer 23 ps, AND2 22 ps
+     hold delay cells HB3xp67, HB2xp67, HB3xp67: 218 ps
+     arrival 1106.5 ps, required 1152.3 ps, slack +45.7 ps
+
+The pass-through inputs carry hold delay cells, since each must also meet
+hold at FF with no input delay against the reference register, and its
+capture register is clocked 49 ps after that reference in the functional mode
+and 65 ps after it in shift. The three delay cells take 218 ps at SS. The next
+four fclk paths are of the same kind, within 1.5 ps.
+
+.. code-block:: text
+
+   hold, func, FF, lclk: u_tx_ingress.g_buffer[0].g_beat[1].held[472]/QN -> u_replay_ring.write_hold[487]/SI
+     launch clock 198.6 ps, QN 40.3 ps, arrival 239.0 ps
+     capture clock 230.8 ps, uncertainty 10 ps, pessimism removed 21.8 ps, hold time 5.4 ps
+     slack +14.6 ps
+
+The functional mode times the scan link too, since ``scan_en`` is a constant
+and the timer still checks hold at ``SI``. The two flops sit under different
+clock-gate copies whose leaves arrive 32 ps apart, and the link is a short
+wire with no delay cell.
+
+.. code-block:: text
+
+   hold, shift, FF, scan_clk: scan_in[11] -> u_rx_front.hold[5][74]/SI
+     input delay 0 after the reference register's clock (228.8 ps), port buffer 13.7 ps
+     two HB2xp67 delay cells 61.7 ps, arrival 304.9 ps
+     capture clock 274.9 ps, uncertainty 10 ps, hold time 8.7 ps
+     slack +11.2 ps
+
+The chain input must meet hold against the register at the mean arrival of
+``scan_clk``, and the first flop of chain 11 is clocked 46 ps after that
+reference, so its two delay cells leave 11.2 ps.
+
+The fclk path to ``ha_out_data``
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The worst fclk register-to-output path ends at ``ha_out_data[290]``, with
++75.4 ps of setup slack at SS (F5, output_setup/func/SS), behind the five
+``ha_in_data`` paths of 45.7 to 47.2 ps. Its data path, read on the flow's
+extracted wires at SS, takes 310.8 ps from the clock pin to the port:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cell
+     - delay (ps)
+   * - clock to output
+     - ``SDFHx4`` (QN)
+     - 60.6
+   * - inverter
+     - ``INVx2``
+     - 10.7
+   * - hold delay cells
+     - two ``HB3xp67``
+     - 191.4
+   * - output buffer
+     - ``BUFx3``
+     - 44.8
+   * - wire to the pin
+     -
+     - 3.2
+
+Neither a weak cell nor a long wire sets it: the register stands in its band
+beside the pin, and the output buffer drives the 10 fF port load in 45 ps.
+Two thirds of the time is in hold delay cells, which the shift-mode hold
+repair put there. At sign-off the port keeps 105 ps of hold at FF in shift and
+114 ps in the functional mode, so about 68 ps of those cells (their delay at
+FF) were not needed. The cause is the reference register of the port budgets.
+``at_mean_arrival`` picks the register nearest the clock's mean arrival as the
+constraints are read. Sign-off reads one corner at a time and picks, at FF in
+shift, ``u_tx_ingress.g_buffer[1].g_beat[1].held[59]``. The flow's hold stage
+loads the slow and fast corners together and picks the register nearest the
+mean over both, ``u_rx_front.hold[5][138]``, which at FF is clocked about
+48 ps later. On the same layout and path the flow's timer finds 57.2 ps of
+hold where sign-off finds 105.0 ps, so the flow asked the port for about
+48 ps more hold than sign-off does.
+
+Run X1 tried the half of the cause that is a matter of order: the stages read
+their constraints before any wire was estimated or extracted, so the flow
+read the constraints again once the wires were there (hold, global route, ECO
+and final stages). It changed little:
+
+.. list-table::
+   :header-rows: 1
+
+   * - layout
+     - hold cells
+     - on output ports
+     - share
+     - slow setup, flow's timer (ps)
+   * - release 1.0 (F5)
+     - 16,588
+     - 1,555
+     - 8.55%
+     - +24.0
+   * - X1, constraints read again on the wires
+     - 16,464
+     - 1,528
+     - 8.54%
+     - +26.4
+
+X1 was not taken into release 1.0. The remaining half, a hold repair that
+takes each corner's own reference, needs the fast corner repaired in a
+session of its own, and is left open. The path meets timing with 75 ps, and
+the delay cells cost no target.

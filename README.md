@@ -9,70 +9,88 @@ from a NAK, and moves the link between FEC and FEC-bypass on measured error
 rates. A 576-bit home-agent bus passes through on the fabric clock. The block
 is flat ASAP7 at 1.0 GHz with 18 SRAM macros.
 
-![routed layout](runs/final.png)
+![release 1.0 layout: macros outlined, cells by kind (logic green, registers blue, hold cells orange, clock yellow)](runs/final.png)
 
-The block is **signed off**: the whole sign-off run F3 (runs/signoff.rst)
-ended SIGNOFF PASS on the layout of commit 32247bd with the RTL of commit
-a1c6aed, and the own checks (skew, hold-buffer and SLVT shares, scan shift,
-four-state reset, floorplan) passed on the same layout. Every specification
-target below is met.
+**Release 1.0** is commit 265eca1, with the RTL of commit a1c6aed. From a
+fresh clone of that commit, `make signoff` (run F5) rebuilt synthesis, the
+layout and the hand-off views and ended SIGNOFF PASS; every own check
+passed. `signoff run signoff/chalcocite_fec.toml --release` on the same build
+(run F6) ended SIGNOFF PASS with nothing open. Both are recorded in runs/signoff.rst.
 
 ## Targets and results
 
-Figures come from the whole sign-off run F3 on the layout of commit 32247bd
-(RTL of commit a1c6aed) unless a row says otherwise; F2 gave the same layout
-figures. Slack through the SRAMs
-rests on their typical-only Liberty views and is an estimate.
+Figures come from run F5 on the release 1.0 layout unless a row says
+otherwise. Slack and power through the SRAMs rest on their typical-only views
+and are estimates.
 
 | target (specification) | measured | source |
 |---|---|---|
 | one flit every 4 lclk cycles each way, both modes | 4.0 cycles | bench `workload`, sign-off goals |
 | ack latency at most 10 cycles (7 in bypass) | 7 (6) | bench `latency`, sign-off goals |
 | NAK to replay at most 11 cycles (8 in bypass) | 8 (7) | bench `latency`, sign-off goals |
-| setup at SS, 0.63 V, 100 C, 5% OCV | +55.7 ps (func), +148.5 ps (shift) | sign-off slack |
-| hold at SS and FF | +36.3 ps SS, +12.0 ps FF (func); +6.7 ps FF (shift) | sign-off slack |
-| outline 2:1 from 52% starting utilization | core 304.4 x 152.3 um, die 308.7 x 156.6 um; 59.4% after routing | sign-off placement |
-| SLVT at most 32% of cells | 0.65% (569 of 86,926) | scripts/slvt_share.py |
-| lclk insertion at most 350 ps | 226.7 ps mean (routed, SS) | scripts/check_skew.tcl |
-| lclk skew at most 80 ps outside the offsets | 29.6 ps; the schedule holds no offset | scripts/check_skew.tcl, doc/skew_schedule.rst |
-| hold buffers under 10% of cell area | 6.68% (880.1 of 13,179.2 um2) | scripts/hold_share.py |
-| static IR drop at most 3% | VDD 2.08%, VSS 1.74% at 3 mW a macro | sign-off ir |
-| about 50,000 cells | 62,570 synthesized (limit 150,000), 86,926 placed | sign-off size |
-| bench coverage, mutants | lines 100%, branches 98.8%; mutants 29 of 30 and 19 of 20 | sign-off coverage, mutants |
-| DRC, LVS, routing | no marker beyond the kit's stock classes, LVS clean, no router violation | sign-off drc, lvs, routing |
+| setup at SS, 0.63 V, 100 C, 5% OCV | +36.2 ps lclk, +45.7 ps fclk (func); +168.0 ps (shift) | sign-off slack |
+| hold at SS and FF | +53.2 ps SS, +14.6 ps FF (func); +49.4 ps SS, +11.2 ps FF (shift) | sign-off slack |
+| die at most 48,400 um2, width over height 1.9 to 2.1 | 308.7 x 156.6 um = 48,345 um2, 1.971 | sign-off goals |
+| 52% starting utilization, 2:1 core | core 304.4 x 152.3 um, 52.0% at the floorplan, 56.9% after placement | floorplan log, `make check-floorplan` |
+| SLVT at most 32% of cells | 0.62% (569 of 91,495) | scripts/slvt_share.py |
+| lclk insertion at most 350 ps | 327.9 ps mean on the extracted wires, SS | scripts/check_skew.tcl |
+| lclk skew at most 80 ps outside the offsets | 26.7 ps; the schedule holds no offset | scripts/check_skew.tcl, doc/skew_schedule.rst |
+| port registers within 5% of the period of the clock's mean | 14.0 ps lclk, 8.8 ps fclk at SS | sign-off clocks |
+| hold cells under 10% of cell area | 8.55% (16,588 cells, 1,147.2 of 13,413.3 um2) | scripts/hold_share.py, runs/hold_repair.rst |
+| static IR drop at most 3% | VDD 2.08%, VSS 1.74% | sign-off ir |
+| about 50,000 cells | planned 62,570 (the synthesized count, doc/plan.rst, Size); 91,495 in the final layout | sign-off size |
+| cell count bar of the sign-off command | 62,468 counted against 150,000 (1.5 times the locked 100,000) | sign-off size |
+| bench coverage, mutants | lines 100%, branches 98.8%; mutants 30 of 30 and 19 of 20 | sign-off coverage, mutants |
+| DRC, LVS, routing | no marker beyond the kit's stock classes (100 of 496 windows), LVS clean, no router violation | sign-off drc, lvs, routing |
+| timing models against flat timing, within 2 ps | worst +0.93 ps SS, +0.50 ps FF over 3,279 ports | `make check-views` |
 
-Power on the workload at TT is 199.4 mW, of which 129.2 mW are the macros'
+Power on the workload at TT is 199.5 mW, of which 129.2 mW are the macros'
 fixed 3 mW each at the specification's rate.
 
-## RTL freeze
+## Hand-off
 
-The RTL is frozen at commit a1c6aed. The synthesized cells take 9,557 um2 and
-the 18 macros 14,233 um2; at 52% utilization and 2:1 this gives the core of
-304.4 x 152.3 um and a die of 308.7 x 156.6 um, which the flow derives from
-the synthesized netlist. Later RTL changes need a reason from a report, a
-review or a failing test.
+`make views` writes the GDS, the LEF abstract, Liberty models at SS and FF,
+the final netlist, the SPEF, plain SDC for the `func` and `shift` modes, the
+pin order and the skew schedule with the routed arrivals into `build/views/`.
+The LEF and the pin order are committed in views/, and sign-off holds them
+equal to the ones just built. doc/integration.rst gives the top-level owner
+the clocks, port budgets, resets, pins, power, routing over the block, scan
+and known limits; views/README.rst says how each view was made and checked.
 
 ## What is closed and what is open
 
-Closed: the specification (doc/plan.rst, doc/interface.rst), the review table
-(doc/design_review.rst), the protocol models (`make model`), the RTL, the
-testbench (12 runs), the flow to GDS with its ECO stage, the skew schedule and
-the own checks (floorplan, scan shift, four-state reset, skew, hold-buffer and
-SLVT shares).
+Closed: the specification (doc/plan.rst with its floorplan and clocking,
+doc/interface.rst), the review table (doc/design_review.rst), the protocol
+models (`make model`), the RTL, the testbench (12 runs) and its weaknesses
+(doc/verification.rst), the flow to GDS with its ECO stage on extracted wires,
+the fixed outline, the skew schedule, the hand-off views and their model
+check, and the own checks (floorplan, scan shift on the final netlist,
+four-state reset, skew, hold-cell and SLVT shares).
 
-Open: the hand-off views other than GDS (LEF, Liberty at SS and FF, SPEF,
-SDC, pin order) are not written by the flow yet. Shift-mode hold at FF has
-6.7 ps of margin. No sign-off item is pending.
+Open, none of which misses a target:
+
+- Mutant 110 (the receive-buffer write-side halt) survives; the argument that
+  no legal input tells it apart is in doc/verification.rst, and it stays
+  listed.
+- The flow's hold repair loads both corners and so picks one reference
+  register for the port budgets, which at FF sits about 48 ps later than the
+  one sign-off picks. Output ports such as `ha_out_data` carry delay cells
+  that sign-off does not need (runs/signoff.rst, The fclk path to
+  `ha_out_data`).
+- DRC is judged on the sign-off command's sample of 100 of the 496 windows.
+- No sign-off item is pending.
 
 ## Using the repository
 
 - `make ci` is the test command; `.ci/run` calls it on a clean checkout. It
-  runs the sign-off checks lock, design, bench and mutants, synthesis through
-  placement with the floorplan check, equivalence of the placed netlist to the
-  RTL, and the early sign-off on the placed layout.
-- `make bench`, `make place`, `make final`, `make picture` and `make model`
-  run single steps, and `make signoff` rebuilds everything to GDS and runs the
-  sign-off command and the own checks. Results go to `build/`.
+  runs the sign-off checks lock, design, bench, mutants and coverage,
+  synthesis through placement with the floorplan check, equivalence of the
+  placed netlist to the RTL, the early sign-off on the placed layout, and the
+  scan-shift and reset checks with their bad inputs (about 8 minutes).
+- `make bench`, `make place`, `make final`, `make views`, `make picture` and
+  `make model` run single steps. `make signoff` rebuilds everything from the
+  sources, builds the views and pictures, and runs the sign-off command and
+  every own check with its bad input. Results go to `build/`.
 - The sign-off command `signoff` is a required tool; only its SIGNOFF PASS
   counts as signed off. Synthesis, layout, simulation and equivalence tools,
   their versions and which runs each step are in tools/README.rst.
@@ -85,9 +103,11 @@ SDC, pin order) are not written by the flow yet. Shift-mode hold at FF has
 | tb/ | top-level testbench |
 | model/ | reference model, macro models, Murphi protocol models |
 | constraints/ | SDC for the `func` and `shift` modes |
-| flow/ | layout stages in OpenROAD Tcl |
+| flow/ | layout stages in OpenROAD Tcl, view scripts, pictures |
 | tools/ | tool-specific scripts and make include |
 | scripts/ | own checks |
-| signoff/ | sign-off configuration, locked limits, pending items |
-| doc/ | plan, interface, design review |
-| runs/ | run table and records |
+| tests/ | own checks' testbenches and bad inputs |
+| signoff/ | sign-off configuration, locked limits |
+| views/ | committed LEF abstract and pin order |
+| doc/ | plan, interface, integration, verification, design review, skew schedule |
+| runs/ | run table, run records, layout and density pictures |
