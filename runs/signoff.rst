@@ -425,3 +425,72 @@ X1 was not taken into release 1.0. The remaining half, a hold repair that
 takes each corner's own reference, needs the fast corner repaired in a
 session of its own, and is left open. The path meets timing with 75 ps, and
 the delay cells cost no target.
+
+What the release runs left out
+------------------------------
+
+The command prints a note wherever a check judged less than its name says.
+These are the notes of F5 that bear on a figure or a word in the README, with
+what we did about each.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - note (F5)
+     - what it means here
+   * - rtl
+     - not a full proof: 192 of 45507 compare points rest on 20000 random
+       cycles (``u_crc_check.state[0]`` and 191 more)
+     - The command's own comparison of the synthesized netlist with the RTL
+       proved every point but the 192 bits of the CRC state, which it only
+       simulated. ``make equivalence`` proves the placed netlist equal to the
+       RTL with registers left unpaired, at all 1,671 outputs and 2,370 macro
+       pins (UNSAT, certificate accepted, 124 s). The same job with the
+       synthesized netlist in place of the placed one, run by hand, also ends
+       EQUIVALENT (124 s). So the behaviour of ``u_crc_check.state`` at every
+       output and macro pin is proved, though not each of the 192 registers
+       one to one, and the command's item still says what it says.
+   * - lvs
+     - asap7 has no LVS deck: the GDS's metal and vias were traced to the
+       cells' pins, and no device was extracted
+     - "LVS clean" means that the traced metal and vias join exactly the pins
+       of each net (no open, no short, every port), that each n-well reaches
+       a tap, and that each cell's layout is its library's. Transistors are
+       not extracted or compared.
+   * - crossings
+     - mode shift only shifts scan chains, and was not searched; crossings
+       inside fakeregfile_128x64 are not seen; structure only
+     - The crossing search covers ``func``. In shift every register runs on
+       ``scan_clk``, so no path crosses clocks. The two-clock macros and the
+       Gray coding of the flit pointers are left to the bench.
+   * - bench
+     - no run toggles the clock scan_clk
+     - True of the release 1.0 bench: the clock muxes' ``scan_clk`` and
+       ``test_mode`` inputs were not simulated at RTL.
+   * - equiv, rtl
+     - compared only with scan_en = 0; scan_out not compared
+     - Scan shift is checked by the own scan shift simulation of the final
+       netlist (16 chains, 14,262 bits compared in F5).
+   * - drc
+     - the deck ran on 100 of the die's 496 windows; 61732 markers lie in 13
+       rules that stock blocks break too, and are not judged
+     - Other draws of windows are in DRC on other windows, below.
+   * - slack, power, ir
+     - SRAM paths and macro power rest on typical-only views and the stated
+       3 mW per macro
+     - Marked as estimates in the README and the integration note.
+   * - corners
+     - one set of RC rules serves the slow and the fast corner
+     - The kit has one extraction rule set. The integration note says so.
+
+The command's ``clock_latency_ns`` figure (429.3 ps in F4 and F5) is the
+largest of its clock arrivals, which is ``scan_clk`` in shift at SS, the
+mean arrival at the port registers. It is longer than the lclk tree because
+``scan_clk`` enters at the west test pins and runs to the two clock muxes
+near the middle of the die before either tree begins. The specification's
+limit of 350 ps applies to the lclk insertion in the functional mode, which
+the same check gives as ``clock_arrival_lclk_func_SS_ns`` = 328.3 ps (mean
+over the lclk port registers) and ``scripts/check_skew.tcl`` as 327.9 ps (mean
+over all 12,085 lclk registers). The shift clock has no insertion limit, and
+in shift every port is timed against the same ``scan_clk`` mean.
