@@ -214,6 +214,8 @@ module chalcocite_fec_tb;
   bit     dut_in_replay;
   int     dut_nak_seen;
   int     dut_nak_events_seen;
+  int     dut_echo_seen;
+  int     dut_echo_changes;           // changes of the echo field between RUN headers
   int     dut_ack_seen;
   int     dut_init_seen_entries;
   int     dut_inits_sent;
@@ -460,6 +462,7 @@ module chalcocite_fec_tb;
         dut_next_new = 0;
         dut_id_of_seq.delete();
         dut_nak_seen = 0;
+        dut_echo_seen = 0;
         dut_in_replay = 0;
         dut_new_may_skip = 1;
         dut_announcing = 0;
@@ -475,6 +478,7 @@ module chalcocite_fec_tb;
         dut_next_new = 0;
         dut_id_of_seq.delete();
         dut_nak_seen = 0;
+        dut_echo_seen = 0;
         dut_in_replay = 0;
         dut_new_may_skip = 1;
         dut_announcing = 0;
@@ -486,6 +490,9 @@ module chalcocite_fec_tb;
         dut_nak_events_seen += (int'(header.nak) - dut_nak_seen + 16) % 16;
         dut_nak_seen = header.nak;
         dut_ack_seen = header.ack;
+        if (int'(header.echo) != dut_echo_seen)
+          dut_echo_changes++;
+        dut_echo_seen = header.echo;
         check_announcement(header);
         if (far.engine.state == STATE_RUN && far_epoch_matches &&
             ((far.engine.next_seq - 1 - int'(header.ack) + 2048) % 1024) >= 512)
@@ -1166,6 +1173,52 @@ module chalcocite_fec_tb;
     return rule;
   endfunction
 
+  // Header bits inverted together with the check bytes that follow from them, so the flit decodes
+  // clean and fails on its CRC alone, in either mode
+  function automatic corruption header_damage(int match, header_t mask, int count = 1, int skip = 0);
+    corruption rule = new(match, count, skip);
+    flit_t     change = rs_encode(flit_t'(mask));
+    for (int index = 0; index < FLIT_BYTES; index++)
+      if (get_byte(change, index) != 0)
+        rule.add_byte(index, get_byte(change, index));
+    return rule;
+  endfunction
+
+  // A flit that fails its verdict must change none of the far header fields, so a header that names
+  // another NAK number, ack, vote and announcement leaves the echo, the replays and STATUS as they were
+  task automatic bad_header_ignored(string what, int match, logic [31:0] status_mask, logic [31:0] status_expected);
+    header_t     mask = '0;
+    corruption   rule;
+    logic [31:0] replays_before;
+    int          echo_changes = dut_echo_changes;
+    int          starts = dut_replay_starts;
+    mask.vote = 1;
+    mask.announce = 1;
+    mask.nak = 4'h5;
+    mask.ack = 10'h001;
+    mask.bypass_seq = 10'h155;
+    rule = header_damage(match, mask);
+    cfg_read(REG_REPLAYS, replays_before);
+    down.add(rule);
+    for (int index = 0; index < 400 && rule.count != 0; index++)
+      @(posedge lclk);
+    if (rule.count != 0) begin
+      fail($sformatf("%s: no flit to damage", what));
+      return;
+    end
+
+    // The far end sends nothing for a while after the damaged flit, so STATUS shows the fields of the
+    // last good flit before it
+    far.hold_cycles = 48;
+    wait_cycles(20);
+    expect_register(REG_STATUS, status_mask, status_expected, {what, ": mode after a failed flit"});
+    wait_cycles(60);
+    expect_register(REG_REPLAYS, '1, replays_before, {what, ": REPLAYS after a failed flit"});
+    if (dut_echo_changes != echo_changes || dut_replay_starts != starts)
+      fail($sformatf("%s: a failed flit changed the echo %0d times and started %0d replays", what,
+                     dut_echo_changes - echo_changes, dut_replay_starts - starts));
+  endtask
+
   task automatic wait_rules(channel line, int limit, string what);
     for (int index = 0; index < limit && !line.rules_done(); index++)
       @(posedge lclk);
@@ -1438,6 +1491,9 @@ module chalcocite_fec_tb;
       if (dut_replay_starts != starts_before)
         fail("replay: flits sent again after a NAK with nothing unacknowledged");
     end
+
+    // a NOP that fails on its CRC with other header fields, in FEC
+    bad_header_ignored("replay failed NOP", MATCH_NOP, 32'h3C, 32'h00);
   endtask
 
   // The far end announces bypass from S while the block still votes FEC, and the block's vote
@@ -1578,6 +1634,77 @@ module chalcocite_fec_tb;
     far.engine.set_override(0);
   endtask
 
+  // The far end announces S while the block already votes bypass and holds the far end's bypass
+  // vote, so the block arms before flit S - 2 arrives. Flit S - 1 must be decoded in FEC and flit S
+  // in bypass, for an odd and an even S.
+  task automatic bypass_switch_at_s(bit odd);
+    string       what = odd ? "modes odd S" : "modes even S";
+    int          bypass_start;
+    int          naks_before;
+    corruption   rule;
+    logic [31:0] failed_before;
+    logic [31:0] corrected_before;
+
+    // far end votes bypass, block votes FEC
+    cfg_write(REG_MODE_CTRL, 1);
+    far.engine.set_override(2);
+    wait_both_receivers(0, 400, what);
+    for (int index = 0; index < 200 && far.engine.far_vote != VOTE_FEC; index++)
+      @(posedge lclk);
+    if (far.engine.far_vote != VOTE_FEC)
+      fail($sformatf("%s: far end did not hear the block's FEC vote", what));
+
+    // far end idle with the next new flit of the chosen parity
+    far_supply_on = 0;
+    for (int index = 0; index < 200 && far.engine.tx_units.size() > 0; index++)
+      @(posedge lclk);
+    if (far.engine.next_seq % 2 != int'(odd)) begin
+      far.engine.tx_units.push_back(make_unit(TO_NEAR, far_units_offered++));
+      for (int index = 0; index < 200 && far.engine.tx_units.size() > 0; index++)
+        @(posedge lclk);
+    end
+
+    // block votes bypass, far end announces S and the block arms
+    cfg_read(REG_FAILED_FLITS, failed_before);
+    cfg_read(REG_CORRECTED_FLITS, corrected_before);
+    naks_before = dut_nak_events_seen;
+    cfg_write(REG_MODE_CTRL, 2);
+    for (int index = 0; index < 400 && !far.engine.announcing; index++)
+      @(posedge lclk);
+    if (!far.engine.announcing) begin
+      fail($sformatf("%s: far end did not announce bypass", what));
+      far_supply_on = 1;
+      return;
+    end
+    bypass_start = far.engine.announce_seq;
+    if (bypass_start % 2 != int'(odd))
+      fail($sformatf("%s: far end announced S = %0d", what, bypass_start));
+    wait_status(32'h3C, 32'h38, 400, {what, " armed before flit S - 2"});
+
+    // one correctable error in flit S - 1 and one in flit S
+    rule = new(MATCH_SEQ, 1, 0, (bypass_start + 1023) % 1024);
+    rule.add_byte(100, 8'h01);
+    down.add(rule);
+    rule = new(MATCH_SEQ, 1, 0, bypass_start);
+    rule.add_byte(100, 8'h01);
+    down.add(rule);
+    far_supply_on = 1;
+    wait_rules(down, 400, what);
+    wait_cycles(60);
+    expect_register(REG_CORRECTED_FLITS, '1, corrected_before + 1, {what, ": flit S - 1 corrected in FEC"});
+    expect_register(REG_FAILED_FLITS, '1, failed_before + 1, {what, ": flit S failed in bypass"});
+    if (dut_nak_events_seen != naks_before + 1)
+      fail($sformatf("%s: %0d NAK events for the errors in flits %0d and %0d, expected 1", what,
+                     dut_nak_events_seen - naks_before, (bypass_start + 1023) % 1024, bypass_start));
+    expect_register(REG_STATUS, 32'h04, 32'h04, {what, ": bypass from flit S"});
+
+    // a flit that fails on its CRC with other header fields, in bypass
+    bad_header_ignored({what, " failed flit"}, MATCH_PAYLOAD, 32'h1C, 32'h1C);
+
+    cfg_write(REG_MODE_CTRL, 3);
+    far.engine.set_override(0);
+  endtask
+
   task automatic test_modes();
     int delivered_before;
     corruption every_near;
@@ -1634,6 +1761,8 @@ module chalcocite_fec_tb;
     wait_both_receivers(1, 3000, "modes clean again");
     bypass_announced_in_flit_s();
     bypass_from_flit_s();
+    bypass_switch_at_s(1);
+    bypass_switch_at_s(0);
     drain("modes");
   endtask
 
@@ -1933,11 +2062,13 @@ module chalcocite_fec_tb;
     int          lost_before;
     int          far_discards_before;
     int          new_before;
+    int          nak_before;
     logic [31:0] discards;
     up.set_delay(150);
     down.set_delay(150);
     far.engine.replay_timeout = 2000;
     far.set_turnaround(0, FAR_TURNAROUND_MOST);
+    shadow_on = 1;
     bring_up("far_reset");
     force_mode(1);
     traffic_to_far = 1;
@@ -1945,10 +2076,25 @@ module chalcocite_fec_tb;
     inits_before = dut_inits_sent;
     lost_before = board_far.lost;
 
-    // far end reset in RUN
+    // far end reset in RUN, with a NAK event of the block still waiting for its echo
+    down.add(uncorrectable(MATCH_PAYLOAD));
+    wait_rules(down, 400, "far_reset NAK before the reset");
+    wait_cycles(4);
     reset_far_end("far_reset", expected);
     wait_link_up("far_reset");
     wait_cycles(800);
+
+    // the discard restarts the NAK number, so the next failure raises event 1
+    nak_before = dut_nak_seen;
+    if (nak_before != 0)
+      fail($sformatf("far_reset: NAK number %0d sent after the discard, expected 0", nak_before));
+    down.add(uncorrectable(MATCH_PAYLOAD));
+    wait_rules(down, 400, "far_reset NAK after the discard");
+    for (int index = 0; index < 1000 && dut_nak_seen == nak_before; index++)
+      @(posedge lclk);
+    if (dut_nak_seen != 1)
+      fail($sformatf("far_reset: first failure after the discard sent NAK number %0d, expected 1", dut_nak_seen));
+    wait_cycles(400);
 
     // Far end reset in RUN, then again right after its first PAYLOAD, while the block still sends
     // INIT_SEEN. The INIT_SEEN flits that answered its earlier life are then on their way to it.
@@ -1978,7 +2124,9 @@ module chalcocite_fec_tb;
              board_far.lost - lost_before);
 
     // Block reset in RUN, then again right after its first PAYLOAD, while the far end still sends
-    // INIT_SEEN. Every unit taken after that must reach the far end.
+    // INIT_SEEN. Every unit taken after that must reach the far end. The receiver model starts its
+    // quiet time a few cycles before the block, so it is left out from here.
+    shadow_on = 0;
     far_discards_before = far.engine.discard_events;
     pulse_resets(1, 0, MINIMUM_RESET_CYCLES, 0.23);
     new_before = dut_new_flits;
@@ -2120,6 +2268,8 @@ module chalcocite_fec_tb;
     dut_in_replay = 0;
     dut_nak_seen = 0;
     dut_nak_events_seen = 0;
+    dut_echo_seen = 0;
+    dut_echo_changes = 0;
     dut_ack_seen = 1023;
     dut_init_seen_entries = 0;
     dut_inits_sent = 0;
