@@ -170,3 +170,129 @@ Known weaknesses
   exactly one cycle of difference, no flit fell in that cycle, and every run
   passed. Below the minimum reset length the rule does matter, since the write
   side could then resume before the read side has cleared its pointer.
+
+Link state checks
+-----------------
+
+We added checks on the link state that the receiver keeps and that shows at
+the transmit port. They cover the NAK number after a discard, the bypass switch
+at flit S for an odd and an even S, and the far header fields of a flit that
+fails its verdict.
+
+- ``far_reset`` runs the receiver model of ``errors`` and ``replay`` through
+  the three far-end resets, so the ack and NAK fields of every NOP and PAYLOAD
+  header are compared with it. A flit toward the block is lost just before the
+  first far-end reset, so a NAK event still waits for its echo at the discard.
+  After the discard the block must send NAK number 0, and the next failure
+  must send 1. The model is switched off before the block's own resets, because
+  its quiet time starts a few cycles before the block's.
+- ``modes`` switches to bypass at an odd and then at an even S. The far end is
+  held idle until its next sequence gives S the chosen parity, and the block
+  arms on an announcing NOP before flit S - 2 arrives. A correctable error in
+  flit S - 1 must be corrected and one in flit S must fail, with one NAK event.
+- ``replay`` (in FEC, on a NOP) and ``modes`` (in bypass, on a PAYLOAD in each
+  of the two rounds above) send a flit whose header names another NAK number,
+  ack, vote, announcement and S. Its check bytes are changed to match, so it
+  decodes clean and fails on its CRC alone. The far end then sends nothing for
+  48 cycles. The echo in the block's headers must not change, no replay may
+  start, ``REPLAYS`` must stay as it was, and STATUS must still show the mode
+  and far vote of the last good flit.
+
+Each new check was seen to fail on the mutant that it targets and to pass on
+the RTL in all 12 runs. The checks add about 1,200 lclk cycles to three runs.
+Wall times move more between two sign-off runs of the same bench than this
+adds, so the table gives both the cycles and the times that the sign-off
+command printed. All 12 runs took 6.3 s before and 5.8 s after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - lclk cycles before
+     - lclk cycles after
+     - seconds before
+     - seconds after
+   * - ``replay``
+     - 4,034
+     - 4,129
+     - 0.17
+     - 0.22
+   * - ``modes``
+     - 4,060
+     - 4,581
+     - 0.23
+     - 0.19
+   * - ``far_reset``
+     - 11,205
+     - 11,802
+     - 0.56
+     - 0.49
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw, mutant
+     - change
+     - result
+   * - 3, 0
+     - NAK number 2 instead of 0 after a discard
+     - caught in ``far_reset``: NAK number 2 sent after the discard, and every
+       header after it differs from the receiver model
+   * - 7, 27
+     - bit 0 of the stored S stuck at 0
+     - caught in ``modes`` at the odd S: flit S - 1 is decoded in bypass, so
+       ``CORRECTED_FLITS`` is one short and ``FAILED_FLITS`` one over
+   * - 9, 106
+     - far header fields taken from a flit that failed its verdict
+     - caught in ``replay`` and ``modes``: the echo changes twice and
+       ``REPLAYS`` is two over
+   * - 5, 98
+     - an INIT received outside RUN also discards
+     - argued below
+   * - 9, 107
+     - a discard leaves ``nak_pending`` set
+     - argued below
+
+Mutant 98 gives no port behaviour that the specification rules out, for any
+legal far end. The extra discard writes only registers that already hold the
+values it would give them. INIT_WAIT is entered only by reset, and INIT_SEEN
+only from INIT_WAIT or by a discard, and both clear the link state. While the
+link is not in RUN the transmitter sends only INIT and INIT_SEEN, so ``next``,
+``acked``, the ring and the timer stay cleared. The receiver takes no ack,
+raises no NAK and keeps the far vote at FEC, because a failed flit is ignored
+outside RUN and a good NOP or PAYLOAD takes the block to RUN in the same step.
+The extra discard adds the unacknowledged count, which is 0, to
+``INIT_DISCARDS``. Telling the mutant apart would need an INIT received
+outside RUN while some of that state is not cleared, which the INIT exchange
+never produces.
+
+Mutant 107 cannot be told apart either. A discard follows an INIT, which the
+far end sends only after its own reset, and it sets ``nak`` to 0. The block
+then leaves INIT_SEEN on the first good NOP or PAYLOAD of the far end. It never
+leaves on an INIT_SEEN here, since the far end answers only an INIT of the
+block, and the block sends INIT only after its own reset, which clears the
+flag. That first NOP or PAYLOAD carries echo 0, because the far end changes its
+echo only on a NOP or PAYLOAD of the block, and the block sends these only in
+RUN. The echo is examined before the sequence check, so this flit clears the
+flag in both designs before any failure can raise an event or miss one.
+Failures before it are ignored outside RUN. The input that would tell the
+mutant apart is a far end whose first NOP or PAYLOAD after its INIT carries an
+echo other than 0, which breaks the INIT exchange of the plan (Link protocol).
+
+We tried both with a copy of the RTL that switches either mutant on by a
+plusarg, with a probe on the link state, over all 12 runs. A hash of
+``phy_tx_valid``, ``phy_tx_sof``, ``phy_tx_data``, the ingress handshakes and
+the configuration responses over every cycle was the same as on the RTL in
+every run. With mutant 98 the block took 903 extra discards in ``far_reset``
+(902 in INIT_SEEN, one in INIT_WAIT) and 15 in ``stress`` (14 and one), each
+with nothing unacknowledged, NAK number 0, echo 0 and the timer stopped. With mutant 107 the
+block entered RUN after the first far-end reset with ``nak_pending`` still set
+and NAK number 0, and the flit that took it there, with echo 0, cleared it.
+
+Remaining weaknesses:
+
+- An ack taken from a failed flit alone would not be seen. The damaged header
+  above is caught through its NAK number, and the ack that it names frees at
+  most flits that the far end receives anyway.
+- The interface note does not say whether STATUS bit 5 (armed) stays set once
+  the receiver decodes in bypass, so the bench reads it only in FEC.
