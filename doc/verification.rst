@@ -253,6 +253,27 @@ command printed. All 12 runs took 6.3 s before and 5.8 s after.
      - a discard leaves ``nak_pending`` set
      - argued below
 
+The sign-off command on this bench, with ``--only bench`` and then with
+``--only mutants`` for each of the four draws, gave the following. Where
+several runs fail on a mutant it names one of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - result
+   * - bench, 12 runs
+     - all pass
+   * - draw 3
+     - 29 of 30 over all modules, 19 of 20 in control logic, mutant 0 caught in
+       ``far_reset``
+   * - draw 5
+     - 30 of 30, 19 of 20, mutant 98 survives
+   * - draw 7
+     - 29 of 30, 16 of 20, mutant 27 caught in ``modes``
+   * - draw 9
+     - 27 of 30, 19 of 20, mutant 106 caught in ``modes``, mutant 107 survives
+
 Mutant 98 gives no port behaviour that the specification rules out, for any
 legal far end. The extra discard writes only registers that already hold the
 values it would give them. INIT_WAIT is entered only by reset, and INIT_SEEN
