@@ -268,6 +268,56 @@ Pass-through
 ``ha_out_data`` is ``ha_in_data`` two fclk cycles later. Both stages are 0
 while fclk is in reset.
 
+Receive buffer halt
+-------------------
+
+A reset of either pin halts the receive buffer and empties it on both sides.
+At the ports this is seen as follows. Edges are counted from the pin edge in
+rising edges of the clock named: edge 1 is the first rising edge after the pin
+edge, edge 0 the last one before it, edge -1 the one before that. A received
+flit is placed by the lclk edge at which its last beat is taken from
+``phy_rx_data``, and an egress flit by the fclk edge at which the fabric takes
+its beat 0. The counts hold for a pin edge outside the setup and hold window of
+the synchronizer flops. A pin edge inside it can be taken one cycle later, which
+moves that boundary one edge later.
+
+While ``lrst_n`` is high, an in-order PAYLOAD flit that the receiver would take
+is accepted or NAKed by its last beat as follows. The verdict comes a cycle
+earlier in bypass, so each edge there is one later.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin edge
+     - FEC mode
+     - bypass
+   * - ``frst_n`` falls
+     - accepted up to edge -1, NAKed from edge 0
+     - accepted up to edge 0, NAKed from edge 1
+   * - ``frst_n`` rises
+     - NAKed up to edge 0, accepted from edge 1
+     - NAKed up to edge 1, accepted from edge 2
+
+- A flit accepted before the halt is acked and counted in ``ACCEPTED_FLITS``,
+  and is then discarded with the rest of the buffer. No flit accepted before
+  ``frst_n`` falls reaches the fabric after it.
+- A flit NAKed because the buffer is halted is a failure as for a full buffer.
+  It raises a NAK event when ``nak_pending`` is clear and counts in
+  ``NAK_EVENTS``, but not in ``FAILED_FLITS``, which counts verdict failures
+  only. The flits after it are gaps until the replay.
+- When both pins are low and ``frst_n`` rises after the link is back in RUN,
+  acceptance resumes as in the table for ``frst_n`` alone. After an lclk reset
+  the buffer has resumed long before the quiet time ends, so the first PAYLOAD
+  flit in RUN is accepted.
+- After ``lrst_n`` falls alone, the egress finishes a flit that it has started.
+  A flit from before the reset can still start with its beat 0 taken at fclk
+  edge 4 at the latest. From fclk edge 5 on, every egress flit is one that the
+  far end sent after ``lrst_n`` fell.
+- A pulse of either pin shorter than 32 lclk cycles is outside this note. The
+  two sides may then not both see it, and the buffer can stay stopped (every
+  flit NAKed, or nothing sent to the fabric) until the next reset of at least
+  32 cycles, which brings back normal operation.
+
 Configuration
 -------------
 
