@@ -283,11 +283,24 @@ module chalcocite_fec_tb;
   int     fab_delivered;
   realtime fab_delivered_time[$];
 
+  // RECEIVE BUFFER HALT PROBES
+  longint far_flit_cycle;             // last cycle in which the far end began a flit
+  bit     probe_pending;              // the far end sends one unit at its first flit boundary from probe_from
+  longint probe_from;
+  int     probe_unit;
+  longint probe_end;                  // cycle in which the probe's last beat is at phy_rx_data
+  int     stale_below;                // units below this id must not reach the fabric any more
+  longint stale_from_fclk;            // from this fclk cycle on
+  longint fab_start_fclk;             // fclk cycle of the current egress flit's beat 0
+
   // RESET TRACKING
   longint lrst_fall_cycle;
   longint lrst_rise_cycle;
+  longint lrst_fall_fclk;
   longint frst_fall_fclk;
   longint frst_rise_fclk;
+  longint frst_fall_cycle;
+  longint frst_rise_cycle;
   bit     frst_seen;
 
   // PASS-THROUGH HISTORY
@@ -629,9 +642,13 @@ module chalcocite_fec_tb;
   // An fclk reset loses the flits that the block had accepted into its buffer, which its ack shows
   // 20 cycles later, after the halt and the ack latency. Flits accepted after the halt must arrive.
   function automatic void bound_fclk_loss();
-    if (dut_state_seen == STATE_RUN && far_epoch_matches && far_id_of_seq.exists(dut_ack_seen))
+    if (dut_state_seen == STATE_RUN && far_epoch_matches && far_id_of_seq.exists(dut_ack_seen)) begin
       board_near.allow_loss_below(far_id_of_seq[dut_ack_seen] + 1);
-    else
+      if (!frst_n && far_id_of_seq[dut_ack_seen] + 1 > stale_below) begin
+        stale_below = far_id_of_seq[dut_ack_seen] + 1;
+        stale_from_fclk = frst_fall_fclk;
+      end
+    end else
       board_near.allow_loss();
   endfunction
 
@@ -685,6 +702,8 @@ module chalcocite_fec_tb;
       if (header.kind == KIND_PAYLOAD) begin
         ack_wait[int'(header.seq)] = cycle;
         last_payload_end = cycle;
+        if (probe_end < 0 && unit_id(get_payload(result.corrected)) == probe_unit)
+          probe_end = cycle;
       end
       if (header.kind == KIND_NOP || header.kind == KIND_PAYLOAD) begin
         int acked[$];
@@ -758,6 +777,14 @@ module chalcocite_fec_tb;
     // far end to block
     while (far_supply_on && far.engine.tx_units.size() < 4)
       far.engine.tx_units.push_back(make_unit(TO_NEAR, far_units_offered++));
+    if (far.tx_beat == 0 && far.silent_cycles == 0 && far.hold_cycles == 0) begin
+      far_flit_cycle = cycle;
+      if (probe_pending && cycle >= probe_from && !far.engine.replay_active) begin
+        probe_unit = far_units_offered;
+        far.engine.tx_units.push_back(make_unit(TO_NEAR, far_units_offered++));
+        probe_pending = 0;
+      end
+    end
     far.drive(valid, sof, data);
     if (valid && sof) begin
       header_t header = header_t'(data[47:0]);
@@ -855,6 +882,7 @@ module chalcocite_fec_tb;
     if (fab_rx_sof != (fab_beat == 0))
       fail($sformatf("fab_rx_sof is %0d on egress beat %0d", fab_rx_sof, fab_beat));
     if (fab_beat == 0) begin
+      fab_start_fclk = fclk_cycle;
       if (fab_credits_given + fab_credits_uncertain - fab_flits_started < 1)
         fail("egress flit started without a credit");
       fab_flits_started++;
@@ -878,6 +906,8 @@ module chalcocite_fec_tb;
         fail($sformatf("egress unit %0d: bytes 250 to 255 are %h, neither its check bytes nor a copy received in bypass",
                        id, fab_flit[8*CHECK_FIRST +: 48]));
       raw_check_bytes.delete(id);
+      if (fab_start_fclk >= stale_from_fclk && id < stale_below)
+        fail($sformatf("egress unit %0d was in the receive buffer before a reset", id));
       check(board_near.deliver(payload));
       fab_return_time.push_back(fclk_cycle + fab_return_delay);
     end
@@ -946,6 +976,9 @@ module chalcocite_fec_tb;
   // RESET EDGES
   always @(negedge lrst_n) begin
     lrst_fall_cycle = cycle;
+    lrst_fall_fclk = fclk_cycle;
+    stale_below = far.engine.units_assigned;
+    stale_from_fclk = fclk_cycle + 5;
     block_forced_fec = 0;
     far_heard_new_init = 0;
     board_far.allow_loss();
@@ -962,6 +995,7 @@ module chalcocite_fec_tb;
 
   always @(negedge frst_n) begin
     frst_fall_fclk = fclk_cycle;
+    frst_fall_cycle = cycle;
     frst_seen = 1;
     fclk_loss_due = cycle + 20;
     #0.01;
@@ -969,8 +1003,10 @@ module chalcocite_fec_tb;
       fail("fab_rx_valid not low just after frst_n fell");
   end
 
-  always @(posedge frst_n)
+  always @(posedge frst_n) begin
     frst_rise_fclk = fclk_cycle;
+    frst_rise_cycle = cycle;
+  end
 
   // CONFIGURATION ACCESS
   task automatic cfg_access(int op, int address, int index, logic [31:0] data, output logic [63:0] result);
@@ -1849,6 +1885,154 @@ module chalcocite_fec_tb;
     drain("reset_lclk");
   endtask
 
+  // HALT EDGES
+  // Gives 1 when the probe sent last was accepted on its first arrival and 0 when it was NAKed
+  task automatic probe_outcome(string what, output bit accepted);
+    int naks_before;
+    int seq;
+    for (int index = 0; index < 200 && probe_end < 0; index++)
+      @(posedge lclk);
+    if (probe_end < 0) begin
+      fail($sformatf("%s: probe flit never reached phy_rx", what));
+      accepted = 0;
+      return;
+    end
+    seq = far_seq_of_id[probe_unit];
+    naks_before = dut_nak_events_seen;
+    for (int index = 0; index < 24; index++) begin
+      if (dut_nak_events_seen != naks_before || dut_ack_seen == seq)
+        break;
+      @(posedge lclk);
+    end
+    accepted = dut_ack_seen == seq && dut_nak_events_seen == naks_before;
+    if (dut_ack_seen != seq && dut_nak_events_seen == naks_before)
+      fail($sformatf("%s: probe flit %0d neither acked nor NAKed", what, seq));
+  endtask
+
+  // Waits for a far-end flit boundary with nothing unacknowledged, 0.3 cycles after the edge
+  task automatic wait_far_boundary();
+    do begin
+      @(posedge lclk);
+      #(lclk_period * 0.3);
+    end while (far_flit_cycle != cycle || far.engine.replay_active || far.engine.unacked() != 0 ||
+               far.engine.tx_units.size() != 0);
+  endtask
+
+  // Sends one unit from the far end so that its last beat reaches phy_rx_data near edge
+  // (lead + 6 - target) after the far-end boundary just waited for, and checks its outcome
+  // against the edges of the halt
+  task automatic probe_edge(string what, bit at_rise, int target, int accept_from, int accept_until,
+                            realtime fraction, bit both, ref bit hit[int]);
+    bit      accepted;
+    bit      should;
+    int      edge_k;
+    longint  pin_cycle;
+    int      lead = (at_rise ? 46 : 14) - target;
+    probe_end = -1;
+    probe_from = cycle + 8 + (at_rise ? 32 : 0);
+    probe_pending = 1;
+    fork
+      begin
+        if (!at_rise || !both) begin
+          #((at_rise ? lead - MINIMUM_RESET_CYCLES : lead) * lclk_period + fraction);
+          avoid_edges();
+          frst_n = 0;
+          #(MINIMUM_RESET_CYCLES * lclk_period);
+        end else begin
+          #(lead * lclk_period + fraction);
+        end
+        avoid_edges();
+        frst_n = 1;
+      end
+      probe_outcome(what, accepted);
+    join
+    pin_cycle = at_rise ? frst_rise_cycle : frst_fall_cycle;
+    edge_k = int'(probe_end + 1 - pin_cycle);
+    should = edge_k >= accept_from && edge_k <= accept_until;
+    hit[edge_k] = 1;
+    if (accepted != should)
+      fail($sformatf("%s: flit with its last beat at lclk edge %0d after frst_n %s was %s", what, edge_k,
+                     at_rise ? "rose" : "fell", accepted ? "accepted" : "NAKed"));
+  endtask
+
+  // One far-end flit meets each edge of an frst_n pulse at the lclk edges around the halt's
+  // boundaries, in FEC and in bypass, and the counters follow the acks and NAKs
+  task automatic halt_edges(string what);
+    int          ack_before;
+    int          naks_before;
+    logic [31:0] failed_before;
+    logic [31:0] accepted_before;
+    for (int mode = 1; mode <= 2; mode++) begin
+      int later = mode == 2;                        // the bypass verdict is a cycle earlier
+      bit fall_hit[int];
+      bit rise_hit[int];
+      force_mode(mode);
+      far_supply_on = 1;
+      traffic_to_far = 1;
+      wait_both_receivers(mode == 2, 3000, {what, " halt edges"});
+      drain({what, " before the halt edges"});
+      ack_before = dut_ack_seen;
+      naks_before = dut_nak_events_seen;
+      cfg_read(REG_FAILED_FLITS, failed_before);
+      cfg_read(REG_ACCEPTED_FLITS, accepted_before);
+      for (int round = 0; round < 16; round++) begin
+        bit      at_rise = round % 2;
+        int      target = (round / 2) % 4 - 2 + later + at_rise;
+        realtime fraction = round < 8 ? 0.07 * lclk_period : 0.52 * lclk_period;
+        wait_far_boundary();
+        if (at_rise)
+          probe_edge(what, 1, target, 1 + later, 1 << 30, fraction, 0, rise_hit);
+        else
+          probe_edge(what, 0, target, -(1 << 30), -1 + later, fraction, 0, fall_hit);
+        wait_cycles(150);
+      end
+      for (int edge_k = -1 + later; edge_k <= 0 + later; edge_k++)
+        if (!fall_hit.exists(edge_k))
+          fail($sformatf("%s: no flit met lclk edge %0d after frst_n fell", what, edge_k));
+      for (int edge_k = later; edge_k <= 1 + later; edge_k++)
+        if (!rise_hit.exists(edge_k))
+          fail($sformatf("%s: no flit met lclk edge %0d after frst_n rose", what, edge_k));
+      drain({what, " halt edges"});
+      expect_register(REG_FAILED_FLITS, '1, failed_before, {what, " halt edges FAILED_FLITS"});
+      expect_register(REG_NAK_EVENTS, '1, dut_nak_events_seen, {what, " halt edges NAK_EVENTS"});
+      expect_register(REG_ACCEPTED_FLITS, '1, accepted_before + (dut_ack_seen - ack_before + 1024) % 1024,
+                      {what, " halt edges ACCEPTED_FLITS"});
+      if (dut_nak_events_seen - naks_before < 8)
+        fail($sformatf("%s: only %0d NAK events in the halt edges", what, dut_nak_events_seen - naks_before));
+    end
+    force_mode(1);
+  endtask
+
+  // A pulse below the minimum length may leave the buffer stopped, and a full reset after it must
+  // bring delivery back
+  task automatic short_then_full(bit lclk_domain, realtime length, string what);
+    int delivered_before;
+    far_supply_on = 1;
+    traffic_to_far = 1;
+    wait_cycles(200);
+    @(posedge lclk);
+    #(lclk_period * 0.4);
+    avoid_edges();
+    if (lclk_domain)
+      lrst_n = 0;
+    else
+      frst_n = 0;
+    #(length);
+    avoid_edges();
+    lrst_n = 1;
+    frst_n = 1;
+    wait_cycles(lclk_domain ? 1400 : 300);
+    pulse_resets(lclk_domain, !lclk_domain, MINIMUM_RESET_CYCLES, 0.61);
+    if (lclk_domain) begin
+      wait_link_up({what, " after a short reset"});
+      force_mode(1);
+    end
+    delivered_before = board_near.delivered;
+    wait_cycles(400);
+    if (board_near.delivered < delivered_before + 20)
+      fail($sformatf("%s: delivery did not resume after a %0.1f ns pulse and a full reset", what, length));
+  endtask
+
   task automatic test_reset_fclk();
     int entries_before;
     bring_up("reset_fclk");
@@ -1866,10 +2050,37 @@ module chalcocite_fec_tb;
       if (board_near.delivered < delivered_before + 20)
         fail("reset_fclk: delivery did not resume");
     end
+    halt_edges("reset_fclk");
+    short_then_full(0, 2.6 * lclk_period, "reset_fclk");
     drain("reset_fclk");
     if (far.engine.discard_events != 0 || dut_init_seen_entries != entries_before)
       fail("reset_fclk: an fclk reset restarted the link");
     expect_register(REG_INIT_DISCARDS, '1, 0, "reset_fclk");
+  endtask
+
+  // Both pins fall together and frst_n is held until the link is back, so acceptance resumes
+  // with frst_n as when it is alone
+  task automatic halt_end_both(string what);
+    bit hit[int];
+    drain({what, " before the late frst_n"});
+    for (int round = 0; round < 4; round++) begin
+      @(posedge lclk);
+      #(lclk_period * 0.45);
+      avoid_edges();
+      lrst_n = 0;
+      frst_n = 0;
+      #(MINIMUM_RESET_CYCLES * lclk_period);
+      avoid_edges();
+      lrst_n = 1;
+      wait_link_up({what, " with frst_n low"});
+      force_mode(1);
+      wait_far_boundary();
+      probe_edge({what, " late frst_n"}, 1, round % 2, 1, 1 << 30, (0.07 + 0.45 * (round / 2)) * lclk_period, 1, hit);
+      wait_cycles(150);
+    end
+    for (int edge_k = 0; edge_k <= 1; edge_k++)
+      if (!hit.exists(edge_k))
+        fail($sformatf("%s: no flit met lclk edge %0d after the late frst_n rose", what, edge_k));
   endtask
 
   // Random inputs without reset first, so the resets start from an arbitrary state
@@ -1904,6 +2115,7 @@ module chalcocite_fec_tb;
         force_mode(1);
       wait_cycles(150);
     end
+    halt_end_both("reset_both");
     drain("reset_both");
   endtask
 
@@ -2166,7 +2378,18 @@ module chalcocite_fec_tb;
     lrst_rise_cycle = 0;
     frst_fall_fclk = -10;
     frst_rise_fclk = 0;
+    frst_fall_cycle = -10;
+    frst_rise_cycle = 0;
     frst_seen = 0;
+    far_flit_cycle = 0;
+    probe_pending = 0;
+    probe_from = 0;
+    probe_unit = -1;
+    probe_end = -1;
+    stale_below = 0;
+    stale_from_fclk = 0;
+    fab_start_fclk = 0;
+    lrst_fall_fclk = -10;
     last_rsp_data = '0;
     rsp_data_known = 0;
     if ($value$plusargs("seed=%d", seed))
