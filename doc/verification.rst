@@ -72,7 +72,8 @@ below, the longest round trip was 438 cycles in ``far_reset``, with its
    * - ``reset_lclk``, ``reset_fclk``, ``reset_both``
      - each reset alone in mid-traffic and both together at the minimum
        length, starts over every cycle of a pointer transfer, an access in the
-       first cycle after each reset
+       first cycle after each reset, the receive buffer's halt edges at the
+       ports (``reset_fclk``, ``reset_both``)
    * - ``far_reset``
      - the far end resets alone and sends INIT for a long round trip: one
        discard, then payload in order; each end reset a second time within
@@ -150,23 +151,94 @@ The other new checks were each seen to fail once on a deliberate bug kept in
 Mutant 7 (bit 14 of the monitor's window count stuck at 0) is now caught by
 ``credits``.
 
+Receive buffer halt
+~~~~~~~~~~~~~~~~~~~
+
+The interface note (Receive buffer halt) now gives the exact lclk edges,
+counted from the ``frst_n`` edges, at which in-order flits stop and start being
+accepted. We checked them at the ports rather than arguing them, because a
+write side that ends its halt one cycle early (mutant 110) or begins it one
+cycle late (mutant 98) moves exactly these edges.
+
+- ``reset_fclk`` sends one far-end flit per round with the link otherwise idle,
+  timed against a 32-cycle ``frst_n`` pulse. Its last beat meets lclk edges -2
+  to 1 around the fall and -1 to 2 around the rise (one later in bypass), with
+  the pin at two sub-cycle phases of lclk, so every boundary edge is met from
+  both sides. The lclk and fclk phases drift against each other from round to
+  round. The bench reads the outcome from the block's next ack or NAK and fails
+  a flit accepted or NAKed on the wrong side. It then compares ``NAK_EVENTS``
+  with the NAK events seen and ``ACCEPTED_FLITS`` with the acks, and requires
+  ``FAILED_FLITS`` unchanged, in FEC and in bypass.
+- ``reset_both`` resets both pins for 32 cycles and holds ``frst_n`` until the
+  link is back in RUN, then probes the late rise at edges 0 and 1.
+- Every run fails an egress flit that was in the buffer before a reset: from
+  fclk edge 5 after ``lrst_n`` falls (no flit sent before that reset), and from
+  the pin edge after ``frst_n`` falls (no flit acked before the halt).
+- ``reset_fclk`` also drives a 2.6-cycle ``frst_n`` pulse with traffic running
+  and then a full reset, after which delivery must resume.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant (draw)
+     - change
+     - result
+   * - 110 (0)
+     - write side stopped only while a halt cause is present
+     - caught by ``reset_fclk`` (flit at edge 0 after the rise accepted) and
+       ``reset_both`` (the same at the late ``frst_n``)
+   * - 98 (4)
+     - write side stopped only once ``write_halted`` is set
+     - caught by ``reset_fclk`` (flit at edge 0 after the fall accepted)
+   * - 95 (7), 101 (6)
+     - read side takes the write side's zero as seen at once, or only while
+       it is not shown
+     - argued below
+   * - 102 (7)
+     - ``flit_ready`` ignores ``read_halted``
+     - argued below
+   * - 10 (8)
+     - read side's zero flag not held
+     - argued below
+
+The four read-side mutants change only when the read side leaves its halt. It
+leaves once its cause (``frst``, or ``lrst_n`` seen on fclk) has ended and,
+with the RTL, once it has seen the write side halted at pointer zero. The
+write side shows that within about 13 ns of the pin falling, even when the
+egress is inside a flit and the read side halts three fclk cycles late. With a
+pulse of at least 32 cycles the zero is therefore seen before the cause ends,
+so mutants 95, 101 and 102 leave at the same fclk edge as the RTL. In that one
+cycle both pointers are zero, so no flit can start either way. To tell them
+apart the cause would have to end first. That needs an ``lrst_n`` pulse of
+about 6 lclk cycles while the buffer holds flits and the egress holds credits,
+so that the read side resumes while the write pointer it sees has not yet
+returned to zero and sends a stale slot. The interface note puts such a pulse
+outside the specification, and this sequence was not run.
+
+Mutant 10 would matter only if the write side ended its halt at least two fclk
+edges before the read side. After ``frst_n`` rises the write side ends its halt
+at lclk edge 3, at least 2.0 ns after the pin, while the read side's last look
+at ``write_halted`` before it leaves is taken at fclk edge 2, at most 1.82 ns
+after it. With ``lrst_n`` involved the write side ends later than the read
+side. The mutant therefore leaves at the same edge for every legal input. It
+could differ only when a synchronizer resolves a cycle late, which RTL
+simulation does not model, or after a pulse shorter than the handshake.
+
+The new phases add 7 us of simulation to ``reset_fclk`` (6 to 13 us, 0.27 to
+0.69 s) and 5 us to ``reset_both`` (14 to 19 us, 0.67 to 0.75 s).
+``reset_lclk`` is unchanged at 6 us. The sign-off command run with ``--only
+bench`` passes all 12 runs in 6.7 s of simulation, against 6.3 s before.
+
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
-- Mutant 110 survives: the receive buffer's write side keeps its halt only
-  while a halt cause is present. It is not strictly equivalent, but no legal
-  input gives it a port behaviour that the specification rules out. With every
-  reset of at least 32 cycles the write side has seen the read side halted at
-  pointer zero long before its cause ends, so ``write_halted`` falls exactly one
-  lclk cycle after the cause. The mutant only ends the halt that one cycle
-  earlier. A flit whose verdict falls in that cycle is then taken instead of
-  NAKed, and is written after the halt and delivered in order. The cycle in
-  which the halt ends after ``frst_n`` rises depends on the phase of the
-  synchronizers, which the specification leaves open, so the bench cannot
-  require either outcome. The bench cannot watch the handshake inside the
-  block either, since sign-off runs it on the ports alone. A copy of the RTL
-  with the mutant and a probe on the buffer ran the reset runs, ``far_reset``,
-  ``stress`` and ``credits``. All 42 halts ended with the zero already seen and
-  exactly one cycle of difference, no flit fell in that cycle, and every run
-  passed. Below the minimum reset length the rule does matter, since the write
-  side could then resume before the read side has cleared its pointer.
+- Mutants 95, 101 and 102 (read side of the halt) and 10 (read side's zero
+  flag not held) survive with every reset of at least 32 cycles, as argued
+  under Receive buffer halt above. A shorter pulse is outside the interface
+  note, so no check can require the outcome that would tell them apart.
+- The egress checks for flits left in the buffer over a reset, the counter
+  checks of the halt edges and the short-pulse recovery were written from the
+  interface note and pass on the RTL, but were not seen to fail on a mutant.
+- The pulse below the minimum length is run for ``frst_n`` only. A 0.5-cycle
+  ``lrst_n`` pulse trips the bench's own lclk port rules, which assume a
+  reset at least as long as the logic's, so it is not part of any run.
