@@ -415,3 +415,11 @@ Where two requests meet on one resource, the outcome is fixed as follows.
    * - receive buffer space
      - flit accepted and a halt beginning
      - the halt wins; the flit is not accepted and raises a NAK
+
+Test mode
+---------
+
+With ``test_mode`` high and ``scan_en`` low, ``scan_clk`` clocks every port
+and ``lclk`` and ``fclk`` are ignored. The ports then follow this note with
+every cycle count taken in ``scan_clk`` cycles, the pass-through delay
+included. ``test_mode`` changes only while both resets are low.

@@ -475,6 +475,11 @@ Every macro sits behind a wrapper (``sram_sp_256x128``, ``sram_2c_128x64``,
 and is not used otherwise. The receive buffer's wrapper carries its own model of
 ``fakeregfile_128x64``, since the kit's model lacks the LEF's ports.
 
+A read changes nothing inside a macro, so a read that no unit asked for is
+harmless. In the receive buffer the fabric egress loads ``fab_rx_data`` only in
+the cycle after a read that it started itself, so an extra read of a
+``fakeregfile_128x64`` changes no port.
+
 Error log entries are 34 bits: ``S1`` and ``S0`` (bits 15:0, S1 in 15:8), the
 byte index of a corrected byte or 0xFF for an uncorrectable codeword (bits
 23:16) and the flit's sequence field as decoded, that is from the header after
@@ -630,6 +635,14 @@ floorplan. In scan shift (``test_mode`` = 1, ``scan_en`` = 1) the clock muxes in
 take ``scan_en`` as their test enable. The reset synchronizers are not scanned,
 and no chain ends on a synchronizer's first stage. In the RTL ``scan_out`` is
 driven low; the chains replace it after the floorplan.
+
+With ``test_mode`` = 1 and ``scan_en`` = 0 (capture) the muxes still select
+``scan_clk``, so both domains run from it and ``lclk`` and ``fclk`` are not
+used. The block then works as in ``func`` mode at the ``scan_clk`` rate, with
+both domains on the one clock. Every rule of the interface note holds with its
+cycles counted in ``scan_clk`` cycles, and so does the minimum reset of 32
+cycles. ``test_mode`` may change only while ``lrst_n`` and ``frst_n`` are both
+low, because a mux that switches can cut a clock pulse short.
 
 Floorplan
 ---------

@@ -35,9 +35,18 @@ module chalcocite_fec_tb;
   logic [15:0]  scan_in;
   logic [15:0]  scan_out;
 
+  // In test mode scan_clk takes the bench's lclk and the functional clock pins are held low
+  bit           scan_clocking = 0;
+  logic         lclk_pin;
+  logic         fclk_pin;
+
+  assign lclk_pin = lclk & ~scan_clocking;
+  assign fclk_pin = fclk & ~scan_clocking;
+  assign scan_clk = lclk & scan_clocking;
+
   chalcocite_fec dut (
-    .lclk             (lclk),
-    .fclk             (fclk),
+    .lclk             (lclk_pin),
+    .fclk             (fclk_pin),
     .scan_clk         (scan_clk),
     .lrst_n           (lrst_n),
     .frst_n           (frst_n),
@@ -96,6 +105,8 @@ module chalcocite_fec_tb;
   string   test_name;
   realtime lclk_period;
   realtime fclk_period;
+  realtime functional_period;         // lclk period outside test mode
+  realtime scan_clk_period;
   realtime lclk_edge_time = 0;
   realtime fclk_edge_time = 0;
   int      failures;
@@ -133,6 +144,8 @@ module chalcocite_fec_tb;
       period_ns = 1.0;
     lclk_period = period_ns;
     fclk_period = period_ns * 0.909;
+    functional_period = period_ns;
+    scan_clk_period = period_ns * 10.0;
     lclk = 0;
     forever begin
       #(lclk_period / 2);
@@ -141,6 +154,7 @@ module chalcocite_fec_tb;
     end
   end
 
+  // Under scan clocking fclk follows lclk, so that the bench's fclk side runs on scan_clk as well
   initial begin
     fclk = 0;
     #0.137;
@@ -148,6 +162,14 @@ module chalcocite_fec_tb;
       #(fclk_period / 2);
       fclk = ~fclk;
       fclk_edge_time = $realtime;
+      if (scan_clocking) begin
+        while (scan_clocking) begin
+          @(lclk);
+          fclk = lclk;
+          fclk_edge_time = $realtime;
+        end
+        #0.137;
+      end
     end
   end
 
@@ -176,6 +198,8 @@ module chalcocite_fec_tb;
   int     gap_percent;
   bit     first_beat_offered;
   int     withdrawn_first_beats;
+  int     stray_beats_wanted;         // payload beats without sof still to offer between units
+  bit     stray_offered;              // the beat on the port is one of them
   logic [63:0] last_rsp_data;
   bit     rsp_data_known;
 
@@ -295,7 +319,6 @@ module chalcocite_fec_tb;
 
   // TEST INPUTS AT TIME ZERO
   initial begin
-    scan_clk = 0;
     scan_en = 0;
     test_mode = 0;
     scan_in = '0;
@@ -336,6 +359,8 @@ module chalcocite_fec_tb;
     // handshakes of the cycle that just ended, unless the beat was random input
     if (ingress_random) begin
       ingress_random = 0;
+    end else if (stray_offered && pl_tx_valid && pl_tx_ready) begin
+      stray_beats_wanted--;
     end else if (pl_tx_valid && !pl_tx_cfg && pl_tx_ready) begin
       if (in_reset)
         fail("payload beat taken while lrst_n is low");
@@ -366,6 +391,7 @@ module chalcocite_fec_tb;
     pl_tx_valid <= 0;
     pl_tx_cfg <= 0;
     pl_tx_sof <= 0;
+    stray_offered = 0;
     if (unit_beat != 0) begin
       if ($urandom_range(99) >= bubble_percent) begin
         pl_tx_valid <= 1;
@@ -380,6 +406,15 @@ module chalcocite_fec_tb;
       pl_tx_valid <= 1;
       pl_tx_cfg <= 1;
       pl_tx_data <= cfg_beat_data(cfg_waiting[0]);
+      return;
+    end
+    // never in place of a first beat still on offer, which only a bubble or a configuration beat may replace
+    if (stray_beats_wanted > 0 && !(pl_tx_valid && pl_tx_sof && !pl_tx_cfg)) begin
+      first_beat_offered = 0;
+      stray_offered = 1;
+      pl_tx_valid <= 1;
+      for (int word = 0; word < 16; word++)
+        pl_tx_data[32*word +: 32] <= $urandom;
       return;
     end
     if (traffic_to_far &&
@@ -1637,6 +1672,28 @@ module chalcocite_fec_tb;
     drain("modes");
   endtask
 
+  // One to four payload beats without sof between units, each count after 0 to 3 idle cycles, so that
+  // a stray beat taken as a first beat would shift every later unit by one to four beats
+  task automatic stray_beats_between_units(string what);
+    for (int round = 0; round < 16; round++) begin
+      int units_before;
+      int limit;
+      wait_cycles(round / 4);
+      units_before = units_taken;
+      stray_beats_wanted = 1 + round % 4;
+      for (limit = 0; limit < 400 && stray_beats_wanted > 0; limit++)
+        @(posedge lclk);
+      if (stray_beats_wanted > 0) begin
+        fail($sformatf("%s: %0d payload beats without sof not taken", what, stray_beats_wanted));
+        stray_beats_wanted = 0;
+      end
+      for (limit = 0; limit < 400 && units_taken < units_before + 2; limit++)
+        @(posedge lclk);
+      if (units_taken < units_before + 2)
+        fail($sformatf("%s: no unit taken after the beats without sof", what));
+    end
+  endtask
+
   task automatic test_config();
     int  addresses[13] = '{REG_MODE_CTRL, REG_WINDOW, REG_FEC_THRESHOLD, REG_BYPASS_THRESHOLD,
                            REG_REPLAY_TIMEOUT, REG_CORRECTED_FLITS, REG_FAILED_FLITS, REG_NAK_EVENTS,
@@ -1702,6 +1759,7 @@ module chalcocite_fec_tb;
       cfg_read(REG_STATUS, status);
       wait_cycles($urandom_range(3, 20));
     end
+    stray_beats_between_units("config");
 
     // log reads during an error burst, each of an entry written a while before
     begin
@@ -1820,9 +1878,61 @@ module chalcocite_fec_tb;
     drain("credits in bypass");
   endtask
 
+  // Switches the clock roots with both resets low, then holds them for the minimum length
+  task automatic set_test_mode(bit on);
+    @(posedge lclk);
+    #(lclk_period * 0.3);
+    avoid_edges();
+    lrst_n = 0;
+    frst_n = 0;
+    #(lclk_period * 0.1);
+    checks_on = 1;
+    wait_cycles(8);
+    #(lclk_period * 0.7);
+    test_mode = on;
+    scan_clocking = on;
+    lclk_period = on ? scan_clk_period : functional_period;
+    fclk_period = on ? scan_clk_period : functional_period * 0.909;
+    wait_cycles(MINIMUM_RESET_CYCLES);
+  endtask
+
+  // The whole block on scan_clk alone: reset, link-up, flits both ways and the pass-through
+  // A failure ends the phase early, since a block without its clocks would only run into the limits
+  task automatic scan_clock_phase(string what);
+    logic [31:0] status;
+    int failures_before = failures;
+    int far_before = board_far.delivered;
+    int near_before = board_near.delivered;
+    int limit;
+    set_test_mode(1);
+    avoid_edges();
+    lrst_n = 1;
+    frst_n = 1;
+    wait_link_up(what);
+    traffic_to_far = 1;
+    far_supply_on = 1;
+    for (limit = 0; limit < 1000 && failures == failures_before &&
+         (board_far.delivered < far_before + 16 || board_near.delivered < near_before + 16); limit++)
+      @(posedge lclk);
+    if (board_far.delivered < far_before + 16 || board_near.delivered < near_before + 16)
+      fail($sformatf("%s: %0d units reached the far end and %0d the fabric", what,
+                     board_far.delivered - far_before, board_near.delivered - near_before));
+    if (failures == failures_before) begin
+      cfg_read(REG_STATUS, status);
+      if (status[1:0] != 2'd2)
+        fail($sformatf("%s: STATUS 0x%08h outside RUN", what, status));
+      drain(what);
+      expect_register(REG_ACCEPTED_FLITS, '1, board_near.delivered - near_before, what);
+    end
+    traffic_to_far = 0;
+    set_test_mode(0);
+    far_supply_on = 1;
+  endtask
+
   task automatic test_reset_lclk();
     int discards_before;
     logic [63:0] result;
+    scan_clock_phase("reset_lclk in test mode");
     bring_up("reset_lclk");
     cfg_write(REG_MODE_CTRL, 1);
     cfg_write(REG_WINDOW, 100);
@@ -2109,6 +2219,8 @@ module chalcocite_fec_tb;
     gap_percent = 0;
     first_beat_offered = 0;
     withdrawn_first_beats = 0;
+    stray_beats_wanted = 0;
+    stray_offered = 0;
     dut_tx_beat = -1;
     dut_tx_flit = '0;
     dut_state_seen = STATE_INIT_WAIT;
