@@ -170,3 +170,97 @@ Known weaknesses
   exactly one cycle of difference, no flit fell in that cycle, and every run
   passed. Below the minimum reset length the rule does matter, since the write
   side could then resume before the read side has cleared its pointer.
+
+Test mode, ingress and receive-buffer reads
+-------------------------------------------
+
+No run toggled ``scan_clk`` before, so the clock muxes of ``clock_reset`` were
+never seen to select it. ``reset_lclk`` now starts in test mode (``test_mode``
+= 1, ``scan_en`` = 0). With both resets low the bench holds the ``lclk`` and
+``fclk`` pins low and drives ``scan_clk`` at its 10 ns, and its own lclk and
+fclk sides, the far end included, follow ``scan_clk``. After the release it
+requires link-up, 16 units delivered each way and drained in order, STATUS in
+RUN, ``ACCEPTED_FLITS`` equal to the flits delivered and the pass-through in
+every cycle. It then returns to ``func`` with both resets low, and the run
+goes on as before. A block that still takes either domain from its own pin has
+no clock in that domain for the whole phase.
+
+``config`` now offers one to four payload beats without ``pl_tx_sof`` between
+units, each count after 0 to 3 idle cycles, with bubbles inside the units
+around them. Every such beat must be taken, and the units that follow must
+reach the far end whole and in order. A beat taken as a first beat would shift
+every later unit by one to four beats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - change
+     - run
+     - failure
+   * - draw 1, mutant 19
+     - ``scan_clk`` stuck at 0 in the fclk mux
+     - ``reset_lclk``
+     - ``ha_out_data`` is not ``ha_in_data`` of two cycles before
+   * - draw 3, mutant 20
+     - ``test_mode`` stuck at 0 in the fclk mux
+     - ``reset_lclk``
+     - ``ha_out_data`` is not ``ha_in_data`` of two cycles before
+   * - draw 9, mutant 18
+     - ``scan_clk`` stuck at 1 at the lclk root
+     - ``reset_lclk``
+     - link did not come up in test mode
+   * - draw 7, mutant 99
+     - ``pl_tx_sof`` stuck at 1 in the ingress take
+     - ``config``
+     - transmitted PAYLOAD flit does not carry an offered unit
+
+Mutant 16 of draw 7 makes lane 1 of the receive buffer read in every fclk
+cycle. No legal input shows it at a port. A read changes nothing inside the
+macro, and the egress loads ``fab_rx_data`` only in the cycle after a read that
+it started, in which the mutant lane has read the same address, so every port
+keeps its value. Only ``scan_en`` = 1 opens the gate of that register in every
+cycle, and ``fab_rx_data`` then shows the lane between reads: the model's
+unknown value without the mutant, stored data with it. That is scan shift,
+where the port registers belong to the chains, and gate simulation holds
+``scan_en`` at 0. On draw 7's netlist the mutant passed all 12 runs, the
+test-mode phase included. A copy of ``workload`` with ``scan_en`` raised for
+600 fclk cycles saw ``fab_rx_data`` change in each of the 54 idle egress cycles
+with and without the mutant, because the simulator gives the unknown read data
+a random value.
+
+The phase adds about 1,250 cycles of 10 ns to ``reset_lclk``, whose median
+time went from 0.31 to 0.35 s over seven runs, and ``config`` went from 0.15
+to 0.21 s. With the sign-off command (``--only design,bench``) all 12 runs
+pass in 7.1 s of simulation, and ``scan_clk`` is applied at 10.0 ns. The
+mutant counts with ``--only mutants``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all modules, before and after
+     - control logic, before and after
+   * - ``--seed 1``
+     - 27 and 28 of 30
+     - 19 and 19 of 20
+   * - ``--seed 3``
+     - 28 and 29 of 30
+     - 19 and 19 of 20
+   * - ``--seed 7``
+     - 28 and 28 of 30
+     - 16 and 17 of 20
+   * - ``--seed 9``
+     - 27 and 28 of 30
+     - 18 and 18 of 20
+
+Weaknesses of these checks
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Test mode is run with capture only (``scan_en`` = 0). Shift needs the chains
+  of the netlist, and gate simulation holds ``scan_en`` at 0.
+- In test mode both domains share one clock, so the buffer's synchronizers see
+  pointers that move on their own edge, and the phase checks none of the
+  asynchronous timing.
+- ``test_mode`` is changed only with both resets low, as the plan requires.
+- Gate simulation of the new phase was not run.
