@@ -206,7 +206,9 @@ PHY receive
   ignored. A flit that is cut short (``phy_rx_valid`` low or ``phy_rx_sof`` high
   before beat 3) is dropped without any other effect; the sequence gap that
   follows raises the NAK.
-- Beats are ignored while the lclk logic is in reset.
+- Beats are ignored while the lclk logic is in reset. A flit whose beat 0
+  comes before the logic leaves reset is ignored as a whole, so its later
+  beats are beats outside a flit (see Reset timing).
 
 PHY transmit
 ------------
@@ -245,28 +247,35 @@ Fabric egress
 -------------
 
 - Each ``fab_rx_credit`` pulse (one fclk cycle high) returns one flit of fabric
-  buffer. The block holds at most 63 credits; the fabric never returns more.
-  After ``frst_n`` the block holds no credits, and a credit pulse while the
-  fclk logic is in reset is dropped. The fabric returns its first credit no
-  earlier than eight fclk cycles after ``frst_n`` rises.
+  buffer. The block holds at most 63 credits, and the fabric never returns
+  more. The fclk reset clears the credits, and a pulse is dropped until the
+  fclk logic has left reset (see Reset timing).
 - A flit is sent as four beats on consecutive cycles with ``fab_rx_valid`` high
   and ``fab_rx_sof`` on beat 0, only while a credit is held. The flit is the
   received flit as delivered: corrected in FEC mode, raw in bypass. The fabric
   uses bytes 6 to 241.
+- A flit waiting in the receive buffer starts as soon as the block holds a
+  credit and no flit is in progress. Its beat 0 is on the port from the third
+  fclk edge after the edge that sampled the credit pulse, or from the edge
+  after beat 3 of the flit in progress if that is later. With flits waiting
+  and no credit held, pulses sampled at edges n and n + 1 therefore give beat 0
+  of two flits from edges n + 3 and n + 7.
 - Bytes 250 to 255 carry the flit's Reed-Solomon check bytes as received. In
   FEC mode they are corrected like every other byte, so a flit delivered in FEC
   mode is a whole codeword. In bypass they are passed on unchanged, errors
   included.
 - ``fab_rx_data`` and ``fab_rx_sof`` keep their last values while
-  ``fab_rx_valid`` is low; the fclk reset clears ``fab_rx_sof``.
+  ``fab_rx_valid`` is low. The fclk reset clears ``fab_rx_sof``, which then
+  stays 0 until the first beat after the reset.
 - Flits leave in the order in which they were accepted, without loss or
   duplication, except that a reset discards the flits in the receive buffer.
 
 Pass-through
 ------------
 
-``ha_out_data`` is ``ha_in_data`` two fclk cycles later. Both stages are 0
-while fclk is in reset.
+``ha_out_data`` is ``ha_in_data`` two fclk cycles later: the value sampled at
+one fclk edge is on ``ha_out_data`` from the next edge. The fclk reset clears
+both stages, at the edges given in Reset timing.
 
 Configuration
 -------------
@@ -304,6 +313,11 @@ Registers
 All registers are 32 bits. Counters saturate at all ones and are cleared only
 by ``lrst_n``. Unknown addresses read 0, and writes to them or to read-only
 registers are ignored.
+
+The monitor counts the flits received since the lclk logic left reset, so the
+first window after an lclk reset starts with the first flit whose beat 0 is
+taken after the reset. The vote of a window is in ``STATUS`` for a read taken
+16 or more lclk cycles after the last beat of the window's last flit.
 
 .. list-table::
    :header-rows: 1
@@ -415,3 +429,56 @@ Where two requests meet on one resource, the outcome is fixed as follows.
    * - receive buffer space
      - flit accepted and a halt beginning
      - the halt wins; the flit is not accepted and raises a NAK
+
+Reset timing
+------------
+
+Each reset pin puts its domain into reset at once and releases it on the
+domain's clock. The counts below are rising edges of that clock after the pin
+edge, edge 1 being the first. They hold for a pin edge at least 30 ps from
+every clock edge, since nearer to an edge the synchronizer can take one edge
+more. An output is given from the edge at which it changes, and an input at
+the edge that samples it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - pin edge
+     - lclk domain (``lrst_n``)
+     - fclk domain (``frst_n``)
+   * - fall, at once
+     - ``pl_tx_ready``, ``pl_cfg_ready`` and ``phy_tx_valid`` low
+     - ``fab_rx_valid`` low
+   * - fall, edge 3
+     - registers take their reset values
+     - registers take their reset values, credits cleared, ``fab_rx_sof`` 0
+   * - fall, edge 4
+     -
+     - ``ha_out_data`` 0
+   * - rise, edge 5
+     - logic out of reset, ``phy_rx`` beats taken, ``pl_tx_ready`` and
+       ``pl_cfg_ready`` high
+     - logic out of reset, credit pulses counted
+   * - rise, edge 7
+     -
+     - ``ha_out_data`` follows ``ha_in_data`` again
+   * - rise, edge 8
+     - beat 0 of INIT at ``phy_tx``, ``phy_tx_valid`` high from then on
+     -
+
+A beat at ``phy_rx`` sampled at edge 4 after ``lrst_n`` rises or earlier is
+ignored, and one sampled at edge 5 is taken. An ingress beat offered while
+the readies are low is taken at edge 6, the first edge that sees them high.
+
+A credit pulse sampled at edge 4 after ``frst_n`` rises or earlier is dropped,
+and one sampled at edge 5 is counted. After ``frst_n`` falls, ``ha_out_data``
+shows the value sampled at edge 2 from edge 3 and is 0 from edge 4. After
+``frst_n`` rises it stays 0 until edge 7, from which it shows the value sampled
+at edge 6.
+
+A reset of one domain alone leaves the ports of the other domain running.
+Either reset empties the receive buffer, and the flits in it are not
+delivered. During an lclk reset the fabric egress keeps its credits and
+finishes a flit that it has started, and the pass-through is not affected.
+During an fclk reset the link keeps running and NAKs the flits that arrive
+while the buffer is halted, so they are replayed after the halt.
