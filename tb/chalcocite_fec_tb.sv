@@ -92,6 +92,19 @@ module chalcocite_fec_tb;
   localparam int FAR_TURNAROUND_MOST  = 128;    // far end's longest turnaround in lclk cycles
   localparam int ROUND_TRIP_MOST      = 505;    // port to port, 512 from ring write to slot release
 
+  // RESET TIMING
+  // Clock edges of the domain counted from the reset pin edge, edge 1 being the first after it
+  localparam int RESET_TAKEN_EDGE     = 3;      // registers take their reset values
+  localparam int FIRST_INPUT_EDGE     = 5;      // first edge at which the logic takes an input
+  localparam int READY_EDGE           = 5;      // pl_tx_ready and pl_cfg_ready rise
+  localparam int FIRST_TX_BEAT_EDGE   = 8;      // beat 0 of INIT at phy_tx
+  localparam int HA_ZERO_EDGE         = 4;      // after frst_n falls
+  localparam int HA_FOLLOW_EDGE       = 7;      // after frst_n rises
+  localparam int CREDIT_TO_SOF_EDGES  = 3;      // credit sampled to beat 0 at fab_rx_valid
+  localparam int VOTE_SETTLE_CYCLES   = 16;     // last beat of a window to its vote in STATUS
+  localparam int FAR_PAUSE_CYCLES     = 64;
+  localparam int FAB_LONE_HOLD        = 32;     // fclk cycles without credits after a lone credit's flit
+
   // RUN CONTROL
   string   test_name;
   realtime lclk_period;
@@ -222,11 +235,15 @@ module chalcocite_fec_tb;
   int     dut_announce_seq;
   bit     block_forced_fec;           // MODE_CTRL forces FEC, so the block corrects every flit
   logic [47:0] raw_check_bytes[int][$]; // check bytes of raw copies of a unit that bypass may deliver
-  longint rx_flits_since_reset;       // flits completed at phy_rx since lrst_n rose
+  longint rx_flits_since_reset;       // flits received since the lclk logic left reset
+  longint far_flits_counted;          // far end flits that will be received since then
+  int     far_pause_at;               // far end pauses at a flit boundary after this many, -1 never
   longint round_trip_start[int];      // new sequence to the cycle its beat 0 left phy_tx
   int     round_trip_most;
 
   int     down_rx_beat;
+  longint down_rx_first_edge;         // lclk edge that sampled beat 0 of the flit at phy_rx
+  longint down_rx_last_edge;
   flit_t  down_rx_flit;
   int     down_last_nak;
   longint ack_wait[int];
@@ -269,7 +286,6 @@ module chalcocite_fec_tb;
   int     fab_return_delay;
   bit     fab_stall;
   int     fab_credits_given;
-  int     fab_credits_uncertain;
   int     fab_flits_started;
   int     fab_beat;
   flit_t  fab_flit;
@@ -277,6 +293,11 @@ module chalcocite_fec_tb;
   int     fab_issue_wait;
   int     fab_initial_left;
   bit     fab_probe_after_reset;
+  bit     fab_lone_credit;            // one credit after an fclk reset, the rest after its flit
+  longint fab_lone_release;           // fclk cycle that ends the wait, -1 before the flit
+  longint fab_pulse_edge[$];          // credits sampled at chosen edges while stalled
+  longint fab_sof_due[$];             // edges at which those credits bring beat 0
+  bit     fab_sof_cleared;
   bit     fab_last_sof;
   logic [511:0] fab_last_data;
   bit     fab_data_known;
@@ -289,9 +310,11 @@ module chalcocite_fec_tb;
   longint frst_fall_fclk;
   longint frst_rise_fclk;
   bit     frst_seen;
+  int     frst_rise_phase[2];         // frst_n rises with fclk high, with fclk low
 
   // PASS-THROUGH HISTORY
   logic [575:0] ha_history[$];
+  bit           ha_live;              // the stages have left an fclk reset once
 
   // TEST INPUTS AT TIME ZERO
   initial begin
@@ -644,6 +667,7 @@ module chalcocite_fec_tb;
     if (sof) begin
       down_rx_flit[511:0] = data;
       down_rx_beat = 1;
+      down_rx_first_edge = cycle + 1;
       down_sent_cycle = cycle - down.delay;
       return;
     end
@@ -658,7 +682,8 @@ module chalcocite_fec_tb;
       decode_t result = decode(down_rx_flit);
       header_t header = get_header(result.corrected);
       bit      lclk_live = lrst_n && cycle > lrst_rise_cycle + 8;
-      if (lrst_n)
+      down_rx_last_edge = cycle + 1;
+      if (lrst_n && down_rx_first_edge >= lrst_rise_cycle + FIRST_INPUT_EDGE)
         rx_flits_since_reset++;
       if (lclk_live && result.raw_good && !block_forced_fec && get_header(down_rx_flit).kind == KIND_PAYLOAD &&
           rs_encode(down_rx_flit) != down_rx_flit)
@@ -728,6 +753,20 @@ module chalcocite_fec_tb;
       fail("phy_tx_sof or pl_cfg_rsp_valid unknown after reset");
   endfunction
 
+  function automatic void check_lclk_release();
+    longint edge_number = cycle - 1 - lrst_rise_cycle;
+    if (!lrst_n || edge_number < 1 || edge_number > FIRST_TX_BEAT_EDGE)
+      return;
+    if (edge_number < READY_EDGE && (pl_tx_ready !== 1'b0 || pl_cfg_ready !== 1'b0))
+      fail($sformatf("pl_tx_ready or pl_cfg_ready high at lclk edge %0d after lrst_n rose", edge_number));
+    if (edge_number == READY_EDGE && (pl_tx_ready !== 1'b1 || pl_cfg_ready !== 1'b1))
+      fail($sformatf("pl_tx_ready or pl_cfg_ready not high at lclk edge %0d after lrst_n rose", edge_number));
+    if (edge_number < FIRST_TX_BEAT_EDGE && phy_tx_valid !== 1'b0)
+      fail($sformatf("phy_tx_valid high at lclk edge %0d after lrst_n rose", edge_number));
+    if (edge_number == FIRST_TX_BEAT_EDGE && (phy_tx_valid !== 1'b1 || phy_tx_sof !== 1'b1))
+      fail($sformatf("no beat 0 at phy_tx at lclk edge %0d after lrst_n rose", edge_number));
+  endfunction
+
   function automatic void lclk_step();
     bit    valid;
     bit    sof;
@@ -739,6 +778,7 @@ module chalcocite_fec_tb;
 
     if (checks_on) begin
       check_known_lclk();
+      check_lclk_release();
       check_ingress_ports();
       take_cfg_response();
       watch_phy_tx();
@@ -758,7 +798,13 @@ module chalcocite_fec_tb;
     // far end to block
     while (far_supply_on && far.engine.tx_units.size() < 4)
       far.engine.tx_units.push_back(make_unit(TO_NEAR, far_units_offered++));
+    if (far_pause_at >= 0 && far.tx_beat == 0 && far_flits_counted == far_pause_at) begin
+      far.hold_cycles = FAR_PAUSE_CYCLES;
+      far_pause_at = -1;
+    end
     far.drive(valid, sof, data);
+    if (valid && sof && lrst_n && cycle + down.delay + 1 >= lrst_rise_cycle + FIRST_INPUT_EDGE)
+      far_flits_counted++;
     if (valid && sof) begin
       header_t header = header_t'(data[47:0]);
       if (header.kind == KIND_PAYLOAD) begin
@@ -812,11 +858,11 @@ module chalcocite_fec_tb;
   // FCLK SIDE
   function automatic void fabric_reset_state();
     fab_credits_given = 0;
-    fab_credits_uncertain = 0;
     fab_flits_started = 0;
     fab_beat = 0;
     fab_return_time.delete();
-    fab_issue_wait = 8;
+    fab_issue_wait = FIRST_INPUT_EDGE - 2;
+    fab_lone_release = -1;
     fab_initial_left = fab_capacity;
     fab_data_known = 0;
   endfunction
@@ -835,6 +881,21 @@ module chalcocite_fec_tb;
       fail("fab_rx_valid unknown");
     if (frst_n && fclk_cycle > frst_rise_fclk + 8 && $isunknown(fab_rx_sof))
       fail("fab_rx_sof unknown after reset");
+
+    // fab_rx_sof stays cleared from the reset until the first beat
+    if (!frst_n && fclk_cycle - 1 >= frst_fall_fclk + RESET_TAKEN_EDGE)
+      fab_sof_cleared = 1;
+    if (fab_rx_valid === 1'b1)
+      fab_sof_cleared = 0;
+    else if (fab_sof_cleared && fab_rx_sof !== 1'b0)
+      fail("fab_rx_sof not cleared by the fclk reset");
+
+    if (fab_sof_due.size() > 0 && fclk_cycle - 1 > fab_sof_due[0]) begin
+      fail($sformatf("no egress beat 0 at fclk edge %0d, %0d edges after its credit", fab_sof_due[0],
+                     CREDIT_TO_SOF_EDGES));
+      void'(fab_sof_due.pop_front());
+    end
+
     if (!frst_n || fclk_cycle <= frst_fall_fclk + 1) begin
       if (fab_rx_valid)
         fail("fab_rx_valid high while frst_n is low");
@@ -855,9 +916,14 @@ module chalcocite_fec_tb;
     if (fab_rx_sof != (fab_beat == 0))
       fail($sformatf("fab_rx_sof is %0d on egress beat %0d", fab_rx_sof, fab_beat));
     if (fab_beat == 0) begin
-      if (fab_credits_given + fab_credits_uncertain - fab_flits_started < 1)
+      if (fab_credits_given - fab_flits_started < 1)
         fail("egress flit started without a credit");
       fab_flits_started++;
+      if (fab_sof_due.size() > 0) begin
+        if (fclk_cycle - 1 != fab_sof_due[0])
+          fail($sformatf("egress beat 0 at fclk edge %0d, expected at %0d", fclk_cycle - 1, fab_sof_due[0]));
+        void'(fab_sof_due.pop_front());
+      end
     end
     fab_flit[512*fab_beat +: 512] = fab_rx_data;
     fab_beat++;
@@ -880,6 +946,8 @@ module chalcocite_fec_tb;
       raw_check_bytes.delete(id);
       check(board_near.deliver(payload));
       fab_return_time.push_back(fclk_cycle + fab_return_delay);
+      if (fab_lone_release < 0)
+        fab_lone_release = fclk_cycle + FAB_LONE_HOLD;
     end
   endfunction
 
@@ -890,13 +958,19 @@ module chalcocite_fec_tb;
       fab_rx_credit <= 0;
       return;
     end
-    if (fab_probe_after_reset && fclk_cycle == frst_rise_fclk + 1) begin
-      fab_credits_uncertain = 1;
-      fab_rx_credit <= 1;
-      return;
-    end
+
+    // The first credit goes to the first edge after the reset ends, and the probe to the edge before
     if (fab_issue_wait > 0) begin
       fab_issue_wait--;
+      fab_rx_credit <= fab_probe_after_reset && fclk_cycle + 1 == frst_rise_fclk + FIRST_INPUT_EDGE - 1;
+      return;
+    end
+    if (fab_pulse_edge.size() > 0 && fab_pulse_edge[0] == fclk_cycle + 1) begin
+      void'(fab_pulse_edge.pop_front());
+      pulse = 1;
+    end else if (fab_lone_credit && fab_initial_left < fab_capacity &&
+                 (fab_lone_release < 0 || fclk_cycle < fab_lone_release)) begin
+      pulse = 0;
     end else if (!fab_stall && fab_initial_left > 0) begin
       fab_initial_left--;
       pulse = 1;
@@ -906,26 +980,31 @@ module chalcocite_fec_tb;
     end
     if (pulse)
       fab_credits_given++;
-    if (fab_credits_given + fab_credits_uncertain - fab_flits_started > 63)
+    if (fab_credits_given - fab_flits_started > 63)
       fail("bench returned more than 63 credits");
     fab_rx_credit <= pulse;
   endfunction
 
-  // The logic takes an fclk reset a few cycles after the pin, so either value is right near its edges
+  // The stages are 0 from a fixed edge after frst_n falls until a fixed edge after it rises. The
+  // input is all ones until then, so that a stage left uncleared on any bit shows.
   function automatic void pass_through();
     logic [575:0] data;
-    bit in_reset_deep = !frst_n && fclk_cycle > frst_fall_fclk + 6;
-    bit near_reset = !frst_n || fclk_cycle <= frst_rise_fclk + 8 || fclk_cycle <= frst_fall_fclk + 6;
+    longint after_fall = fclk_cycle - 1 - frst_fall_fclk;
+    longint after_rise = fclk_cycle - 1 - frst_rise_fclk;
+    bit     zero = !frst_n ? after_fall >= HA_ZERO_EDGE : after_rise < HA_FOLLOW_EDGE;
+    if (frst_seen && frst_n && after_rise >= HA_FOLLOW_EDGE)
+      ha_live = 1;
     if (ha_history.size() == 3 && frst_seen && checks_on) begin
-      if (in_reset_deep && ha_out_data !== '0)
-        fail("ha_out_data not zero while frst_n is low");
-      else if (!near_reset && ha_out_data !== ha_history[0])
+      if (zero && ha_out_data !== '0)
+        fail($sformatf("ha_out_data not zero at fclk edge %0d after frst_n %s", !frst_n ? after_fall : after_rise,
+                       !frst_n ? "fell" : "rose"));
+      else if (!zero && ha_live && ha_out_data !== ha_history[0])
         fail("ha_out_data is not ha_in_data of two fclk cycles before");
-      else if (near_reset && ha_out_data !== ha_history[0] && ha_out_data !== '0)
-        fail("ha_out_data neither zero nor delayed data around an fclk reset");
     end
     for (int word = 0; word < 18; word++)
       data[32*word +: 32] = $urandom;
+    if (frst_seen && (!frst_n || fclk_cycle + 1 < frst_rise_fclk + HA_FOLLOW_EDGE - 1))
+      data = '1;
     ha_in_data <= data;
     ha_history.push_back(data);
     if (ha_history.size() > 3)
@@ -958,6 +1037,7 @@ module chalcocite_fec_tb;
   always @(posedge lrst_n) begin
     lrst_rise_cycle = cycle;
     rx_flits_since_reset = 0;
+    far_flits_counted = 0;
   end
 
   always @(negedge frst_n) begin
@@ -969,8 +1049,10 @@ module chalcocite_fec_tb;
       fail("fab_rx_valid not low just after frst_n fell");
   end
 
-  always @(posedge frst_n)
+  always @(posedge frst_n) begin
     frst_rise_fclk = fclk_cycle;
+    frst_rise_phase[fclk === 1'b1 ? 0 : 1]++;
+  end
 
   // CONFIGURATION ACCESS
   task automatic cfg_access(int op, int address, int index, logic [31:0] data, output logic [63:0] result);
@@ -1764,29 +1846,107 @@ module chalcocite_fec_tb;
     check_error_log("config");
   endtask
 
+  // Waits until the far end has paused after the given number of flits received since the reset
+  task automatic pause_far_end(int flits, string what);
+    longint limit = cycle + 8 * (flits - far_flits_counted) + 400;
+    far_pause_at = flits;
+    while (far_pause_at >= 0 && cycle < limit)
+      @(posedge lclk);
+    wait_cycles(down.delay + 2);
+    if (far_pause_at >= 0 || rx_flits_since_reset != flits)
+      fail($sformatf("%s: far end paused after %0d flits received, not %0d", what, rx_flits_since_reset, flits));
+  endtask
+
   // The first window after the reset is longer than 2^14 flits, so the vote after reset, FEC, must
-  // hold until the window's last flit and turn to bypass right after it on a clean link
+  // hold until the window's last flit and turn to bypass right after it on a clean link. The far end
+  // pauses before and after that flit, so the count is exact.
   task automatic long_window_vote(string what);
     logic [31:0] status;
-    while (rx_flits_since_reset < LONG_WINDOW - 8)
+    longint      last_beat;
+    pause_far_end(LONG_WINDOW - 1, what);
+    while (cycle < down_rx_last_edge + VOTE_SETTLE_CYCLES)
       @(posedge lclk);
-    expect_register(REG_STATUS, 32'h08, 32'h00, {what, " vote just before the long window ends"});
+    expect_register(REG_STATUS, 32'h08, 32'h00, {what, " vote before the last flit of the long window"});
+    while (far.hold_cycles > 0)
+      @(posedge lclk);
+
+    pause_far_end(LONG_WINDOW, what);
+    last_beat = down_rx_last_edge;
     do
       cfg_read(REG_STATUS, status);
-    while (!status[3] && rx_flits_since_reset < LONG_WINDOW + 8);
-    if (!status[3])
-      fail($sformatf("%s: the monitor's window of %0d flits had not ended %0d flits after the reset", what,
-                     LONG_WINDOW, rx_flits_since_reset));
-    else
-      $display("%s: window of %0d flits ended, vote bypass seen %0d flits after the reset", what,
-               LONG_WINDOW, rx_flits_since_reset);
+    while (!status[3] && cycle < last_beat + VOTE_SETTLE_CYCLES);
+    $display("%s: vote bypass read %0d cycles after the last beat of the window's flit %0d", what,
+             cycle - last_beat, rx_flits_since_reset);
+    while (cycle < last_beat + VOTE_SETTLE_CYCLES)
+      @(posedge lclk);
+    expect_register(REG_STATUS, 32'h08, 32'h08, {what, " vote after the last flit of the long window"});
+  endtask
+
+  // With the buffer full and the fabric stalled the block must hold no credit. Each credit then
+  // starts one flit at a fixed delay, and a second credit that comes while that flit starts
+  // starts the next flit right after it.
+  task automatic exact_credits(string what);
+    int pulses = 0;
+    if (fab_credits_given != fab_flits_started)
+      fail($sformatf("%s: block keeps %0d credits with its receive buffer full", what,
+                     fab_credits_given - fab_flits_started));
+    for (int gap = 0; gap <= 6; gap++) begin
+      longint first = fclk_cycle + 4;
+      fab_pulse_edge.push_back(first);
+      fab_sof_due.push_back(first + CREDIT_TO_SOF_EDGES);
+      pulses += gap > 0 ? 2 : 1;
+      if (gap > 0) begin
+        fab_pulse_edge.push_back(first + gap);
+        fab_sof_due.push_back(gap < 4 ? first + 4 + CREDIT_TO_SOF_EDGES : first + gap + CREDIT_TO_SOF_EDGES);
+      end
+      wait_cycles(40);
+      if (fab_pulse_edge.size() != 0 || fab_sof_due.size() != 0)
+        fail($sformatf("%s: credits %0d cycles apart did not start their flits", what, gap));
+      fab_pulse_edge.delete();
+      fab_sof_due.delete();
+    end
+
+    // the fabric keeps the buffers of these flits, so that it never returns more than it has
+    repeat (pulses)
+      if (fab_return_time.size() > 0)
+        void'(fab_return_time.pop_back());
+    if (fab_credits_given != fab_flits_started)
+      fail($sformatf("%s: block keeps %0d credits after the single credits", what,
+                     fab_credits_given - fab_flits_started));
+  endtask
+
+  // Every credit the block can hold, given with its buffer empty, is used by exactly one flit
+  task automatic all_credits_held(string what);
+    int started = fab_flits_started;
+    fab_stall = 1;
+    if (fab_credits_given - fab_flits_started != 63)
+      fail($sformatf("%s: block holds %0d credits with its buffer empty, not 63", what,
+                     fab_credits_given - fab_flits_started));
+    traffic_to_far = 1;
+    far_supply_on = 1;
+    for (int index = 0; index < 3000 && fab_flits_started < started + 63; index++)
+      @(posedge lclk);
+    wait_cycles(100);
+    if (fab_flits_started != started + 63)
+      fail($sformatf("%s: %0d flits sent on 63 credits", what, fab_flits_started - started));
+    fab_stall = 0;
   endtask
 
   task automatic test_credits();
     fab_capacity = 2;
     fab_return_delay = 30;
     fabric_reset_state();
-    bring_up("credits");
+
+    // a far end flit is in progress when the reset ends, beat 0 at the edge before
+    fork
+      bring_up("credits");
+      begin
+        wait (lrst_n == 0);
+        far.hold_cycles = 1000;
+        wait (lrst_n == 1);
+        far.hold_cycles = FIRST_INPUT_EDGE - 3 - down.delay;
+      end
+    join
     cfg_write(REG_WINDOW, LONG_WINDOW);
     if (rx_flits_since_reset > 1000)
       fail("credits: the window was set after the first window of 1024 flits could end");
@@ -1795,11 +1955,12 @@ module chalcocite_fec_tb;
     // a slow fabric fills the receive buffer
     wait_cycles(3000);
 
-    // no credits at all for a while
+    // no credits at all for a while, then single credits
     fab_stall = 1;
     wait_cycles(1500);
     if (!phy_tx_valid)
       fail("credits: link stopped while the fabric was stalled");
+    exact_credits("credits");
     fab_stall = 0;
 
     // every credit the block can hold, returned as flits start
@@ -1813,8 +1974,7 @@ module chalcocite_fec_tb;
 
     // the long window ends and the link moves to bypass
     long_window_vote("credits");
-    traffic_to_far = 1;
-    far_supply_on = 1;
+    all_credits_held("credits");
     wait_both_receivers(1, 2000, "credits after the long window");
     wait_cycles(400);
     drain("credits in bypass");
@@ -1837,10 +1997,25 @@ module chalcocite_fec_tb;
           wait_cycles(3);
           cfg_access(OP_READ, round == 1 ? REG_WINDOW : REG_MODE_CTRL, 0, 0, result);
         end
+
+        // a flit with a correctable error at the release, beat 0 at the last edge of the
+        // reset in round 0 and at the first edge after it in round 1
+        if (round < 2) begin
+          wait (lrst_n == 0);
+          far.hold_cycles = 1000;
+          wait (lrst_n == 1);
+          far.hold_cycles = FIRST_INPUT_EDGE - 3 - down.delay + round;
+          down.add(correctable(MATCH_ANY, 100, 8'h01));
+        end
       join
       wait_link_up("reset_lclk");
       if (result[15:0] != (round == 1 ? 1024 : 0))
         fail($sformatf("reset_lclk: first access after the reset read %h", result));
+      if (!down.rules_done())
+        fail("reset_lclk: no flit at the release");
+      expect_register(REG_LOG_COUNT, '1, round == 1 ? 1 : 0, round == 1 ?
+                      "reset_lclk flit with beat 0 at the first edge after the reset" :
+                      "reset_lclk flit with beat 0 before the reset ends");
       wait_cycles(400);
       if (far.engine.discard_events != discards_before + 1)
         fail($sformatf("reset_lclk: far end discarded %0d times", far.engine.discard_events - discards_before));
@@ -1851,6 +2026,7 @@ module chalcocite_fec_tb;
 
   task automatic test_reset_fclk();
     int entries_before;
+    int lone_phase[2] = '{0, 0};
     bring_up("reset_fclk");
     force_mode(1);
     traffic_to_far = 1;
@@ -1860,12 +2036,20 @@ module chalcocite_fec_tb;
     for (int round = 0; round < 14; round++) begin
       int delivered_before;
       fab_probe_after_reset = round % 3 != 1;
+      fab_lone_credit = round % 3 != 1;
       pulse_resets(0, 1, MINIMUM_RESET_CYCLES + round % 8, 0.21 + 0.29 * round);
+      if (fab_lone_credit)
+        lone_phase[fclk === 1'b1 ? 0 : 1]++;
       delivered_before = board_near.delivered;
       wait_cycles(250);
       if (board_near.delivered < delivered_before + 20)
         fail("reset_fclk: delivery did not resume");
     end
+    fab_lone_credit = 0;
+    $display("reset_fclk: frst_n rose %0d times with fclk high and %0d with fclk low, a lone credit followed %0d and %0d of them",
+             frst_rise_phase[0], frst_rise_phase[1], lone_phase[0], lone_phase[1]);
+    if (lone_phase[0] == 0 || lone_phase[1] == 0)
+      fail("reset_fclk: the lone credit rounds did not release frst_n in both halves of the fclk cycle");
     drain("reset_fclk");
     if (far.engine.discard_events != 0 || dut_init_seen_entries != entries_before)
       fail("reset_fclk: an fclk reset restarted the link");
@@ -2128,8 +2312,12 @@ module chalcocite_fec_tb;
     dut_announce_seq = 0;
     block_forced_fec = 0;
     rx_flits_since_reset = 0;
+    far_flits_counted = 0;
+    far_pause_at = -1;
     round_trip_most = 0;
     down_rx_beat = 0;
+    down_rx_first_edge = 0;
+    down_rx_last_edge = 0;
     down_rx_flit = '0;
     down_last_nak = 0;
     nak_wait = -1;
@@ -2157,6 +2345,8 @@ module chalcocite_fec_tb;
     fab_return_delay = 4;
     fab_stall = 0;
     fab_probe_after_reset = 0;
+    fab_lone_credit = 0;
+    fab_sof_cleared = 0;
     fab_last_sof = 0;
     fab_last_data = '0;
     fab_data_known = 0;
@@ -2167,6 +2357,8 @@ module chalcocite_fec_tb;
     frst_fall_fclk = -10;
     frst_rise_fclk = 0;
     frst_seen = 0;
+    frst_rise_phase = '{0, 0};
+    ha_live = 0;
     last_rsp_data = '0;
     rsp_data_known = 0;
     if ($value$plusargs("seed=%d", seed))
