@@ -438,7 +438,8 @@ domain's clock. The counts below are rising edges of that clock after the pin
 edge, edge 1 being the first. They hold for a pin edge at least 30 ps from
 every clock edge, since nearer to an edge the synchronizer can take one edge
 more. An output is given from the edge at which it changes, and an input at
-the edge that samples it.
+the edge that samples it. No port takes a transfer while the logic behind it
+is in reset.
 
 .. list-table::
    :header-rows: 1
