@@ -170,3 +170,139 @@ Known weaknesses
   exactly one cycle of difference, no flit fell in that cycle, and every run
   passed. Below the minimum reset length the rule does matter, since the write
   side could then resume before the read side has cleared its pointer.
+
+Reset timing and fabric credits
+-------------------------------
+
+The Reset timing section of the interface note gives, for each domain, the
+clock edge after the pin edge at which the logic enters and leaves reset. The
+bench checks these edges at every reset of every run:
+
+- ``pl_tx_ready`` and ``pl_cfg_ready`` are low up to edge 4 after ``lrst_n``
+  rises and high at edge 5, and beat 0 of INIT is at ``phy_tx`` at edge 8.
+- ``ha_out_data`` follows ``ha_in_data`` up to edge 3 after ``frst_n`` falls,
+  is 0 from edge 4 until edge 6 after it rises, and follows again from
+  edge 7. The input is all ones from the fall until edge 5 after the rise, so
+  a stage that is not cleared shows on every bit.
+- ``fab_rx_sof`` is 0 from edge 3 after ``frst_n`` falls until the first beat.
+- The fabric model returns its first credit at edge 5 after ``frst_n`` rises,
+  the first edge after the reset ends. Where a run asks for the probe, it also
+  sends one at edge 4, which must be dropped.
+
+Three runs gain checks of their own:
+
+- ``credits``: with the buffer full and the fabric stalled the block must hold
+  no credit. Seven rounds then give one credit, or two credits 1 to 6 edges
+  apart, and each flit's beat 0 must come at the edge that the interface note
+  gives. Later the block holds 63 credits with its buffer empty and must send
+  exactly 63 flits on them. The far end sends a flit whose beat 0 is at edge 4
+  after the reset, so that the flit is in progress when the reset ends. It
+  pauses before and after the last flit of the long window, and the vote must
+  be FEC after flit 16,399 and bypass after flit 16,400. The bypass vote was
+  read 10 cycles after the last beat of flit 16,400.
+- ``reset_lclk``: a flit with one correctable error has beat 0 at edge 4
+  after the release in the first round and at edge 5 in the second.
+  ``LOG_COUNT`` must read 0 after the first and 1 after the second.
+- ``reset_fclk``: in 9 of the 14 rounds the fabric gives one credit at edge 5
+  and no other until 32 fclk cycles after its flit, so a credit counted at
+  edge 4 shows as a second flit and a credit that is never used stops the
+  delivery. The run fails unless ``frst_n`` rose with fclk high and with fclk
+  low in these rounds (2 and 7 of them).
+
+The mutants that these checks were written for, each run on its draw's
+netlist with ``+signoff_mutant``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw and mutant
+     - change
+     - caught by
+   * - 4, 16
+     - ``credits[0]`` stuck at 0 in ``credits != 0``, so the last credit is
+       never used
+     - ``credits`` (1 credit kept with the buffer full, 62 flits on 63
+       credits) and ``reset_fclk`` (delivery does not resume)
+   * - 8, 17
+     - ``fab_rx_sof`` set instead of cleared by the fclk reset
+     - every run, ``fab_rx_sof`` not cleared by the fclk reset
+   * - 1, 22
+     - first pass-through stage of bits 31:0 never cleared
+     - ``reset_fclk``, ``reset_both`` and ``credits``, ``ha_out_data`` not 0
+       at edge 6 after ``frst_n`` rose
+   * - 9, 15
+     - first stage of the fclk reset synchronizer on the falling edge, so the
+       fclk logic leaves reset one edge early when ``frst_n`` rises with fclk
+       high
+     - ``reset_fclk`` (``ha_out_data`` not 0 at edge 6, and the probe credit
+       counted) and ``reset_both``
+   * - 3, 93
+     - the monitor's flit strobe set during the lclk reset, so the first
+       window counts one flit more
+     - ``credits``, vote already bypass after flit 16,399
+   * - 7, 97
+     - ``write_later`` of the receive front not cleared by the lclk reset
+     - not caught, see below
+
+The other new checks were each seen to fail on a bug applied by hand to a
+copy of the RTL:
+
+.. list-table::
+   :header-rows: 1
+
+   * - bug
+     - run
+     - failure
+   * - the lclk logic leaves reset one edge late
+     - ``reset_lclk``, ``credits``
+     - readies not high at edge 5, no INIT beat at edge 8, ``LOG_COUNT`` 0
+       after the flit at edge 5
+   * - beat counting of the receive front not reset
+     - ``reset_lclk``, ``credits``
+     - ``LOG_COUNT`` 1 after the flit at edge 4, vote already bypass after
+       flit 16,399
+   * - a credit counted one edge late
+     - ``credits``
+     - egress beat 0 one edge late
+   * - a credit lost when it comes as a flit starts
+     - ``credits``
+     - no second flit for credits 1 edge apart, 42 flits on 63 credits
+   * - five-bit credit count
+     - ``credits``
+     - 31 flits on 63 credits
+   * - pass-through clears one edge late
+     - ``reset_fclk``
+     - ``ha_out_data`` not 0 at edge 4 after ``frst_n`` fell
+
+The checks add 499 lclk cycles to ``credits`` and 13 to ``reset_lclk``, and
+leave the other runs at the cycle count they had. Best of three runs on one
+machine, ``credits`` took 1.97 s before and 2.16 s after, and ``reset_lclk``
+and ``reset_fclk`` stayed at 0.21 s and 0.20 s.
+
+The sign-off command, run on the RTL of commit 70463db with the bench of
+commit 3b69307, passed with ``--only bench`` (12 runs). With ``--only mutants``
+it passed for draws 1, 3, 4, 7, 8 and 9. In each draw the only change of
+verdict is the mutant of the table above, now caught: draw 1 mutant 22 in
+``config``, draw 3 mutant 93 in ``credits``, draw 4 mutant 16 and draw 9
+mutant 15 in ``reset_fclk``, and draw 8 mutant 17 in ``modes``. Draw 7
+mutant 97 still survives.
+
+Known weaknesses
+~~~~~~~~~~~~~~~~
+
+- Draw 7 mutant 97 survives, and no legal input can show it. ``write_later``
+  only drives the buffer's write strobe and beat index, and the buffer takes
+  no write while the lclk reset or the write side's halt holds. ``write_start``
+  is 0 from edge 3 after ``lrst_n`` falls, so the three stages are empty by
+  edge 6, long before the logic leaves reset at edge 5 after the rise of a pin
+  held for 32 cycles. Both designs therefore leave every reset in the same
+  state. The mutant could only show with a logic reset and halt together
+  shorter than three lclk cycles right after a buffer write started, which
+  would need ``lrst_n`` low for one or two cycles.
+- The early release of draw 9 mutant 15 shows only when ``frst_n`` rises while
+  fclk is high. The bench counts such rises but does not place them, so a
+  change of the reset rounds can move them.
+- A flit cut by the start of an lclk reset is not checked beyond the reset
+  values that the first access reads.
+- ``stress`` depends on its random draw. With ``+seed=8`` it fails on a round
+  trip of 527 cycles, on this bench and on the bench before these changes.
