@@ -381,6 +381,20 @@ registers are ignored.
      - 0
      - PAYLOAD flits accepted into the receive buffer
 
+Error log
+~~~~~~~~~
+
+A log read returns the 34-bit entry described in the design plan
+(Chalcocite-FEC design plan, Memories). In FEC mode a completed flit writes one
+entry for each codeword with a nonzero syndrome, codeword 0 first, whatever its
+verdict. The byte index is the byte that the codeword's syndromes locate under
+the plan's Reed-Solomon rules, and it is written even when the flit then fails
+its CRC or another of its codewords is uncorrectable. A codeword whose
+syndromes locate no byte is written with index 0xFF and its S0 and S1 as
+received. Bytes 250 to 255 are located, corrected and logged like any other
+byte, and a good flit whose only corrections fall there counts in
+``CORRECTED_FLITS``.
+
 Shared resources
 ----------------
 
