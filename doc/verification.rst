@@ -49,8 +49,9 @@ below, the longest round trip was 438 cycles in ``far_reset``, with its
        flit boundaries, both modes
    * - ``errors``
      - correctable and uncorrectable errors, errors in header, CRC and check
-       bytes, two errors in one codeword, one error at every byte position,
-       counters and error log
+       bytes, two errors in one codeword, every single-bit and two-bit error
+       value at every byte position, syndromes that the decoder must refuse,
+       counters and the error log after every phase
    * - ``replay``
      - lost flit, corrupted NAK, replayed flit corrupted again, same-bank
        replay right after a new flit, full-ring replay over both banks, acks

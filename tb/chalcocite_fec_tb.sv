@@ -1273,6 +1273,143 @@ module chalcocite_fec_tb;
     drain("latency");
   endtask
 
+  // DECODER SWEEPS
+  int log_checked;                    // predicted log entries already compared with the block's log
+
+  typedef logic [15:0] syndrome_list_t[$];  // {S1, S0}
+
+  // Log reads queued back to back, each waiting only for the response before it
+  task automatic read_log_entries(int first, int count, output log_entry_t entries[$]);
+    int tags[$];
+    entries.delete();
+    for (int index = 0; index < count; index++) begin
+      cfg_request_t request;
+      request.op = OP_LOG;
+      request.address = 0;
+      request.index = (first + index) % 512;
+      request.data = 0;
+      request.tag = cfg_next_tag++;
+      request.taken_cycle = 0;
+      cfg_waiting.push_back(request);
+      tags.push_back(request.tag);
+    end
+    foreach (tags[index]) begin
+      while (!cfg_result.exists(tags[index]) && !cfg_cancelled.exists(tags[index]))
+        @(posedge lclk);
+      entries.push_back(cfg_result.exists(tags[index]) ? cfg_result[tags[index]][33:0] : '1);
+      cfg_result.delete(tags[index]);
+    end
+  endtask
+
+  // Reads the log entries written since the last call, or only the newest of them, before the log
+  // can wrap over them, then the decode counters. The last damaged flit must already have entered
+  // the channel.
+  task automatic check_new_log(string what, int newest = 0);
+    logic [31:0] count;
+    log_entry_t  entries[$];
+    int          first = log_checked;
+    wait_cycles(down.delay + 40);
+    cfg_read(REG_LOG_COUNT, count);
+    if (int'(count) != predicted_log.size())
+      fail($sformatf("%s: LOG_COUNT %0d, expected %0d", what, count, predicted_log.size()));
+    if (newest > 0 && predicted_log.size() - newest > first)
+      first = predicted_log.size() - newest;
+    if (predicted_log.size() - first > 512)
+      fail($sformatf("%s: %0d log entries since the last read, more than the log holds", what,
+                     predicted_log.size() - first));
+    read_log_entries(first, predicted_log.size() - first, entries);
+    foreach (entries[index])
+      if (entries[index] !== predicted_log[first + index])
+        fail($sformatf("%s: log entry %0d is %h, expected %h", what, (first + index) % 512,
+                       entries[index], predicted_log[first + index]));
+    log_checked = predicted_log.size();
+    expect_register(REG_CORRECTED_FLITS, '1, predicted_corrected, {what, " CORRECTED_FLITS"});
+    expect_register(REG_FAILED_FLITS, '1, predicted_failed, {what, " FAILED_FLITS"});
+  endtask
+
+  // Damages the next flits toward the block in order, one rule each
+  task automatic damage_next_flits(corruption rules[$], string what);
+    foreach (rules[index]) begin
+      rules[index].skip = index;
+      down.add(rules[index]);
+    end
+    wait_rules(down, 8 * rules.size() + 2000, what);
+  endtask
+
+  // Damage in the two check bytes of a codeword that gives it the syndromes S0 and S1. The raw
+  // CRC is untouched, so only the decoder can refuse the flit.
+  function automatic void add_syndromes(corruption rule, int codeword, logic [7:0] s0, logic [7:0] s1);
+    logic [7:0] high = gf_mul(s0 ^ s1, gf_alpha_pow(255 - gf_log(8'h03)));
+    rule.add_byte(byte_of_power(codeword, 1), high);
+    rule.add_byte(byte_of_power(codeword, 0), s0 ^ high);
+  endfunction
+
+  // Syndromes {S1, S0} that no single error gives: S1 / S0 = alpha^k for every k from the symbol
+  // count to 254, then S0 = 0 with S1 != 0, then S1 = 0 with S0 != 0
+  function automatic syndrome_list_t refused_syndromes(int codeword);
+    syndrome_list_t cases;
+    for (int power = symbol_count(codeword); power < 255; power++) begin
+      logic [7:0] s0 = 8'(1 << ((power + codeword) % 8));
+      cases.push_back({gf_mul(gf_alpha_pow(power), s0), s0});
+    end
+    for (int bit_index = 0; bit_index < 8; bit_index++)
+      cases.push_back({8'(1 << bit_index), 8'h00});
+    for (int bit_index = 0; bit_index < 8; bit_index++)
+      cases.push_back({8'h00, 8'(1 << ((bit_index + codeword) % 8))});
+    return cases;
+  endfunction
+
+  // One error in each codeword at every byte position, with each value of the list in turn. The
+  // codewords of a flit take different values.
+  task automatic sweep_positions(logic [7:0] values[$], bit read_log, string what);
+    corruption rules[$];
+    corruption rule;
+    for (int round = 0; round < values.size(); round++) begin
+      rules.delete();
+      for (int position = 0; position < 86; position++) begin
+        rule = new(MATCH_ANY);
+        for (int codeword = 0; codeword < 3 && 3 * position + codeword < FLIT_BYTES; codeword++)
+          rule.add_byte(3 * position + codeword, values[(round + 3 * codeword) % values.size()]);
+        rules.push_back(rule);
+      end
+      damage_next_flits(rules, what);
+
+      // A round writes 256 entries, so two fill the log. Without read_log only the entries of bytes
+      // 249 to 255 are read, from the last three flits, since only a wrong location among the check
+      // bytes can pass the CRC and the counters cover the rest.
+      if (read_log && (round % 2 == 1 || round == values.size() - 1))
+        check_new_log($sformatf("%s, round %0d", what, round));
+      else if (!read_log)
+        check_new_log($sformatf("%s, round %0d", what, round), 7);
+    end
+  endtask
+
+  task automatic sweep_refused(string what);
+    syndrome_list_t cases[3];
+    int             steps = 0;
+    corruption      rules[$];
+    corruption      rule;
+    for (int codeword = 0; codeword < 3; codeword++) begin
+      cases[codeword] = refused_syndromes(codeword);
+      if (cases[codeword].size() > steps)
+        steps = cases[codeword].size();
+    end
+
+    // 170 flits write 510 entries, which the log holds
+    for (int first = 0; first < steps; first += 170) begin
+      rules.delete();
+      for (int step = first; step < steps && step < first + 170; step++) begin
+        rule = new(MATCH_ANY);
+        for (int codeword = 0; codeword < 3; codeword++)
+          if (step < cases[codeword].size())
+            add_syndromes(rule, codeword, cases[codeword][step][7:0], cases[codeword][step][15:8]);
+        rules.push_back(rule);
+      end
+      damage_next_flits(rules, what);
+      check_new_log($sformatf("%s from flit %0d", what, first));
+    end
+  endtask
+
   task automatic test_errors();
     int skip = 20;
     int patterns[$] = '{40, 100, 200, 0, 1, 2, 3, 4, 5, 242, 245, 249, 250, 251, 252, 253, 254, 255};
@@ -1323,6 +1460,7 @@ module chalcocite_fec_tb;
 
     wait_rules(down, 4000, "errors");
     wait_rules(up, 4000, "errors");
+    check_new_log("errors single errors");
 
     // random errors, up to one per codeword and now and then two in one
     for (int index = 0; index < 150; index++) begin
@@ -1337,6 +1475,7 @@ module chalcocite_fec_tb;
       down.add(rule);
     end
     wait_rules(down, 2000, "errors random");
+    check_new_log("errors random");
 
     // one corrected byte in each codeword at every byte position, twice, so the error log wraps
     for (int index = 0; index < 172; index++) begin
@@ -1347,6 +1486,22 @@ module chalcocite_fec_tb;
       down.add(rule);
     end
     wait_rules(down, 2000, "errors position sweep");
+    check_new_log("errors position sweep");
+
+    // every single-bit and two-bit error value at every byte position, then refused syndromes
+    begin
+      logic [7:0] single_bits[$];
+      logic [7:0] two_bits[$];
+      for (int high = 0; high < 8; high++) begin
+        single_bits.push_back(8'(1 << high));
+        for (int low = 0; low < high; low++)
+          two_bits.push_back(8'((1 << high) | (1 << low)));
+      end
+      sweep_positions(single_bits, 1, "errors single-bit sweep");
+      sweep_positions(two_bits, 0, "errors two-bit sweep");
+    end
+    sweep_refused("errors refused syndromes");
+
     wait_cycles(200);
     drain("errors");
     check_counters("errors");
