@@ -170,7 +170,9 @@ package bench_pkg;
       end
     endfunction
 
+    // Spent rules are dropped, since every flit and rules_done() walk the whole list
     function void add(corruption rule);
+      rules = rules.find(spent) with (spent.count != 0);
       rules.push_back(rule);
     endfunction
 
