@@ -151,6 +151,103 @@ The other new checks were each seen to fail once on a deliberate bug kept in
 Mutant 7 (bit 14 of the monitor's window count stuck at 0) is now caught by
 ``credits``.
 
+Decoder sweeps
+~~~~~~~~~~~~~~
+
+The decoder locates an error by comparing S1 with alpha^k S0 at every power k
+at once, so a fault in the comparison of one byte shows only for some error
+values at that byte. The ``errors`` run therefore ends with three sweeps in FEC
+mode, in which each damaged flit, of any type, carries one error or one chosen
+pair of syndromes in each codeword.
+
+- Single-bit sweep, 688 flits. In round r (0 to 7) the flit of position p has
+  bit (r + 3c) mod 8 inverted in byte 3p + c of each codeword c, so every byte
+  sees each of the eight single-bit values once. Every flit must be corrected
+  without a NAK and counted in ``CORRECTED_FLITS``, every codeword must be
+  logged with its byte index and syndromes, and a PAYLOAD flit must reach the
+  fabric with its payload, sequence, CRC and check bytes as sent.
+- Two-bit sweep, the same with the 28 values of two set bits, 2,408 flits. The
+  counters are read after every round, but of the log only the seven entries
+  of bytes 249 to 255. A wrong location can pass the CRC only among the check
+  bytes, whose CRC weight is zero, and the counters show every other one.
+- Refused syndromes, 186 flits. Errors in the two check bytes of a codeword
+  give it chosen syndromes while the raw CRC stays good: S1 / S0 = alpha^k for
+  every k from the codeword's symbol count to 254, S0 = 0 with each single-bit
+  S1, and S1 = 0 with each single-bit S0. Every such flit must fail its verdict
+  and be NAKed, and every codeword must be logged with index 0xFF.
+
+Until now only the last 512 log entries of the run were compared, so the
+entries of the earlier phases were overwritten unread. The log is now read
+after every phase, and within the sweeps before it can wrap, with the reads
+queued back to back (about 4 lclk cycles a read instead of 9).
+
+The six survivors of the locate logic in draws 1, 2, 4, 6 and 9 each give the
+wrong product alpha^k S0 at one byte for 64 or 128 values of S0, exactly one of
+them a single-bit value. That error is then refused instead of corrected.
+Each was run on a copy of the bench that runs one sweep alone, with the
+receiver model off, and the first checks to fail were these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw (``--seed``)
+     - mutant
+     - byte
+     - value refused
+     - failing checks in the single-bit sweep
+   * - 1
+     - 28
+     - 160
+     - 0x02
+     - log entry with index 0xFF, ``CORRECTED_FLITS`` and ``FAILED_FLITS``
+   * - 2
+     - 23
+     - 95
+     - 0x08
+     - the same
+   * - 4
+     - 24
+     - 177
+     - 0x80
+     - the same, and an entry of byte 231 with index 0xF7, where byte 177
+       matches as well
+   * - 4
+     - 28
+     - 181
+     - 0x10
+     - the same as draw 1
+   * - 6
+     - 29
+     - 52
+     - 0x20
+     - the same as draw 1, and in the refused sweep S1 = 0 with S0 = 0x20
+       logged at byte 52
+   * - 9
+     - 27
+     - 109
+     - 0x08
+     - the same as draw 1
+
+In the whole ``errors`` run the first failure is the receiver model's ack
+and NAK against the transmitted header, since the block NAKs a flit that the
+model accepts. The two-bit sweep alone catches all six too. We also took the
+comparison of every locate mutant in draws 0 to 9 that could be isolated from
+its netlist (26 of them) and evaluated it for all 65,536 syndrome pairs. Each
+changes at least one single-bit or two-bit value, and two (mutant 26 of draw 1
+and 22 of draw 7) change no single-bit value. Mutant 26 of draw 1 is caught by the two-bit
+sweep alone.
+
+The sweeps make ``errors`` 35,928 lclk cycles long instead of 6,304. Run alone
+on one machine, it took 1.4 to 1.5 s against 0.37 s for the bench before. The
+sign-off bench check took 2.1 s for ``errors`` and 8.9 s for the 12 runs, on a
+busier machine than the same check before these changes (0.33 s and 6.3 s).
+To keep the run short, the channel now drops its spent corruption rules, of
+which the run adds about 3,600.
+
+The sign-off command on this bench passes ``--only bench``, and ``--only
+mutants`` with ``--seed`` 1, 2, 4, 6 and 9. All six locate mutants are caught
+by ``errors``, and those draws keep no survivor that they did not have before.
+
 Known weaknesses
 ~~~~~~~~~~~~~~~~
 
@@ -171,3 +268,13 @@ Known weaknesses
   exactly one cycle of difference, no flit fell in that cycle, and every run
   passed. Below the minimum reset length the rule does matter, since the write
   side could then resume before the read side has cleared its pointer.
+- Error values of three or more set bits reach every byte position only
+  through the random values of the first position sweep, one per byte. A
+  locate fault that changes only such values at one byte would survive. None
+  of the 26 locate mutants evaluated does.
+- The refused sweep tries one S0 for each refused ratio. A locate fault that
+  only adds a false match for another S0, without losing a correction, is
+  seen only by chance. Each of the 26 locate mutants evaluated also loses
+  the correction of a single-bit or two-bit value.
+- In the two-bit sweep the log entries of bytes 0 to 248 are not read, which
+  saves about 28,000 cycles of log reads.
