@@ -1067,7 +1067,8 @@ module chalcocite_fec_tb;
     if (frst_seen && frst_n && after_rise >= HA_FOLLOW_EDGE)
       ha_live = 1;
     if (ha_history.size() == 3 && frst_seen && checks_on) begin
-      if (zero && ha_out_data !== '0)
+      // A pulse below the minimum reset length promises nothing about the stages
+      if (zero && ha_out_data !== '0 && (!frst_n || frst_rise_fclk - frst_fall_fclk >= MINIMUM_RESET_CYCLES))
         fail($sformatf("ha_out_data not zero at fclk edge %0d after frst_n %s", !frst_n ? after_fall : after_rise,
                        !frst_n ? "fell" : "rose"));
       else if (!zero && ha_live && ha_out_data !== ha_history[0])
