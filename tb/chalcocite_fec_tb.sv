@@ -281,6 +281,7 @@ module chalcocite_fec_tb;
   longint fclk_loss_due;              // when the block's ack bounds the flits that an fclk reset may lose
   int     far_discards_seen;
   int     far_last_run_ack;
+  int     near_good_ack;                // ack of the last good NOP or PAYLOAD that reached the block
   int     far_pending_ack;
   bit     far_supply_on;
   int     far_units_offered;
@@ -623,6 +624,10 @@ module chalcocite_fec_tb;
       if (!dut_in_replay)
         dut_replay_starts++;
       dut_in_replay = 1;
+
+      // A replayed flit starts its round trip again, since its first copy may have been lost
+      if (round_trip_start.exists(seq))
+        round_trip_start[seq] = cycle - 4;
     end
   endfunction
 
@@ -774,6 +779,7 @@ module chalcocite_fec_tb;
       end
       if (header.kind == KIND_NOP || header.kind == KIND_PAYLOAD) begin
         int acked[$];
+        near_good_ack = int'(header.ack);
         foreach (round_trip_start[seq])
           if (((int'(header.ack) - seq + 1024) % 1024) < 512)
             acked.push_back(seq);
@@ -2698,9 +2704,9 @@ module chalcocite_fec_tb;
   endtask
 
   // The far end resets alone and sends INIT until the block answers. Gives the count that the
-  // block's discard adds to INIT_DISCARDS, from the last ack that the far end sent before.
+  // block's discard adds to INIT_DISCARDS, from the last ack that reached the block in a good flit.
+  // A flit that fails carries an ack that the block never takes.
   task automatic reset_far_end(string what, output int discards);
-    int far_ack = far_last_run_ack;
     int entries_before = dut_init_seen_entries;
     far.reset(MINIMUM_RESET_CYCLES);
     round_trip_start.delete();
@@ -2713,7 +2719,7 @@ module chalcocite_fec_tb;
       @(posedge lclk);
     if (dut_init_seen_entries == entries_before)
       fail($sformatf("%s: block did not discard after the far end's reset", what));
-    discards = (dut_next_new_at_discard - 1 - far_ack + 2048) % 1024;
+    discards = (dut_next_new_at_discard - 1 - near_good_ack + 2048) % 1024;
   endtask
 
   task automatic test_far_reset();
@@ -2954,6 +2960,7 @@ module chalcocite_fec_tb;
     latency_mode = 0;
     far_discards_seen = 0;
     far_last_run_ack = 1023;
+    near_good_ack = 1023;
     far_pending_ack = -1;
     far_supply_on = 1;
     far_units_offered = 0;
