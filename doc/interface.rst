@@ -407,8 +407,9 @@ taken after the reset. The vote of a window is in ``STATUS`` for a read taken
      - ro
      - 
      - 1:0 link state (0 INIT_WAIT, 1 INIT_SEEN, 2 RUN), 2 receive bypass, 3
-       local vote, 4 far vote, 5 armed, 6 announcing, 7 ring full, 15:8
-       unacknowledged flits
+       local vote, 4 far vote, 5 armed (held while the receiver decodes in
+       bypass, cleared when it returns to FEC and at a discard), 6
+       announcing, 7 ring full, 15:8 unacknowledged flits
    * - 0x11
      - CORRECTED_FLITS
      - ro

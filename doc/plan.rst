@@ -508,7 +508,7 @@ Clocks and resets
      - fabric PLL, asynchronous to lclk
    * - scan_clk
      - 10 ns
-     - test controller, scan shift only
+     - test controller, scan shift and capture in test mode
 
 The only crossings between lclk and fclk are the receive buffer (data through
 the two-clock macros, Gray flit pointers and halt flags through two-flop

@@ -152,31 +152,11 @@ The other new checks were each seen to fail once on a deliberate bug kept in
 Mutant 7 (bit 14 of the monitor's window count stuck at 0) is now caught by
 ``credits``.
 
-Receive buffer halt
-~~~~~~~~~~~~~~~~~~~
+Mutants of other draws
+----------------------
 
-The interface note (Receive buffer halt) now gives the exact lclk edges,
-counted from the ``frst_n`` edges, at which in-order flits stop and start being
-accepted. We checked them at the ports rather than arguing them, because a
-write side that ends its halt one cycle early (mutant 110) or begins it one
-cycle late (mutant 98) moves exactly these edges.
+@@DRAWS@@
 
-- ``reset_fclk`` sends one far-end flit per round with the link otherwise idle,
-  timed against a 32-cycle ``frst_n`` pulse. Its last beat meets lclk edges -2
-  to 1 around the fall and -1 to 2 around the rise (one later in bypass), with
-  the pin at two sub-cycle phases of lclk, so every boundary edge is met from
-  both sides. The lclk and fclk phases drift against each other from round to
-  round. The bench reads the outcome from the block's next ack or NAK and fails
-  a flit accepted or NAKed on the wrong side. It then compares ``NAK_EVENTS``
-  with the NAK events seen and ``ACCEPTED_FLITS`` with the acks, and requires
-  ``FAILED_FLITS`` unchanged, in FEC and in bypass.
-- ``reset_both`` resets both pins for 32 cycles and holds ``frst_n`` until the
-  link is back in RUN, then probes the late rise at edges 0 and 1.
-- Every run fails an egress flit that was in the buffer before a reset: from
-  fclk edge 5 after ``lrst_n`` falls (no flit sent before that reset), and from
-  the pin edge after ``frst_n`` falls (no flit acked before the halt).
-- ``reset_fclk`` also drives a 2.6-cycle ``frst_n`` pulse with traffic running
-  and then a full reset, after which delivery must resume.
 Decoder sweeps
 ~~~~~~~~~~~~~~
 
@@ -216,54 +196,6 @@ receiver model off, and the first checks to fail were these:
 .. list-table::
    :header-rows: 1
 
-   * - mutant (draw)
-     - change
-     - result
-   * - 110 (0)
-     - write side stopped only while a halt cause is present
-     - caught by ``reset_fclk`` (flit at edge 0 after the rise accepted) and
-       ``reset_both`` (the same at the late ``frst_n``)
-   * - 98 (4)
-     - write side stopped only once ``write_halted`` is set
-     - caught by ``reset_fclk`` (flit at edge 0 after the fall accepted)
-   * - 95 (7), 101 (6)
-     - read side takes the write side's zero as seen at once, or only while
-       it is not shown
-     - argued below
-   * - 102 (7)
-     - ``flit_ready`` ignores ``read_halted``
-     - argued below
-   * - 10 (8)
-     - read side's zero flag not held
-     - argued below
-
-The four read-side mutants change only when the read side leaves its halt. It
-leaves once its cause (``frst``, or ``lrst_n`` seen on fclk) has ended and,
-with the RTL, once it has seen the write side halted at pointer zero. The
-write side shows that within about 13 ns of the pin falling, even when the
-egress is inside a flit and the read side halts three fclk cycles late. With a
-pulse of at least 32 cycles the zero is therefore seen before the cause ends,
-so mutants 95, 101 and 102 leave at the same fclk edge as the RTL. In that one
-cycle both pointers are zero, so no flit can start either way. To tell them
-apart the cause would have to end first. That needs an ``lrst_n`` pulse of
-about 6 lclk cycles while the buffer holds flits and the egress holds credits,
-so that the read side resumes while the write pointer it sees has not yet
-returned to zero and sends a stale slot. The interface note puts such a pulse
-outside the specification, and this sequence was not run.
-
-Mutant 10 would matter only if the write side ended its halt at least two fclk
-edges before the read side. After ``frst_n`` rises the write side ends its halt
-at lclk edge 3, at least 2.0 ns after the pin, while the read side's last look
-at ``write_halted`` before it leaves is taken at fclk edge 2, at most 1.82 ns
-after it. With ``lrst_n`` involved the write side ends later than the read
-side. The mutant therefore leaves at the same edge for every legal input. It
-could differ only when a synchronizer resolves a cycle late, which RTL
-simulation does not model, or after a pulse shorter than the handshake.
-
-The new phases add 7 us of simulation to ``reset_fclk`` (6 to 13 us, 0.27 to
-0.69 s) and 5 us to ``reset_both`` (14 to 19 us, 0.67 to 0.75 s).
-``reset_lclk`` is unchanged at 6 us. The sign-off command run with ``--only
-bench`` passes all 12 runs in 6.7 s of simulation, against 6.3 s before.
    * - draw (``--seed``)
      - mutant
      - byte
@@ -322,11 +254,86 @@ The sign-off command on this bench passes ``--only bench``, and ``--only
 mutants`` with ``--seed`` 1, 2, 4, 6 and 9. All six locate mutants are caught
 by ``errors``, and those draws keep no survivor that they did not have before.
 
-Known weaknesses
-~~~~~~~~~~~~~~~~
+Receive buffer halt
+~~~~~~~~~~~~~~~~~~~
+
+The interface note (Receive buffer halt) now gives the exact lclk edges,
+counted from the ``frst_n`` edges, at which in-order flits stop and start being
+accepted. We checked them at the ports rather than arguing them, because a
+write side that ends its halt one cycle early (mutant 110) or begins it one
+cycle late (mutant 98) moves exactly these edges.
+
+- ``reset_fclk`` sends one far-end flit per round with the link otherwise idle,
+  timed against a 32-cycle ``frst_n`` pulse. Its last beat meets lclk edges -2
+  to 1 around the fall and -1 to 2 around the rise (one later in bypass), with
+  the pin at two sub-cycle phases of lclk, so every boundary edge is met from
+  both sides. The lclk and fclk phases drift against each other from round to
+  round. The bench reads the outcome from the block's next ack or NAK and fails
+  a flit accepted or NAKed on the wrong side. It then compares ``NAK_EVENTS``
+  with the NAK events seen and ``ACCEPTED_FLITS`` with the acks, and requires
+  ``FAILED_FLITS`` unchanged, in FEC and in bypass.
+- ``reset_both`` resets both pins for 32 cycles and holds ``frst_n`` until the
+  link is back in RUN, then probes the late rise at edges 0 and 1.
+- Every run fails an egress flit that was in the buffer before a reset: from
+  fclk edge 5 after ``lrst_n`` falls (no flit sent before that reset), and from
+  the pin edge after ``frst_n`` falls (no flit acked before the halt).
+- ``reset_fclk`` also drives a 2.6-cycle ``frst_n`` pulse with traffic running
+  and then a full reset, after which delivery must resume.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant (draw)
+     - change
+     - result
+   * - 110 (0)
+     - write side stopped only while a halt cause is present
+     - caught by ``reset_fclk`` (flit at edge 0 after the rise accepted) and
+       ``reset_both`` (the same at the late ``frst_n``)
+   * - 98 (4)
+     - write side stopped only once ``write_halted`` is set
+     - caught by ``reset_fclk`` (flit at edge 0 after the fall accepted)
+   * - 95 (7), 101 (6)
+     - read side takes the write side's zero as seen at once, or only while
+       it is not shown
+     - argued below
+   * - 102 (7)
+     - ``flit_ready`` ignores ``read_halted``
+     - argued below
+   * - 10 (8)
+     - read side's zero flag not held
+     - argued below
+
+The four read-side mutants change only when the read side leaves its halt. It
+leaves once its cause (``frst``, or ``lrst_n`` seen on fclk) has ended and,
+with the RTL, once it has seen the write side halted at pointer zero. The
+write side shows that within about 13 ns of the pin falling, even when the
+egress is inside a flit and the read side halts three fclk cycles late. With a
+pulse of at least 32 cycles the zero is therefore seen before the cause ends,
+so mutants 95, 101 and 102 leave at the same fclk edge as the RTL. In that one
+cycle both pointers are zero, so no flit can start either way. To tell them
+apart the cause would have to end first. That needs an ``lrst_n`` pulse of
+about 6 lclk cycles while the buffer holds flits and the egress holds credits,
+so that the read side resumes while the write pointer it sees has not yet
+returned to zero and sends a stale slot. The interface note puts such a pulse
+outside the specification, and this sequence was not run.
+
+Mutant 10 would matter only if the write side ended its halt at least two fclk
+edges before the read side. After ``frst_n`` rises the write side ends its halt
+at lclk edge 3, at least 2.0 ns after the pin, while the read side's last look
+at ``write_halted`` before it leaves is taken at fclk edge 2, at most 1.82 ns
+after it. With ``lrst_n`` involved the write side ends later than the read
+side. The mutant therefore leaves at the same edge for every legal input. It
+could differ only when a synchronizer resolves a cycle late, which RTL
+simulation does not model, or after a pulse shorter than the handshake.
+
+The new phases add 7 us of simulation to ``reset_fclk`` (6 to 13 us, 0.27 to
+0.69 s) and 5 us to ``reset_both`` (14 to 19 us, 0.67 to 0.75 s).
+``reset_lclk`` is unchanged at 6 us. The sign-off command run with ``--only
+bench`` passes all 12 runs in 6.7 s of simulation, against 6.3 s before.
 
 Link state checks
------------------
+~~~~~~~~~~~~~~~~~
 
 We added checks on the link state that the receiver keeps and that shows at
 the transmit port. They cover the NAK number after a discard, the bypass switch
@@ -357,83 +364,6 @@ the RTL in all 12 runs. The checks add about 1,200 lclk cycles to three runs.
 Wall times move more between two sign-off runs of the same bench than this
 adds, so the table gives both the cycles and the times that the sign-off
 command printed. All 12 runs took 6.3 s before and 5.8 s after.
-- Mutant 110 survives: the receive buffer's write side keeps its halt only
-  while a halt cause is present. It is not strictly equivalent, but no legal
-  input gives it a port behaviour that the specification rules out. With every
-  reset of at least 32 cycles the write side has seen the read side halted at
-  pointer zero long before its cause ends, so ``write_halted`` falls exactly one
-  lclk cycle after the cause. The mutant only ends the halt that one cycle
-  earlier. A flit whose verdict falls in that cycle is then taken instead of
-  NAKed, and is written after the halt and delivered in order. The cycle in
-  which the halt ends after ``frst_n`` rises depends on the phase of the
-  synchronizers, which the specification leaves open, so the bench cannot
-  require either outcome. The bench cannot watch the handshake inside the
-  block either, since sign-off runs it on the ports alone. A copy of the RTL
-  with the mutant and a probe on the buffer ran the reset runs, ``far_reset``,
-  ``stress`` and ``credits``. All 42 halts ended with the zero already seen and
-  exactly one cycle of difference, no flit fell in that cycle, and every run
-  passed. Below the minimum reset length the rule does matter, since the write
-  side could then resume before the read side has cleared its pointer.
-
-Test mode, ingress and receive-buffer reads
--------------------------------------------
-
-No run toggled ``scan_clk`` before, so the clock muxes of ``clock_reset`` were
-never seen to select it. ``reset_lclk`` now starts in test mode (``test_mode``
-= 1, ``scan_en`` = 0). With both resets low the bench holds the ``lclk`` and
-``fclk`` pins low and drives ``scan_clk`` at its 10 ns, and its own lclk and
-fclk sides, the far end included, follow ``scan_clk``. After the release it
-requires link-up, 16 units delivered each way and drained in order, STATUS in
-RUN, ``ACCEPTED_FLITS`` equal to the flits delivered and the pass-through in
-every cycle. It then returns to ``func`` with both resets low, and the run
-goes on as before. A block that still takes either domain from its own pin has
-no clock in that domain for the whole phase.
-
-``config`` now offers one to four payload beats without ``pl_tx_sof`` between
-units, each count after 0 to 3 idle cycles, with bubbles inside the units
-around them. Every such beat must be taken, and the units that follow must
-reach the far end whole and in order. A beat taken as a first beat would shift
-every later unit by one to four beats.
-Reset timing and fabric credits
--------------------------------
-
-The Reset timing section of the interface note gives, for each domain, the
-clock edge after the pin edge at which the logic enters and leaves reset. The
-bench checks these edges at every reset of every run:
-
-- ``pl_tx_ready`` and ``pl_cfg_ready`` are low up to edge 4 after ``lrst_n``
-  rises and high at edge 5, and beat 0 of INIT is at ``phy_tx`` at edge 8.
-- ``ha_out_data`` follows ``ha_in_data`` up to edge 3 after ``frst_n`` falls,
-  is 0 from edge 4 until edge 6 after it rises, and follows again from
-  edge 7. The input is all ones from the fall until edge 5 after the rise, so
-  a stage that is not cleared shows on every bit.
-- ``fab_rx_sof`` is 0 from edge 3 after ``frst_n`` falls until the first beat.
-- The fabric model returns its first credit at edge 5 after ``frst_n`` rises,
-  the first edge after the reset ends. Where a run asks for the probe, it also
-  sends one at edge 4, which must be dropped.
-
-Three runs gain checks of their own:
-
-- ``credits``: with the buffer full and the fabric stalled the block must hold
-  no credit. Seven rounds then give one credit, or two credits 1 to 6 edges
-  apart, and each flit's beat 0 must come at the edge that the interface note
-  gives. Later the block holds 63 credits with its buffer empty and must send
-  exactly 63 flits on them. The far end sends a flit whose beat 0 is at edge 4
-  after the reset, so that the flit is in progress when the reset ends. It
-  pauses before and after the last flit of the long window, and the vote must
-  be FEC after flit 16,399 and bypass after flit 16,400. The bypass vote was
-  read 10 cycles after the last beat of flit 16,400.
-- ``reset_lclk``: a flit with one correctable error has beat 0 at edge 4
-  after the release in the first round and at edge 5 in the second.
-  ``LOG_COUNT`` must read 0 after the first and 1 after the second.
-- ``reset_fclk``: in 9 of the 14 rounds the fabric gives one credit at edge 5
-  and no other until 32 fclk cycles after its flit, so a credit counted at
-  edge 4 shows as a second flit and a credit that is never used stops the
-  delivery. The run fails unless ``frst_n`` rose with fclk high and with fclk
-  low in these rounds (2 and 7 of them).
-
-The mutants that these checks were written for, each run on its draw's
-netlist with ``+signoff_mutant``:
 
 .. list-table::
    :header-rows: 1
@@ -458,37 +388,6 @@ netlist with ``+signoff_mutant``:
      - 11,802
      - 0.56
      - 0.49
-   * - draw and mutant
-     - change
-     - caught by
-   * - 4, 16
-     - ``credits[0]`` stuck at 0 in ``credits != 0``, so the last credit is
-       never used
-     - ``credits`` (1 credit kept with the buffer full, 62 flits on 63
-       credits) and ``reset_fclk`` (delivery does not resume)
-   * - 8, 17
-     - ``fab_rx_sof`` set instead of cleared by the fclk reset
-     - every run, ``fab_rx_sof`` not cleared by the fclk reset
-   * - 1, 22
-     - first pass-through stage of bits 31:0 never cleared
-     - ``reset_fclk``, ``reset_both`` and ``credits``, ``ha_out_data`` not 0
-       at edge 6 after ``frst_n`` rose
-   * - 9, 15
-     - first stage of the fclk reset synchronizer on the falling edge, so the
-       fclk logic leaves reset one edge early when ``frst_n`` rises with fclk
-       high
-     - ``reset_fclk`` (``ha_out_data`` not 0 at edge 6, and the probe credit
-       counted) and ``reset_both``
-   * - 3, 93
-     - the monitor's flit strobe set during the lclk reset, so the first
-       window counts one flit more
-     - ``credits``, vote already bypass after flit 16,399
-   * - 7, 97
-     - ``write_later`` of the receive front not cleared by the lclk reset
-     - not caught, see below
-
-The other new checks were each seen to fail on a bug applied by hand to a
-copy of the RTL:
 
 .. list-table::
    :header-rows: 1
@@ -518,46 +417,6 @@ copy of the RTL:
 The sign-off command on this bench, with ``--only bench`` and then with
 ``--only mutants`` for each of the four draws, gave the following. Where
 several runs fail on a mutant it names one of them.
-   * - survivor
-     - change
-     - run
-     - failure
-   * - draw 1, mutant 19
-     - ``scan_clk`` stuck at 0 in the fclk mux
-     - ``reset_lclk``
-     - ``ha_out_data`` is not ``ha_in_data`` of two cycles before
-   * - draw 3, mutant 20
-     - ``test_mode`` stuck at 0 in the fclk mux
-     - ``reset_lclk``
-     - ``ha_out_data`` is not ``ha_in_data`` of two cycles before
-   * - draw 9, mutant 18
-     - ``scan_clk`` stuck at 1 at the lclk root
-     - ``reset_lclk``
-     - link did not come up in test mode
-   * - draw 7, mutant 99
-     - ``pl_tx_sof`` stuck at 1 in the ingress take
-     - ``config``
-     - transmitted PAYLOAD flit does not carry an offered unit
-
-Mutant 16 of draw 7 makes lane 1 of the receive buffer read in every fclk
-cycle. No legal input shows it at a port. A read changes nothing inside the
-macro, and the egress loads ``fab_rx_data`` only in the cycle after a read that
-it started, in which the mutant lane has read the same address, so every port
-keeps its value. Only ``scan_en`` = 1 opens the gate of that register in every
-cycle, and ``fab_rx_data`` then shows the lane between reads: the model's
-unknown value without the mutant, stored data with it. That is scan shift,
-where the port registers belong to the chains, and gate simulation holds
-``scan_en`` at 0. On draw 7's netlist the mutant passed all 12 runs, the
-test-mode phase included. A copy of ``workload`` with ``scan_en`` raised for
-600 fclk cycles saw ``fab_rx_data`` change in each of the 54 idle egress cycles
-with and without the mutant, because the simulator gives the unknown read data
-a random value.
-
-The phase adds about 1,250 cycles of 10 ns to ``reset_lclk``, whose median
-time went from 0.31 to 0.35 s over seven runs, and ``config`` went from 0.15
-to 0.21 s. With the sign-off command (``--only design,bench``) all 12 runs
-pass in 7.1 s of simulation, and ``scan_clk`` is applied at 10.0 ns. The
-mutant counts with ``--only mutants``:
 
 .. list-table::
    :header-rows: 1
@@ -612,49 +471,85 @@ with nothing unacknowledged, NAK number 0, echo 0 and the timer stopped. With mu
 block entered RUN after the first far-end reset with ``nak_pending`` still set
 and NAK number 0, and the flit that took it there, with echo 0, cleared it.
 
-Remaining weaknesses:
+Reset timing and fabric credits
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- An ack taken from a failed flit alone would not be seen. The damaged header
-  above is caught through its NAK number, and the ack that it names frees at
-  most flits that the far end receives anyway.
-- The interface note does not say whether STATUS bit 5 (armed) stays set once
-  the receiver decodes in bypass, so the bench reads it only in FEC.
-- Mutants 95, 101 and 102 (read side of the halt) and 10 (read side's zero
-  flag not held) survive with every reset of at least 32 cycles, as argued
-  under Receive buffer halt above. A shorter pulse is outside the interface
-  note, so no check can require the outcome that would tell them apart.
-- The egress checks for flits left in the buffer over a reset, the counter
-  checks of the halt edges and the short-pulse recovery were written from the
-  interface note and pass on the RTL, but were not seen to fail on a mutant.
-- The pulse below the minimum length is run for ``frst_n`` only. A 0.5-cycle
-  ``lrst_n`` pulse trips the bench's own lclk port rules, which assume a
-  reset at least as long as the logic's, so it is not part of any run.
-   * - draw
-     - all modules, before and after
-     - control logic, before and after
-   * - ``--seed 1``
-     - 27 and 28 of 30
-     - 19 and 19 of 20
-   * - ``--seed 3``
-     - 28 and 29 of 30
-     - 19 and 19 of 20
-   * - ``--seed 7``
-     - 28 and 28 of 30
-     - 16 and 17 of 20
-   * - ``--seed 9``
-     - 27 and 28 of 30
-     - 18 and 18 of 20
+The Reset timing section of the interface note gives, for each domain, the
+clock edge after the pin edge at which the logic enters and leaves reset. The
+bench checks these edges at every reset of every run:
 
-Weaknesses of these checks
-~~~~~~~~~~~~~~~~~~~~~~~~~~
+- ``pl_tx_ready`` and ``pl_cfg_ready`` are low up to edge 4 after ``lrst_n``
+  rises and high at edge 5, and beat 0 of INIT is at ``phy_tx`` at edge 8.
+- ``ha_out_data`` follows ``ha_in_data`` up to edge 3 after ``frst_n`` falls,
+  is 0 from edge 4 until edge 6 after it rises, and follows again from
+  edge 7. The input is all ones from the fall until edge 5 after the rise, so
+  a stage that is not cleared shows on every bit.
+- ``fab_rx_sof`` is 0 from edge 3 after ``frst_n`` falls until the first beat.
+- The fabric model returns its first credit at edge 5 after ``frst_n`` rises,
+  the first edge after the reset ends. Where a run asks for the probe, it also
+  sends one at edge 4, which must be dropped.
 
-- Test mode is run with capture only (``scan_en`` = 0). Shift needs the chains
-  of the netlist, and gate simulation holds ``scan_en`` at 0.
-- In test mode both domains share one clock, so the buffer's synchronizers see
-  pointers that move on their own edge, and the phase checks none of the
-  asynchronous timing.
-- ``test_mode`` is changed only with both resets low, as the plan requires.
-- Gate simulation of the new phase was not run.
+Three runs gain checks of their own:
+
+- ``credits``: with the buffer full and the fabric stalled the block must hold
+  no credit. Seven rounds then give one credit, or two credits 1 to 6 edges
+  apart, and each flit's beat 0 must come at the edge that the interface note
+  gives. Later the block holds 63 credits with its buffer empty and must send
+  exactly 63 flits on them. The far end sends a flit whose beat 0 is at edge 4
+  after the reset, so that the flit is in progress when the reset ends. It
+  pauses before and after the last flit of the long window, and the vote must
+  be FEC after flit 16,399 and bypass after flit 16,400. The bypass vote was
+  read 10 cycles after the last beat of flit 16,400.
+- ``reset_lclk``: a flit with one correctable error has beat 0 at edge 4
+  after the release in the first round and at edge 5 in the second.
+  ``LOG_COUNT`` must read 0 after the first and 1 after the second.
+- ``reset_fclk``: in 9 of the 14 rounds the fabric gives one credit at edge 5
+  and no other until 32 fclk cycles after its flit, so a credit counted at
+  edge 4 shows as a second flit and a credit that is never used stops the
+  delivery. The run fails unless ``frst_n`` rose with fclk high and with fclk
+  low in these rounds (2 and 7 of them).
+
+The mutants that these checks were written for, each run on its draw's
+netlist with ``+signoff_mutant``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw and mutant
+     - change
+     - caught by
+   * - 4, 16
+     - ``credits[0]`` stuck at 0 in ``credits != 0``, so the last credit is
+       never used
+     - ``credits`` (1 credit kept with the buffer full, 62 flits on 63
+       credits) and ``reset_fclk`` (delivery does not resume)
+   * - 8, 17
+     - ``fab_rx_sof`` set instead of cleared by the fclk reset
+     - every run, ``fab_rx_sof`` not cleared by the fclk reset
+   * - 1, 22
+     - first pass-through stage of bits 31:0 never cleared
+     - ``reset_fclk``, ``reset_both`` and ``credits``, ``ha_out_data`` not 0
+       at edge 6 after ``frst_n`` rose
+   * - 9, 15
+     - first stage of the fclk reset synchronizer on the falling edge, so the
+       fclk logic leaves reset one edge early when ``frst_n`` rises with fclk
+       high
+     - ``reset_fclk`` (``ha_out_data`` not 0 at edge 6, and the probe credit
+       counted) and ``reset_both``
+   * - 3, 93
+     - the monitor's flit strobe set during the lclk reset, so the first
+       window counts one flit more
+     - ``credits``, vote already bypass after flit 16,399
+   * - 7, 97
+     - ``write_later`` of the receive front not cleared by the lclk reset
+     - not caught, see below
+
+The other new checks were each seen to fail on a bug applied by hand to a
+copy of the RTL:
+
+.. list-table::
+   :header-rows: 1
+
    * - bug
      - run
      - failure
@@ -692,9 +587,135 @@ verdict is the mutant of the table above, now caught: draw 1 mutant 22 in
 mutant 15 in ``reset_fclk``, and draw 8 mutant 17 in ``modes``. Draw 7
 mutant 97 still survives.
 
-Known weaknesses
-~~~~~~~~~~~~~~~~
+Test mode, ingress and receive-buffer reads
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
+No run toggled ``scan_clk`` before, so the clock muxes of ``clock_reset`` were
+never seen to select it. ``reset_lclk`` now starts in test mode (``test_mode``
+= 1, ``scan_en`` = 0). With both resets low the bench holds the ``lclk`` and
+``fclk`` pins low and drives ``scan_clk`` at its 10 ns, and its own lclk and
+fclk sides, the far end included, follow ``scan_clk``. After the release it
+requires link-up, 16 units delivered each way and drained in order, STATUS in
+RUN, ``ACCEPTED_FLITS`` equal to the flits delivered and the pass-through in
+every cycle. It then returns to ``func`` with both resets low, and the run
+goes on as before. A block that still takes either domain from its own pin has
+no clock in that domain for the whole phase.
+
+``config`` now offers one to four payload beats without ``pl_tx_sof`` between
+units, each count after 0 to 3 idle cycles, with bubbles inside the units
+around them. Every such beat must be taken, and the units that follow must
+reach the far end whole and in order. A beat taken as a first beat would shift
+every later unit by one to four beats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - survivor
+     - change
+     - run
+     - failure
+   * - draw 1, mutant 19
+     - ``scan_clk`` stuck at 0 in the fclk mux
+     - ``reset_lclk``
+     - ``ha_out_data`` is not ``ha_in_data`` of two cycles before
+   * - draw 3, mutant 20
+     - ``test_mode`` stuck at 0 in the fclk mux
+     - ``reset_lclk``
+     - ``ha_out_data`` is not ``ha_in_data`` of two cycles before
+   * - draw 9, mutant 18
+     - ``scan_clk`` stuck at 1 at the lclk root
+     - ``reset_lclk``
+     - link did not come up in test mode
+   * - draw 7, mutant 99
+     - ``pl_tx_sof`` stuck at 1 in the ingress take
+     - ``config``
+     - transmitted PAYLOAD flit does not carry an offered unit
+
+Mutant 16 of draw 7 makes lane 1 of the receive buffer read in every fclk
+cycle. No legal input shows it at a port. A read changes nothing inside the
+macro, and the egress loads ``fab_rx_data`` only in the cycle after a read that
+it started, in which the mutant lane has read the same address, so every port
+keeps its value. Only ``scan_en`` = 1 opens the gate of that register in every
+cycle, and ``fab_rx_data`` then shows the lane between reads: the model's
+unknown value without the mutant, stored data with it. That is scan shift,
+where the port registers belong to the chains, and gate simulation holds
+``scan_en`` at 0. On draw 7's netlist the mutant passed all 12 runs, the
+test-mode phase included. A copy of ``workload`` with ``scan_en`` raised for
+600 fclk cycles saw ``fab_rx_data`` change in each of the 54 idle egress cycles
+with and without the mutant, because the simulator gives the unknown read data
+a random value.
+
+The phase adds about 1,250 cycles of 10 ns to ``reset_lclk``, whose median
+time went from 0.31 to 0.35 s over seven runs, and ``config`` went from 0.15
+to 0.21 s. With the sign-off command (``--only design,bench``) all 12 runs
+pass in 7.1 s of simulation, and ``scan_clk`` is applied at 10.0 ns. The
+mutant counts with ``--only mutants``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all modules, before and after
+     - control logic, before and after
+   * - ``--seed 1``
+     - 27 and 28 of 30
+     - 19 and 19 of 20
+   * - ``--seed 3``
+     - 28 and 29 of 30
+     - 19 and 19 of 20
+   * - ``--seed 7``
+     - 28 and 28 of 30
+     - 16 and 17 of 20
+   * - ``--seed 9``
+     - 27 and 28 of 30
+     - 18 and 18 of 20
+
+Known weaknesses
+----------------
+
+- The high bits of the 32-bit counters are out of reach of any bench run.
+  The counters are read-only, are cleared only by ``lrst_n`` and saturate at
+  all ones (Chalcocite-FEC interface, Registers), so no legal input starts
+  one near its top. Bit 28 of ``INIT_DISCARDS`` needs 2^28 discarded flits.
+  One far-end reset discards at most the 128 unacknowledged flits, and each
+  takes a quiet time of 1,023 cycles and an INIT exchange, so the run would
+  need 2^21 far-end resets, more than 2 x 10^9 lclk cycles. Bit 23 of
+  ``LOG_COUNT`` needs 2^23 log entries. At three per flit with every codeword
+  corrected, that is 2.8 million flits, about 11.2 million lclk cycles, or
+  about ten minutes of simulation at the bench's 17,000 cycles a second,
+  against 40 seconds for all twelve runs. The saturation of ``REPLAYS`` (bit
+  4 inverted once the count is all ones) needs 2^32 replays. The bench
+  checks each counter's exact value wherever a run reads it, which exercises
+  only its low bits. Three
+  mutants of this kind survived in draws 1 and 4 (``init_discards[28]``,
+  ``log_count[23]``, ``replays[4]`` at saturation) and stay listed.
+
+- Error values of three or more set bits reach every byte position only
+  through the random values of the first position sweep, one per byte. A
+  locate fault that changes only such values at one byte would survive. None
+  of the 26 locate mutants evaluated does.
+- The refused sweep tries one S0 for each refused ratio. A locate fault that
+  only adds a false match for another S0, without losing a correction, is
+  seen only by chance. Each of the 26 locate mutants evaluated also loses
+  the correction of a single-bit or two-bit value.
+- In the two-bit sweep the log entries of bytes 0 to 248 are not read, which
+  saves about 28,000 cycles of log reads.
+- Mutants 95, 101 and 102 (read side of the halt) and 10 (read side's zero
+  flag not held) survive with every reset of at least 32 cycles, as argued
+  under Receive buffer halt. A shorter pulse is outside the interface
+  note, so no check can require the outcome that would tell them apart.
+- The egress checks for flits left in the buffer over a reset, the counter
+  checks of the halt edges and the short-pulse recovery were written from the
+  interface note and pass on the RTL, but were not seen to fail on a mutant.
+- The pulse below the minimum length is run for ``frst_n`` only. A 0.5-cycle
+  ``lrst_n`` pulse trips the bench's own lclk port rules, which assume a
+  reset at least as long as the logic's, so it is not part of any run.
+- An ack taken from a failed flit alone would not be seen. The damaged header
+  above is caught through its NAK number, and the ack that it names frees at
+  most flits that the far end receives anyway.
+- STATUS bit 5 (armed) stays set while the receiver decodes in bypass, as the
+  interface note now says, but the bench's far-end model clears its own copy
+  when it switches, so the bench reads the bit only in FEC.
 - Draw 7 mutant 97 survives, and no legal input can show it. ``write_later``
   only drives the buffer's write strobe and beat index, and the buffer takes
   no write while the lclk reset or the write side's halt holds. ``write_start``
@@ -709,15 +730,20 @@ Known weaknesses
   change of the reset rounds can move them.
 - A flit cut by the start of an lclk reset is not checked beyond the reset
   values that the first access reads.
-- ``stress`` depends on its random draw. With ``+seed=8`` it fails on a round
-  trip of 527 cycles, on this bench and on the bench before these changes.
-- Error values of three or more set bits reach every byte position only
-  through the random values of the first position sweep, one per byte. A
-  locate fault that changes only such values at one byte would survive. None
-  of the 26 locate mutants evaluated does.
-- The refused sweep tries one S0 for each refused ratio. A locate fault that
-  only adds a false match for another S0, without losing a correction, is
-  seen only by chance. Each of the 26 locate mutants evaluated also loses
-  the correction of a single-bit or two-bit value.
-- In the two-bit sweep the log entries of bytes 0 to 248 are not read, which
-  saves about 28,000 cycles of log reads.
+- Other seeds of the runs (``+seed=N``, as gate simulation reseeds them)
+  showed two faults of the bench's own prediction, not of the block. In
+  ``far_reset`` with seeds 5 and 7 the bench predicted ``INIT_DISCARDS`` from
+  the last ack that the far end sent, though that flit had been damaged on
+  its way and the block never took its ack. In ``stress`` with seed 8 the
+  round trip of a flit whose first copy was lost ran from that copy to the
+  ack of its replay (527 cycles). The bench now takes the last ack that
+  reached the block in a good flit, and starts a replayed flit's round trip
+  again when it is sent again. Seeds 1 to 10 of all 12 runs pass. Other seeds
+  were not run.
+- Test mode is run with capture only (``scan_en`` = 0). Shift needs the chains
+  of the netlist, and gate simulation holds ``scan_en`` at 0.
+- In test mode both domains share one clock, so the buffer's synchronizers see
+  pointers that move on their own edge, and the phase checks none of the
+  asynchronous timing.
+- ``test_mode`` is changed only with both resets low, as the plan requires.
+- Gate simulation of the new phase was not run.
