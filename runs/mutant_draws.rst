@@ -1,0 +1,134 @@
+Mutant draws
+============
+
+The sign-off command draws 30 mutants over all modules and 20 more in control
+logic, and ``--seed N`` draws others. We ran the default draw (0 below) and
+draws 1 to 9 with ``signoff run signoff/chalcocite_fec.toml --only mutants
+[--seed N] -j 4``, on the RTL of commit a1c6aed, first with the bench of
+commit 70463db (release 1.0) and then with the bench of commit 0faa692. Every
+draw passed its bars both times. The RTL did not change between the two.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all, before
+     - control, before
+     - survivors before
+     - all, after
+     - control, after
+     - survivors after
+   * - 0 (default)
+     - 30 of 30
+     - 19 of 20
+     - 110
+     - 30 of 30
+     - 20 of 20
+     -
+   * - 1
+     - 27
+     - 19
+     - 19, 22, 28, 99
+     - 30
+     - 19
+     - 99
+   * - 2
+     - 29
+     - 20
+     - 23
+     - 30
+     - 20
+     -
+   * - 3
+     - 28
+     - 19
+     - 0, 20, 93
+     - 30
+     - 20
+     -
+   * - 4
+     - 26
+     - 18
+     - 9, 16, 24, 28, 98, 105
+     - 29
+     - 19
+     - 9, 105
+   * - 5
+     - 30
+     - 19
+     - 98
+     - 30
+     - 19
+     - 98
+   * - 6
+     - 29
+     - 19
+     - 29, 101
+     - 30
+     - 19
+     - 101
+   * - 7
+     - 28
+     - 16
+     - 16, 27, 95, 97, 99, 102
+     - 29
+     - 17
+     - 16, 95, 97, 102
+   * - 8
+     - 28
+     - 20
+     - 10, 17
+     - 29
+     - 20
+     - 10
+   * - 9
+     - 27
+     - 18
+     - 15, 18, 27, 106, 107
+     - 30
+     - 19
+     - 107
+   * - total
+     - 282 of 300
+     - 187 of 200
+     - 31
+     - 297 of 300
+     - 192 of 200
+     - 11
+
+What the new checks found, by group (doc/verification.rst has each in full):
+
+- Decoder. Each locate survivor (draw 1 mutant 28, 2/23, 4/24, 4/28, 6/29,
+  9/27) refuses one single-bit error value at one byte. The old sweep put one
+  value at each byte, so it missed them. ``errors`` now sweeps all eight
+  single-bit and all 28 two-bit values at every byte, and syndromes that the
+  decoder must refuse, and reads the log after every phase.
+- Receive-buffer halt. The interface note now gives the lclk edges around
+  ``frst_n`` at which flits stop and start being accepted. ``reset_fclk`` and
+  ``reset_both`` probe both sides of each edge, which catches 0/110 and 4/98.
+  The four read-side survivors (6/101, 7/95, 7/102, 8/10) change the port
+  only after a reset pulse shorter than the 32-cycle minimum, and are argued.
+- Link state. A NAK pending at a far-end discard (3/0), an odd bypass
+  sequence (7/27) and a flit whose header changes every far field but fails
+  its CRC (9/106) are now tested. 5/98 (an INIT outside RUN discards again)
+  and 9/107 (a discard leaves the NAK pending) need a far end that breaks the
+  INIT exchange, and are argued.
+- Reset timing and egress. The interface note now gives the edge of every
+  reset entry and release at the ports. The bench checks them in every run,
+  and the credit count down to 1 and 0 and up to 63, which catches 1/22, 3/93,
+  4/16, 8/17 and 9/15. 7/97 needs an lclk reset of one or two cycles and is
+  argued.
+- Test mode. ``reset_lclk`` starts with the block clocked by ``scan_clk``
+  alone, which catches 1/19, 3/20 and 9/18. ``config`` offers payload beats
+  without ``pl_tx_sof`` between units, which catches 7/99. 7/16 (a
+  receive-buffer macro that reads every cycle) changes no port, since a read
+  has no effect inside the macro and the egress takes read data only after a
+  read that it asked for. It is argued.
+- Long counters. 4/9 (``INIT_DISCARDS`` bit 28), 4/105 (``LOG_COUNT`` bit 23)
+  and 1/99 (``REPLAYS`` at saturation) need 2^21 far-end resets, 2^23 log
+  entries and 2^32 replays, and are argued with those run lengths.
+
+Running every run with other seeds (``+seed`` 1 to 10) showed two faults in
+the bench's own prediction (``INIT_DISCARDS`` after a damaged flit, and the
+round trip of a replayed flit). Both were fixed in the bench before the
+after-draws, and neither was a fault of the block.
