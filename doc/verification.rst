@@ -155,7 +155,14 @@ Mutant 7 (bit 14 of the monitor's window count stuck at 0) is now caught by
 Mutants of other draws
 ----------------------
 
-@@DRAWS@@
+The default draw and draws 1 to 9 of the sign-off command (``--seed``) left
+31 survivors with the release 1.0 bench. We grouped them by the behaviour that
+the bench did not check, settled that behaviour in the interface note where it
+was silent, and wrote the checks below. With the new bench the same draws
+catch 297 of 300 mutants over all modules and 192 of 200 in control logic,
+and the default draw catches 30 of 30 and 20 of 20. The eleven survivors left
+are argued under Known weaknesses and in the group sections, each with the
+input that would tell it apart. runs/mutant_draws.rst has the table of draws.
 
 Decoder sweeps
 ~~~~~~~~~~~~~~
@@ -690,6 +697,13 @@ Known weaknesses
   mutants of this kind survived in draws 1 and 4 (``init_discards[28]``,
   ``log_count[23]``, ``replays[4]`` at saturation) and stay listed.
 
+- Draw 5 mutant 98 (an INIT outside RUN discards again) and draw 9 mutant
+  107 (a discard leaves the NAK pending) survive. Each needs a far end that
+  breaks the INIT exchange to show, as argued under Link state checks.
+- Draw 7 mutant 16 (a receive-buffer macro that reads in every fclk cycle)
+  survives. A read has no effect inside the macro, and the egress takes read
+  data only in the cycle after a read that it asked for, so no port changes,
+  as argued under Test mode, ingress and receive-buffer reads.
 - Error values of three or more set bits reach every byte position only
   through the random values of the first position sweep, one per byte. A
   locate fault that changes only such values at one byte would survive. None
