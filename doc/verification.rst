@@ -34,7 +34,8 @@ seed. The bench fails a run whose round trip, from beat 0 of a new flit at
 write to the transmit port and from the receive port to the slot release bring
 that to the 512 ns that the ring covers. In the sign-off run of the results
 below, the longest round trip was 438 cycles in ``far_reset``, with its
-150-cycle channels, and 283 in ``stress``.
+150-cycle channels, and 142 in ``stress``. A replayed flit starts its round
+trip again when it is sent again, since its first copy may have been lost.
 
 .. list-table::
    :header-rows: 1
@@ -84,12 +85,10 @@ below, the longest round trip was 438 cycles in ``far_reset``, with its
      - random errors, stalls and configuration traffic together, with a
        far-end turnaround of 0 to 128 cycles
 
-Results on the RTL of commit a1c6aed with the bench of commit 86c846a, from
-the sign-off command run with ``--only bench,coverage,mutants``. The flit
-interval and the latencies are the figures that the bench printed in that run.
-Gate simulation of this bench was not run. The last gate simulation, in the
-whole sign-off run F2 (runs/signoff.rst), passed with the bench before these
-changes.
+Results on the RTL of commit a1c6aed with the bench of commit 0faa692, from
+the sign-off command run with ``--record --only bench,mutants,coverage,faults
+-j 8`` (run B1 in runs/signoff.rst). The flit interval and the latencies are
+the figures that the bench printed in that run.
 
 .. list-table::
    :header-rows: 1
@@ -97,7 +96,8 @@ changes.
    * - item
      - result
    * - bench, 12 runs
-     - all pass, 6.9 s of simulation in all, 3.3 s of it in ``credits``
+     - all pass, 8.0 s of simulation in all, 2.3 s of it in ``credits`` and
+       1.7 s in ``errors``
    * - flit interval
      - 4.0 lclk cycles
    * - ack latency, FEC and bypass
@@ -105,13 +105,18 @@ changes.
    * - replay latency, FEC and bypass
      - 8 and 7 cycles
    * - coverage
-     - passes: lines 100% (595 of 595), branches 98.8% (256 of 259)
+     - passes: lines 100% (595 of 595), branches 99.2% (257 of 259); the two
+       left are the saturation arms of the counters
    * - mutants
-     - pass: 30 of 30 over all modules, 19 of 20 in control logic (one more
-       proved equivalent, one set aside)
+     - default draw: 30 of 30 over all modules, 20 of 20 in control logic (one
+       more proved equivalent, one set aside); draws 1 to 9 in
+       runs/mutant_draws.rst
    * - planted faults
-     - all three caught by the bench, in a second sign-off run with
-       ``--only bench,faults`` on the same commits
+     - all three caught by the bench in the same run
+   * - gate simulation
+     - all 12 runs pass on the synthesized and the final netlist of release
+       1.0, from three random starts and from all ones (run G1, ``--only
+       gatesim``)
 
 In every run the bench also checks that neither end leaves the INIT exchange
 before the other has received an INIT sent after its reset. With the quiet time
@@ -760,4 +765,3 @@ Known weaknesses
   pointers that move on their own edge, and the phase checks none of the
   asynchronous timing.
 - ``test_mode`` is changed only with both resets low, as the plan requires.
-- Gate simulation of the new phase was not run.

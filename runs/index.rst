@@ -174,3 +174,25 @@ rest on the typical-only macro views and are estimates.
      - 0 (deck passes)
      - 13,413
      - signoff.rst
+   * - D1 to D13
+     - 265eca1 layout
+     - sign-off DRC with --seed 1 to 13 on the release 1.0 layout
+     -
+     -
+     -
+     -
+     -
+     - 0 in judged rules, 321 of 496 windows judged
+     - 13,413
+     - signoff.rst
+   * - B1, G1
+     - 0faa692 (bench), 265eca1 layout
+     - sign-off bench, mutants, coverage, faults with --record; gate simulation
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - signoff.rst, mutant_draws.rst

@@ -494,3 +494,132 @@ the same check gives as ``clock_arrival_lclk_func_SS_ns`` = 328.3 ps (mean
 over the lclk port registers) and ``scripts/check_skew.tcl`` as 327.9 ps (mean
 over all 12,085 lclk registers). The shift clock has no insertion limit, and
 in shift every port is timed against the same ``scan_clk`` mean.
+
+B1 and G1: the bench after the new checks
+-----------------------------------------
+
+The bench changed after release 1.0 (doc/verification.rst, runs/mutant_draws.rst),
+and the RTL and the layout did not. B1 ran ``signoff run
+signoff/chalcocite_fec.toml --record --only bench,mutants,coverage,faults -j
+8`` on commit 0faa692, and G1 ran ``--only gatesim -j 4`` on the same bench
+with the release 1.0 netlists.
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 183 s
+   PASS  mutants      2 of 2 items passed, 223 s
+   PASS  coverage     3 of 3 items passed, 235 s
+   PASS  faults       3 of 3 items passed, 384 s
+   N/A   record       5 figures were written to runs/signoff.csv, not compared
+   figures: bench_flit_interval_cycles=4 bench_ack_latency_cycles=7 bench_bypass_ack_latency_cycles=6 bench_replay_latency_cycles=8 bench_bypass_replay_latency_cycles=7
+   PASS  gatesim      24 of 24 items passed, 454 s
+
+The five bench figures that B1 wrote equal those of F4, so runs/signoff.csv
+is unchanged. The bench now applies ``scan_clk`` at its 10 ns (the bench
+check's clock item), coverage is 100% of lines and 99.2% of branches (the two
+branches left are counter saturations), and the default draw catches 30 of 30
+mutants over all modules and 20 of 20 in control logic. The 12 runs took
+8.0 s of simulation, 2.3 s of it in ``credits``. G1 passed every run on the
+synthesized and the final netlist from three random starts and from all ones,
+the test-mode phase included.
+
+DRC on other windows
+--------------------
+
+The DRC check cuts the die into 31 by 16 windows and runs the kit's deck on a
+draw of 100 of them. We ran ``signoff run signoff/chalcocite_fec.toml --only
+drc --seed N --out build/signoff/drc_N`` for N = 1 to 13 on the release 1.0
+layout (final DEF SHA-256 8f947333...). Each draw passed, with no marker
+outside the rules that stock blocks break too:
+
+.. list-table::
+   :header-rows: 1
+
+   * - seed
+     - windows
+     - stock markers, not judged
+     - time (s)
+   * - 1
+     - 100, PASS
+     - 64,941 in 15 rules
+     - 1,484
+   * - 2
+     - 100, PASS
+     - 62,963 in 15 rules
+     - 814
+   * - 3
+     - 100, PASS
+     - 64,843 in 15 rules
+     - 782
+   * - 4
+     - 100, PASS
+     - 64,313 in 15 rules
+     - 843
+   * - 5
+     - 100, PASS
+     - 62,320 in 14 rules
+     - 985
+   * - 6
+     - 100, PASS
+     - 64,173 in 15 rules
+     - 766
+   * - 7
+     - 100, PASS
+     - 62,107 in 13 rules
+     - 853
+   * - 8
+     - 100, PASS
+     - 64,235 in 13 rules
+     - 824
+   * - 9
+     - 100, PASS
+     - 65,276 in 15 rules
+     - 829
+   * - 10
+     - 100, PASS
+     - 61,068 in 13 rules
+     - 678
+   * - 11
+     - 100, PASS
+     - 63,989 in 15 rules
+     - 1,014
+   * - 12
+     - 100, PASS
+     - 63,127 in 13 rules
+     - 885
+   * - 13
+     - 100, PASS
+     - 62,822 in 13 rules
+     - 653
+
+The draws are not uniform. ``scripts/drc_windows.py`` places each judged
+window by the extent of its markers and counts how often each was judged,
+row 15 at the top (north) and row 0 at the bottom, ``.`` for never:
+
+.. code-block:: text
+
+    15 5122.11..4321.13.133141211121+2
+    14 49233137813143.13.822314.112226
+    13 2331.2.2811211...21...1......42
+    12 161..32551..2...........1....5.
+    11 .11...1191......1.21......11.52
+    10 16856655+1.1....21...........32
+     9 1421.15351...............1...51
+     8 .4.....55...1.....1.1........5.
+     7 .443...3411............1..1..5.
+     6 15245245511.121..1.1...1....131
+     5 .66577+46355471852957966695655.
+     4 .39875665496864477646975568579.
+     3 1677756755774895344384656236771
+     2 177979298986989854478637242344.
+     1 5754776338447154155763542543.14
+     0 51.2..23.242.......11..1.....67
+
+Thirteen draws judged 321 of the 496 windows, each at least once, and the
+last three draws added 19 windows between them. The draw favours windows full
+of standard cells. Most of the 175 windows never judged lie in rows 6 to 13
+east of column 10, over the macro row, where the macros are black boxes and
+the windows hold the pass-through and power wires and a few cells. More seeds
+would add few of them, so we stopped at 13, and DRC of those windows stays
+open. No judged window has a marker in a judged rule, so there was nothing to
+fix.

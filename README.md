@@ -17,6 +17,10 @@ layout and the hand-off views and ended SIGNOFF PASS; every own check
 passed. `signoff run signoff/chalcocite_fec.toml --release` on the same build
 (run F6) ended SIGNOFF PASS with nothing open. Both are recorded in runs/signoff.rst.
 
+Since release 1.0 only the testbench, the specification's wording and the
+records changed; the RTL and the layout are those of release 1.0. The bench
+figures below come from run B1 on commit 0faa692 (runs/signoff.rst).
+
 ## Targets and results
 
 Figures come from run F5 on the release 1.0 layout unless a row says
@@ -40,8 +44,8 @@ and are estimates.
 | static IR drop at most 3% | VDD 2.08%, VSS 1.74% | sign-off ir |
 | about 50,000 cells | planned 62,570 (the synthesized count, doc/plan.rst, Size); 91,495 in the final layout | sign-off size |
 | cell count bar of the sign-off command | 62,468 counted against 150,000 (1.5 times the locked 100,000) | sign-off size |
-| bench coverage, mutants | lines 100%, branches 98.8%; mutants 30 of 30 and 19 of 20 | sign-off coverage, mutants |
-| DRC, LVS, routing | no marker beyond the kit's stock classes (100 of 496 windows), LVS clean, no router violation | sign-off drc, lvs, routing |
+| bench coverage, mutants | lines 100%, branches 99.2%; default draw 30 of 30 and 20 of 20; draws 1 to 9 297 of 300 and 192 of 200 (run B1, runs/mutant_draws.rst) | sign-off coverage, mutants |
+| DRC, LVS, routing | no marker beyond the kit's stock classes in the default draw of 100 windows (F5) and in draws 1 to 13, which judged 321 of the 496 windows; metal and vias traced to every pin with no open or short (the kit has no LVS deck, so no device is extracted); no router violation | sign-off drc, lvs, routing |
 | timing models against flat timing, within 2 ps | worst +0.93 ps SS, +0.50 ps FF over 3,279 ports | `make check-views` |
 
 Power on the workload at TT is 199.5 mW, of which 129.2 mW are the macros'
@@ -69,15 +73,24 @@ four-state reset, skew, hold-cell and SLVT shares).
 
 Open, none of which misses a target:
 
-- Mutant 110 (the receive-buffer write-side halt) survives; the argument that
-  no legal input tells it apart is in doc/verification.rst, and it stays
-  listed.
+- Eleven mutants of the sign-off draws 1 to 9 survive the bench, each argued
+  in doc/verification.rst (Known weaknesses) with the input it would need:
+  counter bits that need 2^21 to 2^32 events, read-side halt rules and a
+  receive-front reset that show only after a reset shorter than the 32-cycle
+  minimum, two link rules that need a far end breaking the INIT exchange, and
+  an idle macro read that changes no port.
 - The flow's hold repair loads both corners and so picks one reference
   register for the port budgets, which at FF sits about 48 ps later than the
   one sign-off picks. Output ports such as `ha_out_data` carry delay cells
   that sign-off does not need (runs/signoff.rst, The fclk path to
   `ha_out_data`).
-- DRC is judged on the sign-off command's sample of 100 of the 496 windows.
+- DRC has judged 321 of the 496 windows over the command's draws 1 to 13;
+  most of the rest lie over the macro row, which the draws seldom pick
+  (runs/signoff.rst, DRC on other windows).
+- The command's `rtl` check rests 192 of its 45,507 compare points (the CRC
+  state) on random cycles. `make equivalence` proves the placed netlist, and
+  the same job the synthesized one, equal to the RTL at every output and
+  macro pin, with registers left unpaired (runs/signoff.rst).
 - No sign-off item is pending.
 
 ## Using the repository
