@@ -332,8 +332,10 @@ Known limits
 
 - The SRAM views are typical only and serve every corner, so slack, clock
   arrivals, power and IR drop through the macros are estimates.
-- DRC was judged on the sign-off command's sample of 100 of the die's 496
-  windows, with the macros as black boxes taken from their LEF pins.
+- DRC was judged on the sign-off command's draws of 100 windows each, the
+  default and 13 others, which together judged 321 of the die's 496 windows.
+  Most of the windows never judged lie over the macro row. The macros are
+  black boxes taken from their LEF pins.
 - The IR drop is static.
 - The timing models drop the 800 ps bounds into the synchronizers, so they
   are tighter than the block on those paths. Clock to output and tree delays
