@@ -99,7 +99,7 @@ Open, none of which misses a target:
   runs the sign-off checks lock, design, bench, mutants and coverage,
   synthesis through placement with the floorplan check, equivalence of the
   placed netlist to the RTL, the early sign-off on the placed layout, and the
-  scan-shift and reset checks with their bad inputs (589 s on a clean clone of commit 4277960).
+  scan-shift and reset checks with their bad inputs (625 s on a clean clone of commit d512cfc, with an empty HOME).
 - `make bench`, `make place`, `make final`, `make views`, `make picture` and
   `make model` run single steps. `make signoff` rebuilds everything from the
   sources, builds the views and pictures, and runs the sign-off command and
