@@ -467,7 +467,9 @@ what we did about each.
    * - bench
      - no run toggles the clock scan_clk
      - True of the release 1.0 bench: the clock muxes' ``scan_clk`` and
-       ``test_mode`` inputs were not simulated at RTL.
+       ``test_mode`` inputs were not simulated at RTL. The bench of run B1
+       starts ``reset_lclk`` with the block clocked by ``scan_clk`` alone, and
+       the bench check finds ``scan_clk`` applied at its 10 ns.
    * - equiv, rtl
      - compared only with scan_en = 0; scan_out not compared
      - Scan shift is checked by the own scan shift simulation of the final
