@@ -78,8 +78,8 @@ run that covers it, with its latest result. Sign-off figures come from run F2
    * - R10
      - an own two-clock macro is not needed
      - serious
-     - the kit's ``fakeregfile_128x64`` behind ``sram_2c_128x64`` with a model
-       of our own
+     - the kit's ``fakeregfile_128x64`` behind ``sram_2c_128x64`` with the
+       project's own model
      - sign-off macros check (LEF, Liberty and model agree): pass in F2
    * - R11
      - at a mode switch the last FEC beat and the first bypass beat meet on the

@@ -131,7 +131,8 @@ must NAK in bypass. A receiver that switches to bypass as soon as it is armed
 error.
 
 The other new checks were each seen to fail once on a deliberate bug kept in
-``tests/cases/``, applied to a copy of the sources and run by hand:
+``tests/cases/``, applied to a copy of the sources and run outside the
+sign-off command:
 
 .. list-table::
    :header-rows: 1
@@ -161,13 +162,13 @@ Mutants of other draws
 ----------------------
 
 The default draw and draws 1 to 9 of the sign-off command (``--seed``) left
-31 survivors with the release 1.0 bench. We grouped them by the behaviour that
-the bench did not check, settled that behaviour in the interface note where it
-was silent, and wrote the checks below. With the new bench the same draws
-catch 297 of 300 mutants over all modules and 192 of 200 in control logic,
-and the default draw catches 30 of 30 and 20 of 20. The eleven survivors left
-are argued under Known weaknesses and in the group sections, each with the
-input that would tell it apart. runs/mutant_draws.rst has the table of draws.
+31 survivors with the release 1.0 bench. They were grouped by the behaviour
+that the bench did not check, that behaviour was settled in the interface note
+where it was silent, and the checks below were written for it. With the new
+bench the same draws catch 297 of 300 mutants over all modules and 192 of 200
+in control logic, and the default draw catches 30 of 30 and 20 of 20. The
+eleven survivors left are argued under Known weaknesses and in the group
+sections, each with the input that would tell it apart. runs/mutant_draws.rst has the table of draws.
 
 Decoder sweeps
 ~~~~~~~~~~~~~~
@@ -248,9 +249,9 @@ receiver model off, and the first checks to fail were these:
 
 In the whole ``errors`` run the first failure is the receiver model's ack
 and NAK against the transmitted header, since the block NAKs a flit that the
-model accepts. The two-bit sweep alone catches all six too. We also took the
-comparison of every locate mutant in draws 0 to 9 that could be isolated from
-its netlist (26 of them) and evaluated it for all 65,536 syndrome pairs. Each
+model accepts. The two-bit sweep alone catches all six too. The comparison of
+every locate mutant in draws 0 to 9 that could be isolated from its netlist
+(26 of them) was also evaluated for all 65,536 syndrome pairs. Each
 changes at least one single-bit or two-bit value, and two (mutant 26 of draw 1
 and 22 of draw 7) change no single-bit value. Mutant 26 of draw 1 is caught by the two-bit
 sweep alone.
@@ -271,7 +272,7 @@ Receive buffer halt
 
 The interface note (Receive buffer halt) now gives the exact lclk edges,
 counted from the ``frst_n`` edges, at which in-order flits stop and start being
-accepted. We checked them at the ports rather than arguing them, because a
+accepted. They were checked at the ports rather than argued, because a
 write side that ends its halt one cycle early (mutant 110) or begins it one
 cycle late (mutant 98) moves exactly these edges.
 
@@ -347,7 +348,7 @@ bench`` passes all 12 runs in 6.7 s of simulation, against 6.3 s before.
 Link state checks
 ~~~~~~~~~~~~~~~~~
 
-We added checks on the link state that the receiver keeps and that shows at
+Checks were added on the link state that the receiver keeps and that shows at
 the transmit port. They cover the NAK number after a discard, the bypass switch
 at flit S for an odd and an even S, and the far header fields of a flit that
 fails its verdict.
@@ -473,7 +474,7 @@ Failures before it are ignored outside RUN. The input that would tell the
 mutant apart is a far end whose first NOP or PAYLOAD after its INIT carries an
 echo other than 0, which breaks the INIT exchange of the plan (Link protocol).
 
-We tried both with a copy of the RTL that switches either mutant on by a
+Both were tried on a copy of the RTL that switches either mutant on by a
 plusarg, with a probe on the link state, over all 12 runs. A hash of
 ``phy_tx_valid``, ``phy_tx_sof``, ``phy_tx_data``, the ingress handshakes and
 the configuration responses over every cycle was the same as on the RTL in
@@ -556,8 +557,8 @@ netlist with ``+signoff_mutant``:
      - ``write_later`` of the receive front not cleared by the lclk reset
      - not caught, see below
 
-The other new checks were each seen to fail on a bug applied by hand to a
-copy of the RTL:
+The other new checks were each seen to fail on a bug applied to a copy of the
+RTL and run outside the sign-off command:
 
 .. list-table::
    :header-rows: 1

@@ -2,8 +2,8 @@ Mutant draws
 ============
 
 The sign-off command draws 30 mutants over all modules and 20 more in control
-logic, and ``--seed N`` draws others. We ran the default draw (0 below) and
-draws 1 to 9 with ``signoff run signoff/chalcocite_fec.toml --only mutants
+logic, and ``--seed N`` draws others. The default draw (0 below) and draws 1
+to 9 were run with ``signoff run signoff/chalcocite_fec.toml --only mutants
 [--seed N] -j 4``, on the RTL of commit a1c6aed, first with the bench of
 commit 70463db (release 1.0) and then with the bench of commit 0faa692. Every
 draw passed its bars both times. The RTL did not change between the two.
