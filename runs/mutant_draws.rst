@@ -132,3 +132,95 @@ Running every run with other seeds (``+seed`` 1 to 10) showed two faults in
 the bench's own prediction (``INIT_DISCARDS`` after a damaged flit, and the
 round trip of a replayed flit). Both were fixed in the bench before the
 after-draws, and neither was a fault of the block.
+
+Draws outside the bench change
+------------------------------
+
+The bench change was judged on draws 0 to 9 alone. Draws 10 and 11 were run
+afterwards on commit 2477ad9, whose RTL is that of commit a1c6aed and whose
+bench is that of commit 0faa692, and neither was used to change the bench.
+They were run one after the other on three cores, each with a fresh output
+folder given by ``--out``:
+
+.. code-block:: text
+
+   signoff run signoff/chalcocite_fec.toml --only mutants --seed 10 -j 2 --out ...
+   signoff run signoff/chalcocite_fec.toml --only mutants --seed 11 -j 2 --out ...
+
+Both passed their bars of 85% over all modules and 70% in control logic.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all modules
+     - control logic
+     - not counted
+     - survivors
+     - time
+   * - 10
+     - 29 of 30
+     - 17 of 20
+     - 15 proved equivalent, 105 set aside and redrawn
+     - 13, 99, 107, 109
+     - 426 s
+   * - 11
+     - 30 of 30
+     - 20 of 20
+     - 24 proved equivalent
+     -
+     - 272 s
+
+The report of draw 10:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 426 s
+   all      96.667 % (at least 85), 29 of 30 caught (1 others proved equivalent)
+   control  85 % (at least 70), 17 of 20 caught (0 others proved equivalent, 1 set aside)
+   survivor 13 (all): rtl/cfg_regs.sv:135: '&count' stuck at 0, in the logic of u_cfg_regs.corrected_flits
+   survivor 99 (control): rtl/rx_buffer.sv:72: 'write_zero_seen | (read_halted_sync & (read_pointer_sync == 6'd0))'
+       stuck at 1 in 'write_halted & (write_zero_seen | (read_halted_sync & (read_pointer_sync == 6'd0)))',
+       in the logic of u_rx_buffer.write_zero_seen
+   survivor 107 (control): rtl/link_rx.sv:148: u_link_rx.discard stuck at 0 in '~discard', in the logic of u_link_rx.good_pending
+   survivor 109 (control): rtl/link_rx.sv:202: bit 0 of a constant inverted in 'if (rst) begin', in the logic of u_link_rx.rx_bypass
+
+.. list-table::
+   :header-rows: 1
+
+   * - mutant
+     - bar
+     - change
+     - effect
+   * - 13
+     - all
+     - ``&count`` stuck at 0 in the saturating increment of
+       ``corrected_flits``
+     - ``CORRECTED_FLITS`` wraps from all ones to 0 instead of holding
+   * - 99
+     - control
+     - the halt term of ``write_zero_seen`` stuck at 1
+     - the write side of the receive buffer takes the read side's halt at
+       pointer zero as seen one lclk cycle after it halts
+   * - 107
+     - control
+     - ``discard`` stuck at 0 in ``~discard`` of ``good_pending``
+     - a discard leaves ``nak_pending`` as it was, the same behaviour on the
+       same line as draw 9 mutant 107
+   * - 109
+     - control
+     - reset value of ``rx_bypass`` inverted
+     - ``rx_bypass`` is 1 through the lclk reset and clears at edge 5 after
+       ``lrst_n`` rises, the first edge out of reset
+
+Mutant 13 needs 2^32 corrected flits, like the saturation of ``REPLAYS`` in
+draw 1. Mutant 107 needs a far end that breaks the INIT exchange, as draw 9
+mutant 107 does. Mutant 99 differs only after a reset pulse shorter than the
+32-cycle minimum, and no legal input shows mutant 109 at a port. The
+verification note (Known weaknesses) argues each with the input that would
+tell it apart. No test was added for them, because the bench is locked for
+this release.
+
+Only the mutants check was run. The arguments for mutants 99 and 109 rest on
+the RTL, and the short reset pulse that would show mutant 99 was not
+simulated.
