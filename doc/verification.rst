@@ -168,7 +168,13 @@ where it was silent, and the checks below were written for it. With the new
 bench the same draws catch 297 of 300 mutants over all modules and 192 of 200
 in control logic, and the default draw catches 30 of 30 and 20 of 20. The
 eleven survivors left are argued under Known weaknesses and in the group
-sections, each with the input that would tell it apart. runs/mutant_draws.rst has the table of draws.
+sections, each with the input that would tell it apart.
+
+Draws 10 and 11 were run afterwards on the same RTL and bench, and were not
+used to change the bench. Both passed their bars, draw 10 with 29 of 30 over
+all modules and 17 of 20 in control logic, and draw 11 with 30 of 30 and 20 of
+20. The four survivors of draw 10 (13, 99, 107 and 109) are argued under Known
+weaknesses. The Mutant draws record has the table of every draw.
 
 Decoder sweeps
 ~~~~~~~~~~~~~~
@@ -699,12 +705,21 @@ Known weaknesses
   against 40 seconds for all twelve runs. The saturation of ``REPLAYS`` (bit
   4 inverted once the count is all ones) needs 2^32 replays. The bench
   checks each counter's exact value wherever a run reads it, which exercises
-  only its low bits. Three
-  mutants of this kind survived in draws 1 and 4 (``init_discards[28]``,
-  ``log_count[23]``, ``replays[4]`` at saturation) and stay listed.
+  only its low bits. Three mutants of this kind survived in draws 1 and 4
+  (``init_discards[28]``, ``log_count[23]``, ``replays[4]`` at saturation)
+  and stay listed. Draw 10 mutant 13 is a fourth. With ``&count`` stuck at 0
+  in the saturating increment, ``CORRECTED_FLITS`` wraps from all ones to 0
+  instead of holding. That needs 2^32 corrected flits, about 1.7 x 10^10 lclk
+  cycles at one flit every four cycles, or some twelve days of simulation.
+  Each of the four is told apart by a counter that starts a few counts below
+  the bit or the saturation in question and then counts past it. Only the
+  simulator can preset a counter, by depositing a value into it, and such a
+  run would take seconds instead of 2^21 to 2^32 events. It belongs to the
+  next bench change.
 
-- Draw 5 mutant 98 (an INIT outside RUN discards again) and draw 9 mutant
-  107 (a discard leaves the NAK pending) survive. Each needs a far end that
+- Draw 5 mutant 98 (an INIT outside RUN discards again) survives, and so do
+  draw 9 mutant 107 and draw 10 mutant 107, which make the same change on the
+  same line (a discard leaves the NAK pending). Each needs a far end that
   breaks the INIT exchange to show, as argued under Link state checks.
 - Draw 7 mutant 16 (a receive-buffer macro that reads in every fclk cycle)
   survives. A read has no effect inside the macro, and the egress takes read
@@ -724,6 +739,33 @@ Known weaknesses
   flag not held) survive with every reset of at least 32 cycles, as argued
   under Receive buffer halt. A shorter pulse is outside the interface
   note, so no check can require the outcome that would tell them apart.
+- Draw 10 mutant 99 survives. In this mutant the write side of the receive
+  buffer takes the read side's halt at pointer zero as seen one lclk cycle
+  after it halts, so it leaves the halt as soon as its cause ends. With the RTL the write side
+  also waits until ``read_halted`` and a zero read pointer have reached lclk,
+  which happens within 10 ns of either pin falling, even when the egress
+  first finishes a flit. With a pulse of at least 32 cycles both designs
+  therefore leave the halt at the same lclk edge. The mutant shows only after
+  a pulse of one to a few lclk cycles that ends before the read side's zero
+  reaches lclk, at a time when the write pointer is not zero. Its write side
+  can then leave the halt at the edge at which it clears its count, or
+  without clearing it, so the read side never sees it halted at pointer zero
+  and stays halted. No flit reaches the fabric until the next reset of at
+  least 32 cycles, while with the RTL the handshake completes and delivery
+  resumes. The interface note allows this outcome for a pulse shorter than
+  32 cycles (Receive buffer halt), so no check can require the other. This
+  sequence was not run.
+- Draw 10 mutant 109 (``rx_bypass`` set instead of cleared by the lclk
+  reset) survives, and no legal input can show it. The same reset clears
+  ``far_vote``, so the first edge out of reset (edge 5 after ``lrst_n``
+  rises) clears ``rx_bypass`` in both designs. Until then the flag reaches
+  only the decoder's mode, the bypass verdict and STATUS bit 2. No flit can
+  complete by edge 5, because the receive front takes beats only from edge 5.
+  No access can read STATUS by then either. ``pl_cfg_ready`` rises only at
+  edge 5, so the first configuration beat is taken at edge 6 and reads the
+  registers at edge 7, and a STATUS read right after the reset returns bit 2
+  clear in both designs. Only scan shift, which loads and unloads the flop
+  through the chains, could show the mutant.
 - The egress checks for flits left in the buffer over a reset, the counter
   checks of the halt edges and the short-pulse recovery were written from the
   interface note and pass on the RTL, but were not seen to fail on a mutant.
@@ -766,3 +808,7 @@ Known weaknesses
   pointers that move on their own edge, and the phase checks none of the
   asynchronous timing.
 - ``test_mode`` is changed only with both resets low, as the plan requires.
+- No test is added for the survivors of draw 10, because the bench is locked
+  for this release. These survivors, the long-counter survivors of draws 1
+  and 4 and a far end that breaks the INIT exchange (5/98, 9/107, 10/107)
+  open the next bench change.
