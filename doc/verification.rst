@@ -87,7 +87,7 @@ trip again when it is sent again, since its first copy may have been lost.
 
 Results on the RTL of commit a1c6aed with the bench of commit 0faa692, from
 the sign-off command run with ``--record --only bench,mutants,coverage,faults
--j 8`` (run B1 in runs/signoff.rst). The flit interval and the latencies are
+-j 8`` (run B1 in Sign-off runs). The flit interval and the latencies are
 the figures that the bench printed in that run.
 
 .. list-table::
@@ -109,8 +109,8 @@ the figures that the bench printed in that run.
        left are the saturation arms of the counters
    * - mutants
      - default draw: 30 of 30 over all modules, 20 of 20 in control logic (one
-       more proved equivalent, one set aside); draws 1 to 9 in
-       runs/mutant_draws.rst
+       more proved equivalent, one set aside); draws 1 to 11 in the Mutant
+       draws record
    * - planted faults
      - all three caught by the bench in the same run
    * - gate simulation

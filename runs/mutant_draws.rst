@@ -96,7 +96,7 @@ draw passed its bars both times. The RTL did not change between the two.
      - 192 of 200
      - 11
 
-What the new checks found, by group (doc/verification.rst has each in full):
+What the new checks found, by group (the verification note has each in full):
 
 - Decoder. Each locate survivor (draw 1 mutant 28, 2/23, 4/24, 4/28, 6/29,
   9/27) refuses one single-bit error value at one byte. The old sweep put one
