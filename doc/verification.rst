@@ -87,7 +87,7 @@ trip again when it is sent again, since its first copy may have been lost.
 
 Results on the RTL of commit a1c6aed with the bench of commit 0faa692, from
 the sign-off command run with ``--record --only bench,mutants,coverage,faults
--j 8`` (run B1 in runs/signoff.rst). The flit interval and the latencies are
+-j 8`` (run B1 in Sign-off runs). The flit interval and the latencies are
 the figures that the bench printed in that run.
 
 .. list-table::
@@ -109,8 +109,8 @@ the figures that the bench printed in that run.
        left are the saturation arms of the counters
    * - mutants
      - default draw: 30 of 30 over all modules, 20 of 20 in control logic (one
-       more proved equivalent, one set aside); draws 1 to 9 in
-       runs/mutant_draws.rst
+       more proved equivalent, one set aside); draws 1 to 11 in the Mutant
+       draws record
    * - planted faults
      - all three caught by the bench in the same run
    * - gate simulation
@@ -131,7 +131,8 @@ must NAK in bypass. A receiver that switches to bypass as soon as it is armed
 error.
 
 The other new checks were each seen to fail once on a deliberate bug kept in
-``tests/cases/``, applied to a copy of the sources and run by hand:
+``tests/cases/``, applied to a copy of the sources and run outside the
+sign-off command:
 
 .. list-table::
    :header-rows: 1
@@ -161,13 +162,19 @@ Mutants of other draws
 ----------------------
 
 The default draw and draws 1 to 9 of the sign-off command (``--seed``) left
-31 survivors with the release 1.0 bench. We grouped them by the behaviour that
-the bench did not check, settled that behaviour in the interface note where it
-was silent, and wrote the checks below. With the new bench the same draws
-catch 297 of 300 mutants over all modules and 192 of 200 in control logic,
-and the default draw catches 30 of 30 and 20 of 20. The eleven survivors left
-are argued under Known weaknesses and in the group sections, each with the
-input that would tell it apart. runs/mutant_draws.rst has the table of draws.
+31 survivors with the release 1.0 bench. They were grouped by the behaviour
+that the bench did not check, that behaviour was settled in the interface note
+where it was silent, and the checks below were written for it. With the new
+bench the same draws catch 297 of 300 mutants over all modules and 192 of 200
+in control logic, and the default draw catches 30 of 30 and 20 of 20. The
+eleven survivors left are argued under Known weaknesses and in the group
+sections, each with the input that would tell it apart.
+
+Draws 10 and 11 were run afterwards on the same RTL and bench, and were not
+used to change the bench. Both passed their bars, draw 10 with 29 of 30 over
+all modules and 17 of 20 in control logic, and draw 11 with 30 of 30 and 20 of
+20. The four survivors of draw 10 (13, 99, 107 and 109) are argued under Known
+weaknesses. The Mutant draws record has the table of every draw.
 
 Decoder sweeps
 ~~~~~~~~~~~~~~
@@ -248,9 +255,9 @@ receiver model off, and the first checks to fail were these:
 
 In the whole ``errors`` run the first failure is the receiver model's ack
 and NAK against the transmitted header, since the block NAKs a flit that the
-model accepts. The two-bit sweep alone catches all six too. We also took the
-comparison of every locate mutant in draws 0 to 9 that could be isolated from
-its netlist (26 of them) and evaluated it for all 65,536 syndrome pairs. Each
+model accepts. The two-bit sweep alone catches all six too. The comparison of
+every locate mutant in draws 0 to 9 that could be isolated from its netlist
+(26 of them) was also evaluated for all 65,536 syndrome pairs. Each
 changes at least one single-bit or two-bit value, and two (mutant 26 of draw 1
 and 22 of draw 7) change no single-bit value. Mutant 26 of draw 1 is caught by the two-bit
 sweep alone.
@@ -271,7 +278,7 @@ Receive buffer halt
 
 The interface note (Receive buffer halt) now gives the exact lclk edges,
 counted from the ``frst_n`` edges, at which in-order flits stop and start being
-accepted. We checked them at the ports rather than arguing them, because a
+accepted. They were checked at the ports rather than argued, because a
 write side that ends its halt one cycle early (mutant 110) or begins it one
 cycle late (mutant 98) moves exactly these edges.
 
@@ -347,7 +354,7 @@ bench`` passes all 12 runs in 6.7 s of simulation, against 6.3 s before.
 Link state checks
 ~~~~~~~~~~~~~~~~~
 
-We added checks on the link state that the receiver keeps and that shows at
+Checks were added on the link state that the receiver keeps and that shows at
 the transmit port. They cover the NAK number after a discard, the bypass switch
 at flit S for an odd and an even S, and the far header fields of a flit that
 fails its verdict.
@@ -473,7 +480,7 @@ Failures before it are ignored outside RUN. The input that would tell the
 mutant apart is a far end whose first NOP or PAYLOAD after its INIT carries an
 echo other than 0, which breaks the INIT exchange of the plan (Link protocol).
 
-We tried both with a copy of the RTL that switches either mutant on by a
+Both were tried on a copy of the RTL that switches either mutant on by a
 plusarg, with a probe on the link state, over all 12 runs. A hash of
 ``phy_tx_valid``, ``phy_tx_sof``, ``phy_tx_data``, the ingress handshakes and
 the configuration responses over every cycle was the same as on the RTL in
@@ -556,8 +563,8 @@ netlist with ``+signoff_mutant``:
      - ``write_later`` of the receive front not cleared by the lclk reset
      - not caught, see below
 
-The other new checks were each seen to fail on a bug applied by hand to a
-copy of the RTL:
+The other new checks were each seen to fail on a bug applied to a copy of the
+RTL and run outside the sign-off command:
 
 .. list-table::
    :header-rows: 1
@@ -698,12 +705,21 @@ Known weaknesses
   against 40 seconds for all twelve runs. The saturation of ``REPLAYS`` (bit
   4 inverted once the count is all ones) needs 2^32 replays. The bench
   checks each counter's exact value wherever a run reads it, which exercises
-  only its low bits. Three
-  mutants of this kind survived in draws 1 and 4 (``init_discards[28]``,
-  ``log_count[23]``, ``replays[4]`` at saturation) and stay listed.
+  only its low bits. Three mutants of this kind survived in draws 1 and 4
+  (``init_discards[28]``, ``log_count[23]``, ``replays[4]`` at saturation)
+  and stay listed. Draw 10 mutant 13 is a fourth. With ``&count`` stuck at 0
+  in the saturating increment, ``CORRECTED_FLITS`` wraps from all ones to 0
+  instead of holding. That needs 2^32 corrected flits, about 1.7 x 10^10 lclk
+  cycles at one flit every four cycles, or some twelve days of simulation.
+  Each of the four is told apart by a counter that starts a few counts below
+  the bit or the saturation in question and then counts past it. Only the
+  simulator can preset a counter, by depositing a value into it, and such a
+  run would take seconds instead of 2^21 to 2^32 events. It belongs to the
+  next bench change.
 
-- Draw 5 mutant 98 (an INIT outside RUN discards again) and draw 9 mutant
-  107 (a discard leaves the NAK pending) survive. Each needs a far end that
+- Draw 5 mutant 98 (an INIT outside RUN discards again) survives, and so do
+  draw 9 mutant 107 and draw 10 mutant 107, which make the same change on the
+  same line (a discard leaves the NAK pending). Each needs a far end that
   breaks the INIT exchange to show, as argued under Link state checks.
 - Draw 7 mutant 16 (a receive-buffer macro that reads in every fclk cycle)
   survives. A read has no effect inside the macro, and the egress takes read
@@ -723,6 +739,33 @@ Known weaknesses
   flag not held) survive with every reset of at least 32 cycles, as argued
   under Receive buffer halt. A shorter pulse is outside the interface
   note, so no check can require the outcome that would tell them apart.
+- Draw 10 mutant 99 survives. In this mutant the write side of the receive
+  buffer takes the read side's halt at pointer zero as seen one lclk cycle
+  after it halts, so it leaves the halt as soon as its cause ends. With the RTL the write side
+  also waits until ``read_halted`` and a zero read pointer have reached lclk,
+  which happens within 10 ns of either pin falling, even when the egress
+  first finishes a flit. With a pulse of at least 32 cycles both designs
+  therefore leave the halt at the same lclk edge. The mutant shows only after
+  a pulse of one to a few lclk cycles that ends before the read side's zero
+  reaches lclk, at a time when the write pointer is not zero. Its write side
+  can then leave the halt at the edge at which it clears its count, or
+  without clearing it, so the read side never sees it halted at pointer zero
+  and stays halted. No flit reaches the fabric until the next reset of at
+  least 32 cycles, while with the RTL the handshake completes and delivery
+  resumes. The interface note allows this outcome for a pulse shorter than
+  32 cycles (Receive buffer halt), so no check can require the other. This
+  sequence was not run.
+- Draw 10 mutant 109 (``rx_bypass`` set instead of cleared by the lclk
+  reset) survives, and no legal input can show it. The same reset clears
+  ``far_vote``, so the first edge out of reset (edge 5 after ``lrst_n``
+  rises) clears ``rx_bypass`` in both designs. Until then the flag reaches
+  only the decoder's mode, the bypass verdict and STATUS bit 2. No flit can
+  complete by edge 5, because the receive front takes beats only from edge 5.
+  No access can read STATUS by then either. ``pl_cfg_ready`` rises only at
+  edge 5, so the first configuration beat is taken at edge 6 and reads the
+  registers at edge 7, and a STATUS read right after the reset returns bit 2
+  clear in both designs. Only scan shift, which loads and unloads the flop
+  through the chains, could show the mutant.
 - The egress checks for flits left in the buffer over a reset, the counter
   checks of the halt edges and the short-pulse recovery were written from the
   interface note and pass on the RTL, but were not seen to fail on a mutant.
@@ -765,3 +808,7 @@ Known weaknesses
   pointers that move on their own edge, and the phase checks none of the
   asynchronous timing.
 - ``test_mode`` is changed only with both resets low, as the plan requires.
+- No test is added for the survivors of draw 10, because the bench is locked
+  for this release. These survivors, the long-counter survivors of draws 1
+  and 4 and a far end that breaks the INIT exchange (5/98, 9/107, 10/107)
+  open the next bench change.
