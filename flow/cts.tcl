@@ -261,6 +261,7 @@ read_constraints $func_sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -digits 1
+source flow/scan_restitch.tcl
 
 # SETUP REPAIR
 repair_design

@@ -8,7 +8,7 @@ FLOW_VT ?= RVT LVT
 
 SYNTH_DIR := build/synth
 FLOW_DIR := build/flow
-FLOW_SETTINGS := flow/settings.tcl flow/libraries.tcl flow/lefs.tcl flow/constraints.tcl flow/ports.tcl constraints/func.sdc
+FLOW_SETTINGS := flow/settings.tcl tools/layout_options.tcl flow/libraries.tcl flow/lefs.tcl flow/constraints.tcl flow/ports.tcl constraints/func.sdc
 
 SYNTH_SDC := constraints/func.sdc
 SYNTH_VT := $(FLOW_VT)
@@ -36,7 +36,7 @@ SOURCES_floorplan := flow/floorplan.tcl $(FLOW_SETTINGS) tools/tools.mk
 SOURCES_power := flow/power.tcl $(FLOW_SETTINGS)
 SOURCES_scan := flow/scan_replace.tcl $(FLOW_SETTINGS)
 SOURCES_place := flow/place.tcl flow/scan_stitch.tcl $(FLOW_SETTINGS)
-SOURCES_cts := flow/cts.tcl tools/layout_options.tcl constraints/shift.sdc $(FLOW_SETTINGS)
+SOURCES_cts := flow/cts.tcl flow/scan_restitch.tcl tools/layout_options.tcl constraints/shift.sdc $(FLOW_SETTINGS)
 SOURCES_hold := flow/hold.tcl flow/corners.tcl constraints/shift.sdc $(FLOW_SETTINGS)
 SOURCES_global_route := flow/global_route.tcl flow/corners.tcl $(FLOW_SETTINGS)
 SOURCES_route := flow/route.tcl flow/corners.tcl $(FLOW_SETTINGS)
@@ -89,7 +89,7 @@ route: $(FLOW_DIR)/routed.def
 eco: $(FLOW_DIR)/eco.def
 final: $(FLOW_DIR)/final.gds
 
-$(FLOW_DIR)/cts.odb $(FLOW_DIR)/cts.def &: $(FLOW_DIR)/placed.def $(call digest,cts)
+$(FLOW_DIR)/cts.odb $(FLOW_DIR)/cts.def $(FLOW_DIR)/scan_chains_tree.txt &: $(FLOW_DIR)/placed.def $(call digest,cts)
 	$(call step,$(LAYOUT) flow/cts.tcl,$(FLOW_DIR)/cts.log)
 
 $(FLOW_DIR)/hold.odb $(FLOW_DIR)/hold.def &: $(FLOW_DIR)/cts.def $(call digest,hold)
@@ -104,7 +104,8 @@ $(FLOW_DIR)/routed.odb $(FLOW_DIR)/routed.def &: $(FLOW_DIR)/global_route.def $(
 
 # The ECO stage repairs the slew and hold misses that show only on extracted wires
 $(FLOW_DIR)/eco.odb $(FLOW_DIR)/eco.def &: $(FLOW_DIR)/routed.def $(call digest,eco)
-	$(call step,$(LAYOUT) flow/eco.tcl,$(FLOW_DIR)/eco.log)
+	$(call step,FLOW_MODE=func $(LAYOUT) flow/eco.tcl,$(FLOW_DIR)/eco_func.log)
+	$(call step,FLOW_MODE=shift $(LAYOUT) flow/eco.tcl,$(FLOW_DIR)/eco_shift.log)
 
 $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(FLOW_DIR)/eco.def $(call digest,final)
 	$(call step,FLOW_FINAL_FROM=eco $(LAYOUT) flow/final.tcl,$(FLOW_DIR)/final.log)
@@ -201,4 +202,4 @@ own-checks:
 
 .PHONY: scan-shift-final
 scan-shift-final: $(FLOW_DIR)/final.v
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_DIR)/final.v
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory scan-shift SCAN_NETLIST=$(FLOW_DIR)/final.v SCAN_CHAINS=$(FLOW_DIR)/scan_chains_tree.txt
