@@ -1,6 +1,6 @@
 # Reads a mode's constraints with every pattern of an object query held to find something, so that a
 # constraint that matches nothing stops the flow instead of being dropped with a warning
-proc read_constraints {file} {
+proc read_constraints {file {output_hold_corner ""}} {
   set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   foreach query $queries {
     rename ::$query ::${query}_as_given
@@ -27,12 +27,51 @@ proc read_constraints {file} {
       return [QUERY_as_given {*}$args]
     }]
   }
+
+  # OUTPUT HOLD REFERENCE
+  # With both corners loaded, the port budgets count from one register nearest the mean arrival over both, which
+  # at the fast corner is clocked later than the register that a one-corner timing run picks there. Output hold
+  # is then asked for more than sign-off asks, so the output minimum delays take the named corner's own pick.
+  # Setup and input hold keep the common reference.
+  if {$output_hold_corner ne ""} {
+    rename ::set_output_delay ::set_output_delay_as_given
+    proc ::set_output_delay {args} [string map [list CORNER $output_hold_corner] {
+      set at [lsearch -exact $args -reference_pin]
+      if {"-min" in $args && $at >= 0} {
+        set clock [lindex $args [expr {[lsearch -exact $args -clock] + 1}]]
+        lset args [expr {$at + 1}] [corner_reference_pin $clock CORNER]
+      }
+      return [set_output_delay_as_given {*}$args]
+    }]
+  }
+
   set failed [catch {read_sdc $file} message]
   foreach query $queries {
     rename ::$query {}
     rename ::${query}_as_given ::$query
   }
+  if {$output_hold_corner ne ""} {
+    rename ::set_output_delay {}
+    rename ::set_output_delay_as_given ::set_output_delay
+  }
   if {$failed} {
     error "constraints $file: $message"
   }
+}
+
+# The register nearest one corner's mean arrival of a clock, as a one-corner timing run picks it
+proc corner_reference_pin {clock corner} {
+  global corner_references
+  if {![info exists corner_references($clock,$corner)]} {
+    set arrivals [::clock_arrival::sinks $clock]
+    if {![dict exists $arrivals $corner]} {
+      error "corner_reference_pin: no arrivals of $clock at corner $corner"
+    }
+    set pins [dict get $arrivals $corner]
+    set mean [::clock_arrival::mean $pins]
+    set ranked [lmap {pin time} $pins {list [expr {abs($time - $mean)}] [get_full_name $pin] $pin}]
+    set corner_references($clock,$corner) [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
+    puts "constraints: output hold of $clock counts from [get_full_name $corner_references($clock,$corner)] at the $corner corner"
+  }
+  return $corner_references($clock,$corner)
 }

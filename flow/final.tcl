@@ -6,7 +6,7 @@ source flow/constraints.tcl
 set from [expr {[info exists ::env(FLOW_FINAL_FROM)] ? $::env(FLOW_FINAL_FROM) : "routed"}]
 read_db $results_dir/$from.odb
 set ::clock_tree_built 1
-read_constraints $func_sdc
+read_constraints $func_sdc $hold_corner
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 
@@ -25,3 +25,16 @@ read_extracted_wires $results_dir/final.spef
 foreach corner {slow fast} {
   puts "final: $corner setup [format %.1f [worst_slack -max -corner $corner]] tns [format %.1f [total_negative_slack -max -corner $corner]] hold [format %.1f [worst_slack -min -corner $corner]]"
 }
+
+# SETUP AFTER THE ECO
+# The shift repair of the ECO stage must not have cost functional setup below the margin
+if {$from eq "eco"} {
+  set record [open $results_dir/eco_setup.txt]
+  set eco_setup [string trim [read $record]]
+  close $record
+  set final_setup [worst_slack -max -corner slow]
+  if {$final_setup < min($eco_setup, $setup_margin)} {
+    error [format "final: slow-corner setup fell from %.1f ps after the functional ECO to %.1f ps" $eco_setup $final_setup]
+  }
+}
+

@@ -4,10 +4,11 @@ source flow/constraints.tcl
 
 read_db $results_dir/hold.odb
 set ::clock_tree_built 1
-read_constraints $func_sdc
+read_constraints $func_sdc $hold_corner
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_layer
+eval $wire_estimate_setup
 set_dont_use {FAx1* *x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* ICG* DHL* DLL*}
 unset_dont_use [get_lib_cells $hold_delay_cells]
 
@@ -24,7 +25,7 @@ foreach corner {slow fast} {
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 global_route -end_incremental -congestion_report_file $results_dir/congestion_repaired.rpt
 estimate_parasitics -global_routing

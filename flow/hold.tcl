@@ -9,10 +9,11 @@ set to [dict get {func hold_func shift hold} $mode]
 
 read_db $results_dir/$from.odb
 set ::clock_tree_built 1
-read_constraints [dict get {func constraints/func.sdc shift constraints/shift.sdc} $mode]
+read_constraints [dict get {func constraints/func.sdc shift constraints/shift.sdc} $mode] $hold_corner
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_layer
+eval $wire_estimate_setup
 set_routing_layers -signal $signal_layers
 set_dont_use {FAx1* *x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* ICG* DHL* DLL*}
 # The delay cells, which the platform bars with the other small cells, take far less area for hold than buffers
@@ -149,13 +150,14 @@ if {$mode eq "shift"} {
 # HOLD REPAIR
 # Setup is held at the slow corner while buffers are added for hold at both
 report_worst_slack -min -digits 1
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+set setup_before [worst_slack -max -corner slow]
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 {*}$hold_repair_options
 detailed_placement
 estimate_parasitics -placement
 
 # The delay cells are weak, and a long wire behind one breaks the slew limit once it is routed
 repair_design -slew_margin $hold_slew_margin
-repair_timing -hold -hold_margin $hold_margin -setup_margin 0
+repair_timing -hold -hold_margin $hold_margin -setup_margin 0 {*}$hold_repair_options
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
@@ -168,6 +170,12 @@ if {$mode eq "func"} {
 }
 foreach corner {slow fast} {
   puts "hold: $mode $corner setup [format %.1f [worst_slack -max -corner $corner]] hold [format %.1f [worst_slack -min -corner $corner]]"
+}
+
+# The delay cells must not cost slow-corner setup below the margin
+set setup_after [worst_slack -max -corner slow]
+if {$setup_after < min($setup_before, $setup_margin)} {
+  error [format "hold: %s slow-corner setup fell from %.1f to %.1f ps" $mode $setup_before $setup_after]
 }
 
 global_connect

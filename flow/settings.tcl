@@ -88,8 +88,11 @@ set clock_gate_copy ICGx4_ASAP7_75t_L
 # REPAIR
 set setup_margin 5.0
 set hold_margin 5.0
+set wire_estimate_setup {}                      ;# the tool layer may add its own
+set hold_corner fast                            ;# output hold counts from this corner's reference register
 set slew_margin 20                              ;# percent of the slew limit kept in hand for routing
 set hold_slew_margin 35                        ;# behind the weak delay cells
+set hold_repair_options {}                      ;# the tool layer may add its own
 set hold_delay_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}
 set scan_balance_buffer BUFx2_ASAP7_75t_R          ;# on scan_clk's branch into the fclk mux
 set scan_balance_step 20.0                     ;# first guess of one buffer's delay, in ps
