@@ -48,6 +48,8 @@ def def_nets(path):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
+    parser.add_argument("--detail", type=int, default=0, metavar="N",
+                        help="also list the N largest groups of each cause, by port or by the register pin fed")
     arguments = parser.parse_args()
 
     cells = standard_cells(arguments.def_file)
@@ -87,6 +89,7 @@ def main():
 
     # CHAINS
     counts = {cause: 0 for cause in CAUSES}
+    groups = {}
     area = {cause: 0.0 for cause in CAUSES}
     for name in sorted(hold):
         source = name
@@ -123,12 +126,33 @@ def main():
             cause = "other"
         counts[cause] += 1
         area[cause] += areas[name]
+        if cause == "input ports":
+            port = source if source != "PIN" else None
+            group = drivers[pins_of[port]["A"]][1] if port else drivers[pins_of[name]["A"]][1]
+        elif cause == "output ports":
+            ports = set()
+            for instance, pin in sinks:
+                if instance == "PIN":
+                    ports.add(pin)
+                elif is_port_buffer(instance, "output"):
+                    ports.update(port for load, port in loads.get(pins_of[instance]["Y"], []) if load == "PIN")
+            group = ",".join(sorted(ports))
+        else:
+            group = ",".join(sorted({instance + "/" + pin for instance, pin in sinks}))
+        group = re.sub(r"\[\d+\]", "[*]", group)
+        key = (cause, group)
+        groups[key] = groups.get(key, 0) + 1
 
     total_area = sum(areas.values())
     print("%-14s %8s %10s %8s" % ("cause", "cells", "area um2", "share %"))
     for cause in CAUSES:
         print("%-14s %8d %10.1f %8.2f" % (cause, counts[cause], area[cause], 100.0 * area[cause] / total_area))
     print("%-14s %8d %10.1f %8.2f" % ("all", len(hold), sum(area.values()), 100.0 * sum(area.values()) / total_area))
+    if arguments.detail:
+        for cause in CAUSES:
+            ranked = sorted(((count, group) for (kind, group), count in groups.items() if kind == cause), reverse=True)
+            for count, group in ranked[:arguments.detail]:
+                print("  %-14s %8d  %s" % (cause, count, group[:100]))
     return 0
 
 
