@@ -11,7 +11,7 @@ This note collects what the top level must match.
 
 Figures come from the release 1.0 layout (commit 265eca1, run F5), which
 ``make signoff`` builds, judges with the sign-off command and checks with the
-views and our own checks (Sign-off runs, F5). Everything that passes through an
+views and the project's own checks (Sign-off runs, F5). Everything that passes through an
 SRAM rests on the macros' typical-only Liberty views and is an estimate.
 
 Clocks

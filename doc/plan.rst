@@ -1000,7 +1000,7 @@ large, and the first grid (M9 at 21.6 um) would estimate at 9.5 mV.
 
 With the widest M8 that M6 allows and three VDD straps over each macro, the
 M5 and stack terms take 12.4 mV. The remaining 8.6 mV bound the M9 pitch to
-sqrt(8 x 8.6 mV / (0.62 ohm/um x 0.49 mA/um)) = 15.1 um. We use 10.8 um, the
+sqrt(8 x 8.6 mV / (0.62 ohm/um x 0.49 mA/um)) = 15.1 um. The grid uses 10.8 um, the
 M8 pitch, which makes the top mesh square and keeps about 30% of the budget
 in hand. The drop is static, and the macro loads rest on their typical-only
 Liberty views, so these figures are estimates.

@@ -431,7 +431,7 @@ What the release runs left out
 
 The command prints a note wherever a check judged less than its name says.
 These are the notes of F5 that bear on a figure or a word in the README, with
-what we did about each.
+what was done about each.
 
 .. list-table::
    :header-rows: 1
@@ -447,7 +447,7 @@ what we did about each.
        simulated. ``make equivalence`` proves the placed netlist equal to the
        RTL with registers left unpaired, at all 1,671 outputs and 2,370 macro
        pins (UNSAT, certificate accepted, 124 s). The same job with the
-       synthesized netlist in place of the placed one, run by hand, also ends
+       synthesized netlist in place of the placed one, run outside ``make``, also ends
        EQUIVALENT (124 s). So the behaviour of ``u_crc_check.state`` at every
        output and macro pin is proved, though not each of the 192 registers
        one to one, and the command's item still says what it says.
@@ -529,7 +529,7 @@ DRC on other windows
 --------------------
 
 The DRC check cuts the die into 31 by 16 windows and runs the kit's deck on a
-draw of 100 of them. We ran ``signoff run signoff/chalcocite_fec.toml --only
+draw of 100 of them. Draws were run with ``signoff run signoff/chalcocite_fec.toml --only
 drc --seed N --out build/signoff/drc_N`` for N = 1 to 13 on the release 1.0
 layout (final DEF SHA-256 8f947333...). Each draw passed, with no marker
 outside the rules that stock blocks break too:
@@ -622,6 +622,6 @@ last three draws added 19 windows between them. The draw favours windows full
 of standard cells. Most of the 175 windows never judged lie in rows 6 to 13
 east of column 10, over the macro row, where the macros are black boxes and
 the windows hold the pass-through and power wires and a few cells. More seeds
-would add few of them, so we stopped at 13, and DRC of those windows stays
+would add few of them, so the draws stopped at 13, and DRC of those windows stays
 open. No judged window has a marker in a judged rule, so there was nothing to
 fix.
