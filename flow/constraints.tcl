@@ -75,3 +75,25 @@ proc corner_reference_pin {clock corner} {
   }
   return $corner_references($clock,$corner)
 }
+
+# The SRAM views are typical only and stand for every corner, so the flow keeps more hold in hand at the SRAM
+# inputs than the constraints ask, by a wider hold uncertainty on the SRAM clock pins
+proc guard_sram_hold {} {
+  global sram_clock_pins sram_hold_uncertainty
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pin $sram_clock_pins {
+      if {[$inst findITerm $pin] ne "NULL"} {
+        lappend pins [get_pins "[string map {\\ ""} [$inst getName]]/$pin"]
+      }
+    }
+  }
+  if {![llength $pins]} {
+    error "guard_sram_hold: no SRAM clock pin found"
+  }
+  set_clock_uncertainty -hold $sram_hold_uncertainty $pins
+  puts "constraints: hold uncertainty [format %.1f $sram_hold_uncertainty] ps at [llength $pins] SRAM clock pins"
+}

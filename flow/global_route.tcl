@@ -5,6 +5,7 @@ source flow/constraints.tcl
 read_db $results_dir/hold.odb
 set ::clock_tree_built 1
 read_constraints $func_sdc $hold_corner
+guard_sram_hold
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_layer

@@ -89,6 +89,7 @@ set clock_gate_copy ICGx4_ASAP7_75t_L
 set setup_margin 5.0
 set hold_margin 5.0
 set wire_estimate_setup {}                      ;# the tool layer may add its own
+set sram_hold_uncertainty 20.0                 ;# ps at the SRAM clock pins, against 10 in the constraints
 set hold_corner fast                            ;# output hold counts from this corner's reference register
 set slew_margin 20                              ;# percent of the slew limit kept in hand for routing
 set hold_slew_margin 35                        ;# behind the weak delay cells
