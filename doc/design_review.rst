@@ -6,7 +6,8 @@ part in it, in three reads: ordinary operation; limits, errors and mode changes;
 and the budgets. A second read of the plan gave the cases C1 to C4. Each row
 gives the failing case, its severity, the fix now in the plan and the test or
 run that covers it, with its latest result. Sign-off figures come from run F2
-(runs/signoff.rst) on the RTL of commit a1c6aed.
+(runs/signoff.rst) on the RTL of commit a1c6aed. Rows R22 to R26 review the
+hold-cell plan of release 1.1, and their figures come from runs F7 and F8.
 
 .. list-table::
    :header-rows: 1
@@ -171,3 +172,46 @@ run that covers it, with its latest result. Sign-off figures come from run F2
        mean arrival, only their spread around it needs hold cells, which the
        hold stage repairs
      - wrong as a case: the budgets count from the mean clock arrival at the port registers, not from the clock source; run F5 hold cells 8.55% of cell area, 3,163 of them on input ports (2.03%), hold +14.6 ps at FF
+   * - R22
+     - a per-corner reference for the port budgets frees no input-port cell,
+       since the fast corner's reference is earlier and takes hold from inputs
+     - serious
+     - the fast corner's reference is used for output hold alone; the input
+       step was an early offset on ``u_ha_pipe.first_stage``
+     - hold-repair record, release 1.1: the offset was tried at one and two
+       tree levels (H9, H10) and freed 37 and 176 of 1,204 ``ha_in_data``
+       cells, so it was not built; input-port cells 3,163 (F5) and 3,021
+       (F7), all on the lclk inputs
+   * - R23
+     - an early offset on the lclk input registers moves the hold cells one
+       stage in and breaks the lclk insertion limit
+     - serious
+     - no lclk offset; the schedule holds none
+     - ``scripts/check_skew.tcl`` on the release 1.1 layout: lclk insertion
+       329.6 ps, skew 28.9 ps, no offset in the schedule
+   * - R24
+     - a hold repair with only the fast corner loaded loses the slow-corner
+       setup guard of the padded paths
+     - serious
+     - no session loads one corner alone: both stay loaded and only the
+       output minimum delays count from the fast corner's reference; the
+       hold stage fails on slow-corner setup lost below the margin, and the
+       final stage on functional setup lost in the shift-mode ECO session
+     - flow stage logs of run F7's layout; sign-off setup at SS +25.3 ps
+       (lclk) and +63.0 ps (fclk), run F7
+   * - R25
+     - running the existing stitcher again removes the scan port buffers
+     - serious
+     - a separate restitch after the tree joins the chains behind the
+       existing port buffers, rewrites the chain list and ends no chain on a
+       synchronizer's first stage
+     - sign-off electrical (port buffers) and crossings, run F7: pass; scan
+       shift on the final netlist: 16 chains, 14,262 bits, pass
+   * - R26
+     - the release order fails the record check, since the cell area moves
+       by more than 2% and the LEF may change
+     - serious
+     - record on the 1.1 layout and commit the figures, the LEF and the pin
+       order before the clean run
+     - run F7 wrote the figures; the record and rebuilt checks of the clean
+       run F8

@@ -9,10 +9,13 @@ scan shift. The ports and their protocols are in the interface note
 derived in the plan (Chalcocite-FEC design plan, Floorplan and Clock trees).
 This note collects what the top level must match.
 
-Figures come from the release 1.0 layout (commit 265eca1, run F5), which
-``make signoff`` builds, judges with the sign-off command and checks with the
-views and the project's own checks (Sign-off runs, F5). Everything that passes through an
-SRAM rests on the macros' typical-only Liberty views and is an estimate.
+Figures come from the release 1.1 layout (run F7), which ``make signoff``
+builds, judges with the sign-off command and checks with the views and the
+project's own checks (Sign-off runs, F7 and F8). Release 1.1 keeps the
+outline, pins, macros, grid and clocking of release 1.0, and what changed for
+the top level is listed under Changes in release 1.1. Everything that passes
+through an SRAM rests on the macros' typical-only Liberty views and is an
+estimate.
 
 Clocks
 ------
@@ -47,10 +50,9 @@ Clocks
 
 Insertion is the mean arrival over the clock's registers from its pin, taken as
 the midpoint of the early and late arrival. ``scripts/check_skew.tcl`` measured
-it in run F5 on the extracted wires, which it now writes to a SPEF and reads
-back. Before that fix the extraction never reached its timer, and its figures
-left out the clock wires. The sign-off clocks check of run F5 gives the mean
-arrival over each clock's registers at each corner:
+it in run F7 on the extracted wires, which it writes to a SPEF and reads
+back. The sign-off clocks check of run F7 gives the mean arrival over each
+clock's registers at each corner:
 
 .. list-table::
    :header-rows: 1
@@ -60,18 +62,19 @@ arrival over each clock's registers at each corner:
      - TT
      - FF
    * - ``lclk``
-     - 328.3 ps
-     - 252.9 ps
-     - 213.8 ps
+     - 329.7 ps
+     - 254.2 ps
+     - 214.9 ps
    * - ``fclk``
-     - 313.2 ps
-     - 244.4 ps
-     - 208.7 ps
+     - 313.7 ps
+     - 245.5 ps
+     - 210.0 ps
 
-The timing models of run F5 carry the tree delay as ``min_clock_tree_path``
-and ``max_clock_tree_path`` (lclk 280.7 to 327.7 ps for a rising edge at SS at
-zero clock slew), and these are the figures to balance the PHY against. The
-lclk insertion has about 22 ps left below the 350 ps target.
+The timing models of the release 1.1 layout carry the tree delay as
+``min_clock_tree_path`` and ``max_clock_tree_path`` (lclk 280.6 to 330.7 ps
+for a rising edge at SS at zero clock slew), and these are the figures to
+balance the PHY against. The lclk insertion has about 20 ps left below the
+350 ps target.
 
 In functional mode ``test_mode``, ``scan_en`` and ``scan_clk`` must be held
 at 0. With ``test_mode`` at 1 the clock muxes at the tree roots take
@@ -122,7 +125,7 @@ Port budgets
 
 Each budget counts from the clock's mean arrival over the block's registers,
 not from the clock pin. The block holds every port register within 5% of the
-period of that mean (run F5: 14.0 ps on lclk, 8.8 ps on fclk, at SS). An
+period of that mean (run F7: 15.3 ps on lclk, 7.8 ps on fclk, at SS). An
 input must therefore arrive at its pin no later than the budget after the
 clock edge reaches the block's registers, and an output may be taken up to the
 budget after it. The sign-off constraints find the reference with
@@ -205,7 +208,7 @@ the core (y = 2.15 to 154.45 um). There are 28 of each net, 10.8 um apart.
 
    * - net
      - strap centres (um)
-     - static drop in the block, run F5
+     - static drop in the block, run F7
    * - ``VDD``
      - x = 11.56 + 10.8 k, k = 0 to 27
      - 14.6 mV (2.08%), at the receive buffer (lane 2)
@@ -215,8 +218,8 @@ the core (y = 2.15 to 154.45 um). There are 28 of each net, 10.8 um apart.
 
 The drop was found with every M9 strap held at the supply along its whole
 length, so the top grid should meet each strap along its length, not only at
-its ends. The block draws 199.5 mW at TT on the bench workload (run F5), about
-285 mA at 0.7 V, of which the 18 macros take 129.2 mW.
+its ends. The block draws 198.9 mW at TT on the bench workload (run F7), about
+284 mA at 0.7 V, of which the 18 macros take 129.3 mW (199.5 mW in release 1.0).
 
 The specification's 3% is per rail and counts from the supply to each cell.
 In a hierarchy the drops of the levels add, so the top grid may lose no more
@@ -270,10 +273,11 @@ clock muxes. ``scan_en`` is also the test enable of every clock gate, so the
 gates are open during shift. ``test_mode`` is static and is not timed.
 Each link runs from ``QN`` of one flop to ``SI`` of the next, so a bit is
 inverted at every flop it passes. No chain ends on the first stage of a
-synchronizer. The stitch stage writes the
-chain order to ``build/flow/scan_chains.txt``. On the final netlist of run F5
-the scan shift check passed on all 16 chains (13,818 flops, 14,262 bits
-compared).
+synchronizer. The chains are stitched again after the clock tree, in the
+order of the tree, and keep the lengths above; the tree stage writes the chain
+order of the final netlist to ``build/flow/scan_chains_tree.txt``. On the final
+netlist of run F8 the scan shift check passed on all 16 chains (13,818 flops,
+14,262 bits compared).
 
 Skew schedule
 -------------
@@ -301,14 +305,14 @@ what its arcs contain is in the views note (Chalcocite-FEC hand-off views).
      - checked by
    * - GDS
      - copy of the flow's merged ``final.gds``
-     - sign-off DRC and LVS (run F5)
+     - sign-off DRC and LVS (run F7)
    * - LEF abstract
      - ``flow/views_layout.tcl``
      - committed copy, rebuilt by sign-off
    * - Liberty at SS and FF
      - ``flow/views_model.tcl``, one session a corner
      - ``make check-views`` against flat timing, 3,279 ports within 2 ps
-       (run F5: worst +0.93 ps at SS, +0.50 ps at FF), and a damaged model
+       (release 1.1 layout: worst +0.93 ps at SS, +0.52 ps at FF), and a damaged model
        that must fail
    * - netlist without fill
      - ``flow/views_layout.tcl``
@@ -318,14 +322,34 @@ what its arcs contain is in the views note (Chalcocite-FEC hand-off views).
      -
    * - SDC for ``func`` and ``shift``
      - ``flow/views_sdc.tcl``
-     - read back on the netlist and SPEF by ``flow/views_readback.tcl`` (run
-       F5: func setup +24.0 ps, shift setup +162.3 ps at SS)
+     - read back on the netlist and SPEF by ``flow/views_readback.tcl``
+       (release 1.1 layout: func setup +8.4 ps, shift setup +93.1 ps at SS)
    * - pin order
      - ``flow/views_layout.tcl``
      - committed copy
    * - skew schedule and arrivals
      - copies, ``scripts/check_skew.tcl``
      -
+
+Changes in release 1.1
+----------------------
+
+Release 1.1 is the same RTL, outline, pins, macros and power grid with fewer
+hold cells (5,944 against 16,588, 3.86% of the standard-cell area against
+8.55%). For the top level:
+
+- The LEF abstract was rebuilt. Its pins, their shapes and the pin order are
+  unchanged; the obstruction shapes inside the 2 um edge band differ where the
+  block's own wires near the pins moved.
+- The Liberty models keep their ports and arcs. Clock-to-output, setup and
+  hold values move by the changed port paths, and the lclk tree delay at SS is
+  280.6 to 330.7 ps where it was 280.7 to 327.7 ps.
+- The scan chains keep their ports, clocks and lengths, but each chain now
+  takes its flops in the order of the clock tree. A test program must use the
+  chain order of ``build/flow/scan_chains_tree.txt``.
+- The block's hold margin at FF is 8.4 ps in both modes (11.2 ps in shift and
+  14.6 ps in functional mode before), and power at TT is 198.9 mW against
+  199.5 mW.
 
 Known limits
 ------------
@@ -340,6 +364,7 @@ Known limits
 - The timing models drop the 800 ps bounds into the synchronizers, so they
   are tighter than the block on those paths. Clock to output and tree delays
   carry no derate, and the top level must apply its own.
-- Hold at FF has 11.2 ps of margin in scan shift and 14.6 ps in functional
-  mode (run F5).
+- Hold at FF has 8.4 ps of margin in both modes (run F7), against 11.2 and
+  14.6 ps in release 1.0. The flow now repairs hold to its 5 ps margin and no
+  further, except at the SRAM inputs, where it keeps 10 ps more.
 - Neither the abstract nor the models have been tried in a top-level run.

@@ -582,37 +582,38 @@ tree is built and buffers the wire from the clock pin.
 
 In shift, every port is timed against the mean arrival of ``scan_clk`` over
 all registers, most of them lclk registers, and without a buffer ``scan_clk``
-reaches the fclk registers 32.8 ps earlier (run F5, on the estimated wires of
-the hold stage). The shift-mode hold stage therefore puts one ``BUFx2`` on the
-``scan_clk`` branch into the fclk mux, after which the fclk registers see
-``scan_clk`` 1.8 ps after the lclk registers, and the fclk outputs need less
-hold padding in shift.
+reaches the fclk registers 32.0 ps earlier (release 1.1 layout, on the
+estimated wires of the hold stage). The shift-mode hold stage therefore puts
+one ``BUFx2`` on the ``scan_clk`` branch into the fclk mux, after which the
+fclk registers see ``scan_clk`` 2.5 ps after the lclk registers, and the fclk
+outputs need less hold padding in shift.
 
 The schedule holds no intentional offset. Why the planned early offsets on
-the fclk output registers were dropped is given in the skew schedule note
-(Chalcocite-FEC skew schedule, Planned offsets).
+the fclk output registers and on the pass-through input registers were not
+built is given in the skew schedule note (Chalcocite-FEC skew schedule,
+Planned offsets).
 
 .. list-table::
    :header-rows: 1
 
    * - item
      - limit
-     - release 1.0 layout, run F5
+     - release 1.1 layout, run F7
    * - lclk insertion, mean over the lclk registers
      - 350 ps, to balance with the PHY
-     - 327.9 ps (315.0 to 341.7 ps)
+     - 329.6 ps (314.7 to 343.6 ps)
    * - lclk skew, largest minus smallest arrival
      - 80 ps
-     - 26.7 ps over 12,085 registers
+     - 28.9 ps over 12,085 registers
    * - fclk insertion and skew
      - none, the port budgets take the insertion
-     - 310.7 ps mean, 17.1 ps over 1,755 registers
+     - 311.6 ps mean, 16.4 ps over 1,755 registers
    * - port registers against their clock's mean
      - 5% of the period
-     - 14.0 ps on lclk, 8.8 ps on fclk (sign-off clocks check)
+     - 15.3 ps on lclk, 7.8 ps on fclk (sign-off clocks check)
    * - SLVT cells
      - 32% of the cells
-     - 569 of 91,495 (0.62%)
+     - 569 of 81,481 (0.70%)
    * - clock gates
      -
      - 11 in the netlist, 275 after copying
@@ -636,6 +637,15 @@ take ``scan_en`` as their test enable. The reset synchronizers are not scanned,
 and no chain ends on a synchronizer's first stage. In the RTL ``scan_out`` is
 driven low; the chains replace it after the floorplan.
 
+The chains are stitched by place after a first global placement, which gives
+the netlist its chains for the placed checks, and stitched again once the
+clock tree is built. The second stitch orders each domain's flops depth first
+along the tree, the later-clocked branch and flop first, and cuts that order
+into the chains' lengths, so that most shift links join two flops on one leaf
+buffer and need no hold cell. It works behind the scan port buffers, which
+every port keeps. The chain order of the final netlist is
+``build/flow/scan_chains_tree.txt``.
+
 With ``test_mode`` = 1 and ``scan_en`` = 0 (capture) the muxes still select
 ``scan_clk``, so both domains run from it and ``lclk`` and ``fclk`` are not
 used. The block then works as in ``func`` mode at the ``scan_clk`` rate, with
@@ -651,9 +661,10 @@ The block is a flat rectangle twice as wide as it is tall. The 18 macros
 stand in one row across the upper part of the core, with 12 um of rows above
 them and the logic below and at both ends. The PHY is on the south edge, the
 protocol layer and the fabric on the north edge, and the pass-through enters
-on the west edge and leaves on the east edge. Figures below come from the
-release 1.0 layout (commit 265eca1), which run F5 built and judged (Sign-off
-runs, F5), unless a row says otherwise.
+on the west edge and leaves on the east edge. Release 1.1 keeps the outline,
+macros, pins and grid of release 1.0. Figures below come from the release 1.0
+layout (commit 265eca1), which run F5 built and judged (Sign-off runs, F5),
+unless a row or the Size section says otherwise.
 
 Size
 ~~~~
@@ -661,10 +672,12 @@ Size
 Synthesis of the frozen RTL gives 62,570 cells, 13,822 of them registers,
 where the plan first counted on about 50,000. The locked limits plan 100,000
 cells and the sign-off size check allows 150,000, so the larger count changes
-no limit. Port buffers, tree buffers and hold cells bring the final layout to
-91,495 standard cells in run F5, without fill and the 3,897 tap cells. Of
-these, 16,588 are hold cells, with 8.55% of the standard-cell area (1,147.2 of
-13,413.3 um2) against a limit under 10%.
+no limit. Port buffers, tree buffers and hold cells bring the release 1.1
+layout to 81,481 standard cells (run F7), without fill and the 3,897 tap
+cells. Of these, 5,944 are hold cells, with 3.86% of the standard-cell area
+(492.7 of 12,754.4 um2) against a limit under 10% and the release 1.1 target
+of 4.5%. Release 1.0 had 91,495 cells, 16,588 of them hold cells (8.55%);
+the hold-repair record gives the split by cause.
 
 ``REPLAY_FLITS`` stays 128. A new flit leaves every 4 ns, and its ring slot is
 freed only when the ack returns after the 512 ns round trip, so the ring must

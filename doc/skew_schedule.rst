@@ -19,9 +19,9 @@ each mux to the middle of its loads before the tree is built. The wire from
 the clock pin to the mux is buffered by the tree builder, and the ``scan_clk``
 wire to both muxes by the shift-mode hold stage. That stage also puts one
 ``BUFx2`` on the ``scan_clk`` branch into the fclk mux, since in shift
-``scan_clk`` reaches the fclk registers 32.8 ps before the lclk registers
-without it. With it the fclk registers see ``scan_clk`` 1.8 ps after the lclk
-registers (run F5, on the estimated wires of that stage).
+``scan_clk`` reaches the fclk registers 32.0 ps before the lclk registers
+without it. With it the fclk registers see ``scan_clk`` 2.5 ps after the lclk
+registers (release 1.1 layout, on the estimated wires of that stage).
 
 - Tree buffers are SLVT (``BUFx24`` at the root, ``BUFx12f`` and ``BUFx16f``
   below). Clock wires are estimated on M5, where the tree is routed.
@@ -79,6 +79,11 @@ Planned offsets
      - register to ``ha_out_data`` and ``fab_rx_*`` with 500 and 455 ps
        outside the block
      - not built, see below
+   * - pass-through input registers (``u_ha_pipe.first_stage``, 576)
+     - early, sized at FF in shift (release 1.1)
+     - ``ha_in_data`` to ``first_stage``, which needs two hold delay cells
+       per bit in shift at FF
+     - tried and not built, see below
    * - replay ring SRAM clock pins
      - early, only if needed
      - ring read data to the T0 registers of ``tx_pipe``
@@ -98,12 +103,24 @@ crosses the block from west to east. The sign-off clocks check holds port
 registers to 5% of the period or 30 ps of the mean unless an offset is listed,
 so no ``[[timing.offset]]`` entry is needed.
 
+The early offset on ``first_stage`` was tried on the release 1.1 flow as a tap
+higher in the tree: each leaf buffer that drives ``first_stage`` registers got
+a copy fed one level (trial H9) or two levels (H10) nearer the root, and the
+``first_stage`` registers moved to the copies. The registers then sat 15.1 ps
+and 20.8 ps before the fclk mean at SS (9.7 and 11.5 ps at FF). Each
+pass-through input needs two delay cells of about 28 ps at FF, so an offset of
+that size frees a cell only where an input had as much in hand, and the
+``ha_in_data`` cells fell only from 1,204 to 1,167 and 1,028. A deeper tap
+would cross half the block from the tree's root to the west edge. The offset
+was not built, and the hold cells stay within their limit without it (Hold
+repair, Release 1.1).
+
 Further offsets
 ---------------
 
-No placed or routed path called for one. On the release 1.0 layout the worst
-setup slack at the slow corner is +36.2 ps on lclk and +45.7 ps on fclk (run
-F5), so no register borrows time from its neighbour:
+No placed or routed path called for one. On the release 1.1 layout the worst
+setup slack at the slow corner is +25.3 ps on lclk and +63.0 ps on fclk (run
+F7), so no register borrows time from its neighbour:
 
 .. list-table::
    :header-rows: 1
@@ -112,13 +129,13 @@ F5), so no register borrows time from its neighbour:
      - worst setup at SS
      - path
    * - lclk
-     - +36.2 ps
-     - ``u_cfg_regs.replays[0]`` to ``replays[31]``, the carry chain of a
-       32-bit counter
+     - +25.3 ps
+     - ``u_rx_front.beat_data[151]`` to ``u_rs_decoder.s1[17]``, a syndrome
+       sum of the decoder
    * - fclk
-     - +45.7 ps
-     - input ``ha_in_data[427]`` to ``u_ha_pipe.first_stage[427]``, through
-       three hold delay cells of 218 ps together
+     - +63.0 ps
+     - input ``ha_in_data[406]`` to ``u_ha_pipe.first_stage[406]``, through
+       its hold delay cells
 
 A future offset is added as a line of ``flow/skew_schedule.tsv`` (clock,
 register pattern, offset in ps, reason), built with
@@ -128,14 +145,17 @@ register pattern, offset in ps, reason), built with
 Routed figures
 --------------
 
-On the release 1.0 layout (commit 265eca1), which run F5 built and judged
-(Sign-off runs, F5), ``scripts/check_skew.tcl`` gives:
+On the release 1.1 layout, which run F7 judged (Sign-off runs, F7),
+``scripts/check_skew.tcl`` gives:
 
 .. code-block:: text
 
-   check_skew lclk skew pass: 26.7 ps, limit 80.0 (12085 registers from 315.0 to 341.7 ps, mean 327.9 ps)
-   check_skew lclk insertion pass: mean 327.9 ps, limit 350.0
-   check_skew fclk: 17.1 ps of skew (1755 registers from 307.0 to 324.0 ps, mean 310.7 ps)
+   check_skew lclk skew pass: 28.9 ps, limit 80.0 (12085 registers from 314.7 to 343.6 ps, mean 329.6 ps)
+   check_skew lclk insertion pass: mean 329.6 ps, limit 350.0
+   check_skew fclk: 16.4 ps of skew (1755 registers from 307.1 to 323.5 ps, mean 311.6 ps)
+
+Release 1.0 (run F5) had 26.7 ps of lclk skew around a 327.9 ps mean, and
+17.1 ps of fclk skew around 310.7 ps.
 
 The script writes the extracted wires to a SPEF and reads them back, so the
 figures above include the wires. Before that fix its extraction never reached

@@ -196,3 +196,25 @@ rest on the typical-only macro views and are estimates.
      -
      -
      - signoff.rst, mutant_draws.rst
+   * - H3 to H11
+     - working tree to 47610c2
+     - flow trials of release 1.1 from the tree stage to GDS; slack-only sign-off S3 to S6
+     -
+     -
+     -
+     - 7.04% (H3) to 3.78% (H8), 3.86% (H11) hold cells
+     -
+     -
+     -
+     - hold_repair.rst
+   * - F7
+     - 47610c2 (release 1.1 layout)
+     - whole sign-off with --record
+     - +25.3
+     - +63.0
+     - 0
+     - +8.4 ps func FF, +8.4 ps shift FF, 3.86% hold cells
+     - 749 tracks
+     - 0 (deck passes)
+     - 12,754
+     - signoff.rst

@@ -625,3 +625,86 @@ the windows hold the pass-through and power wires and a few cells. More seeds
 would add few of them, so the draws stopped at 13, and DRC of those windows stays
 open. No judged window has a marker in a judged rule, so there was nothing to
 fix.
+
+Release 1.1: F7
+---------------
+
+Release 1.1 keeps the RTL of commit a1c6aed, the outline, the macros and the
+locked limits, and changes the flow from the tree stage on: the scan chains
+are stitched again along the built tree, the hold repairs pad only ends that
+miss the 5 ps margin, the hold and global-route stages estimate wires from
+the extraction rules, output hold counts from the fast corner's reference,
+the ECO stage repairs the shift mode too, and the SRAM inputs keep 10 ps more
+hold. runs/hold_repair.rst (Release 1.1) gives each step with its trial
+layout. The slack-only runs S3 to S6 on the trial layouts are recorded there.
+
+F7 ran ``signoff run signoff/chalcocite_fec.toml --record -j 8`` on the layout
+that ``make final`` built at commit 47610c2 (final DEF SHA-256 15efa2e8...),
+with the LEF abstract rebuilt by ``make views`` and copied into views/ before
+the run, and passed in 39 minutes (2,343 s):
+
+.. code-block:: text
+
+   PASS  rebuilt      2 of 2 items passed, 0 s
+   PASS  equiv        6 of 6 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  slack        42 of 42 items passed
+   PASS  ir           2 of 2 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  mutants      2 of 2 items passed
+   PASS  clocks       13 of 13 items passed, 1970 s
+   PASS  faults       3 of 3 items passed, 358 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS chalcocite_fec: 30 passed; not applicable: frozen, antenna, levels, record
+
+Its figures went into runs/signoff.csv together with the rebuilt LEF (commit
+c80a503). Against release 1.0:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0 (F5)
+     - release 1.1 (F7)
+   * - hold cells, share of standard-cell area (``scripts/hold_share.py``)
+     - 16,588, 8.55%
+     - 5,944, 3.86%
+   * - standard cells, without fill and taps
+     - 91,495
+     - 81,481
+   * - standard-cell area
+     - 13,413.3 um2
+     - 12,754.4 um2
+   * - power on the workload at TT
+     - 199.5 mW
+     - 198.9 mW
+   * - worst setup at SS, lclk and fclk (func)
+     - +36.2 ps, +45.7 ps
+     - +25.3 ps, +63.0 ps
+   * - worst setup at SS (shift)
+     - +168.0 ps
+     - +96.1 ps
+   * - worst hold at FF (func, shift)
+     - +14.6 ps, +11.2 ps
+     - +8.4 ps, +8.4 ps
+   * - lclk insertion and skew (``scripts/check_skew.tcl``)
+     - 327.9 ps, 26.7 ps
+     - 329.6 ps, 28.9 ps
+   * - port registers against their clock's mean at SS
+     - 14.0 ps lclk, 8.8 ps fclk
+     - 15.3 ps lclk, 7.8 ps fclk
+   * - static IR drop, VDD and VSS
+     - 2.08%, 1.74%
+     - 2.08%, 1.74%
+   * - wire length
+     - 1.080 m
+     - 1.110 m
+
+The power hardly moved: 129.3 mW of it is the macros' fixed draw, and the
+hold cells that were taken out sat mostly on scan links, which toggle with
+their flop. The worst lclk setup path is now in the decoder
+(``u_rx_front.beat_data[151]`` to ``u_rs_decoder.s1[17]``), which no hold cell
+touches. The worst shift-mode setup, +96.1 ps, is the 500 ps bound on the
+``lrst_n`` wire into the fclk reset synchronizer. The worst hold at FF is a scan link into
+``u_rx_front.hold[4][242]`` in both modes. The ``rtl`` check left 191 of its
+45,507 compare points (the CRC state) to random cycles, where F5 left 192.
