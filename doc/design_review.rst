@@ -213,5 +213,5 @@ hold-cell plan of release 1.1, and their figures come from runs F7 and F8.
      - serious
      - record on the 1.1 layout and commit the figures, the LEF and the pin
        order before the clean run
-     - run F7 wrote the figures; the record and rebuilt checks of the clean
-       run F8
+     - run F7 wrote the figures (commit c80a503); record (21 of 21) and
+       rebuilt (2 of 2) passed in the clean run F8 and the release run F9

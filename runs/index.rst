@@ -218,3 +218,25 @@ rest on the typical-only macro views and are estimates.
      - 0 (deck passes)
      - 12,754
      - signoff.rst
+   * - F8
+     - 04398c1 (release 1.1)
+     - make signoff in a fresh clone: synthesis to GDS, views, sign-off, own checks
+     - +25.3
+     - +63.0
+     - 0
+     - +8.4 ps func FF, +8.4 ps shift FF, 3.86% hold cells
+     - 749 tracks
+     - 0 (deck passes)
+     - 12,754
+     - signoff.rst
+   * - F9
+     - 04398c1 (release 1.1)
+     - whole sign-off with --release on the build of F8
+     - +25.3
+     - +63.0
+     - 0
+     - +8.4 ps func FF, +8.4 ps shift FF, 3.86% hold cells
+     - 749 tracks
+     - 0 (deck passes)
+     - 12,754
+     - signoff.rst

@@ -708,3 +708,58 @@ touches. The worst shift-mode setup, +96.1 ps, is the 500 ps bound on the
 ``lrst_n`` wire into the fclk reset synchronizer. The worst hold at FF is a scan link into
 ``u_rx_front.hold[4][242]`` in both modes. The ``rtl`` check left 191 of its
 45,507 compare points (the CRC state) to random cycles, where F5 left 192.
+
+Release 1.1: F8 and F9
+----------------------
+
+Release 1.1 is commit 04398c1. F8 ran ``make signoff SIGNOFF_JOBS=8`` in a
+fresh clone of that commit with no build folder, and drew the layout that F7
+judged (final DEF SHA-256 15efa2e8...), so its record check compares like with
+like. It gave SIGNOFF PASS and every own check passed, in 41 minutes (2,489 s,
+synthesis to the end of the own checks):
+
+.. code-block:: text
+
+   synth 11 s, place 33 s, cts 18 s, hold_func 25 s, hold_shift 7 s, global_route 17 s, route 14 s, eco_func 13 s, eco_shift 12 s, merge_gds 64 s
+   PASS  rebuilt      2 of 2 items passed, 0 s
+   PASS  equiv        6 of 6 items passed, 233 s
+   PASS  slack        42 of 42 items passed, 438 s
+   PASS  clocks       13 of 13 items passed, 1786 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS chalcocite_fec: 30 passed; not applicable: lock, frozen, antenna, levels
+   check_floorplan: all checks pass
+   hold_share pass: 3.86% (5944 hold buffers, 492.7 um2 of 12754.4 um2 of standard cells), limit under 10%
+   slvt_share pass: 0.70% (569 of 81481 standard cells), limit 32%
+   check_skew lclk skew pass: 28.9 ps, limit 80.0 (12085 registers from 314.7 to 343.6 ps, mean 329.6 ps)
+   check_skew lclk insertion pass: mean 329.6 ps, limit 350.0
+   check_timing_models: pass (SS worst +0.93 ps, FF worst +0.52 ps, tolerance 2.0 ps, 3279 ports)
+   scan_chains: PASS 16 chains, 13818 flops, every link traced
+   scan_shift: PASS 16 chains, 1754 shifts, 14262 bits compared
+   reset_x: PASS resets of 32 lclk cycles, 5063 lclk and 4466 fclk samples, 1992 transmit beats after the release
+   own checks: all 10 passed
+   make signoff: SIGNOFF PASS and every own check passed
+
+The clone stood outside the folder that holds the locked limits, so F8 could
+not judge ``lock`` and reports it not applicable; F7 and F9 judged it and
+passed. The scan-shift check ran on the final netlist with the chain list of
+the restitch (``scan_chains_tree.txt``).
+
+F9 ran ``signoff run signoff/chalcocite_fec.toml --release -j 8`` on the
+build of F8, from a second clone of commit 04398c1 placed beside the locked
+limits, and passed in 37 minutes (2,205 s) with nothing open and nothing
+pending:
+
+.. code-block:: text
+
+   PASS  rebuilt      2 of 2 items passed, 0 s
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  slack        42 of 42 items passed, 287 s
+   PASS  drc          3 of 3 items passed, 1278 s
+   PASS  mutants      2 of 2 items passed, 1316 s
+   PASS  clocks       13 of 13 items passed, 1884 s
+   PASS  faults       3 of 3 items passed, 306 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS chalcocite_fec: 31 passed; not applicable: frozen, antenna, levels
+
+Not run for release 1.1: DRC outside the command's default draw of 100 of the
+496 windows (the draws 1 to 13 were made on the release 1.0 layout).

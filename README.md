@@ -11,14 +11,15 @@ is flat ASAP7 at 1.0 GHz with 18 SRAM macros.
 
 ![release 1.1 layout: macros outlined, cells by kind (logic green, registers blue, hold cells orange, clock yellow)](runs/final.png)
 
-**Release 1.1** is this layout: the RTL of commit a1c6aed, the outline,
-macros and limits of release 1.0, and a flow that takes out most of the hold
-cells (3.86% of the standard-cell area where release 1.0 had 8.55%). `make
-final` at commit 47610c2 built it, and `signoff run
-signoff/chalcocite_fec.toml --record` (run F7) ended SIGNOFF PASS on it;
-runs/signoff.rst and runs/hold_repair.rst record both. The clean `make
-signoff` and `--release` runs of release 1.1 are recorded in runs/signoff.rst
-once made.
+**Release 1.1** is commit 04398c1 (tag release-1.1), with the RTL of commit
+a1c6aed and the outline, macros and limits of release 1.0, and a flow that
+takes out most of the hold cells (3.86% of the standard-cell area where
+release 1.0 had 8.55%). `signoff run signoff/chalcocite_fec.toml --record`
+(run F7) judged the layout first and wrote runs/signoff.csv. From a fresh
+clone of 04398c1, `make signoff` (run F8) rebuilt synthesis, the layout and
+the views, ended SIGNOFF PASS, and every own check passed; `--release` on the
+same build (run F9) ended SIGNOFF PASS with nothing open. runs/signoff.rst and
+runs/hold_repair.rst record them.
 
 **Release 1.0** (previous) is commit 265eca1, with the same RTL. From a fresh
 clone of that commit, `make signoff` (run F5) and `--release` (run F6) ended
@@ -26,8 +27,8 @@ SIGNOFF PASS with nothing open. It stays buildable at its commit.
 
 ## Targets and results
 
-Figures come from run F7 on the release 1.1 layout unless a row says
-otherwise; the bench figures are those of run B1 on commit 0faa692, which F7
+Figures come from run F7 on the release 1.1 layout, which F8 and F9 repeated,
+unless a row says otherwise; the bench figures are those of run B1 on commit 0faa692, which F7
 repeated. Slack and power through the SRAMs rest on their typical-only views
 and are estimates.
 
@@ -120,7 +121,7 @@ Open, none of which misses a target:
   runs the sign-off checks lock, design, bench, mutants and coverage,
   synthesis through placement with the floorplan check, equivalence of the
   placed netlist to the RTL, the early sign-off on the placed layout, and the
-  scan-shift and reset checks with their bad inputs (625 s on a clean clone of commit d512cfc, with an empty HOME).
+  scan-shift and reset checks with their bad inputs (570 s on a clean clone of commit 04398c1 with an empty HOME, pinned to seven cores with four flow threads beside another run).
 - `make bench`, `make place`, `make final`, `make views`, `make picture` and
   `make model` run single steps. `make signoff` rebuilds everything from the
   sources, builds the views and pictures, and runs the sign-off command and
