@@ -11,7 +11,7 @@ is flat ASAP7 at 1.0 GHz with 18 SRAM macros.
 
 ![release 1.1 layout: macros outlined, cells by kind (logic green, registers blue, hold cells orange, clock yellow)](runs/final.png)
 
-**Release 1.1** is commit 04398c1 (tag release-1.1), with the RTL of commit
+**Release 1.1** is commit 04398c1, with the RTL of commit
 a1c6aed and the outline, macros and limits of release 1.0, and a flow that
 takes out most of the hold cells (3.86% of the standard-cell area where
 release 1.0 had 8.55%). `signoff run signoff/chalcocite_fec.toml --record`
