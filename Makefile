@@ -6,6 +6,7 @@ CONFIG := signoff/chalcocite_fec.toml
 include flow/flow.mk
 include tests/checks.mk
 include model/model.mk
+include eco/eco.mk
 
 .PHONY: help lock bench mutants coverage early ci signoff
 
