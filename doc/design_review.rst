@@ -7,7 +7,10 @@ and the budgets. A second read of the plan gave the cases C1 to C4. Each row
 gives the failing case, its severity, the fix now in the plan and the test or
 run that covers it, with its latest result. Sign-off figures come from run F2
 (runs/signoff.rst) on the RTL of commit a1c6aed. Rows R22 to R26 review the
-hold-cell plan of release 1.1, and their figures come from runs F7 and F8.
+hold-cell plan of release 1.1, and their figures come from runs F7 and F8. Row
+R27 reviews the counter clear of release 1.3, which is made in metal on the
+frozen release 1.2 layout, and its results come from the patched copy of the
+sources.
 
 .. list-table::
    :header-rows: 1
@@ -215,3 +218,21 @@ hold-cell plan of release 1.1, and their figures come from runs F7 and F8.
        order before the clean run
      - run F7 wrote the figures (commit c80a503); record (21 of 21) and
        rebuilt (2 of 2) passed in the clean run F8 and the release run F9
+   * - R27
+     - software can clear the counters only with ``lrst_n``, and the clear
+       must be made in metal with spare cells on the frozen release 1.2
+       layout
+     - minor
+     - a write to the counter's own address clears it, since that needs no
+       new register and uses the address decode that the read path already
+       has. The write answers with the value before the clear, so the read
+       path stays as it is and the write is an atomic read and clear. The
+       clear wins over a count in the same cycle, because it is one more term
+       in each counter's reset gate. Each choice was made to need the fewest
+       spare cells and pin moves in the frozen netlist
+     - bench run ``config`` of the patched copy (every counter cleared on a
+       quiet link, the clear swept across one counted flit for each counter,
+       ``LOG_COUNT`` cleared inside a burst of log writes, writes to every
+       other address): pass, and 64 checks fail on the RTL without the clear;
+       ``make counter-clear`` (seven counters counted past saturation and
+       cleared): pass, and fails on the RTL without the clear

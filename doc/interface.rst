@@ -349,8 +349,9 @@ A configuration beat uses ``pl_tx_data[63:0]``; the other bits are ignored.
 Every operation other than 0 gives exactly one response, in order, as a
 one-cycle ``pl_cfg_rsp_valid`` pulse. A register read or write responds with
 the register's value after the operation in ``pl_cfg_rsp_data[31:0]``, bits
-63:32 zero. A log read responds with the 34-bit entry in bits 33:0, bits 63:34
-zero. Register
+63:32 zero. From release 1.3 a write to a counter responds with the counter's
+value before its clear (see Counter clear). A log read responds with the 34-bit
+entry in bits 33:0, bits 63:34 zero. Register
 responses come two cycles after the beat is taken. A log read waits for a cycle
 in which the log is not written, so its response can be later.
 ``pl_cfg_ready`` is low while a response is outstanding. ``pl_cfg_rsp_valid``
@@ -360,9 +361,11 @@ keeps its last value while ``pl_cfg_rsp_valid`` is low.
 Registers
 ~~~~~~~~~
 
-All registers are 32 bits. Counters saturate at all ones and are cleared only
-by ``lrst_n``. Unknown addresses read 0, and writes to them or to read-only
-registers are ignored.
+All registers are 32 bits. Counters saturate at all ones. Up to release 1.2
+they are read-only and cleared only by ``lrst_n``. From release 1.3 a write to
+a counter's own address clears it as well (access ``rc`` below, see Counter
+clear). Unknown addresses read 0, and writes to them or to read-only registers
+are ignored.
 
 The monitor counts the flits received since the lclk logic left reset, so the
 first window after an lclk reset starts with the first flit whose beat 0 is
@@ -412,39 +415,101 @@ taken after the reset. The vote of a window is in ``STATUS`` for a read taken
        announcing, 7 ring full, 15:8 unacknowledged flits
    * - 0x11
      - CORRECTED_FLITS
-     - ro
+     - rc
      - 0
      - good flits with at least one corrected codeword
    * - 0x12
      - FAILED_FLITS
-     - ro
+     - rc
      - 0
      - flits that failed their verdict
    * - 0x13
      - NAK_EVENTS
-     - ro
+     - rc
      - 0
      - NAK events raised by the receiver
    * - 0x14
      - REPLAYS
-     - ro
+     - rc
      - 0
      - replays started by NAK or timer
    * - 0x15
      - INIT_DISCARDS
-     - ro
+     - rc
      - 0
      - unacknowledged flits discarded at INIT
    * - 0x16
      - LOG_COUNT
-     - ro
+     - rc
      - 0
-     - error log entries written; the next entry goes to LOG_COUNT mod 512
+     - error log entries written since the reset or the last clear; the next
+       entry goes to LOG_COUNT mod 512
    * - 0x17
      - ACCEPTED_FLITS
-     - ro
+     - rc
      - 0
      - PAYLOAD flits accepted into the receive buffer
+
+Counter clear
+~~~~~~~~~~~~~
+
+This applies from release 1.3, the change made in metal on the release 1.2
+layout. A register write to the address of one of the seven counters (0x11 to
+0x17) clears that counter, and the write data is ignored. The response carries
+the counter's value before the clear, which is the value that a read in the
+same cycle would return. The write is therefore an atomic read and clear, and
+no count is lost between reading and clearing. Reads, log reads, beats with
+operation 0 and writes to every other address (the settings, STATUS and
+unknown addresses) leave every counter as it is. Each write clears one counter,
+so clearing several takes one write each.
+
+Counts are placed by lclk edges. Edge n is the edge that takes the write's
+configuration beat. The clear acts at edge n + 1, and the response holds every
+count made up to edge n. A count made at edge n + 1 is lost, and is in neither
+the response nor the counter. Counts made from edge n + 2 on are added to 0.
+The same holds when a discard adds more than one to ``INIT_DISCARDS``, and for
+a log entry that counts in ``LOG_COUNT``.
+
+The table gives the edge of each count, with edge m the edge that takes the
+flit's last beat from ``phy_rx_data``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - count
+     - edge
+   * - the flit's own count in ``CORRECTED_FLITS``, ``FAILED_FLITS``,
+       ``NAK_EVENTS``, ``ACCEPTED_FLITS`` or ``INIT_DISCARDS``
+     - m + 4 in FEC mode, m + 3 in bypass
+   * - ``REPLAYS``, for a replay started by a flit with a new NAK number
+     - m + 4 in FEC mode, m + 3 in bypass
+   * - ``REPLAYS``, for a replay started by the timer
+     - the edge at which the timer reaches ``REPLAY_TIMEOUT``
+   * - ``LOG_COUNT``, entry k of the flit (k = 0, 1, 2 over its codewords with
+       a nonzero syndrome, codeword 0 first)
+     - m + 4 + k, FEC mode only
+
+A flit's count is therefore in the response when n is m + 4 or later, lost
+when n is m + 3 and in the counter after the clear when n is m + 2 or earlier.
+In bypass each of these edges is one earlier.
+
+``LOG_COUNT`` is also the log's write pointer, and the next entry after a
+clear goes to entry 0. An entry written at edge n + 1 goes to its old place,
+entry (LOG_COUNT before the clear) mod 512, and is not counted. Entries at and
+above the new ``LOG_COUNT`` hold older entries until they are overwritten, so
+software reads only the entries below ``LOG_COUNT``.
+
+A clear can fall between the entries of one flit. The flit's entries written up
+to edge n are counted in the response and stay at their old places, where they
+are stale after the clear. An entry written at edge n + 1 is lost. The flit's
+entries from edge n + 2 on start at entry 0 and are counted. The flit's own
+count in ``CORRECTED_FLITS`` or ``FAILED_FLITS`` is made at the edge of its
+first entry and follows the rule above for that counter alone. For example,
+with n = m + 4 a clear of ``LOG_COUNT`` keeps entry 0 of a three-entry flit in
+the response, loses entry 1 and puts entry 2 at entry 0, while the flit has
+already counted in ``CORRECTED_FLITS``. After a clear the log can therefore
+begin with the last entries of a flit counted before it. The sequence field of
+each entry (bits 33:24) tells the flits apart.
 
 Error log
 ~~~~~~~~~
@@ -487,7 +552,10 @@ Where two requests meet on one resource, the outcome is fixed as follows.
        replaced by a configuration beat
    * - configuration registers
      - configuration write and a counter increment in the same cycle
-     - counters are read-only; a write to a read-only register is ignored
+     - up to release 1.2 the counters are read-only and the write is ignored.
+       From release 1.3 a write to the counter's own address clears it and the
+       clear wins, so the count of that cycle is lost. A log entry written in
+       that cycle goes to its old place and is not counted (see Counter clear)
    * - fabric credits
      - credit returned and flit started in the same cycle
      - both count: the credit is added and the flit's credit taken
