@@ -18,7 +18,7 @@
        if (request.op != OP_NONE)
          cfg_outstanding.push_back(request);
        else
-@@ -2228,6 +2232,360 @@
+@@ -2228,6 +2232,373 @@
      drain("config");
      check_counters("config");
      check_error_log("config");
@@ -142,8 +142,9 @@
 +
 +  // Meets one counted flit with a clear whose beat is taken at an offset from the edge that took the
 +  // flit's last beat. The count is in the answer if made by the edge that took the beat, lost if made
-+  // at the next edge, and in the counter after the clear if made later.
-+  task automatic clear_across_flit(int counter, int kind, int offset, string what);
++  // at the next edge, and in the counter after the clear if made later. In bypass a flit counts an
++  // edge earlier.
++  task automatic clear_across_flit(int counter, int kind, int offset, int count_edges, string what);
 +    int          address = COUNTER_ADDRESSES[counter];
 +    string       name = $sformatf("%s %s offset %0d", what, COUNTER_NAMES[counter], offset);
 +    logic [31:0] previous;
@@ -166,7 +167,7 @@
 +
 +    // entries of the flit one an edge, the one at the clear's edge kept at its old place
 +    for (int entry = 0; entry < (counter == 5 ? amount : 1); entry++) begin
-+      longint count_edge = last_edge + COUNT_EDGES + entry;
++      longint count_edge = last_edge + count_edges + entry;
 +      int     weight = counter == 5 ? 1 : amount;
 +      if (count_edge < clear_edge)
 +        answer_count += weight;
@@ -370,9 +371,21 @@
 +          clear_across_discard(offset, what);
 +      end else begin
 +        for (int offset = most; offset >= 1; offset--)
-+          clear_across_flit(counter, events[counter], offset, what);
++          clear_across_flit(counter, events[counter], offset, COUNT_EDGES, what);
 +      end
 +    end
++
++    // a failed and an accepted flit in bypass, where the block writes no log entry. Bypass starts
++    // at an announced sequence, so payload flows until both receivers are there.
++    force_mode(2);
++    traffic_to_far = 1;
++    far_supply_on = 1;
++    wait_both_receivers(1, 3000, {what, " bypass"});
++    drain({what, " bypass"});
++    for (int offset = 4; offset >= 1; offset--)
++      clear_across_flit(1, EVENT_FAILED, offset, COUNT_EDGES - 1, {what, " bypass"});
++    for (int offset = 4; offset >= 1; offset--)
++      clear_across_flit(6, EVENT_ACCEPTED, offset, COUNT_EDGES - 1, {what, " bypass"});
 +
 +    other_writes_keep_counters(what);
 +    drain({what, " counter clears"});
