@@ -231,8 +231,9 @@ sources.
        in each counter's reset gate. Each choice was made to need the fewest
        spare cells and pin moves in the frozen netlist
      - bench run ``config`` of the patched copy (every counter cleared on a
-       quiet link, the clear swept across one counted flit for each counter,
-       ``LOG_COUNT`` cleared inside a burst of log writes, writes to every
-       other address): pass, and 64 checks fail on the RTL without the clear;
+       quiet link, the clear swept across one counted flit for each counter
+       and for two in bypass, ``LOG_COUNT`` cleared inside a burst of log
+       writes, writes to every other address): pass, and 72 checks fail on
+       the RTL without the clear;
        ``make counter-clear`` (seven counters counted past saturation and
        cleared): pass, and fails on the RTL without the clear

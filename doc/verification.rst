@@ -689,6 +689,77 @@ mutant counts with ``--only mutants``:
      - 27 and 28 of 30
      - 18 and 18 of 20
 
+Counter clear (release 1.3)
+---------------------------
+
+The counter clear of release 1.3 is made in metal on the frozen release 1.2
+layout, so the RTL, the reference model and the bench of that design stay as
+they are. The change is kept as three patches in ``eco/`` (RTL, model, bench),
+and ``make eco-copy`` applies them with no fuzz to a copy in ``build/eco/src``
+and writes a design file that points into it. The sign-off command runs on the
+copy with ``signoff/chalcocite_fec_eco.toml``.
+
+The patched ``config`` run keeps all its earlier checks and then clears the
+counters on a quiet link, where both ends send NOP flits:
+
+- A burst of eight flits with every codeword corrected writes the log on three
+  edges of every four. ``LOG_COUNT`` is cleared at the edge of the third
+  flit's second entry and ``CORRECTED_FLITS`` at the edge at which the sixth
+  flit counts. The answers, both counts after the burst and every entry are
+  checked, with the entries up to the clear at their old places and the rest
+  from entry 0.
+- Every other counter is cleared. Its answer must equal the bench's
+  prediction, and it must read 0 afterwards.
+- Each counter is swept across one counted flit. The write's beat is taken 1
+  to 5 edges after the edge that took the flit's last beat, 1 to 7 for a flit
+  with three log entries and 2 to 4 for ``INIT_DISCARDS``, whose points each
+  need a far-end reset. Offset 3 puts the clear on the count's own edge. Each
+  point checks the answer, the count left after the clear and, for
+  ``LOG_COUNT``, the log entries. The events are a corrected codeword, an
+  uncorrectable one (``FAILED_FLITS``, ``NAK_EVENTS``), a far-end unit
+  (``ACCEPTED_FLITS``), a block flit that fails at the far end and whose NAK
+  starts a replay (``REPLAYS``), and a far-end reset with five to seven flits
+  unacknowledged (``INIT_DISCARDS``). ``FAILED_FLITS`` and
+  ``ACCEPTED_FLITS`` are swept again in bypass, at offsets 1 to 4.
+- Writes to the settings with the values that they hold, to STATUS, to
+  unknown addresses and to every address one bit away from a counter's, and
+  reads, log reads and beats with operation 0 that carry a counter's address,
+  must leave every counter as it was.
+
+The bench places a beat at a planned edge by queueing it at the falling edge
+two edges before, with the ingress idle, and checks afterwards that the block
+took it at that edge. The edges come from the interface note
+(Chalcocite-FEC interface, Counter clear), not from the RTL. The run grows
+from 4,245 to 14,605 lclk cycles (0.21 to 0.48 s), and all twelve runs stay
+near 8 s of the 40 s budget.
+
+``make counter-clear`` runs ``tests/counter_clear_tb.sv`` on the patched copy,
+outside the sign-off command. It forces each counter's register to two counts
+below all ones (300 below for ``INIT_DISCARDS``, which adds 200 a time), forces
+its event for one cycle and then three, and checks the value below the top and
+the saturation at all ones. A write must then answer all ones and leave 0, and
+two more events must count from there. For ``LOG_COUNT`` it sets the monitor's
+pending entries with forced entry fields, writes entries 509 to 511 with the
+count held at all ones, clears the count and checks that the next entry goes
+to entry 0 while entries 509 and 511 keep theirs. All 44 checks pass.
+
+Each check was seen to fail on the RTL without the clear:
+
+- ``make counter-clear-case`` runs the same simulation on the RTL of the
+  checkout and fails 16 checks, for example ``CORRECTED_FLITS after the clear
+  is ffffffff``.
+- ``make eco-config-case`` builds the patched bench with ``poppy verilate``
+  on a copy with only the model and bench patches. Its ``config`` run fails
+  72 checks, the first of them in the burst (``LOG_COUNT`` reads 0x60 where
+  0x10 is expected). The same build with all three patches passes, so the
+  failure is the missing clear.
+
+Two more variants were made by hand on a copy and not kept: a count that wins
+over the clear of ``FAILED_FLITS``, and ``LOG_COUNT`` left at 1 when an entry
+is written at the clear's edge. The first failed the sweep at offset 3, and
+the second failed in the burst and at offsets 3 to 5 of the ``LOG_COUNT``
+sweep.
+
 Known weaknesses
 ----------------
 

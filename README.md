@@ -126,6 +126,12 @@ Open, none of which misses a target:
   `make model` run single steps. `make signoff` rebuilds everything from the
   sources, builds the views and pictures, and runs the sign-off command and
   every own check with its bad input. Results go to `build/`.
+- The counter clear of release 1.3 is made in metal on the frozen release 1.2
+  layout, so its RTL, model and bench changes are patches in eco/.
+  `make eco-copy` applies them to a copy in `build/eco/src`, `make eco-bench`
+  runs the sign-off checks lock, design and bench on it, and `make
+  counter-clear`, `make counter-clear-case` and `make eco-config-case` are its
+  own checks with their bad inputs (Verification, Counter clear (release 1.3)).
 - The sign-off command `signoff` is a required tool; only its SIGNOFF PASS
   counts as signed off. Synthesis, layout, simulation and equivalence tools,
   their versions and which runs each step are in tools/README.rst.
@@ -142,7 +148,8 @@ Open, none of which misses a target:
 | tools/ | tool-specific scripts and make include |
 | scripts/ | own checks |
 | tests/ | own checks' testbenches and bad inputs |
-| signoff/ | sign-off configuration, locked limits |
+| signoff/ | sign-off configurations, locked limits |
+| eco/ | patches of the counter clear of release 1.3 and their make include |
 | views/ | committed LEF abstract and pin order |
 | doc/ | plan, interface, integration, verification, design review, skew schedule |
 | runs/ | run table, run records, layout and density pictures |
