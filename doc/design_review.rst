@@ -236,4 +236,6 @@ sources.
        writes, writes to every other address): pass, and 72 checks fail on
        the RTL without the clear;
        ``make counter-clear`` (seven counters counted past saturation and
-       cleared): pass, and fails on the RTL without the clear
+       cleared): pass, and fails on the RTL without the clear; mutant draws
+       0 to 11 of the patched copy: 357 of 360 and 230 of 240 caught, every
+       one of the 12 in the clear logic among them

@@ -760,6 +760,13 @@ is written at the clear's edge. The first failed the sweep at offset 3, and
 the second failed in the burst and at offsets 3 to 5 of the ``LOG_COUNT``
 sweep.
 
+Mutant draws 0 to 11 of the sign-off command on the patched copy all pass
+their bars, with 357 of 360 caught over all modules and 230 of 240 in control
+logic. The 12 mutants drawn in the clear logic were all caught. The 13
+survivors repeat changes that the earlier draws left (Mutant draws, Counter
+clear). Two of them, the saturation of ``REPLAYS`` (1/99) and bit 28 of
+``INIT_DISCARDS`` (4/9), fail ``make counter-clear`` when applied by hand.
+
 Known weaknesses
 ----------------
 
@@ -788,6 +795,22 @@ Known weaknesses
   run would take seconds instead of 2^21 to 2^32 events. It belongs to the
   next bench change.
 
+- The saturation simulation of the counter clear (``make counter-clear``)
+  presets each counter near its top and counts it past saturation, which the
+  sign-off bench cannot do. It failed on 1/99 and 4/9 of the counter-clear
+  draws when they were applied by hand, but it runs outside the sign-off
+  command, so the mutant draws do not count it. It forces the event inputs of
+  the configuration registers instead of sending flits.
+- The counter-clear sweeps meet one flit at a time on a quiet link. Clears
+  under sustained traffic are tested only by the log burst. ``FAILED_FLITS``
+  and ``ACCEPTED_FLITS`` are the only counters swept in bypass, and
+  ``INIT_DISCARDS`` is swept at offsets 2 to 4 only. A replay started by the
+  timer, whose count the ports do not show, is never met by a clear.
+- A clear and a count at the same edge are tested at small counts only, not at
+  saturation.
+- The reference model with its counter-clear patch is not run by the sign-off
+  command. A shortened ``config`` run on it passed every clear check, while the
+  whole bench still fails on it at the reset edges, as before the change.
 - Draw 5 mutant 98 (an INIT outside RUN discards again) survives, and so do
   draw 9 mutant 107 and draw 10 mutant 107, which make the same change on the
   same line (a discard leaves the NAK pending). Each needs a far end that

@@ -224,3 +224,120 @@ this release.
 Only the mutants check was run. The arguments for mutants 99 and 109 rest on
 the RTL, and the short reset pulse that would show mutant 99 was not
 simulated.
+
+Counter clear (release 1.3)
+---------------------------
+
+The counter clear of release 1.3 was drawn on the patched copy of commit
+44bbbc3 (``make eco-copy``, the RTL, model and bench patches in ``eco/``),
+with draws 0 to 11 run one after the other on two cores:
+
+.. code-block:: text
+
+   signoff run signoff/chalcocite_fec_eco.toml --only mutants [--seed N] -j 2 --out build/signoff/eco_mut_N
+
+A draw follows the text of the copy, so most draws hold the same mutants
+under the same numbers as the draws above, and those in the clear logic are
+new. Every draw passed its bars of 85% over all modules and 70% in control
+logic, with 357 of 360 and 230 of 240 caught in all. The 12 mutants drawn in
+the clear logic (the address decode, the clear terms and the reset terms of
+the counters and of ``log_count``) were all caught. The first run to fail was
+``config`` for four of them, ``replay`` for six and ``reset_lclk`` for two,
+since those runs read counters that such a mutant clears on other writes or
+leaves uncleared by the reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all
+     - control
+     - survivors
+   * - 0 (default)
+     - 30 of 30
+     - 20 of 20
+     -
+   * - 1
+     - 30
+     - 19
+     - 99
+   * - 2
+     - 30
+     - 20
+     -
+   * - 3
+     - 30
+     - 20
+     -
+   * - 4
+     - 29
+     - 20
+     - 9
+   * - 5
+     - 30
+     - 19
+     - 97
+   * - 6
+     - 30
+     - 19
+     - 101
+   * - 7
+     - 29
+     - 17
+     - 16, 95, 97, 102
+   * - 8
+     - 29
+     - 20
+     - 11
+   * - 9
+     - 30
+     - 19
+     - 110
+   * - 10
+     - 30
+     - 17
+     - 100, 109, 110
+   * - 11
+     - 30
+     - 20
+     -
+   * - total
+     - 357 of 360
+     - 230 of 240
+     - 13
+
+Each survivor makes a change that the draws above already left, and none is in
+the clear logic:
+
+- 1/99: bit 4 of ``replays`` inverted once the count is all ones, the
+  saturation of ``REPLAYS`` that draw 1 left before. It needs 2^32 replays.
+- 4/9: ``init_discards[28]`` stuck at 0, as in draw 4 before. It needs 2^28
+  discarded flits.
+- 5/97: ``in_run`` stuck at 1 in ``is_init & in_run``, so an INIT outside RUN
+  discards again (draw 5 mutant 98 before). It needs a far end that breaks the
+  INIT exchange.
+- 6/101, 7/95 and 7/102: the read side's halt terms, as before. They show only
+  after a reset pulse shorter than the 32-cycle minimum.
+- 7/16: a receive-buffer macro that reads in every fclk cycle, which changes no
+  port.
+- 7/97: the reset of ``write_later`` lost, which shows only with an lclk
+  reset of one or two cycles.
+- 8/11: the read side's zero flag not held (draw 8 mutant 10 before), again
+  shown only by a pulse below the minimum.
+- 9/110 and 10/109: a discard leaves ``nak_pending`` as it was (draw 9 mutant
+  107 and draw 10 mutant 107 before). They need a far end that breaks the INIT
+  exchange.
+- 10/100: the halt term of ``write_zero_seen`` stuck at 1 (draw 10 mutant 99
+  before), shown only by a pulse below the minimum.
+- 10/110: the reset value of ``rx_bypass`` inverted (draw 10 mutant 109
+  before), which no legal input shows.
+
+The counter clear gives no short way to the top of a counter, since a clear
+only returns it to 0, so 1/99 and 4/9 still need the run lengths above. Both
+were applied by hand to a copy of the patched RTL and run in ``make
+counter-clear``, which presets the counters near their top. It failed on each
+(``REPLAYS past saturation is fffffff0``, ``INIT_DISCARDS below the top is
+efffff9b``). That simulation runs outside the sign-off command, so the draws
+above do not count it. The other survivors are argued in the verification note
+(Known weaknesses) with the input that would tell each apart, and no test was
+added for them.
