@@ -697,7 +697,10 @@ layout, so the RTL, the reference model and the bench of that design stay as
 they are. The change is kept as three patches in ``eco/`` (RTL, model, bench),
 and ``make eco-copy`` applies them with no fuzz to a copy in ``build/eco/src``
 and writes a design file that points into it. The sign-off command runs on the
-copy with ``signoff/chalcocite_fec_eco.toml``.
+copy with ``signoff/chalcocite_fec_eco.toml``. Its planted faults are those
+of the main configuration, each of which makes the copy again after the fault
+is planted (``build = "make eco-copy"``), and ``--only faults`` caught all
+three on the copy.
 
 The patched ``config`` run keeps all its earlier checks and then clears the
 counters on a quiet link, where both ends send NOP flits:
@@ -713,9 +716,9 @@ counters on a quiet link, where both ends send NOP flits:
 - Each counter is swept across one counted flit. The write's beat is taken 1
   to 5 edges after the edge that took the flit's last beat, 1 to 7 for a flit
   with three log entries and 2 to 4 for ``INIT_DISCARDS``, whose points each
-  need a far-end reset. Offset 3 puts the clear on the count's own edge. Each
-  point checks the answer, the count left after the clear and, for
-  ``LOG_COUNT``, the log entries. The events are a corrected codeword, an
+  need a far-end reset. Offset 3 (2 in bypass) puts the clear on the count's
+  own edge. Each point checks the answer, the count left after the clear and,
+  for ``LOG_COUNT``, the log entries. The events are a corrected codeword, an
   uncorrectable one (``FAILED_FLITS``, ``NAK_EVENTS``), a far-end unit
   (``ACCEPTED_FLITS``), a block flit that fails at the far end and whose NAK
   starts a replay (``REPLAYS``), and a far-end reset with five to seven flits
