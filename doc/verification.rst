@@ -763,6 +763,10 @@ is written at the clear's edge. The first failed the sweep at offset 3, and
 the second failed in the burst and at offsets 3 to 5 of the ``LOG_COUNT``
 sweep.
 
+Coverage of the patched copy passes with lines at 100% (599 of 599) and
+branches at 99.2% (261 of 263). The two branches left are the saturation arms
+of the counters, as before the change, and ``make counter-clear`` takes both.
+
 Mutant draws 0 to 11 of the sign-off command on the patched copy all pass
 their bars, with 357 of 360 caught over all modules and 230 of 240 in control
 logic. The 12 mutants drawn in the clear logic were all caught. The 13
