@@ -1,0 +1,23 @@
+# BASE BUILD
+# The layout of release 1.2 is the base that later metal-only changes are made on. The placer and the router give
+# exactly the same layout only at the same thread count, so make signoff builds the base with these settings
+# whatever the caller's, and check-base holds the final DEF to the digest recorded with the release.
+BASE_THREADS := 8
+BASE_CPUS := 0-7
+BASE_TOOLS := gatesyn 0.19.0 source=058d8684d804|laypnr 0.25.0 source=a6fef608b6be
+BASE_FINAL_DEF_SHA256 := 311131153c2c784bc086862475354b26495f3954af647d43ab67daf6b7714fa9
+BASE_SETTINGS = $(BASE_THREADS) threads on CPUs $(BASE_CPUS) with $(subst |, and ,$(BASE_TOOLS))
+
+.PHONY: check-base check-base-case
+check-base: $(FLOW_DIR)/final.def
+	@python3 scripts/check_base.py $(FLOW_DIR)/final.def --digest "$(BASE_FINAL_DEF_SHA256)" \
+	  --tools "$(BASE_TOOLS)" --versions "$$(gatesyn --version | head -1)|$$(laypnr --version | head -1)" \
+	  --settings "$(BASE_SETTINGS)"
+
+# The check must fail on a digest that the layout does not have
+check-base-case: $(FLOW_DIR)/final.def
+	@if python3 scripts/check_base.py $(FLOW_DIR)/final.def --digest 0000 --tools "$(BASE_TOOLS)" \
+	  --versions "$$(gatesyn --version | head -1)|$$(laypnr --version | head -1)" --settings "$(BASE_SETTINGS)" > $(FLOW_DIR)/check_base_case.log 2>&1; then \
+	  echo "check_base passed a digest that the layout does not have"; exit 1; \
+	fi
+	@grep -h "FAIL" $(FLOW_DIR)/check_base_case.log
