@@ -97,3 +97,16 @@ proc guard_sram_hold {} {
   set_clock_uncertainty -hold $sram_hold_uncertainty $pins
   puts "constraints: hold uncertainty [format %.1f $sram_hold_uncertainty] ps at [llength $pins] SRAM clock pins"
 }
+
+# The reset pins' wires reach the synchronizers across the macro row, and the setup repair leaves any path with
+# slack above its margin alone, so the flow bounds them tighter than the constraints to have the repair keep
+# them short
+proc guard_reset_wires {} {
+  global reset_wire_bound
+  set ports [get_ports {lrst_n frst_n}]
+  if {[llength $ports] != 2} {
+    error "guard_reset_wires: reset pins not found"
+  }
+  set_max_delay $reset_wire_bound -ignore_clock_latency -from $ports
+  puts "constraints: reset pin wires bounded at [format %.1f $reset_wire_bound] ps"
+}

@@ -15,6 +15,11 @@ filler_placement $filler_cells
 global_connect
 check_placement -verbose
 
+# SPARES
+# Every spare must be exactly as place left it
+source flow/spare_record.tcl
+compare_spare_record $results_dir/spares_placed.txt $results_dir/spares_final.txt
+
 write_db $results_dir/final.odb
 write_def $results_dir/final.def
 write_verilog -remove_cells $filler_cells $results_dir/final.v

@@ -35,13 +35,13 @@ SOURCES_synth := design.json $(DESIGN_FILES) $(SYNTH_SDC) tools/synth.tcl
 SOURCES_floorplan := flow/floorplan.tcl $(FLOW_SETTINGS) tools/tools.mk
 SOURCES_power := flow/power.tcl $(FLOW_SETTINGS)
 SOURCES_scan := flow/scan_replace.tcl $(FLOW_SETTINGS)
-SOURCES_place := flow/place.tcl flow/scan_stitch.tcl $(FLOW_SETTINGS)
+SOURCES_place := flow/place.tcl flow/scan_stitch.tcl flow/spares.tcl flow/spare_record.tcl $(FLOW_SETTINGS)
 SOURCES_cts := flow/cts.tcl flow/scan_restitch.tcl tools/layout_options.tcl constraints/shift.sdc $(FLOW_SETTINGS)
 SOURCES_hold := flow/hold.tcl flow/corners.tcl constraints/shift.sdc $(FLOW_SETTINGS)
 SOURCES_global_route := flow/global_route.tcl flow/corners.tcl $(FLOW_SETTINGS)
 SOURCES_route := flow/route.tcl flow/corners.tcl $(FLOW_SETTINGS)
 SOURCES_eco := flow/eco.tcl flow/corners.tcl $(FLOW_SETTINGS)
-SOURCES_final := flow/final.tcl flow/corners.tcl $(FLOW_SETTINGS)
+SOURCES_final := flow/final.tcl flow/spare_record.tcl flow/corners.tcl $(FLOW_SETTINGS)
 SOURCES_gds := flow/merge_gds.py
 digest = $(STAMP_DIR)/$(1).sha
 
@@ -170,18 +170,37 @@ check-layout-cases: $(FLOW_DIR)/final.def
 	fi
 	@grep -h "FAIL" $(FLOW_DIR)/check_skew_case.log
 
+# SPARES
+# The spares of the final layout against the record that place wrote, and the report by kind and distance
+.PHONY: check-spares check-spares-case spare-report
+check-spares: $(FLOW_DIR)/final.odb
+	$(call step,$(LAYOUT) scripts/check_spares.tcl,$(FLOW_DIR)/check_spares.log)
+	@grep -h "^spares\|^check_spares" $(FLOW_DIR)/check_spares.log
+
+# The check must fail on a spare moved and a spare rewired
+check-spares-case: $(FLOW_DIR)/final.odb
+	@if CHECK_EDITS=tests/cases/check_spares_damage.tcl $(LAYOUT) scripts/check_spares.tcl > $(FLOW_DIR)/check_spares_case.log 2>&1; then \
+	  echo "check_spares passed a layout with a moved spare"; exit 1; \
+	fi
+	@grep -h "spares: .* differ" $(FLOW_DIR)/check_spares_case.log
+
+spare-report: $(FLOW_DIR)/final.def
+	python3 scripts/spare_report.py $(FLOW_DIR)/final.def
+	python3 flow/picture.py $(FLOW_DIR)/final.def $(FLOW_DIR)/final_spares.png --kind spares
+
 include flow/views.mk
+include tools/base.mk
 
 # SIGN-OFF
-# Everything is built again from the sources, the hand-off views with it, then the sign-off command and the
-# own checks run. The own checks run even where the sign-off command fails, and make fails if either did.
+# Everything is built again from the sources, the base layout at its pinned thread count (tools/), the hand-off
+# views with it, then the sign-off command and the own checks run. The own checks run even where the sign-off command fails, and make fails if either did.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_OUT ?= build/signoff/full
 .PHONY: signoff own-checks
 signoff:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR)
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory final
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory views picture-final
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory final FLOW_THREADS=$(BASE_THREADS) FLOW_CPUS=$(BASE_CPUS)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory views picture-final FLOW_THREADS=$(BASE_THREADS) FLOW_CPUS=$(BASE_CPUS)
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory own-checks || status=1; \
@@ -190,8 +209,8 @@ signoff:
 
 # The own checks on the routed layout, each with the bad input on which it must fail. Every check runs, and
 # the target fails if any did.
-OWN_CHECKS := check-floorplan check-floorplan-case check-layout check-layout-cases check-views check-views-case \
-  scan-shift-final scan-shift-case reset-x reset-x-case
+OWN_CHECKS := check-floorplan check-floorplan-case check-layout check-layout-cases check-spares check-spares-case \
+  check-base check-base-case check-views check-views-case scan-shift-final scan-shift-case reset-x reset-x-case
 own-checks:
 	@status=0; failed=; \
 	for check in $(OWN_CHECKS); do \

@@ -6,6 +6,7 @@ read_db $results_dir/hold.odb
 set ::clock_tree_built 1
 read_constraints $func_sdc $hold_corner
 guard_sram_hold
+guard_reset_wires
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 set_wire_rc -clock -layer $clock_layer
@@ -25,7 +26,7 @@ foreach corner {slow fast} {
 # REPAIR AT GLOBAL ROUTE
 global_route -start_incremental
 repair_design -slew_margin $slew_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options
 detailed_placement
 global_route -end_incremental -congestion_report_file $results_dir/congestion_repaired.rpt

@@ -21,11 +21,15 @@ KINDS = {
     "register": (70, 120, 230),
     "hold": (240, 150, 40),
     "clock": (240, 230, 60),
+    "spare": (230, 60, 230),
 }
+CLUSTER_SPARE = (60, 230, 230)
 MACRO_FILL = (60, 60, 80)
 
 
 def kind_of(name, master):
+    if name.startswith("spare_"):
+        return "spare"
     if re.match(r"^(hold|eco_hold)\d+$", name):
         return "hold"
     if name.startswith("clkbuf") or master.startswith("ICG"):
@@ -121,7 +125,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("png_file")
-    parser.add_argument("--kind", choices=["floorplan", "density"], default="floorplan")
+    parser.add_argument("--kind", choices=["floorplan", "density", "spares"], default="floorplan")
     parser.add_argument("--width", type=int, default=900)
     parser.add_argument("--bin", type=float, default=5.4, help="density bin in um")
     arguments = parser.parse_args()
@@ -143,6 +147,7 @@ def main():
     # CELLS AND MACROS
     cells = []
     macros = []
+    groups = {}
     for name, master, x, y, orient in placed:
         if master not in dimensions:
             raise ReadError("no LEF size for %s (%s)" % (master, name))
@@ -155,13 +160,16 @@ def main():
             macros.append((left, bottom, size_x, size_y))
         elif not re.match(r"(FILLER|TAPCELL|DECAP)", master):
             cells.append((left, bottom, size_x, size_y, kind_of(name, master)))
+        if name.startswith("spare_"):
+            group = groups.setdefault(name.split("_")[1], [left, bottom, left + size_x, bottom + size_y])
+            group[:] = [min(group[0], left), min(group[1], bottom), max(group[2], left + size_x), max(group[3], bottom + size_y)]
 
     pixels = numpy.zeros((height, width, 3))
     pixels[:] = BACKGROUND
     for left, bottom, size_x, size_y in macros:
         box(pixels, left * scale, bottom * scale, (left + size_x) * scale, (bottom + size_y) * scale, MACRO_FILL, fill=True)
 
-    if arguments.kind == "floorplan":
+    if arguments.kind in ("floorplan", "spares"):
         # Cells are smaller than a pixel, so each pixel takes the colours of its cells weighted by their area
         coverage = numpy.zeros((height, width, len(KINDS)))
         kinds = list(KINDS)
@@ -172,10 +180,19 @@ def main():
         total = coverage.sum(axis=2)
         mixed = coverage @ numpy.array([KINDS[kind] for kind in kinds], dtype=float)
         occupied = total > 0
-        weight = numpy.minimum(1.0, total)[..., None]
+        weight = numpy.minimum(1.0, total)[..., None] * (0.35 if arguments.kind == "spares" else 1.0)
         colour = numpy.where(occupied[..., None], mixed / numpy.maximum(total, 1e-9)[..., None], 0)
         pixels = numpy.where(occupied[..., None], weight * colour + (1 - weight) * pixels, pixels)
         legend = [(kind, KINDS[kind]) for kind in kinds]
+        if arguments.kind == "spares":
+            # Each group as a box a little larger than its strip, the cluster in its own colour
+            if not groups:
+                raise ReadError(arguments.def_file + " holds no spare cell")
+            for name, (left, bottom, right, top) in sorted(groups.items()):
+                colour = CLUSTER_SPARE if name.startswith("c") else KINDS["spare"]
+                box(pixels, left * scale - 2, bottom * scale - 2, right * scale + 2, top * scale + 2, colour, fill=True)
+            legend = [("grid", KINDS["spare"]), ("cluster", CLUSTER_SPARE)]
+            print("picture: %d spare groups" % len(groups))
     else:
         # Standard-cell area over each bin's free area
         bins_x = int(numpy.ceil(die_width / arguments.bin))

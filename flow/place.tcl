@@ -17,6 +17,10 @@ source flow/scan_stitch.tcl
 write_db $results_dir/stitched.odb
 write_def $results_dir/stitched.def
 
+# SPARES
+# Fixed after the first placement, so that the incremental placement spreads the logic around them
+source flow/spares.tcl
+
 # GLOBAL PLACEMENT
 global_placement -incremental -timing_driven -density $place_density
 estimate_parasitics -placement
@@ -49,6 +53,9 @@ if {[llength $floating]} {
 foreach net {VDD VSS} {
   check_power_grid -net $net
 }
+
+source flow/spare_record.tcl
+write_spare_record $results_dir/spares_placed.txt
 
 write_db $results_dir/placed.odb
 write_def $results_dir/placed.def

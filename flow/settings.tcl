@@ -68,6 +68,20 @@ set scan_strip 10.0                            ;# width of the strips that a cha
 set place_density 0.60
 set signal_layers M2-M7
 
+# SPARES
+# Grid groups take about 1.5% of the standard-cell area; the cluster holds twice each kind that the counter clear
+# needs (the design plan's sizing of the spare cells)
+set spare_tile 15.0                            ;# um, one grid group in each tile with room for it
+set spare_flavor R
+set spare_group {INVx1 2 NAND2x1 1 NOR2x1 1 AND2x2 1 OR2x2 1 AO22x1 1 OAI22x1 1 XOR2x2 1 BUFx4 1
+  HB1xp67 1 HB2xp67 1 HB3xp67 1 HB4xp67 1 DFFHQNx1 1}
+set spare_cluster_group {INVx1 3 NAND2x1 1 NOR2x1 3 AND2x2 3 OR2x2 1 AO22x1 1 OAI22x1 1 XOR2x2 1 BUFx4 3
+  HB1xp67 1 HB2xp67 1 HB3xp67 1 HB4xp67 1 DFFHQNx1 1}
+set spare_cluster_groups 10
+set spare_cluster_registers {u_cfg_regs.* u_err_monitor.* u_link_rx.*}
+set spare_cluster_reach 8.0                    ;# um around each cluster point
+set spare_tie_high {NAND2 AND2 AO22 OAI22}     ;# these take their inputs high, the rest low
+
 # CHECKS
 set utilization_limit 0.70                     ;# cells, taps and macros over the core after placement
 set port_register_reach 40.0                   ;# longest distance from a port register to its pin
@@ -88,6 +102,8 @@ set clock_gate_copy ICGx4_ASAP7_75t_L
 # REPAIR
 set setup_margin 5.0
 set hold_margin 5.0
+set reset_wire_bound 350.0                     ;# ps, in the global-route repair only, against 500 in the constraints
+set route_setup_margin 20.0                    ;# kept at global route: routed wires took up to 15 ps from the syndrome paths
 set wire_estimate_setup {}                      ;# the tool layer may add its own
 set sram_hold_uncertainty 20.0                 ;# ps at the SRAM clock pins, against 10 in the constraints
 set hold_corner fast                            ;# output hold counts from this corner's reference register

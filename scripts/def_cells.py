@@ -90,6 +90,20 @@ def standard_cells(def_path):
     return cells
 
 
+def split_spares(cells):
+    """The design's own cells and the spare cells that place adds (names spare_*), apart."""
+    own = [cell for cell in cells if not cell[0].startswith("spare_")]
+    spares = [cell for cell in cells if cell[0].startswith("spare_")]
+    return own, spares
+
+
+def spare_line(spares, own):
+    """One line on the spares, left out of the project's own shares."""
+    area = sum(cell[2] for cell in spares)
+    return "spares: %d cells, %.1f um2, %.2f%% of the other standard-cell area, left out above" % (
+        len(spares), area, 100.0 * area / sum(cell[2] for cell in own))
+
+
 def main_guard(function):
     try:
         return function()

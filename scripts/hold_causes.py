@@ -5,7 +5,7 @@ import argparse
 import re
 import sys
 
-from def_cells import ReadError, kit_lefs, main_guard, standard_cells
+from def_cells import ReadError, kit_lefs, main_guard, spare_line, split_spares, standard_cells
 from hold_share import HOLD_NAME
 
 SRAM_MASTER = re.compile(r"^fake(ram|regfile)")
@@ -52,7 +52,7 @@ def main():
                         help="also list the N largest groups of each cause, by port or by the register pin fed")
     arguments = parser.parse_args()
 
-    cells = standard_cells(arguments.def_file)
+    cells, spares = split_spares(standard_cells(arguments.def_file))
     masters = {name: master for name, master, _ in cells}
     areas = {name: area for name, _, area in cells}
     hold = {name for name in masters if HOLD_NAME.match(name)}
@@ -148,6 +148,7 @@ def main():
     for cause in CAUSES:
         print("%-14s %8d %10.1f %8.2f" % (cause, counts[cause], area[cause], 100.0 * area[cause] / total_area))
     print("%-14s %8d %10.1f %8.2f" % ("all", len(hold), sum(area.values()), 100.0 * sum(area.values()) / total_area))
+    print(spare_line(spares, cells))
     if arguments.detail:
         for cause in CAUSES:
             ranked = sorted(((count, group) for (kind, group), count in groups.items() if kind == cause), reverse=True)

@@ -4,7 +4,7 @@
 import argparse
 import sys
 
-from def_cells import main_guard, standard_cells
+from def_cells import main_guard, spare_line, split_spares, standard_cells
 
 
 def main():
@@ -13,12 +13,13 @@ def main():
     parser.add_argument("--limit", type=float, default=32.0, help="largest share in percent")
     arguments = parser.parse_args()
 
-    cells = standard_cells(arguments.def_file)
+    cells, spares = split_spares(standard_cells(arguments.def_file))
     slvt = [name for name, master, _ in cells if master.endswith("_ASAP7_75t_SL")]
     share = 100.0 * len(slvt) / len(cells)
     verdict = "pass" if share <= arguments.limit else "FAIL"
     print("slvt_share %s: %.2f%% (%d of %d standard cells), limit %.0f%%"
           % (verdict, share, len(slvt), len(cells), arguments.limit))
+    print(spare_line(spares, cells))
     return 0 if verdict == "pass" else 1
 
 
