@@ -75,10 +75,12 @@ set spare_tile 15.0                            ;# um, one grid group in each til
 set spare_flavor R
 set spare_group {INVx1 2 NAND2x1 1 NOR2x1 1 AND2x2 1 OR2x2 1 AO22x1 1 OAI22x1 1 XOR2x2 1 BUFx4 1
   HB1xp67 1 HB2xp67 1 HB3xp67 1 HB4xp67 1 DFFHQNx1 1}
-set spare_cluster_group {INVx1 3 NAND2x1 1 NOR2x1 3 AND2x2 3 OR2x2 1 AO22x1 1 OAI22x1 1 XOR2x2 1 BUFx4 3
+set spare_cluster_group {INVx1 2 NAND2x1 1 NOR2x1 2 AND2x2 3 OR2x2 1 AO22x1 1 OAI22x1 1 XOR2x2 1 BUFx4 2
   HB1xp67 1 HB2xp67 1 HB3xp67 1 HB4xp67 1 DFFHQNx1 1}
-set spare_cluster_groups 10
-set spare_cluster_registers {u_cfg_regs.* u_err_monitor.* u_link_rx.*}
+set spare_clusters {
+  {u_cfg_regs.* u_err_monitor.* u_link_rx.*} 10
+  {u_tx_ingress.in_cfg* u_tx_ingress.in_data?[0-9]?$* u_tx_ingress.in_data?1[0-5]?$*} 12
+}
 set spare_cluster_reach 8.0                    ;# um around each cluster point
 set spare_tie_high {NAND2 AND2 AO22 OAI22}     ;# these take their inputs high, the rest low
 

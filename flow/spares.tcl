@@ -110,12 +110,16 @@ proc find_window {width x0 y0 x1 y1} {
 }
 
 # GROUPS
+# The strip takes the first cell of each kind, then the second, and so on, so that cells of one kind do not abut
 proc group_masters {recipe} {
   upvar #0 spare_flavor flavor
   set masters {}
-  foreach {kind count} $recipe {
-    for {set index 0} {$index < $count} {incr index} {
-      lappend masters [list [string tolower [regsub {x[0-9p]+$} $kind ""]]_$index ${kind}_ASAP7_75t_$flavor]
+  set most [tcl::mathfunc::max {*}[dict values $recipe]]
+  for {set index 0} {$index < $most} {incr index} {
+    foreach {kind count} $recipe {
+      if {$index < $count} {
+        lappend masters [list [string tolower [regsub {x[0-9p]+$} $kind ""]]_$index ${kind}_ASAP7_75t_$flavor]
+      }
     }
   }
   lappend masters [list tie_high TIEHIx1_ASAP7_75t_$flavor] [list tie_low TIELOx1_ASAP7_75t_$flavor]
@@ -171,75 +175,78 @@ set db [ord::get_db]
 set grid_width [group_width $spare_group]
 set cluster_width [group_width $spare_cluster_group]
 
-# CLUSTER
-# Groups at the centres of the registers of the configuration, monitor and link state logic, found by k-means
-set points {}
-foreach inst [$block getInsts] {
-  set name [string map {\\ ""} [$inst getName]]
-  foreach pattern $spare_cluster_registers {
-    if {[string match $pattern $name]} {
-      lappend points [$inst getLocation]
-      break
-    }
-  }
-}
-if {[llength $points] < $spare_cluster_groups} {
-  error "spares: only [llength $points] cells match the cluster patterns"
-}
-set points [lsort -integer -index 0 $points]
-set centres {}
-for {set index 0} {$index < $spare_cluster_groups} {incr index} {
-  lappend centres [lindex $points [expr {(2 * $index + 1) * [llength $points] / (2 * $spare_cluster_groups)}]]
-}
-for {set round 0} {$round < 20} {incr round} {
-  array unset sums
-  foreach point $points {
-    set nearest 0
-    set nearest_distance inf
-    set index 0
-    foreach centre $centres {
-      set distance [expr {hypot([lindex $point 0] - [lindex $centre 0], [lindex $point 1] - [lindex $centre 1])}]
-      if {$distance < $nearest_distance} {
-        set nearest $index
-        set nearest_distance $distance
-      }
-      incr index
-    }
-    lappend sums($nearest) $point
-  }
-  set moved {}
-  for {set index 0} {$index < $spare_cluster_groups} {incr index} {
-    if {![info exists sums($index)]} {
-      lappend moved [lindex $centres $index]
-      continue
-    }
-    set x 0
-    set y 0
-    foreach point $sums($index) {
-      incr x [lindex $point 0]
-      incr y [lindex $point 1]
-    }
-    lappend moved [list [expr {$x / [llength $sums($index)]}] [expr {$y / [llength $sums($index)]}]]
-  }
-  set centres $moved
-}
+# CLUSTERS
+# Groups at the centres of the named registers, found by k-means: the configuration, monitor and link state
+# registers, and the command fields of the ingress that a change of the register logic decodes
 set reach [expr {round($spare_cluster_reach * $dbu)}]
 set index 0
-foreach centre $centres {
-  lassign $centre x y
-  set window ""
-  foreach scale {1 2 3} {
-    set box [list [expr {$x - $scale * $reach}] [expr {$y - $scale * $reach}] [expr {$x + $scale * $reach}] [expr {$y + $scale * $reach}]]
-    set window [find_window $cluster_width {*}$box]
-    if {$window ne ""} {
-      break
+foreach {patterns groups} $spare_clusters {
+  set points {}
+  foreach inst [$block getInsts] {
+    set name [string map {\\ ""} [$inst getName]]
+    foreach pattern $patterns {
+      if {[string match $pattern $name]} {
+        lappend points [$inst getLocation]
+        break
+      }
     }
   }
-  if {$window eq ""} {
-    error "spares: no room for cluster group $index near ([expr {$x / $dbu}], [expr {$y / $dbu}])"
+  if {[llength $points] < $groups} {
+    error "spares: only [llength $points] cells match the cluster patterns $patterns"
   }
-  place_group [format spare_c%02d $index] $spare_cluster_group {*}[lrange $window 2 end]
-  incr index
+  set points [lsort -integer -index 0 $points]
+  set centres {}
+  for {set group 0} {$group < $groups} {incr group} {
+    lappend centres [lindex $points [expr {(2 * $group + 1) * [llength $points] / (2 * $groups)}]]
+  }
+  for {set round 0} {$round < 20} {incr round} {
+    array unset sums
+    foreach point $points {
+      set nearest 0
+      set nearest_distance inf
+      set group 0
+      foreach centre $centres {
+        set distance [expr {hypot([lindex $point 0] - [lindex $centre 0], [lindex $point 1] - [lindex $centre 1])}]
+        if {$distance < $nearest_distance} {
+          set nearest $group
+          set nearest_distance $distance
+        }
+        incr group
+      }
+      lappend sums($nearest) $point
+    }
+    set moved {}
+    for {set group 0} {$group < $groups} {incr group} {
+      if {![info exists sums($group)]} {
+        lappend moved [lindex $centres $group]
+        continue
+      }
+      set x 0
+      set y 0
+      foreach point $sums($group) {
+        incr x [lindex $point 0]
+        incr y [lindex $point 1]
+      }
+      lappend moved [list [expr {$x / [llength $sums($group)]}] [expr {$y / [llength $sums($group)]}]]
+    }
+    set centres $moved
+  }
+  foreach centre $centres {
+    lassign $centre x y
+    set window ""
+    foreach scale {1 2 3} {
+      set box [list [expr {$x - $scale * $reach}] [expr {$y - $scale * $reach}] [expr {$x + $scale * $reach}] [expr {$y + $scale * $reach}]]
+      set window [find_window $cluster_width {*}$box]
+      if {$window ne ""} {
+        break
+      }
+    }
+    if {$window eq ""} {
+      error "spares: no room for cluster group $index near ([expr {$x / $dbu}], [expr {$y / $dbu}])"
+    }
+    place_group [format spare_c%02d $index] $spare_cluster_group {*}[lrange $window 2 end]
+    incr index
+  }
 }
 set cluster_count $index
 
