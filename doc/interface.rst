@@ -277,6 +277,32 @@ Pass-through
 one fclk edge is on ``ha_out_data`` from the next edge. The fclk reset clears
 both stages, at the edges given in Reset timing.
 
+Link protocol
+-------------
+
+The link protocol is that of the design plan (Chalcocite-FEC design plan, Link
+protocol), and ``STATUS`` bits 1:0 show the block's link state. The rules below
+give what the ports show when the far end resets, also when it resets again
+before the link is back in RUN.
+
+- An INIT received in RUN discards the link state and takes the block to
+  INIT_SEEN. The unacknowledged flits are added to ``INIT_DISCARDS``, and the
+  block sends INIT_SEEN in every flit slot until it is back in RUN.
+- In INIT_SEEN every INIT is ignored. A far end that resets again before the
+  link is back in RUN, before or after it has received the block's INIT_SEEN,
+  therefore causes no second discard. ``INIT_DISCARDS`` grows by the first
+  discard alone, and the block keeps sending INIT_SEEN.
+- Outside RUN a flit that fails its verdict is ignored. It raises no NAK event
+  and leaves ``NAK_EVENTS`` as it was, but counts in ``FAILED_FLITS`` like every
+  verdict failure.
+- The block returns to RUN on the first good INIT_SEEN, NOP or PAYLOAD of the
+  far end, and handles a NOP or PAYLOAD as it would in RUN.
+- After a discard the block sends NAK number 0 and echo 0 in its NOP and
+  PAYLOAD headers, and its new flits start again at sequence 0. Its first NAK
+  event after the discard sends number 1. The far end also starts again from
+  NAK number 0, so no replay starts and ``REPLAYS`` keeps its value until the
+  far end raises a NAK event or the replay timer expires.
+
 Receive buffer halt
 -------------------
 
@@ -419,12 +445,12 @@ taken after the reset. The vote of a window is in ``STATUS`` for a read taken
      - FAILED_FLITS
      - ro
      - 0
-     - flits that failed their verdict
+     - flits that failed their verdict, in every link state
    * - 0x13
      - NAK_EVENTS
      - ro
      - 0
-     - NAK events raised by the receiver
+     - NAK events raised by the receiver, which raises them only in RUN
    * - 0x14
      - REPLAYS
      - ro
@@ -434,7 +460,7 @@ taken after the reset. The vote of a window is in ``STATUS`` for a read taken
      - INIT_DISCARDS
      - ro
      - 0
-     - unacknowledged flits discarded at INIT
+     - unacknowledged flits discarded at an INIT received in RUN
    * - 0x16
      - LOG_COUNT
      - ro
