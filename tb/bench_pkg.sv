@@ -104,6 +104,7 @@ package bench_pkg;
   localparam int MATCH_NAK_CHANGE = 4;
   localparam int MATCH_REPLAY     = 5;
   localparam int MATCH_NEW        = 6;
+  localparam int MATCH_RUN        = 7;       // NOP or PAYLOAD
 
   class corruption;
     int         match;
@@ -193,6 +194,7 @@ package bench_pkg;
                                  int'(header.nak) != last_nak;
         MATCH_REPLAY:     return header.kind == KIND_PAYLOAD && int'(header.seq) != next_new;
         MATCH_NEW:        return header.kind == KIND_PAYLOAD && int'(header.seq) == next_new;
+        MATCH_RUN:        return header.kind == KIND_NOP || header.kind == KIND_PAYLOAD;
         default:          return 0;
       endcase
     endfunction

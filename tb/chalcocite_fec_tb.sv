@@ -2703,11 +2703,8 @@ module chalcocite_fec_tb;
     drain("reset_both");
   endtask
 
-  // The far end resets alone and sends INIT until the block answers. Gives the count that the
-  // block's discard adds to INIT_DISCARDS, from the last ack that reached the block in a good flit.
-  // A flit that fails carries an ack that the block never takes.
-  task automatic reset_far_end(string what, output int discards);
-    int entries_before = dut_init_seen_entries;
+  // The far end resets alone and starts to send INIT
+  task automatic restart_far_end();
     far.reset(MINIMUM_RESET_CYCLES);
     round_trip_start.delete();
     far_reset_cycle = cycle;
@@ -2715,11 +2712,126 @@ module chalcocite_fec_tb;
     far_epoch_matches = 0;
     far.engine.set_override(1);
     board_near.allow_loss();
+  endtask
+
+  // Waits for the block to leave RUN and answer with INIT_SEEN. Gives the count that the discard adds
+  // to INIT_DISCARDS, from the last ack that reached the block in a good flit. A flit that fails
+  // carries an ack that the block never takes.
+  task automatic wait_discard(string what, int entries_before, output int discards);
     for (int index = 0; index < 8000 && dut_init_seen_entries == entries_before; index++)
       @(posedge lclk);
     if (dut_init_seen_entries == entries_before)
       fail($sformatf("%s: block did not discard after the far end's reset", what));
     discards = (dut_next_new_at_discard - 1 - near_good_ack + 2048) % 1024;
+  endtask
+
+  task automatic reset_far_end(string what, output int discards);
+    int entries_before = dut_init_seen_entries;
+    restart_far_end();
+    wait_discard(what, entries_before, discards);
+  endtask
+
+  // The far end resets again before the link is back in RUN, either while its first INIT flits are
+  // still on their way or after it has taken the block's INIT_SEEN, in which case every flit that it
+  // sends in RUN fails. The block must discard once and stay in INIT_SEEN until the next life answers.
+  task automatic far_reset_in_exchange(string what, bit after_answer, inout int expected);
+    int          added;
+    int          entries_before;
+    int          inits_before = dut_inits_sent;
+    int          failed_flits_before;
+    int          damaged_before;
+    int          far_before;
+    int          near_before;
+    int          nak_before;
+    int          echo_changes;
+    logic [31:0] replays_before;
+    corruption   rule;
+
+    // the block echoes a NAK event of the far end, and its own event waits for the echo at the discard
+    echo_changes = dut_echo_changes;
+    up.add(uncorrectable(MATCH_PAYLOAD));
+    wait_rules(up, 400, {what, ": far end NAK before the reset"});
+    for (int index = 0; index < 1000 && dut_echo_changes == echo_changes; index++)
+      @(posedge lclk);
+    if (dut_echo_seen == 0)
+      fail($sformatf("%s: far end NAK event not echoed before the reset", what));
+    down.add(uncorrectable(MATCH_PAYLOAD));
+    wait_rules(down, 400, {what, ": NAK before the reset"});
+    wait_cycles(4);
+    entries_before = dut_init_seen_entries;
+    restart_far_end();
+    if (!after_answer) begin
+      wait_cycles(MINIMUM_RESET_CYCLES + 40);
+      if (far.engine.state != STATE_INIT_WAIT || near_heard_new_init || dut_state_seen != STATE_RUN)
+        fail($sformatf("%s: block already answered before the second reset", what));
+      restart_far_end();
+    end
+    wait_discard(what, entries_before, added);
+    expected += added;
+    wait_cycles(20);
+    cfg_read(REG_REPLAYS, replays_before);
+    failed_flits_before = predicted_failed;
+
+    if (after_answer) begin
+      rule = uncorrectable(MATCH_RUN, -1);
+      down.add(rule);
+      damaged_before = down.corrupted;
+      for (int index = 0; index < 4000 && down.corrupted - damaged_before < 6; index++)
+        @(posedge lclk);
+      while (far.tx_beat != 0)
+        @(posedge lclk);
+      if (down.corrupted - damaged_before < 6 || far.engine.state != STATE_RUN)
+        fail($sformatf("%s: far end did not answer before the second reset", what));
+      restart_far_end();
+      rule.count = 0;
+    end
+
+    // INIT flits of the far end's new life reach the block in INIT_SEEN, and failed flits too
+    for (int index = 0; index < 2000 && !near_heard_new_init; index++)
+      @(posedge lclk);
+    if (!near_heard_new_init)
+      fail($sformatf("%s: no INIT of the far end's new life reached the block", what));
+    wait_cycles(200);
+    expect_register(REG_STATUS, 32'h3, 32'h1, {what, ": link state after the second reset"});
+    expect_register(REG_NAK_EVENTS, '1, dut_nak_events_seen, {what, ": NAK_EVENTS in INIT_SEEN"});
+    if (dut_state_seen != STATE_INIT_SEEN)
+      fail($sformatf("%s: block does not send INIT_SEEN after the second reset", what));
+    if (after_answer && predicted_failed - failed_flits_before < 6)
+      fail($sformatf("%s: only %0d failed flits reached the block in INIT_SEEN", what,
+                     predicted_failed - failed_flits_before));
+
+    // back in RUN after one discard, with the NAK number and echo restarted
+    wait_link_up(what);
+    if (dut_nak_seen != 0 || dut_echo_seen != 0)
+      fail($sformatf("%s: NAK number %0d and echo %0d sent in RUN, expected 0 and 0", what,
+                     dut_nak_seen, dut_echo_seen));
+    if (dut_init_seen_entries != entries_before + 1 || dut_inits_sent != inits_before)
+      fail($sformatf("%s: block left RUN %0d times and sent %0d INIT flits", what,
+                     dut_init_seen_entries - entries_before, dut_inits_sent - inits_before));
+    expect_register(REG_INIT_DISCARDS, '1, expected, {what, ": INIT_DISCARDS"});
+    expect_register(REG_FAILED_FLITS, '1, predicted_failed, {what, ": FAILED_FLITS"});
+    expect_register(REG_NAK_EVENTS, '1, dut_nak_events_seen, {what, ": NAK_EVENTS"});
+
+    // traffic resumes both ways
+    far_before = board_far.delivered;
+    near_before = board_near.delivered;
+    for (int index = 0; index < 3000 && (board_far.delivered < far_before + 16 ||
+                                         board_near.delivered < near_before + 16); index++)
+      @(posedge lclk);
+    if (board_far.delivered < far_before + 16 || board_near.delivered < near_before + 16)
+      fail($sformatf("%s: %0d units to the far end and %0d to the fabric after the link came back", what,
+                     board_far.delivered - far_before, board_near.delivered - near_before));
+    expect_register(REG_REPLAYS, '1, replays_before, {what, ": REPLAYS"});
+
+    // the first failure raises event 1
+    nak_before = dut_nak_seen;
+    down.add(uncorrectable(MATCH_PAYLOAD));
+    wait_rules(down, 400, {what, ": NAK after the link came back"});
+    for (int index = 0; index < 1000 && dut_nak_seen == nak_before; index++)
+      @(posedge lclk);
+    if (dut_nak_seen != 1)
+      fail($sformatf("%s: first failure in RUN sent NAK number %0d, expected 1", what, dut_nak_seen));
+    wait_cycles(400);
   endtask
 
   task automatic test_far_reset();
@@ -2736,6 +2848,7 @@ module chalcocite_fec_tb;
     far.engine.replay_timeout = 2000;
     far.set_turnaround(0, FAR_TURNAROUND_MOST);
     shadow_on = 1;
+    predict_on = 1;
     bring_up("far_reset");
     force_mode(1);
     traffic_to_far = 1;
@@ -2778,16 +2891,20 @@ module chalcocite_fec_tb;
     expected += added;
     wait_link_up("far_reset twice");
     wait_cycles(800);
+
+    // far end reset again before the link is back in RUN
+    far_reset_in_exchange("far_reset in INIT", 0, expected);
+    far_reset_in_exchange("far_reset after INIT_SEEN", 1, expected);
     cfg_read(REG_INIT_DISCARDS, discards);
     if (int'(discards) != expected)
       fail($sformatf("far_reset: INIT_DISCARDS %0d, expected %0d", discards, expected));
     if (board_far.lost - lost_before > int'(discards))
       fail($sformatf("far_reset: %0d units lost at the far end resets, only %0d counted in INIT_DISCARDS",
                      board_far.lost - lost_before, discards));
-    if (dut_init_seen_entries != 3 || dut_inits_sent != inits_before || far.engine.discard_events != 0)
+    if (dut_init_seen_entries != 5 || dut_inits_sent != inits_before || far.engine.discard_events != 0)
       fail($sformatf("far_reset: block entered INIT_SEEN %0d times and sent %0d INIT flits",
                      dut_init_seen_entries, dut_inits_sent - inits_before));
-    $display("far_reset: %0d units discarded over three far end resets, %0d lost", discards,
+    $display("far_reset: %0d units discarded over seven far end resets, %0d lost", discards,
              board_far.lost - lost_before);
 
     // Block reset in RUN, then again right after its first PAYLOAD, while the far end still sends
