@@ -295,8 +295,8 @@ before the link is back in RUN.
 - Outside RUN a flit that fails its verdict is ignored. It raises no NAK event
   and leaves ``NAK_EVENTS`` as it was, but counts in ``FAILED_FLITS`` like every
   verdict failure.
-- The block returns to RUN on the first good INIT_SEEN, NOP or PAYLOAD of the
-  far end, and handles a NOP or PAYLOAD as it would in RUN.
+- From INIT_SEEN the block returns to RUN on the first good INIT_SEEN, NOP or
+  PAYLOAD of the far end, and handles a NOP or PAYLOAD as it would in RUN.
 - After a discard the block sends NAK number 0 and echo 0 in its NOP and
   PAYLOAD headers, and its new flits start again at sequence 0. Its first NAK
   event after the discard sends number 1. The far end also starts again from
