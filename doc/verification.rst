@@ -80,7 +80,9 @@ trip again when it is sent again, since its first copy may have been lost.
      - the far end resets alone and sends INIT for a long round trip: one
        discard, then payload in order; each end reset a second time within
        one round trip of link-up (the message model's counterexample), with
-       no payload lost silently, with a far-end turnaround of 0 to 128 cycles
+       no payload lost silently, with a far-end turnaround of 0 to 128 cycles.
+       The far end also resets again during the INIT exchange, before and
+       after the block's INIT_SEEN has reached it.
    * - ``stress``
      - random errors, stalls and configuration traffic together, with a
        far-end turnaround of 0 to 128 cycles
@@ -175,6 +177,18 @@ used to change the bench. Both passed their bars, draw 10 with 29 of 30 over
 all modules and 17 of 20 in control logic, and draw 11 with 30 of 30 and 20 of
 20. The four survivors of draw 10 (13, 99, 107 and 109) are argued under Known
 weaknesses. The Mutant draws record has the table of every draw.
+
+The far-end resets during the INIT exchange (bench of commit 6334ecd, Far end
+reset during the INIT exchange) were judged on draws 0 to 11, run again on the
+new bench. Every draw passed its bars with the same counts as before, 356 of
+360 over all modules and 229 of 240 in control logic, and the same 15
+survivors. 5/98, 9/107 and 10/107, which the new cases were written for, still
+survive, and no legal input tells them apart. The new checks did find four
+deliberate bugs that the bench passed before. Draws 12 and 13 were run
+afterwards on the same commit and were not used to change the bench. Draw 12
+passed with 30 of 30 and 18 of 20 (survivors 92 and 104), and draw 13 with 29
+of 30 and 17 of 20 (survivors 9, 93, 99 and 104). Of these, 12/104 is told
+apart by a legal input that no run applies, as listed under Known weaknesses.
 
 Decoder sweeps
 ~~~~~~~~~~~~~~
@@ -490,6 +504,150 @@ with nothing unacknowledged, NAK number 0, echo 0 and the timer stopped. With mu
 block entered RUN after the first far-end reset with ``nak_pending`` still set
 and NAK number 0, and the flit that took it there, with echo 0, cleared it.
 
+Far end reset during the INIT exchange
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A far end that resets again before the link is back in RUN is an ordinary
+error case, and the bench did not run it. The interface note (Link protocol)
+now gives the block's part from the INIT exchange of the plan. An INIT in
+INIT_SEEN is ignored, a failure outside RUN raises no NAK event but counts in
+``FAILED_FLITS``, and after a discard the block sends NAK number 0 and echo 0.
+
+``far_reset`` now runs two such cases after its earlier far-end resets. Before
+each, a flit toward the far end is lost, so the block echoes a NAK event of the
+far end, and a flit toward the block is lost just before the reset, so the
+block's own event still waits for its echo at the discard.
+
+- In the first case the far end resets again 72 cycles after the first reset,
+  while its INIT flits are on the 150-cycle channel and none has reached the
+  block. The block takes the first INIT in RUN and the later ones, from both
+  lives of the far end, in INIT_SEEN.
+- In the second case the far end resets again once it has taken the block's
+  INIT_SEEN and has sent at least six flits in RUN. Every one of them is
+  damaged, so the block fails them while it is in INIT_SEEN.
+
+In both cases the bench requires the following.
+
+- One discard, with the expected count added to ``INIT_DISCARDS``, and no INIT
+  sent.
+- ``STATUS`` in INIT_SEEN, and INIT_SEEN at the transmit port, 200 cycles
+  after the first INIT of the far end's new life has reached the block, with
+  ``NAK_EVENTS`` unchanged.
+- Back in RUN, NAK number 0 and echo 0 in the block's headers, ``FAILED_FLITS``
+  equal to every flit that failed at the block, those in INIT_SEEN included,
+  and ``NAK_EVENTS`` equal to the NAK events seen at the port.
+- 16 units delivered each way, ``REPLAYS`` unchanged since the discard, and NAK
+  number 1 for the next failure.
+
+The new checks were seen to fail on deliberate bugs kept in ``tests/cases/``,
+each applied to a copy of the RTL and run outside the sign-off command. The
+first four bugs pass all 12 runs of the bench before this change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bug
+     - failure in ``far_reset``
+   * - a failure in INIT_SEEN raises a NAK event
+       (``failure_outside_run_naks.patch``)
+     - ``NAK_EVENTS`` one over in INIT_SEEN in the second case, and NAK number
+       1 sent in RUN
+   * - a discard keeps the echo (``echo_kept_at_discard.patch``)
+     - ``REPLAYS`` one over in both cases, since the far end's first header
+       after its reset names NAK number 0, which differs from the kept echo
+   * - ``FAILED_FLITS`` counts failures in RUN only
+       (``failed_counted_in_run_only.patch``)
+     - ``FAILED_FLITS`` 5 instead of 11 in the second case
+   * - a discard clears ``NAK_EVENTS``
+       (``nak_events_cleared_at_discard.patch``)
+     - ``NAK_EVENTS`` 0 in INIT_SEEN and again in RUN, in both cases
+   * - an INIT in INIT_SEEN after a discard returns the block to INIT_WAIT
+       (``init_after_discard_restarts.patch``)
+     - failed the bench before too (acks ahead of the far end's sequence, units
+       lost). It also fails the new checks of ``STATUS``, INIT_SEEN at the
+       port, INIT sent, ``INIT_DISCARDS`` and the units after the link came back
+
+NAK number 1 for the next failure is the check that follows the first
+far-end reset, which draw 3 mutant 0 fails. The echo half of the NAK and echo
+check was not seen to fail, because the far end's first header replaces a
+kept echo with NAK number 0 before the block sends its first header in RUN.
+The bench's own guards (the far end has answered, an INIT of the new life has
+arrived, six flits have failed) fail the run when their step does not happen,
+and were not seen to fail.
+
+The sign-off command on commit 6334ecd (run B2 in Runs), with ``--only
+lock,design,bench -j 2`` from a clean export of that commit, passed the design
+and bench checks and found no lock to compare. ``far_reset`` grew from 11,802 to 18,416 lclk
+cycles and from 0.49 to 0.93 s, and all 12 runs took 8.2 s of simulation
+against the 40 s budget. The other runs keep their cycle counts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - lclk cycles
+     - seconds
+   * - ``workload``
+     - 8,940
+     - 0.55
+   * - ``latency``
+     - 4,284
+     - 0.24
+   * - ``errors``
+     - 35,928
+     - 2.14
+   * - ``replay``
+     - 4,129
+     - 0.23
+   * - ``modes``
+     - 4,581
+     - 0.18
+   * - ``config``
+     - 4,245
+     - 0.20
+   * - ``credits``
+     - 66,623
+     - 1.84
+   * - ``reset_lclk``
+     - 7,325
+     - 0.26
+   * - ``reset_fclk``
+     - 13,160
+     - 0.57
+   * - ``reset_both``
+     - 19,396
+     - 0.61
+   * - ``far_reset``
+     - 18,416
+     - 0.93
+   * - ``stress``
+     - 6,658
+     - 0.41
+
+Mutants 98 of draw 5 and 107 of draws 9 and 10 still survive with the new
+cases (Mutant draws, Far end reset during the INIT exchange). Both were also
+switched into a copy of the RTL and passed all 12 runs of the new bench. No
+legal input tells them apart, and a second far-end reset does not change the
+arguments above.
+
+- Mutant 98 discards again at an INIT in INIT_SEEN. That happens after every
+  far-end reset, because the far end sends INIT for a whole round trip, and
+  the new cases only add INIT flits of a second life and failed flits. The
+  state is still cleared when they arrive. In INIT_SEEN the block sends only
+  INIT_SEEN, a failed flit is ignored, and a good INIT_SEEN, NOP or PAYLOAD
+  takes it to RUN in the same step, so the extra discard writes the values
+  that the registers hold and adds 0 to ``INIT_DISCARDS``.
+- Mutant 107 keeps ``nak_pending`` over a discard. Every reset of the far end
+  sets its echo to 0, and the far end changes its echo only on a NOP or
+  PAYLOAD of the block, which the block does not send from the discard until
+  it is back in RUN. The flits sent before the reset arrive before its INIT,
+  since the channel keeps order. The block therefore leaves INIT_SEEN on a
+  good NOP or PAYLOAD with echo 0, which clears the flag in both designs before
+  its sequence is checked, or on an INIT_SEEN, which the far end sends only in
+  answer to an INIT that the block sends only after its own reset, which
+  clears the flag. The failed flits of the second case are ignored outside
+  RUN in both designs.
+
 Reset timing and fabric credits
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -712,15 +870,23 @@ Known weaknesses
   instead of holding. That needs 2^32 corrected flits, about 1.7 x 10^10 lclk
   cycles at one flit every four cycles, or some twelve days of simulation.
   Each of the four is told apart by a counter that starts a few counts below
-  the bit or the saturation in question and then counts past it. Only the
-  simulator can preset a counter, by depositing a value into it, and such a
-  run would take seconds instead of 2^21 to 2^32 events. It belongs to the
-  next bench change.
+  the bit or the saturation in question and then counts past it. No port can
+  start a counter there, and the bench takes no preset. A later change tests a
+  saturated counter in a short simulation of the project's own, outside the
+  sign-off command, and until then the four stay listed here. Draw 13, run
+  outside the bench change of commit 6334ecd, adds two of the same kind.
+  Mutant 9 holds ``INIT_DISCARDS`` from saturating, which needs 2^32
+  discarded flits. Mutant 99 holds bit 17 of ``NAK_EVENTS`` at 0, which needs
+  2^17 NAK events, each at least a round trip of about 20 lclk cycles after
+  the last, so about 2.6 million cycles or two and a half minutes of
+  simulation.
 
 - Draw 5 mutant 98 (an INIT outside RUN discards again) survives, and so do
   draw 9 mutant 107 and draw 10 mutant 107, which make the same change on the
-  same line (a discard leaves the NAK pending). Each needs a far end that
-  breaks the INIT exchange to show, as argued under Link state checks.
+  same line (a discard leaves the NAK pending). They also survive the far-end
+  resets during the INIT exchange that ``far_reset`` now runs. Each would need
+  a far end that breaks the INIT exchange, which no legal input does, as
+  argued under Link state checks and Far end reset during the INIT exchange.
 - Draw 7 mutant 16 (a receive-buffer macro that reads in every fclk cycle)
   survives. A read has no effect inside the macro, and the egress takes read
   data only in the cycle after a read that it asked for, so no port changes,
@@ -753,8 +919,8 @@ Known weaknesses
   and stays halted. No flit reaches the fabric until the next reset of at
   least 32 cycles, while with the RTL the handshake completes and delivery
   resumes. The interface note allows this outcome for a pulse shorter than
-  32 cycles (Receive buffer halt), so no check can require the other. This
-  sequence was not run.
+  32 cycles (Receive buffer halt), so no check can require the other, and no
+  legal input tells the mutant apart. This sequence was not run.
 - Draw 10 mutant 109 (``rx_bypass`` set instead of cleared by the lclk
   reset) survives, and no legal input can show it. The same reset clears
   ``far_vote``, so the first edge out of reset (edge 5 after ``lrst_n``
@@ -765,7 +931,8 @@ Known weaknesses
   edge 5, so the first configuration beat is taken at edge 6 and reads the
   registers at edge 7, and a STATUS read right after the reset returns bit 2
   clear in both designs. Only scan shift, which loads and unloads the flop
-  through the chains, could show the mutant.
+  through the chains, could show the mutant, and gate simulation holds
+  ``scan_en`` at 0. No legal input of a functional run tells it apart.
 - The egress checks for flits left in the buffer over a reset, the counter
   checks of the halt edges and the short-pulse recovery were written from the
   interface note and pass on the RTL, but were not seen to fail on a mutant.
@@ -778,6 +945,26 @@ Known weaknesses
 - STATUS bit 5 (armed) stays set while the receiver decodes in bypass, as the
   interface note now says, but the bench's far-end model clears its own copy
   when it switches, so the bench reads the bit only in FEC.
+- Draw 12 mutant 104 survives, and a legal input tells it apart. Its write
+  side of the receive buffer sets ``write_zero_seen`` only while the read side
+  does not show itself halted at pointer zero, so a halt that begins while the
+  read side still shows that state never sets it. The write side then stays
+  halted after its cause has ended, until the read side has left its halt. Two
+  ``frst_n`` pulses of 32 cycles one or two lclk cycles apart give this, and
+  the interface note sets no time between pulses. On a copy of the bench run
+  outside the sign-off command, a flit at lclk edge 4 or 5 after the second
+  rise, accepted by the RTL, was NAKed with the mutant. ``reset_fclk`` never
+  starts a pulse that soon after another. Draw 12 was kept outside the bench
+  change of commit 6334ecd, so no test was added. A later change either
+  probes such a pulse pair or gives the interface note a minimum time between
+  pulses.
+- Draw 12 mutant 92 and draw 13 mutant 93 lose the reset of
+  ``count_corrected`` and of ``start_bypass_late``, and no input of a
+  functional run shows them.
+  The source of each stage is cleared by the same reset, so the stage is 0
+  one edge later, while the counters are still held in reset and the receive
+  buffer takes no write. Draw 13 mutant 104 leaves ``write_later``
+  uncleared by the lclk reset, as draw 7 mutant 97 does below.
 - Draw 7 mutant 97 survives, and no legal input can show it. ``write_later``
   only drives the buffer's write strobe and beat index, and the buffer takes
   no write while the lclk reset or the write side's halt holds. ``write_start``
@@ -808,7 +995,8 @@ Known weaknesses
   pointers that move on their own edge, and the phase checks none of the
   asynchronous timing.
 - ``test_mode`` is changed only with both resets low, as the plan requires.
-- No test is added for the survivors of draw 10, because the bench is locked
-  for this release. These survivors, the long-counter survivors of draws 1
-  and 4 and a far end that breaks the INIT exchange (5/98, 9/107, 10/107)
-  open the next bench change.
+- The bench change of commit 6334ecd added the far-end resets during the INIT
+  exchange. 5/98, 9/107 and 10/107 survive them and are argued above, and
+  10/99 and 10/109 were reasoned again against the interface note and stay
+  argued, since no legal input tells them apart. The long-counter survivors
+  wait for the short simulation named in the first entry.

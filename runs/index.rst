@@ -240,3 +240,14 @@ rest on the typical-only macro views and are estimates.
      - 0 (deck passes)
      - 12,754
      - signoff.rst
+   * - B2
+     - 6334ecd (bench)
+     - sign-off design and bench; mutant draws 0 to 13
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - mutant_draws.rst

@@ -224,3 +224,229 @@ this release.
 Only the mutants check was run. The arguments for mutants 99 and 109 rest on
 the RTL, and the short reset pulse that would show mutant 99 was not
 simulated.
+
+Far end reset during the INIT exchange
+--------------------------------------
+
+The bench of commit 6334ecd adds two far-end resets during the INIT exchange
+to ``far_reset`` (Verification, Far end reset during the INIT exchange). The
+RTL is still that of commit a1c6aed. Draws 0 to 11 were run again on this
+bench and compared with the draws on the bench of commit 0faa692, which are
+the after columns of the first table for draws 0 to 9 and the table of Draws
+outside the bench change for draws 10 and 11. The runs were made from a clean
+export of commit 6334ecd, two at a time on five cores, each with its own
+output folder:
+
+.. code-block:: text
+
+   signoff run signoff/chalcocite_fec.toml --only mutants -j 2 --out build/signoff/mut_0
+   signoff run signoff/chalcocite_fec.toml --only mutants --seed N -j 2 --out build/signoff/mut_N
+
+These runs and the bench check of the same commit make run B2 (Runs). The
+bench check, ``--only lock,design,bench -j 2``, passed with 8.2 s of simulation
+for the 12 runs, 0.93 s of it in ``far_reset``, and found no lock to compare.
+The verification note gives the time of every run.
+
+Every draw passed its bars of 85% over all modules and 70% in control logic,
+before and after, and no verdict changed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all, before
+     - control, before
+     - survivors before
+     - all, after
+     - control, after
+     - survivors after
+     - time after
+   * - 0 (default)
+     - 30 of 30
+     - 20 of 20
+     -
+     - 30 of 30
+     - 20 of 20
+     -
+     - 337 s
+   * - 1
+     - 30
+     - 19
+     - 99
+     - 30
+     - 19
+     - 99
+     - 379 s
+   * - 2
+     - 30
+     - 20
+     -
+     - 30
+     - 20
+     -
+     - 356 s
+   * - 3
+     - 30
+     - 20
+     -
+     - 30
+     - 20
+     -
+     - 301 s
+   * - 4
+     - 29
+     - 19
+     - 9, 105
+     - 29
+     - 19
+     - 9, 105
+     - 472 s
+   * - 5
+     - 30
+     - 19
+     - 98
+     - 30
+     - 19
+     - 98
+     - 459 s
+   * - 6
+     - 30
+     - 19
+     - 101
+     - 30
+     - 19
+     - 101
+     - 384 s
+   * - 7
+     - 29
+     - 17
+     - 16, 95, 97, 102
+     - 29
+     - 17
+     - 16, 95, 97, 102
+     - 492 s
+   * - 8
+     - 29
+     - 20
+     - 10
+     - 29
+     - 20
+     - 10
+     - 430 s
+   * - 9
+     - 30
+     - 19
+     - 107
+     - 30
+     - 19
+     - 107
+     - 474 s
+   * - 10
+     - 29
+     - 17
+     - 13, 99, 107, 109
+     - 29
+     - 17
+     - 13, 99, 107, 109
+     - 562 s
+   * - 11
+     - 30
+     - 20
+     -
+     - 30
+     - 20
+     -
+     - 381 s
+   * - total
+     - 356 of 360
+     - 229 of 240
+     - 15
+     - 356 of 360
+     - 229 of 240
+     - 15
+     -
+
+No mutant changed its verdict. The three that the new cases were written for
+still survive:
+
+.. code-block:: text
+
+   survivor 98 (control): rtl/link_rx.sv:105: u_link_rx.in_run stuck at 1 in 'is_init & in_run', in the logic of u_link_rx.discard
+   survivor 107 (control): rtl/link_rx.sv:148: '~discard' stuck at 1, in the logic of u_link_rx.good_pending
+   survivor 107 (control): rtl/link_rx.sv:148: u_link_rx.discard stuck at 0 in '~discard', in the logic of u_link_rx.good_pending
+
+The first is draw 5, the others draws 9 and 10. Each was also switched into a
+copy of the RTL, where it passed all 12 runs of the new bench. Mutant 98 only
+repeats a discard of state that is already cleared, and mutant 107 keeps a
+flag that the far end's first NOP or PAYLOAD clears in both designs, since
+every reset of the far end restarts its echo at 0. The verification note (Far
+end reset during the INIT exchange) gives both arguments in full. What the new
+checks did find are four deliberate bugs that passed the bench before: a
+failure in INIT_SEEN that raises a NAK event, an echo kept over a discard,
+``FAILED_FLITS`` counted in RUN only and ``NAK_EVENTS`` cleared at a discard.
+Draws 10/99 and 10/109 were reasoned again against the interface note, and no
+legal input tells either apart.
+
+Draws outside this change
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Draws 12 and 13 were run afterwards on the same commit, in the same way, and
+were not used to judge or change the bench. Both passed their bars.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw
+     - all modules
+     - control logic
+     - not counted
+     - survivors
+     - time
+   * - 12
+     - 30 of 30
+     - 18 of 20
+     - 27 proved equivalent
+     - 92, 104
+     - 469 s
+   * - 13
+     - 29 of 30
+     - 17 of 20
+     -
+     - 9, 93, 99, 104
+     - 497 s
+
+.. code-block:: text
+
+   draw 12
+   survivor 92 (control): rtl/err_monitor.sv:45: u_cfg_regs.rst stuck at 0 as the condition of 'if (rst) begin', in the logic of u_err_monitor.count_corrected
+   survivor 104 (control): rtl/rx_buffer.sv:72: 'read_halted_sync & (read_pointer_sync == 6'd0)' inverted in 'write_zero_seen | (read_halted_sync & (read_pointer_sync == 6'd0))', in the logic of u_rx_buffer.write_zero_seen
+   draw 13
+   survivor 9 (all): rtl/cfg_regs.sv:160: u_cfg_regs.discard_sum[32] stuck at 0 as the condition of 'discard_sum[32] ? '1 : discard_sum[31:0]', in the logic of u_cfg_regs.init_discards
+   survivor 93 (control): rtl/link_rx.sv:223: u_cfg_regs.rst stuck at 0 as the condition of 'if (rst) begin', in the logic of u_link_rx.start_bypass_late
+   survivor 99 (control): rtl/cfg_regs.sv:140: u_cfg_regs.nak_events[17] stuck at 0 (Yosys's $dff, pin Q, bit 17 of 32)
+   survivor 104 (control): rtl/rx_front.sv:66: u_clock_reset.lrst_stages[1] stuck at 0 as the condition of 'write_later <= 3'b000;', in the logic of u_rx_front.write_later
+
+Five of the six survivors are of kinds already listed in the verification
+note (Known weaknesses). 13/9 (``INIT_DISCARDS`` at saturation) and 13/99 (bit
+17 of ``NAK_EVENTS``) are long counters, which need 2^32 discarded flits and
+2^17 NAK events. 13/104 leaves ``write_later`` uncleared by the lclk reset, as
+7/97 does. 12/92 and 13/93 lose the reset of a one-cycle stage
+(``count_corrected``, ``start_bypass_late``) whose source is cleared by the
+same reset, so the stage is 0 one edge later, while the counters are held in
+reset and the receive buffer takes no write.
+
+12/104 is new. Its write side sets ``write_zero_seen`` only in a cycle in
+which the read side does not show itself halted at pointer zero. A halt that
+begins while the read side still shows that state never sets it, and the write
+side then stays halted after its own cause has ended, until the read side has
+left its halt. A second ``frst_n`` pulse that starts one or two lclk cycles
+after the end of the first one gives exactly that. A copy of the bench with
+such pulse pairs (32 cycles each, gaps of 1 to 10 cycles) was run outside the
+sign-off command. A flit at lclk edge 4 or 5 after the second rise, which the
+RTL accepts, was NAKed with the mutant for gaps of 1 and 2 cycles. The interface note sets no time between two pulses, so this is a
+legal input that tells the mutant apart. No test was added, because these two
+draws are kept outside the change, and the verification note lists it.
+
+Only the mutants check was run for the draws, and the bench check once on the
+same commit. Gate simulation, coverage and the planted faults were not run on
+this bench.
