@@ -42,8 +42,15 @@ set_clock_gating -cells ICGx1_ASAP7_75t_R
 read_rtl -top $top {*}$::env(DESIGN_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-synthesize -stages $out_dir/stages
+# A change made later in metal is synthesized like this run, so that its netlist stays close to the base's
+# and the equivalence check can follow it
+if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
+  synthesize -stages $out_dir/stages -like $::env(SYNTH_LIKE)
+} else {
+  synthesize -stages $out_dir/stages
+}
 write_hints $out_dir/hints
+report_choices > $out_dir/choices.txt
 
 # RESULTS
 report_results > $out_dir/results.txt
