@@ -38,19 +38,24 @@ set_register_policy keep
 set_keep_registers
 set_clock_gating -cells ICGx1_ASAP7_75t_R
 
+# The CRC check is built once, apart, so that a later change elsewhere leaves its XOR trees as they are and the
+# equivalence check can pair them; flat, the change rebuilt them otherwise and 41 CRC registers were undecided
+set_keep_hierarchy -ports crc_check
+
 # DESIGN
 read_rtl -top $top {*}$::env(DESIGN_FILES)
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
-# A change made later in metal is synthesized like this run, so that its netlist stays close to the base's
-# and the equivalence check can follow it
+# A change made later in metal is synthesized like this run and with its border times, so that its netlist
+# stays close to the base's and the equivalence check can follow it
 if {[info exists ::env(SYNTH_LIKE)] && $::env(SYNTH_LIKE) ne ""} {
-  synthesize -stages $out_dir/stages -like $::env(SYNTH_LIKE)
+  synthesize -stages $out_dir/stages -like $::env(SYNTH_LIKE) -borders $::env(SYNTH_BORDERS)
 } else {
   synthesize -stages $out_dir/stages
 }
 write_hints $out_dir/hints
 report_choices > $out_dir/choices.txt
+report_borders > $out_dir/borders.txt
 
 # RESULTS
 report_results > $out_dir/results.txt
