@@ -1036,6 +1036,45 @@ at the wide-metal spacing), which leaves 87 to 88% against the 60% required.
 The release 1.0 layout has the same core and grid.
 Global routing used 44% of M6 (Routing, G3).
 
+Spare cells
+-----------
+
+A logic fix after the masks are made must be possible in metal alone, so the
+base layers hold spare cells from release 1.2 on. They are placed by
+``flow/spares.tcl`` after the first global placement, before the incremental
+placement that spreads the logic around them, and they are fixed.
+
+- Every group is one strip in a row and ties its own inputs, with a tie-high
+  and a tie-low cell of its own, so that no spare output toggles. NAND2, AND2,
+  AO22 and OAI22 take their inputs high and the rest low. Outputs are open.
+- A grid group holds two INVx1 and one each of NAND2x1, NOR2x1, AND2x2, OR2x2,
+  AO22x1, OAI22x1, XOR2x2, BUFx4, the four delay cells of the hold repair
+  (HB1 to HB4) and a DFFHQNx1 without reset, 6.4 um wide. One group goes in
+  each tile of 15.2 x 15.2 um that has a free stretch of row for it, at the
+  stretch with the least placed cell area. 119 of the 200 tiles take one, about
+  1.5% of the standard-cell area.
+- Cluster groups hold two INV, two NOR2, three AND2 and two BUFx4, and one of
+  each other kind. Ten sit at the k-means centres of the registers of
+  ``cfg_regs``, ``err_monitor`` and ``link_rx``, and twelve at those of the
+  ingress registers that hold the command fields (``in_cfg`` and bits 0 to 15
+  of ``in_data``), which any change of the register logic decodes. The kinds
+  alternate along a strip, so that no two cells of one kind abut.
+- The cluster holds at least twice each kind that the counter clear of
+  release 1.3 needs. ``eco/plan_clear.py`` maps that change onto the base
+  netlist, and on the release 1.2 base it uses 27 AND2, 14 BUFx4, 7 NAND2, 7
+  DFFHQNx1, 6 NOR2, 4 INV and 1 OR2. The cluster has 66, 44, 22, 22, 44, 44 and
+  22 of these.
+- Combinational spares and the tie nets are don't-touch. The spare flops are
+  fixed but not don't-touch, because a don't-touch flop stops the tree builder.
+  Their clock pins are tied low, so they join no clock tree, and they have no
+  scan input, so they join no chain.
+- Place writes ``spares_placed.txt``, every spare with its master, place,
+  orientation, status and the net on each pin, and a digest of it. The final
+  stage writes the same list and fails if any line differs, and the own check
+  ``check-spares`` does the same on the final database.
+- The hold-cell and SLVT shares and the cell counts leave the spares out and
+  report them on a line of their own.
+
 Protocol models
 ---------------
 
