@@ -18,7 +18,34 @@
        if (request.op != OP_NONE)
          cfg_outstanding.push_back(request);
        else
-@@ -2228,6 +2232,373 @@
+@@ -1575,7 +1579,7 @@
+   // codewords of a flit take different values.
+   task automatic sweep_positions(logic [7:0] values[$], bit read_log, string what);
+     corruption rules[$];
+-    corruption rule;
++    corruption rule = null;          // set on every call, since the simulator can keep an automatic handle
+     for (int round = 0; round < values.size(); round++) begin
+       rules.delete();
+       for (int position = 0; position < 86; position++) begin
+@@ -1625,7 +1629,7 @@
+   task automatic test_errors();
+     int skip = 20;
+     int patterns[$] = '{40, 100, 200, 0, 1, 2, 3, 4, 5, 242, 245, 249, 250, 251, 252, 253, 254, 255};
+-    corruption rule;
++    corruption rule = null;          // set on every call, since the simulator can keep an automatic handle
+     logic [31:0] replays;
+     predict_on = 1;
+     shadow_on = 1;
+@@ -1727,7 +1731,7 @@
+ 
+   task automatic test_replay();
+     int bank_edges[6] = '{63, 64, 127, 128, 191, 192};
+-    corruption rule;
++    corruption rule = null;          // set on every call, since the simulator can keep an automatic handle
+     logic [31:0] replays;
+     predict_on = 1;
+     shadow_on = 1;
+@@ -2228,6 +2232,394 @@
      drain("config");
      check_counters("config");
      check_error_log("config");
@@ -26,9 +53,10 @@
 +  endtask
 +
 +  // COUNTER CLEARS
-+  // A write to a counter's own address clears it at the edge after the edge that takes its beat, and
-+  // answers with the count up to the edge that took it. A flit counts four edges after the edge that
-+  // takes its last beat at phy_rx_data, and writes its log entries from that edge on, one an edge.
++  // A write to a counter's own address clears it two edges after the edge that takes its beat, and
++  // answers with the count up to the edge that took it. Counts at the two edges after that one are
++  // lost. A flit counts four edges after the edge that takes its last beat at phy_rx_data, and writes
++  // its log entries from that edge on, one an edge.
 +  localparam int COUNT_EDGES = 4;
 +
 +  localparam int EVENT_CORRECTED = 0;         // one corrected codeword: CORRECTED_FLITS, one log entry
@@ -98,35 +126,22 @@
 +    end
 +  endtask
 +
-+  // Starts one event toward the block and gives the edge that took the last beat of the flit that
-+  // counts it, and the amount counted
++  // Starts one event toward the block and gives the edge that will take the last beat of the flit that
++  // counts it, and the amount counted. A flit is seen as it enters the channel to the block, which
++  // holds it for down.delay cycles, so a clear can be placed up to the flit's last beat.
 +  task automatic counted_flit(int kind, output longint last_edge, output int amount, input string what);
-+    int entries = predicted_log.size();
-+    longint payload_end = last_payload_end;
-+    longint nak_end = nak_wait;
++    corruption rule = null;          // set on every call, since the simulator can keep an automatic handle
++    longint    nak_end = nak_wait;
 +    amount = 1;
 +    last_edge = -1000;
 +    case (kind)
-+      EVENT_CORRECTED: begin
-+        down.add(correctable(MATCH_ANY, 40, 8'h10));
-+        wait_logged(entries + 1, last_edge, what);
-+      end
++      EVENT_CORRECTED: rule = correctable(MATCH_ANY, 40, 8'h10);
 +      EVENT_LOGGED: begin
-+        down.add(all_codewords(1));
-+        wait_logged(entries + 3, last_edge, what);
++        rule = all_codewords(1);
 +        amount = 3;
 +      end
-+      EVENT_FAILED: begin
-+        down.add(uncorrectable(MATCH_ANY));
-+        wait_logged(entries + 1, last_edge, what);
-+      end
-+      EVENT_ACCEPTED: begin
-+        far.engine.tx_units.push_back(make_unit(TO_NEAR, far_units_offered++));
-+        for (int index = 0; index < 400 && last_payload_end == payload_end; index++)
-+          @(negedge lclk);
-+        if (last_payload_end != payload_end)
-+          last_edge = last_payload_end + 1;
-+      end
++      EVENT_FAILED:   rule = uncorrectable(MATCH_ANY);
++      EVENT_ACCEPTED: rule = new(MATCH_NEW, 1);       // marks the unit's flit and leaves it intact
 +      EVENT_REPLAY: begin
 +        up.add(uncorrectable(MATCH_ANY));
 +        for (int index = 0; index < 400 && nak_wait == nak_end; index++)
@@ -136,14 +151,42 @@
 +      end
 +      default: ;
 +    endcase
++    if (rule != null) begin
++      down.add(rule);
++      if (kind == EVENT_ACCEPTED)
++        far.engine.tx_units.push_back(make_unit(TO_NEAR, far_units_offered++));
++      for (int index = 0; index < 400 && rule.count != 0; index++)
++        @(negedge lclk);
++      if (rule.count == 0)
++        last_edge = cycle + down.delay + 4;
++    end
 +    if (last_edge < 0)
 +      fail($sformatf("%s: no flit counted", what));
 +  endtask
 +
-+  // Meets one counted flit with a clear whose beat is taken at an offset from the edge that took the
++  // Checks that the block took the flit's last beat at the edge that counted_flit gave
++  task automatic check_landed(int kind, int entries, longint payload_end, longint last_edge, string what);
++    longint seen = last_edge;
++    case (kind)
++      EVENT_CORRECTED, EVENT_FAILED: wait_logged(entries + 1, seen, what);
++      EVENT_LOGGED: wait_logged(entries + 3, seen, what);
++      EVENT_ACCEPTED: begin
++        seen = -1000;
++        for (int index = 0; index < 400 && last_payload_end == payload_end; index++)
++          @(negedge lclk);
++        if (last_payload_end != payload_end)
++          seen = last_payload_end + 1;
++      end
++      default: ;
++    endcase
++    if (seen != last_edge)
++      fail($sformatf("%s: flit's last beat taken at lclk edge %0d, expected %0d", what, seen, last_edge));
++  endtask
++
++  // Meets one counted flit with a clear whose beat is taken at an offset from the edge that takes the
 +  // flit's last beat. The count is in the answer if made by the edge that took the beat, lost if made
-+  // at the next edge, and in the counter after the clear if made later. In bypass a flit counts an
-+  // edge earlier.
++  // at either of the next two edges, and in the counter after the clear if made later. In bypass a
++  // flit counts an edge earlier.
 +  task automatic clear_across_flit(int counter, int kind, int offset, int count_edges, string what);
 +    int          address = COUNTER_ADDRESSES[counter];
 +    string       name = $sformatf("%s %s offset %0d", what, COUNTER_NAMES[counter], offset);
@@ -151,25 +194,28 @@
 +    logic [31:0] after;
 +    logic [63:0] result;
 +    longint      last_edge;
++    longint      write_edge;
 +    longint      clear_edge;
 +    int          amount;
 +    int          first = predicted_log.size();
++    longint      payload_end = last_payload_end;
 +    int          answer_count = 0;
 +    int          after_count = 0;
-+    int          at_clear = 0;
 +    log_entry_t  expected[int];
 +    cfg_read(address, previous);
 +    counted_flit(kind, last_edge, amount, name);
 +    if (last_edge < 0)
 +      return;
-+    timed_access(OP_WRITE, address, $urandom, last_edge + offset, result, name);
-+    clear_edge = last_edge + offset + 1;
++    write_edge = last_edge + offset;
++    clear_edge = write_edge + 2;
++    timed_access(OP_WRITE, address, $urandom, write_edge, result, name);
++    check_landed(kind, first, payload_end, last_edge, name);
 +
-+    // entries of the flit one an edge, the one at the clear's edge kept at its old place
++    // entries of the flit one an edge, those up to the clear's edge kept at their old places
 +    for (int entry = 0; entry < (counter == 5 ? amount : 1); entry++) begin
 +      longint count_edge = last_edge + count_edges + entry;
 +      int     weight = counter == 5 ? 1 : amount;
-+      if (count_edge < clear_edge)
++      if (count_edge <= write_edge)
 +        answer_count += weight;
 +      else if (count_edge > clear_edge)
 +        after_count += weight;
@@ -201,6 +247,7 @@
 +    int          amount;
 +    int          units_before = units_taken;
 +    longint      last_edge = -1000;
++    longint      write_edge;
 +    longint      clear_edge;
 +    int          answer_count;
 +    int          after_count;
@@ -229,8 +276,9 @@
 +      fail($sformatf("%s: no INIT reached the block", name));
 +      return;
 +    end
-+    clear_edge = last_edge + offset + 1;
-+    answer_count = last_edge + COUNT_EDGES < clear_edge ? amount : 0;
++    write_edge = last_edge + offset;
++    clear_edge = write_edge + 2;
++    answer_count = last_edge + COUNT_EDGES <= write_edge ? amount : 0;
 +    after_count = last_edge + COUNT_EDGES > clear_edge ? amount : 0;
 +    if (amount == 0)
 +      fail($sformatf("%s: nothing unacknowledged at the discard", name));
@@ -242,17 +290,17 @@
 +    wait_cycles(100);
 +  endtask
 +
-+  // Eight flits with every codeword corrected, on every edge but one of four, with LOG_COUNT
-+  // cleared at an edge that splits the entries of the third flit and CORRECTED_FLITS at the edge at
-+  // which the sixth flit counts
++  // Eight flits with every codeword corrected write the log on every edge but one of four. LOG_COUNT
++  // is cleared by a write taken at the edge of the third flit's first entry, which loses the other
++  // two, and CORRECTED_FLITS at the edge at which the sixth flit counts.
 +  task automatic clear_in_log_burst(string what);
 +    logic [31:0] log_before;
 +    logic [31:0] corrected_before;
 +    logic [63:0] log_result;
 +    logic [63:0] corrected_result;
 +    longint      last_edge;
-+    longint      log_clear_edge;
-+    longint      corrected_clear_edge;
++    longint      log_write_edge;
++    longint      corrected_write_edge;
 +    int          first = predicted_log.size();
 +    int          kept = 0;
 +    int          restarted = 0;
@@ -264,30 +312,30 @@
 +    cfg_read(REG_CORRECTED_FLITS, corrected_before);
 +    down.add(all_codewords(8));
 +    wait_logged(first + 9, last_edge, what);
-+    timed_access(OP_WRITE, REG_LOG_COUNT, $urandom, last_edge + COUNT_EDGES, log_result, {what, " LOG_COUNT"});
-+    log_clear_edge = last_edge + COUNT_EDGES + 1;
++    log_write_edge = last_edge + COUNT_EDGES;
++    timed_access(OP_WRITE, REG_LOG_COUNT, $urandom, log_write_edge, log_result, {what, " LOG_COUNT"});
 +    wait_logged(first + 18, last_edge, what);
-+    timed_access(OP_WRITE, REG_CORRECTED_FLITS, $urandom, last_edge + COUNT_EDGES - 1, corrected_result,
++    corrected_write_edge = last_edge + COUNT_EDGES - 2;
++    timed_access(OP_WRITE, REG_CORRECTED_FLITS, $urandom, corrected_write_edge, corrected_result,
 +                 {what, " CORRECTED_FLITS"});
-+    corrected_clear_edge = last_edge + COUNT_EDGES;
 +    wait_logged(first + 24, last_edge, what);
 +    wait_cycles(60);
 +
 +    // entries in the order written, three a flit on consecutive edges
 +    for (int entry = 0; entry < 24; entry++) begin
 +      longint write_edge = predicted_log_cycle[first + entry] + 1 + COUNT_EDGES + entry % 3;
-+      if (write_edge <= log_clear_edge) begin
++      if (write_edge <= log_write_edge + 2) begin
 +        expected[(int'(log_before) + entry) % 512] = predicted_log[first + entry];
-+        kept += write_edge < log_clear_edge;
++        kept += write_edge <= log_write_edge;
 +      end else begin
 +        expected[restarted++] = predicted_log[first + entry];
 +      end
-+      if (entry % 3 == 0 && write_edge < corrected_clear_edge)
++      if (entry % 3 == 0 && write_edge <= corrected_write_edge)
 +        corrected_answer++;
-+      else if (entry % 3 == 0 && write_edge > corrected_clear_edge)
++      else if (entry % 3 == 0 && write_edge > corrected_write_edge + 2)
 +        corrected_after++;
 +    end
-+    if (kept != 7 || restarted != 16 || corrected_answer != 5 || corrected_after != 2)
++    if (kept != 7 || restarted != 15 || corrected_answer != 5 || corrected_after != 2)
 +      fail($sformatf("%s: clears met the burst at other edges than planned (%0d %0d %0d %0d)", what, kept,
 +                     restarted, corrected_answer, corrected_after));
 +    if (log_result !== {32'd0, log_before + 32'(kept)})
@@ -362,12 +410,12 @@
 +    clear_quiet(REG_INIT_DISCARDS, 0, {what, " INIT_DISCARDS"});
 +    clear_quiet(REG_ACCEPTED_FLITS, board_near.delivered, {what, " ACCEPTED_FLITS"});
 +
-+    // each counter from the count after the clear to the count before it, the last offset leaving
-+    // the event in the counter
++    // each counter swept from a clear after its count to one before it, so the last offset leaves the
++    // count in the counter
 +    foreach (events[counter]) begin
 +      int most = counter == 5 ? 7 : 5;
 +      if (events[counter] == EVENT_DISCARD) begin
-+        for (int offset = 4; offset >= 2; offset--)
++        for (int offset = 4; offset >= 1; offset--)
 +          clear_across_discard(offset, what);
 +      end else begin
 +        for (int offset = most; offset >= 1; offset--)
@@ -382,9 +430,9 @@
 +    far_supply_on = 1;
 +    wait_both_receivers(1, 3000, {what, " bypass"});
 +    drain({what, " bypass"});
-+    for (int offset = 4; offset >= 1; offset--)
++    for (int offset = 4; offset >= 0; offset--)
 +      clear_across_flit(1, EVENT_FAILED, offset, COUNT_EDGES - 1, {what, " bypass"});
-+    for (int offset = 4; offset >= 1; offset--)
++    for (int offset = 4; offset >= 0; offset--)
 +      clear_across_flit(6, EVENT_ACCEPTED, offset, COUNT_EDGES - 1, {what, " bypass"});
 +
 +    other_writes_keep_counters(what);

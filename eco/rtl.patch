@@ -8,30 +8,32 @@
  
    // SETTINGS
    output logic [1:0]  cfg_override,
-@@ -137,33 +138,58 @@
+@@ -137,33 +138,60 @@
  
    assign discard_sum = {1'b0, init_discards} + 33'(count_discarded);
  
-+  // A write to a counter's own address clears it by the reset term, which wins over an event in
-+  // the same cycle
-+  logic clear_corrected;
-+  logic clear_failed;
-+  logic clear_nak;
-+  logic clear_replays;
-+  logic clear_discards;
-+  logic clear_accepted;
-+
-+  assign clear_corrected = register_write && cfg_address == ADDRESS_CORRECTED_FLITS;
-+  assign clear_failed    = register_write && cfg_address == ADDRESS_FAILED_FLITS;
-+  assign clear_nak       = register_write && cfg_address == ADDRESS_NAK_EVENTS;
-+  assign clear_replays   = register_write && cfg_address == ADDRESS_REPLAYS;
-+  assign clear_discards  = register_write && cfg_address == ADDRESS_INIT_DISCARDS;
-+  assign log_count_clear = register_write && cfg_address == ADDRESS_LOG_COUNT;
-+  assign clear_accepted  = register_write && cfg_address == ADDRESS_ACCEPTED_FLITS;
++  // CLEAR ON WRITE
++  // A write to a counter's own address is registered and clears the counter one edge later by its
++  // reset term, which wins over an event. The command decode is too slow to reach the reset cones in
++  // the write's own cycle. clear_pending has no reset, because no write is taken during rst and rst
++  // holds the counters until the register has emptied.
++  logic [6:0] clear_pending;            // corrected, failed, nak, replays, discards, log count, accepted
 +
    always_ff @(posedge clk) begin
 -    if (rst) begin
-+    if (rst || clear_corrected)
++    clear_pending[0] <= register_write && cfg_address == ADDRESS_CORRECTED_FLITS;
++    clear_pending[1] <= register_write && cfg_address == ADDRESS_FAILED_FLITS;
++    clear_pending[2] <= register_write && cfg_address == ADDRESS_NAK_EVENTS;
++    clear_pending[3] <= register_write && cfg_address == ADDRESS_REPLAYS;
++    clear_pending[4] <= register_write && cfg_address == ADDRESS_INIT_DISCARDS;
++    clear_pending[5] <= register_write && cfg_address == ADDRESS_LOG_COUNT;
++    clear_pending[6] <= register_write && cfg_address == ADDRESS_ACCEPTED_FLITS;
++  end
++
++  assign log_count_clear = clear_pending[5];
++
++  always_ff @(posedge clk) begin
++    if (rst || clear_pending[0])
        corrected_flits <= '0;
 -      failed_flits    <= '0;
 -      nak_events      <= '0;
@@ -55,27 +57,27 @@
 +    else if (count_corrected)
 +      corrected_flits <= saturating_increment(corrected_flits);
 +
-+    if (rst || clear_failed)
++    if (rst || clear_pending[1])
 +      failed_flits <= '0;
 +    else if (count_failed)
 +      failed_flits <= saturating_increment(failed_flits);
 +
-+    if (rst || clear_nak)
++    if (rst || clear_pending[2])
 +      nak_events <= '0;
 +    else if (count_nak)
 +      nak_events <= saturating_increment(nak_events);
 +
-+    if (rst || clear_replays)
++    if (rst || clear_pending[3])
 +      replays <= '0;
 +    else if (count_replay)
 +      replays <= saturating_increment(replays);
 +
-+    if (rst || clear_accepted)
++    if (rst || clear_pending[6])
 +      accepted_flits <= '0;
 +    else if (count_accepted)
 +      accepted_flits <= saturating_increment(accepted_flits);
 +
-+    if (rst || clear_discards)
++    if (rst || clear_pending[4])
 +      init_discards <= '0;
 +    else if (link_discard)
 +      init_discards <= discard_sum[32] ? '1 : discard_sum[31:0];
@@ -105,10 +107,10 @@
          log_entry = {decoded_sequence, error_index[8*c +: 8], syndrome_s1[8*c +: 8], syndrome_s0[8*c +: 8]};
    end
  
-+  // An entry written in the cycle of a clear goes to its old place and is not counted
++  // Entries written in the two cycles of a clear go to their old places and are not counted
    always_ff @(posedge clk) begin
 -    if (rst)
-+    if (rst | log_count_clear)
++    if (rst || log_count_clear)
        log_count <= '0;
      else if (log_write & ~(&log_count))
        log_count <= log_count + 32'd1;
