@@ -94,10 +94,7 @@ module counter_clear_tb;
 
   // CONFIGURATION ACCESS
   // A beat is offered until it is taken and the response is awaited. Beats change at falling edges.
-  task automatic access(logic [1:0] operation, logic [7:0] address, logic [8:0] index, logic [31:0] data,
-                        output logic [63:0] response);
-    int waited = 0;
-    @(negedge lclk);
+  function automatic void offer(logic [1:0] operation, logic [7:0] address, logic [8:0] index, logic [31:0] data);
     pl_tx_valid = 1'b1;
     pl_tx_cfg = 1'b1;
     pl_tx_data = '0;
@@ -105,6 +102,13 @@ module counter_clear_tb;
     pl_tx_data[15:8] = address;
     pl_tx_data[24:16] = index;
     pl_tx_data[63:32] = data;
+  endfunction
+
+  task automatic access(logic [1:0] operation, logic [7:0] address, logic [8:0] index, logic [31:0] data,
+                        output logic [63:0] response);
+    int waited = 0;
+    @(negedge lclk);
+    offer(operation, address, index, data);
     do @(posedge lclk); while (pl_cfg_ready !== 1'b1);
     @(negedge lclk);
     pl_tx_valid = 1'b0;
@@ -142,8 +146,7 @@ module counter_clear_tb;
   logic [7:0]  log_pattern;
   logic [2:0]  log_codewords;
 
-  task automatic count_events(logic [7:0] address, int events, logic [7:0] amount);
-    @(negedge lclk);
+  task automatic start_events(logic [7:0] address, logic [7:0] amount);
     discard_amount = amount;
     case (address)
       ADDRESS_CORRECTED_FLITS: force dut.u_cfg_regs.count_corrected = 1'b1;
@@ -157,8 +160,9 @@ module counter_clear_tb;
       end
       default: ;
     endcase
-    repeat (events) @(posedge lclk);
-    @(negedge lclk);
+  endtask
+
+  task automatic stop_events();
     release dut.u_cfg_regs.count_corrected;
     release dut.u_cfg_regs.count_failed;
     release dut.u_cfg_regs.count_nak;
@@ -166,6 +170,14 @@ module counter_clear_tb;
     release dut.u_cfg_regs.count_accepted;
     release dut.u_cfg_regs.link_discard;
     release dut.u_cfg_regs.count_discarded;
+  endtask
+
+  task automatic count_events(logic [7:0] address, int events, logic [7:0] amount);
+    @(negedge lclk);
+    start_events(address, amount);
+    repeat (events) @(posedge lclk);
+    @(negedge lclk);
+    stop_events();
   endtask
 
   // PRESETS
@@ -198,6 +210,13 @@ module counter_clear_tb;
   // pending flags are released at once, so they keep the value until the next rising edge only.
   task automatic write_log(logic [2:0] codewords, logic [7:0] pattern);
     @(negedge lclk);
+    start_log(codewords, pattern);
+    repeat (4) @(posedge lclk);
+    @(negedge lclk);
+    stop_log();
+  endtask
+
+  task automatic start_log(logic [2:0] codewords, logic [7:0] pattern);
     log_pattern = pattern;
     log_codewords = codewords;
     force dut.u_err_monitor.syndrome_s0 = {3{log_pattern}};
@@ -206,8 +225,9 @@ module counter_clear_tb;
     force dut.u_err_monitor.decoded_sequence = {2'b10, log_pattern};
     force dut.u_err_monitor.log_pending = log_codewords;
     release dut.u_err_monitor.log_pending;
-    repeat (4) @(posedge lclk);
-    @(negedge lclk);
+  endtask
+
+  task automatic stop_log();
     release dut.u_err_monitor.syndrome_s0;
     release dut.u_err_monitor.syndrome_s1;
     release dut.u_err_monitor.error_index;
@@ -218,11 +238,79 @@ module counter_clear_tb;
     return {30'd0, 2'b10, pattern, pattern ^ 8'h5A, ~pattern, pattern};
   endfunction
 
+  // CLEARS DURING COUNTS
+  // The write's beat is offered at a falling edge with pl_cfg_ready high, so edge n, the next rising
+  // edge, takes it. Edges n + 1 to n + 6 are watched for the response.
+  task automatic timed_clear(logic [7:0] address, output logic [63:0] response);
+    @(negedge lclk);
+    if (pl_cfg_ready !== 1'b1) begin
+      faults++;
+      $display("counter_clear: FAIL pl_cfg_ready low before the clear of 0x%02h", address);
+    end
+    offer(OP_WRITE, address, 9'd0, 32'h5A3C_96E1);
+    @(negedge lclk);
+    pl_tx_valid = 1'b0;
+    pl_tx_cfg = 1'b0;
+    response = 'x;
+    repeat (6) begin
+      @(negedge lclk);
+      if (pl_cfg_rsp_valid === 1'b1)
+        response = pl_cfg_rsp_data;
+    end
+  endtask
+
+  // The counter, preset near its top, counts on every edge from n - 1 to n + 4. It is saturated in
+  // the answer, loses the counts of n + 1 and n + 2 and keeps those of n + 3 and n + 4.
+  task automatic clear_while_counting(string what, logic [7:0] address, logic [31:0] start, logic [7:0] amount);
+    logic [63:0] response;
+    preset(address, start);
+    @(negedge lclk);
+    start_events(address, amount);
+    fork
+      timed_clear(address, response);
+      begin
+        repeat (6) @(posedge lclk);
+        @(negedge lclk);
+        stop_events();
+      end
+    join
+    expect_value({what, " answer to a clear while counting"}, response, 64'hFFFF_FFFF);
+    expect_register({what, " after a clear while counting"}, address, 32'(2 * amount));
+  endtask
+
+  // Three log entries at edges n to n + 2 from LOG_COUNT 508. The first is in the answer, the other
+  // two go to entries 509 and 510 and are not counted, and the next entry goes to entry 0.
+  task automatic clear_while_logging();
+    logic [63:0] response;
+    preset(ADDRESS_LOG_COUNT, 32'hFFFF_FDFC);
+    fork
+      timed_clear(ADDRESS_LOG_COUNT, response);
+      begin
+        @(negedge lclk);
+        start_log(3'b111, 8'h5E);
+        repeat (4) @(posedge lclk);
+        @(negedge lclk);
+        stop_log();
+      end
+    join
+    expect_value("LOG_COUNT answer to a clear while logging", response, 64'hFFFF_FDFD);
+    expect_register("LOG_COUNT after a clear while logging", ADDRESS_LOG_COUNT, 32'd0);
+    write_log(3'b100, 8'h81);
+    expect_register("LOG_COUNT after the entry that follows", ADDRESS_LOG_COUNT, 32'd1);
+    foreach (LOGGED_PLACES[index]) begin
+      access(OP_LOG, 8'd0, LOGGED_PLACES[index], 32'd0, response);
+      expect_value($sformatf("log entry %0d after a clear while logging", LOGGED_PLACES[index]), response,
+                   log_entry(LOGGED_PATTERNS[index]));
+    end
+  endtask
+
   // SEQUENCE
   localparam logic [7:0] COUNTERS [6] = '{ADDRESS_CORRECTED_FLITS, ADDRESS_FAILED_FLITS, ADDRESS_NAK_EVENTS,
                                           ADDRESS_REPLAYS, ADDRESS_ACCEPTED_FLITS, ADDRESS_INIT_DISCARDS};
   localparam string      NAMES [6] = '{"CORRECTED_FLITS", "FAILED_FLITS", "NAK_EVENTS", "REPLAYS",
                                        "ACCEPTED_FLITS", "INIT_DISCARDS"};
+  localparam logic [8:0] LOGGED_PLACES [5] = '{9'd0, 9'd508, 9'd509, 9'd510, 9'd511};
+  localparam logic [7:0] LOGGED_PATTERNS [5] = '{8'h81, 8'h5E, 8'h5E, 8'h5E, 8'h3C};
 
   initial begin
     logic [63:0] response;
@@ -250,6 +338,8 @@ module counter_clear_tb;
       clear_counter(NAMES[index], COUNTERS[index], 32'hFFFF_FFFF);
       count_events(COUNTERS[index], 2, 8'd7);
       expect_register({NAMES[index], " counting again"}, COUNTERS[index], discards ? 32'd14 : 32'd2);
+      clear_while_counting(NAMES[index], COUNTERS[index], discards ? 32'hFFFF_FFF5 : 32'hFFFF_FFFE,
+                           discards ? 8'd7 : 8'd1);
     end
 
     // LOG COUNT
@@ -268,6 +358,7 @@ module counter_clear_tb;
     expect_value("log entry 509 before the clear", response, log_entry(8'h3C));
     access(OP_LOG, 8'd0, 9'd511, 32'd0, response);
     expect_value("log entry 511 before the clear", response, log_entry(8'h3C));
+    clear_while_logging();
 
     // REPORT
     if (faults != 0)
