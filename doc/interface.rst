@@ -483,18 +483,19 @@ This applies from release 1.3, the change made in metal on the release 1.2
 layout. A register write to the address of one of the seven counters (0x11 to
 0x17) clears that counter, and the write data is ignored. The response carries
 the counter's value before the clear, which is the value that a read in the
-same cycle would return. The write is therefore an atomic read and clear, and
-no count is lost between reading and clearing. Reads, log reads, beats with
-operation 0 and writes to every other address (the settings, STATUS and
-unknown addresses) leave every counter as it is. Each write clears one counter,
-so clearing several takes one write each.
+same cycle would return. The write therefore reads and clears in one access,
+but the counts made at the two edges after the one that takes it are lost, as
+given below. Reads, log reads, beats with operation 0 and writes to every other
+address (the settings, STATUS and unknown addresses) leave every counter as it
+is. Each write clears one counter, so clearing several takes one write each.
 
 Counts are placed by lclk edges. Edge n is the edge that takes the write's
-configuration beat. The clear acts at edge n + 1, and the response holds every
-count made up to edge n. A count made at edge n + 1 is lost, and is in neither
-the response nor the counter. Counts made from edge n + 2 on are added to 0.
-The same holds when a discard adds more than one to ``INIT_DISCARDS``, and for
-a log entry that counts in ``LOG_COUNT``.
+configuration beat. The write is registered beside the counters, and the clear
+acts at edge n + 2. The response holds every count made up to edge n. Counts
+made at edges n + 1 and n + 2 are lost, and are in neither the response nor the
+counter. Counts made from edge n + 3 on are added to 0. The same holds when a
+discard adds more than one to ``INIT_DISCARDS``, and for a log entry that
+counts in ``LOG_COUNT``.
 
 The table gives the edge of each count, with edge m the edge that takes the
 flit's last beat from ``phy_rx_data``.
@@ -516,26 +517,30 @@ flit's last beat from ``phy_rx_data``.
      - m + 4 + k, FEC mode only
 
 A flit's count is therefore in the response when n is m + 4 or later, lost
-when n is m + 3 and in the counter after the clear when n is m + 2 or earlier.
-In bypass each of these edges is one earlier.
+when n is m + 3 or m + 2, and in the counter after the clear when n is m + 1 or
+earlier. In bypass each of these edges is one earlier.
 
-``LOG_COUNT`` is also the log's write pointer, and the next entry after a
-clear goes to entry 0. An entry written at edge n + 1 goes to its old place,
-entry (LOG_COUNT before the clear) mod 512, and is not counted. Entries at and
-above the new ``LOG_COUNT`` hold older entries until they are overwritten, so
-software reads only the entries below ``LOG_COUNT``.
+``LOG_COUNT`` is also the log's write pointer, and the first entry written
+from edge n + 3 on goes to entry 0. Entries written at edges n + 1 and n + 2
+still go to entry ``LOG_COUNT`` mod 512 and are not counted. The entry at edge
+n + 1 moves the count on before the clear at edge n + 2 sets it to 0, so with L
+the value in the response the two go to entries L mod 512 and (L + 1) mod 512
+(both to entry 511 when L is all ones). Entries at and above the new ``LOG_COUNT`` hold older entries until
+they are overwritten, so software reads only the entries below ``LOG_COUNT``.
 
 A clear can fall between the entries of one flit. The flit's entries written up
 to edge n are counted in the response and stay at their old places, where they
-are stale after the clear. An entry written at edge n + 1 is lost. The flit's
-entries from edge n + 2 on start at entry 0 and are counted. The flit's own
-count in ``CORRECTED_FLITS`` or ``FAILED_FLITS`` is made at the edge of its
-first entry and follows the rule above for that counter alone. For example,
-with n = m + 4 a clear of ``LOG_COUNT`` keeps entry 0 of a three-entry flit in
-the response, loses entry 1 and puts entry 2 at entry 0, while the flit has
-already counted in ``CORRECTED_FLITS``. After a clear the log can therefore
-begin with the last entries of a flit counted before it. The sequence field of
-each entry (bits 33:24) tells the flits apart.
+are stale after the clear. Entries written at edges n + 1 and n + 2 go to
+their old places as well and are lost from the count. The flit's entries from
+edge n + 3 on start at entry 0 and are counted. The flit's own count in
+``CORRECTED_FLITS`` or ``FAILED_FLITS`` is made at the edge of its first entry
+and follows the rule above for that counter alone. For example, with n = m + 4
+a clear of ``LOG_COUNT`` keeps entry 0 of a three-entry flit in the response
+and loses entries 1 and 2, while the flit has already counted in
+``CORRECTED_FLITS``. With n = m + 3 the clear loses entries 0 and 1 and puts
+entry 2 at entry 0. After a clear the log can therefore begin with the last
+entry of a flit whose first entries were counted before it or lost. The
+sequence field of each entry (bits 33:24) tells the flits apart.
 
 Error log
 ~~~~~~~~~
@@ -579,9 +584,11 @@ Where two requests meet on one resource, the outcome is fixed as follows.
    * - configuration registers
      - configuration write and a counter increment in the same cycle
      - up to release 1.2 the counters are read-only and the write is ignored.
-       From release 1.3 a write to the counter's own address clears it and the
-       clear wins, so the count of that cycle is lost. A log entry written in
-       that cycle goes to its old place and is not counted (see Counter clear)
+       From release 1.3 a write to the counter's own address clears it two
+       edges after the edge that takes the beat, and the clear wins over a
+       count at that edge. Counts at the two edges after the beat's are lost,
+       and log entries written at those edges go to their old places and are
+       not counted (see Counter clear)
    * - fabric credits
      - credit returned and flit started in the same cycle
      - both count: the credit is added and the flit's credit taken
