@@ -858,30 +858,32 @@ and writes a design file that points into it. The sign-off command runs on the
 copy with ``signoff/chalcocite_fec_eco.toml``. Its planted faults are those
 of the main configuration, each of which makes the copy again after the fault
 is planted (``build = "make eco-copy"``), and ``--only faults`` caught all
-three on the copy.
+three on the copy with the registered clear (607 s).
 
 The patched ``config`` run keeps all its earlier checks and then clears the
 counters on a quiet link, where both ends send NOP flits:
 
 - A burst of eight flits with every codeword corrected writes the log on three
-  edges of every four. ``LOG_COUNT`` is cleared at the edge of the third
-  flit's second entry and ``CORRECTED_FLITS`` at the edge at which the sixth
-  flit counts. The answers, both counts after the burst and every entry are
-  checked, with the entries up to the clear at their old places and the rest
-  from entry 0.
+  edges of every four. ``LOG_COUNT`` is cleared by a write taken at the edge
+  of the third flit's first entry, so that flit's other two entries are lost,
+  and ``CORRECTED_FLITS`` by a write whose clear acts at the edge at which the
+  sixth flit counts. The answers, both counts after the burst and every entry
+  are checked, with the entries up to the clear at their old places and the
+  rest from entry 0.
 - Every other counter is cleared. Its answer must equal the bench's
   prediction, and it must read 0 afterwards.
 - Each counter is swept across one counted flit. The write's beat is taken 1
-  to 5 edges after the edge that took the flit's last beat, 1 to 7 for a flit
-  with three log entries and 2 to 4 for ``INIT_DISCARDS``, whose points each
-  need a far-end reset. Offset 3 (2 in bypass) puts the clear on the count's
-  own edge. Each point checks the answer, the count left after the clear and,
-  for ``LOG_COUNT``, the log entries. The events are a corrected codeword, an
+  to 5 edges after the edge that takes the flit's last beat, 1 to 7 for a flit
+  with three log entries and 1 to 4 for ``INIT_DISCARDS``, whose points each
+  need a far-end reset. Offsets 2 and 3 (1 and 2 in bypass) lose the count,
+  offset 1 (0 in bypass) leaves it in the counter after the clear, and larger
+  offsets put it in the answer. Each point checks the answer, the count left
+  after the clear and, for ``LOG_COUNT``, the log entries. The events are a corrected codeword, an
   uncorrectable one (``FAILED_FLITS``, ``NAK_EVENTS``), a far-end unit
   (``ACCEPTED_FLITS``), a block flit that fails at the far end and whose NAK
   starts a replay (``REPLAYS``), and a far-end reset with five to seven flits
   unacknowledged (``INIT_DISCARDS``). ``FAILED_FLITS`` and
-  ``ACCEPTED_FLITS`` are swept again in bypass, at offsets 1 to 4.
+  ``ACCEPTED_FLITS`` are swept again in bypass, at offsets 0 to 4.
 - Writes to the settings with the values that they hold, to STATUS, to
   unknown addresses and to every address one bit away from a counter's, and
   reads, log reads and beats with operation 0 that carry a counter's address,
@@ -889,10 +891,19 @@ counters on a quiet link, where both ends send NOP flits:
 
 The bench places a beat at a planned edge by queueing it at the falling edge
 two edges before, with the ingress idle, and checks afterwards that the block
-took it at that edge. The edges come from the interface note
-(Chalcocite-FEC interface, Counter clear), not from the RTL. The run grows
-from 4,245 to 14,605 lclk cycles (0.21 to 0.48 s), and all twelve runs stay
-near 8 s of the 40 s budget.
+took it at that edge. A flit is planned when it enters the bench's channel to
+the block, six edges before the block takes its last beat, so the clear can be
+placed ahead of that beat. The bench checks afterwards that the last beat was
+taken at the planned edge. Replays and discards are planned from the flit that
+starts them as it reaches the block, which leaves room for offset 1 but not
+0. The edges come from the interface note (Chalcocite-FEC interface, Counter
+clear), not from the RTL. The run grows from 4,245 to 16,116 lclk cycles, and
+the twelve runs take 6.5 s of simulation in all, against a budget of 40 s.
+
+One fix in the bench came from the sign-off build of it. Its simulator kept
+the corruption handle of ``counted_flit`` from one call to the next, so a
+replay point was planned from the previous flit and ``REPLAYS`` failed at
+offsets 1 to 3. The handle is now set to null on every call.
 
 ``make counter-clear`` runs ``tests/counter_clear_tb.sv`` on the patched copy,
 outside the sign-off command. It forces each counter's register to two counts
@@ -902,28 +913,56 @@ the saturation at all ones. A write must then answer all ones and leave 0, and
 two more events must count from there. For ``LOG_COUNT`` it sets the monitor's
 pending entries with forced entry fields, writes entries 509 to 511 with the
 count held at all ones, clears the count and checks that the next entry goes
-to entry 0 while entries 509 and 511 keep theirs. All 44 checks pass.
+to entry 0 while entries 509 and 511 keep theirs.
+
+It then clears each counter while the counter counts on every edge from n - 1
+to n + 4, with n the edge that takes the write. Starting just below the top,
+the answer must be all ones and the counter must hold only the counts of edges
+n + 3 and n + 4 (2, or 14 for ``INIT_DISCARDS``). For ``LOG_COUNT`` three
+entries are written at edges n to n + 2 from a count of 0xFFFFFDFC (entry
+508). The answer must be 0xFFFFFDFD, the entries must go to 508 to 510, the
+count must read 0, and the next entry must go to entry 0 while entry 511
+keeps its old value. All 64 checks pass.
 
 Each check was seen to fail on the RTL without the clear:
 
 - ``make counter-clear-case`` runs the same simulation on the RTL of the
-  checkout and fails 16 checks, for example ``CORRECTED_FLITS after the clear
-  is ffffffff``.
+  checkout and fails 26 of the 64 checks, for example ``CORRECTED_FLITS after
+  the clear is ffffffff``.
 - ``make eco-config-case`` builds the patched bench with ``poppy verilate``
   on a copy with only the model and bench patches. Its ``config`` run fails
-  72 checks, the first of them in the burst (``LOG_COUNT`` reads 0x60 where
-  0x10 is expected). The same build with all three patches passes, so the
+  71 checks, the first of them in the burst (``LOG_COUNT`` reads 0x60 where
+  0x0F is expected). The same build with all three patches passes, so the
   failure is the missing clear.
 
-Two more variants were made by hand on a copy and not kept: a count that wins
-over the clear of ``FAILED_FLITS``, and ``LOG_COUNT`` left at 1 when an entry
-is written at the clear's edge. The first failed the sweep at offset 3, and
-the second failed in the burst and at offsets 3 to 5 of the ``LOG_COUNT``
-sweep.
+Variants of the registered clear were made by hand on a copy and not kept.
+Each fails on a check of its own:
 
-Coverage of the patched copy passes with lines at 100% (599 of 599) and
-branches at 99.2% (261 of 263). The two branches left are the saturation arms
-of the counters, as before the change, and ``make counter-clear`` takes both.
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - ``config`` run
+     - ``make counter-clear``
+   * - the clear in the write's own cycle, as first planned
+     - 36 checks (the burst, offset 2 of each sweep, offsets 3 and 4 of
+       ``LOG_COUNT``, offset 1 in bypass)
+     - 10 of 64 (every clear while counting reads 3, or 21 for
+       ``INIT_DISCARDS``, and the ``LOG_COUNT`` entries)
+   * - a count that wins over the clear of ``FAILED_FLITS``
+     - 2 checks (offset 2, and offset 1 in bypass)
+     - 1 of 64 (the clear while counting holds all ones)
+   * - ``LOG_COUNT`` cleared straight from the decode
+     - 27 checks (the burst, offsets 2 to 4 of ``LOG_COUNT``)
+     - 4 of 64 (the count after the clear and the entries)
+   * - ``NAK_EVENTS`` cleared one edge late
+     - 1 check (offset 1)
+     - 1 of 64 (the clear while counting reads 1)
+
+Coverage of the patched copy with the clear in the write's own cycle passed
+with lines at 100% (599 of 599) and branches at 99.2% (261 of 263). The two
+branches left were the saturation arms of the counters, as before the change,
+and ``make counter-clear`` takes both.
 
 Mutant draws 0 to 11 of the sign-off command on the patched copy all pass
 their bars, with 357 of 360 caught over all modules and 230 of 240 in control
@@ -974,14 +1013,17 @@ Known weaknesses
   the configuration registers instead of sending flits.
 - The counter-clear sweeps meet one flit at a time on a quiet link. Clears
   under sustained traffic are tested only by the log burst. ``FAILED_FLITS``
-  and ``ACCEPTED_FLITS`` are the only counters swept in bypass, and
-  ``INIT_DISCARDS`` is swept at offsets 2 to 4 only. A replay started by the
-  timer, whose count the ports do not show, is never met by a clear.
-- A clear and a count at the same edge are tested at small counts only, not at
-  saturation.
+  and ``ACCEPTED_FLITS`` are the only counters swept in bypass. A replay
+  started by the timer, whose count the ports do not show, is never met by a
+  clear.
+- Counts at every edge around a clear, and a clear at saturation, are tested
+  only in ``make counter-clear``, which forces the event inputs. ``LOG_COUNT``
+  is cleared across entries only below its top, so the rule that both lost
+  entries go to entry 511 when the count is all ones is not simulated.
 - The reference model with its counter-clear patch is not run by the sign-off
-  command. A shortened ``config`` run on it passed every clear check, while the
-  whole bench still fails on it at the reset edges, as before the change.
+  command. A shortened ``config`` run on it (the bring-up and then the clears)
+  passed every clear check of the registered clear, while the whole bench
+  still fails on it at the reset edges, as before the change.
 - Draw 5 mutant 98 (an INIT outside RUN discards again) survives, and so do
   draw 9 mutant 107 and draw 10 mutant 107, which make the same change on the
   same line (a discard leaves the NAK pending). They also survive the far-end
