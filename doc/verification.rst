@@ -959,17 +959,17 @@ Each fails on a check of its own:
      - 1 check (offset 1)
      - 1 of 64 (the clear while counting reads 1)
 
-Coverage of the patched copy with the clear in the write's own cycle passed
-with lines at 100% (599 of 599) and branches at 99.2% (261 of 263). The two
-branches left were the saturation arms of the counters, as before the change,
-and ``make counter-clear`` takes both.
+Coverage of the patched copy passes with lines at 100% (607 of 607) and
+branches at 99.2% (261 of 263). The two branches left are the saturation arms
+of the counters, as before the change, and ``make counter-clear`` takes both.
 
 Mutant draws 0 to 11 of the sign-off command on the patched copy all pass
 their bars, with 357 of 360 caught over all modules and 230 of 240 in control
-logic. The 12 mutants drawn in the clear logic were all caught. The 13
+logic. The 7 mutants drawn in the clear logic were all caught. The 13
 survivors repeat changes that the earlier draws left (Mutant draws, Counter
-clear). Two of them, the saturation of ``REPLAYS`` (1/99) and bit 28 of
-``INIT_DISCARDS`` (4/9), fail ``make counter-clear`` when applied by hand.
+clear). Two of them, the saturation of ``REPLAYS`` (1/99) and of
+``CORRECTED_FLITS`` (10/13), fail ``make counter-clear`` when applied by
+hand.
 
 Known weaknesses
 ----------------
@@ -1007,7 +1007,7 @@ Known weaknesses
 
 - The saturation simulation of the counter clear (``make counter-clear``)
   presets each counter near its top and counts it past saturation, which the
-  sign-off bench cannot do. It failed on 1/99 and 4/9 of the counter-clear
+  sign-off bench cannot do. It failed on 1/99 and 10/13 of the counter-clear
   draws when they were applied by hand, but it runs outside the sign-off
   command, so the mutant draws do not count it. It forces the event inputs of
   the configuration registers instead of sending flits.
@@ -1024,6 +1024,10 @@ Known weaknesses
   command. A shortened ``config`` run on it (the bring-up and then the clears)
   passed every clear check of the registered clear, while the whole bench
   still fails on it at the reset edges, as before the change.
+- Draw 6 mutant 102 of the counter-clear draws inverts the write side's halt
+  term in the read side's ``read_zero_seen``, the mirror of draw 12 mutant
+  104. Two ``lrst_n`` pulses one or two cycles apart may tell it apart, as two
+  ``frst_n`` pulses did for 12/104. That input was not run.
 - Draw 5 mutant 98 (an INIT outside RUN discards again) survives, and so do
   draw 9 mutant 107 and draw 10 mutant 107, which make the same change on the
   same line (a discard leaves the NAK pending). They also survive the far-end

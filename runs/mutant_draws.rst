@@ -455,22 +455,29 @@ Counter clear (release 1.3)
 ---------------------------
 
 The counter clear of release 1.3 was drawn on the patched copy of commit
-44bbbc3 (``make eco-copy``, the RTL, model and bench patches in ``eco/``),
-with draws 0 to 11 run one after the other on two cores:
+f6b9111 (``make eco-copy``, the RTL, model and bench patches in ``eco/``), in
+which the decoded write is registered beside the counters and clears them at
+edge n + 2. The bench is that of the far-end resets during the INIT exchange
+with the bench patch on top. Draws 0 to 11 were run three at a time, each on
+two cores with its own output folder:
 
 .. code-block:: text
 
    signoff run signoff/chalcocite_fec_eco.toml --only mutants [--seed N] -j 2 --out build/signoff/eco_mut_N
 
-A draw follows the text of the copy, so most draws hold the same mutants
-under the same numbers as the draws above, and those in the clear logic are
-new. Every draw passed its bars of 85% over all modules and 70% in control
-logic, with 357 of 360 and 230 of 240 caught in all. The 12 mutants drawn in
-the clear logic (the address decode, the clear terms and the reset terms of
-the counters and of ``log_count``) were all caught. The first run to fail was
-``config`` for four of them, ``replay`` for six and ``reset_lclk`` for two,
-since those runs read counters that such a mutant clears on other writes or
-leaves uncleared by the reset.
+This table replaces the one recorded for the first form of the clear, which
+cleared a counter in the write's own cycle (commit 44bbbc3). That form also
+gave 357 of 360 and 230 of 240, with all 12 mutants in its clear logic caught.
+
+A draw follows the text of the copy, so most draws hold the mutants of the
+far-end reset draws above under the same or nearby numbers, and those in the
+clear logic are new. Every draw passed its bars of 85% over all modules and
+70% in control logic, with 357 of 360 and 230 of 240 caught in all. Mutants
+that the command proved equivalent, or set aside by rule and drew again, are
+not counted. The 7 mutants drawn in the clear logic (the address decode into
+``clear_pending``, the clear and reset terms of the counters and
+``log_count_clear``) were all caught. The first run to fail was ``replay``,
+``modes`` and ``config`` for two of them each and ``reset_lclk`` for one.
 
 .. list-table::
    :header-rows: 1
@@ -479,91 +486,141 @@ leaves uncleared by the reset.
      - all
      - control
      - survivors
+     - in the clear logic
+     - time
    * - 0 (default)
      - 30 of 30
      - 20 of 20
      -
+     -
+     - 414 s
    * - 1
      - 30
      - 19
      - 99
+     - 5
+     - 415 s
    * - 2
      - 30
      - 20
      -
+     -
+     - 379 s
    * - 3
      - 30
      - 20
      -
+     - 0
+     - 371 s
    * - 4
-     - 29
+     - 30
      - 20
-     - 9
+     -
+     - 7, 100
+     - 408 s
    * - 5
      - 30
      - 19
      - 97
+     -
+     - 448 s
    * - 6
      - 30
      - 19
-     - 101
+     - 102
+     - 98
+     - 397 s
    * - 7
      - 29
      - 17
      - 16, 95, 97, 102
+     -
+     - 470 s
    * - 8
      - 29
      - 20
      - 11
+     - 6
+     - 373 s
    * - 9
      - 30
      - 19
-     - 110
+     - 107
+     -
+     - 440 s
    * - 10
-     - 30
+     - 29
      - 17
-     - 100, 109, 110
+     - 13, 99, 107, 108
+     - 10
+     - 556 s
    * - 11
      - 30
      - 20
      -
+     -
+     - 392 s
    * - total
      - 357 of 360
      - 230 of 240
      - 13
+     - 7, all caught
+     -
 
-Each survivor makes a change that the draws above already left, and none is in
-the clear logic:
+.. code-block:: text
 
-- 1/99: bit 4 of ``replays`` inverted once the count is all ones, the
-  saturation of ``REPLAYS`` that draw 1 left before. It needs 2^32 replays.
-- 4/9: ``init_discards[28]`` stuck at 0, as in draw 4 before. It needs 2^28
-  discarded flits.
-- 5/97: ``in_run`` stuck at 1 in ``is_init & in_run``, so an INIT outside RUN
-  discards again (draw 5 mutant 98 before). It needs a far end that breaks the
-  INIT exchange.
-- 6/101, 7/95 and 7/102: the read side's halt terms, as before. They show only
-  after a reset pulse shorter than the 32-cycle minimum.
+   draw 1
+   survivor 99 (control): rtl/cfg_regs.sv:136: u_cfg_regs.replays[4] inverted in '&count ? count : count + 1'b1', in the logic of u_cfg_regs.replays (Yosys's $mux, pin B, bit 4 of 32)
+   draw 5
+   survivor 97 (control): rtl/link_rx.sv:105: u_link_rx.in_run stuck at 1 in 'is_init & in_run', in the logic of u_link_rx.discard
+   draw 6
+   survivor 102 (control): rtl/rx_buffer.sv:126: 'write_halted_sync & (write_pointer_sync == 6'd0)' inverted in 'read_zero_seen | (write_halted_sync & (write_pointer_sync == 6'd0))', in the logic of u_rx_buffer.read_zero_seen
+   draw 7
+   survivor 16 (all): rtl/sram_2c_128x64.sv:13: u_rx_buffer.g_lane[0].u_lane.read_enable stuck at 1 at pin ren_in of u_rx_buffer.g_lane[1].u_lane.u_macro
+   survivor 95 (control): rtl/rx_buffer.sv:126: 'write_halted_sync & (write_pointer_sync == 6'd0)' stuck at 1 in 'read_zero_seen | (write_halted_sync & (write_pointer_sync == 6'd0))', in the logic of u_rx_buffer.read_zero_seen
+   survivor 97 (control): rtl/rx_front.sv:66: u_clock_reset.lrst_stages[1] stuck at 0 as the condition of 'write_later <= 3'b000;', in the logic of u_rx_front.write_later
+   survivor 102 (control): rtl/rx_buffer.sv:112: '~read_halted' stuck at 1, in the logic of u_fab_egress.flit_ready
+   draw 8
+   survivor 11 (all): rtl/rx_buffer.sv:126: u_rx_buffer.read_zero_seen stuck at 0 in 'read_zero_seen | (write_halted_sync & (write_pointer_sync == 6'd0))', in the logic of u_rx_buffer.read_zero_seen
+   draw 9
+   survivor 107 (control): rtl/link_rx.sv:148: '~discard' stuck at 1, in the logic of u_link_rx.good_pending
+   draw 10
+   survivor 13 (all): rtl/cfg_regs.sv:136: '&count' stuck at 0, in the logic of u_cfg_regs.corrected_flits
+   survivor 99 (control): rtl/rx_buffer.sv:72: 'write_zero_seen | (read_halted_sync & (read_pointer_sync == 6'd0))' stuck at 1 in 'write_halted & (write_zero_seen | (read_halted_sync & (read_pointer_sync == 6'd0)))', in the logic of u_rx_buffer.write_zero_seen
+   survivor 107 (control): rtl/link_rx.sv:148: u_link_rx.discard stuck at 0 in '~discard', in the logic of u_link_rx.good_pending
+   survivor 108 (control): rtl/link_rx.sv:202: bit 0 of a constant inverted in 'if (rst) begin', in the logic of u_link_rx.rx_bypass
+
+Each survivor makes a change that the far-end reset draws above already left,
+and none is in the clear logic:
+
+- 1/99 and 10/13: the saturation of ``REPLAYS`` and ``CORRECTED_FLITS``,
+  which need 2^32 replays or corrected flits (1/99 and 10/13 before).
+- 5/97, 9/107 and 10/107: an INIT outside RUN discards again, or a discard
+  leaves ``nak_pending`` as it was (5/98, 9/107 and 10/107 before). They
+  need a far end that breaks the INIT exchange.
+- 6/102, 7/95, 7/102, 8/11 and 10/99: the halt terms of the receive buffer
+  (6/101, 7/95, 7/102, 8/10 and 10/99 before), argued to show only after a
+  reset pulse shorter than the 32-cycle minimum. 6/102 is the read side's
+  mirror of 12/104, which two ``frst_n`` pulses close together told apart, so
+  two ``lrst_n`` pulses one or two cycles apart may show it as well. That
+  input was not run.
 - 7/16: a receive-buffer macro that reads in every fclk cycle, which changes no
   port.
-- 7/97: the reset of ``write_later`` lost, which shows only with an lclk
-  reset of one or two cycles.
-- 8/11: the read side's zero flag not held (draw 8 mutant 10 before), again
-  shown only by a pulse below the minimum.
-- 9/110 and 10/109: a discard leaves ``nak_pending`` as it was (draw 9 mutant
-  107 and draw 10 mutant 107 before). They need a far end that breaks the INIT
-  exchange.
-- 10/100: the halt term of ``write_zero_seen`` stuck at 1 (draw 10 mutant 99
-  before), shown only by a pulse below the minimum.
-- 10/110: the reset value of ``rx_bypass`` inverted (draw 10 mutant 109
-  before), which no legal input shows.
+- 7/97: the reset of ``write_later`` lost, which shows only with an lclk reset
+  of one or two cycles.
+- 10/108: the reset value of ``rx_bypass`` inverted (10/109 before), which no
+  legal input shows.
 
-The counter clear gives no short way to the top of a counter, since a clear
-only returns it to 0, so 1/99 and 4/9 still need the run lengths above. Both
-were applied by hand to a copy of the patched RTL and run in ``make
-counter-clear``, which presets the counters near their top. It failed on each
-(``REPLAYS past saturation is fffffff0``, ``INIT_DISCARDS below the top is
-efffff9b``). That simulation runs outside the sign-off command, so the draws
-above do not count it. The other survivors are argued in the verification note
-(Known weaknesses) with the input that would tell each apart, and no test was
-added for them.
+Compared with the draws of the first form of the clear, draw 4 no longer
+holds a survivor (its 4/9, ``init_discards[28]`` stuck at 0, is not drawn),
+and draw 10 holds 10/13 again. 1/99 and 10/13 were applied by hand to a copy
+of the patched RTL and run in ``make counter-clear``, which presets the
+counters near their top. It failed on each, 3 of 64 checks (``REPLAYS past
+saturation is fffffff0``, ``CORRECTED_FLITS past saturation is 00000001``).
+That simulation runs outside the sign-off command, so the draws above do not
+count it. The other survivors are argued in the verification note (Known
+weaknesses) with the input that would tell each apart, and no test was added
+for them.
+
+Only the mutants check was run for the draws, and the coverage check once on
+the same copy.
