@@ -7,8 +7,9 @@ and the budgets. A second read of the plan gave the cases C1 to C4. Each row
 gives the failing case, its severity, the fix now in the plan and the test or
 run that covers it, with its latest result. Sign-off figures come from run F2
 (runs/signoff.rst) on the RTL of commit a1c6aed. Rows R22 to R26 review the
-hold-cell plan of release 1.1, and their figures come from runs F7 and F8. Row
-R27 reviews the counter clear of release 1.3, which is made in metal on the
+hold-cell plan of release 1.1, and their figures come from runs F7 and F8.
+Rows R27 to R31 are for the spare cells and the metal change of the layout.
+Row R32 reviews the counter clear of release 1.3, which is made in metal on the
 frozen release 1.2 layout, and its results come from the patched copy of the
 sources.
 
@@ -218,24 +219,34 @@ sources.
        order before the clean run
      - run F7 wrote the figures (commit c80a503); record (21 of 21) and
        rebuilt (2 of 2) passed in the clean run F8 and the release run F9
-   * - R27
+   * - R32
      - software can clear the counters only with ``lrst_n``, and the clear
        must be made in metal with spare cells on the frozen release 1.2
        layout
      - minor
      - a write to the counter's own address clears it, since that needs no
-       new register and uses the address decode that the read path already
+       new address and uses the address decode that the read path already
        has. The write answers with the value before the clear, so the read
-       path stays as it is and the write is an atomic read and clear. The
-       clear wins over a count in the same cycle, because it is one more term
-       in each counter's reset gate. Each choice was made to need the fewest
-       spare cells and pin moves in the frozen netlist
+       path stays as it is and one access reads and clears. The clear is one
+       more term in each counter's reset gate, so it wins over a count. The
+       decoded write is registered beside each counter (``clear_pending``)
+       and the clear acts one edge later, at edge n + 2 for a write taken at
+       edge n. The reset enters each counter's logic at the start of a cone
+       of up to about 500 ps at the slow corner, and the decode of the command
+       fields takes about 450 ps, so every mapping of a clear in the write's
+       own cycle onto the spare cells missed setup by 33 to 218 ps. The
+       register costs 7 spare flops on the counters' clock leaves, and each
+       clear loses the counts of two edges instead of one. Each choice was
+       made to need the fewest spare cells and pin moves in the frozen
+       netlist
      - bench run ``config`` of the patched copy (every counter cleared on a
        quiet link, the clear swept across one counted flit for each counter
        and for two in bypass, ``LOG_COUNT`` cleared inside a burst of log
-       writes, writes to every other address): pass, and 72 checks fail on
-       the RTL without the clear;
-       ``make counter-clear`` (seven counters counted past saturation and
-       cleared): pass, and fails on the RTL without the clear; mutant draws
-       0 to 11 of the patched copy: 357 of 360 and 230 of 240 caught, every
-       one of the 12 in the clear logic among them
+       writes, writes to every other address): pass, and 71 checks fail on
+       the RTL without the clear and 36 on the clear in the write's own
+       cycle; ``make counter-clear`` (seven counters counted past saturation
+       and cleared, and cleared while counting on every edge): 64 checks
+       pass, 26 fail on the RTL without the clear and 10 on the clear in the
+       write's own cycle; mutant draws 0 to 11 of the patched copy: 357 of
+       360 and 230 of 240 caught, every one of the 7 in the clear logic among
+       them
