@@ -251,3 +251,14 @@ rest on the typical-only macro views and are estimates.
      -
      -
      - mutant_draws.rst
+   * - S1, B to G
+     - working tree to f492c49 (release 1.2 layout, G)
+     - flow trials of the spare cells to GDS; sign-off slack and electrical (B to G), equivalence (G)
+     - +49.5 (G)
+     - +76.1 (G)
+     - 0
+     - +8.3 ps func FF, +8.3 ps shift FF, 3.77% hold cells (G)
+     -
+     -
+     - 12,678.5 and 244.4 of spares (G)
+     - spare_cells.rst
