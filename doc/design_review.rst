@@ -215,3 +215,49 @@ hold-cell plan of release 1.1, and their figures come from runs F7 and F8.
        order before the clean run
      - run F7 wrote the figures (commit c80a503); record (21 of 21) and
        rebuilt (2 of 2) passed in the clean run F8 and the release run F9
+   * - R27
+     - a counter preset cannot be in the sign-off bench, which may not reach
+       inside the design, has its twelve runs, and meets no legal input that
+       presets a counter
+     - serious
+     - no preset in the sign-off bench; the four long-counter survivors stay
+       listed; the clear of a saturated counter is tested by a short
+       simulation of the project's own, and the clear cases join the
+       configuration run
+     - ``make counter-clear`` on the changed copy, ``counter-clear-case`` and
+       ``eco-config-case`` failing on the RTL without the clear
+   * - R28
+     - a don't-touch spare flop stops the clock tree builder
+     - serious
+     - spare flops are fixed but not don't-touch, their clock pins tied low;
+       place and the final stage write every spare's master, place and nets,
+       and the final stage fails on any difference
+     - release 1.2 layout: 2,485 spares as placed at the final stage and in
+       ``make check-spares``; ``check-spares-case`` fails on a moved and a
+       cut spare (runs/spare_cells.rst)
+   * - R29
+     - routing a routed database again moves neighbouring nets and clock
+       trunks, and holding the supply layers would hold M1, M2 and M5
+     - serious
+     - the changed nets are routed alone in a scratch session from the DEF
+       with every other net held as special wiring, and spliced in; the
+       frozen check holds the wires of M8 and M9
+     - sign-off ``frozen`` and the timing of every mode and corner on the
+       changed layout
+   * - R30
+     - ``LOG_COUNT`` is the log's write pointer, so a log that is never
+       cleared keeps one slot once the count saturates
+     - serious
+     - ``LOG_COUNT`` clears with the other counters and the log restarts at
+       entry 0; the interface note says which entries are stale
+     - the clear cases of the configuration run, including a clear during a
+       burst of log writes
+   * - R31
+     - the base layout rebuilds exactly only at its pinned thread count
+     - serious
+     - the thread count, CPU set and tool versions are recorded with the
+       final DEF's digest (tools/, base build); ``make signoff`` builds the
+       base with them and ``check-base`` fails, naming them, on any other
+       digest
+     - the release 1.2 layout rebuilt with the same digest on CPUs 10 to 14
+       and in the clean run F11; ``check-base-case`` fails on a wrong digest

@@ -24,6 +24,7 @@ KINDS = {
     "spare": (230, 60, 230),
 }
 CLUSTER_SPARE = (60, 230, 230)
+USED_SPARE = (250, 250, 250)
 MACRO_FILL = (60, 60, 80)
 
 
@@ -128,6 +129,7 @@ def main():
     parser.add_argument("--kind", choices=["floorplan", "density", "spares"], default="floorplan")
     parser.add_argument("--width", type=int, default=900)
     parser.add_argument("--bin", type=float, default=5.4, help="density bin in um")
+    parser.add_argument("--used", help="with --kind spares: a change's plan, whose spares are marked")
     arguments = parser.parse_args()
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
@@ -148,6 +150,7 @@ def main():
     cells = []
     macros = []
     groups = {}
+    spare_boxes = {}
     for name, master, x, y, orient in placed:
         if master not in dimensions:
             raise ReadError("no LEF size for %s (%s)" % (master, name))
@@ -161,6 +164,7 @@ def main():
         elif not re.match(r"(FILLER|TAPCELL|DECAP)", master):
             cells.append((left, bottom, size_x, size_y, kind_of(name, master)))
         if name.startswith("spare_"):
+            spare_boxes[name] = (left, bottom, left + size_x, bottom + size_y)
             group = groups.setdefault(name.split("_")[1], [left, bottom, left + size_x, bottom + size_y])
             group[:] = [min(group[0], left), min(group[1], bottom), max(group[2], left + size_x), max(group[3], bottom + size_y)]
 
@@ -193,6 +197,17 @@ def main():
                 box(pixels, left * scale - 2, bottom * scale - 2, right * scale + 2, top * scale + 2, colour, fill=True)
             legend = [("grid", KINDS["spare"]), ("cluster", CLUSTER_SPARE)]
             print("picture: %d spare groups" % len(groups))
+            if arguments.used:
+                # Each spare that the change uses as a box of its own around the cell
+                used = [line.split("\t")[0] for line in open(arguments.used) if line.startswith("spare_")]
+                missing = [name for name in used if name not in spare_boxes]
+                if not used or missing:
+                    raise ReadError("%s names %d spares, %d of them not in the layout" % (arguments.used, len(used), len(missing)))
+                for name in used:
+                    left, bottom, right, top = spare_boxes[name]
+                    box(pixels, left * scale - 3, bottom * scale - 3, right * scale + 3, top * scale + 3, USED_SPARE, fill=True)
+                legend.append(("used", USED_SPARE))
+                print("picture: %d spares used by the change" % len(used))
     else:
         # Standard-cell area over each bin's free area
         bins_x = int(numpy.ceil(die_width / arguments.bin))

@@ -298,59 +298,62 @@ the 496 windows.
 Worst paths
 ~~~~~~~~~~~
 
-From the timing reports of F5, one per clock for setup at SS (0.63 V, 100 C)
-and one per mode for hold at FF. Slack through the SRAMs rests on their
-typical-only views and is an estimate; none of these paths touches an SRAM.
+From the timing reports of the release 1.2 layout (run F10; F11 and F12 built
+and judged the same final DEF), one per clock for setup at SS (0.63 V, 100 C),
+the worst bound of the shift mode, and one per mode for hold at FF. They
+replace the excerpts of release 1.0 (F5), which this record held before. Slack
+through the SRAMs rests on their typical-only views and is an estimate.
 
 .. code-block:: text
 
-   setup, func, SS, lclk: u_cfg_regs.replays[0] -> u_cfg_regs.replays[31]
-     clock at launch register 353.3 ps, QN 100.0 ps, INV 45.3 ps
-     17 AND gates of the carry 636.6 ps, INV + AO33 + AO32 108.0 ps
-     arrival 1243.2 ps, required 1279.4 ps, slack +36.2 ps
+   setup, func, SS, lclk: u_tx_ingress.read_buffer -> u_replay_ring.g_bank[0].g_lane[2].u_sram.u_macro/wd_in[104]
+     clock at launch register 357.5 ps, QN 82.9 ps
+     select fan-out BUF, INV, AND3, INV x3, BUF x3: 451.4 ps, OA331 + NAND2 129.3 ps
+     hold delay cell HB3xp67 98.2 ps, BUFx3 to the pin 101.1 ps
+     arrival 1220.4 ps, required 1269.9 ps (SRAM setup 50 ps), slack +49.5 ps (estimate)
 
-The limit is the ``REPLAYS`` counter of the configuration registers, a 32-bit
-incrementer that synthesis built as a ripple of AND gates, so the carry to
-bit 31 passes 17 gates. The next lclk paths, from the received beat into the
-CRC and syndrome logic, follow within 8 ps. A lookahead carry would give the
-counter room, but the RTL is frozen and the path meets timing.
-
-.. code-block:: text
-
-   setup, func, SS, fclk: ha_in_data[427] -> u_ha_pipe.first_stage[427]
-     input delay 500 ps after the reference register's clock (338.8 ps), port buffer 23 ps, AND2 22 ps
-     hold delay cells HB3xp67, HB2xp67, HB3xp67: 218 ps
-     arrival 1106.5 ps, required 1152.3 ps, slack +45.7 ps
-
-The pass-through inputs carry hold delay cells, since each must also meet
-hold at FF with no input delay against the reference register, and its
-capture register is clocked 49 ps after that reference in the functional mode
-and 65 ps after it in shift. The three delay cells take 218 ps at SS. The next
-four fclk paths are of the same kind, within 1.5 ps.
+The limit is the write data of a replay-ring macro, which the ingress selects
+from its two unit buffers. The select fans out to 512 bits through a buffer
+tree, and a hold delay cell sits on the bit because the flow keeps 10 ps more
+hold at every SRAM input than the constraints ask (runs/hold_repair.rst,
+SRAM inputs). The macro's setup time is that of its typical-only view.
 
 .. code-block:: text
 
-   hold, func, FF, lclk: u_tx_ingress.g_buffer[0].g_beat[1].held[472]/QN -> u_replay_ring.write_hold[487]/SI
-     launch clock 198.6 ps, QN 40.3 ps, arrival 239.0 ps
-     capture clock 230.8 ps, uncertainty 10 ps, pessimism removed 21.8 ps, hold time 5.4 ps
-     slack +14.6 ps
+   setup, func, SS, fclk: ha_in_data[322] -> u_ha_pipe.first_stage[322]
+     input delay 500 ps after the reference register's clock (328.5 ps), port buffer 22.7 ps, AND2 22.5 ps
+     hold delay cells HB1xp67, HB4xp67, HB1xp67: 185.9 ps
+     arrival 1065.1 ps, required 1141.1 ps, slack +76.1 ps
 
-The functional mode times the scan link too, since ``scan_en`` is a constant
-and the timer still checks hold at ``SI``. The two flops sit under different
-clock-gate copies whose leaves arrive 32 ps apart, and the link is a short
-wire with no delay cell.
+As in every release, the pass-through inputs carry delay cells for hold at FF
+against the reference register with no input delay, and these set the fclk
+margin at SS.
 
 .. code-block:: text
 
-   hold, shift, FF, scan_clk: scan_in[11] -> u_rx_front.hold[5][74]/SI
-     input delay 0 after the reference register's clock (228.8 ps), port buffer 13.7 ps
-     two HB2xp67 delay cells 61.7 ps, arrival 304.9 ps
-     capture clock 274.9 ps, uncertainty 10 ps, hold time 8.7 ps
-     slack +11.2 ps
+   setup, shift, SS, bound: lrst_n -> u_clock_reset.u_lrst_sync.u_stage1/SETN
+     port 2.2 ps, five buffers of the reset wire 214.0 ps
+     arrival 216.2 ps, bound 500 ps, recovery 5.4 ps, slack +289.2 ps
 
-The chain input must meet hold against the register at the mean arrival of
-``scan_clk``, and the first flop of chain 11 is clocked 46 ps after that
-reference, so its two delay cells leave 11.2 ps.
+The 500 ps bounds on the reset pins are the worst setup of the shift mode;
+the scan paths have over 7 ns. The global-route repair bounds these wires at
+350 ps in the flow alone (runs/spare_cells.rst, trial C).
+
+.. code-block:: text
+
+   hold, func, FF, lclk: u_rx_front.hold[3][188] -> u_rx_front.hold[4][188]/D
+     launch clock 196.2 ps, QN 39.4 ps, INV 7.1 ps, arrival 242.8 ps
+     capture clock 235.5 ps, uncertainty 10 ps, pessimism removed 18.3 ps, hold time 7.3 ps
+     slack +8.3 ps
+
+   hold, shift, FF, scan_clk: u_rx_front.hold[3][188] -> u_rx_front.hold[4][188]/D
+     launch clock 226.1 ps, arrival 272.7 ps
+     capture clock 278.4 ps, uncertainty 10 ps, pessimism removed 31.3 ps, hold time 7.3 ps
+     slack +8.3 ps
+
+The worst hold end of both modes is a stage of the receive front's beat
+pipeline, one inverter between two flops whose leaves arrive 39 ps apart at
+FF. Its 8.3 ps lie above the flow's 5 ps margin, so no delay cell was added.
 
 The fclk path to ``ha_out_data``
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -763,3 +766,77 @@ pending:
 
 Not run for release 1.1: DRC outside the command's default draw of 100 of the
 496 windows (the draws 1 to 13 were made on the release 1.0 layout).
+
+Release 1.2: F10
+----------------
+
+Release 1.2 keeps the RTL of commit a1c6aed, the outline, the macros and
+their places and the locked limits, and adds the spare cells of the plan
+(Spare cells) and the bench's far-end resets during the INIT exchange (run
+B2). ``signoff run signoff/chalcocite_fec.toml --record -j 8`` (F10) judged the
+layout of commit 75ebc7a (final DEF SHA-256 a76ead49...) in 43 minutes and
+wrote runs/signoff.csv, committed in f781ac8 with the rebuilt LEF of 75ebc7a:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 241 s
+   PASS  bench        17 of 17 items passed, 373 s
+   PASS  slack        42 of 42 items passed, 532 s
+   PASS  coverage     3 of 3 items passed, 622 s
+   PASS  rtl          7 of 7 items passed, 855 s
+   PASS  drc          3 of 3 items passed, 1471 s
+   PASS  mutants      2 of 2 items passed, 1520 s
+   PASS  clocks       13 of 13 items passed, 2199 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS chalcocite_fec: 30 passed; not applicable: frozen, antenna, levels, record
+
+Against release 1.1 (F7), with the spares counted apart where the project's
+own scripts count:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.1 (F7)
+     - release 1.2 (F10)
+   * - hold cells, share of standard-cell area (``scripts/hold_share.py``)
+     - 5,944, 3.86%
+     - 6,013, 3.77%
+   * - standard cells without fill and taps, and the spares
+     - 81,481
+     - 80,619 and 2,485 spares
+   * - standard-cell area
+     - 12,754.4 um2
+     - 12,678.5 um2 and 244.4 um2 of spares (1.93%)
+   * - synthesized cells
+     - 62,570
+     - 62,093 (the CRC check built apart)
+   * - power on the workload at TT
+     - 198.9 mW
+     - 198.8 mW
+   * - worst setup at SS, lclk and fclk (func)
+     - +25.3 ps, +63.0 ps
+     - +49.5 ps (SRAM write data, estimate), +76.1 ps
+   * - worst setup at SS (shift)
+     - +96.1 ps
+     - +289.2 ps
+   * - worst hold at FF (func, shift)
+     - +8.4 ps, +8.4 ps
+     - +8.3 ps, +8.3 ps
+   * - lclk and fclk mean arrival at SS (sign-off clocks)
+     - 329.7 ps, 313.7 ps
+     - 327.1 ps, 303.7 ps
+   * - port registers against their clock's mean at SS
+     - 15.3 ps lclk, 7.8 ps fclk
+     - 16.5 ps (worst of both clocks)
+   * - static IR drop
+     - 2.08%
+     - 2.08%
+   * - wire length
+     - 1.110 m
+     - 1.110 m
+
+The worst hold at FF is 0.1 ps below release 1.1, within the 5 ps that the
+release allows. The ``rtl`` check passed 7 of 7 items and rests 209 of its
+45,507 compare points (the CRC state) on 20,000 random cycles, where F7 rested
+191. The worst paths are given above (Worst paths).

@@ -51,6 +51,7 @@ def kind_of(name):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
+    parser.add_argument("--used", help="a change's plan: its spares are counted as used and the rest as left")
     parser.add_argument("--logic", nargs="+", default=["u_cfg_regs", "u_err_monitor", "u_link_rx"],
                         help="instance prefixes whose distance to the spares is reported")
     arguments = parser.parse_args()
@@ -62,12 +63,20 @@ def main():
     spare_area = sum(area for _, _, area in spares)
 
     # KINDS
+    used = set()
+    if arguments.used:
+        used = {line.split("\t")[0] for line in open(arguments.used) if line.startswith("spare_")}
+        unknown = used - {name for name, _, _ in spares}
+        if not used or unknown:
+            raise ReadError("%s names %d spares, %d of them not in the layout" % (arguments.used, len(used), len(unknown)))
     kinds = sorted({kind_of(name) for name, _, _ in spares})
-    print("%-8s %6s %8s %8s %10s" % ("kind", "grid", "cluster", "all", "area um2"))
+    print("%-8s %6s %8s %8s %10s %6s %6s" % ("kind", "grid", "cluster", "all", "area um2", "used", "left"))
     for kind in kinds:
         members = [(name, area) for name, _, area in spares if kind_of(name) == kind]
         cluster = sum(1 for name, _ in members if name.startswith("spare_c"))
-        print("%-8s %6d %8d %8d %10.1f" % (kind, len(members) - cluster, cluster, len(members), sum(area for _, area in members)))
+        taken = sum(1 for name, _ in members if name in used)
+        print("%-8s %6d %8d %8d %10.1f %6d %6d" % (kind, len(members) - cluster, cluster, len(members),
+                                                   sum(area for _, area in members), taken, len(members) - taken))
     grid_area = sum(area for name, _, area in spares if name.startswith("spare_g"))
     print("spares: %d cells, %.1f um2 (grid %.1f, cluster %.1f), %.2f%% of the other %.1f um2 of standard cells"
           % (len(spares), spare_area, grid_area, spare_area - grid_area, 100.0 * spare_area / own_area, own_area))
