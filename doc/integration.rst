@@ -11,9 +11,10 @@ This note collects what the top level must match.
 
 Figures come from the release 1.1 layout (run F7), which ``make signoff``
 builds, judges with the sign-off command and checks with the views and the
-project's own checks (Sign-off runs, F7 and F8). Release 1.1 keeps the
-outline, pins, macros, grid and clocking of release 1.0, and what changed for
-the top level is listed under Changes in release 1.1. Everything that passes
+project's own checks (Sign-off runs, F7 and F8), unless they name the release
+1.2 layout (runs F10 and F11). Releases 1.1 and 1.2 keep the outline, pins,
+macros, grid and clocking of release 1.0, and what changed for the top level
+is listed under Changes in release 1.2 and Changes in release 1.1. Everything that passes
 through an SRAM rests on the macros' typical-only Liberty views and is an
 estimate.
 
@@ -330,6 +331,29 @@ what its arcs contain is in the views note (Chalcocite-FEC hand-off views).
    * - skew schedule and arrivals
      - copies, ``scripts/check_skew.tcl``
      -
+
+Changes in release 1.2
+----------------------
+
+Release 1.2 is the RTL, outline, pins, macros and power grid of release 1.1
+with 2,485 spare cells in the base layers (1.93% beside the other standard
+cells, the plan's Spare cells), so that a later logic fix can be made in metal
+alone. For the top level:
+
+- The LEF abstract was rebuilt. Its pins, their shapes and the pin order are
+  unchanged; obstruction shapes inside the 2 um edge band differ where the
+  block's own wires near the pins moved.
+- The Liberty models keep their ports and arcs, with values moved by the new
+  placement.
+- The scan chains keep their ports, clocks and lengths; the spare flops are in
+  no chain and on no clock. The chain order is that of
+  ``build/flow/scan_chains_tree.txt`` of the release build.
+- The block's margins at SS are +49.5 ps on lclk (SRAM write data, an
+  estimate), +76.1 ps on fclk, and +8.3 ps of hold at FF in both modes.
+  Power at TT is 198.8 mW.
+- The base layout is exact only when built at 8 threads with the tool
+  versions in tools/README.rst (Base build); ``make signoff`` builds it so and
+  checks the final DEF's digest.
 
 Changes in release 1.1
 ----------------------

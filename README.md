@@ -9,62 +9,66 @@ from a NAK, and moves the link between FEC and FEC-bypass on measured error
 rates. A 576-bit home-agent bus passes through on the fabric clock. The block
 is flat ASAP7 at 1.0 GHz with 18 SRAM macros.
 
-![release 1.1 layout: macros outlined, cells by kind (logic green, registers blue, hold cells orange, clock yellow)](runs/final.png)
+![release 1.2 layout: macros outlined, cells by kind (logic green, registers blue, hold cells orange, clock yellow, spares magenta)](runs/final.png)
 
-**Release 1.1** is commit 04398c1, with the RTL of commit
-a1c6aed and the outline, macros and limits of release 1.0, and a flow that
-takes out most of the hold cells (3.86% of the standard-cell area where
-release 1.0 had 8.55%). `signoff run signoff/chalcocite_fec.toml --record`
-(run F7) judged the layout first and wrote runs/signoff.csv. From a fresh
-clone of 04398c1, `make signoff` (run F8) rebuilt synthesis, the layout and
-the views, ended SIGNOFF PASS, and every own check passed; `--release` on the
-same build (run F9) ended SIGNOFF PASS with nothing open. runs/signoff.rst and
-runs/hold_repair.rst record them.
+**Release 1.2** is commit f781ac8. It keeps the RTL of commit a1c6aed and the
+outline, macros and limits of release 1.1, and adds 2,485 spare cells to the
+base layers (1.93% beside the other standard cells), so that a later logic
+fix can be made in metal alone, and the bench's far-end resets during the
+INIT exchange. `signoff run signoff/chalcocite_fec.toml --record` (run F10)
+judged the layout first and wrote runs/signoff.csv. From a fresh clone of
+f781ac8 beside the locked limits, `make signoff` (run F11) rebuilt synthesis,
+the layout and the views at the base's pinned thread count, ended SIGNOFF
+PASS, and all 14 own checks passed; `--release` on the same build (run F12)
+RELEASE_VERDICT. The base layout's final DEF digest, thread count, CPU set and
+tool versions are in tools/base.mk. runs/spare_cells.rst and runs/signoff.rst
+record the runs.
 
-**Release 1.0** (previous) is commit 265eca1, with the same RTL. From a fresh
-clone of that commit, `make signoff` (run F5) and `--release` (run F6) ended
-SIGNOFF PASS with nothing open. It stays buildable at its commit.
+**Release 1.1** (previous) is commit 04398c1, with the same RTL and no spares
+(runs F7 to F9). **Release 1.0** is commit 265eca1 (runs F5 and F6). Both stay
+buildable at their commits.
 
 ## Targets and results
 
-Figures come from run F7 on the release 1.1 layout, which F8 and F9 repeated,
-unless a row says otherwise; the bench figures are those of run B1 on commit 0faa692, which F7
-repeated. Slack and power through the SRAMs rest on their typical-only views
-and are estimates.
+Figures come from run F10 on the release 1.2 layout, which F11 and F12
+repeated, unless a row says otherwise; the bench figures are those of run B2
+on commit 6334ecd, which F10 repeated. Slack and power through the SRAMs rest
+on their typical-only views and are estimates. The project's own counts leave
+the 2,485 spare cells out.
 
 | target (specification) | measured | source |
 |---|---|---|
 | one flit every 4 lclk cycles each way, both modes | 4.0 cycles | bench `workload`, sign-off goals |
 | ack latency at most 10 cycles (7 in bypass) | 7 (6) | bench `latency`, sign-off goals |
 | NAK to replay at most 11 cycles (8 in bypass) | 8 (7) | bench `latency`, sign-off goals |
-| setup at SS, 0.63 V, 100 C, 5% OCV | +25.3 ps lclk, +63.0 ps fclk (func); +96.1 ps (shift) | sign-off slack |
-| hold at SS and FF | +33.6 ps SS, +8.4 ps FF (func and shift) | sign-off slack |
+| setup at SS, 0.63 V, 100 C, 5% OCV | +49.5 ps lclk (SRAM write data, estimate), +76.1 ps fclk (func); +289.2 ps (shift) | sign-off slack |
+| hold at SS and FF | +31.4 ps SS, +8.3 ps FF (func and shift) | sign-off slack |
 | die at most 48,400 um2, width over height 1.9 to 2.1 | 308.7 x 156.6 um = 48,345 um2, 1.971 | sign-off goals |
-| 52% starting utilization, 2:1 core | core 304.4 x 152.3 um, 52.0% at the floorplan, 56.9% after placement | floorplan log, `make check-floorplan` |
-| SLVT at most 32% of cells | 0.70% (569 of 81,481) | scripts/slvt_share.py |
-| lclk insertion at most 350 ps | 329.6 ps mean on the extracted wires, SS | scripts/check_skew.tcl |
-| lclk skew at most 80 ps outside the offsets | 28.9 ps; the schedule holds no offset | scripts/check_skew.tcl, doc/skew_schedule.rst |
-| port registers within 5% of the period of the clock's mean | 15.3 ps lclk, 7.8 ps fclk at SS | sign-off clocks |
-| hold cells under 10% of cell area (release 1.1 target at most 4.5%) | 3.86% (5,944 cells, 492.7 of 12,754.4 um2); 8.55% in release 1.0 | scripts/hold_share.py, runs/hold_repair.rst |
-| static IR drop at most 3% | VDD 2.08%, VSS 1.74% | sign-off ir |
-| about 50,000 cells | planned 62,570 (the synthesized count, doc/plan.rst, Size); 81,481 in the final layout | sign-off size |
-| cell count bar of the sign-off command | 62,468 counted against 150,000 (1.5 times the locked 100,000) | sign-off size |
-| bench coverage, mutants | lines 100%, branches 99.2%; default draw 30 of 30 and 20 of 20; draws 1 to 9 297 of 300 and 192 of 200 (run B1); draws 10 and 11 59 of 60 and 37 of 40 (runs/mutant_draws.rst) | sign-off coverage, mutants |
-| DRC, LVS, routing | no marker beyond the kit's stock classes in the default draw of 100 windows (F7); draws 1 to 13 on the release 1.0 layout judged 321 of the 496 windows; metal and vias traced to every pin with no open or short (the kit has no LVS deck, so no device is extracted); no router violation | sign-off drc, lvs, routing |
-| timing models against flat timing, within 2 ps | worst +0.93 ps SS, +0.52 ps FF over 3,279 ports | `make check-views` |
+| 52% starting utilization, 2:1 core | core 304.4 x 152.3 um, 52.0% at the floorplan, 58.8% after routing with the spares | floorplan log, sign-off placement |
+| SLVT at most 32% of cells | 0.72% (583 of 80,619) | scripts/slvt_share.py |
+| lclk insertion at most 350 ps | 326.1 ps mean on the extracted wires, SS (F11) | scripts/check_skew.tcl |
+| lclk skew at most 80 ps outside the offsets | 37.2 ps (F11); the schedule holds no offset | scripts/check_skew.tcl, doc/skew_schedule.rst |
+| port registers within 5% of the period of the clock's mean | 16.5 ps at SS, worst of both clocks | sign-off clocks |
+| hold cells under 10% of cell area (release target at most 4.5%) | 3.77% (6,013 cells, 478.3 of 12,678.5 um2); 3.86% in release 1.1 | scripts/hold_share.py, runs/spare_cells.rst |
+| static IR drop at most 3% | 2.08% | sign-off ir |
+| spare cells, about 1.5% over a grid of 15 um tiles, and a cluster of twice the counter clear's needs | grid 199.5 um2 (1.57%) in 119 tiles, cluster 44.9 um2 in 22 groups | scripts/spare_report.py, runs/spare_cells.rst |
+| about 50,000 cells | planned 62,093 (the synthesized count); 80,619 and 2,485 spares in the final layout | sign-off size |
+| bench coverage, mutants | lines 100%, branches 99.2%; default draw 30 of 30 and 20 of 20; draws 0 to 11 356 of 360 and 229 of 240 (run B2) | sign-off coverage, mutants, runs/mutant_draws.rst |
+| DRC, LVS, routing | no marker beyond the kit's stock classes in the default draw of 100 windows; metal and vias traced to every pin with no open or short (the kit has no LVS deck, so no device is extracted); no router violation | sign-off drc, lvs, routing |
+| timing models against flat timing, within 2 ps | worst +1.02 ps SS, +0.83 ps FF over 3,279 ports (F11) | `make check-views` |
 
 Hold cells by cause on the routed layout (`scripts/hold_causes.py`):
 
-| cause | release 1.0 (F5) | release 1.1 (F7) |
-|---|---|---|
-| scan links | 8,725 cells, 512.0 um2 | 5 cells, 0.4 um2 |
-| input ports (`phy_rx_data`, `pl_tx_data`) | 3,163, 271.8 | 3,021, 251.5 |
-| output ports (`ha_out_data`, `fab_rx_data`) | 1,555, 135.8 | 1,179, 95.4 |
-| other (1,323 and 1,171 of them `ha_in_data` into `u_ha_pipe.first_stage`) | 2,403, 180.8 | 1,368, 119.0 |
-| SRAM inputs | 742, 46.8 | 371, 26.3 |
-| all | 16,588, 1,147.2 (8.55%) | 5,944, 492.7 (3.86%) |
+| cause | release 1.0 (F5) | release 1.1 (F7) | release 1.2 (F10) |
+|---|---|---|---|
+| scan links | 8,725 cells, 512.0 um2 | 5 cells, 0.4 um2 | 5 cells, 0.4 um2 |
+| input ports (`phy_rx_data`, `pl_tx_data`) | 3,163, 271.8 | 3,021, 251.5 | 3,081, 252.6 |
+| output ports (`ha_out_data`, `fab_rx_data`) | 1,555, 135.8 | 1,179, 95.4 | 854, 63.5 |
+| other (most of them `ha_in_data` into `u_ha_pipe.first_stage`) | 2,403, 180.8 | 1,368, 119.0 | 1,572, 127.6 |
+| SRAM inputs | 742, 46.8 | 371, 26.3 | 501, 34.3 |
+| all | 16,588, 1,147.2 (8.55%) | 5,944, 492.7 (3.86%) | 6,013, 478.3 (3.77%) |
 
-Power on the workload at TT is 198.9 mW (199.5 mW in release 1.0), of which
+Power on the workload at TT is 198.8 mW (198.9 mW in release 1.1), of which
 129.3 mW are the macros' fixed 3 mW each at the specification's rate.
 
 ## Hand-off
@@ -79,40 +83,45 @@ and known limits; views/README.rst says how each view was made and checked.
 
 ## What is closed and what is open
 
-Closed: the specification (doc/plan.rst with its floorplan and clocking,
-doc/interface.rst), the review table (doc/design_review.rst), the protocol
-models (`make model`), the RTL, the testbench (12 runs) and its weaknesses
-(doc/verification.rst), the flow to GDS with its ECO stage on extracted wires,
-the fixed outline, the scan chains stitched again along the clock tree, the
-hold repair of release 1.1 (runs/hold_repair.rst), the skew schedule, the
-hand-off views and their model check, and the own checks (floorplan, scan shift on the final netlist,
-four-state reset, skew, hold-cell and SLVT shares).
+Closed: the specification (doc/plan.rst with its floorplan, clocking and spare
+cells, doc/interface.rst), the review table (doc/design_review.rst), the
+protocol models (`make model`), the RTL, the testbench (12 runs) and its
+weaknesses (doc/verification.rst), the flow to GDS with its ECO stage on
+extracted wires, the fixed outline, the scan chains stitched again along the
+clock tree, the hold repair of release 1.1 (runs/hold_repair.rst), the spare
+cells of release 1.2 with their record and check (runs/spare_cells.rst), the
+pinned base build (tools/base.mk), the skew schedule, the hand-off views and
+their model check, and the own checks (floorplan, scan shift on the final
+netlist, four-state reset, skew, hold-cell and SLVT shares, spares, base
+digest).
 
 Open, none of which misses a target:
 
-- Fifteen mutants of the sign-off draws 1 to 10 survive the bench, each
-  argued in doc/verification.rst (Known weaknesses) with the input it would
-  need: counter bits that need 2^21 to 2^32 events or a preset near the top,
-  read-side halt rules and a receive-front reset that show only after a reset
-  shorter than the 32-cycle minimum, link rules that need a far end breaking
-  the INIT exchange, a reset value that no legal input shows, and an idle
-  macro read that changes no port. The bench is locked for release 1.1, so
-  they open the next bench change.
+- The counter clear of release 1.3, a change in metal on the release 1.2
+  base: its specification, the patches in eco/, the mapping onto the spares
+  and the routing of its nets are written and judged in trials; its own
+  sign-off configuration and release runs are not yet done.
+- Mutants of the sign-off draws that the bench does not kill are argued in
+  doc/verification.rst (Known weaknesses) with the input each would need:
+  counter bits that need 2^21 to 2^32 events or a preset near the top (tested
+  outside the sign-off command once the counters can be cleared), read-side
+  halt rules and resets that show only after a reset shorter than the
+  32-cycle minimum, two link rules that no legal far end can show (5/98,
+  9/107 and 10/107, now with far-end resets during the INIT exchange in the
+  bench), a reset value that no legal input shows, and an idle macro read.
+  Draw 12 mutant 104, one of the two draws held out of the bench change, is
+  told apart by two 32-cycle `frst_n` pulses one or two cycles apart, which
+  the interface note does not rule out; it is listed, with no test yet.
 - Two classes of hold cells stay above the lines that the plan gave them,
-  while the total is within its 4.5% target: the input ports hold 251.5 um2
-  against 130 and the output ports 95.4 um2 against 25. The input cells are
-  on the lclk inputs `phy_rx_data` and `pl_tx_data`, where an early offset is
-  ruled out (doc/design_review.rst, R23); the planned early offset on the
-  `ha_in_data` registers was tried at one and two tree levels, freed 37 and
-  176 of 1,204 cells, and was not built (runs/hold_repair.rst).
-- DRC has judged 321 of the 496 windows over the command's draws 1 to 13 on
-  the release 1.0 layout, and the default draw on the release 1.1 layout;
-  most of the windows never judged lie over the macro row (runs/signoff.rst,
-  DRC on other windows).
-- The command's `rtl` check rests 191 of its 45,507 compare points (the CRC
-  state) on random cycles (192 in release 1.0). `make equivalence` proves the
-  placed netlist, and the same job the synthesized one, equal to the RTL at
-  every output and macro pin, with registers left unpaired (runs/signoff.rst).
+  while the total is within its 4.5% target: the input ports hold 252.6 um2
+  against 130 and the output ports 63.5 um2 against 25 (runs/hold_repair.rst,
+  R23).
+- DRC has judged the default draw of 100 windows on the release 1.2 layout;
+  draws 1 to 13 judged 321 of the 496 windows on the release 1.0 layout
+  (runs/signoff.rst, DRC on other windows).
+- The command's `rtl` check rests 209 of its 45,507 compare points (the CRC
+  state) on random cycles. `equiv` proves the layout against the synthesized
+  netlist in full.
 - No sign-off item is pending.
 
 ## Using the repository
