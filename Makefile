@@ -7,6 +7,7 @@ include flow/flow.mk
 include tests/checks.mk
 include model/model.mk
 include eco/eco.mk
+include eco/layout.mk
 
 .PHONY: help lock bench mutants coverage early ci signoff
 

@@ -44,9 +44,10 @@ eco-final: $(ECO_FLOW)/final.odb $(ECO_FLOW)/final.gds
 
 # RESYNTHESIS OF THE PATCHED RTL
 # The sign-off equivalence compares the changed layout with this netlist
-$(ECO_SYNTH)/$(DESIGN_TOP).v: eco-copy $(SYNTH_SDC) tools/synth.tcl
+# It is built like the base's synthesis and with its border times, so that the unchanged logic comes out the same
+$(ECO_SYNTH)/$(DESIGN_TOP).v: eco-copy $(SYNTH_DIR)/$(DESIGN_TOP).v $(SYNTH_SDC) tools/synth.tcl
 	@rm -rf $(ECO_SYNTH) && mkdir -p $(ECO_SYNTH)
-	$(call step,SYNTH_DIR=$(ECO_SYNTH) DESIGN_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("build/eco/design.json"))["files"]))')" $(SYNTHESIZE),$(ECO_SYNTH)/synth.log)
+	$(call step,SYNTH_DIR=$(ECO_SYNTH) SYNTH_LIKE=$(SYNTH_DIR)/choices.txt SYNTH_BORDERS=$(SYNTH_DIR)/borders.txt DESIGN_FILES="$$(python3 -c 'import json; print(" ".join(json.load(open("build/eco/design.json"))["files"]))')" $(SYNTHESIZE),$(ECO_SYNTH)/synth.log)
 eco-synth: $(ECO_SYNTH)/$(DESIGN_TOP).v
 
 # VIEWS, SIGN-OFF AND OWN CHECKS OF THE CHANGE
@@ -56,13 +57,22 @@ eco-views: eco-final
 eco-signoff: eco-final eco-synth eco-views
 	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/eco
 
+# The four-state reset check on the changed RTL of the copy
+eco-reset-x: eco-copy
+	@test -n "$(DESIGN_FILES)" || { echo "eco-reset-x: no design files"; exit 1; }
+	@folder=build/eco/checks/reset_x; rm -rf $$folder && mkdir -p $$folder; \
+	$(call reset_x_steps,$$folder,$(ECO_SRC)/); \
+	grep -h "PASS\|FAIL" $$folder/simulation.log; \
+	$(call check_passed,$$folder/simulation,reset_x) \
+	  || { tail -5 $$folder/simulation.log; echo "eco-reset-x failed"; exit 1; }
+
 eco-scan-shift: $(ECO_FLOW)/final.v
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_FLOW)/final.v \
 	  SCAN_CHAINS=$(FLOW_DIR)/scan_chains_tree.txt SCAN_DIR=build/eco/checks/scan_shift
 
 eco-own-checks:
 	@status=0; failed=; \
-	for check in eco-scan-shift counter-clear counter-clear-case eco-config-case; do \
+	for check in eco-scan-shift eco-reset-x counter-clear counter-clear-case eco-config-case; do \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check || { status=1; failed="$$failed $$check"; }; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "eco own checks: all passed"; else echo "eco own checks FAILED:$$failed"; fi; \

@@ -192,19 +192,23 @@ include flow/views.mk
 include tools/base.mk
 
 # SIGN-OFF
-# Everything is built again from the sources, the base layout at its pinned thread count (tools/), the hand-off
-# views with it, then the sign-off command and the own checks run. The own checks run even where the sign-off command fails, and make fails if either did.
+# Everything is built again from the sources: the base layout at its pinned thread count (tools/) with its
+# hand-off views, and the change in metal on it with its own. Then the sign-off command judges each, and the own
+# checks of each run. The own checks run even where the sign-off command fails, and make fails if any did.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_OUT ?= build/signoff/full
 .PHONY: signoff own-checks
 signoff:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR)
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR) build/eco
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory final FLOW_THREADS=$(BASE_THREADS) FLOW_CPUS=$(BASE_CPUS)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory views picture-final FLOW_THREADS=$(BASE_THREADS) FLOW_CPUS=$(BASE_CPUS)
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory eco-final eco-synth eco-views FLOW_THREADS=$(BASE_THREADS) FLOW_CPUS=$(BASE_CPUS)
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory own-checks || status=1; \
-	if [ $$status -eq 0 ]; then echo "make signoff: SIGNOFF PASS and every own check passed"; else echo "make signoff: FAILED"; fi; \
+	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)_eco || status=1; \
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory eco-own-checks || status=1; \
+	if [ $$status -eq 0 ]; then echo "make signoff: SIGNOFF PASS of both and every own check passed"; else echo "make signoff: FAILED"; fi; \
 	exit $$status
 
 # The own checks on the routed layout, each with the bad input on which it must fail. Every check runs, and

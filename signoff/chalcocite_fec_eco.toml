@@ -7,6 +7,13 @@ def = "build/eco/flow/final.def"
 gds = "build/eco/flow/final.gds"
 
 # FROZEN
+# The change is made in metal on the release 1.2 layout: the same cells in the same places, fill included, the
+# same pins, pin order and outline, and the supply straps of M8 and M9 untouched
+[frozen]
+start = "build/flow/final.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+layers = ["M8", "M9"]
+reason = "a metal-only change on the spare cells of the release 1.2 base layers, whose M1 to M7 wiring it changes"
 
 # MODES
 [[mode]]
@@ -78,10 +85,10 @@ reason = "configuration responses are at most 34 bits wide, so the upper respons
 # HAND-OFF VIEWS
 # The block's LEF abstract, written by make views from the routed database
 [[rebuilt]]
-committed = "views/chalcocite_fec.lef"
-built = "build/views/chalcocite_fec.lef"
+committed = "views/eco/chalcocite_fec.lef"
+built = "build/eco/views/chalcocite_fec.lef"
 
 # The pin order, written by make views from the routed database and the functional constraints
 [[rebuilt]]
 committed = "views/chalcocite_fec.pins.txt"
-built = "build/views/chalcocite_fec.pins.txt"
+built = "build/eco/views/chalcocite_fec.pins.txt"
