@@ -332,6 +332,24 @@ what its arcs contain is in the views note (Chalcocite-FEC hand-off views).
      - copies, ``scripts/check_skew.tcl``
      -
 
+The change of release 1.3
+-------------------------
+
+Release 1.3, made in metal on the release 1.2 base, lets software clear each
+counter by a configuration write (interface note, Counter clear). It is built
+and judged (runs/counter_clear_eco.rst) but not yet released. For the top
+level:
+
+- The seven counters become clear-on-write (access ``rc``): a write to a
+  counter's address answers with the count up to the edge that took the beat
+  and clears the counter two edges later. Every other register is as before.
+- The LEF abstract holds the same shapes written in another order
+  (``views/eco/``), and the pin order is unchanged. The GDS, netlist and SPEF
+  change only in the wiring below M8: the cells and fill stay, and the
+  sign-off frozen check holds M8 and M9.
+- Seven spare flops now hold the decoded clears on four lclk leaves. They are
+  not in any scan chain, so the chains keep their length and order.
+
 Changes in release 1.2
 ----------------------
 

@@ -262,3 +262,36 @@ rest on the typical-only macro views and are estimates.
      -
      - 12,678.5 and 244.4 of spares (G)
      - spare_cells.rst
+   * - F10
+     - 75ebc7a (release 1.2 layout)
+     - whole sign-off with --record
+     - +49.5
+     - +76.1
+     - 0
+     - +8.3 ps func FF, +8.3 ps shift FF, 3.77% hold cells
+     - 0 router violations
+     - 0 (deck passes)
+     - 12,678.5 and 244.4 of spares
+     - signoff.rst
+   * - F11
+     - f781ac8 (release 1.2)
+     - make signoff in a fresh clone: synthesis to GDS, views, sign-off, own checks
+     - +49.5
+     - +76.1
+     - 0
+     - +8.3 ps func FF, +8.3 ps shift FF, 3.77% hold cells
+     - 0 router violations
+     - 0 (deck passes)
+     - 12,678.5 and 244.4 of spares
+     - signoff.rst
+   * - F12
+     - f781ac8 (release 1.2)
+     - whole sign-off with --release on the build of F11
+     - +49.5
+     - +76.1
+     - 0
+     - +8.3 ps func FF, +8.3 ps shift FF
+     - 0 router violations
+     - 0 (deck passes)
+     - 12,678.5 and 244.4 of spares
+     - signoff.rst

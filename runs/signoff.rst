@@ -840,3 +840,45 @@ The worst hold at FF is 0.1 ps below release 1.1, within the 5 ps that the
 release allows. The ``rtl`` check passed 7 of 7 items and rests 209 of its
 45,507 compare points (the CRC state) on 20,000 random cycles, where F7 rested
 191. The worst paths are given above (Worst paths).
+
+Release 1.2: F11 and F12
+------------------------
+
+Release 1.2 is commit f781ac8. F11 ran ``make signoff SIGNOFF_JOBS=8`` in a
+fresh clone of that commit beside the locked limits, with an empty build
+folder, and drew the layout that F10 judged (final DEF SHA-256 a76ead49...,
+which ``check-base`` holds to the digest in tools/base.mk). It gave SIGNOFF
+PASS with lock and record judged, and every own check passed, in 47 minutes:
+
+.. code-block:: text
+
+   synth 8 s, place 33 s, cts 15 s, hold_func 28 s, hold_shift 7 s, global_route 21 s, route 18 s, eco_func 15 s, eco_shift 51 s, final 8 s, merge_gds 61 s
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS chalcocite_fec: 31 passed; not applicable: frozen, antenna, levels
+   hold_share pass: 3.77% (6013 hold buffers, 478.3 um2 of 12678.5 um2 of standard cells), limit under 10%
+   spares: 2485 cells, 244.4 um2, 1.93% of the other standard-cell area, left out above
+   slvt_share pass: 0.72% (583 of 80619 standard cells), limit 32%
+   check_skew lclk skew pass: 37.2 ps, limit 80.0 (12085 registers from 313.1 to 350.3 ps, mean 326.1 ps)
+   check_skew lclk insertion pass: mean 326.1 ps, limit 350.0
+   spares: all 2485 as placed
+   check_base pass: final DEF a76ead49506c6edf... as recorded, built with 8 threads on CPUs 0-7 with gatesyn 0.19.0 source=058d8684d804 and laypnr 0.25.0 source=a6fef608b6be
+   check_timing_models: pass (SS worst +1.02 ps, FF worst +0.83 ps, tolerance 2.0 ps, 3279 ports)
+   scan_shift: PASS 16 chains, 1754 shifts, 14262 bits compared
+   own checks: all 14 passed
+   make signoff: SIGNOFF PASS and every own check passed
+
+F12 ran ``signoff run signoff/chalcocite_fec.toml --release -j 8`` on the
+build of F11 from the same clone and passed in 41 minutes with nothing open
+and nothing pending:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 1507 s
+   PASS  mutants      2 of 2 items passed, 1536 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS chalcocite_fec: 31 passed; not applicable: frozen, antenna, levels
+
+Not run for release 1.2: DRC outside the command's default draw of 100 of the
+496 windows.

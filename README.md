@@ -20,7 +20,7 @@ judged the layout first and wrote runs/signoff.csv. From a fresh clone of
 f781ac8 beside the locked limits, `make signoff` (run F11) rebuilt synthesis,
 the layout and the views at the base's pinned thread count, ended SIGNOFF
 PASS, and all 14 own checks passed; `--release` on the same build (run F12)
-RELEASE_VERDICT. The base layout's final DEF digest, thread count, CPU set and
+ended SIGNOFF PASS with nothing open (31 checks, lock and record included). The base layout's final DEF digest, thread count, CPU set and
 tool versions are in tools/base.mk. runs/spare_cells.rst and runs/signoff.rst
 record the runs.
 
