@@ -133,3 +133,81 @@ sign-off ``equiv`` check. Since release 1.2 the CRC check is synthesized apart
 and the change is synthesized with the base's choices and border times
 (``make eco-synth``), and ``equiv`` passed on a trial with this mapping
 (6 of 6 items, 50 s).
+
+Sign-off run F13
+----------------
+
+``signoff run signoff/chalcocite_fec_eco.toml --record -j 6`` (F13) judged the
+changed layout of commit cabf9e6 with the changed copy's RTL, bench and
+resynthesis, and wrote the change's figures to runs/signoff.csv under the
+configuration's name. It passed in 45 minutes:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  rebuilt      2 of 2 items passed, 0 s
+   PASS  frozen       6 of 6 items passed, 266 s
+   PASS  equiv        6 of 6 items passed, 278 s
+   PASS  bench        17 of 17 items passed, 1114 s
+   PASS  rtl          7 of 7 items passed, 913 s
+   PASS  clocks       13 of 13 items passed, 2334 s
+   PASS  faults       3 of 3 items passed, 339 s
+   N/A   record       19 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS chalcocite_fec_eco: 31 passed; not applicable: antenna, levels, record
+
+The frozen check found no change in the base layers, pins, pin order,
+outline or the wires of M8 and M9: no cell added, removed, resized or moved,
+and 138 nets routed again. Against the release 1.2 layout (F10):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.2 (F10)
+     - counter clear (F13)
+   * - worst setup at SS, func
+     - +49.5 ps
+     - +49.5 ps
+   * - worst setup at SS, shift
+     - +289.2 ps
+     - +289.2 ps
+   * - worst hold at FF, func and shift
+     - +8.3 ps
+     - +8.3 ps
+   * - worst hold at SS
+     - +31.4 ps
+     - +31.4 ps
+   * - power on the workload at TT
+     - 198.8 mW
+     - 198.8 mW
+   * - static IR drop
+     - 2.08%
+     - 2.08%
+   * - lclk and fclk mean arrival at SS
+     - 327.1 ps, 303.7 ps
+     - 327.2 ps, 303.7 ps
+   * - port registers against their clock's mean at SS
+     - 16.5 ps
+     - 16.6 ps
+   * - wire length
+     - 1,109,693 um
+     - 1,111,106 um
+   * - synthesized cells, registers
+     - 62,093, 13,822
+     - 62,121, 13,829
+   * - bench coverage, lines and branches
+     - 100%, 99.2%
+     - 100%, 99.2% (607 of 607, 261 of 263)
+
+No slack of any mode or corner moved by more than 0.1 ps. The ``rtl`` check
+rests 200 of its 45,528 compare points (the CRC state) on random cycles.
+
+Not yet run for release 1.3: the clean ``make signoff`` from a fresh clone,
+which now builds and judges both the base and the change, and ``--release``
+on both configurations.
+
+The change's own checks (``make eco-own-checks`` on the same build) passed:
+scan shift on the changed netlist (16 chains, 14,262 bits), the four-state
+reset check on the changed RTL, ``counter-clear`` (64 checks), and
+``counter-clear-case`` and ``eco-config-case``, which fail on the RTL without
+the clear as they must.

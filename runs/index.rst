@@ -295,3 +295,14 @@ rest on the typical-only macro views and are estimates.
      - 0 (deck passes)
      - 12,678.5 and 244.4 of spares
      - signoff.rst
+   * - F13
+     - cabf9e6 (counter clear on the release 1.2 base)
+     - whole sign-off of the change with --record, frozen included
+     - +49.5
+     -
+     - 0
+     - +8.3 ps func FF, +8.3 ps shift FF
+     - 0 router violations
+     - 0 (deck passes)
+     - 12,678.5 and 244.4 of spares, 66 of them used
+     - counter_clear_eco.rst

@@ -18,3 +18,22 @@ chalcocite_fec,setup_slack_ns,0.049538
 chalcocite_fec,synth_cells,62093
 chalcocite_fec,timed_endpoints,62812
 chalcocite_fec,wire_length_um,1.10969e+06
+chalcocite_fec_eco,bench_ack_latency_cycles,7
+chalcocite_fec_eco,bench_bypass_ack_latency_cycles,6
+chalcocite_fec_eco,bench_bypass_replay_latency_cycles,7
+chalcocite_fec_eco,bench_flit_interval_cycles,4
+chalcocite_fec_eco,bench_replay_latency_cycles,8
+chalcocite_fec_eco,cell_area_um2,12922.9
+chalcocite_fec_eco,core_area_um2,46353.7
+chalcocite_fec_eco,die_area_um2,48345.2
+chalcocite_fec_eco,die_aspect,1.97138
+chalcocite_fec_eco,excepted_endpoints,52
+chalcocite_fec_eco,exceptions,14
+chalcocite_fec_eco,hold_slack_ns,0.008261
+chalcocite_fec_eco,max_delays_ns,1.3
+chalcocite_fec_eco,period_ns,1
+chalcocite_fec_eco,power_mw,198.85
+chalcocite_fec_eco,setup_slack_ns,0.049532
+chalcocite_fec_eco,synth_cells,62121
+chalcocite_fec_eco,timed_endpoints,62826
+chalcocite_fec_eco,wire_length_um,1.11111e+06
