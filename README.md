@@ -98,9 +98,12 @@ digest).
 Open, none of which misses a target:
 
 - The counter clear of release 1.3, a change in metal on the release 1.2
-  base: its specification, the patches in eco/, the mapping onto the spares
-  and the routing of its nets are written and judged in trials; its own
-  sign-off configuration and release runs are not yet done.
+  base (interface note, Counter clear; runs/counter_clear_eco.rst): 66 spares
+  used, 254 pins moved, 138 nets routed again, nothing else changed.
+  `signoff run signoff/chalcocite_fec_eco.toml --record` (run F13, commit
+  cabf9e6) gave SIGNOFF PASS with the frozen check, and its own checks passed.
+  The clean `make signoff`, which now builds and judges both, and `--release`
+  of both configurations are not yet run, so release 1.3 is not released.
 - Mutants of the sign-off draws that the bench does not kill are argued in
   doc/verification.rst (Known weaknesses) with the input each would need:
   counter bits that need 2^21 to 2^32 events or a preset near the top (tested
