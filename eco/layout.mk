@@ -7,7 +7,7 @@ ECO_SYNTH := build/eco/synth
 ECO_SETTINGS := $(FLOW_SETTINGS) flow/corners.tcl
 export ECO_RESULTS := $(ECO_FLOW)
 
-.PHONY: eco-base eco-final eco-synth eco-views eco-signoff eco-scan-shift eco-reset-x eco-own-checks
+.PHONY: eco-base eco-final eco-synth eco-views eco-signoff eco-scan-shift eco-reset-x eco-check-views eco-own-checks
 
 $(ECO_FLOW)/base.txt: $(FLOW_DIR)/final.def tools/base.mk
 	@mkdir -p $(ECO_FLOW)
@@ -70,9 +70,13 @@ eco-scan-shift: $(ECO_FLOW)/final.v
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_FLOW)/final.v \
 	  SCAN_CHAINS=$(FLOW_DIR)/scan_chains_tree.txt SCAN_DIR=build/eco/checks/scan_shift
 
+# The change's timing models against its flat timing
+eco-check-views:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-views VIEWS_INPUT=$(ECO_FLOW) VIEWS_DIR=build/eco/views
+
 eco-own-checks:
 	@status=0; failed=; \
-	for check in eco-scan-shift eco-reset-x counter-clear counter-clear-case eco-config-case; do \
+	for check in eco-scan-shift eco-reset-x eco-check-views counter-clear counter-clear-case eco-config-case; do \
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory $$check || { status=1; failed="$$failed $$check"; }; \
 	done; \
 	if [ $$status -eq 0 ]; then echo "eco own checks: all passed"; else echo "eco own checks FAILED:$$failed"; fi; \
