@@ -12,9 +12,10 @@ This note collects what the top level must match.
 Figures come from the release 1.1 layout (run F7), which ``make signoff``
 builds, judges with the sign-off command and checks with the views and the
 project's own checks (Sign-off runs, F7 and F8), unless they name the release
-1.2 layout (runs F10 and F11). Releases 1.1 and 1.2 keep the outline, pins,
-macros, grid and clocking of release 1.0, and what changed for the top level
-is listed under Changes in release 1.2 and Changes in release 1.1. Everything that passes
+1.2 layout (runs F10 and F11). Releases 1.1, 1.2 and 1.3 keep the outline,
+pins, macros, grid and clocking of release 1.0, and what changed for the top
+level is listed under The change of release 1.3, Changes in release 1.2 and
+Changes in release 1.1. Everything that passes
 through an SRAM rests on the macros' typical-only Liberty views and is an
 estimate.
 
@@ -336,9 +337,12 @@ The change of release 1.3
 -------------------------
 
 Release 1.3, made in metal on the release 1.2 base, lets software clear each
-counter by a configuration write (interface note, Counter clear). It is built
-and judged (runs/counter_clear_eco.rst) but not yet released. For the top
-level:
+counter by a configuration write (interface note, Counter clear). Its sign-off
+runs are F13 to F16 (runs/counter_clear_eco.rst and Sign-off runs). Its
+slacks, clock arrivals, power and IR drop in sign-off are those of release 1.2
+within 0.1 ps, and its timing models match its flat timing as the base's do
+(worst +1.02 ps SS and +0.83 ps FF, ``make check-views`` on the views of the
+change built by F14). For the top level:
 
 - The seven counters become clear-on-write (access ``rc``): a write to a
   counter's address answers with the count up to the edge that took the beat

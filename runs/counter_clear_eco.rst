@@ -202,9 +202,10 @@ and 138 nets routed again. Against the release 1.2 layout (F10):
 No slack of any mode or corner moved by more than 0.1 ps. The ``rtl`` check
 rests 200 of its 45,528 compare points (the CRC state) on random cycles.
 
-Not yet run for release 1.3: the clean ``make signoff`` from a fresh clone,
-which now builds and judges both the base and the change, and ``--release``
-on both configurations.
+The clean ``make signoff`` of commit 8d34dc1 (F14) built the same changed
+layout (final DEF SHA-256 cfda7650...) on a base rebuilt to its digest, and
+``--release`` judged both configurations on that build (F15 and F16); see
+Sign-off runs, Release 1.3.
 
 The change's own checks (``make eco-own-checks`` on the same build) passed:
 scan shift on the changed netlist (16 chains, 14,262 bits), the four-state

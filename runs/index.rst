@@ -299,10 +299,43 @@ rest on the typical-only macro views and are estimates.
      - cabf9e6 (counter clear on the release 1.2 base)
      - whole sign-off of the change with --record, frozen included
      - +49.5
-     -
+     - +76.0
      - 0
      - +8.3 ps func FF, +8.3 ps shift FF
      - 0 router violations
      - 0 (deck passes)
      - 12,678.5 and 244.4 of spares, 66 of them used
      - counter_clear_eco.rst
+   * - F14
+     - 8d34dc1 (release 1.3)
+     - clean make signoff from a fresh clone, base and change, with own checks
+     - +49.5 base, +49.5 change
+     - +76.1 base, +76.0 change
+     - 0
+     - +8.3 ps func FF, +8.3 ps shift FF, both
+     - 0 router violations
+     - 0 (deck passes)
+     - 12,678.5 and 244.4 of spares, 66 of them used in the change
+     - signoff.rst
+   * - F15
+     - 8d34dc1 (release 1.3)
+     - whole sign-off of the base with --release on the build of F14
+     - +49.5
+     - +76.1
+     - 0
+     - +8.3 ps func FF, +8.3 ps shift FF
+     - 0 router violations
+     - 0 (deck passes)
+     - 12,678.5 and 244.4 of spares
+     - signoff.rst
+   * - F16
+     - 8d34dc1 (release 1.3)
+     - whole sign-off of the change with --release on the build of F14, frozen included
+     - +49.5
+     - +76.0
+     - 0
+     - +8.3 ps func FF, +8.3 ps shift FF
+     - 0 router violations
+     - 0 (deck passes)
+     - 12,678.5 and 244.4 of spares, 66 of them used
+     - signoff.rst

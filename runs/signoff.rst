@@ -882,3 +882,109 @@ and nothing pending:
 
 Not run for release 1.2: DRC outside the command's default draw of 100 of the
 496 windows.
+
+Release 1.3: F14 to F16
+-----------------------
+
+Release 1.3 is commit 8d34dc1, the counter clear made in metal on the release
+1.2 base. F14 ran ``make signoff SIGNOFF_JOBS=8`` in a fresh clone of that
+commit beside the locked limits, with an empty build folder. It rebuilt the
+base at its pinned settings to the recorded final DEF, built the change on it
+(final DEF SHA-256 cfda7650..., the same as in F13), judged both with the
+sign-off command and ran the own checks of each, in 92 minutes:
+
+.. code-block:: text
+
+   check_base pass: final DEF a76ead49506c6edf... as recorded, built with 8 threads on CPUs 0-7 with gatesyn 0.19.0 source=058d8684d804 and laypnr 0.25.0 source=a6fef608b6be
+   plan_clear: 66 spares (and2 27, buf 14, dffhqn 7, inv 4, nand2 7, nor2 6, or2 1), 254 pins moved
+   eco: 138 nets changed, 72 of them lose their wires
+   eco route: 84061 nets held as 1878018 special shapes, 138 nets to route
+   eco route: no routing violation
+   splice: 138 nets spliced into build/eco/flow/final.def
+   eco final: slow setup 39.0 hold 31.9
+   eco final: fast setup 230.7 hold 9.6
+   SIGNOFF PASS chalcocite_fec: 31 passed; not applicable: frozen, antenna, levels
+   hold_share pass: 3.77% (6013 hold buffers, 478.3 um2 of 12678.5 um2 of standard cells), limit under 10%
+   slvt_share pass: 0.72% (583 of 80619 standard cells), limit 32%
+   check_skew lclk skew pass: 37.2 ps, limit 80.0 (12085 registers from 313.1 to 350.3 ps, mean 326.1 ps)
+   check_skew lclk insertion pass: mean 326.1 ps, limit 350.0
+   check_timing_models: pass (SS worst +1.02 ps, FF worst +0.83 ps, tolerance 2.0 ps, 3279 ports)
+   own checks: all 14 passed
+   PASS  frozen       6 of 6 items passed, 355 s
+   PASS  equiv        6 of 6 items passed, 274 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS chalcocite_fec_eco: 32 passed; not applicable: antenna, levels
+   scan_shift: PASS 16 chains, 1754 shifts, 14262 bits compared
+   reset_x: PASS resets of 32 lclk cycles, 5063 lclk and 4466 fclk samples, 1992 transmit beats after the release
+   counter_clear: PASS 64 checks on seven counters counted past saturation and cleared
+   eco own checks: all passed
+   make signoff: SIGNOFF PASS of both and every own check passed
+
+The change's record item compared its figures with the ones that F13 wrote to
+runs/signoff.csv. The timing models of the change's views were not checked by
+F14. ``make check-views`` run afterwards on F14's build with the change's
+layout and views passed (worst +1.02 ps SS and +0.83 ps FF over 3,279 ports,
+as on the base), and ``eco-own-checks`` runs it since commit 45966a6.
+Against the base, as judged in the same run:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - base (F14)
+     - counter clear (F14)
+   * - worst setup at SS, lclk and fclk (func)
+     - +49.5 ps, +76.1 ps
+     - +49.5 ps, +76.0 ps
+   * - worst setup at SS (shift)
+     - +289.2 ps
+     - +289.2 ps
+   * - worst hold at FF (func and shift), at SS
+     - +8.3 ps, +31.4 ps
+     - +8.3 ps, +31.4 ps
+   * - lclk mean arrival at SS, port registers against it
+     - 327.1 ps, 16.5 ps
+     - 327.2 ps, 16.6 ps
+   * - power on the workload at TT
+     - 198.8 mW
+     - 198.8 mW
+   * - static IR drop
+     - 2.08%
+     - 2.08%
+   * - wire length, vias
+     - 1,109,693 um, 924,405
+     - 1,111,106 um, 925,084
+   * - registers, synthesized cells
+     - 13,822, 62,093
+     - 13,829, 62,121
+   * - cells added, removed, resized, moved (frozen)
+     -
+     - 0, 0, 0, 0 and 138 nets routed again
+
+F15 ran ``signoff run signoff/chalcocite_fec.toml --release -j 8`` on the
+build of F14 from the same clone and passed in 40 minutes with nothing open
+and nothing pending:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  drc          3 of 3 items passed, 1383 s
+   PASS  mutants      2 of 2 items passed, 1436 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS chalcocite_fec: 31 passed; not applicable: frozen, antenna, levels
+
+F16 ran ``signoff run signoff/chalcocite_fec_eco.toml --release -j 8`` on the
+same build and passed in 36 minutes with nothing open and nothing pending:
+
+.. code-block:: text
+
+   PASS  lock         1 of 1 items passed, 0 s
+   PASS  rebuilt      2 of 2 items passed, 0 s
+   PASS  frozen       6 of 6 items passed, 302 s
+   PASS  drc          3 of 3 items passed, 1358 s
+   PASS  mutants      2 of 2 items passed, 1389 s
+   PASS  record       21 of 21 items passed, 0 s
+   SIGNOFF PASS chalcocite_fec_eco: 32 passed; not applicable: antenna, levels
+
+Not run for release 1.3: DRC outside the command's default draw of 100 of the
+496 windows, on either layout.
