@@ -291,8 +291,9 @@ sources.
        writes, writes to every other address): pass, and 71 checks fail on
        the RTL without the clear and 36 on the clear in the write's own
        cycle; ``make counter-clear`` (seven counters counted past saturation
-       and cleared, and cleared while counting on every edge): 64 checks
-       pass, 26 fail on the RTL without the clear and 10 on the clear in the
+       and cleared, and cleared while counting on every edge, the log count
+       at its top too): 73 checks pass, 30 fail on the RTL without the clear
+       and 10 of the first 64 on the clear in the
        write's own cycle; mutant draws 0 to 11 of the patched copy: 357 of
        360 and 230 of 240 caught, every one of the 7 in the clear logic among
        them

@@ -922,12 +922,15 @@ n + 3 and n + 4 (2, or 14 for ``INIT_DISCARDS``). For ``LOG_COUNT`` three
 entries are written at edges n to n + 2 from a count of 0xFFFFFDFC (entry
 508). The answer must be 0xFFFFFDFD, the entries must go to 508 to 510, the
 count must read 0, and the next entry must go to entry 0 while entry 511
-keeps its old value. All 64 checks pass.
+keeps its old value. Last, three entries are written at edges n to n + 2 with
+the count at all ones. The answer must be all ones, the count must read 0,
+all three entries must go to entry 511, and entries 0 and 508 to 510 must keep
+theirs until the next entry goes to entry 0. All 73 checks pass.
 
 Each check was seen to fail on the RTL without the clear:
 
 - ``make counter-clear-case`` runs the same simulation on the RTL of the
-  checkout and fails 26 of the 64 checks, for example ``CORRECTED_FLITS after
+  checkout and fails 30 of the 73 checks, for example ``CORRECTED_FLITS after
   the clear is ffffffff``.
 - ``make eco-config-case`` builds the patched bench with ``poppy verilate``
   on a copy with only the model and bench patches. Its ``config`` run fails
@@ -936,7 +939,11 @@ Each check was seen to fail on the RTL without the clear:
   failure is the missing clear.
 
 Variants of the registered clear were made by hand on a copy and not kept.
-Each fails on a check of its own:
+Each fails on a check of its own. The ``make counter-clear`` figures are those
+of its first 64 checks, before the clear at the top of ``LOG_COUNT`` was
+added; the variant that clears ``LOG_COUNT`` straight from the decode was run
+again on all 73 and fails 9 of them, 5 in the clear at the top (entry 0
+overwritten, entry 510 written, the count after the next entry 2).
 
 .. list-table::
    :header-rows: 1
@@ -1017,9 +1024,9 @@ Known weaknesses
   started by the timer, whose count the ports do not show, is never met by a
   clear.
 - Counts at every edge around a clear, and a clear at saturation, are tested
-  only in ``make counter-clear``, which forces the event inputs. ``LOG_COUNT``
-  is cleared across entries only below its top, so the rule that both lost
-  entries go to entry 511 when the count is all ones is not simulated.
+  only in ``make counter-clear``, which forces the event inputs. That includes
+  the rule that both lost entries go to entry 511 when ``LOG_COUNT`` is all
+  ones, which the sign-off bench cannot reach.
 - The reference model with its counter-clear patch is not run by the sign-off
   command. A shortened ``config`` run on it (the bring-up and then the clears)
   passed every clear check of the registered clear, while the whole bench

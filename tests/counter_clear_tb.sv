@@ -304,6 +304,34 @@ module counter_clear_tb;
     end
   endtask
 
+  // Three log entries at edges n to n + 2 with the count at all ones. All three go to entry 511, the
+  // count reads 0, and entry 0 keeps its entry until the next one.
+  task automatic clear_while_logging_at_top();
+    logic [63:0] response;
+    preset(ADDRESS_LOG_COUNT, 32'hFFFF_FFFF);
+    fork
+      timed_clear(ADDRESS_LOG_COUNT, response);
+      begin
+        @(negedge lclk);
+        start_log(3'b111, 8'hD2);
+        repeat (4) @(posedge lclk);
+        @(negedge lclk);
+        stop_log();
+      end
+    join
+    expect_value("LOG_COUNT answer to a clear while logging at the top", response, 64'hFFFF_FFFF);
+    expect_register("LOG_COUNT after a clear while logging at the top", ADDRESS_LOG_COUNT, 32'd0);
+    foreach (TOP_PLACES[index]) begin
+      access(OP_LOG, 8'd0, TOP_PLACES[index], 32'd0, response);
+      expect_value($sformatf("log entry %0d after a clear while logging at the top", TOP_PLACES[index]), response,
+                   log_entry(TOP_PATTERNS[index]));
+    end
+    write_log(3'b001, 8'h17);
+    expect_register("LOG_COUNT after the entry that follows the clear at the top", ADDRESS_LOG_COUNT, 32'd1);
+    access(OP_LOG, 8'd0, 9'd0, 32'd0, response);
+    expect_value("log entry 0 after the entry that follows the clear at the top", response, log_entry(8'h17));
+  endtask
+
   // SEQUENCE
   localparam logic [7:0] COUNTERS [6] = '{ADDRESS_CORRECTED_FLITS, ADDRESS_FAILED_FLITS, ADDRESS_NAK_EVENTS,
                                           ADDRESS_REPLAYS, ADDRESS_ACCEPTED_FLITS, ADDRESS_INIT_DISCARDS};
@@ -311,6 +339,8 @@ module counter_clear_tb;
                                        "ACCEPTED_FLITS", "INIT_DISCARDS"};
   localparam logic [8:0] LOGGED_PLACES [5] = '{9'd0, 9'd508, 9'd509, 9'd510, 9'd511};
   localparam logic [7:0] LOGGED_PATTERNS [5] = '{8'h81, 8'h5E, 8'h5E, 8'h5E, 8'h3C};
+  localparam logic [8:0] TOP_PLACES [5] = '{9'd0, 9'd508, 9'd509, 9'd510, 9'd511};
+  localparam logic [7:0] TOP_PATTERNS [5] = '{8'h81, 8'h5E, 8'h5E, 8'h5E, 8'hD2};
 
   initial begin
     logic [63:0] response;
@@ -359,6 +389,7 @@ module counter_clear_tb;
     access(OP_LOG, 8'd0, 9'd511, 32'd0, response);
     expect_value("log entry 511 before the clear", response, log_entry(8'h3C));
     clear_while_logging();
+    clear_while_logging_at_top();
 
     // REPORT
     if (faults != 0)

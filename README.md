@@ -125,9 +125,6 @@ Open, none of which misses a target:
   the interface note does not rule out; it is listed, with no test yet. Its
   mirror on the change's draws, 6/102, may be told apart by two close
   `lrst_n` pulses, which were not run.
-- The log entries lost while `LOG_COUNT` stands at all ones (they overwrite
-  entry 511 until a clear) follow from the interface note but are not
-  simulated.
 - Two classes of hold cells stay above the lines that the plan gave them,
   while the total is within its 4.5% target: the input ports hold 252.6 um2
   against 130 and the output ports 63.5 um2 against 25 (runs/hold_repair.rst,
