@@ -1,13 +1,16 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := help
 
-CONFIG := signoff/chalcocite_fec.toml
+# PRODUCT
+# The 1.0 GHz product and the 36 GT/s speed grade are built from one RTL, each into its own folder
+PRODUCTS := chalcocite_fec chalcocite_fec_36g
+PRODUCT ?= chalcocite_fec
+DESIGN_JSON := $(if $(filter chalcocite_fec_36g,$(PRODUCT)),design_36g.json,design.json)
+CONFIG := signoff/$(PRODUCT).toml
 
 include flow/flow.mk
 include tests/checks.mk
 include model/model.mk
-include eco/eco.mk
-include eco/layout.mk
 
 .PHONY: help lock bench mutants coverage early ci signoff
 

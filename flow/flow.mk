@@ -1,8 +1,10 @@
 include tools/tools.mk
 
 # DESIGN
-DESIGN_TOP := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(json.load(open("design.json"))["top"])'))
-DESIGN_FILES := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
+design_key = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json; value = json.load(open("$(DESIGN_JSON)")).get("$(1)") or []; print(value if isinstance(value, str) else " ".join(value))'))
+DESIGN_TOP := $(call design_key,top)
+DESIGN_FILES := $(call design_key,files)
+DESIGN_DEFINES := $(call design_key,defines)
 DESIGN_MACROS := fakeram_256x128 fakeram7_256x34 fakeregfile_128x64
 FLOW_VT ?= RVT LVT
 
@@ -199,22 +201,19 @@ SIGNOFF_JOBS ?= 4
 SIGNOFF_OUT ?= build/signoff/full
 .PHONY: signoff own-checks
 signoff:
-	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR) build/eco
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory final FLOW_THREADS=$(BASE_THREADS) FLOW_CPUS=$(BASE_CPUS)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory views picture-final FLOW_THREADS=$(BASE_THREADS) FLOW_CPUS=$(BASE_CPUS)
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory eco-final eco-synth eco-views FLOW_THREADS=$(BASE_THREADS) FLOW_CPUS=$(BASE_CPUS)
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory own-checks || status=1; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)_eco || status=1; \
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory eco-own-checks || status=1; \
 	if [ $$status -eq 0 ]; then echo "make signoff: SIGNOFF PASS of both and every own check passed"; else echo "make signoff: FAILED"; fi; \
 	exit $$status
 
 # The own checks on the routed layout, each with the bad input on which it must fail. Every check runs, and
 # the target fails if any did.
 OWN_CHECKS := check-floorplan check-floorplan-case check-layout check-layout-cases check-spares check-spares-case \
-  check-base check-base-case check-views check-views-case scan-shift-final scan-shift-case reset-x reset-x-case
+  check-views check-views-case scan-shift-final scan-shift-case reset-x reset-x-case counter-clear counter-clear-case
 own-checks:
 	@status=0; failed=; \
 	for check in $(OWN_CHECKS); do \

@@ -2,7 +2,12 @@ package link_ref_pkg;
 
   import fec_ref_pkg::*;
 
+`ifdef SPEED_GRADE_36G
+  localparam int REPLAY_FLITS = 192;
+`else
   localparam int REPLAY_FLITS = 128;
+`endif
+  localparam int REPLAY_TIMEOUT_RESET = 6 * REPLAY_FLITS;
   localparam int QUIET_CYCLES = 1023;
 
   localparam int STATE_INIT_WAIT = 0;
@@ -88,7 +93,7 @@ package link_ref_pkg;
 
     function new(string name);
       this.name = name;
-      replay_timeout = 768;
+      replay_timeout = REPLAY_TIMEOUT_RESET;
       window = 1024;
       fec_threshold = 2;
       bypass_threshold = 0;

@@ -1,5 +1,9 @@
 // Socket-link FEC, CRC and replay block.
+`ifdef SPEED_GRADE_36G
+module chalcocite_fec_36g (
+`else
 module chalcocite_fec (
+`endif
   // CLOCKS AND RESETS
   input  logic         lclk,
   input  logic         fclk,
@@ -97,6 +101,7 @@ module chalcocite_fec (
   logic        log_read_valid;
   logic [33:0] log_read_data;
   logic [31:0] log_count;
+  logic        log_count_clear;
   logic [1:0]  cfg_override;
   logic [15:0] cfg_window;
   logic [15:0] cfg_fec_threshold;
@@ -238,7 +243,8 @@ module chalcocite_fec (
     .log_read_grant      (log_read_grant),
     .log_read_valid      (log_read_valid),
     .log_read_data       (log_read_data),
-    .log_count           (log_count)
+    .log_count           (log_count),
+    .log_count_clear     (log_count_clear)
   );
 
   // RECEIVE BUFFER AND FABRIC EGRESS
@@ -362,6 +368,7 @@ module chalcocite_fec (
     .log_read_valid      (log_read_valid),
     .log_read_data       (log_read_data),
     .log_count           (log_count),
+    .log_count_clear     (log_count_clear),
     .cfg_override        (cfg_override),
     .cfg_window          (cfg_window),
     .cfg_fec_threshold   (cfg_fec_threshold),

@@ -35,7 +35,8 @@ module err_monitor (
   output logic        log_read_grant,
   output logic        log_read_valid,
   output logic [33:0] log_read_data,
-  output logic [31:0] log_count
+  output logic [31:0] log_count,
+  input  logic        log_count_clear
 );
 
   // FLIT EVENTS
@@ -120,8 +121,9 @@ module err_monitor (
         log_entry = {decoded_sequence, error_index[8*c +: 8], syndrome_s1[8*c +: 8], syndrome_s0[8*c +: 8]};
   end
 
+  // Entries written in the two cycles of a clear go to their old places and are not counted
   always_ff @(posedge clk) begin
-    if (rst)
+    if (rst || log_count_clear)
       log_count <= '0;
     else if (log_write & ~(&log_count))
       log_count <= log_count + 32'd1;

@@ -10,7 +10,15 @@ package fec_pkg;
   localparam int CHECK_FIRST   = 250;
   localparam int SEQ_BITS      = 10;
   localparam int NAK_BITS      = 4;
+
+  // PRODUCT
+  // The speed grade keeps the same round trip at 1.125 GHz, so it takes 192 flits
+`ifdef SPEED_GRADE_36G
+  localparam int REPLAY_FLITS  = 192;
+`else
   localparam int REPLAY_FLITS  = 128;
+`endif
+  localparam int REPLAY_TIMEOUT_RESET = 6 * REPLAY_FLITS;   // 1.5 times the time to send a full ring
 
   // HEADER FIELDS
   localparam int HDR_TYPE_LSB     = 0;

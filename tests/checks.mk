@@ -7,7 +7,7 @@ CHECK_MACROS := $(or $(DESIGN_MACROS),fakeram_256x128 fakeram7_256x34 fakeregfil
 # PASS line and no FAIL line, so a crash, a time-out or a missing report never passes.
 check_passed = { [ "$$(cat $(1).status 2> /dev/null)" = 0 ] && grep -q "^$(2): PASS" $(1).log && ! grep -q "FAIL" $(1).log; }
 
-.PHONY: scan-shift scan-shift-case reset-x reset-x-case
+.PHONY: scan-shift scan-shift-case reset-x reset-x-case counter-clear counter-clear-case
 
 # SCAN SHIFT
 # The netlist and chain list are copied before use, because the flow may rewrite them meanwhile
@@ -24,7 +24,7 @@ python3 scripts/liberty_models.py --netlist $(2) --skip $(CHECK_MACROS) --output
 python3 scripts/scan_chains.py --netlist $(2) --chains $(3) --include $(1)/scan_chains.svh > $(1)/trace.log 2>&1; \
 echo $$? > $(1)/trace.status; \
 { echo "+incdir+$(1)"; echo $(1)/cells.v; ls model/macros/*.v; echo $(2); echo tests/scan_shift_tb.sv; } > $(1)/files.f; \
-$(call simulate,$(1)/files.f,scan_shift_tb,$(1)/simulation.log,+pattern_seed=1); \
+$(call simulate,$(1)/files.f,scan_shift_tb,$(1)/simulation.log,+pattern_seed=1 $(DESIGN_DEFINES:%=-D %)); \
 echo $$? > $(1)/simulation.status
 endef
 
@@ -64,7 +64,7 @@ RESET_CASES := $(wildcard tests/cases/reset_x_*.patch)
 define reset_x_steps
 { for file in $(DESIGN_FILES); do echo $(2)$$file; done; ls model/macros/*.v; \
   echo tb/cells/asap7_cells.sv; echo tests/reset_x_tb.sv; } > $(1)/files.f; \
-$(call simulate,$(1)/files.f,reset_x_tb,$(1)/simulation.log,); \
+$(call simulate,$(1)/files.f,reset_x_tb,$(1)/simulation.log,$(DESIGN_DEFINES:%=-D %)); \
 echo $$? > $(1)/simulation.status
 endef
 
@@ -91,3 +91,38 @@ reset-x-case:
 	  echo "$$case:"; \
 	  grep -h -m4 "FAIL" $$folder/simulation.log; \
 	done
+
+# COUNTER SATURATION AND CLEAR
+# The bench cannot bring a 32-bit counter near its top, so this simulation starts the counters there
+COUNTER_DIR := $(CHECKS_DIR)/counter_clear
+
+# counter_clear_steps: folder, prefix of the RTL files (empty for the checkout)
+define counter_clear_steps
+{ for file in $(DESIGN_FILES); do echo $(2)$$file; done; ls model/macros/*.v; \
+  echo tb/cells/asap7_cells.sv; echo tests/counter_clear_tb.sv; } > $(1)/files.f; \
+$(call simulate,$(1)/files.f,counter_clear_tb,$(1)/simulation.log,$(DESIGN_DEFINES:%=-D %)); \
+echo $$? > $(1)/simulation.status
+endef
+
+counter-clear:
+	@test -n "$(DESIGN_FILES)" || { echo "counter-clear: no design files"; exit 1; }
+	@rm -rf $(COUNTER_DIR) && mkdir -p $(COUNTER_DIR)
+	@$(call counter_clear_steps,$(COUNTER_DIR),); \
+	grep -h "PASS\|FAIL" $(COUNTER_DIR)/simulation.log; \
+	$(call check_passed,$(COUNTER_DIR)/simulation,counter_clear) \
+	  || { tail -5 $(COUNTER_DIR)/simulation.log; echo "counter-clear failed"; exit 1; }
+
+# The clear taken out of a copy of the RTL, on which the simulation must fail on a check of its own
+counter-clear-case:
+	@test -n "$(DESIGN_FILES)" || { echo "counter-clear-case: no design files"; exit 1; }
+	@folder=$(CHECKS_DIR)/counter_clear_removed; rm -rf $$folder && mkdir -p $$folder; \
+	cp --parents $(DESIGN_FILES) $$folder/ || exit 1; \
+	patch -p1 -d $$folder < tests/cases/counter_clear_removed.patch > $$folder/patch.log 2>&1 \
+	  || { cat $$folder/patch.log; echo "counter_clear_removed.patch does not apply"; exit 1; }; \
+	$(call counter_clear_steps,$$folder,$$folder/); \
+	if $(call check_passed,$$folder/simulation,counter_clear); then \
+	  echo "counter-clear passed on the RTL without the clear"; exit 1; \
+	fi; \
+	grep -q "^counter_clear: FAIL" $$folder/simulation.log \
+	  || { tail -5 $$folder/simulation.log; echo "counter-clear-case ended without a failed check"; exit 1; }; \
+	grep -h -m6 "FAIL" $$folder/simulation.log

@@ -48,7 +48,11 @@ module counter_clear_tb;
   wire [575:0] ha_out_data;
   wire [15:0]  scan_out;
 
+`ifdef SPEED_GRADE_36G
+  chalcocite_fec_36g dut (
+`else
   chalcocite_fec dut (
+`endif
     .lclk            (lclk),
     .fclk            (fclk),
     .scan_clk        (1'b0),

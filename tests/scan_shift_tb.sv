@@ -33,7 +33,11 @@ module scan_shift_tb;
   wire [511:0] fab_rx_data;
   wire [575:0] ha_out_data;
 
+`ifdef SPEED_GRADE_36G
+  chalcocite_fec_36g dut (
+`else
   chalcocite_fec dut (
+`endif
     .lclk            (lclk),
     .fclk            (fclk),
     .scan_clk        (scan_clk),

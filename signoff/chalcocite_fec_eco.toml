@@ -1,94 +1,0 @@
-include = "signoff/chalcocite_fec.limits.toml"
-design = "build/eco/design.json"
-
-[files]
-synth = "build/eco/synth/chalcocite_fec.v"
-def = "build/eco/flow/final.def"
-gds = "build/eco/flow/final.gds"
-
-# FROZEN
-# The change is made in metal on the release 1.2 layout: the same cells in the same places, fill included, the
-# same pins, pin order and outline, and the supply straps of M8 and M9 untouched
-[frozen]
-start = "build/flow/final.def"
-keep = ["base_layers", "pins", "pin_order", "outline"]
-layers = ["M8", "M9"]
-reason = "a metal-only change on the spare cells of the release 1.2 base layers, whose M1 to M7 wiring it changes"
-
-# MODES
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-# MACROS
-[[macro]]
-name = "fakeram_256x128"
-model = ["model/macros/fakeram_256x128.v"]
-
-[[macro]]
-name = "fakeram7_256x34"
-model = ["model/macros/fakeram7_256x34.v"]
-
-[[macro]]
-name = "fakeregfile_128x64"
-model = ["model/macros/fakeregfile_128x64.v"]
-
-# PLANTED FAULTS
-# The bench runs on the patched copy, so each fault makes the copy again from the planted sources
-# A block reset twice within one round trip of link-up must not lose payload silently
-[[fault]]
-patch = "tests/cases/no_quiet_time.patch"
-build = "make eco-copy"
-fails = "bench"
-
-# A receiver armed by the announcement in flit S itself must still switch to bypass
-[[fault]]
-patch = "tests/cases/bypass_switch_on_equal.patch"
-build = "make eco-copy"
-fails = "bench"
-
-# A receiver armed before flit S must keep decoding in FEC until flit S
-[[fault]]
-patch = "tests/cases/bypass_switch_when_armed.patch"
-build = "make eco-copy"
-fails = "bench"
-
-# SCAN
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "flops become scan flops after the floorplan and are stitched into chains after placement, so the netlists are compared in functional mode"
-
-# CLOCK-DOMAIN CROSSINGS
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_rx_buffer.read_halted", "u_rx_buffer.read_pointer", "u_rx_buffer.write_halted", "u_rx_buffer.write_pointer"]
-reason = "receive buffer: Gray flit pointers and halt flags, each bit through its own two-flop synchronizer into the other clock"
-
-[[crossing]]
-scheme = "reset"
-from = ["lrst_n", "frst_n"]
-modes = ["func"]
-reason = "reset pins: each is asserted at once and released on the clock by the synchronizers of its own domain, and reaches the other domain through a plain two-flop synchronizer"
-
-# STRUCTURE
-[[allow]]
-what = "constant_output"
-names = ["pl_cfg_rsp_data[34]", "pl_cfg_rsp_data[35]", "pl_cfg_rsp_data[36]", "pl_cfg_rsp_data[37]", "pl_cfg_rsp_data[38]", "pl_cfg_rsp_data[39]", "pl_cfg_rsp_data[40]", "pl_cfg_rsp_data[41]", "pl_cfg_rsp_data[42]", "pl_cfg_rsp_data[43]", "pl_cfg_rsp_data[44]", "pl_cfg_rsp_data[45]", "pl_cfg_rsp_data[46]", "pl_cfg_rsp_data[47]", "pl_cfg_rsp_data[48]", "pl_cfg_rsp_data[49]", "pl_cfg_rsp_data[50]", "pl_cfg_rsp_data[51]", "pl_cfg_rsp_data[52]", "pl_cfg_rsp_data[53]", "pl_cfg_rsp_data[54]", "pl_cfg_rsp_data[55]", "pl_cfg_rsp_data[56]", "pl_cfg_rsp_data[57]", "pl_cfg_rsp_data[58]", "pl_cfg_rsp_data[59]", "pl_cfg_rsp_data[60]", "pl_cfg_rsp_data[61]", "pl_cfg_rsp_data[62]", "pl_cfg_rsp_data[63]"]
-reason = "configuration responses are at most 34 bits wide, so the upper response bits are 0 by the interface note"
-
-# HAND-OFF VIEWS
-# The block's LEF abstract, written by make views from the routed database
-[[rebuilt]]
-committed = "views/eco/chalcocite_fec.lef"
-built = "build/eco/views/chalcocite_fec.lef"
-
-# The pin order, written by make views from the routed database and the functional constraints
-[[rebuilt]]
-committed = "views/chalcocite_fec.pins.txt"
-built = "build/eco/views/chalcocite_fec.pins.txt"
