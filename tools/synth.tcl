@@ -43,8 +43,26 @@ set_clock_gating -cells ICGx1_ASAP7_75t_R
 set_keep_hierarchy -ports crc_check
 
 # DESIGN
-read_rtl -top $top {*}$::env(DESIGN_FILES)
-read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
+# The product's defines select its sizes and top module
+set defines {}
+if {[info exists ::env(DESIGN_DEFINES)]} {
+  foreach name $::env(DESIGN_DEFINES) {
+    lappend defines -define $name
+  }
+}
+read_rtl -top $top {*}$defines {*}$::env(DESIGN_FILES)
+
+# CONSTRAINTS
+# The product's file sets the periods that the common file reads, and each read_sdc sees only copies of the
+# script's variables, so the files are joined and read as one
+set joined [open $out_dir/constraints.sdc w]
+foreach file $::env(SYNTH_SDC) {
+  set source [open $file]
+  puts $joined [read $source]
+  close $source
+}
+close $joined
+read_sdc -read_dir /opt/signoff $out_dir/constraints.sdc
 
 # A change made later in metal is synthesized like this run and with its border times, so that its netlist
 # stays close to the base's and the equivalence check can follow it

@@ -16,7 +16,7 @@ export FLOW_TOOL_OPTIONS := tools/layout_options.tcl
 # EQUIVALENCE
 # The checker refuses paths through links and inputs in its own folder, so it runs in the real build folder
 # with its inputs one level below. The scan outputs leave both sides and scan_en is held at 0.
-EQUIV_DIR = $(realpath build)/flow/equivalence
+EQUIV_DIR = $(realpath $(FLOW_DIR))/equivalence
 EQUIV_LIBS = $(foreach flavor,$(FLOW_VT),$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_INVBUF_$(flavor)_SS_nldm_220122.lib.gz \
   $(foreach group,SIMPLE AO OA,$(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(flavor)_SS_nldm_211120.lib.gz) \
   $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_SEQ_$(flavor)_SS_nldm_220123.lib) \
@@ -34,12 +34,12 @@ tools-check:
 	done
 
 .PHONY: equivalence
-equivalence: build/flow/placed.v build/synth/hints
+equivalence: $(FLOW_DIR)/placed.v $(SYNTH_DIR)/hints
 	@rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/in
-	@gatesyn ref --top $(DESIGN_TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out \
+	@gatesyn ref --top $(DESIGN_TOP) $(addprefix --lib ,$(EQUIV_LIBS)) --remove-port scan_out $(addprefix -D ,$(DESIGN_DEFINES)) \
 	  -o $(EQUIV_DIR)/in/reference.v --findings $(EQUIV_DIR)/in/findings.txt $(DESIGN_FILES) > $(EQUIV_DIR)/reference.log 2>&1
-	@python3 scripts/remove_ports.py build/flow/placed.v $(EQUIV_DIR)/in/placed.v scan_out
-	@cp -r build/synth/hints $(EQUIV_DIR)/in/hints
+	@python3 scripts/remove_ports.py $(FLOW_DIR)/placed.v $(EQUIV_DIR)/in/placed.v scan_out
+	@cp -r $(SYNTH_DIR)/hints $(EQUIV_DIR)/in/hints
 	@{ echo "input_paths:"; \
 	  echo "  - ['in/reference.v', 'in/reference.v.boxes']"; \
 	  echo "  - ['in/placed.v', 'in/reference.v.boxes']"; \
