@@ -17,12 +17,12 @@ include model/model.mk
 help:
 	@echo "make ci         what CI runs: lock, design, bench, mutants, coverage, flow to placement, equivalence, early sign-off"
 	@echo "make bench      sign-off checks lock, design and bench on the RTL"
-	@echo "make place      synthesis, floorplan, power grid, scan and placement into build/flow"
+	@echo "make place      synthesis, floorplan, power grid, scan and placement into build/PRODUCT/flow"
 	@echo "make model      the Murphi protocol models (outside CI)"
 	@echo "make scan-shift shift a pattern through every scan chain of the placed netlist"
 	@echo "make reset-x    four-state simulation: no control output unknown after reset"
-	@echo "make final      the whole flow to the routed, filled layout and its GDS in build/flow"
-	@echo "make views      the hand-off views of the routed layout into build/views"
+	@echo "make final      the whole flow to the routed, filled layout and its GDS in build/PRODUCT/flow"
+	@echo "make views      the hand-off views of the routed layout into build/PRODUCT/views"
 	@echo "make signoff    every level from a clean checkout, the views, the sign-off command and the own checks"
 
 # FUNCTION
@@ -30,21 +30,21 @@ lock:
 	signoff lock
 
 bench:
-	signoff run $(CONFIG) --only lock,design,bench --out build/signoff/bench
+	signoff run $(CONFIG) --only lock,design,bench --out $(PRODUCT_DIR)/signoff/bench
 
 mutants:
-	signoff run $(CONFIG) --only mutants --out build/signoff/mutants
+	signoff run $(CONFIG) --only mutants --out $(PRODUCT_DIR)/signoff/mutants
 
 coverage:
-	signoff run $(CONFIG) --only coverage --out build/signoff/coverage
+	signoff run $(CONFIG) --only coverage --out $(PRODUCT_DIR)/signoff/coverage
 
 # EARLY SIGN-OFF ON THE PLACED LAYOUT
 early: $(FLOW_DIR)/placed.def
-	signoff run $(CONFIG) --early $(FLOW_DIR)/placed.def --out build/signoff/early
+	signoff run $(CONFIG) --early $(FLOW_DIR)/placed.def --out $(PRODUCT_DIR)/signoff/early
 
 # CI
 ci: tools-check
-	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out build/signoff/ci
+	signoff run $(CONFIG) --only lock,design,bench,mutants,coverage --out $(PRODUCT_DIR)/signoff/ci
 	$(MAKE) --no-print-directory flow-ci
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory early

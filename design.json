@@ -93,6 +93,7 @@
   "flow": {
     "config": "flow/settings.tcl",
     "sdc": [
+      "constraints/chalcocite_fec.sdc",
       "constraints/func.sdc"
     ]
   },

@@ -1,6 +1,6 @@
 # CLOCKS
-create_clock -name lclk -period 1000 [get_ports lclk]
-create_clock -name fclk -period 909 [get_ports fclk]
+create_clock -name lclk -period $lclk_period [get_ports lclk]
+create_clock -name fclk -period $fclk_period [get_ports fclk]
 
 set_clock_uncertainty -setup 30 [get_clocks lclk]
 set_clock_uncertainty -setup 27 [get_clocks fclk]
@@ -70,16 +70,16 @@ set_output_delay {*}$fclk_outside -min 0 $ha_out
 # Chains 0 to 13 hold lclk flops and chains 14 and 15 fclk flops, so each scan pin is timed on its own chain's clock
 set lclk_scan_in [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11] scan_in[12] scan_in[13]}]
 set lclk_scan_out [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13]}]
-set_input_delay {*}$lclk_outside -max 200 $lclk_scan_in
+set_input_delay {*}$lclk_outside -max $lclk_scan_budget $lclk_scan_in
 set_input_delay {*}$lclk_outside -min 0 $lclk_scan_in
-set_output_delay {*}$lclk_outside -max 200 $lclk_scan_out
+set_output_delay {*}$lclk_outside -max $lclk_scan_budget $lclk_scan_out
 set_output_delay {*}$lclk_outside -min 0 $lclk_scan_out
 
 set fclk_scan_in [get_ports {scan_in[14] scan_in[15]}]
 set fclk_scan_out [get_ports {scan_out[14] scan_out[15]}]
-set_input_delay {*}$fclk_outside -max 182 $fclk_scan_in
+set_input_delay {*}$fclk_outside -max $fclk_scan_budget $fclk_scan_in
 set_input_delay {*}$fclk_outside -min 0 $fclk_scan_in
-set_output_delay {*}$fclk_outside -max 182 $fclk_scan_out
+set_output_delay {*}$fclk_outside -max $fclk_scan_budget $fclk_scan_out
 set_output_delay {*}$fclk_outside -min 0 $fclk_scan_out
 
 # RESETS
@@ -92,8 +92,8 @@ set_false_path -hold -from [get_ports {lrst_n frst_n}]
 # lclk and fclk are asynchronous and meet only at the first stage of two-flop synchronizers (Gray flit pointers, halt flags), so the
 # crossing is bounded below one fclk period to keep the bits of a Gray pointer within one capture edge of each other
 set sync_inputs [get_pins {*.stage1*/D}]
-set_max_delay 800 -ignore_clock_latency -from [get_clocks lclk] -to $sync_inputs
-set_max_delay 800 -ignore_clock_latency -from [get_clocks fclk] -to $sync_inputs
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks lclk] -to $sync_inputs
+set_max_delay $crossing_bound -ignore_clock_latency -from [get_clocks fclk] -to $sync_inputs
 # The same crossings have no hold relation, since the synchronizer takes either value
 set_false_path -hold -from [get_clocks lclk] -to $sync_inputs
 set_false_path -hold -from [get_clocks fclk] -to $sync_inputs

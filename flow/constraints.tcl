@@ -1,6 +1,6 @@
-# Reads a mode's constraints with every pattern of an object query held to find something, so that a
-# constraint that matches nothing stops the flow instead of being dropped with a warning
-proc read_constraints {file {output_hold_corner ""}} {
+# Reads a mode's constraint files in order, with every pattern of an object query held to find something, so that
+# a constraint that matches nothing stops the flow instead of being dropped with a warning
+proc read_constraints {files {output_hold_corner ""}} {
   set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   foreach query $queries {
     rename ::$query ::${query}_as_given
@@ -45,7 +45,11 @@ proc read_constraints {file {output_hold_corner ""}} {
     }]
   }
 
-  set failed [catch {read_sdc $file} message]
+  set failed [catch {
+    foreach file $files {
+      read_sdc $file
+    }
+  } message]
   foreach query $queries {
     rename ::$query {}
     rename ::${query}_as_given ::$query

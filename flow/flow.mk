@@ -1,23 +1,31 @@
 include tools/tools.mk
 
 # DESIGN
-design_key = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import json; value = json.load(open("$(DESIGN_JSON)")).get("$(1)") or []; print(value if isinstance(value, str) else " ".join(value))'))
+# Keys of the product's design description; a dotted key reads a nested table (flow.sdc)
+design_key = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import functools, json; \
+  value = functools.reduce(lambda table, key: table.get(key) or [], "$(1)".split("."), json.load(open("$(DESIGN_JSON)"))); \
+  print(value if isinstance(value, str) else " ".join(value))'))
 DESIGN_TOP := $(call design_key,top)
 DESIGN_FILES := $(call design_key,files)
 DESIGN_DEFINES := $(call design_key,defines)
+DESIGN_SDC := $(call design_key,flow.sdc)
 DESIGN_MACROS := fakeram_256x128 fakeram7_256x34 fakeregfile_128x64
 FLOW_VT ?= RVT LVT
 
-SYNTH_DIR := build/synth
-FLOW_DIR := build/flow
-FLOW_SETTINGS := flow/settings.tcl tools/layout_options.tcl flow/libraries.tcl flow/lefs.tcl flow/constraints.tcl flow/ports.tcl constraints/func.sdc
+# PRODUCT FOLDERS
+PRODUCT_DIR := build/$(PRODUCT)
+SYNTH_DIR := $(PRODUCT_DIR)/synth
+FLOW_DIR := $(PRODUCT_DIR)/flow
+FLOW_SETTINGS := flow/settings.tcl flow/products/$(PRODUCT).tcl tools/layout_options.tcl flow/libraries.tcl flow/lefs.tcl \
+  flow/constraints.tcl flow/ports.tcl $(DESIGN_SDC)
 
-SYNTH_SDC := constraints/func.sdc
+SYNTH_SDC := $(DESIGN_SDC)
 SYNTH_VT := $(FLOW_VT)
 FLOW_RESULTS := $(FLOW_DIR)
 FLOW_NETLIST := $(SYNTH_DIR)/$(DESIGN_TOP).v
-export DESIGN_TOP DESIGN_FILES DESIGN_MACROS FLOW_VT FLOW_THREADS
-export SYNTH_DIR SYNTH_SDC SYNTH_VT FLOW_RESULTS FLOW_NETLIST
+FLOW_SDC := $(DESIGN_SDC)
+export DESIGN_TOP DESIGN_FILES DESIGN_DEFINES DESIGN_MACROS FLOW_VT FLOW_THREADS
+export SYNTH_DIR SYNTH_SDC SYNTH_VT FLOW_RESULTS FLOW_NETLIST FLOW_SDC
 
 # Runs one step into its log and appends the step's wall time to times.txt
 define step
@@ -32,8 +40,8 @@ endef
 # CONTENT DIGESTS
 # Each stage depends on a digest of its source files, rewritten only when their content changes, so
 # a fresh checkout over a kept build folder reruns only the stages whose inputs really changed.
-STAMP_DIR := build/stamps
-SOURCES_synth := design.json $(DESIGN_FILES) $(SYNTH_SDC) tools/synth.tcl
+STAMP_DIR := $(PRODUCT_DIR)/stamps
+SOURCES_synth := $(DESIGN_JSON) $(DESIGN_FILES) $(SYNTH_SDC) tools/synth.tcl
 SOURCES_floorplan := flow/floorplan.tcl $(FLOW_SETTINGS) tools/tools.mk
 SOURCES_power := flow/power.tcl $(FLOW_SETTINGS)
 SOURCES_scan := flow/scan_replace.tcl $(FLOW_SETTINGS)
@@ -198,7 +206,7 @@ include tools/base.mk
 # hand-off views, and the change in metal on it with its own. Then the sign-off command judges each, and the own
 # checks of each run. The own checks run even where the sign-off command fails, and make fails if any did.
 SIGNOFF_JOBS ?= 4
-SIGNOFF_OUT ?= build/signoff/full
+SIGNOFF_OUT ?= $(PRODUCT_DIR)/signoff/full
 .PHONY: signoff own-checks
 signoff:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR)

@@ -9,7 +9,7 @@ set to [dict get {func hold_func shift hold} $mode]
 
 read_db $results_dir/$from.odb
 set ::clock_tree_built 1
-read_constraints [dict get {func constraints/func.sdc shift constraints/shift.sdc} $mode] $hold_corner
+read_constraints [dict get $mode_sdc $mode] $hold_corner
 guard_sram_hold
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl

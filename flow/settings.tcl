@@ -4,42 +4,25 @@ set results_dir $::env(FLOW_RESULTS)
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 set threshold_flavors $::env(FLOW_VT)
-set func_sdc constraints/func.sdc
+set func_sdc $::env(FLOW_SDC)
+set mode_sdc [dict create func $func_sdc shift constraints/shift.sdc]
 
 set ring_master fakeram_256x128
 set rx_buffer_master fakeregfile_128x64
 set error_log_master fakeram7_256x34
 
 # FLOORPLAN
-# The outline was fixed at RTL freeze: the synthesized netlist's 9,851 um2 of cell footprint and 14,233 um2 of
-# macros at 52% in 2:1 give a core of 304.4 x 152.3 um, and the die adds the margin on every side (308.7 x 156.6 um)
-set core_sites 5637                            ;# 0.054 um each
-set core_rows 564                              ;# 0.270 um each
 set core_margin 2.16                           ;# core to die on every side
 set core_utilization 0.52                      ;# planned start, cells and macros over the core
 set core_aspect 0.5                            ;# height over width
-set north_band 12.0                            ;# rows above the macro row
-set ring_channel 11.0
-set rx_buffer_channel 10.0
-set rx_buffer_gap 10.0                         ;# between the two rows of receive-buffer pairs
-set error_log_channel 10.0
-set edge_column 16.0                           ;# least logic width at the west and east ends of the macro row
 set macro_halo 1.0
 set row_min_width 14.0                         ;# shorter row pieces get no taps and are removed
 
+# PRODUCT
+# Outline, macro arrangement and pin stretches of the product being built
+source flow/products/$design_top.tcl
+
 # PINS
-# Ranges are in um from the die's lower left corner
-set pin_groups {
-  south {phy_rx_valid phy_rx_sof phy_rx_data[*]} 5 100
-  south {lclk lrst_n} 101 109
-  south {phy_tx_valid phy_tx_sof phy_tx_data[*]} 110 285
-  north {fab_rx_valid fab_rx_sof fab_rx_data[*] fab_rx_credit} 5 100
-  north {fclk frst_n} 101 109
-  north {pl_tx_valid pl_tx_sof pl_tx_cfg pl_tx_data[*] pl_tx_ready pl_cfg_ready pl_cfg_rsp_valid pl_cfg_rsp_data[*]} 110 285
-  west {scan_clk scan_en test_mode scan_in[*] scan_out[*]} 2 12
-  west {ha_in_data[*]} 14 -16
-  east {ha_out_data[*]} 14 -16
-}
 set port_band 12.0                             ;# depth of the band that holds an interface's registers
 set port_band_overhang 5.0                     ;# a slice of the band reaches this far past its pins
 set port_slice 32                              ;# ports whose registers share one slice of the band

@@ -21,25 +21,27 @@ proc read_corner_liberty {corner} {
   }
 }
 
-# Copies a mode's constraints without the set_driving_cell lines. The port driver would otherwise count into
-# every arc of a timing model, and the top level puts its own driver in front of the block.
-proc write_model_constraints {source target} {
-  set input [open $source]
+# Copies a mode's constraint files into one without the set_driving_cell lines. The port driver would otherwise
+# count into every arc of a timing model, and the top level puts its own driver in front of the block.
+proc write_model_constraints {sources target} {
   set output [open $target w]
   set dropped 0
-  foreach line [split [read -nonewline $input] \n] {
-    if {[regexp {^\s*set_driving_cell\M} $line]} {
-      if {[string index [string trimright $line] end] eq "\\"} {
-        error "model constraints: a set_driving_cell line of $source goes on to the next line"
+  foreach source $sources {
+    set input [open $source]
+    foreach line [split [read -nonewline $input] \n] {
+      if {[regexp {^\s*set_driving_cell\M} $line]} {
+        if {[string index [string trimright $line] end] eq "\\"} {
+          error "model constraints: a set_driving_cell line of $source goes on to the next line"
+        }
+        incr dropped
+        continue
       }
-      incr dropped
-      continue
+      puts $output $line
     }
-    puts $output $line
+    close $input
   }
-  close $input
   close $output
-  puts "model constraints: $target, $dropped set_driving_cell lines left out of $source"
+  puts "model constraints: $target, $dropped set_driving_cell lines left out of [join $sources {, }]"
 }
 
 # Reads a mode's constraints with their port delays left out, and returns each port's clocks as the delays

@@ -13,6 +13,6 @@ read_spef $views_dir/$design_top.spef
 # PLAIN CONSTRAINTS
 # The port budgets are read on the routed tree at the slow corner, so each at_mean_arrival is written out
 # as the reference pin that it chose there
-read_constraints constraints/$mode.sdc
+read_constraints [dict get $mode_sdc $mode]
 set_propagated_clock [all_clocks]
 write_sdc $views_dir/$design_top.$mode.sdc

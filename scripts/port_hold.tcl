@@ -19,7 +19,7 @@ if {$session in {flow common}} {
 }
 read_db $results_dir/final.odb
 set ::clock_tree_built 1
-read_constraints constraints/$mode.sdc [expr {$session eq "flow" ? $hold_corner : ""}]
+read_constraints [dict get $mode_sdc $mode] [expr {$session eq "flow" ? $hold_corner : ""}]
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

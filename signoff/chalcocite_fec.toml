@@ -2,14 +2,14 @@ include = "signoff/chalcocite_fec.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/synth/chalcocite_fec.v"
-def = "build/flow/final.def"
-gds = "build/flow/final.gds"
+synth = "build/chalcocite_fec/synth/chalcocite_fec.v"
+def = "build/chalcocite_fec/flow/final.def"
+gds = "build/chalcocite_fec/flow/final.gds"
 
 # MODES
 [[mode]]
 name = "func"
-sdc = ["constraints/func.sdc"]
+sdc = ["constraints/chalcocite_fec.sdc", "constraints/func.sdc"]
 
 [[mode]]
 name = "shift"
@@ -73,9 +73,9 @@ reason = "configuration responses are at most 34 bits wide, so the upper respons
 # The block's LEF abstract, written by make views from the routed database
 [[rebuilt]]
 committed = "views/chalcocite_fec.lef"
-built = "build/views/chalcocite_fec.lef"
+built = "build/chalcocite_fec/views/chalcocite_fec.lef"
 
 # The pin order, written by make views from the routed database and the functional constraints
 [[rebuilt]]
 committed = "views/chalcocite_fec.pins.txt"
-built = "build/views/chalcocite_fec.pins.txt"
+built = "build/chalcocite_fec/views/chalcocite_fec.pins.txt"

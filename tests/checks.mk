@@ -1,6 +1,6 @@
 include tools/simulate.mk
 
-CHECKS_DIR := build/checks
+CHECKS_DIR := $(PRODUCT_DIR)/checks
 CHECK_MACROS := $(or $(DESIGN_MACROS),fakeram_256x128 fakeram7_256x34 fakeregfile_128x64)
 
 # check_passed: log and status file stem, testbench word. A check passes only with status 0, its own
@@ -11,7 +11,7 @@ check_passed = { [ "$$(cat $(1).status 2> /dev/null)" = 0 ] && grep -q "^$(2): P
 
 # SCAN SHIFT
 # The netlist and chain list are copied before use, because the flow may rewrite them meanwhile
-SCAN_NETLIST ?= $(or $(FLOW_DIR),build/flow)/placed.v
+SCAN_NETLIST ?= $(FLOW_DIR)/placed.v
 SCAN_CHAINS ?= $(dir $(SCAN_NETLIST))scan_chains.txt
 SCAN_DIR := $(CHECKS_DIR)/scan_shift
 SCAN_CASES := $(wildcard tests/cases/scan_*.txt)
