@@ -26,8 +26,9 @@ proc macros_of {block master_name} {
 set ring [macros_of $block $ring_master]
 set rx_buffer [macros_of $block $rx_buffer_master]
 set error_log [macros_of $block $error_log_master]
-if {[llength $ring] != 8 || [llength $rx_buffer] != 8 || [llength $error_log] != 2} {
-  error "floorplan: expected 8 $ring_master, 8 $rx_buffer_master and 2 $error_log_master, found [llength $ring], [llength $rx_buffer] and [llength $error_log]"
+if {[llength $ring] != $ring_macros || [llength $rx_buffer] != $rx_buffer_macros || [llength $error_log] != $error_log_macros} {
+  error "floorplan: expected $ring_macros $ring_master, $rx_buffer_macros $rx_buffer_master and $error_log_macros $error_log_master,\
+    found [llength $ring], [llength $rx_buffer] and [llength $error_log]"
 }
 
 # CORE SIZE
@@ -49,6 +50,9 @@ set core_area [expr {$core_sites * $site_width * $core_rows * $row_height}]
 set start_utilization [expr {($cell_area + $macro_area) / $core_area}]
 puts [format "floorplan: cells %.0f um2, macros %.0f um2, core %d sites x %d rows (%.1f x %.1f um), starting utilization %.1f%%" \
   $cell_area $macro_area $core_sites $core_rows [expr {$core_sites * $site_width}] [expr {$core_rows * $row_height}] [expr {100 * $start_utilization}]]
+set planned_width [expr {sqrt(($cell_area + $macro_area) / $core_utilization / $core_aspect)}]
+puts [format "floorplan: at %.0f%% in %.0f:1 this netlist would take %d sites x %d rows" [expr {100 * $core_utilization}] \
+  [expr {1 / $core_aspect}] [expr {int(ceil($planned_width / $site_width - 1e-9))}] [expr {int(ceil($planned_width * $core_aspect / $row_height - 1e-9))}]]
 if {$start_utilization > $core_utilization + 0.01} {
   error [format "floorplan: starting utilization %.1f%% is more than a point above the planned %.0f%%" [expr {100 * $start_utilization}] [expr {100 * $core_utilization}]]
 }
@@ -62,7 +66,7 @@ set core_bottom [expr {double([$core yMin]) / $dbu}]
 set core_right [expr {double([$core xMax]) / $dbu}]
 set core_top [expr {double([$core yMax]) / $dbu}]
 
-# MACRO ROW
+# MACRO SIZES
 # Positions are snapped to 0.432 um in x (sites and M5 tracks) and 2.16 um in y (rows and M4 tracks), so macro
 # widths and channels are counted in whole steps of 0.432 um
 proc snap_down {value step} {
@@ -85,75 +89,172 @@ set error_log_width [snap_up $error_log_width 0.432]
 set ring_channel [snap_up $ring_channel 0.432]
 set rx_buffer_channel [snap_up $rx_buffer_channel 0.432]
 set error_log_channel [snap_up $error_log_channel 0.432]
+if {[info exists ring_lane_channel]} {
+  set ring_lane_channel [snap_up $ring_lane_channel 0.432]
+}
 
-set ring_span [expr {4 * (2 * $ring_width + $ring_channel)}]
-set rx_buffer_span [expr {2 * (2 * $rx_buffer_width + $rx_buffer_channel)}]
-set error_log_span [expr {$error_log_width + $error_log_channel}]
-set row_span [expr {2 * $edge_column + $rx_buffer_span + $error_log_span + $ring_span}]
-if {$row_span > $core_right - $core_left} {
-  error "floorplan: the macro row needs [format %.2f $row_span] um and the core is [format %.2f [expr {$core_right - $core_left}]] um wide"
-}
-set macro_top [expr {$core_top - $north_band}]
-if {$macro_top - $ring_height - 2.16 < $core_bottom + 2 * $north_band} {
-  error "floorplan: the core is too low for the macro row and the logic below it"
-}
-set ring_left [snap_down [expr {$core_right - $edge_column - $ring_span}] 0.432]
-set error_log_left [snap_down [expr {$ring_left - $error_log_channel - $error_log_width}] 0.432]
-set rx_buffer_left [expr {$core_left + $edge_column}]
-set logic_gap [expr {$error_log_left - $rx_buffer_left - $rx_buffer_span}]
-if {$logic_gap < $row_min_width} {
-  set rx_buffer_left [snap_down [expr {$error_log_left - $rx_buffer_span}] 0.432]
-}
-puts "floorplan: macro row [format %.2f $row_span] um of [format %.2f [expr {$core_right - $core_left}]], top at y [format %.2f $macro_top]"
-
-# A facing pair has its west macro mirrored (MY) and its east one upright (R0), so that both rows of M4 pins face the channel
+# A facing pair has its pins on the channel between the two macros. The product gives the west and east
+# orientation of each master, which also sets whether the read pins lie at the north or the south end.
 proc place_pair {west east left bottom width channel} {
-  place_macro -macro_name [$west getName] -location [list $left $bottom] -orientation MY -exact
-  place_macro -macro_name [$east getName] -location [list [expr {$left + $width + $channel}] $bottom] -orientation R0 -exact
+  global macro_orientations
+  lassign [dict get $macro_orientations [[$west getMaster] getName]] west_orientation east_orientation
+  place_macro -macro_name [$west getName] -location [list $left $bottom] -orientation $west_orientation -exact
+  place_macro -macro_name [$east getName] -location [list [expr {$left + $width + $channel}] $bottom] -orientation $east_orientation -exact
 }
 
-# REPLAY RING
-# A pair holds one 128-bit slice of both banks, so its two macros share write data and address nets
-set ring_pairs {}
-set unpaired $ring
-while {[llength $unpaired]} {
-  set first [lindex $unpaired 0]
+# REPLAY RING LANES
+# The macros of one 128-bit lane, one in each bank, share the write data and address nets
+set lanes {}
+set unplaced $ring
+while {[llength $unplaced]} {
+  set first [lindex $unplaced 0]
   set data_net [[$first findITerm {wd_in[0]}] getNet]
-  set partner ""
-  foreach other [lrange $unpaired 1 end] {
+  set lane [list $first]
+  foreach other [lrange $unplaced 1 end] {
     if {[[$other findITerm {wd_in[0]}] getNet] eq $data_net} {
-      set partner $other
+      lappend lane $other
     }
   }
-  if {$partner eq ""} {
+  if {[llength $lane] < 2} {
     error "floorplan: [$first getName] shares its write data with no other ring macro"
   }
-  lappend ring_pairs [list $first $partner]
-  set unpaired [lsearch -all -inline -not -exact [lrange $unpaired 1 end] $partner]
+  lappend lanes $lane
+  set unplaced [lmap inst $unplaced {
+    if {$inst in $lane} continue
+    set inst
+  }]
 }
-set ring_bottom [snap_down [expr {$macro_top - $ring_height}] 2.16]
-set pair_pitch [expr {2 * $ring_width + $ring_channel}]
-foreach pair $ring_pairs index {0 1 2 3} {
-  place_pair {*}$pair [expr {$ring_left + $index * $pair_pitch}] $ring_bottom $ring_width $ring_channel
+set banks [llength [lindex $lanes 0]]
+
+# Facing pairs west to east, each with its channel. Two banks give one pair a lane. With three, two lanes
+# make three pairs: the first lane's banks 0 and 1, the third banks of both lanes across a wider channel that
+# carries the nets of both, and the second lane's banks 0 and 1, so every lane stays in one stretch.
+set ring_pairs {}
+if {$banks == 2} {
+  foreach lane $lanes {
+    lappend ring_pairs [list {*}$lane $ring_channel]
+  }
+} elseif {$banks == 3 && [llength $lanes] % 2 == 0} {
+  foreach {first second} $lanes {
+    lappend ring_pairs [list [lindex $first 0] [lindex $first 1] $ring_channel]
+    lappend ring_pairs [list [lindex $first 2] [lindex $second 2] $ring_lane_channel]
+    lappend ring_pairs [list [lindex $second 0] [lindex $second 1] $ring_channel]
+  }
+} else {
+  error "floorplan: no arrangement for [llength $lanes] ring lanes of $banks macros"
+}
+set ring_span 0.0
+foreach pair $ring_pairs {
+  set ring_span [expr {$ring_span + 2 * $ring_width + [lindex $pair 2]}]
+}
+set ring_left [snap_down [expr {$core_right - $edge_column - $ring_span}] 0.432]
+if {$ring_left < $core_left + $edge_column} {
+  error "floorplan: the ring row needs [format %.2f [expr {$ring_span + 2 * $edge_column}]] um and the core is\
+    [format %.2f [expr {$core_right - $core_left}]] um wide"
 }
 
-# RECEIVE BUFFER
-# Two rows of two facing pairs, west of the error log
-set pair_pitch [expr {2 * $rx_buffer_width + $rx_buffer_channel}]
-set upper_bottom [snap_down [expr {$macro_top - $rx_buffer_height}] 2.16]
-set rx_buffer_bottom [snap_down [expr {$upper_bottom - $rx_buffer_gap - $rx_buffer_height}] 2.16]
-foreach {west east} $rx_buffer index {0 1 2 3} {
-  set left [expr {$rx_buffer_left + ($index % 2) * $pair_pitch}]
-  set bottom [expr {$index < 2 ? $upper_bottom : $rx_buffer_bottom}]
-  place_pair $west $east $left $bottom $rx_buffer_width $rx_buffer_channel
+proc place_ring_row {ring_pairs left bottom width} {
+  foreach pair $ring_pairs {
+    lassign $pair west east channel
+    place_pair $west $east $left $bottom $width $channel
+    set left [expr {$left + 2 * $width + $channel}]
+  }
 }
 
-# ERROR LOG
-# One column, pins facing east into the channel before the ring
-set upper_bottom [snap_down [expr {$macro_top - $error_log_height}] 2.16]
-set error_log_bottom [snap_down [expr {$upper_bottom - $error_log_height}] 2.16]
-foreach macro $error_log bottom [list $upper_bottom $error_log_bottom] {
-  place_macro -macro_name [$macro getName] -location [list $error_log_left $bottom] -orientation MY -exact
+# RECEIVE BUFFER AND ERROR LOG
+set rx_buffer_pair_pitch [expr {2 * $rx_buffer_width + $rx_buffer_channel}]
+set error_log_pair_pitch [expr {2 * $error_log_width + $error_log_channel}]
+set macro_top [expr {$core_top - $north_band}]
+
+switch $macro_layout {
+  single_row {
+    # MACRO ROW
+    # The receive buffer in two rows of two facing pairs and the error log column at the west end, the ring at
+    # the east end, all under the north band
+    set rx_buffer_span [expr {2 * $rx_buffer_pair_pitch}]
+    set error_log_span [expr {$error_log_width + $error_log_channel}]
+    set row_span [expr {2 * $edge_column + $rx_buffer_span + $error_log_span + $ring_span}]
+    if {$row_span > $core_right - $core_left} {
+      error "floorplan: the macro row needs [format %.2f $row_span] um and the core is [format %.2f [expr {$core_right - $core_left}]] um wide"
+    }
+    if {$macro_top - $ring_height - 2.16 < $core_bottom + 2 * $north_band} {
+      error "floorplan: the core is too low for the macro row and the logic below it"
+    }
+    set error_log_left [snap_down [expr {$ring_left - $error_log_channel - $error_log_width}] 0.432]
+    set rx_buffer_left [expr {$core_left + $edge_column}]
+    set logic_gap [expr {$error_log_left - $rx_buffer_left - $rx_buffer_span}]
+    if {$logic_gap < $row_min_width} {
+      set rx_buffer_left [snap_down [expr {$error_log_left - $rx_buffer_span}] 0.432]
+    }
+    puts "floorplan: macro row [format %.2f $row_span] um of [format %.2f [expr {$core_right - $core_left}]], top at y [format %.2f $macro_top]"
+
+    set ring_bottom [snap_down [expr {$macro_top - $ring_height}] 2.16]
+    place_ring_row $ring_pairs $ring_left $ring_bottom $ring_width
+
+    # Two rows of two facing pairs, west of the error log
+    set upper_bottom [snap_down [expr {$macro_top - $rx_buffer_height}] 2.16]
+    set rx_buffer_bottom [snap_down [expr {$upper_bottom - $rx_buffer_gap - $rx_buffer_height}] 2.16]
+    foreach {west east} $rx_buffer index {0 1 2 3} {
+      set left [expr {$rx_buffer_left + ($index % 2) * $rx_buffer_pair_pitch}]
+      set bottom [expr {$index < 2 ? $upper_bottom : $rx_buffer_bottom}]
+      place_pair $west $east $left $bottom $rx_buffer_width $rx_buffer_channel
+    }
+
+    # One column, pins facing east into the channel before the ring
+    set upper_bottom [snap_down [expr {$macro_top - $error_log_height}] 2.16]
+    set error_log_bottom [snap_down [expr {$upper_bottom - $error_log_height}] 2.16]
+    foreach macro $error_log bottom [list $upper_bottom $error_log_bottom] {
+      place_macro -macro_name [$macro getName] -location [list $error_log_left $bottom] \
+        -orientation [lindex [dict get $macro_orientations $error_log_master] 0] -exact
+    }
+    set facing_pairs [concat [lmap pair $ring_pairs {lrange $pair 0 1}] [lmap {west east} $rx_buffer {list $west $east}]]
+    set back_channels [lmap macro $error_log {list $macro [lindex $ring_pairs 0 0]}]
+  }
+  buffers_over_ring {
+    # BUFFER ROW
+    # The receive buffer's facing pairs and then the error log pair stand back to back from the west end,
+    # under the north band, with their read pins at the north end of each channel
+    set buffer_span [expr {[llength $rx_buffer] / 2 * $rx_buffer_pair_pitch + [llength $error_log] / 2 * $error_log_pair_pitch}]
+    if {$edge_column + $buffer_span > $core_right - $core_left} {
+      error "floorplan: the buffer row needs [format %.2f [expr {$edge_column + $buffer_span}]] um and the core is\
+        [format %.2f [expr {$core_right - $core_left}]] um wide"
+    }
+    set left [expr {$core_left + $edge_column}]
+    set rx_buffer_bottom [snap_down [expr {$macro_top - $rx_buffer_height}] 2.16]
+    foreach {west east} $rx_buffer {
+      place_pair $west $east $left $rx_buffer_bottom $rx_buffer_width $rx_buffer_channel
+      set left [expr {$left + $rx_buffer_pair_pitch}]
+    }
+    set error_log_bottom [snap_down [expr {$macro_top - $error_log_height}] 2.16]
+    foreach {west east} $error_log {
+      place_pair $west $east $left $error_log_bottom $error_log_width $error_log_channel
+      set left [expr {$left + $error_log_pair_pitch}]
+    }
+    set buffer_right $left
+
+    # RING ROW
+    # At the east end, as high as the buffer row above it and both halos allow
+    set ring_top [expr {$core_top - $north_band}]
+    foreach macro [concat $rx_buffer $error_log] {
+      set box [$macro getBBox]
+      if {[$box xMin] / double($dbu) < $ring_left + $ring_span + $macro_halo && [$box xMax] / double($dbu) > $ring_left - $macro_halo} {
+        set ring_top [expr {min($ring_top, [$box yMin] / double($dbu) - 2 * $macro_halo)}]
+      }
+    }
+    set ring_bottom [snap_down [expr {$ring_top - $ring_height}] 2.16]
+    if {$ring_bottom < $core_bottom + 2 * $north_band} {
+      error "floorplan: the core is too low for the buffer row, the ring row and the logic below them"
+    }
+    place_ring_row $ring_pairs $ring_left $ring_bottom $ring_width
+    puts "floorplan: buffer row [format %.2f $buffer_span] um from x [format %.2f [expr {$core_left + $edge_column}]],\
+      ring row [format %.2f $ring_span] um from x [format %.2f $ring_left], ring top at y [format %.2f [expr {$ring_bottom + $ring_height}]]"
+    set facing_pairs [concat [lmap pair $ring_pairs {lrange $pair 0 1}] [lmap {west east} $rx_buffer {list $west $east}] \
+      [lmap {west east} $error_log {list $west $east}]]
+    set back_channels {}
+  }
+  default {
+    error "floorplan: unknown macro layout $macro_layout"
+  }
 }
 
 foreach inst [concat $ring $rx_buffer $error_log] {
@@ -170,14 +271,25 @@ proc block_between {west east} {
   set top [expr {min([$west_box yMax], [$east_box yMax])}]
   odb::dbBlockage_create $block [$west_box xMax] $bottom [$east_box xMin] $top
 }
-foreach pair $ring_pairs {
+foreach pair [concat $facing_pairs $back_channels] {
   block_between {*}$pair
 }
-foreach {west east} $rx_buffer {
-  block_between $west $east
-}
-foreach macro $error_log {
-  block_between $macro [lindex $ring_pairs 0 0]
+
+# CHANNEL WIDTHS
+# Each channel's signal nets leave it north or south on M5 and M7, 36.5 tracks per um together
+foreach pair $facing_pairs {
+  set nets {}
+  foreach macro $pair {
+    foreach iterm [$macro getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$iterm getSigType] ni {POWER GROUND} && [[$iterm getMTerm] getName] ni $sram_clock_pins} {
+        dict set nets [$net getName] 1
+      }
+    }
+  }
+  set built [expr {([[[lindex $pair 1] getBBox] xMin] - [[[lindex $pair 0] getBBox] xMax]) / double($dbu)}]
+  puts [format "floorplan: channel %s to %s, %d nets need %.1f um, built %.2f um" [[lindex $pair 0] getName] \
+    [[lindex $pair 1] getName] [dict size $nets] [expr {[dict size $nets] / 36.5}] $built]
 }
 
 # TAPS

@@ -1,0 +1,38 @@
+# OUTLINE
+# From the first synthesized netlist: 9,923 um2 of cell footprint and 19,851 um2 of macros at 52% in 2:1 give a
+# core of 338.4 x 169.3 um, and the die adds the margin on every side (342.7 x 173.6 um)
+set core_sites 6267                            ;# 0.054 um each
+set core_rows 627                              ;# 0.270 um each
+
+# MACROS
+# Two rows of 84 um ring macros do not fit the core's height. The ring's four lanes of three banks take one row
+# at the east end. The receive buffer and error log stand in a row of their own under the north band at the
+# west end, with their read pins at the north end of each channel, next to the fabric egress and configuration
+# registers of the north band. The ring row stands right under them.
+set macro_layout buffers_over_ring
+set ring_macros 12
+set rx_buffer_macros 8
+set error_log_macros 2
+set north_band 12.0                            ;# rows above the buffer row
+set ring_channel 11.0                          ;# one lane: 395 nets
+set ring_lane_channel 15.0                     ;# the third banks of two lanes: 522 nets
+set rx_buffer_channel 10.0
+set error_log_channel 10.0
+set edge_column 16.0                           ;# least logic width at the west and east ends of the rows
+set macro_orientations [dict create \
+  fakeram_256x128 {MY R0} fakeregfile_128x64 {R180 MX} fakeram7_256x34 {R180 MX}]
+
+# PINS
+# Ranges are in um from the die's lower left corner. The west stretches are those of the 1.0 GHz product, and
+# the east ones end as far from the east edge.
+set pin_groups {
+  south {phy_rx_valid phy_rx_sof phy_rx_data[*]} 5 100
+  south {lclk lrst_n} 101 109
+  south {phy_tx_valid phy_tx_sof phy_tx_data[*]} 110 319
+  north {fab_rx_valid fab_rx_sof fab_rx_data[*] fab_rx_credit} 5 100
+  north {fclk frst_n} 101 109
+  north {pl_tx_valid pl_tx_sof pl_tx_cfg pl_tx_data[*] pl_tx_ready pl_cfg_ready pl_cfg_rsp_valid pl_cfg_rsp_data[*]} 110 319
+  west {scan_clk scan_en test_mode scan_in[*] scan_out[*]} 2 12
+  west {ha_in_data[*]} 14 -16
+  east {ha_out_data[*]} 14 -16
+}
