@@ -134,11 +134,18 @@ check-floorplan: $(FLOW_DIR)/placed.def
 	$(call step,$(LAYOUT) scripts/check_floorplan.tcl,$(FLOW_DIR)/check_floorplan.log)
 	@grep -h "^check" $(FLOW_DIR)/check_floorplan.log
 
-# The check must fail on a layout damaged on purpose
+# The check must fail on the product's own layout damaged on purpose, in every check that the damage touches
+FLOORPLAN_DAMAGE := tests/cases/check_floorplan_damage_$(PRODUCT).tcl
+FLOORPLAN_DAMAGE_FAILS_chalcocite_fec := outline macros facing_pairs keep_outs pin_sides
+FLOORPLAN_DAMAGE_FAILS_chalcocite_fec_36g := outline macros facing_pairs macro_rows keep_outs
 check-floorplan-case: $(FLOW_DIR)/placed.def
-	@if CHECK_EDITS=tests/cases/check_floorplan_damage.tcl $(LAYOUT) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan_case.log 2>&1; then \
+	@test -f $(FLOORPLAN_DAMAGE) || { echo "check-floorplan-case: no $(FLOORPLAN_DAMAGE)"; exit 1; }
+	@if CHECK_EDITS=$(FLOORPLAN_DAMAGE) $(LAYOUT) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan_case.log 2>&1; then \
 	  echo "check_floorplan passed a damaged layout"; exit 1; \
 	fi
+	@for check in $(FLOORPLAN_DAMAGE_FAILS_$(PRODUCT)); do \
+	  grep -q "^check $$check FAIL" $(FLOW_DIR)/check_floorplan_case.log || { echo "check_floorplan missed the damage in $$check"; exit 1; }; \
+	done
 	@grep -h "FAIL" $(FLOW_DIR)/check_floorplan_case.log
 
 # CI

@@ -80,7 +80,8 @@ result aspect [expr {abs($aspect - $core_aspect) > 0.02 || $die_aspect < 1.9 || 
   [format "core height over width %.3f, die width over height %.3f (1.9 to 2.1)" $aspect $die_aspect]
 
 # MACROS
-# Every macro is fixed inside the core, overlaps no other, and is MY or R0 so that a pair's pins face its channel
+# Every macro is fixed inside the core, overlaps no other, and takes one of its master's two orientations, so that
+# a pair's pins face its channel and the read pins lie at the planned end
 set bad {}
 foreach inst $macros {
   set box [$inst getBBox]
@@ -90,7 +91,7 @@ foreach inst $macros {
   if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
     lappend bad "[$inst getName] leaves the core"
   }
-  if {[$inst getOrient] ni {R0 MY}} {
+  if {[$inst getOrient] ni [dict get $macro_orientations [[$inst getMaster] getName]]} {
     lappend bad "[$inst getName] is [$inst getOrient]"
   }
   foreach other $macros {
@@ -101,33 +102,70 @@ foreach inst $macros {
 }
 result macros [llength $bad] "[llength $macros] macros[expr {[llength $bad] ? ", [lindex $bad 0]" : ""}]"
 
-# Each ring and receive-buffer macro faces a partner across a channel of the planned width, which snapping
-# to the placement grid can widen by up to two steps
+# Each ring and receive-buffer macro, and each error log macro of a paired log, faces a partner across a channel
+# of the planned width, which snapping to the placement grid can widen by up to two steps. Ring macros of one
+# lane share their write data and face across the lane channel; the third banks of two lanes face across the
+# wider one.
+proc pin_side {inst} {
+  expr {[$inst getOrient] in {R0 MX} ? "west" : "east"}
+}
+# The net that a pin's net is buffered from, since placement repair splits the shared write data nets
+proc source_net {net} {
+  for {set depth 0} {$depth < 16 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return $net
+}
+proc planned_channel {inst other} {
+  global ring_master rx_buffer_master error_log_master ring_channel rx_buffer_channel error_log_channel
+  switch [[$inst getMaster] getName] \
+    $ring_master {
+      if {[source_net [[$inst findITerm {wd_in[0]}] getNet]] eq [source_net [[$other findITerm {wd_in[0]}] getNet]]} {
+        return $ring_channel
+      }
+      return [expr {[info exists ::ring_lane_channel] ? $::ring_lane_channel : -1}]
+    } \
+    $rx_buffer_master {
+      return $rx_buffer_channel
+    } \
+    $error_log_master {
+      return $error_log_channel
+    }
+}
 set channel_rounding [expr {2 * 0.432}]
+set paired_masters [list $ring_master $rx_buffer_master]
+if {$macro_layout ne "single_row"} {
+  lappend paired_masters $error_log_master
+}
 set bad {}
 foreach inst $macros {
   set master [[$inst getMaster] getName]
-  if {$master eq $ring_master} {
-    set channel $ring_channel
-  } elseif {$master eq $rx_buffer_master} {
-    set channel $rx_buffer_channel
-  } else {
+  if {$master ni $paired_masters} {
     continue
   }
   set box [$inst getBBox]
   set partner ""
   foreach other $macros {
     set other_box [$other getBBox]
-    if {[[$other getMaster] getName] ne $master || [$other_box yMin] != [$box yMin]} {
+    if {$other eq $inst || [[$other getMaster] getName] ne $master || [$other_box yMin] != [$box yMin] ||
+        [pin_side $inst] eq [pin_side $other]} {
       continue
     }
-    if {[$inst getOrient] eq "MY" && [$other getOrient] eq "R0"} {
+    if {[pin_side $inst] eq "east"} {
       set gap [microns [expr {[$other_box xMin] - [$box xMax]}]]
-    } elseif {[$inst getOrient] eq "R0" && [$other getOrient] eq "MY"} {
-      set gap [microns [expr {[$box xMin] - [$other_box xMax]}]]
     } else {
-      continue
+      set gap [microns [expr {[$box xMin] - [$other_box xMax]}]]
     }
+    set channel [planned_channel $inst $other]
     if {$gap >= $channel - 0.01 && $gap <= $channel + $channel_rounding} {
       set partner $other
     }
@@ -136,7 +174,31 @@ foreach inst $macros {
     lappend bad [$inst getName]
   }
 }
-result facing_pairs [llength $bad] "[expr {[llength $bad] ? "no partner across a channel for [lindex $bad 0]" : "every ring and receive-buffer macro faces its partner"}]"
+result facing_pairs [llength $bad] "[expr {[llength $bad] ? "no partner across a channel for [lindex $bad 0]" : "every paired macro faces its partner"}]"
+
+# ROWS
+# The ring stands in one row. Where the receive buffer and error log stand over it, they leave the ring's rows
+# and both halos.
+set bad {}
+set ring_bottoms {}
+set ring_top 0
+foreach inst $macros {
+  if {[[$inst getMaster] getName] eq $ring_master} {
+    dict set ring_bottoms [[$inst getBBox] yMin] 1
+    set ring_top [expr {max($ring_top, [[$inst getBBox] yMax])}]
+  }
+}
+if {[dict size $ring_bottoms] != 1} {
+  lappend bad "the ring macros stand at [dict size $ring_bottoms] heights"
+}
+if {$macro_layout eq "buffers_over_ring"} {
+  foreach inst $macros {
+    if {[[$inst getMaster] getName] ne $ring_master && [[$inst getBBox] yMin] < $ring_top + round(2 * $macro_halo * $dbu)} {
+      lappend bad "[$inst getName] reaches into the ring row"
+    }
+  }
+}
+result macro_rows [llength $bad] "[expr {[llength $bad] ? [lindex $bad 0] : "the ring in one row, at [format %.2f [microns [lindex [dict keys $ring_bottoms] 0]]] um"}]"
 
 # The macro row leaves the planned band of rows above it
 set highest [$core yMin]
@@ -172,16 +234,8 @@ foreach inst $cells {
     }
   }
 }
-set planned_channels 0
-foreach inst $macros {
-  set master [[$inst getMaster] getName]
-  if {$master eq $error_log_master} {
-    incr planned_channels 2
-  } elseif {$master in [list $ring_master $rx_buffer_master]} {
-    incr planned_channels
-  }
-}
-set planned_channels [expr {$planned_channels / 2}]
+# One channel a facing pair, and in the single row one for each error log macro, which faces the back of the ring
+set planned_channels [expr {$ring_macros / 2 + $rx_buffer_macros / 2 + ($macro_layout eq "single_row" ? $error_log_macros : $error_log_macros / 2)}]
 if {[llength [$block getBlockages]] != $planned_channels} {
   lappend bad "[llength [$block getBlockages]] channel blockages, planned $planned_channels"
 }
