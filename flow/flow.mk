@@ -124,11 +124,12 @@ $(FLOW_DIR)/final.odb $(FLOW_DIR)/final.def $(FLOW_DIR)/final.v &: $(FLOW_DIR)/e
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def $(call digest,gds)
 	$(call step,klayout -zz -rd def_file=$< -rd gds_file=$@ -rd empty='fake.*' -r flow/merge_gds.py,$(FLOW_DIR)/merge_gds.log)
 
-timing: $(FLOW_DIR)/placed_timing.rpt
+# Setup at the slow corner in both modes, and the worst paths of each clock
+timing: $(FLOW_DIR)/placed_timing_func.rpt $(FLOW_DIR)/placed_timing_shift.rpt
 
-$(FLOW_DIR)/placed_timing.rpt: $(FLOW_DIR)/placed.def flow/report.tcl
-	$(call step,$(LAYOUT) flow/report.tcl,$(FLOW_DIR)/report.log)
-	@head -4 $@
+$(FLOW_DIR)/placed_timing_%.rpt: $(FLOW_DIR)/placed.def flow/report.tcl constraints/shift.sdc $(FLOW_SETTINGS)
+	$(call step,FLOW_MODE=$* $(LAYOUT) flow/report.tcl,$(FLOW_DIR)/report_$*.log)
+	@sed -n '/^cells/q;p' $@
 
 check-floorplan: $(FLOW_DIR)/placed.def
 	$(call step,$(LAYOUT) scripts/check_floorplan.tcl,$(FLOW_DIR)/check_floorplan.log)

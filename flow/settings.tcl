@@ -73,6 +73,21 @@ set port_register_reach 40.0                   ;# longest distance from a port r
 set top_signal_layer M7
 set supply_pin_layer M9
 
+# TIMING REPORT
+# Causes of long paths, each by the start and end that its paths have. The first cause that matches counts.
+set path_causes {
+  "ring write data"            {^u_tx_ingress\.}                {^u_replay_ring\..*u_macro/}
+  "ring read into T0"          {^u_replay_ring\.}               {^u_tx_pipe\.t0_}
+  "syndrome sums and decode"   {^u_rx_front\.|^u_rs_decoder\.s[01]\[} {^u_rs_decoder\.}
+  "ack loop"                   {^u_(rs_decoder\.syndrome|crc_check|link_rx)} {^u_(link_rx|err_monitor|tx_framer|tx_pipe)\.}
+  "check bytes"                {^u_tx_pipe\.t[01]_}              {^u_tx_pipe\.(t1_class|phy_tx)}
+  "CRC trees"                  {}                               {^u_crc_check|^u_tx_pipe\.(t0_crc|t1_|crc)}
+  "counter carries"            {^u_(cfg_regs|err_monitor|tx_framer)\.} {^u_(cfg_regs|err_monitor|tx_framer)\..*count}
+  "configuration decode"       {^u_tx_ingress\.in_}              {^u_cfg_regs\.}
+  "fclk ports"                 {^(ha_in_data|u_ha_pipe|u_fab_egress|fab_rx_)} {^(ha_out_data|u_ha_pipe|u_fab_egress|fab_rx_)}
+  "protocol ingress ports"     {^pl_}                           {}
+}
+
 # CLOCK TREE
 set clock_layer M5                             ;# tree wires are estimated on the layer they are routed on
 set clock_flavor SLVT                          ;# tree buffers only, to keep lclk insertion near 350 ps
