@@ -1,5 +1,5 @@
 # PERIODS
-set lclk_period 888.9
+set lclk_period 888.89
 set fclk_period 800
 
 # SCAN PORTS

@@ -27,3 +27,44 @@ model = ["model/macros/fakeram7_256x34.v"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["model/macros/fakeregfile_128x64.v"]
+
+# PLANTED FAULTS
+# A block reset twice within one round trip of link-up must not lose payload silently
+[[fault]]
+patch = "tests/cases/no_quiet_time.patch"
+fails = "bench"
+
+# A receiver armed by the announcement in flit S itself must still switch to bypass
+[[fault]]
+patch = "tests/cases/bypass_switch_on_equal.patch"
+fails = "bench"
+
+# A receiver armed before flit S must keep decoding in FEC until flit S
+[[fault]]
+patch = "tests/cases/bypass_switch_when_armed.patch"
+fails = "bench"
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "flops become scan flops after the floorplan and are stitched into chains after placement, so the netlists are compared in functional mode"
+
+# CLOCK-DOMAIN CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_rx_buffer.read_halted", "u_rx_buffer.read_pointer", "u_rx_buffer.write_halted", "u_rx_buffer.write_pointer"]
+reason = "receive buffer: Gray flit pointers and halt flags, each bit through its own two-flop synchronizer into the other clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["lrst_n", "frst_n"]
+modes = ["func"]
+reason = "reset pins: each is asserted at once and released on the clock by the synchronizers of its own domain, and reaches the other domain through a plain two-flop synchronizer"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["pl_cfg_rsp_data[34]", "pl_cfg_rsp_data[35]", "pl_cfg_rsp_data[36]", "pl_cfg_rsp_data[37]", "pl_cfg_rsp_data[38]", "pl_cfg_rsp_data[39]", "pl_cfg_rsp_data[40]", "pl_cfg_rsp_data[41]", "pl_cfg_rsp_data[42]", "pl_cfg_rsp_data[43]", "pl_cfg_rsp_data[44]", "pl_cfg_rsp_data[45]", "pl_cfg_rsp_data[46]", "pl_cfg_rsp_data[47]", "pl_cfg_rsp_data[48]", "pl_cfg_rsp_data[49]", "pl_cfg_rsp_data[50]", "pl_cfg_rsp_data[51]", "pl_cfg_rsp_data[52]", "pl_cfg_rsp_data[53]", "pl_cfg_rsp_data[54]", "pl_cfg_rsp_data[55]", "pl_cfg_rsp_data[56]", "pl_cfg_rsp_data[57]", "pl_cfg_rsp_data[58]", "pl_cfg_rsp_data[59]", "pl_cfg_rsp_data[60]", "pl_cfg_rsp_data[61]", "pl_cfg_rsp_data[62]", "pl_cfg_rsp_data[63]"]
+reason = "configuration responses are at most 34 bits wide, so the upper response bits are 0 by the interface note"
