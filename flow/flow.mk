@@ -1,5 +1,3 @@
-include tools/tools.mk
-
 # DESIGN
 # Keys of the product's design description; a dotted key reads a nested table (flow.sdc)
 design_key = $(if $(wildcard $(DESIGN_JSON)),$(shell python3 -c 'import functools, json; \
@@ -16,6 +14,10 @@ FLOW_VT ?= RVT LVT
 PRODUCT_DIR := build/$(PRODUCT)
 SYNTH_DIR := $(PRODUCT_DIR)/synth
 FLOW_DIR := $(PRODUCT_DIR)/flow
+
+# The tool layer's targets name the product's folders, so it is read after them
+include tools/tools.mk
+
 FLOW_SETTINGS := flow/settings.tcl flow/products/$(PRODUCT).tcl tools/layout_options.tcl flow/libraries.tcl flow/lefs.tcl \
   flow/constraints.tcl flow/ports.tcl $(DESIGN_SDC)
 
