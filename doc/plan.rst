@@ -1036,6 +1036,272 @@ at the wide-metal spacing), which leaves 87 to 88% against the 60% required.
 The release 1.0 layout has the same core and grid.
 Global routing used 44% of M6 (Routing, G3).
 
+Floorplan of the speed grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The speed grade ``chalcocite_fec_36g`` is the same RTL built with
+``SPEED_GRADE_36G``. Its replay ring holds 192 flits in 12
+``fakeram_256x128``, three banks of four 128-bit lanes, and it runs lclk at
+888.89 ps and fclk at 800 ps. Its floorplan follows the data flow of the
+1.0 GHz product. The PHY is on the south edge and the protocol layer and the
+fabric on the north edge, with their port registers in 12 um bands. Receive
+is on the west and transmit on the east, and the pass-through runs from its
+first stage at the west edge to its second at the east edge. The outline,
+macro constants and pin stretches are in
+``flow/products/chalcocite_fec_36g.tcl``.
+
+Size and outline
+^^^^^^^^^^^^^^^^
+
+Synthesis of the first RTL of the speed grade gives 62,808 cells, the 22
+macros among them. We derived the outline from that netlist as for the
+1.0 GHz product, at 52% starting utilization in a 2:1 core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - content
+     - count
+     - size (um)
+     - area (um2)
+   * - standard cells, by their LEF footprints
+     - 62,786
+     -
+     - 9,923
+   * - replay ring, ``fakeram_256x128``
+     - 12
+     - 16.72 x 84.00
+     - 16,854
+   * - receive buffer, ``fakeregfile_128x64``
+     - 8
+     - 8.36 x 33.60
+     - 2,247
+   * - error log, ``fakeram7_256x34``
+     - 2
+     - 8.93 x 42.00
+     - 750
+   * - total
+     -
+     -
+     - 29,774
+
+- Core area at 52%: 29,774 / 0.52 = 57,258 um2.
+- Width at 2:1: sqrt(2 x 57,258) = 338.40 um, rounded up to 6,267 sites of
+  0.054 um, 338.42 um.
+- Height: 169.20 um, rounded up to 627 rows of 0.270 um, 169.29 um.
+- Core 338.42 x 169.29 um = 57,291 um2, starting utilization 52.0%.
+- Core margin 2.16 um on every side gives the die of 342.74 x 173.61 um =
+  59,503 um2, width over height 1.97.
+
+The aspect is held to the locked 1.9 to 2.1. The die area joins the locked
+limits at the speed grade's RTL freeze, and until then the outline is a
+constant of the product settings. The floorplan stage logs the outline that
+52% would give for the netlist it reads, and it fails, as for the 1.0 GHz
+product, if the netlist would start more than a point above 52%.
+
+Macro rows
+^^^^^^^^^^
+
+Two rows of ring macros would take 2 x 84 um and the two port bands 24 um,
+which is 192 um of a core 169.3 um tall. The ring therefore takes one row,
+and the receive buffer and error log stand in a row of their own above it.
+
+- The ring's four lanes stand in one row at the east end, as in the 1.0 GHz
+  product, with their read pins at the south end of each channel, towards T0
+  and the PHY transmit pins. The three macros of a lane, one in each bank,
+  share the write data and address nets. Banks 0 and 1 of a lane face each
+  other across a lane channel, and bank 2 faces bank 2 of the neighbouring
+  lane across a wider channel. Every macro then has its pins on a channel, and
+  each lane keeps to one stretch of the row about 67 um wide. Lane 0 stands
+  west of lane 1 and lane 2 west of lane 3, each pair as banks 0 and 1 of the
+  first lane, the two banks 2, and banks 0 and 1 of the second lane. Each
+  lane's bank OR is meant to stand below the row at the south mouths of its
+  channels, next to T0 (see below).
+- The receive buffer is written by ``link_rx`` on lclk and read by
+  ``fab_egress`` on fclk, whose registers stand in the north band under the
+  ``fab_rx`` pins. Its four facing pairs stand at the west end of a buffer
+  row right under the north band, over the receive logic, turned so that the
+  read pins (``rdata_out``, at the low end of the pin edge in the LEF) lie at
+  the north end of each channel. The west macro of a pair is R180 and the east
+  one MX. The read data leave each channel within 10 um of the fabric egress
+  registers, where the 1.0 GHz layout has them 30 to 75 um away at the south
+  ends of its two rows.
+- The error log is written from the receive side and read by the
+  configuration registers, whose responses leave on the north edge. Its two
+  macros face each other at the east end of the buffer row, turned the same
+  way, under the start of the protocol-layer pins.
+
+The error log is the deepest macro of the buffer row, and the ring's top is
+held two halos below it. The ring stands from 30.24 to 114.24 um, which
+leaves 28.1 um of rows below it, the south port band included, against 56 um
+in the 1.0 GHz layout. East of the buffer row the logic has 45 um of rows
+between the ring and the north band, where the protocol ingress and the ring's
+write data stand.
+
+Placement uses that room for part of the transmit pipeline too. It puts the
+written beat's registers (``write_hold``, loaded from the ingress) almost all
+north of the ring, and with them 56% of T0 and 80% of the T0 CRC partial
+sums. Lane 0's bank OR stands below the ring, but 28 to 88% of the gates of
+each macro of lanes 1 to 3 stand north of it, fed through the channels' north
+mouths. We tried holding each lane's gates in a region below it. The legalizer
+then kept every other cell out of the strip under the ring, T0, the CRC trees
+and the receive logic crowded north of the ring, and the worst lclk slack went
+from -299 to -605 ps, so the gates are left free. The 1.0 GHz layout leaves no
+such room north of its row, and its T0 stands below the ring.
+
+The channel widths follow from the nets of each pair at 36.5 tracks per um
+on M5 and M7, as in the 1.0 GHz product. The third banks of two lanes share
+the bank's address, write enable and chip enable (10 nets), which leaves 522
+nets for their 532 pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - arrangement
+     - signal pins a pair
+     - nets a pair
+     - channel needed (um)
+     - channel planned (um)
+     - channel built (um)
+   * - ring, banks 0 and 1 of a lane
+     - one pair in each lane, MY and R0
+     - 532
+     - 395
+     - 10.8
+     - 11.0
+     - 11.36
+   * - ring, banks 2 of two lanes
+     - lanes 0 and 1, lanes 2 and 3, MY and R0
+     - 532
+     - 522
+     - 14.3
+     - 15.0
+     - 15.25
+   * - receive buffer
+     - four pairs back to back, R180 and MX
+     - 416
+     - 273
+     - 7.5
+     - 10.0
+     - 10.65
+   * - error log
+     - one pair, R180 and MX
+     - 156
+     - 113
+     - 3.1
+     - 10.0
+     - 10.51
+
+Widths and channels are snapped up to 0.432 um. The ring row takes
+12 x 16.848 + 4 x 11.232 + 2 x 15.120 = 277.34 um, and with the 16 um logic
+columns at both ends 309.34 um of the core's 338.42 um. The buffer row takes
+4 x 27.648 + 28.512 = 139.10 um east of the west column. The floorplan stage
+derives every position from the LEF sizes, and it fails if either row does
+not fit or if less than two port bands (24 um) are left below the ring.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part, west to east
+     - x (um)
+     - y (um)
+   * - logic column (pass-through first stage, receive logic)
+     - 2.16 to 47.09, to 18.16 under the buffer row
+     - full height
+   * - receive buffer
+     - 18.16 to 128.47
+     - 125.28 to 158.88
+   * - error log
+     - 128.75 to 157.12
+     - 116.64 to 158.64
+   * - replay ring
+     - 47.09 to 324.30
+     - 30.24 to 114.24
+   * - logic column (pass-through second stage)
+     - 324.30 to 340.58
+     - full height
+
+The north band over the buffer row is 12.57 um deep. Every macro has a 1 um
+halo and no cell may be placed in a channel.
+
+Pins of the speed grade
+^^^^^^^^^^^^^^^^^^^^^^^
+
+The pins keep the interfaces, edges, order and layers of the 1.0 GHz product.
+The stretches from the west end of an edge are the same, and those that reach
+east end 23.7 um before the die's east edge, as 285 um does on the 1.0 GHz
+die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - ports
+     - edge
+     - range (um)
+     - pitch (um)
+   * - PHY transmit
+     - ``phy_tx_*`` (514)
+     - south
+     - 110 to 319
+     - 0.384
+   * - protocol ingress and configuration
+     - ``pl_tx_*``, ``pl_cfg_*`` (582)
+     - north
+     - 110 to 319
+     - 0.336
+   * - pass-through in
+     - ``ha_in_data`` (576)
+     - west
+     - 14 to 157.6
+     - 0.240
+   * - pass-through out
+     - ``ha_out_data`` (576)
+     - east
+     - 14 to 157.6
+     - 0.240
+
+Power grid of the speed grade
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The grid is that of the 1.0 GHz product. The receive-buffer pairs again stand
+back to back in blocks 17 um wide, with three VDD and four VSS M5 straps over
+each macro. The specification gives the speed grade's macros 3.375 mW (ring
+and log) and 3.75 mW (receive buffer), 1.125 and 1.25 times 3 mW. Scaling
+the workload loads of run F5 the same way gives 11.1 mW for each
+receive-buffer macro (0.61 mA per um along a pair), and every term of the
+estimate grows by 1.25.
+
+.. list-table::
+   :header-rows: 1
+
+   * - term, VDD
+     - run F5
+     - speed grade
+   * - M8 run
+     - 4.4 mV
+     - 5.5 mV
+   * - M5 over the macro
+     - 7.0 mV
+     - 8.8 mV
+   * - stacks
+     - 5.5 mV
+     - 6.9 mV
+   * - estimate
+     - 16.8 mV (2.4%)
+     - 21.1 mV (3.0%)
+
+The estimate runs 12 to 20% above the measurements, which puts the drop near
+17.6 to 18.8 mV (2.5 to 2.7%). With the M5 and stack terms at 15.6 mV, the
+remaining 5.4 mV bound the M9 pitch to
+sqrt(8 x 5.4 mV / (0.62 ohm/um x 0.61 mA/um)) = 10.7 um, about the 10.8 um
+that the grid has, so the speed grade keeps the grid with no margin in the
+estimate. A fourth VDD strap over each receive-buffer macro would take a
+quarter off the M5 and stack terms (3.9 mV). The core's 169.29 um hold 2,645
+M6 tracks, of which the stack rows close about 12%, as in the 1.0 GHz
+product.
+
 Spare cells
 -----------
 
