@@ -49,7 +49,7 @@ module cfg_regs (
   output logic [15:0] cfg_window,
   output logic [15:0] cfg_fec_threshold,
   output logic [15:0] cfg_bypass_threshold,
-  output logic [15:0] cfg_replay_timeout
+  output logic [15:0] cfg_replay_timeout_next  // the limit from the next edge on
 );
 
   // REGISTER MAP
@@ -88,6 +88,9 @@ module cfg_regs (
   logic [15:0] fec_threshold_next;
   logic [15:0] bypass_threshold_next;
   logic [15:0] replay_timeout_next;
+  logic [15:0] cfg_replay_timeout;
+
+  assign cfg_replay_timeout_next = replay_timeout_next;
 
   always_comb begin
     override_next         = cfg_override;

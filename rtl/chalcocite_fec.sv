@@ -106,7 +106,7 @@ module chalcocite_fec (
   logic [15:0] cfg_window;
   logic [15:0] cfg_fec_threshold;
   logic [15:0] cfg_bypass_threshold;
-  logic [15:0] cfg_replay_timeout;
+  logic [15:0] cfg_replay_timeout_next;
 
   // RECEIVE PATH
   logic [1:0]   beat_index;
@@ -373,7 +373,7 @@ module chalcocite_fec (
     .cfg_window          (cfg_window),
     .cfg_fec_threshold   (cfg_fec_threshold),
     .cfg_bypass_threshold(cfg_bypass_threshold),
-    .cfg_replay_timeout  (cfg_replay_timeout)
+    .cfg_replay_timeout_next(cfg_replay_timeout_next)
   );
 
   tx_framer u_tx_framer (
@@ -386,7 +386,7 @@ module chalcocite_fec (
     .far_nak_num       (far_nak_num),
     .far_vote          (far_vote),
     .local_vote        (local_vote),
-    .cfg_replay_timeout(cfg_replay_timeout),
+    .cfg_replay_timeout_next(cfg_replay_timeout_next),
     .unit_staged       (unit_staged),
     .unit_take         (unit_take),
     .ring_enable       (ring_enable),

@@ -17,7 +17,7 @@ module tx_framer
   input  logic [NAK_BITS-1:0]   far_nak_num,
   input  logic                  far_vote,
   input  logic                  local_vote,
-  input  logic [15:0]           cfg_replay_timeout,
+  input  logic [15:0]           cfg_replay_timeout_next,
 
   // INGRESS STAGING
   input  logic                  unit_staged,
@@ -55,6 +55,8 @@ module tx_framer
   logic [SEQ_BITS-1:0]   replay_sequence;
   logic [INDEX_BITS-1:0] replay_index;
   logic [15:0]           replay_timer;
+  logic [15:0]           replay_timer_next;
+  logic                  timer_hit;        // replay_timer equals the limit, registered
   logic                  slot_write;
   logic [INDEX_BITS-1:0] slot_index;
 
@@ -96,7 +98,7 @@ module tx_framer
   logic replay_empty;
 
   assign nak_new       = far_valid && far_nak_num != echo;
-  assign timer_expired = replay_timer == cfg_replay_timeout;
+  assign timer_expired = timer_hit;
   assign replay_start  = nak_new || timer_expired;
   assign replay_empty  = unacked == '0;
 
@@ -172,11 +174,25 @@ module tx_framer
         replay_active <= !replay_empty;
       end
 
-      if (link_discard || ack_taken || replay_start)
-        replay_timer <= '0;
-      else if (unacked != '0)
-        replay_timer <= replay_timer + 1'b1;
+      replay_timer <= replay_timer_next;
     end
+  end
+
+  // The comparison with the limit is made a cycle ahead on the next values, so that the slot
+  // choice starts from a register
+  always_comb begin
+    replay_timer_next = replay_timer;
+    if (link_discard || ack_taken || replay_start)
+      replay_timer_next = '0;
+    else if (unacked != '0)
+      replay_timer_next = replay_timer + 1'b1;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      timer_hit <= 1'b0;
+    else
+      timer_hit <= replay_timer_next == cfg_replay_timeout_next;
   end
 
   always_ff @(posedge clk) begin

@@ -24,7 +24,7 @@ module tx_ingress (
   // FRAMER
   output logic         unit_staged,
   input  logic         unit_take,
-  output logic [511:0] stage_data
+  output logic [511:0] stage_data      // the beat that the ring writes in this cycle
 );
 
   // HANDSHAKE
@@ -68,8 +68,7 @@ module tx_ingress (
   logic [1:0] staged;                  // whole units waiting for the framer
   logic [1:0] staged_next;
   logic       fill_buffer;
-  logic       read_buffer;
-  logic [1:0] read_beat;
+  logic       staged_any;              // at least one unit staged, registered apart for the framer
 
   assign staged_next = staged + 2'(unit_done) - 2'(unit_take);
 
@@ -81,21 +80,17 @@ module tx_ingress (
       unit_beat   <= 2'd0;
       staged      <= 2'd0;
       fill_buffer <= 1'b0;
-      read_buffer <= 1'b0;
-      read_beat   <= 2'd0;
+      staged_any  <= 1'b0;
     end else begin
       ready       <= staged_next != 2'd2;
       cfg_pending <= cfg_take || (cfg_pending && !cfg_done);
       cfg_ready   <= !(cfg_take || (cfg_pending && !cfg_done));
       staged      <= staged_next;
+      staged_any  <= staged_next != 2'd0;
       if (payload_take)
         unit_beat <= unit_beat + 1'b1;
       if (unit_done)
         fill_buffer <= !fill_buffer;
-      if (unit_take || read_beat != 2'd0)
-        read_beat <= read_beat + 1'b1;
-      if (read_beat == 2'd3)
-        read_buffer <= !read_buffer;
     end
   end
 
@@ -130,9 +125,63 @@ module tx_ingress (
     end
   end
 
+  // WRITE BEAT PREFETCH
+  // The beat that the ring writes is read from the unit buffers one cycle early into a register
+  // beside the ring. Slots start every fourth cycle, so the beat follows from the slot phase: beat 0
+  // of the oldest staged unit for a slot's first cycle, then beats 1 to 3 of the unit taken there.
+  // Each 128-bit lane has its own copy of the selects, placed with that lane's muxes.
+  logic [3:0][1:0] lane_phase;         // copy of the framer's slot phase
+  logic [3:0]      lane_head;          // buffer of the oldest staged unit
+  logic [3:0]      lane_taken;         // a unit was taken at this slot's start
+
+  always_ff @(posedge clk) begin
+    for (int lane = 0; lane < 4; lane++) begin
+      if (rst) begin
+        lane_phase[lane] <= 2'd0;
+        lane_head[lane]  <= 1'b0;
+        lane_taken[lane] <= 1'b0;
+      end else begin
+        lane_phase[lane] <= lane_phase[lane] + 1'b1;
+        if (lane_phase[lane] == 2'd0)
+          lane_taken[lane] <= unit_take;
+        if (lane_phase[lane] == 2'd3 && lane_taken[lane])
+          lane_head[lane] <= !lane_head[lane];
+      end
+    end
+  end
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_lane
+    logic       next_buffer;
+    logic [1:0] next_beat;
+    logic       load;
+    logic       beat_clk;
+
+    assign next_beat   = lane_phase[lane] + 1'b1;
+    assign next_buffer = lane_phase[lane] == 2'd3 && lane_taken[lane] ? !lane_head[lane] : lane_head[lane];
+
+    // Loaded before every slot, and for its later beats only when a unit can be or was taken
+    always_comb begin
+      case (lane_phase[lane])
+        2'd0:    load = staged_any;
+        2'd3:    load = 1'b1;
+        default: load = lane_taken[lane];
+      endcase
+    end
+
+    clock_gate u_gate (
+      .clk        (clk),
+      .enable     (load),
+      .test_enable(scan_en),
+      .gated_clk  (beat_clk)
+    );
+
+    always_ff @(posedge beat_clk) begin
+      stage_data[128*lane +: 128] <= buffer_beat[next_buffer][next_beat][128*lane +: 128];
+    end
+  end
+
   // OUTPUTS
-  assign unit_staged = staged != 2'd0;
-  assign stage_data  = buffer_beat[read_buffer][read_beat];
+  assign unit_staged = staged_any;
 
   // COMMAND FIELDS
   assign cfg_valid       = in_cfg;
