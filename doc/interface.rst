@@ -5,6 +5,43 @@ All ports are registered inside the block unless the table says otherwise.
 Times are for the ``func`` mode; in ``shift`` every port is timed against
 ``scan_clk`` with 20% of its period outside the block.
 
+Products
+--------
+
+The block comes in two products built from one RTL. They have the same ports,
+registers, port budgets in ps and cycle timings, except for the items in the
+table below, and this note holds for both wherever it gives no product.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``chalcocite_fec``
+     - ``chalcocite_fec_36g``
+   * - PHY line rate, 16 lanes
+     - 32 GT/s
+     - 36 GT/s
+   * - ``lclk`` period
+     - 1000 ps
+     - 888.9 ps
+   * - ``fclk`` period
+     - 909 ps
+     - 800 ps
+   * - replay ring depth ``REPLAY_FLITS``
+     - 128 flits
+     - 192 flits
+   * - ``STATUS`` bit 7 (ring full) set at, and the most unacknowledged flits in bits 15:8
+     - 128
+     - 192
+   * - ``REPLAY_TIMEOUT`` reset value (6 x ``REPLAY_FLITS`` lclk cycles)
+     - 768
+     - 1152
+
+A new flit is sent only while fewer than ``REPLAY_FLITS`` flits are
+unacknowledged, and the ring index wraps from ``REPLAY_FLITS - 1`` to 0. Every
+time in cycles in this note is in cycles of the clock named and holds for both
+products, so it is shorter in ns on the speed grade.
+
 Ports
 -----
 
@@ -375,7 +412,7 @@ A configuration beat uses ``pl_tx_data[63:0]``; the other bits are ignored.
 Every operation other than 0 gives exactly one response, in order, as a
 one-cycle ``pl_cfg_rsp_valid`` pulse. A register read or write responds with
 the register's value after the operation in ``pl_cfg_rsp_data[31:0]``, bits
-63:32 zero. From release 1.3 a write to a counter responds with the counter's
+63:32 zero, except that a write to a counter responds with the counter's
 value before its clear (see Counter clear). A log read responds with the 34-bit
 entry in bits 33:0, bits 63:34 zero. Register
 responses come two cycles after the beat is taken. A log read waits for a cycle
@@ -387,10 +424,9 @@ keeps its last value while ``pl_cfg_rsp_valid`` is low.
 Registers
 ~~~~~~~~~
 
-All registers are 32 bits. Counters saturate at all ones. Up to release 1.2
-they are read-only and cleared only by ``lrst_n``. From release 1.3 a write to
-a counter's own address clears it as well (access ``rc`` below, see Counter
-clear). Unknown addresses read 0, and writes to them or to read-only registers
+All registers are 32 bits. Counters saturate at all ones. They are cleared
+by ``lrst_n`` and by a write to the counter's own address (access ``rc``
+below, see Counter clear). Unknown addresses read 0, and writes to them or to read-only registers
 are ignored.
 
 The monitor counts the flits received since the lclk logic left reset, so the
@@ -429,8 +465,9 @@ taken after the reset. The vote of a window is in ``STATUS`` for a read taken
    * - 0x04
      - REPLAY_TIMEOUT
      - rw
-     - 768
-     - bits 15:0 replay timer limit in lclk cycles; at least 64 must be written
+     - 768 (1152)
+     - bits 15:0 replay timer limit in lclk cycles; at least 64 must be written;
+       the reset value in parentheses is the speed grade's
    * - 0x10
      - STATUS
      - ro
@@ -479,8 +516,7 @@ taken after the reset. The vote of a window is in ``STATUS`` for a read taken
 Counter clear
 ~~~~~~~~~~~~~
 
-This applies from release 1.3, the change made in metal on the release 1.2
-layout. A register write to the address of one of the seven counters (0x11 to
+A register write to the address of one of the seven counters (0x11 to
 0x17) clears that counter, and the write data is ignored. The response carries
 the counter's value before the clear, which is the value that a read in the
 same cycle would return. The write therefore reads and clears in one access,
@@ -583,8 +619,7 @@ Where two requests meet on one resource, the outcome is fixed as follows.
        replaced by a configuration beat
    * - configuration registers
      - configuration write and a counter increment in the same cycle
-     - up to release 1.2 the counters are read-only and the write is ignored.
-       From release 1.3 a write to the counter's own address clears it two
+     - a write to the counter's own address clears it two
        edges after the edge that takes the beat, and the clear wins over a
        count at that edge. Counts at the two edges after the beat's are lost,
        and log entries written at those edges go to their old places and are

@@ -157,8 +157,9 @@ Sequence numbers and acks
   ``next - acked - 1`` modulo 1024. A received ack ``A`` is taken only when
   ``(A - acked) mod 1024`` is between 1 and the unacknowledged count; other acks
   are ignored. Taking an ack frees the ring slots up to ``A``.
-- The ring index is a counter of its own (7 bits for 128 flits), advanced for
-  every new flit. It is never derived from the sequence number.
+- The ring index is a counter of its own (7 bits for 128 flits, 8 bits for
+  the speed grade's 192), advanced for every new flit and wrapped from
+  ``REPLAY_FLITS - 1`` to 0. It is never derived from the sequence number.
 
 Receiver
 ~~~~~~~~
@@ -204,8 +205,9 @@ from ``acked + 1`` when a new event arrives.
 
 The replay timer counts lclk cycles while at least one flit is
 unacknowledged. It restarts on every ack that frees a slot and when a replay
-starts. When it reaches ``REPLAY_TIMEOUT`` (768 cycles after reset, a
-configuration register) a replay starts from ``acked + 1`` as for a NAK, and
+starts. When it reaches ``REPLAY_TIMEOUT`` (a configuration register, reset to
+6 x ``REPLAY_FLITS`` cycles: 768 on the 1.0 GHz product, 1152 on the speed
+grade) a replay starts from ``acked + 1`` as for a NAK, and
 the echo is unchanged. The timer covers a lost NAK and the loss of every flit
 of a replay.
 
@@ -226,8 +228,8 @@ Further transmitter rules:
 
 At each transmit flit boundary the source is chosen in this order: INIT or
 INIT_SEEN while the link is not in RUN, a replayed flit while a replay is
-running, a new PAYLOAD when a whole unit is staged and fewer than 128 flits are
-unacknowledged, else a NOP. A ring full of unacknowledged flits therefore stalls
+running, a new PAYLOAD when a whole unit is staged and fewer than
+``REPLAY_FLITS`` flits are unacknowledged, else a NOP. A ring full of unacknowledged flits therefore stalls
 new traffic but never the link.
 
 INIT exchange
@@ -1186,3 +1188,120 @@ confirmed, including a same-bank replay right after a new flit.
 The pipeline model leaves out INIT, the quiet time, configuration, the
 monitor, the transmitter's own announcement, CRC and Reed-Solomon data, and
 the timer count (the timer may fire in any cycle while it runs).
+
+Speed grade
+-----------
+
+The 36 GT/s PHY runs its 16 lanes 12.5% faster, and the block for it is a
+second product of the same RTL, ``chalcocite_fec_36g``. The define
+``SPEED_GRADE_36G`` in its design description sets ``REPLAY_FLITS`` to 192 and
+names the top module ``chalcocite_fec_36g``, so that the views of the two
+products never share a name. Nothing else in the function differs. Both
+products are release 2.0, and each has its own design description, sign-off
+configuration and locked limits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``chalcocite_fec``
+     - ``chalcocite_fec_36g``
+   * - design description, sign-off configuration
+     - design.json, signoff/chalcocite_fec.toml
+     - design_36g.json, signoff/chalcocite_fec_36g.toml
+   * - ``lclk``, ``fclk``, ``scan_clk``
+     - 1000 ps, 909 ps, 10 ns
+     - 888.9 ps, 800 ps, 10 ns
+   * - replay ring
+     - 128 flits, 8 macros in two banks
+     - 192 flits, 12 macros in three banks
+   * - ``REPLAY_TIMEOUT`` reset value
+     - 768 cycles
+     - 1152 cycles
+   * - receive buffer, error log, ports, modes, resets
+     - as above
+     - the same
+
+Clocks
+~~~~~~
+
+``lclk`` is the line rate over 512: 36 GT/s gives 1.125 GHz (888.9 ps), and one
+flit every four cycles carries 72 GB/s in each direction. The fabric egress
+moves a flit in four ``fclk`` beats, so ``fclk`` must exceed 1.125 GHz. At
+1.25 GHz (800 ps) it has 11% of headroom, as 1.1 GHz has over 1.0 GHz in the
+first product. Every lclk path loses 111 ps and every fclk path 109 ps
+against the 1.0 GHz product.
+
+Port budgets stay in ps, since they are the neighbours' clock-to-output and
+setup times. What is left inside the block after the uncertainty shrinks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - interface
+     - outside (ps)
+     - inside at 1.0 GHz (ps)
+     - inside at the speed grade (ps)
+   * - PHY receive and transmit
+     - 350
+     - 620
+     - 508.9
+   * - protocol ingress
+     - 450
+     - 520
+     - 408.9
+   * - fabric egress
+     - 455
+     - 427
+     - 318
+   * - pass-through
+     - 500
+     - 382
+     - 273
+
+The receive buffer's Gray pointers are bounded by a maximum delay set below
+one period of the faster clock, so that a pointer change never reaches the
+other side more than a cycle late. The 1.0 GHz product uses 800 ps against its
+909 ps fclk. That is the whole fclk period of the speed grade, so the speed
+grade takes its own bound below 800 ps, set with the product's periods.
+
+Replay depth
+~~~~~~~~~~~~
+
+A new flit leaves every 3.56 ns, so the 512 ns round trip needs 144 flits in
+the ring. The ring grows in banks of 64 flits (four macros, one 128-bit lane
+each), which gives 192 flits in three banks, the top of the range that the
+architects accept, covering 683 ns. The sequence space of 1,024 holds a window
+of 192. The ring index is 8 bits and wraps from 191 to 0, bank = index / 64
+and address = {index mod 64, beat}, as for two banks. Each lane's three
+macros share their write data and address, and the bank OR of a lane is local
+to its three macros.
+
+The replay timer is reset to 6 x ``REPLAY_FLITS`` cycles, 1.5 times the time to
+send a full ring: 768 cycles at 128 flits and 1152 cycles (1.02 us) at 192.
+The ring holds at least one round trip, so the limit is at least 1.5 round
+trips on both products.
+
+Latency and spare cycles
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The latency limits stay in cycles, so they are 11% tighter in ns. The
+pipeline of the Latency section gives 7, 6, 8 and 7 cycles against 10, 7, 11
+and 8, so each bypass latency has one spare cycle. A fix that spends one is
+bound to the latency it serves:
+
+- The ack path from the verdict to the header at T0 may take the spare cycle
+  of the bypass ack latency, since a register there delays acks alone.
+- The ring's read path into T0 may take the spare cycle of the bypass replay
+  latency, as a read register after the ring with the ring writes moved one
+  cycle earlier, since that register delays replays alone.
+- The receive stages (syndromes, raw CRC, verdict) sit in both bypass
+  latencies and may take no cycle.
+
+Memories and power
+~~~~~~~~~~~~~~~~~~
+
+SRAM power scales with the clock from 3 mW at 1.0 GHz: 3.375 mW for the ring
+and log macros at 1.125 GHz, and 3.75 mW for the receive-buffer macros at their
+faster port, 1.25 GHz. The 22 macros then draw 77.3 mW against 54 mW in the
+1.0 GHz product.

@@ -847,20 +847,16 @@ mutant counts with ``--only mutants``:
      - 27 and 28 of 30
      - 18 and 18 of 20
 
-Counter clear (release 1.3)
----------------------------
+Counter clear
+-------------
 
-The counter clear of release 1.3 is made in metal on the frozen release 1.2
-layout, so the RTL, the reference model and the bench of that design stay as
-they are. The change is kept as three patches in ``eco/`` (RTL, model, bench),
-and ``make eco-copy`` applies them with no fuzz to a copy in ``build/eco/src``
-and writes a design file that points into it. The sign-off command runs on the
-copy with ``signoff/chalcocite_fec_eco.toml``. Its planted faults are those
-of the main configuration, each of which makes the copy again after the fault
-is planted (``build = "make eco-copy"``), and ``--only faults`` caught all
-three on the copy with the registered clear (607 s).
+The counter clear was first made in metal on the release 1.2 layout (release
+1.3, commit 8d34dc1) and is now part of the RTL, the reference model and the
+bench of both products. The sign-off command plants the RTL without the clear
+(``tests/cases/counter_clear_removed.patch``) as a fault, on which the bench
+must fail.
 
-The patched ``config`` run keeps all its earlier checks and then clears the
+The ``config`` run keeps all its earlier checks and then clears the
 counters on a quiet link, where both ends send NOP flits:
 
 - A burst of eight flits with every codeword corrected writes the log on three
@@ -905,8 +901,8 @@ the corruption handle of ``counted_flit`` from one call to the next, so a
 replay point was planned from the previous flit and ``REPLAYS`` failed at
 offsets 1 to 3. The handle is now set to null on every call.
 
-``make counter-clear`` runs ``tests/counter_clear_tb.sv`` on the patched copy,
-outside the sign-off command. It forces each counter's register to two counts
+``make counter-clear`` runs ``tests/counter_clear_tb.sv`` on the RTL of the
+checkout, outside the sign-off command. It forces each counter's register to two counts
 below all ones (300 below for ``INIT_DISCARDS``, which adds 200 a time), forces
 its event for one cycle and then three, and checks the value below the top and
 the saturation at all ones. A write must then answer all ones and leave 0, and
@@ -927,16 +923,13 @@ the count at all ones. The answer must be all ones, the count must read 0,
 all three entries must go to entry 511, and entries 0 and 508 to 510 must keep
 theirs until the next entry goes to entry 0. All 73 checks pass.
 
-Each check was seen to fail on the RTL without the clear:
-
-- ``make counter-clear-case`` runs the same simulation on the RTL of the
-  checkout and fails 30 of the 73 checks, for example ``CORRECTED_FLITS after
-  the clear is ffffffff``.
-- ``make eco-config-case`` builds the patched bench with ``poppy verilate``
-  on a copy with only the model and bench patches. Its ``config`` run fails
-  71 checks, the first of them in the burst (``LOG_COUNT`` reads 0x60 where
-  0x0F is expected). The same build with all three patches passes, so the
-  failure is the missing clear.
+Each check was seen to fail on the RTL without the clear.
+``make counter-clear-case`` applies ``tests/cases/counter_clear_removed.patch``
+to a copy of the RTL and runs the same simulation on it, which must fail on a
+check of its own: 30 of the 73 checks fail, for example ``CORRECTED_FLITS after
+the clear is ffffffff``. The ``config`` run on that RTL failed 71 checks when
+the clear was a patch (the first of them in the burst, ``LOG_COUNT`` reading
+0x60 where 0x0F is expected).
 
 Variants of the registered clear were made by hand on a copy and not kept.
 Each fails on a check of its own. The ``make counter-clear`` figures are those
