@@ -301,7 +301,7 @@ module chalcocite_fec (
   logic [511:0] stage_data;
   logic         ring_enable;
   logic         ring_write;
-  logic [6:0]   ring_index;
+  logic [$clog2(fec_pkg::REPLAY_FLITS)-1:0] ring_index;
   logic [1:0]   ring_beat;
   logic [511:0] ring_data;
   logic [1:0]   slot_beat;
