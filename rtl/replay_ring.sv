@@ -21,8 +21,6 @@ module replay_ring #(
 
   logic [7:0]           address;
   logic [BANK_BITS-1:0] bank;
-  logic [BANKS-1:0]     read_select;   // bank read one cycle ago
-  logic                 hold_select;   // beat written one cycle ago
   logic [511:0]         read_data [BANKS];
   logic [511:0]         write_hold;
   logic                 hold_clk;
@@ -59,18 +57,24 @@ module replay_ring #(
   end
 
   // BANK SELECT
-  // The selects are decoded a cycle early into flops, so that the SRAM-to-T0 path holds one AND-OR
-  // level here; with no access one cycle ago every select is low and the beat is zero.
-  always_ff @(posedge clk) begin
-    hold_select <= write;
-    for (int bank_number = 0; bank_number < BANKS; bank_number++)
-      read_select[bank_number] <= enable && !write && bank == BANK_BITS'(bank_number);
-  end
+  // The selects are decoded a cycle early into flops, one set for each 128-bit lane beside its
+  // macros, so that the SRAM-to-T0 path holds one AND-OR level and no select crosses the ring. With
+  // no access one cycle ago every select is low and the beat is zero.
+  for (genvar lane = 0; lane < 4; lane++) begin : g_select
+    logic [BANKS-1:0] read_select;     // bank read one cycle ago
+    logic             hold_select;     // beat written one cycle ago
 
-  always_comb begin
-    ring_data = write_hold & {512{hold_select}};
-    for (int bank_number = 0; bank_number < BANKS; bank_number++)
-      ring_data = ring_data | (read_data[bank_number] & {512{read_select[bank_number]}});
+    always_ff @(posedge clk) begin
+      hold_select <= write;
+      for (int bank_number = 0; bank_number < BANKS; bank_number++)
+        read_select[bank_number] <= enable && !write && bank == BANK_BITS'(bank_number);
+    end
+
+    always_comb begin
+      ring_data[128*lane +: 128] = write_hold[128*lane +: 128] & {128{hold_select}};
+      for (int bank_number = 0; bank_number < BANKS; bank_number++)
+        ring_data[128*lane +: 128] = ring_data[128*lane +: 128] | (read_data[bank_number][128*lane +: 128] & {128{read_select[bank_number]}});
+    end
   end
 
 endmodule
