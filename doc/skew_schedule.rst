@@ -142,6 +142,64 @@ register pattern, offset in ps, reason), built with
 ``insert_buffer -load_pins`` on its leaf nets after the tree, and listed under
 ``[[timing.offset]]`` when it moves a port register.
 
+Speed grade plan
+----------------
+
+The speed grade loses 111 ps on every lclk path and 109 ps on every fclk path,
+so the schedule is planned again for it, and each offset is costed on both
+sides of the registers it moves before it is built. An early register takes
+setup from the paths into it and gives setup to the paths out of it, and hold
+moves the other way. Placed timing of the speed grade (Speed grade, Long paths
+in the plan) meets both clocks with ideal clocks, so no offset is counted as
+an ideal latency at placement; the offsets below are for the routed layout,
+where the hold cells and the tree's skew come in.
+
+.. list-table::
+   :header-rows: 1
+
+   * - registers
+     - plan
+     - path and reason
+     - cost at FF and in shift
+   * - ``u_ha_pipe.first_stage`` (576)
+     - early, sized at FF in shift so that the ``ha_in_data`` hold cells come
+       off; fclk has no insertion limit, so it may be built by clocking the
+       rest of fclk later
+     - ``ha_in_data`` to ``first_stage``, which at 909 ps carried 185.9 ps of
+       shift hold cells at SS and at 800 ps would fall to about -33 ps with
+       them; ``first_stage`` to ``out_data`` crosses 322 um and gains setup
+     - setup of ``ha_in_data`` at SS falls by the offset against 273 ps
+       inside the block and about 40 ps of pin wire; hold of ``first_stage``
+       to ``out_data`` falls by the offset against a path that crosses the
+       block
+   * - ``u_ha_pipe.out_data``, ``u_fab_egress.fab_rx_*``
+     - on the mean or early, never late, and early only where an output path
+       needs it
+     - register to ``ha_out_data`` (273 ps inside the block) and
+       ``fab_rx_*`` (318 ps)
+     - each early ps is a ps of output hold at FF, where the budget is 0, so
+       the output hold cells that it adds are counted with it
+   * - replay ring SRAM clock pins
+     - early only for the read path into T0, and only once the write side is
+       fixed in the RTL
+     - ring read data to the T0 registers of ``tx_pipe``
+     - an early macro clock takes setup from the ring's write data and
+       address and adds hold at the T0 registers; if the two slacks together
+       stay below zero, the read data gets a register after the ring instead
+       (the replay latency's spare cycle, Latency and spare cycles in the plan)
+   * - syndrome and CRC stages (``u_rx_front.beat_data``,
+       ``u_rs_decoder``, ``u_crc_check``)
+     - launch or capture moved only where a stage has slack on one side
+     - the syndrome sums and the CRC trees, the longest receive logic
+     - an early ``beat_data`` takes setup from the PHY input path (508.9 ps
+       inside the block) and hold from the receive logic
+
+Each offset that is built gets its registers, path, reason and method in
+``flow/skew_schedule.tsv`` of its product, is checked against routed arrivals
+within 15 ps at SS, and is listed under ``[[timing.offset]]`` where it moves a
+port register. lclk insertion stays at most 350 ps, so an lclk offset is a tap
+nearer the root, never a delay of the rest of lclk.
+
 Routed figures
 --------------
 
