@@ -1099,7 +1099,10 @@ The aspect is held to the locked 1.9 to 2.1. The die area joins the locked
 limits at the speed grade's RTL freeze, and until then the outline is a
 constant of the product settings. The floorplan stage logs the outline that
 52% would give for the netlist it reads, and it fails, as for the 1.0 GHz
-product, if the netlist would start more than a point above 52%.
+product, if the netlist would start more than a point above 52%. With the
+ring's write side retimed and its read selects copied for each lane, the
+netlist has 64,227 cells and 10,109 um2 of footprint, which start at 52.3% in
+this outline (52% would take 6,287 sites by 629 rows).
 
 Macro rows
 ^^^^^^^^^^
