@@ -54,7 +54,7 @@ cpu_count = $(shell echo $$(( $(lastword $(subst -, ,$(1))) - $(firstword $(subs
 
 ci: tools-check
 	@mkdir -p build && rm -f $(CI_TARGETS:%=build/%.passed)
-	@$(MAKE) --no-print-directory -k -j $(words $(PRODUCTS)) --output-sync=target $(CI_TARGETS); \
+	@$(MAKE) --no-print-directory -k -j $(words $(PRODUCTS)) --output-sync=recurse $(CI_TARGETS); \
 	status=$$?; passed=$$(ls $(CI_TARGETS:%=build/%.passed) 2> /dev/null | wc -l); \
 	echo "ci: $$passed passed, $$(( $(words $(PRODUCTS)) - passed )) failed"; \
 	exit $$status

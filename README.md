@@ -139,15 +139,24 @@ Open, none of which misses a target:
 
 ## Using the repository
 
+- `PRODUCT` picks the product that a target builds: `chalcocite_fec` (the
+  default) or the speed grade `chalcocite_fec_36g`. Its design description,
+  sign-off configuration, constraints (`constraints/PRODUCT.sdc` ahead of
+  `constraints/func.sdc`) and floorplan settings (`flow/products/PRODUCT.tcl`)
+  go with it, and its results go to `build/PRODUCT/`.
 - `make ci` is the test command; `.ci/run` calls it on a clean checkout. It
+  runs both products side by side on CPUs 0 to 7 and 8 to 14. For each it
   runs the sign-off checks lock, design, bench, mutants and coverage,
-  synthesis through placement with the floorplan check, equivalence of the
-  placed netlist to the RTL, the early sign-off on the placed layout, and the
-  scan-shift and reset checks with their bad inputs (535 s in the CI run of commit 8d34dc1).
-- `make bench`, `make place`, `make final`, `make views`, `make picture` and
-  `make model` run single steps. `make signoff` rebuilds everything from the
-  sources, builds the views and pictures, and runs the sign-off command and
-  every own check with its bad input. Results go to `build/`.
+  synthesis through placement with the placed timing in both modes and the
+  floorplan check, equivalence of the placed netlist to the RTL, the early
+  sign-off on the placed layout, and the scan-shift and reset checks with
+  their bad inputs (654 s from a clean clone of the branch after the merge
+  of commit ccb2f99). The speed grade's bench items that still fail are
+  listed in signoff/pending.
+- `make bench`, `make place`, `make timing`, `make final`, `make views`,
+  `make picture` and `make model` run single steps. `make signoff` rebuilds
+  everything from the sources, builds the views and pictures, and runs the
+  sign-off command and every own check with its bad input.
 - The counter clear of release 1.3 is made in metal on the frozen release 1.2
   layout, so its RTL, model and bench changes are patches in eco/.
   `make eco-copy` applies them to a copy in `build/eco/src`, `make eco-bench`
@@ -165,8 +174,8 @@ Open, none of which misses a target:
 | rtl/ | SystemVerilog, one module per file |
 | tb/ | top-level testbench |
 | model/ | reference model, macro models, Murphi protocol models |
-| constraints/ | SDC for the `func` and `shift` modes |
-| flow/ | layout stages in OpenROAD Tcl, view scripts, pictures |
+| constraints/ | SDC for the `func` and `shift` modes, and each product's periods and bounds |
+| flow/ | layout stages in OpenROAD Tcl, each product's floorplan settings, view scripts, pictures |
 | tools/ | tool-specific scripts and make include |
 | scripts/ | own checks |
 | tests/ | own checks' testbenches and bad inputs |
