@@ -103,7 +103,22 @@ module chalcocite_fec_tb;
   localparam int MINIMUM_RESET_CYCLES = 32;
   localparam int LONG_WINDOW          = 16400;  // monitor window past bit 14 of its count
   localparam int FAR_TURNAROUND_MOST  = 128;    // far end's longest turnaround in lclk cycles
-  localparam int ROUND_TRIP_MOST      = 505;    // port to port, 512 from ring write to slot release
+  localparam int RING_CYCLES          = 4 * REPLAY_FLITS;
+  localparam int ROUND_TRIP_MOST      = RING_CYCLES - 7;  // port to port, the ring's cycles from write to slot release
+  localparam int BANK_FLITS           = 64;     // ring slots of one bank
+
+  // PRODUCT CLOCKS
+  // The speed grade's fclk has a period of its own, while the 1.0 GHz product's fclk follows lclk
+`ifdef SPEED_GRADE_36G
+  localparam real LCLK_PERIOD_NS      = 0.88889;
+  localparam real FCLK_PERIOD_NS      = 0.800;
+  localparam real FCLK_PER_LCLK       = 0.0;
+`else
+  localparam real LCLK_PERIOD_NS      = 1.0;
+  localparam real FCLK_PERIOD_NS      = 0.0;
+  localparam real FCLK_PER_LCLK       = 0.909;
+`endif
+  localparam real SCAN_CLK_PERIOD_NS  = 10.0;
 
   // RESET TIMING
   // Clock edges of the domain counted from the reset pin edge, edge 1 being the first after it
@@ -123,6 +138,7 @@ module chalcocite_fec_tb;
   realtime lclk_period;
   realtime fclk_period;
   realtime functional_period;         // lclk period outside test mode
+  realtime functional_fclk_period;
   realtime scan_clk_period;
   realtime lclk_edge_time = 0;
   realtime fclk_edge_time = 0;
@@ -158,11 +174,12 @@ module chalcocite_fec_tb;
   initial begin
     real period_ns;
     if (!$value$plusargs("period_ns=%f", period_ns))
-      period_ns = 1.0;
+      period_ns = LCLK_PERIOD_NS;
     lclk_period = period_ns;
-    fclk_period = period_ns * 0.909;
     functional_period = period_ns;
-    scan_clk_period = period_ns * 10.0;
+    functional_fclk_period = FCLK_PER_LCLK > 0.0 ? period_ns * FCLK_PER_LCLK : FCLK_PERIOD_NS;
+    fclk_period = functional_fclk_period;
+    scan_clk_period = SCAN_CLK_PERIOD_NS;
     lclk = 0;
     forever begin
       #(lclk_period / 2);
@@ -254,6 +271,11 @@ module chalcocite_fec_tb;
   int     dut_new_flits;
   longint dut_new_cycles[$];
   int     dut_replay_starts;
+  int     dut_ring_count;             // new flits since the last INIT or discard, which the ring index follows
+  int     dut_nop_flits;
+  bit     replay_recording;           // replayed sequences are kept in replayed_seqs
+  longint dut_replay_start_cycle;     // beat 0 of the first flit of the last replay at phy_tx
+  int     replayed_seqs[$];
   bit     dut_in_replay;
   int     dut_nak_seen;
   int     dut_nak_events_seen;
@@ -540,6 +562,7 @@ module chalcocite_fec_tb;
         round_trip_start.delete();
         dut_state_seen = STATE_INIT_WAIT;
         dut_next_new = 0;
+        dut_ring_count = 0;
         dut_id_of_seq.delete();
         dut_nak_seen = 0;
         dut_echo_seen = 0;
@@ -556,6 +579,7 @@ module chalcocite_fec_tb;
         dut_state_seen = STATE_INIT_SEEN;
         round_trip_start.delete();
         dut_next_new = 0;
+        dut_ring_count = 0;
         dut_id_of_seq.delete();
         dut_nak_seen = 0;
         dut_echo_seen = 0;
@@ -578,10 +602,12 @@ module chalcocite_fec_tb;
             ((far.engine.next_seq - 1 - int'(header.ack) + 2048) % 1024) >= 512)
           fail($sformatf("transmitted ack %0d is ahead of the far end's last sequence %0d",
                          header.ack, (far.engine.next_seq + 1023) % 1024));
-        if (header.kind == KIND_PAYLOAD)
+        if (header.kind == KIND_PAYLOAD) begin
           dut_payload_flit(header, flit);
-        else
+        end else begin
+          dut_nop_flits++;
           dut_in_replay = 0;
+        end
       end
     endcase
   endfunction
@@ -620,6 +646,7 @@ module chalcocite_fec_tb;
       dut_new_may_skip = 0;
       dut_next_new = (dut_next_new + 1) % 1024;
       dut_new_flits++;
+      dut_ring_count++;
       dut_new_cycles.push_back(cycle - 4);
       round_trip_start[seq] = cycle - 4;
       dut_in_replay = 0;
@@ -629,9 +656,13 @@ module chalcocite_fec_tb;
       else if (dut_id_of_seq[seq] != id)
         fail($sformatf("replayed flit %0d carries unit %0d, first sent with unit %0d",
                        seq, id, dut_id_of_seq[seq]));
-      if (!dut_in_replay)
+      if (!dut_in_replay) begin
         dut_replay_starts++;
+        dut_replay_start_cycle = cycle - 4;
+      end
       dut_in_replay = 1;
+      if (replay_recording)
+        replayed_seqs.push_back(seq);
 
       // A replayed flit starts its round trip again, since its first copy may have been lost
       if (round_trip_start.exists(seq))
@@ -1393,9 +1424,27 @@ module chalcocite_fec_tb;
       fail($sformatf("%s: channel %s did not apply every corruption", what, line.name));
   endtask
 
-  // Sustained traffic both ways, counted over 909 flits, in which lclk and fclk return to the same phase
+  // The flit count near 900 over which lclk and fclk come closest to their starting phase, so that
+  // the egress times show no rounding of the fclk edges (909 at 1.0 GHz, 801 at the speed grade)
+  function automatic int phase_flits();
+    int  best = 0;
+    real best_error = 1.0;
+    for (int flits = 800; flits <= 1000; flits++) begin
+      real fclk_cycles = 4.0 * flits * functional_period / functional_fclk_period;
+      real error = fclk_cycles - $floor(fclk_cycles + 0.5);
+      if (error < 0.0)
+        error = -error;
+      if (error < best_error) begin
+        best = flits;
+        best_error = error;
+      end
+    end
+    return best;
+  endfunction
+
+  // Sustained traffic both ways, counted over whole phase periods of lclk against fclk
   task automatic measure_interval(string mode, output real worst);
-    int     flits = 909;
+    int     flits = phase_flits();
     int     tx_first = dut_new_cycles.size();
     int     rx_first = fab_delivered_time.size();
     real    tx_interval;
@@ -1733,8 +1782,44 @@ module chalcocite_fec_tb;
     check_error_log("errors");
   endtask
 
+  // With a few flits unacknowledged and the far end's ack held, only the timer can start a replay.
+  // At its reset value it must do so REPLAY_TIMEOUT_RESET cycles after the first of them entered the
+  // window, give or take the ring and port stages and the wait for a slot.
+  localparam int TIMER_SLACK = 8;
+
+  task automatic timer_at_reset_value(string what);
+    int          starts_before;
+    int          new_before;
+    longint      delay;
+    logic [31:0] replays_before;
+    traffic_to_far = 0;
+    wait_status(32'hFF00, 32'h0000, 800, {what, " window empty"});
+    cfg_read(REG_REPLAYS, replays_before);
+    starts_before = dut_replay_starts;
+    new_before = dut_new_cycles.size();
+    far.engine.ack_hold = 1;
+    traffic_to_far = 1;
+    for (int index = 0; index < 200 && dut_new_cycles.size() < new_before + 4; index++)
+      @(posedge lclk);
+    traffic_to_far = 0;
+    for (int index = 0; index < REPLAY_TIMEOUT_RESET + 200 && dut_replay_starts == starts_before; index++)
+      @(posedge lclk);
+    far.engine.ack_hold = 0;
+    if (dut_replay_starts == starts_before || dut_new_cycles.size() < new_before + 4) begin
+      fail($sformatf("%s: no replay %0d cycles after new flits with the ack held", what, REPLAY_TIMEOUT_RESET + 200));
+      return;
+    end
+    delay = dut_replay_start_cycle - dut_new_cycles[new_before];
+    $display("%s: replay %0d cycles after the first unacknowledged flit left phy_tx", what, delay);
+    if (delay < REPLAY_TIMEOUT_RESET - TIMER_SLACK || delay > REPLAY_TIMEOUT_RESET + TIMER_SLACK)
+      fail($sformatf("%s: replay %0d cycles after the first unacknowledged flit, the timer resets to %0d", what,
+                     delay, REPLAY_TIMEOUT_RESET));
+    wait_cycles(60);
+    expect_register(REG_REPLAYS, '1, replays_before + 1, {what, ": REPLAYS"});
+    traffic_to_far = 1;
+  endtask
+
   task automatic test_replay();
-    int bank_edges[6] = '{63, 64, 127, 128, 191, 192};
     corruption rule = null;          // set on every call, since the simulator can keep an automatic handle
     logic [31:0] replays;
     predict_on = 1;
@@ -1773,11 +1858,16 @@ module chalcocite_fec_tb;
     wait_rules(up, 2000, "replay bogus ack");
     wait_cycles(100);
 
-    // replays that start from both ends of each ring bank
-    foreach (bank_edges[index])
-      up.add(uncorrectable(MATCH_SEQ, 1, 0, (bank_edges[index] + 256) % 1024));
-    wait_rules(up, 4000, "replay banks");
+    // Replays that start on both sides of every bank boundary and of the index wrap, past the second
+    // wrap. No reset or discard has come since link-up, so the sequence equals the ring count.
+    for (int boundary = 1; boundary <= REPLAY_FLITS / BANK_FLITS + 1; boundary++) begin
+      up.add(uncorrectable(MATCH_SEQ, 1, 0, 2 * REPLAY_FLITS + boundary * BANK_FLITS - 1));
+      up.add(uncorrectable(MATCH_SEQ, 1, 0, 2 * REPLAY_FLITS + boundary * BANK_FLITS));
+    end
+    wait_rules(up, 4000 + 8 * REPLAY_FLITS, "replay banks");
     wait_cycles(100);
+
+    timer_at_reset_value("replay timer reset value");
 
     // every flit toward the block lost for a while, so only the replay timer recovers
     cfg_write(REG_REPLAY_TIMEOUT, 100);
@@ -2088,6 +2178,88 @@ module chalcocite_fec_tb;
     drain("modes");
   endtask
 
+  // RING FULL AND WINDOW REPLAY
+  localparam logic [31:0] RING_FULL_STATUS = {16'd0, 8'(REPLAY_FLITS), 8'h80};
+
+  // Exactly REPLAY_FLITS new flits beyond the ack that the far end holds, no unit taken meanwhile,
+  // and the link still running both ways
+  task automatic check_ring_full(string what, int held_ack, int nops_before, int near_before);
+    int window = (dut_next_new - 1 - held_ack + 2048) % 1024;
+    if (window != REPLAY_FLITS)
+      fail($sformatf("%s: %0d new flits sent beyond the far end's ack, the ring holds %0d", what, window,
+                     REPLAY_FLITS));
+    if (dut_nop_flits - nops_before < 8)
+      fail($sformatf("%s: %0d NOP flits sent with the ring full", what, dut_nop_flits - nops_before));
+    if (board_near.delivered == near_before)
+      fail($sformatf("%s: no far-end unit reached the fabric with the ring full", what));
+  endtask
+
+  task automatic start_window_record();
+    replayed_seqs.delete();
+    replay_recording = 1;
+  endtask
+
+  // The next replay must send every flit of the full window once, in order, from the first flit
+  // after the ack. Each replayed flit's payload is compared with its first copy as it is sent.
+  task automatic check_window_replay(string what, int first_seq, int limit);
+    for (int index = 0; index < limit && replayed_seqs.size() < REPLAY_FLITS; index++)
+      @(posedge lclk);
+    replay_recording = 0;
+    if (replayed_seqs.size() < REPLAY_FLITS)
+      fail($sformatf("%s: %0d of the %0d flits of the window sent again", what, replayed_seqs.size(),
+                     REPLAY_FLITS));
+    foreach (replayed_seqs[index])
+      if (index < REPLAY_FLITS && replayed_seqs[index] != (first_seq + index) % 1024) begin
+        fail($sformatf("%s: replayed flit %0d of the window is %0d, expected %0d", what, index,
+                       replayed_seqs[index], (first_seq + index) % 1024));
+        break;
+      end
+  endtask
+
+  // The far end loses every new flit of a whole window, the ring fills, and a NAK must replay the
+  // window, which the far end then takes flit by flit. The window starts half a ring before the ring
+  // index wraps, with the index counting new flits from the reset, so the replay reads the last
+  // slot and then slot 0. A window of REPLAY_FLITS flits holds the wrap wherever it starts, except
+  // at slot 0.
+  task automatic lost_window_replay(string what);
+    corruption   lost;
+    int          first_count;
+    int          first_seq;
+    int          last_id;
+    int          nops_before;
+    int          near_before;
+    traffic_to_far = 1;
+    far_supply_on = 1;
+    first_count = dut_ring_count + 8;
+    first_count += (REPLAY_FLITS / 2 - first_count % REPLAY_FLITS + REPLAY_FLITS) % REPLAY_FLITS;
+    first_seq = (dut_next_new + first_count - dut_ring_count) % 1024;
+    lost = new(MATCH_NEW, -1, (first_seq - up.next_new + 1024) % 1024);
+    lost.cut = 1;
+    up.add(lost);
+    wait_status(32'hFF80, RING_FULL_STATUS, 16 * REPLAY_FLITS + 400, {what, " ring full"});
+    nops_before = dut_nop_flits;
+    near_before = board_near.delivered;
+    wait_cycles(100);
+    lost.count = 0;
+    if (far.engine.expected != first_seq)
+      fail($sformatf("%s: far end expects flit %0d, the lost window starts at %0d", what, far.engine.expected,
+                     first_seq));
+    check_ring_full(what, (first_seq + 1023) % 1024, nops_before, near_before);
+
+    start_window_record();
+    up.add(uncorrectable(MATCH_NOP));
+    check_window_replay(what, first_seq, RING_CYCLES + 200);
+    last_id = dut_id_of_seq.exists((first_seq + REPLAY_FLITS - 1) % 1024) ?
+              dut_id_of_seq[(first_seq + REPLAY_FLITS - 1) % 1024] : units_taken;
+    for (int index = 0; index < 400 && board_far.next_id <= last_id; index++)
+      @(posedge lclk);
+    if (board_far.next_id <= last_id)
+      fail($sformatf("%s: far end took units up to %0d, the window ends with unit %0d", what,
+                     board_far.next_id - 1, last_id));
+    $display("%s: flits %0d to %0d lost from ring slot %0d and replayed", what, first_seq,
+             (first_seq + REPLAY_FLITS - 1) % 1024, first_count % REPLAY_FLITS);
+  endtask
+
   // One to four payload beats without sof between units, each count after 0 to 3 idle cycles, so that
   // a stray beat taken as a first beat would shift every later unit by one to four beats
   task automatic stray_beats_between_units(string what);
@@ -2119,6 +2291,8 @@ module chalcocite_fec_tb;
     int  unknown[5] = '{8'h0F, 8'h18, 8'h20, 8'h80, 8'hFF};
     int  responses_before;
     int  taken_at_full;
+    int  nops_at_full;
+    int  near_at_full;
     logic [63:0] result;
     logic [31:0] status;
     log_entry_t entry;
@@ -2206,25 +2380,29 @@ module chalcocite_fec_tb;
     cfg_write(REG_REPLAY_TIMEOUT, 16'hFFFF);
     far.engine.replay_timeout = 60000;
     far.engine.ack_hold = 1;
-    wait_status(32'h0000_FF80, 32'h0000_8080, 2000, "config ring full");
+    wait_status(32'h0000_FF80, RING_FULL_STATUS, 16 * REPLAY_FLITS, "config ring full");
     taken_at_full = units_taken;
+    nops_at_full = dut_nop_flits;
+    near_at_full = board_near.delivered;
     withdrawn_first_beats = 0;
     cfg_write(REG_MODE_CTRL, 1);
     for (int index = 0; index < 8; index++) begin
       log_read(index, entry);
       if (entry !== predicted_log[index])
         fail($sformatf("config: log entry %0d read with the ring full is %h", index, entry));
-      expect_register(REG_STATUS, 32'h80, 32'h80, "config ring full");
+      expect_register(REG_STATUS, 32'hFF80, RING_FULL_STATUS, "config ring full");
     end
     if (withdrawn_first_beats == 0)
       fail("config: no first beat was withdrawn for a configuration beat while the ring was full");
+    check_ring_full("config", far.engine.held_ack, nops_at_full, near_at_full);
 
-    // a NAK with the ring full replays all 128 flits, across both banks
+    // a NAK with the ring full replays the whole window, across every bank
     begin
       int starts_before = dut_replay_starts;
+      start_window_record();
       up.add(uncorrectable(MATCH_ANY));
       wait_rules(up, 200, "config full ring replay");
-      wait_cycles(600);
+      check_window_replay("config full ring replay", (far.engine.held_ack + 1) % 1024, RING_CYCLES + 88);
       if (dut_replay_starts == starts_before)
         fail("config: no replay of the full ring");
     end
@@ -2233,6 +2411,7 @@ module chalcocite_fec_tb;
     far.engine.ack_hold = 0;
     wait_status(32'h80, 32'h00, 1000, "config ring drains");
     wait_cycles(200);
+    lost_window_replay("config lost window");
     drain("config");
     check_counters("config");
     check_error_log("config");
@@ -2774,7 +2953,7 @@ module chalcocite_fec_tb;
     test_mode = on;
     scan_clocking = on;
     lclk_period = on ? scan_clk_period : functional_period;
-    fclk_period = on ? scan_clk_period : functional_period * 0.909;
+    fclk_period = on ? scan_clk_period : functional_fclk_period;
     wait_cycles(MINIMUM_RESET_CYCLES);
   endtask
 
@@ -3447,6 +3626,10 @@ module chalcocite_fec_tb;
     dut_new_may_skip = 1;
     dut_new_flits = 0;
     dut_replay_starts = 0;
+    dut_replay_start_cycle = 0;
+    dut_ring_count = 0;
+    dut_nop_flits = 0;
+    replay_recording = 0;
     dut_in_replay = 0;
     dut_nak_seen = 0;
     dut_nak_events_seen = 0;
