@@ -1161,7 +1161,11 @@ module chalcocite_fec_tb;
     far_flits_counted = 0;
   end
 
+  // A fall before the stages have followed their input again, as in a pulse pair, leaves the note's
+  // edges for the two pin edges overlapping, so the stages are judged again only after the next rise
   always @(negedge frst_n) begin
+    if (fclk_cycle - 1 - frst_rise_fclk < HA_FOLLOW_EDGE)
+      ha_live = 0;
     frst_fall_fclk = fclk_cycle;
     frst_fall_cycle = cycle;
     frst_seen = 1;
@@ -2990,6 +2994,37 @@ module chalcocite_fec_tb;
     far_supply_on = 1;
   endtask
 
+  // lrst_n pulse pairs one and two cycles apart in mid-traffic. The logic must leave reset at the edges
+  // of the second rise, the far end must discard once, and every far-end flit in RUN must be accepted
+  // from the first PAYLOAD on and reach the fabric, none of them from before the resets.
+  task automatic lclk_pulse_pairs(string what);
+    for (int gap = 1; gap <= 2; gap++) begin
+      int          discards_before = far.engine.discard_events;
+      int          near_before;
+      logic [31:0] value;
+      traffic_to_far = 1;
+      far_supply_on = 1;
+      wait_cycles(300);
+      @(posedge lclk);
+      #((0.17 + 0.33 * gap) * lclk_period);
+      pulse_pair(1, gap);
+      near_before = board_near.delivered;
+      wait_link_up({what, " pulse pair"});
+      for (int index = 0; index < 2000 && board_near.delivered < near_before + 16; index++)
+        @(posedge lclk);
+      if (board_near.delivered < near_before + 16)
+        fail($sformatf("%s: %0d units reached the fabric after lrst_n pulses %0d cycles apart", what,
+                       board_near.delivered - near_before, gap));
+      drain({what, " pulse pair"});
+      expect_register(REG_NAK_EVENTS, '1, 0, $sformatf("%s: NAK_EVENTS after pulses %0d cycles apart", what, gap));
+      expect_register(REG_ACCEPTED_FLITS, '1, board_near.delivered - near_before,
+                      $sformatf("%s: ACCEPTED_FLITS after pulses %0d cycles apart", what, gap));
+      if (far.engine.discard_events != discards_before + 1)
+        fail($sformatf("%s: far end discarded %0d times after lrst_n pulses %0d cycles apart", what,
+                       far.engine.discard_events - discards_before, gap));
+    end
+  endtask
+
   task automatic test_reset_lclk();
     int discards_before;
     logic [63:0] result;
@@ -3032,6 +3067,7 @@ module chalcocite_fec_tb;
         fail($sformatf("reset_lclk: far end discarded %0d times", far.engine.discard_events - discards_before));
       expect_register(REG_INIT_DISCARDS, '1, 0, "reset_lclk");
     end
+    lclk_pulse_pairs("reset_lclk");
     drain("reset_lclk");
   endtask
 
@@ -3183,6 +3219,80 @@ module chalcocite_fec_tb;
       fail($sformatf("%s: delivery did not resume after a %0.1f ns pulse and a full reset", what, length));
   endtask
 
+  // PULSE PAIRS
+  // Two pulses of the minimum length, the second falling gap lclk cycles after the first rises. The
+  // note sets no time between pulses, so each pin edge keeps the edges of its own table.
+  task automatic pulse_pair(bit lclk_domain, int gap);
+    for (int pulse = 0; pulse < 2; pulse++) begin
+      if (pulse > 0)
+        #(gap * lclk_period);
+      avoid_edges();
+      if (lclk_domain)
+        lrst_n = 0;
+      else
+        frst_n = 0;
+      #(MINIMUM_RESET_CYCLES * lclk_period);
+      avoid_edges();
+      lrst_n = 1;
+      frst_n = 1;
+    end
+  endtask
+
+  // One far-end flit with its last beat near lclk edge target after the second rise of an frst_n
+  // pulse pair. It must be accepted from edge 1 on (2 in bypass) and NAKed at edge 0 and before.
+  // Flits between the pulses are not sent: with a gap of one cycle the rise's table and the next
+  // fall's table name the same edge with opposite outcomes.
+  task automatic probe_after_pair(string what, int gap, int target, realtime fraction, int accept_from,
+                                  ref bit hit[int]);
+    bit accepted;
+    int edge_k;
+    int lead = 14 + 2 * MINIMUM_RESET_CYCLES - target;   // probe flit from the boundary 72 cycles on
+    probe_end = -1;
+    probe_from = cycle + 8 + 2 * MINIMUM_RESET_CYCLES;
+    probe_pending = 1;
+    fork
+      begin
+        #((lead - 2 * MINIMUM_RESET_CYCLES - gap) * lclk_period + fraction);
+        pulse_pair(0, gap);
+      end
+      probe_outcome(what, accepted);
+    join
+    edge_k = int'(probe_end + 1 - frst_rise_cycle);
+    hit[edge_k] = 1;
+    if (accepted != (edge_k >= accept_from))
+      fail($sformatf("%s: flit with its last beat at lclk edge %0d after the second frst_n rose, %0d cycles after the first, was %s",
+                     what, edge_k, gap, accepted ? "accepted" : "NAKed"));
+  endtask
+
+  // frst_n pulse pairs one and two cycles apart with a flit at edges 0, 1, 4 and 5 after the second
+  // rise, at two phases of the pins against lclk, in FEC
+  task automatic halt_after_pairs(string what);
+    int          targets[4] = '{0, 1, 4, 5};
+    int          ack_before;
+    logic [31:0] failed_before;
+    logic [31:0] accepted_before;
+    bit          hit[int];
+    force_mode(1);
+    drain({what, " before the pulse pairs"});
+    ack_before = dut_ack_seen;
+    cfg_read(REG_FAILED_FLITS, failed_before);
+    cfg_read(REG_ACCEPTED_FLITS, accepted_before);
+    for (int round = 0; round < 16; round++) begin
+      realtime fraction = (round < 8 ? 0.07 : 0.52) * lclk_period;
+      wait_far_boundary();
+      probe_after_pair(what, 1 + round % 2, targets[(round / 2) % 4], fraction, 1, hit);
+      wait_cycles(150);
+    end
+    foreach (targets[index])
+      if (!hit.exists(targets[index]))
+        fail($sformatf("%s: no flit met lclk edge %0d after the second frst_n rose", what, targets[index]));
+    drain({what, " pulse pairs"});
+    expect_register(REG_FAILED_FLITS, '1, failed_before, {what, " pulse pairs FAILED_FLITS"});
+    expect_register(REG_NAK_EVENTS, '1, dut_nak_events_seen, {what, " pulse pairs NAK_EVENTS"});
+    expect_register(REG_ACCEPTED_FLITS, '1, accepted_before + (dut_ack_seen - ack_before + 1024) % 1024,
+                    {what, " pulse pairs ACCEPTED_FLITS"});
+  endtask
+
   task automatic test_reset_fclk();
     int entries_before;
     int lone_phase[2] = '{0, 0};
@@ -3210,6 +3320,7 @@ module chalcocite_fec_tb;
     if (lone_phase[0] == 0 || lone_phase[1] == 0)
       fail("reset_fclk: the lone credit rounds did not release frst_n in both halves of the fclk cycle");
     halt_edges("reset_fclk");
+    halt_after_pairs("reset_fclk");
     short_then_full(0, 2.6 * lclk_period, "reset_fclk");
     drain("reset_fclk");
     if (far.engine.discard_events != 0 || dut_init_seen_entries != entries_before)
