@@ -26,13 +26,20 @@ bytes, or those of a copy that reached the block with only its check bytes hit
 and could have been taken in bypass. While ``MODE_CTRL`` forces FEC only the
 first is accepted.
 
+The same bench runs both products. It learns the product only from the define
+``SPEED_GRADE_36G``, which picks the dut's module name and, in
+``model/link_ref_pkg.sv``, the ring depth ``REPLAY_FLITS`` and the timer's
+reset value ``REPLAY_TIMEOUT_RESET``. What differs between the products is
+listed under Both products below.
+
 In ``stress`` and ``far_reset`` the far end acts on each flit after a
 turnaround of its own, drawn per flit from 0 to 128 lclk cycles with the run's
 seed. The bench fails a run whose round trip, from beat 0 of a new flit at
 ``phy_tx_data`` to the last beat of the first flit that acks it at
-``phy_rx_data``, exceeds 505 cycles. The block's own seven cycles from ring
-write to the transmit port and from the receive port to the slot release bring
-that to the 512 ns that the ring covers. In the sign-off run of the results
+``phy_rx_data``, exceeds 4 x ``REPLAY_FLITS`` - 7 cycles (505 at 128 flits).
+The block's own seven cycles from ring write to the transmit port and from the
+receive port to the slot release bring that to the 4 x ``REPLAY_FLITS``
+cycles that the ring covers. In the sign-off run of the results
 below, the longest round trip was 438 cycles in ``far_reset``, with its
 150-cycle channels, and 142 in ``stress``. A replayed flit starts its round
 trip again when it is sent again, since its first copy may have been lost.
@@ -55,9 +62,10 @@ trip again when it is sent again, since its first copy may have been lost.
        counters and the error log after every phase
    * - ``replay``
      - lost flit, corrupted NAK, replayed flit corrupted again, same-bank
-       replay right after a new flit, full-ring replay over both banks, acks
-       outside the window, a NAK with nothing unacknowledged (counted in
-       ``REPLAYS``, nothing sent again)
+       replay right after a new flit, replays from both sides of every bank
+       boundary and of the ring index wrap, acks outside the window, the
+       replay timer at its reset value, a NAK with nothing unacknowledged
+       (counted in ``REPLAYS``, nothing sent again)
    * - ``modes``
      - monitor and override both ways in mid-traffic, bypass with one
        correctable error in every flit, a bypass announcement first seen in
@@ -65,8 +73,10 @@ trip again when it is sent again, since its first copy may have been lost.
        S - 2 with a correctable error in S - 1 (corrected) and in S + 1
        (NAKed), the announced S in every transmitted header
    * - ``config``
-     - ring full, log reads during an error burst, bubbles and configuration
-       beats between units, a first beat withdrawn for a configuration beat
+     - ring full at the product's depth and the replay of the whole window,
+       a whole window lost at the far end and replayed across the index wrap,
+       log reads during an error burst, bubbles and configuration beats
+       between units, a first beat withdrawn for a configuration beat
    * - ``credits``
      - fabric credits and back-pressure, pass-through, and a first monitor
        window of 16,400 flits (about 66,000 cycles) whose FEC vote must hold
@@ -75,7 +85,8 @@ trip again when it is sent again, since its first copy may have been lost.
      - each reset alone in mid-traffic and both together at the minimum
        length, starts over every cycle of a pointer transfer, an access in the
        first cycle after each reset, the receive buffer's halt edges at the
-       ports (``reset_fclk``, ``reset_both``)
+       ports (``reset_fclk``, ``reset_both``), two pulses of one pin one and
+       two cycles apart (``reset_lclk``, ``reset_fclk``)
    * - ``far_reset``
      - the far end resets alone and sends INIT for a long round trip: one
        discard, then payload in order; each end reset a second time within
@@ -188,7 +199,8 @@ deliberate bugs that the bench passed before. Draws 12 and 13 were run
 afterwards on the same commit and were not used to change the bench. Draw 12
 passed with 30 of 30 and 18 of 20 (survivors 92 and 104), and draw 13 with 29
 of 30 and 17 of 20 (survivors 9, 93, 99 and 104). Of these, 12/104 is told
-apart by a legal input that no run applies, as listed under Known weaknesses.
+apart by two ``frst_n`` pulses close together, which ``reset_fclk`` now gives
+(Both products, Reset pulse pairs).
 
 Decoder sweeps
 ~~~~~~~~~~~~~~
@@ -978,6 +990,306 @@ clear). Two of them, the saturation of ``REPLAYS`` (1/99) and of
 ``CORRECTED_FLITS`` (10/13), fail ``make counter-clear`` when applied by
 hand.
 
+Both products
+-------------
+
+The 36 GT/s speed grade (``chalcocite_fec_36g``, ``design_36g.json``) is the
+same RTL with the define ``SPEED_GRADE_36G``. The bench takes the define too
+and derives everything that depends on the product from ``REPLAY_FLITS``,
+``REPLAY_TIMEOUT_RESET`` and the clock periods.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.0 GHz product
+     - speed grade
+   * - lclk (``+period_ns``)
+     - 1.0 ns
+     - 0.88889 ns
+   * - fclk
+     - 0.909 of the lclk period
+     - 0.800 ns
+   * - scan_clk
+     - 10 ns
+     - 10 ns
+   * - ring depth ``REPLAY_FLITS``
+     - 128
+     - 192
+   * - ``STATUS`` bits 15:7 with the ring full
+     - 0x8080
+     - 0xC080
+   * - replay timer reset value
+     - 768 cycles
+     - 1152 cycles
+   * - longest round trip allowed
+     - 505 cycles
+     - 761 cycles
+   * - flits of the interval measurement
+     - 909
+     - 801
+
+- Before this change the bench made fclk and scan_clk from ``+period_ns`` by
+  fixed ratios, so the speed grade ran fclk at 0.808 ns and scan_clk at
+  8.89 ns, and the sign-off command failed the scan_clk period.
+- The interval is counted over the flit count from 800 to 1000 whose lclk time
+  comes closest to a whole number of fclk cycles, so that the egress times
+  carry no rounding of the fclk edges. At the speed grade 9 lclk cycles are 10
+  fclk cycles, which gives a multiple of 9.
+- The ring slot of a new flit is taken as the count of new flits since the
+  last reset or discard, modulo ``REPLAY_FLITS``, since the plan gives the ring
+  index a counter of its own that advances with every new flit.
+
+Ring full and window replay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``config`` checked the ring full against 128 flits and then only that a NAK
+started some replay within 600 cycles. It now checks the following at the
+product's depth, from the Transmitter section of the plan and the STATUS
+register of the interface note.
+
+- With the far end holding its ack and units offered back to back, STATUS must
+  show bit 7 and ``REPLAY_FLITS`` in bits 15:8 at the first read and at each
+  of the eight reads beside the log reads.
+- Exactly ``REPLAY_FLITS`` new flits must have been sent beyond the held ack.
+  At most two more units may be taken, as before. At least eight NOP flits
+  must be sent and at least one far-end unit must reach the fabric meanwhile,
+  because a full ring stalls new traffic but never the link.
+- The NAK that follows must replay the whole window. The first
+  ``REPLAY_FLITS`` replayed flits must be the sequences from the held ack + 1
+  on, in order and each once. The far end drops them as duplicates.
+- Then the far end loses a whole window. Every new flit is cut on its way out
+  from the flit in ring slot ``REPLAY_FLITS`` / 2 on, until the ring is full,
+  and the checks of the full ring are made again with the far end still
+  expecting the first lost flit. A damaged NOP raises a NAK, and the replay
+  must send the window in order. The far end takes every flit of it once, so
+  its scoreboard must see every unit of the window delivered in order.
+
+The lost window starts at slot 64 of 128 or 96 of 192, so the replay reads the
+last slot and then slot 0 halfway through. A window of ``REPLAY_FLITS`` flits
+holds the wrap wherever it starts, except at slot 0, so the wrap is met even
+if the index does not start at 0 after a reset. As for every replay, each
+replayed flit's payload is compared with the unit that its sequence carried
+when it was sent new.
+
+``replay`` lost the flits at sequences 319, 320, 383, 384, 447 and 448, which
+meet the bank boundary and the wrap of a 128-flit ring. It now loses sequences
+2 x ``REPLAY_FLITS`` + 64 b - 1 and 2 x ``REPLAY_FLITS`` + 64 b for b = 1 to
+``REPLAY_FLITS`` / 64 + 1. At 128 flits these are the same six. At 192 flits
+they are 447 to 640, which meet the boundaries at slots 64 and 128, the wrap
+from slot 191 to slot 0 (575 and 576) and slot 64 once more. No reset or
+discard comes before them, so the sequence equals the ring count.
+
+A design-review finding names the mutant that changes ``>=`` to ``>`` in the
+ring index advance. At 192 flits it sends the flit after slot 191 to slot 192,
+in a bank that has no macro, so its replay carries a zero payload under a
+fresh CRC. We applied it by hand to a copy of the RTL (with the ring index
+fix of the RTL finding below) and ran the bench outside the sign-off command.
+``config`` fails at the first full-ring replay (transmitted PAYLOAD flit 192
+does not carry an offered unit), and ``replay`` at flit 576. At 128 flits the
+change has no effect, since the 7-bit index wraps from 128 to 0 by itself.
+
+Replay timer at its reset value
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The reset value of ``REPLAY_TIMEOUT`` was read in ``config`` but never seen to
+act, because ``replay`` writes 100 before its timer case. ``replay`` now waits
+until nothing is unacknowledged, holds the far end's ack and sends four units,
+so only the timer can start a replay. The replay's first beat 0 must leave the
+transmit port within 8 cycles of ``REPLAY_TIMEOUT_RESET`` after beat 0 of the
+first of those flits, and ``REPLAYS`` must grow by one. The 8 cycles cover the
+ring and port stages and the wait for a slot, which the interface note does
+not give. Both products replay 4 cycles after the reset value (772 and 1,156
+cycles).
+
+Reset pulse pairs
+~~~~~~~~~~~~~~~~~
+
+The interface note sets no time between two reset pulses, so each pin edge of
+a pair keeps the edges of its own table (Receive buffer halt, Reset timing).
+
+- ``reset_fclk`` gives 16 pairs of 32-cycle ``frst_n`` pulses, the second
+  falling one or two lclk cycles after the first rises, with the pins at 0.37
+  or 0.82 of an lclk cycle. One far-end flit has its last beat at lclk edge 0,
+  1, 4 or 5 after the second rise, on an otherwise idle link in FEC. It must
+  be NAKed at edge 0 and accepted from edge 1, read from the block's next ack
+  or NAK. Afterwards ``FAILED_FLITS`` must be unchanged, and ``NAK_EVENTS``
+  and ``ACCEPTED_FLITS`` must follow the NAKs and acks seen.
+- ``reset_lclk`` gives two 32-cycle ``lrst_n`` pulses in mid-traffic, one and
+  then two cycles apart. The per-reset checks apply at the second rise
+  (readies at edge 5, INIT at edge 8) and keep every port quiet between the
+  pulses. The far end must discard once. Every far-end flit in RUN must be
+  accepted from the first PAYLOAD on, so after 16 units have reached the
+  fabric and the link has drained, ``NAK_EVENTS`` must read 0 and
+  ``ACCEPTED_FLITS`` must equal the units delivered since the pulses. No egress
+  flit from before either fall may start from fclk edge 5 after it.
+
+Two outcomes are left open by the note and are not checked:
+
+- Flits between the two ``frst_n`` pulses. With a gap of one cycle, edge 1
+  after the first rise is edge 0 before the second fall, and the two tables
+  give it opposite outcomes. With a gap of two cycles they agree, but that
+  edge was not probed.
+- ``ha_out_data`` in the first edges after the second ``frst_n`` fall. It is
+  0 until edge 7 after a rise and follows its input up to edge 3 after a fall,
+  and in a pair these overlap. A fall that comes before edge 7 of the rise
+  before it now suspends the bench's follow check until edge 7 after the next
+  rise. The zero checks are kept.
+
+Draw 12 mutant 104 (the write side's ``write_zero_seen``) is caught by the
+pairs in ``reset_fclk``. With it applied by hand, every flit at edges 1, 4
+and 5 after the second rise is NAKed, for both gaps. In the sign-off command's
+draw 12 it is caught in ``reset_fclk``.
+
+Draw 6 mutant 102 (the read side's ``read_zero_seen``) is not caught. With it
+applied by hand the three reset runs pass. On a copy of the bench with pairs 1
+to 12 cycles apart in both domains and at ten pin phases, every accept and NAK
+and the time of every egress flit were the same as with the RTL. No legal
+input tells it apart:
+
+- The mutant sets ``read_zero_seen`` in a cycle in which the write side does
+  not show itself halted at pointer zero. It can set it earlier than the RTL
+  only at the start of a halt, before the write side's halt has reached fclk.
+  The read side then stays halted until its cause ends, and for a pulse of at
+  least 32 cycles the write side has shown its halt at zero and both pointers
+  are cleared long before.
+- It can set it later than the RTL only after the read side has left its halt
+  in the gap of a pair and halted again while the write side stayed halted at
+  zero. The read side's cause drops in such a gap only for ``lrst_n``, whose
+  plain copy in fclk is released before the lclk logic's reset. The mutant
+  then leaves its halt a few cycles after the write side leaves its own, and
+  the quiet time after an lclk reset keeps every flit out of the buffer for
+  1,023 cycles. For ``frst_n`` the read side's cause is the fclk logic's
+  reset, which outlasts the write side's copy of the pin.
+
+RTL finding: ring index width at the speed grade
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top level joins the framer's ring index to the replay ring through a net
+of 7 bits (``ring_index`` in ``rtl/chalcocite_fec.sv``). At 192 flits the
+index is 8 bits wide, so its top bit is dropped. Slots 128 to 191 land on
+slots 0 to 63 of bank 0, and bank 2 is never used. The flit in slot 128 + k
+overwrites the copy in slot k, so once more than 64 flits are
+unacknowledged, a replay of slot k sends the flit that followed it 64 flits
+later. The short windows of ``replay`` never show it, and ``config`` fails at
+both full-window replays (flit 181 carries unit 245 in the sign-off run). With
+the net widened to the index width on a scratch copy, every run of the speed
+grade passes. The 1.0 GHz product is not affected, since its index has 7 bits.
+The test is kept, and the speed grade's bench fails until the RTL is fixed.
+
+Checks added or changed
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - check
+     - reason
+   * - every run
+     - fclk 0.909 of lclk or 0.800 ns, scan_clk 10 ns
+     - the speed grade ran fclk and scan_clk at the 1.0 GHz ratios
+   * - ``workload``
+     - interval over 909 or 801 flits, from the two periods
+     - the fixed 909 flits assumed the 1.0 GHz periods
+   * - ``stress``, ``far_reset``
+     - round trip at most 4 x ``REPLAY_FLITS`` - 7 cycles
+     - the bound assumed 128 flits
+   * - ``config``
+     - ring full with ``REPLAY_FLITS`` in STATUS, exactly ``REPLAY_FLITS``
+       flits beyond the held ack, NOP flits and far-end units meanwhile
+     - the depth was fixed at 128 and the running link was not checked
+   * - ``config``
+     - the NAK with the ring full replays the whole window in order
+     - only the start of a replay was checked
+   * - ``config``
+     - a window lost at the far end, replayed across the index wrap and taken
+       once
+     - no replay was ever needed by the far end at full depth
+   * - ``replay``
+     - losses on both sides of every bank boundary and of the wrap, from
+       ``REPLAY_FLITS``
+     - the sequences assumed 128 flits and two banks
+   * - ``replay``
+     - timer replay within 8 cycles of the reset value
+     - the reset value was never seen to act
+   * - ``reset_fclk``
+     - flits at edges 0, 1, 4 and 5 after two ``frst_n`` pulses one or two
+       cycles apart
+     - draw 12 mutant 104
+   * - ``reset_lclk``
+     - two ``lrst_n`` pulses one and two cycles apart, one discard,
+       ``NAK_EVENTS`` 0 and delivery after them
+     - draw 6 mutant 102, and the outcome of a pair was unchecked
+   * - every run
+     - the pass-through follow check waits for edge 7 after the next rise when
+       ``frst_n`` falls before edge 7 of a rise
+     - a pulse pair makes the note's windows overlap
+
+Results
+~~~~~~~
+
+The sign-off command on commit 3dc1acb, ``--only lock,design,bench -j 4`` on
+CPUs 8 to 11 (lock not applicable, since no lock is shared yet):
+
+.. list-table::
+   :header-rows: 1
+
+   * - product
+     - design
+     - bench
+     - simulation
+   * - 1.0 GHz
+     - 14 of 14
+     - 17 of 17
+     - 9.5 s
+   * - speed grade
+     - 14 of 14
+     - 16 of 17, ``config`` fails on the ring index finding
+     - 11.0 s
+   * - speed grade, ring index widened on a scratch copy
+     - 14 of 14
+     - 17 of 17
+     -
+
+Both products print the same figures: flit interval 4, ack latency 7 and 6
+(bypass), replay latency 8 and 7. The runs that changed grew as follows on the
+1.0 GHz product: ``replay`` from 4,129 to 5,029 lclk cycles, ``config`` from
+16,116 to 17,612, ``reset_lclk`` from 7,325 to 10,352 and ``reset_fclk`` from
+13,160 to 17,028. The longest round trips were 452 cycles in ``far_reset`` and
+142 in ``stress`` (460 and 142 at the speed grade).
+
+Mutants, ``--only mutants [--seed N] -j 4`` on the same commit, named by
+their number in the draw:
+
+.. list-table::
+   :header-rows: 1
+
+   * - product, draw
+     - all modules
+     - control logic
+     - survivors
+   * - 1.0 GHz, 0
+     - 30 of 30
+     - 20 of 20 (93 equivalent, 107 set aside)
+     -
+   * - speed grade, 0
+     - not run
+     - not run
+     - the run without a mutant fails ``config``
+   * - speed grade on the scratch copy, 0
+     - 30 of 30
+     - 20 of 20 (93 equivalent, 107 set aside)
+     -
+   * - 1.0 GHz, 12
+     - 30 of 30 (27 equivalent)
+     - 19 of 20
+     - 92 (reset of ``count_corrected`` lost), 104 now caught
+   * - 1.0 GHz, 6
+     - 30 of 30 (8 set aside)
+     - 19 of 20 (94 equivalent)
+     - 102 (``read_zero_seen``, argued above)
+
 Known weaknesses
 ----------------
 
@@ -1031,10 +1343,10 @@ Known weaknesses
   command. A shortened ``config`` run on it (the bring-up and then the clears)
   passed every clear check of the registered clear, while the whole bench
   still fails on it at the reset edges, as before the change.
-- Draw 6 mutant 102 of the counter-clear draws inverts the write side's halt
-  term in the read side's ``read_zero_seen``, the mirror of draw 12 mutant
-  104. Two ``lrst_n`` pulses one or two cycles apart may tell it apart, as two
-  ``frst_n`` pulses did for 12/104. That input was not run.
+- Draw 6 mutant 102 inverts the write side's halt term in the read side's
+  ``read_zero_seen``, the mirror of draw 12 mutant 104. Pulse pairs in both
+  domains were run for it and give the same ports as the RTL, and no legal
+  input tells it apart (Both products, Reset pulse pairs).
 - Draw 5 mutant 98 (an INIT outside RUN discards again) survives, and so do
   draw 9 mutant 107 and draw 10 mutant 107, which make the same change on the
   same line (a discard leaves the NAK pending). They also survive the far-end
@@ -1099,19 +1411,20 @@ Known weaknesses
 - STATUS bit 5 (armed) stays set while the receiver decodes in bypass, as the
   interface note now says, but the bench's far-end model clears its own copy
   when it switches, so the bench reads the bit only in FEC.
-- Draw 12 mutant 104 survives, and a legal input tells it apart. Its write
-  side of the receive buffer sets ``write_zero_seen`` only while the read side
-  does not show itself halted at pointer zero, so a halt that begins while the
-  read side still shows that state never sets it. The write side then stays
-  halted after its cause has ended, until the read side has left its halt. Two
-  ``frst_n`` pulses of 32 cycles one or two lclk cycles apart give this, and
-  the interface note sets no time between pulses. On a copy of the bench run
-  outside the sign-off command, a flit at lclk edge 4 or 5 after the second
-  rise, accepted by the RTL, was NAKed with the mutant. ``reset_fclk`` never
-  starts a pulse that soon after another. Draw 12 was kept outside the bench
-  change of commit 6334ecd, so no test was added. A later change either
-  probes such a pulse pair or gives the interface note a minimum time between
-  pulses.
+- Draw 12 mutant 104 sets the write side's ``write_zero_seen`` only while
+  the read side does not show itself halted at pointer zero. It is now caught
+  by the ``frst_n`` pulse pairs of ``reset_fclk`` (Both products, Reset pulse
+  pairs).
+- The ring slots of the bank-edge and wrap replays assume that the ring index
+  starts at 0 after a reset. The plan does not say so. The lost window of
+  ``config`` holds the wrap wherever the index starts, except at slot 0.
+- The interface note still gives 768 as the reset value of
+  ``REPLAY_TIMEOUT``, and the plan 128 flits for the ring, both for the
+  1.0 GHz product alone. The bench takes both from ``link_ref_pkg`` for each
+  product.
+- The own checks in ``tests/`` (scan shift, X after reset, counter clear) clock
+  both products at 1.0 and 0.909 ns. They are not part of the bench, and the
+  speed grade's periods were not tried there.
 - Draw 12 mutant 92 and draw 13 mutant 93 lose the reset of
   ``count_corrected`` and of ``start_bypass_late``, and no input of a
   functional run shows them.

@@ -624,3 +624,77 @@ for them.
 
 Only the mutants check was run for the draws, and the coverage check once on
 the same copy.
+
+Both products
+-------------
+
+The bench of commit 3dc1acb runs both products and adds the ring-full,
+window-replay, timer and pulse-pair checks (Chalcocite-FEC verification, Both
+products). The default draw was run for each product, and draws 12 and 6 on
+the 1.0 GHz product for the two survivors of the receive buffer's halt logic:
+
+.. code-block:: text
+
+   signoff run signoff/PRODUCT.toml --only mutants [--seed N] -j 4 --out build/signoff/mut_PRODUCT_N
+
+The speed grade's draw stops before any mutant, because ``config`` fails on
+the RTL without one (the ring index finding of the verification note). It was
+run again on a scratch copy of the commit with that net widened to the index
+width.
+
+.. list-table::
+   :header-rows: 1
+
+   * - product
+     - draw
+     - all modules
+     - control logic
+     - survivors
+     - time
+   * - 1.0 GHz
+     - 0
+     - 30 of 30
+     - 20 of 20
+     -
+     - 290 s
+   * - speed grade
+     - 0
+     - error
+     - error
+     - run without a mutant fails ``config``
+     - 66 s
+   * - speed grade, scratch copy
+     - 0
+     - 30 of 30
+     - 20 of 20
+     -
+     - 231 s
+   * - 1.0 GHz
+     - 12
+     - 30 of 30
+     - 19 of 20
+     - 92
+     - 230 s
+   * - 1.0 GHz
+     - 6
+     - 30 of 30
+     - 19 of 20
+     - 102
+     - 301 s
+
+.. code-block:: text
+
+   draw 0, both products
+   equivalent 93 (control): rtl/tx_framer.sv:198: u_tx_framer.boundary stuck at 1 as the condition of 'if (boundary) begin', in the logic of u_tx_framer.slot_index
+   set aside 107 (control): rtl/err_monitor.sv:142: u_cfg_regs.log_read_grant stuck at 1 in 'log_read_grant & (log_read_index[8] == 1'(bank))', in the logic of u_err_monitor.g_bank[1].u_log.enable
+   draw 12
+   survivor 92 (control): rtl/err_monitor.sv:46: u_cfg_regs.rst stuck at 0 as the condition of 'if (rst) begin', in the logic of u_err_monitor.count_corrected
+   caught 104 (control), test=reset_fclk: rtl/rx_buffer.sv:72: 'read_halted_sync & (read_pointer_sync == 6'd0)' inverted in 'write_zero_seen | (read_halted_sync & (read_pointer_sync == 6'd0))', in the logic of u_rx_buffer.write_zero_seen
+   draw 6
+   survivor 102 (control): rtl/rx_buffer.sv:126: 'write_halted_sync & (write_pointer_sync == 6'd0)' inverted in 'read_zero_seen | (write_halted_sync & (write_pointer_sync == 6'd0))', in the logic of u_rx_buffer.read_zero_seen
+
+12/104 is caught in ``reset_fclk`` by the ``frst_n`` pulse pairs. 12/92 loses
+the reset of a one-cycle stage whose source the same reset clears, as before.
+6/102 survives the ``lrst_n`` and ``frst_n`` pairs, and the verification note
+argues that no legal input tells it apart. Only the mutants check was run for
+the draws.
