@@ -2185,8 +2185,8 @@ module chalcocite_fec_tb;
   // RING FULL AND WINDOW REPLAY
   localparam logic [31:0] RING_FULL_STATUS = {16'd0, 8'(REPLAY_FLITS), 8'h80};
 
-  // Exactly REPLAY_FLITS new flits beyond the ack that the far end holds, no unit taken meanwhile,
-  // and the link still running both ways
+  // Exactly REPLAY_FLITS new flits beyond the ack that the far end holds, with NOP flits sent and
+  // far-end units delivered since the ring filled
   task automatic check_ring_full(string what, int held_ack, int nops_before, int near_before);
     int window = (dut_next_new - 1 - held_ack + 2048) % 1024;
     if (window != REPLAY_FLITS)
@@ -3001,7 +3001,6 @@ module chalcocite_fec_tb;
     for (int gap = 1; gap <= 2; gap++) begin
       int          discards_before = far.engine.discard_events;
       int          near_before;
-      logic [31:0] value;
       traffic_to_far = 1;
       far_supply_on = 1;
       wait_cycles(300);
