@@ -1229,8 +1229,10 @@ Checks added or changed
 Results
 ~~~~~~~
 
-The sign-off command on commit 3dc1acb, ``--only lock,design,bench -j 4`` on
-CPUs 8 to 11 (lock not applicable, since no lock is shared yet):
+The sign-off command on commit edc32d7, ``--only lock,design,bench -j 4`` on
+CPUs 8 to 11 (lock not applicable, since no lock is shared yet). The scratch
+copy is of commit 3dc1acb, whose bench differs only in a comment and an
+unused variable.
 
 .. list-table::
    :header-rows: 1
@@ -1242,11 +1244,11 @@ CPUs 8 to 11 (lock not applicable, since no lock is shared yet):
    * - 1.0 GHz
      - 14 of 14
      - 17 of 17
-     - 9.5 s
+     - 8.1 s
    * - speed grade
      - 14 of 14
      - 16 of 17, ``config`` fails on the ring index finding
-     - 11.0 s
+     - 10.1 s
    * - speed grade, ring index widened on a scratch copy
      - 14 of 14
      - 17 of 17
@@ -1259,8 +1261,8 @@ Both products print the same figures: flit interval 4, ack latency 7 and 6
 13,160 to 17,028. The longest round trips were 452 cycles in ``far_reset`` and
 142 in ``stress`` (460 and 142 at the speed grade).
 
-Mutants, ``--only mutants [--seed N] -j 4`` on the same commit, named by
-their number in the draw:
+Mutants, ``--only mutants [--seed N] -j 4`` on commit 3dc1acb, named by their
+number in the draw:
 
 .. list-table::
    :header-rows: 1
