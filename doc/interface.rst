@@ -385,6 +385,9 @@ earlier in bypass, so each edge there is one later.
   A flit from before the reset can still start with its beat 0 taken at fclk
   edge 4 at the latest. From fclk edge 5 on, every egress flit is one that the
   far end sent after ``lrst_n`` fell.
+- Two pulses of one pin can come so close that an edge counts both after a
+  rise and before the next fall. A flit placed at such an edge may be accepted
+  or NAKed, and every other flit follows the table.
 - A pulse of either pin shorter than 32 lclk cycles is outside this note. The
   two sides may then not both see it, and the buffer can stay stopped (every
   flit NAKed, or nothing sent to the fabric) until the next reset of at least
@@ -677,6 +680,9 @@ and one sampled at edge 5 is counted. After ``frst_n`` falls, ``ha_out_data``
 shows the value sampled at edge 2 from edge 3 and is 0 from edge 4. After
 ``frst_n`` rises it stays 0 until edge 7, from which it shows the value sampled
 at edge 6.
+When ``frst_n`` falls again before edge 7 after a rise, ``ha_out_data`` may
+show 0 or a value sampled after that rise at edge 3 after the fall, and is 0
+from edge 4 as for a single pulse.
 
 A reset of one domain alone leaves the ports of the other domain running.
 Either reset empties the receive buffer, and the flits in it are not

@@ -159,7 +159,8 @@ Sequence numbers and acks
   are ignored. Taking an ack frees the ring slots up to ``A``.
 - The ring index is a counter of its own (7 bits for 128 flits, 8 bits for
   the speed grade's 192), advanced for every new flit and wrapped from
-  ``REPLAY_FLITS - 1`` to 0. It is never derived from the sequence number.
+  ``REPLAY_FLITS - 1`` to 0. It starts at 0 after a reset and after a
+  discard, and it is never derived from the sequence number.
 
 Receiver
 ~~~~~~~~
