@@ -11,7 +11,9 @@ hold-cell plan of release 1.1, and their figures come from runs F7 and F8.
 Rows R27 to R31 review the spare cells and the metal change with its checks.
 Row R32 reviews the counter clear of release 1.3, which is made in metal on the
 frozen release 1.2 layout, and its results come from the patched copy of the
-sources.
+sources. Rows R33 to R37 review the plan of the 36 GT/s speed grade (Speed
+grade in the plan), and their results come from the trial placement of both
+products on the RTL of release 2.0.
 
 .. list-table::
    :header-rows: 1
@@ -297,3 +299,76 @@ sources.
        write's own cycle; mutant draws 0 to 11 of the patched copy: 357 of
        360 and 230 of 240 caught, every one of the 7 in the clear logic among
        them
+   * - R33
+     - at 800 ps the pass-through ports fail: ``ha_in_data`` into
+       ``first_stage`` (+76.1 ps at 909 ps with 185.9 ps of shift hold cells)
+       falls to about -33 ps and ``ha_out_data`` (+75.4 ps, 191 ps of shift
+       hold cells) to about -33.6 ps, no RTL change helps a port path, and a
+       late second stage makes it worse
+     - serious
+     - the fclk port paths join the list of long paths; ``first_stage`` gets
+       an early offset sized at FF in shift so that its hold cells come off,
+       built by clocking the rest of fclk later where needed (fclk has no
+       insertion limit); the second stage and the egress registers are never
+       late; the output hold class is brought to its line
+     - placed timing of the speed grade at SS: fclk worst +97.0 ps
+       (``first_stage`` to ``out_data`` across 324 um), with no offset
+       counted; the offset and the hold cells are for the routed layout of
+       the closure job, where the skew check covers them
+   * - R34
+     - an early ring clock for the read path takes setup from the ring's
+       write data, the worst lclk path (+49.5 ps at 1.0 GHz, -61.6 ps at
+       888.9 ps, with 451.4 ps of select fan-out and a 98.2 ps hold cell kept
+       by the flow's extra 10 ps of SRAM input hold), and moves hold to the
+       registers that capture the read data
+     - serious
+     - the write side is fixed in the RTL first: the written beat is read one
+       cycle early into a register beside the ring with the selects copied
+       for each lane, and the enable and address start from registers; the
+       read selects are copied for each lane; each offset is costed on both
+       sides; a register after the ring remains the fallback for the read
+       path, on the bypass replay latency's spare cycle. The extra SRAM hold
+       margin stays, since the write data now starts beside the macros with
+       a whole cycle to spend
+     - placed timing of the speed grade at SS: ring write data +261.4 ps,
+       address +156.9 ps, enable +183.9 ps, read path into T0 -11.3 ps (an
+       estimate on the SRAMs' typical-only views), within the trial's bar of
+       -44 ps; bench unchanged and passing on both products
+   * - R35
+     - at 128 flits the index truncation wraps the ring, so the compare in
+       ``ring_advance`` is never exercised; at 192 a mutant from ``>=`` to
+       ``>`` sends slot 192 to a bank with no macro and the replay carries a
+       zero payload under a fresh CRC
+     - serious
+     - mutants and coverage run on the speed grade's configuration too, and
+       the bench tests the wrap from slot 191 to 0 with a replay across it and
+       a full ring at 192
+     - bench ``config`` (ring full at the product's depth, the whole window
+       replayed, a window lost across the wrap) and ``replay`` (flits lost on
+       both sides of every bank boundary and of the wrap): pass on both
+       products; the mutant applied by hand fails ``config``, ``replay``,
+       ``latency`` and ``stress`` at the speed grade (a transmitted PAYLOAD
+       flit that carries no offered unit); the new check also found the top
+       level's ring index one bit short at 192 flits, since fixed
+   * - R36
+     - the speed grade's core is about 171 um tall, so the twelve ring
+       macros take one row and the receive buffer and error log no longer fit
+       beside them
+     - minor
+     - the receive buffer and error log stand in a row of their own under the
+       north band at the west end, read pins north, within reach of the
+       fabric egress registers (Floorplan of the speed grade in the plan)
+     - ``make check-floorplan`` on the speed grade's placed layout: pass, and
+       its damaged layout fails
+   * - R37
+     - the bypass latencies have one spare cycle each, the crossing's 800 ps
+       bound equals the speed grade's fclk period, and the 1.0 GHz product has
+       484 um2 of cell growth before its floorplan starts above 53%
+     - minor
+     - the plan binds each spare cycle to one fix (Latency and spare cycles),
+       and no fix took one; the crossing bound moves with the product (704
+       ps at the speed grade, 88% of its fclk period as 800 ps is of 909);
+       the shared speed fixes are budgeted against the 1.0 GHz outline
+     - bench latencies unchanged on both products (7, 6, 8 and 7 cycles);
+       the 1.0 GHz product starts at 52.3% (10,027 of 10,335 um2 of cells
+       allowed), within its outline

@@ -1306,3 +1306,50 @@ SRAM power scales with the clock from 3 mW at 1.0 GHz: 3.375 mW for the ring
 and log macros at 1.125 GHz, and 3.75 mW for the receive-buffer macros at their
 faster port, 1.25 GHz. The 22 macros then draw 77.3 mW against 54 mW in the
 1.0 GHz product.
+
+Long paths
+~~~~~~~~~~
+
+Placed timing is taken at SS with the scan flops, clock gates, 5% OCV and the
+limits' uncertainty, with ideal clocks and placement parasitics (``make
+timing``). The speed grade's bar for the trial is about 5% of each period:
+-44 ps on lclk and -40 ps on fclk. The list of the plan started from the
+released slacks less 111 ps (lclk) and 109 ps (fclk). The first placement of
+the speed grade had no setup repair, and its paths were those of the
+synthesized netlist with buffers against slew only, so we read their
+structure there and judged their slack after the setup repair that the
+placement stage now runs.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path
+     - finding
+     - change
+   * - ring write data from the unit buffers (R34)
+     - the read select of the unit buffers drove 512 eight-way muxes spread
+       along the ring, and the ring write enable and address came from the
+       slot choice through the framer
+     - RTL: the beat that the ring writes is read one cycle early into a
+       register beside the ring, with the selects copied for each 128-bit
+       lane and taken from the slot phase alone; the replay timer's limit
+       comparison and the staged flag come from registers. No port-visible
+       cycle moves
+   * - ring read path into T0 (R34)
+     - each bank's read select drove 512 AND gates across the whole ring
+       row (-348.9 ps before repair)
+     - RTL: the selects are copied for each lane, so each drives the 128 bits
+       of its own three macros
+   * - syndrome sums, CRC trees, counters' carries, ack loop, check bytes
+     - long only by the buffering of the unrepaired netlist; within the bar
+       after the setup repair
+     - none
+   * - fclk ports (``ha_in_data``, ``ha_out_data``, ``fab_rx_*``, R33)
+     - the pass-through crosses 322 um and meets with ideal clocks; the
+       routed layout adds the shift hold cells
+     - none in the RTL; the early offset of ``first_stage`` and the output
+       hold recovery are planned in the skew schedule
+   * - protocol ingress port ``pl_tx_cfg`` into the ingress handshake
+     - 408.9 ps inside the block at the speed grade, long only where
+       placement spread the handshake logic
+     - none
