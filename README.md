@@ -150,9 +150,7 @@ Open, none of which misses a target:
   synthesis through placement with the placed timing in both modes and the
   floorplan check, equivalence of the placed netlist to the RTL, the early
   sign-off on the placed layout, and the scan-shift and reset checks with
-  their bad inputs (654 s from a clean clone of the branch after the merge
-  of commit ccb2f99). The speed grade's bench items that still fail are
-  listed in signoff/pending.
+  their bad inputs.
 - `make bench`, `make place`, `make timing`, `make final`, `make views`,
   `make picture` and `make model` run single steps. `make signoff` rebuilds
   everything from the sources, builds the views and pictures, and runs the
