@@ -150,7 +150,8 @@ Open, none of which misses a target:
   synthesis through placement with the placed timing in both modes and the
   floorplan check, equivalence of the placed netlist to the RTL, the early
   sign-off on the placed layout, and the scan-shift and reset checks with
-  their bad inputs.
+  their bad inputs (17 minutes from a clean clone of commit 7ccfe20, 645 s for
+  the 1.0 GHz product and 1,016 s for the speed grade).
 - `make bench`, `make place`, `make timing`, `make final`, `make views`,
   `make picture` and `make model` run single steps. `make signoff` rebuilds
   everything from the sources, builds the views and pictures, and runs the
