@@ -114,3 +114,34 @@ proc guard_reset_wires {} {
   set_max_delay $reset_wire_bound -ignore_clock_latency -from $ports
   puts "constraints: reset pin wires bounded at [format %.1f $reset_wire_bound] ps"
 }
+
+# Before the clock tree the offsets that the product's skew schedule plans are taken as ideal latencies on the
+# clock pins of their registers, so that placement and its repair see the clock that the tree will build
+proc apply_planned_offsets {schedule} {
+  set source [open $schedule]
+  set lines [split [read $source] \n]
+  close $source
+  foreach line $lines {
+    if {[string trim $line] eq "" || [string index [string trim $line] 0] eq "#"} {
+      continue
+    }
+    set fields [split $line \t]
+    if {[llength $fields] != 4 || ![string is double -strict [lindex $fields 2]]} {
+      error "apply_planned_offsets: unparsed schedule line: $line"
+    }
+    lassign $fields clock registers offset reason
+    set pins {}
+    foreach pattern $registers {
+      foreach cell [get_cells -quiet $pattern] {
+        if {[get_property $cell is_sequential] && ![get_property $cell is_macro]} {
+          lappend pins {*}[get_pins -quiet -of_objects $cell -filter "is_clock"]
+        }
+      }
+    }
+    if {![llength $pins]} {
+      error "apply_planned_offsets: $registers names no register of $clock"
+    }
+    set_clock_latency -clock [get_clocks $clock] $offset $pins
+    puts "constraints: planned offset [format %+.1f $offset] ps on [llength $pins] $clock registers ($registers)"
+  }
+}

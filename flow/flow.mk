@@ -18,7 +18,7 @@ FLOW_DIR := $(PRODUCT_DIR)/flow
 # The tool layer's targets name the product's folders, so it is read after them
 include tools/tools.mk
 
-FLOW_SETTINGS := flow/settings.tcl flow/products/$(PRODUCT).tcl tools/layout_options.tcl flow/libraries.tcl flow/lefs.tcl \
+FLOW_SETTINGS := flow/settings.tcl flow/products/$(PRODUCT).tcl flow/skew_schedule*.tsv tools/layout_options.tcl flow/libraries.tcl flow/lefs.tcl \
   flow/constraints.tcl flow/ports.tcl $(DESIGN_SDC)
 
 SYNTH_SDC := $(DESIGN_SDC)

@@ -5,6 +5,7 @@ source flow/ports.tcl
 
 read_db $results_dir/scan.odb
 read_constraints $func_sdc
+apply_planned_offsets $skew_schedule
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers
 set_dont_use {FAx1* *x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* ICG* DHL* DLL*}
@@ -31,6 +32,12 @@ puts "place: [place_port_buffers [ord::get_db_block]] port buffers moved beside 
 detailed_placement
 estimate_parasitics -placement
 repair_design
+
+# SETUP REPAIR
+# Sizing and buffering along the placed paths. Without it the placed paths keep the buffers that the
+# slew repair gave them, several hundred ps slower than the sizing that the clock-tree stage then does.
+repair_timing -setup -setup_margin $setup_margin
+estimate_parasitics -placement
 
 # DETAILED PLACEMENT
 detailed_placement

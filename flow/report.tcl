@@ -5,6 +5,9 @@ source flow/constraints.tcl
 set mode [expr {[info exists ::env(FLOW_MODE)] ? $::env(FLOW_MODE) : "func"}]
 read_db $results_dir/placed.odb
 read_constraints [dict get $mode_sdc $mode]
+if {$mode eq "func"} {
+  apply_planned_offsets $skew_schedule
+}
 source $platform_dir/setRC.tcl
 estimate_parasitics -placement
 

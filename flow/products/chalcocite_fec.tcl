@@ -33,3 +33,6 @@ set pin_groups {
   west {ha_in_data[*]} 14 -16
   east {ha_out_data[*]} 14 -16
 }
+
+# SKEW SCHEDULE
+set skew_schedule flow/skew_schedule.tsv               ;# offsets planned and built

@@ -36,3 +36,6 @@ set pin_groups {
   west {ha_in_data[*]} 14 -16
   east {ha_out_data[*]} 14 -16
 }
+
+# SKEW SCHEDULE
+set skew_schedule flow/skew_schedule_36g.tsv            ;# offsets planned for the tree, ideal latencies until then
