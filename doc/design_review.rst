@@ -311,14 +311,14 @@ products on the RTL of release 2.0.
        built by clocking the rest of fclk later where needed (fclk has no
        insertion limit); the second stage and the egress registers are never
        late; the output hold class is brought to its line
-     - placed timing of the speed grade at SS: fclk worst +97.0 ps
-       (``first_stage`` to ``out_data`` across 324 um), with no offset
-       counted; the offset and the hold cells are for the routed layout of
-       the closure job, where the skew check covers them
+     - placed timing of the speed grade at SS (run T4): fclk worst +108.4
+       ps, pass-through ``first_stage`` to ``out_data`` +109.3 ps, with no
+       fclk offset counted; the offset and the hold cells are for the routed
+       layout of the closure job, where the skew check covers them
    * - R34
      - an early ring clock for the read path takes setup from the ring's
        write data, the worst lclk path (+49.5 ps at 1.0 GHz, -61.6 ps at
-       888.9 ps, with 451.4 ps of select fan-out and a 98.2 ps hold cell kept
+       888.89 ps, with 451.4 ps of select fan-out and a 98.2 ps hold cell kept
        by the flow's extra 10 ps of SRAM input hold), and moves hold to the
        registers that capture the read data
      - serious
@@ -330,10 +330,11 @@ products on the RTL of release 2.0.
        path, on the bypass replay latency's spare cycle. The extra SRAM hold
        margin stays, since the write data now starts beside the macros with
        a whole cycle to spend
-     - placed timing of the speed grade at SS: ring write data +261.4 ps,
-       address +156.9 ps, enable +183.9 ps, read path into T0 -11.3 ps (an
-       estimate on the SRAMs' typical-only views), within the trial's bar of
-       -44 ps; bench unchanged and passing on both products
+     - placed timing of the speed grade at SS (runs T5 and T4, before and
+       after): ring write data +100.2 to +238.8 ps, address +118.2 to +134.9
+       ps, enable +96.1 to +157.1 ps, read path into T0 +39.7 to +46.0 ps (an
+       estimate on the SRAMs' typical-only views); bench unchanged and
+       passing on both products
    * - R35
      - at 128 flits the index truncation wraps the ring, so the compare in
        ``ring_advance`` is never exercised; at 192 a mutant from ``>=`` to

@@ -23,7 +23,7 @@ table below, and this note holds for both wherever it gives no product.
      - 36 GT/s
    * - ``lclk`` period
      - 1000 ps
-     - 888.9 ps
+     - 888.89 ps
    * - ``fclk`` period
      - 909 ps
      - 800 ps

@@ -1481,7 +1481,7 @@ configuration and locked limits.
      - design_36g.json, signoff/chalcocite_fec_36g.toml
    * - ``lclk``, ``fclk``, ``scan_clk``
      - 1000 ps, 909 ps, 10 ns
-     - 888.9 ps, 800 ps, 10 ns
+     - 888.89 ps, 800 ps, 10 ns
    * - replay ring
      - 128 flits, 8 macros in two banks
      - 192 flits, 12 macros in three banks
@@ -1495,7 +1495,7 @@ configuration and locked limits.
 Clocks
 ~~~~~~
 
-``lclk`` is the line rate over 512: 36 GT/s gives 1.125 GHz (888.9 ps), and one
+``lclk`` is the line rate over 512: 36 GT/s gives 1.125 GHz (888.89 ps), and one
 flit every four cycles carries 72 GB/s in each direction. The fabric egress
 moves a flit in four ``fclk`` beats, so ``fclk`` must exceed 1.125 GHz. At
 1.25 GHz (800 ps) it has 11% of headroom, as 1.1 GHz has over 1.0 GHz in the
@@ -1622,3 +1622,20 @@ placement stage now runs.
      - 408.9 ps inside the block at the speed grade, long only where
        placement spread the handshake logic
      - none
+   * - flit verdict into ``link_rx`` and the monitor's verdict flags
+     - 16 cells of the deepest receive stage, which may take no cycle, with
+       crc_check and link_rx far apart in the strip under the ring; -63.2 ps
+       in one placement, +6.9 ps in the next
+     - none in the RTL; the skew schedule plans the capture registers 35 ps
+       late, taken at placement as an ideal latency (Skew schedule, Speed
+       grade plan)
+
+With both changes and the planned offset the speed grade places at +28.8 ps
+on lclk and +108.4 ps on fclk (run T4), and the first RTL on the same flow at
++14.2 and +91.7 ps (run T5). The runs record (Speed grade trial placement)
+has every path before and after. The 1.0 GHz product places at +25.0 and
++32.0 ps on the changed RTL (run T6) and starts at 52.3% in its locked
+outline, 10,027 um2 of cells against the 10,335 um2 that 53% allows. The
+changes added 527 registers to both products (13,829 to 14,356 at the first
+synthesis of the change), which are the written-beat register and the lane
+copies of the selects.

@@ -149,10 +149,11 @@ The speed grade loses 111 ps on every lclk path and 109 ps on every fclk path,
 so the schedule is planned again for it, and each offset is costed on both
 sides of the registers it moves before it is built. An early register takes
 setup from the paths into it and gives setup to the paths out of it, and hold
-moves the other way. Placed timing of the speed grade (Speed grade, Long paths
-in the plan) meets both clocks with ideal clocks, so no offset is counted as
-an ideal latency at placement; the offsets below are for the routed layout,
-where the hold cells and the tree's skew come in.
+moves the other way. One offset is planned from the placed paths and counted at placement: the
+flow reads the product's schedule (``flow/skew_schedule_36g.tsv``) and takes
+each line as an ideal latency on its registers until the tree is built. The
+other rows are for the routed layout, where the hold cells and the tree's
+skew come in.
 
 .. list-table::
    :header-rows: 1
@@ -161,6 +162,19 @@ where the hold cells and the tree's skew come in.
      - plan
      - path and reason
      - cost at FF and in shift
+   * - verdict capture: the registers of ``u_link_rx`` and the monitor's
+       ``count_corrected`` and ``count_failed`` (62)
+     - 35 ps late, listed in ``flow/skew_schedule_36g.tsv`` and taken at
+       placement
+     - the flit verdict into the link state, ack, NAK number and the
+       monitor's flags is the deepest receive stage (16 cells) and no
+       receive stage may take a cycle; it failed by 63.2 ps at placement
+       before the offset
+     - the worst path out of the group (``rx_ack_seq`` into the T0 CRC
+       partial sums) had 35.6 ps of setup at SS, and the worst functional
+       hold into it 44.4 ps at FF (``header_decoded`` into ``far_nak_num``),
+       both with ideal clocks; a scan link into the group had 19.8 ps of
+       hold at FF and needs a delay cell or a restitch
    * - ``u_ha_pipe.first_stage`` (576)
      - early, sized at FF in shift so that the ``ha_in_data`` hold cells come
        off; fclk has no insertion limit, so it may be built by clocking the

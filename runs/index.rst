@@ -339,3 +339,69 @@ rest on the typical-only macro views and are estimates.
      - 0 (deck passes)
      - 12,678.5 and 244.4 of spares, 66 of them used
      - signoff.rst
+   * - T1
+     - efc68fb (flow 305ceb7)
+     - speed grade, global placement, no setup repair
+     - -348.9
+     - -101.9
+     - not kept
+     - not run
+     - not routed
+     - not routed
+     - not kept
+     - speed_grade_trial.rst
+   * - T2
+     - 7ccfe20
+     - speed grade, global placement, no setup repair
+     - -421.6
+     - -46.7
+     - not kept
+     - not run
+     - not routed
+     - not routed
+     - not kept
+     - speed_grade_trial.rst
+   * - T3
+     - 896577e without its schedule line
+     - speed grade, global placement with setup repair
+     - -63.2
+     - +108.9
+     - -2,590.7
+     - not run
+     - not routed
+     - not routed
+     - 13,205
+     - speed_grade_trial.rst
+   * - T4
+     - 896577e
+     - speed grade, global placement, planned offset
+     - +28.8
+     - +108.4
+     - 0.0
+     - not run
+     - not routed
+     - not routed
+     - 13,196
+     - speed_grade_trial.rst
+   * - T5
+     - 896577e, first RTL
+     - speed grade, global placement, planned offset
+     - +14.2
+     - +91.7
+     - 0.0
+     - not run
+     - not routed
+     - not routed
+     - 13,021
+     - speed_grade_trial.rst
+   * - T6
+     - 896577e
+     - 1.0 GHz product, global placement
+     - +25.0
+     - +32.0
+     - 0.0
+     - not run
+     - not routed
+     - not routed
+     - 12,536
+     - speed_grade_trial.rst
