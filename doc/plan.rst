@@ -1636,6 +1636,6 @@ on lclk and +108.4 ps on fclk (run T4), and the first RTL on the same flow at
 has every path before and after. The 1.0 GHz product places at +25.0 and
 +32.0 ps on the changed RTL (run T6) and starts at 52.3% in its locked
 outline, 10,027 um2 of cells against the 10,335 um2 that 53% allows. The
-changes added 527 registers to both products (13,829 to 14,356 at the first
-synthesis of the change), which are the written-beat register and the lane
-copies of the selects.
+changes added 536 registers to the 1.0 GHz product (13,829 in release 1.3,
+14,365 now), almost all of them the written-beat register and the lane copies
+of the selects.
