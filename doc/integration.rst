@@ -277,7 +277,7 @@ Each link runs from ``QN`` of one flop to ``SI`` of the next, so a bit is
 inverted at every flop it passes. No chain ends on the first stage of a
 synchronizer. The chains are stitched again after the clock tree, in the
 order of the tree, and keep the lengths above; the tree stage writes the chain
-order of the final netlist to ``build/flow/scan_chains_tree.txt``. On the final
+order of the final netlist to ``build/PRODUCT/flow/scan_chains_tree.txt``. On the final
 netlist of run F8 the scan shift check passed on all 16 chains (13,818 flops,
 14,262 bits compared).
 
@@ -295,7 +295,7 @@ Views
 -----
 
 ``make views`` writes every view from the routed database into
-``build/views`` and reads each SDC back in a plain session. The LEF abstract
+``build/PRODUCT/views`` and reads each SDC back in a plain session. The LEF abstract
 and the pin order are also committed under ``views/``. How each is made and
 what its arcs contain is in the views note (Chalcocite-FEC hand-off views).
 
@@ -348,7 +348,7 @@ change built by F14). For the top level:
   counter's address answers with the count up to the edge that took the beat
   and clears the counter two edges later. Every other register is as before.
 - The LEF abstract holds the same shapes written in another order
-  (``views/eco/``), and the pin order is unchanged. The GDS, netlist and SPEF
+  (``views/eco/`` at commit 8d34dc1), and the pin order is unchanged. The GDS, netlist and SPEF
   change only in the wiring below M8: the cells and fill stay, and the
   sign-off frozen check holds M8 and M9.
 - Seven spare flops now hold the decoded clears on four lclk leaves. They are
@@ -369,7 +369,7 @@ alone. For the top level:
   placement.
 - The scan chains keep their ports, clocks and lengths; the spare flops are in
   no chain and on no clock. The chain order is that of
-  ``build/flow/scan_chains_tree.txt`` of the release build.
+  ``build/PRODUCT/flow/scan_chains_tree.txt`` of the release build.
 - The block's margins at SS are +49.5 ps on lclk (SRAM write data, an
   estimate), +76.1 ps on fclk, and +8.3 ps of hold at FF in both modes.
   Power at TT is 198.8 mW.
@@ -392,7 +392,7 @@ hold cells (5,944 against 16,588, 3.86% of the standard-cell area against
   280.6 to 330.7 ps where it was 280.7 to 327.7 ps.
 - The scan chains keep their ports, clocks and lengths, but each chain now
   takes its flops in the order of the clock tree. A test program must use the
-  chain order of ``build/flow/scan_chains_tree.txt``.
+  chain order of ``build/PRODUCT/flow/scan_chains_tree.txt``.
 - The block's hold margin at FF is 8.4 ps in both modes (11.2 ps in shift and
   14.6 ps in functional mode before), and power at TT is 198.9 mW against
   199.5 mW.

@@ -1332,7 +1332,8 @@ placement that spreads the logic around them, and they are fixed.
   of ``in_data``), which any change of the register logic decodes. The kinds
   alternate along a strip, so that no two cells of one kind abut.
 - The cluster holds at least twice each kind that the counter clear of
-  release 1.3 needs. ``eco/plan_clear.py`` maps that change onto the base
+  release 1.3 needs. Its mapping script (``eco/plan_clear.py`` at commit
+  8d34dc1) maps that change onto the base
   netlist, and on the release 1.2 base it uses 27 AND2, 14 BUFx4, 7 NAND2, 7
   DFFHQNx1, 6 NOR2, 4 INV and 1 OR2. The cluster has 66, 44, 22, 22, 44, 44 and
   22 of these.

@@ -971,12 +971,12 @@ overwritten, entry 510 written, the count after the next entry 2).
      - 1 check (offset 1)
      - 1 of 64 (the clear while counting reads 1)
 
-Coverage of the patched copy passes with lines at 100% (607 of 607) and
+Coverage of the release 1.3 copy passed with lines at 100% (607 of 607) and
 branches at 99.2% (261 of 263). The two branches left are the saturation arms
 of the counters, as before the change, and ``make counter-clear`` takes both.
 
-Mutant draws 0 to 11 of the sign-off command on the patched copy all pass
-their bars, with 357 of 360 caught over all modules and 230 of 240 in control
+Mutant draws 0 to 11 of the sign-off command on the release 1.3 copy all
+passed their bars, with 357 of 360 caught over all modules and 230 of 240 in control
 logic. The 7 mutants drawn in the clear logic were all caught. The 13
 survivors repeat changes that the earlier draws left (Mutant draws, Counter
 clear). Two of them, the saturation of ``REPLAYS`` (1/99) and of
