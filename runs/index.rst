@@ -405,3 +405,14 @@ rest on the typical-only macro views and are estimates.
      - not routed
      - 12,536
      - speed_grade_trial.rst
+   * - T7
+     - 896577e, first RTL
+     - 1.0 GHz product, global placement
+     - -15.3
+     - -20.5
+     - -82.1
+     - not run
+     - not routed
+     - not routed
+     - 12,285
+     - speed_grade_trial.rst

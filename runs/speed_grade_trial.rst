@@ -100,7 +100,10 @@ widened as in commit d5b2033), which gives the slack before the RTL changes.
 The 1.0 GHz product on the changed RTL (run T6, commit 896577e) starts at
 52.3% in its locked outline (10,027 um2 of cells against 10,335 um2 at 53%)
 and places with +25.0 ps on lclk and +32.0 ps on fclk; its schedule plans no
-offset.
+offset. The first RTL on the same flow (run T7) starts at 51.9% and places
+with -15.3 and -20.5 ps, on paths that the RTL changes do not touch: the lclk
+reset synchronizer to ``pl_tx_ready`` across 220 um and the pass-through
+across 285 um.
 
 What the table does not settle
 ------------------------------
