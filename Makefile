@@ -45,9 +45,10 @@ early: $(FLOW_DIR)/placed.def
 
 # CI
 # The products run side by side, each pinned to a CPU set of its own with as many threads as it has CPUs. Each
-# product's output is shown whole when it ends, and both run to the end even if one fails.
+# product's output is shown whole when it ends, and both run to the end even if one fails. Both sets have 8 CPUs,
+# sharing one, because the placer repeats its layout only at the thread count of the recorded runs.
 CI_CPUS_chalcocite_fec := 0-7
-CI_CPUS_chalcocite_fec_36g := 8-14
+CI_CPUS_chalcocite_fec_36g := 7-14
 CI_TARGETS := $(addprefix ci-,$(PRODUCTS))
 cpu_count = $(shell echo $$(( $(lastword $(subst -, ,$(1))) - $(firstword $(subst -, ,$(1))) + 1 )))
 .PHONY: $(CI_TARGETS) product-ci

@@ -4,36 +4,50 @@ Chalcocite-FEC is the link layer of one socket link of a server processor. It
 receives 512-bit beats from the PHY, corrects them with three interleaved
 Reed-Solomon codewords over GF(2^8), checks a 64-bit CRC and delivers good
 flits in order to the fabric on its own clock. It frames protocol-layer
-traffic, keeps every unacknowledged flit in a 128-flit replay ring, replays
-from a NAK, and moves the link between FEC and FEC-bypass on measured error
-rates. A 576-bit home-agent bus passes through on the fabric clock. The block
-is flat ASAP7 at 1.0 GHz with 18 SRAM macros.
+traffic, keeps every unacknowledged flit in a replay ring, replays from a NAK,
+and moves the link between FEC and FEC-bypass on measured error rates. A
+576-bit home-agent bus passes through on the fabric clock. The block is flat
+ASAP7 with 18 SRAM macros at 1.0 GHz (`chalcocite_fec`, 128-flit ring), and a
+second product of the same RTL, the 36 GT/s speed grade `chalcocite_fec_36g`
+(lclk 1.125 GHz, fclk 1.25 GHz, 192-flit ring, 22 macros), is on its way.
 
 ![release 1.3 layout: macros outlined, cells by kind (logic green, registers blue, hold cells orange, clock yellow, spares magenta)](runs/final.png)
 
-**Release 1.3** is commit 8d34dc1: the release 1.2 layout with a counter
-clear made in metal alone. A configuration write to a counter's own address
-now clears it (interface note, Counter clear). The base RTL, flow and layers
-stay those of release 1.2; the RTL, model and bench changes are patches in
-eco/, and the layout change is a scripted stage on the base's final database
-that uses 66 of the 2,485 spare cells, moves 254 pins and routes 138 nets
-again. From a fresh clone of 8d34dc1 beside the locked limits, `make signoff`
-(run F14) rebuilt the base at its pinned settings to the recorded digest,
-built the change on it, and gave SIGNOFF PASS for both configurations, with
-every own check of each passed. `--release` on the same build gave SIGNOFF
-PASS for the base (run F15) and for the change (run F16). The change's
-frozen check found no cell added, removed, resized or moved and no change in
-pins, outline or the M8 and M9 wiring. runs/counter_clear_eco.rst and
-runs/signoff.rst record the runs.
+**Release 1.3 is the signed-off design** and stays so until release 2.0. It
+is commit 8d34dc1: the release 1.2 layout with a counter clear made in metal
+alone (runs F13 to F16, SIGNOFF PASS for the base and the change, clean `make
+signoff` and `--release`; runs/counter_clear_eco.rst). The targets table
+below is that of release 1.3. Releases 1.2 (f781ac8), 1.1 (04398c1) and 1.0
+(265eca1) stay buildable at their commits.
 
-**Release 1.2** is commit f781ac8, the base of release 1.3: release 1.1 with
-2,485 spare cells in the base layers (runs F10 to F12, runs/spare_cells.rst).
-Its final DEF digest, thread count, CPU set and tool versions are in
-tools/base.mk. **Release 1.1** is commit 04398c1, with the same RTL and no
-spares (runs F7 to F9). **Release 1.0** is commit 265eca1 (runs F5 and F6).
-Each stays buildable at its commit.
+**Main holds the trial of release 2.0**, both products of one RTL through
+global placement, and is not signed off. The counter clear is now part of the
+RTL, model and bench. `SPEED_GRADE_36G` selects the speed grade's ring depth
+and top module, and nothing else differs (interface note, Products). The bench
+runs both products, with the ring full and its replay at each depth, the ring
+index wrap with a replay across it, and close pairs of reset pulses. The ring's
+write side was retimed and its read selects copied for each lane, with no
+port-visible cycle moved, and the placement stage now repairs setup and takes
+the skew schedule's planned offsets (runs/speed_grade_trial.rst).
 
-## Targets and results
+## Release 2.0 trial: figures of main
+
+Placed timing is at SS with scan flops, clock gates, OCV and uncertainty, with
+ideal clocks (`make timing`, runs T4 and T6 of commit 896577e, 8 threads).
+Slacks through the SRAMs rest on their typical-only views and are estimates.
+
+| item | `chalcocite_fec` | `chalcocite_fec_36g` |
+|---|---|---|
+| synthesized cells, registers | 63,578, 14,365 | 64,227, 14,373 |
+| outline | locked: core 304.4 x 152.3 um, die 308.7 x 156.6 um | core 338.4 x 169.3 um, die 342.7 x 173.6 um (1.97), derived at 52% from the first netlist, not yet locked |
+| starting utilization (limit a point above 52%) | 52.3% | 52.3% |
+| placed setup, lclk and fclk (trial bar at the speed grade: -44 and -40 ps) | +25.0 ps, +32.0 ps | +28.8 ps, +108.4 ps, with the verdict capture planned 35 ps late |
+| placed setup before the RTL changes, same flow (runs T7, T5) | -15.3 ps, -20.5 ps | +14.2 ps, +91.7 ps |
+| bench (lock, design, bench) | 17 of 17; latencies 7, 6, 8, 7 cycles; 4 cycles a flit | 17 of 17; the same figures |
+| floorplan and scan checks, equivalence, early sign-off | pass, equivalent, PARTIAL with every run check passed | the same |
+| mutant draws 0 to 11 | see doc/verification.rst, Mutant draws of release 2.0 | the same |
+
+## Release 1.3 targets and results
 
 Figures are those of the release 1.3 layout as run F14 judged it, which are
 also those of run F13 (`--record` on the change), unless a row says
@@ -57,12 +71,12 @@ that the change uses included; counting those would only lower the shares.
 | port registers within 5% of the period of the clock's mean | 16.6 ps at SS, worst of both clocks | sign-off clocks |
 | hold cells under 10% of cell area (release target at most 4.5%) | 3.77% (6,013 cells, 478.3 of 12,678.5 um2); the change adds none | scripts/hold_share.py |
 | static IR drop at most 3% | 2.08% | sign-off ir |
-| change in metal only: no slack more than 5 ps below release 1.2 | every slack within 0.1 ps of the base; new paths +73.3 ps setup SS, +60.7 ps hold FF | sign-off frozen and slack, eco/final.tcl |
+| change in metal only: no slack more than 5 ps below release 1.2 | every slack within 0.1 ps of the base; new paths +73.3 ps setup SS, +60.7 ps hold FF | sign-off frozen and slack, eco/final.tcl at 8d34dc1 |
 | spare cells left after the change | 2,419 (AND2 158, BUFx4 149, NAND2 134, DFFHQNx1 134, NOR2 157, INV 278, OR2 140, 141 of each other kind) | runs/counter_clear_eco.rst |
 | about 50,000 cells | planned 62,121 (the synthesized count of the change); 80,619 and 2,485 spares in the final layout | sign-off size |
 | bench coverage, mutants | lines 100%, branches 99.2%; default draw 30 of 30 and 20 of 20; draws 0 to 11 of the change 357 of 360 and 230 of 240 | sign-off coverage, mutants, runs/mutant_draws.rst |
 | DRC, LVS, routing | no marker beyond the kit's stock classes in the default draw of 100 windows; metal and vias traced to every pin with no open or short (the kit has no LVS deck, so no device is extracted); no router violation | sign-off drc, lvs, routing |
-| timing models against flat timing, within 2 ps | worst +1.02 ps SS, +0.83 ps FF over 3,279 ports, the same on the base (F14) and on the change (F14's build) | `make check-views`, `make eco-check-views` |
+| timing models against flat timing, within 2 ps | worst +1.02 ps SS, +0.83 ps FF over 3,279 ports, the same on the base (F14) and on the change (F14's build) | `make check-views`, `make eco-check-views` at 8d34dc1 |
 
 Hold cells by cause on the routed layout (`scripts/hold_causes.py`; the
 change adds none):
@@ -84,57 +98,55 @@ specification's rate.
 
 `make views` writes the GDS, the LEF abstract, Liberty models at SS and FF,
 the final netlist, the SPEF, plain SDC for the `func` and `shift` modes, the
-pin order and the skew schedule with the routed arrivals into `build/views/`.
+pin order and the skew schedule with the routed arrivals into the product's
+`build/PRODUCT/views/`.
 The LEF and the pin order are committed in views/, and sign-off holds them
 equal to the ones just built. doc/integration.rst gives the top-level owner
 the clocks, port budgets, resets, pins, power, routing over the block, scan
 and known limits; views/README.rst says how each view was made and checked.
-The views of release 1.3 are built the same way from the changed layout by
-`make eco-views` into `build/eco/views/`; its LEF is committed in views/eco/,
-and its pin order is that of the base.
+The views of release 1.3 were built the same way from the changed layout at
+its commit. Release 2.0 builds the views of each product into
+`build/PRODUCT/views/`; no layout of it has been routed yet.
 
 ## What is closed and what is open
 
-Closed: the specification (doc/plan.rst with its floorplan, clocking and spare
-cells, doc/interface.rst with the counter clear), the review table
-(doc/design_review.rst), the protocol models (`make model`), the RTL, the
-testbench (12 runs) and its weaknesses (doc/verification.rst), the flow to GDS
-with its ECO stage on extracted wires, the fixed outline, the scan chains
-stitched again along the clock tree, the hold repair of release 1.1
-(runs/hold_repair.rst), the spare cells of release 1.2 with their record and
-check (runs/spare_cells.rst), the pinned base build (tools/base.mk), the
-counter clear of release 1.3 in metal with its patches, plan, routing, own
-configuration and own checks (runs/counter_clear_eco.rst), the skew schedule,
-the hand-off views and their model check (for the change's views since
-commit 45966a6), and the own checks (floorplan, scan shift on both final
-netlists, four-state reset on both RTLs, skew, hold-cell
-and SLVT shares, spares, base digest, counter clear from saturation).
+Release 1.3 closed every target of the specification (table above). On main,
+for release 2.0:
 
-Open, none of which misses a target:
+Closed in the trial: the specification of both products (doc/plan.rst,
+Speed grade, with the speed grade's floorplan; doc/interface.rst, Products),
+the review rows R33 to R37 (doc/design_review.rst), one RTL for both products
+with the counter clear, the bench for both products (doc/verification.rst,
+Both products), the flow of both products through global placement with the
+floorplan, scan and equivalence checks and the early sign-off, the speed
+grade's placed timing within its bar, and CI for both products.
 
-- Mutants of the sign-off draws that the bench does not kill are argued in
-  doc/verification.rst (Known weaknesses) with the input each would need:
-  counter bits that need 2^21 to 2^32 events (the clear from the top is
-  tested outside the sign-off command by `make counter-clear`), read-side
-  halt rules and resets that show only after a reset shorter than the
-  32-cycle minimum, two link rules that no legal far end can show (5/98,
-  9/107 and 10/107, now with far-end resets during the INIT exchange in the
-  bench), a reset value that no legal input shows, and an idle macro read.
-  Draw 12 mutant 104, one of the two draws held out of the bench change, is
-  told apart by two 32-cycle `frst_n` pulses one or two cycles apart, which
-  the interface note does not rule out; it is listed, with no test yet. Its
-  mirror on the change's draws, 6/102, may be told apart by two close
-  `lrst_n` pulses, which were not run.
-- Two classes of hold cells stay above the lines that the plan gave them,
-  while the total is within its 4.5% target: the input ports hold 252.6 um2
-  against 130 and the output ports 63.5 um2 against 25 (runs/hold_repair.rst,
-  R23).
+Open:
+
+- Clock trees, routing, views, the built skew schedule and sign-off of both
+  products belong to the closure job. `make signoff` has not been run on
+  release 2.0, and the speed grade's sign-off configuration has no
+  `[[rebuilt]]` views yet.
+- The speed grade's outline is a constant of its settings, derived from its
+  first netlist; its area joins the locked limits at the RTL freeze. Its
+  netlist starts at 52.3% (runs/speed_grade_trial.rst).
+- The receive logic of the speed grade stands in a 28 um strip under the ring
+  row, and its placed slack moves by up to 70 ps from one placement to the
+  next (runs T3 and T4). The verdict stage closes at placement only with the
+  planned 35 ps late offset on its capture registers, which the closure job
+  must build and check within 15 ps.
+- The power grid's estimate at the speed grade's macro power is 3.0% with the
+  M9 pitch at its bound; sign-off IR drop decides after routing.
+- Mutant survivors that no legal input shows are argued in
+  doc/verification.rst (Known weaknesses, Mutant draws of release 2.0).
+  The read-side halt mutants of the receive buffer (draw 6 mutant 102 and its
+  relatives) survive both products.
+- The own simulations (scan shift, four-state reset, counter clear) clock
+  both products at the 1.0 GHz periods; they are zero-delay runs, so only
+  the ratio of the clocks differs from the speed grade.
 - DRC has judged the default draw of 100 windows on the release 1.2 and 1.3
   layouts; draws 1 to 13 judged 321 of the 496 windows on the release 1.0
   layout (runs/signoff.rst, DRC on other windows).
-- The command's `rtl` check rests 209 of its 45,507 compare points (the CRC
-  state) on random cycles for the base, and 200 of 45,528 for the change.
-  `equiv` proves each layout against its synthesized netlist in full.
 - No sign-off item is pending.
 
 ## Using the repository
@@ -145,7 +157,7 @@ Open, none of which misses a target:
   `constraints/func.sdc`) and floorplan settings (`flow/products/PRODUCT.tcl`)
   go with it, and its results go to `build/PRODUCT/`.
 - `make ci` is the test command; `.ci/run` calls it on a clean checkout. It
-  runs both products side by side on CPUs 0 to 7 and 8 to 14. For each it
+  runs both products side by side on CPUs 0 to 7 and 7 to 14, 8 threads each. For each it
   runs the sign-off checks lock, design, bench, mutants and coverage,
   synthesis through placement with the placed timing in both modes and the
   floorplan check, equivalence of the placed netlist to the RTL, the early
@@ -156,12 +168,9 @@ Open, none of which misses a target:
   `make picture` and `make model` run single steps. `make signoff` rebuilds
   everything from the sources, builds the views and pictures, and runs the
   sign-off command and every own check with its bad input.
-- The counter clear of release 1.3 is made in metal on the frozen release 1.2
-  layout, so its RTL, model and bench changes are patches in eco/.
-  `make eco-copy` applies them to a copy in `build/eco/src`, `make eco-bench`
-  runs the sign-off checks lock, design and bench on it, and `make
-  counter-clear`, `make counter-clear-case` and `make eco-config-case` are its
-  own checks with their bad inputs (Verification, Counter clear (release 1.3)).
+- `make counter-clear` runs the counter saturation and clear simulation on
+  the RTL of the checkout, and `make counter-clear-case` runs it on a copy
+  without the clear, on which it must fail (Verification, Counter clear).
 - The sign-off command `signoff` is a required tool; only its SIGNOFF PASS
   counts as signed off. Synthesis, layout, simulation and equivalence tools,
   their versions and which runs each step are in tools/README.rst.
@@ -179,7 +188,6 @@ Open, none of which misses a target:
 | scripts/ | own checks |
 | tests/ | own checks' testbenches and bad inputs |
 | signoff/ | sign-off configurations, locked limits |
-| eco/ | patches of the counter clear of release 1.3 and their make include |
 | views/ | committed LEF abstract and pin order |
 | doc/ | plan, interface, integration, verification, design review, skew schedule |
 | runs/ | run table, run records, layout and density pictures |
