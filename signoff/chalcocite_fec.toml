@@ -44,6 +44,11 @@ fails = "bench"
 patch = "tests/cases/bypass_switch_when_armed.patch"
 fails = "bench"
 
+# A configuration write to a counter's address must clear it
+[[fault]]
+patch = "tests/cases/counter_clear_removed.patch"
+fails = "bench"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }
