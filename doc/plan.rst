@@ -1577,6 +1577,27 @@ and log macros at 1.125 GHz, and 3.75 mW for the receive-buffer macros at their
 faster port, 1.25 GHz. The 22 macros then draw 77.3 mW against 54 mW in the
 1.0 GHz product.
 
+Size
+~~~~
+
+The plan counted on about 66,000 cells for the speed grade, with 10,400 um2 of
+cells and a die of about 60,500 um2. Its first synthesis gave 62,808 cells
+(9,923 um2 of footprint), and the outline derived from it at 52% is a core of
+338.4 x 169.3 um and a die of 342.7 x 173.6 um (59,503 um2, aspect 1.97), as
+Floorplan of the speed grade derives. With the long-path changes below the
+netlist has 64,227 cells (10,109 um2) and starts at 52.3%. The locked ceiling
+of 132,000 cells is twice the estimate.
+
+Skew schedule
+~~~~~~~~~~~~~
+
+The speed grade is the first product whose schedule carries paths. The
+skew schedule note (Skew schedule, Speed grade plan) lists each planned
+offset with its registers, path, reason and its cost on both sides at FF and
+in shift. Only the late verdict capture below is counted at placement; the
+early pass-through first stage, the fclk output registers and the ring clock
+wait for the routed layout.
+
 Long paths
 ~~~~~~~~~~
 
