@@ -1823,6 +1823,75 @@ module chalcocite_fec_tb;
     traffic_to_far = 1;
   endtask
 
+  // Exactly count flits unacknowledged with the far end's ack held, and no new flit after them.
+  // Timer replays must then follow each other REPLAY_TIMEOUT cycles apart, so the timer counts at
+  // this count. The limit leaves room for a replay of the whole count before the timer expires again.
+  task automatic timer_at_count(int count, string what);
+    string       name = $sformatf("%s, %0d unacknowledged", what, count);
+    int          limit = 64 + 4 * count;
+    int          units_before;
+    int          starts_before;
+    longint      first_start;
+    longint      interval;
+    logic [31:0] status;
+    logic [31:0] replays_before;
+    traffic_to_far = 0;
+    wait_status(32'hFF00, 32'h0000, 800 + 8 * count, {name, " window empty"});
+    cfg_write(REG_REPLAY_TIMEOUT, limit);
+    far.engine.ack_hold = 1;
+
+    // offer units until the last one has begun
+    units_before = units_taken;
+    traffic_to_far = 1;
+    for (int index = 0; index < 400 + 16 * count; index++) begin
+      if (units_taken + (unit_beat != 0) >= units_before + count)
+        break;
+      @(posedge lclk);
+    end
+    traffic_to_far = 0;
+    wait_cycles(40);
+    cfg_read(REG_STATUS, status);
+    if (int'(status[15:8]) != count || units_taken != units_before + count) begin
+      fail($sformatf("%s: STATUS shows %0d unacknowledged after %0d units", name, status[15:8],
+                     units_taken - units_before));
+      far.engine.ack_hold = 0;
+      return;
+    end
+
+    // two timer replays in a row, with no new flit or ack between them
+    for (int index = 0; index < limit + 4 * count + 100 && dut_in_replay; index++)
+      @(posedge lclk);
+    cfg_read(REG_REPLAYS, replays_before);
+    starts_before = dut_replay_starts;
+    for (int index = 0; index < limit + 4 * count + 100 && dut_replay_starts < starts_before + 1; index++)
+      @(posedge lclk);
+    first_start = dut_replay_start_cycle;
+    for (int index = 0; index < limit + 4 * count + 100 && dut_replay_starts < starts_before + 2; index++)
+      @(posedge lclk);
+    interval = dut_replay_start_cycle - first_start;
+    if (dut_replay_starts < starts_before + 2)
+      fail($sformatf("%s: %0d timer replays in %0d cycles with REPLAY_TIMEOUT %0d", name,
+                     dut_replay_starts - starts_before, 2 * (limit + 4 * count + 100), limit));
+    else if (interval < limit - TIMER_SLACK || interval > limit + TIMER_SLACK)
+      fail($sformatf("%s: timer replays %0d cycles apart with REPLAY_TIMEOUT %0d", name, interval, limit));
+    else
+      $display("%s: timer replays %0d cycles apart", name, interval);
+    wait_cycles(4 * count + 20);
+    expect_register(REG_STATUS, 32'hFF00, count << 8, {name, " after the replays"});
+    expect_register(REG_REPLAYS, '1, replays_before + (dut_replay_starts - starts_before), {name, ": REPLAYS"});
+    far.engine.ack_hold = 0;
+  endtask
+
+  // The timer at every power of two up to the ring depth, so each bit of the count is seen alone
+  task automatic timer_at_each_count(string what);
+    for (int count = 1; count <= REPLAY_FLITS; count *= 2)
+      timer_at_count(count, what);
+    traffic_to_far = 0;
+    wait_status(32'hFF00, 32'h0000, 2000, {what, " window empty"});
+    cfg_write(REG_REPLAY_TIMEOUT, REPLAY_TIMEOUT_RESET);
+    traffic_to_far = 1;
+  endtask
+
   task automatic test_replay();
     corruption rule = null;          // set on every call, since the simulator can keep an automatic handle
     logic [31:0] replays;
@@ -1872,6 +1941,7 @@ module chalcocite_fec_tb;
     wait_cycles(100);
 
     timer_at_reset_value("replay timer reset value");
+    timer_at_each_count("replay timer");
 
     // every flit toward the block lost for a while, so only the replay timer recovers
     cfg_write(REG_REPLAY_TIMEOUT, 100);
