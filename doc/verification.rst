@@ -64,8 +64,9 @@ trip again when it is sent again, since its first copy may have been lost.
      - lost flit, corrupted NAK, replayed flit corrupted again, same-bank
        replay right after a new flit, replays from both sides of every bank
        boundary and of the ring index wrap, acks outside the window, the
-       replay timer at its reset value, a NAK with nothing unacknowledged
-       (counted in ``REPLAYS``, nothing sent again)
+       replay timer at its reset value and with each power of two up to the
+       ring depth unacknowledged, a NAK with nothing unacknowledged (counted
+       in ``REPLAYS``, nothing sent again)
    * - ``modes``
      - monitor and override both ways in mid-traffic, bypass with one
        correctable error in every flit, a bypass announcement first seen in
@@ -1095,6 +1096,45 @@ ring and port stages and the wait for a slot, which the interface note does
 not give. Both products replay 4 cycles after the reset value (772 and 1,156
 cycles).
 
+Replay timer at every count
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Draw 2 mutant 0 holds bit 5 of the framer's unacknowledged count at 0 where
+the timer decides whether to count (``unacked != '0`` in
+``replay_timer_next``). The timer then stops while exactly 32 flits are
+unacknowledged, and no replay by the timer ever comes. The reset-value case
+above holds four flits, and no other case runs the timer at a known count, so
+the mutant survived on both products.
+
+``replay`` now holds 1, 2, 4, 8, 16, 32, 64 and 128 flits unacknowledged in
+turn, the powers of two up to the depth of either product, so that every bit
+of the count is seen alone. For each count n the bench:
+
+- waits until nothing is unacknowledged, writes ``REPLAY_TIMEOUT`` = 64 + 4n
+  and holds the far end's ack,
+- offers exactly n units, and requires n in STATUS bits 15:8,
+- lets a replay in progress end, then needs two timer replays whose first
+  beats 0 leave the transmit port ``REPLAY_TIMEOUT`` cycles apart, within the
+  8 cycles of the reset-value case,
+- requires ``REPLAYS`` to grow by the replays seen and STATUS to still show n.
+
+The limit leaves 64 cycles after a replay of the whole count, so the timer
+never expires inside a replay, and it is never below the 64 that the interface
+note allows. ``REPLAY_TIMEOUT`` is written back to its reset value afterwards.
+Both products replay exactly ``REPLAY_TIMEOUT`` cycles apart at every count
+(68 to 576 cycles). ``replay`` grows from 5,029 to 9,729 lclk cycles on the
+1.0 GHz product and runs 10,905 on the speed grade.
+
+With the mutant applied by hand to a scratch copy of the RTL, ``replay`` fails
+on both products at 32 flits only:
+
+.. code-block:: text
+
+   BENCH FAIL: [6495500] replay timer, 32 unacknowledged: 0 timer replays in 840 cycles with REPLAY_TIMEOUT 192
+
+In the sign-off command's draw 2 mutant 0 is now caught by ``replay`` on both
+products, which catch 30 of 30 over all modules and 20 of 20 in control logic.
+
 Reset pulse pairs
 ~~~~~~~~~~~~~~~~~
 
@@ -1154,6 +1194,115 @@ input tells it apart:
   the quiet time after an lclk reset keeps every flit out of the buffer for
   1,023 cycles. For ``frst_n`` the read side's cause is the fclk logic's
   reset, which outlasts the write side's copy of the pin.
+
+Survivors of the speed grade draws
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The speed grade's draws 5 to 8 left survivors of the same kinds as the
+1.0 GHz product's. The numbers differ because the two RTLs elaborate
+differently. Each was checked against the legal inputs for the case, and
+none gets a new test, because no legal input shows it at the ports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - draw, mutant
+     - change
+     - why no legal input shows it
+   * - 5, 16
+     - a unit-buffer clock gate's ``test_enable`` stuck at 0
+     - scan shift alone
+   * - 7, 16
+     - a receive-buffer macro's read enable stuck at 1
+     - an extra read, no port use
+   * - 7, 94
+     - the read side takes the write side's zero as seen at once
+     - the zero is seen before a 32-cycle cause ends
+   * - 7, 102
+     - ``flit_ready`` ignores ``read_halted``
+     - both pointers are zero in the only cycle it differs
+   * - 8, 12
+     - the read side's zero flag not held
+     - the write side leaves its halt after the read side
+   * - 6, 102 (both products)
+     - the write side's term inverted in ``read_zero_seen``
+     - argued under Reset pulse pairs
+   * - 5, 101 and 102
+     - ``in_run`` stuck at 1 in ``is_init & in_run``
+     - the class of 1.0 GHz draw 5 mutant 98
+   * - 7, 96
+     - ``lrst_stages[1]`` stuck at 0 as the clear of ``write_later``
+     - the class of 1.0 GHz draw 7 mutant 97
+
+Test pin and extra reads
+^^^^^^^^^^^^^^^^^^^^^^^^
+
+Draw 5 mutant 16 closes a clock gate of the ingress unit buffer whenever its
+enable is low, also while ``test_enable`` is high. Every gate takes
+``test_enable`` from ``scan_en``, which the interface note gives as the scan
+shift enable. Functional runs and test-mode capture hold ``scan_en`` at 0, and
+there the gate follows its enable in both designs. Shift needs the chains,
+which only the netlist has, and gate simulation holds ``scan_en`` at 0 as
+well. The sign-off command sets such a mutant aside when its analysis
+finishes. In the rerun of draw 5 on this bench it did so, for the gate of
+``g_buffer[1].g_beat[0]``.
+
+Draw 7 mutant 16 reads a ``fakeregfile_128x64`` of the receive buffer in every
+fclk cycle, as 1.0 GHz draw 7 mutant 16 does. A read changes nothing inside
+the macro, and the fabric egress loads ``fab_rx_data`` only in the cycle after
+a read that it started itself (plan, Memories), so no port changes at any
+clock.
+
+Read side of the receive buffer halt
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+We looked for an input within the interface note that tells each of these
+apart: resets of either pin of at least 32 cycles, pins together or apart, any
+time between pulses, credits held or given, and a flit in flight to the
+fabric. None does. The read side leaves its halt once its cause (``frst``, or
+``lrst_n`` seen on fclk) has ended and it has seen the write side halted at
+pointer zero. The mutants change only that exit, and with pulses of legal
+length the exit happens at the same fclk edge, with both pointers zero.
+
+- From either pin's fall the handshake takes at most about 8 lclk and 7 fclk
+  cycles (the pin into lclk, ``write_halted``, the read side's halt into lclk,
+  the pointer clear and the way back into fclk), 12.7 ns at the speed grade.
+  That includes a flit already started to the fabric, which delays the read
+  side's halt by three fclk cycles. Credits only hold back the start of a
+  flit, and a started flit ends on its own. A 32-cycle pulse lasts at least
+  28.4 ns, and every later pulse starts a handshake of its own.
+- Mutant 94 therefore has the zero in hand before the cause ends, as the RTL
+  does, and both leave at the first edge after it. It is the speed grade's
+  form of 1.0 GHz draw 7 mutant 95.
+- Mutant 102 differs only while ``read_halted`` is 1 after the cause has
+  ended, which is the one cycle before the read side leaves. The read pointer
+  was cleared in the halt, and the write pointer seen in fclk is still zero,
+  because the write side leaves its halt later (below) and its pointer then
+  moves only after a whole flit and two synchronizer stages. ``flit_ready`` is
+  0 either way, whatever the credits.
+- Mutant 12 leaves only if the write side still shows its halt at zero in the
+  cycle before the cause ends. After ``frst_n`` rises the write side ends its
+  halt at lclk edge 3, at least 1.78 ns after the pin, and fclk sees that two
+  edges later. The read side takes its last look at fclk edge 2, at most
+  1.60 ns after the pin. After ``lrst_n`` the write side stays halted until
+  edge 5, later than the pin's copy in fclk. The 1.0 GHz form is draw 8
+  mutant 10.
+- Draw 6 mutant 102 is argued for both products under Reset pulse pairs. That
+  argument depends only on the order in which the two sides leave their halt,
+  which the timing above keeps at the speed grade.
+
+Mutants of listed classes
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Draw 5 mutants 101 and 102 make every INIT discard, also outside RUN, as
+1.0 GHz draw 5 mutant 98 does (Link state checks). Outside RUN the link state
+that a discard clears is already clear, so the extra discard writes the values
+the registers hold and adds 0 to ``INIT_DISCARDS``.
+
+Draw 7 mutant 96 keeps ``write_later`` from being cleared by the lclk reset,
+as 1.0 GHz draw 7 mutant 97 and draw 13 mutant 104 do (Known weaknesses). The
+stages drive only the buffer's write strobe and beat index, and they are empty
+by lclk edge 6 after the fall, long before the logic leaves a 32-cycle reset.
 
 RTL finding: ring index width at the speed grade
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1218,6 +1367,11 @@ Checks added or changed
      - the pass-through follow check waits for edge 7 after the next rise when
        ``frst_n`` falls before edge 7 of a rise
      - a pulse pair makes the note's windows overlap
+   * - ``replay``
+     - two timer replays ``REPLAY_TIMEOUT`` apart with exactly 1, 2, 4, 8, 16,
+       32, 64 and 128 flits unacknowledged, with STATUS bits 15:8 and
+       ``REPLAYS`` at each count
+     - draw 2 mutant 0 (both products)
 
 Results
 ~~~~~~~
@@ -1284,6 +1438,52 @@ number in the draw:
      - 30 of 30 (8 set aside)
      - 19 of 20 (94 equivalent)
      - 102 (``read_zero_seen``, argued above)
+
+The bench with the timer at every count was run with the sign-off command,
+``--only lock,design,bench -j 4`` on CPUs 0 to 3 (lock not applicable). Both
+products pass with the same figures as above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - product
+     - design
+     - bench
+     - simulation
+   * - 1.0 GHz
+     - 14 of 14
+     - 17 of 17
+     - 8.8 s
+   * - speed grade
+     - 14 of 14
+     - 17 of 17
+     - 11.0 s
+
+The draws run again on the same bench, ``--only mutants --seed N -j 4``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - product, draw
+     - all modules
+     - control logic
+     - survivors
+   * - 1.0 GHz, 2
+     - 30 of 30
+     - 20 of 20
+     - none, 0 caught in ``replay``
+   * - speed grade, 2
+     - 30 of 30
+     - 20 of 20
+     - none, 0 caught in ``replay``
+   * - speed grade, 5
+     - 30 of 30 (16 set aside, 23 equivalent)
+     - 19 of 20
+     - 102 (``in_run``, argued above)
+   * - speed grade, 7
+     - 29 of 30
+     - 17 of 20
+     - 16, 94, 96 and 102 (argued above)
 
 Known weaknesses
 ----------------
@@ -1457,6 +1657,13 @@ Known weaknesses
   pointers that move on their own edge, and the phase checks none of the
   asynchronous timing.
 - ``test_mode`` is changed only with both resets low, as the plan requires.
+- The speed grade's draw 5 mutant 16, draw 7 mutants 16, 94, 96 and 102,
+  draw 8 mutant 12, draw 5 mutants 101 and 102 and draw 6 mutant 102 of both
+  products survive, and no legal input shows them, as argued under Survivors
+  of the speed grade draws. Draws 6 and 8 were not run again on this bench.
+- The replay timer is checked only at counts with one bit set. Every one-bit
+  fault of the count's zero test shows at such a count, but a fault that
+  shows only with two or more bits set would not be seen.
 - The bench change of commit 6334ecd added the far-end resets during the INIT
   exchange. 5/98, 9/107 and 10/107 survive them and are argued above, and
   10/99 and 10/109 were reasoned again against the interface note and stay
