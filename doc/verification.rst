@@ -1198,10 +1198,10 @@ input tells it apart:
 Survivors of the speed grade draws
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The speed grade's draws 5 to 8 left survivors of the same kinds as the
-1.0 GHz product's. The numbers differ because the two RTLs elaborate
-differently. Each was checked against the legal inputs for the case, and
-none gets a new test, because no legal input shows it at the ports.
+The speed grade's draws 5 to 8 on the current RTL left survivors of the same
+kinds as the 1.0 GHz product's earlier draws, under other numbers. Each was
+checked against the legal inputs, and none gets a new test, because no legal
+input shows it at the ports.
 
 .. list-table::
    :header-rows: 1
@@ -1227,7 +1227,7 @@ none gets a new test, because no legal input shows it at the ports.
    * - 6, 102 (both products)
      - the write side's term inverted in ``read_zero_seen``
      - argued under Reset pulse pairs
-   * - 5, 101 and 102
+   * - 5, 102 (101 at 1.0 GHz)
      - ``in_run`` stuck at 1 in ``is_init & in_run``
      - the class of 1.0 GHz draw 5 mutant 98
    * - 7, 96
@@ -1294,8 +1294,9 @@ length the exit happens at the same fclk edge, with both pointers zero.
 Mutants of listed classes
 ^^^^^^^^^^^^^^^^^^^^^^^^^
 
-Draw 5 mutants 101 and 102 make every INIT discard, also outside RUN, as
-1.0 GHz draw 5 mutant 98 does (Link state checks). Outside RUN the link state
+Draw 5 mutant 102 (101 on the 1.0 GHz product) makes every INIT discard,
+also outside RUN, as 1.0 GHz draw 5 mutant 98 did on the earlier RTL (Link
+state checks). Outside RUN the link state
 that a discard clears is already clear, so the extra discard writes the values
 the registers hold and adds 0 to ``INIT_DISCARDS``.
 
@@ -1476,6 +1477,10 @@ The draws run again on the same bench, ``--only mutants --seed N -j 4``:
      - 30 of 30
      - 20 of 20
      - none, 0 caught in ``replay``
+   * - 1.0 GHz, 5
+     - 30 of 30 (16 set aside, 23 equivalent)
+     - 19 of 20
+     - 101 (``in_run``, argued above)
    * - speed grade, 5
      - 30 of 30 (16 set aside, 23 equivalent)
      - 19 of 20
@@ -1657,10 +1662,12 @@ Known weaknesses
   pointers that move on their own edge, and the phase checks none of the
   asynchronous timing.
 - ``test_mode`` is changed only with both resets low, as the plan requires.
-- The speed grade's draw 5 mutant 16, draw 7 mutants 16, 94, 96 and 102,
-  draw 8 mutant 12, draw 5 mutants 101 and 102 and draw 6 mutant 102 of both
-  products survive, and no legal input shows them, as argued under Survivors
-  of the speed grade draws. Draws 6 and 8 were not run again on this bench.
+- The speed grade's draw 5 mutants 16 and 102, draw 7 mutants 16, 94, 96
+  and 102 and draw 8 mutant 12 survive, as do draw 5 mutant 101 of the
+  1.0 GHz product and draw 6 mutant 102 of both products. No legal input
+  shows them, as argued under Survivors of the speed grade draws. Mutant 16
+  of draw 5 was set aside in the rerun on this bench, and draws 6 and 8 were
+  not run again.
 - The replay timer is checked only at counts with one bit set. Every one-bit
   fault of the count's zero test shows at such a count, but a fault that
   shows only with two or more bits set would not be seen.
