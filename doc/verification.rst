@@ -1490,6 +1490,151 @@ The draws run again on the same bench, ``--only mutants --seed N -j 4``:
      - 17 of 20
      - 16, 94, 96 and 102 (argued above)
 
+Mutant draws of release 2.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Draws 0 to 11 were run on both products with ``signoff run
+signoff/PRODUCT.toml --only mutants --seed N`` (``-j 4`` on CPUs 8 to 11 for
+the speed grade, ``-j 3`` on CPUs 12 to 14 for the 1.0 GHz product), on the RTL
+of commit 896577e and the bench of commit 60a26d0. Every draw passed its bars
+(85% of all mutants, 70% in control logic). The draws whose survivor got a test
+were run again on the bench of commit 54743dc with the timer at every count.
+
+.. list-table::
+   :header-rows: 1
+
+   * - product, draw
+     - all modules
+     - control logic
+     - survivors
+   * - 1.0 GHz, 0
+     - 30 of 30 (1 set aside)
+     - 20 of 20 (1 equivalent, 1 set aside)
+     - none
+   * - 1.0 GHz, 1
+     - 30 of 30
+     - 19 of 20
+     - 99
+   * - 1.0 GHz, 2
+     - 29 of 30
+     - 20 of 20
+     - 0 (timer count at 32 flits), caught by the timer at every count
+   * - 1.0 GHz, 3
+     - 30 of 30 (1 equivalent)
+     - 20 of 20
+     - none
+   * - 1.0 GHz, 4
+     - 30 of 30 (1 equivalent)
+     - 20 of 20 (2 equivalent)
+     - none
+   * - 1.0 GHz, 5
+     - 30 of 30 (1 equivalent, 1 set aside)
+     - 19 of 20
+     - 101
+   * - 1.0 GHz, 6
+     - 30 of 30 (1 set aside)
+     - 19 of 20 (1 equivalent)
+     - 102
+   * - 1.0 GHz, 7
+     - 29 of 30
+     - 17 of 20
+     - 16, 94, 96, 102
+   * - 1.0 GHz, 8
+     - 29 of 30 (1 equivalent)
+     - 20 of 20 (1 equivalent)
+     - 11
+   * - 1.0 GHz, 9
+     - 30 of 30 (2 set aside)
+     - 19 of 20 (1 equivalent)
+     - 110
+   * - 1.0 GHz, 10
+     - 29 of 30 (1 equivalent)
+     - 17 of 20 (1 set aside)
+     - 13, 98, 107, 108
+   * - 1.0 GHz, 11
+     - 30 of 30 (1 equivalent)
+     - 20 of 20
+     - none
+   * - speed grade, 0
+     - 30 of 30 (1 set aside)
+     - 20 of 20 (1 equivalent, 1 set aside)
+     - none
+   * - speed grade, 1
+     - 30 of 30
+     - 19 of 20
+     - 99
+   * - speed grade, 2
+     - 29 of 30
+     - 20 of 20
+     - 0 (timer count at 32 flits), caught by the timer at every count
+   * - speed grade, 3
+     - 30 of 30 (1 equivalent)
+     - 20 of 20
+     - none
+   * - speed grade, 4
+     - 30 of 30 (1 equivalent)
+     - 20 of 20 (2 equivalent)
+     - none
+   * - speed grade, 5
+     - 29 of 30 (1 equivalent)
+     - 19 of 20
+     - 16, 102
+   * - speed grade, 6
+     - 30 of 30 (1 set aside)
+     - 19 of 20 (1 equivalent)
+     - 102
+   * - speed grade, 7
+     - 29 of 30
+     - 17 of 20
+     - 16, 94, 96, 102
+   * - speed grade, 8
+     - 29 of 30 (1 equivalent)
+     - 20 of 20 (1 equivalent)
+     - 12
+   * - speed grade, 9
+     - 29 of 30 (1 set aside)
+     - 19 of 20 (1 equivalent)
+     - 0 (bit 8 of the timer's next value inverted), caught by the timer at every count; 110
+   * - speed grade, 10
+     - 29 of 30 (1 equivalent)
+     - 17 of 20 (1 set aside)
+     - 13, 98, 107, 108
+   * - speed grade, 11
+     - 30 of 30 (1 equivalent)
+     - 20 of 20
+     - none
+
+Over the twelve draws the 1.0 GHz product caught 356 of 360 mutants and 230 of
+240 in control logic, and the speed grade 354 of 360 and 230 of 240. With the
+timer at every count, draw 2 of both products and draw 9 of the speed grade
+catch their mutant 0, which gives 357 of 360 and 356 of 360. The reruns of
+draws 9 and 10 of both products on that bench left the survivors of the table
+and no other.
+
+The 192-flit logic was drawn at the speed grade: the ring index advance, the
+third bank's enable and read select, and ring full at 192. No survivor is in
+it. The ``>=`` to ``>`` change of the design review (R35) was also applied by
+hand at the speed grade, and ``config``, ``replay``, ``latency`` and ``stress``
+fail on it ("transmitted PAYLOAD flit 192 does not carry an offered unit").
+
+Every remaining survivor belongs to a class that no legal input shows:
+
+- Counter saturation (1/99, 10/13): the high bits of the 32-bit counters, as
+  in Known weaknesses; ``make counter-clear`` starts the counters near their
+  top and catches both when applied by hand in the release 1.3 draws.
+- A discard on INIT outside RUN (5/101 and 5/102), a discard that leaves the
+  NAK pending (9/110, 10/107) and the reset value of ``rx_bypass`` (10/108,
+  which the votes clear one cycle after the reset, inside the quiet time):
+  the classes of the earlier draws 5/98, 9/107 and 10/107.
+- The receive buffer's halt handshake (6/102, 7/94, 7/102, 8/11 and 8/12,
+  and 10/98 on the write side, whose term the mutant holds at 1): the
+  handshake settles within about 13 ns of either pin falling, and a reset of
+  32 cycles lasts at least 28.4 ns, so both designs leave the halt at the
+  same edge (Survivors of the speed grade draws).
+- ``write_later`` not cleared by the lclk reset (7/96), a test enable stuck
+  at 0 (5/16) and an extra read of a receive-buffer macro (7/16), as argued
+  above.
+
 Known weaknesses
 ----------------
 

@@ -45,7 +45,7 @@ Slacks through the SRAMs rest on their typical-only views and are estimates.
 | placed setup before the RTL changes, same flow (runs T7, T5) | -15.3 ps, -20.5 ps | +14.2 ps, +91.7 ps |
 | bench (lock, design, bench) | 17 of 17; latencies 7, 6, 8, 7 cycles; 4 cycles a flit | 17 of 17; the same figures |
 | floorplan and scan checks, equivalence, early sign-off | pass, equivalent, PARTIAL with every run check passed | the same |
-| mutant draws 0 to 11 | see doc/verification.rst, Mutant draws of release 2.0 | the same |
+| mutant draws 0 to 11 (every draw passes its bars) | 357 of 360, 230 of 240 in control logic | 356 of 360, 230 of 240; no survivor in the 192-flit logic |
 
 ## Release 1.3 targets and results
 
