@@ -73,4 +73,4 @@ product-ci:
 	$(MAKE) --no-print-directory flow-ci
 	$(MAKE) --no-print-directory equivalence
 	$(MAKE) --no-print-directory early
-	$(MAKE) --no-print-directory scan-shift scan-shift-case reset-x reset-x-case
+	$(MAKE) --no-print-directory scan-shift scan-shift-case reset-x reset-x-case counter-clear counter-clear-case
