@@ -44,7 +44,8 @@ Slacks through the SRAMs rest on their typical-only views and are estimates.
 | placed setup, lclk and fclk (trial bar at the speed grade: -44 and -40 ps) | +25.0 ps, +32.0 ps | +28.8 ps, +108.4 ps, with the verdict capture planned 35 ps late |
 | placed setup before the RTL changes, same flow (runs T7, T5) | -15.3 ps, -20.5 ps | +14.2 ps, +91.7 ps |
 | bench (lock, design, bench) | 17 of 17; latencies 7, 6, 8, 7 cycles; 4 cycles a flit | 17 of 17; the same figures |
-| floorplan and scan checks, equivalence, early sign-off | pass, equivalent, PARTIAL with every run check passed | the same |
+| floorplan and scan checks, equivalence, early sign-off (CI of commit 682a0be) | pass, EQUIVALENT, PARTIAL with placement, constrained, exceptions and sdc passed | the same |
+| bench coverage (CI of commit 682a0be) | lines 100% (631 of 631), branches 99.3% (270 of 272, the counters' saturation arms) | the same |
 | mutant draws 0 to 11 (every draw passes its bars) | 357 of 360, 230 of 240 in control logic | 356 of 360, 230 of 240; no survivor in the 192-flit logic |
 
 ## Release 1.3 targets and results
@@ -162,8 +163,9 @@ Open:
   synthesis through placement with the placed timing in both modes and the
   floorplan check, equivalence of the placed netlist to the RTL, the early
   sign-off on the placed layout, and the scan-shift and reset checks with
-  their bad inputs (17 minutes from a clean clone of commit 7ccfe20, 645 s for
-  the 1.0 GHz product and 1,016 s for the speed grade).
+  their bad inputs, and the counter clear simulation with its case (616 s from
+  a clean clone of commit 682a0be with an empty HOME, both products passed;
+  the placed figures came out as in runs T4 and T6).
 - `make bench`, `make place`, `make timing`, `make final`, `make views`,
   `make picture` and `make model` run single steps. `make signoff` rebuilds
   everything from the sources, builds the views and pictures, and runs the
