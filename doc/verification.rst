@@ -867,7 +867,8 @@ The counter clear was first made in metal on the release 1.2 layout (release
 1.3, commit 8d34dc1) and is now part of the RTL, the reference model and the
 bench of both products. The sign-off command plants the RTL without the clear
 (``tests/cases/counter_clear_removed.patch``) as a fault, on which the bench
-must fail.
+must fail. ``signoff run signoff/PRODUCT.toml --only faults -j 4`` on commit
+592a4a1 caught all four planted faults on each product (385 s and 391 s).
 
 The ``config`` run keeps all its earlier checks and then clears the
 counters on a quiet link, where both ends send NOP flits:
