@@ -100,7 +100,11 @@ figure = "bench_bypass_replay_latency_cycles"
 max = 8
 
 # OUTLINE
-# 2:1 wide east-west; the area joins at the speed grade's RTL freeze
+# Fixed at the speed grade's RTL freeze: cells 9,923 um2 and macros 19,851 um2 at 52% utilization, 2:1 wide east-west
+[[goal]]
+figure = "die_area_um2"
+max = 59600
+
 [[goal]]
 figure = "die_aspect"
 value = "die_width_um / die_height_um"
