@@ -862,7 +862,7 @@ PASS with lock and record judged, and every own check passed, in 47 minutes:
    check_skew lclk skew pass: 37.2 ps, limit 80.0 (12085 registers from 313.1 to 350.3 ps, mean 326.1 ps)
    check_skew lclk insertion pass: mean 326.1 ps, limit 350.0
    spares: all 2485 as placed
-   check_base pass: final DEF a76ead49506c6edf... as recorded, built with 8 threads on CPUs 0-7 with gatesyn 0.19.0 source=058d8684d804 and laypnr 0.25.0 source=a6fef608b6be
+   check_base pass: final DEF a76ead49506c6edf... as recorded (the whole line, with the tool versions, is in tools/README.rst)
    check_timing_models: pass (SS worst +1.02 ps, FF worst +0.83 ps, tolerance 2.0 ps, 3279 ports)
    scan_shift: PASS 16 chains, 1754 shifts, 14262 bits compared
    own checks: all 14 passed
@@ -895,7 +895,7 @@ sign-off command and ran the own checks of each, in 92 minutes:
 
 .. code-block:: text
 
-   check_base pass: final DEF a76ead49506c6edf... as recorded, built with 8 threads on CPUs 0-7 with gatesyn 0.19.0 source=058d8684d804 and laypnr 0.25.0 source=a6fef608b6be
+   check_base pass: final DEF a76ead49506c6edf... as recorded (the whole line, with the tool versions, is in tools/README.rst)
    plan_clear: 66 spares (and2 27, buf 14, dffhqn 7, inv 4, nand2 7, nor2 6, or2 1), 254 pins moved
    eco: 138 nets changed, 72 of them lose their wires
    eco route: 84061 nets held as 1878018 special shapes, 138 nets to route
