@@ -3,8 +3,13 @@
 
 module counter_clear_tb;
 
+`ifdef SPEED_GRADE_36G
+  localparam real LCLK_PERIOD = 0.889;
+  localparam real FCLK_PERIOD = 0.800;
+`else
   localparam real LCLK_PERIOD = 1.0;
   localparam real FCLK_PERIOD = 0.909;
+`endif
   localparam int  RESET_CYCLES = 32;        // minimum length of either reset, in lclk cycles
   localparam int  RESPONSE_LIMIT = 20;      // lclk cycles from a taken beat to its response at most
 

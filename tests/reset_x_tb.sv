@@ -3,8 +3,13 @@
 
 module reset_x_tb;
 
+`ifdef SPEED_GRADE_36G
+  localparam real LCLK_PERIOD = 0.889;
+  localparam real FCLK_PERIOD = 0.800;
+`else
   localparam real LCLK_PERIOD = 1.0;
   localparam real FCLK_PERIOD = 0.909;
+`endif
   localparam int  RESET_CYCLES = 32;        // minimum length of either reset, in lclk cycles
   localparam int  WATCH_CYCLES = 2000;      // lclk cycles watched after the release
   localparam real FALL_TIME = 4.3;          // between clock edges, a few cycles after the start

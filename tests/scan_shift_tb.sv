@@ -6,8 +6,13 @@ module scan_shift_tb;
   `include "scan_chains.svh"
 
   localparam real SCAN_PERIOD = 10.0;
+`ifdef SPEED_GRADE_36G
+  localparam real LCLK_PERIOD = 0.889;
+  localparam real FCLK_PERIOD = 0.800;
+`else
   localparam real LCLK_PERIOD = 1.0;
   localparam real FCLK_PERIOD = 0.909;
+`endif
 
   // CLOCKS
   // The functional clocks keep running, so a flop that misses the scan clock at its root shifts wrongly
