@@ -1,6 +1,10 @@
 # CLOCK TREE
 # The tree builder spends skew on data paths unless it is bounded, and the skew schedule must stay explicit
-lappend clock_tree_options -max_skew 50 -no_inverters
+lappend clock_tree_options -max_skew $tree_skew_bound -no_inverters
+
+# A planned offset is set as a latency on the register's clock pins, and the tree builder builds it only when told
+# to treat such latencies as skew
+lappend clock_tree_options -latency_as_skew
 
 # ABSTRACT
 # The abstract keeps the block's own shapes within 2 um of its edge, so that the top-level router sees the real
