@@ -257,6 +257,28 @@ switch $macro_layout {
   }
 }
 
+# PINS ON TRACKS
+# A macro flipped in y has its pins half an M4 pitch off the tracks when its lower edge is on the row grid, and the
+# router then finds no access to them. Each macro is moved down by what its first signal pin lies off its track.
+foreach inst [concat $ring $rx_buffer $error_log] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getSigType] ni {POWER GROUND}} {
+      break
+    }
+  }
+  set pin_layer [[lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0] getTechLayer]
+  lassign [[$block findTrackGrid $pin_layer] getGridPatternY 0] track_origin track_count track_step
+  set box [$iterm getBBox]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+  set off_track [expr {($pin_y - $track_origin) % $track_step}]
+  if {$off_track} {
+    lassign [$inst getLocation] x y
+    $inst setPlacementStatus PLACED
+    $inst setLocation $x [expr {$y - $off_track}]
+    puts "floorplan: [$inst getName] moved down [expr {$off_track / double($dbu)}] um to put its pins on tracks"
+  }
+}
+
 foreach inst [concat $ring $rx_buffer $error_log] {
   $inst setPlacementStatus FIRM
 }
