@@ -9,9 +9,13 @@ set to [dict get {func eco_func shift eco} $mode]
 
 read_db $results_dir/$from.odb
 set ::clock_tree_built 1
+set_mode $mode
 read_constraints [dict get $mode_sdc $mode] $hold_corner
 guard_sram_hold
 set_propagated_clock [all_clocks]
+if {$mode eq "shift"} {
+  read_second_mode shift func
+}
 source $platform_dir/setRC.tcl
 set_routing_layers -signal $signal_layers -clock $signal_layers
 set_dont_use {FAx1* *x1p*_ASAP7* *xp*_ASAP7* DFF* SDF* ICG* DHL* DLL*}
@@ -20,8 +24,8 @@ unset_dont_use [get_lib_cells $hold_delay_cells]
 # TIMING ON EXTRACTED WIRES
 read_extracted_wires $results_dir/${to}_before.spef
 report_check_types -max_slew -max_capacitance -violators -digits 1
-foreach corner {slow fast} {
-  puts "eco: $mode before $corner setup [format %.1f [worst_slack -max -corner $corner]] hold [format %.1f [worst_slack -min -corner $corner]]"
+foreach scene $timing_scenes {
+  puts "eco: $mode before $scene setup [format %.1f [worst_slack -max -corner $scene]] hold [format %.1f [worst_slack -min -corner $scene]]"
 }
 
 # REPAIRS
@@ -39,8 +43,8 @@ check_wiring
 
 read_extracted_wires $results_dir/${to}_after.spef
 report_check_types -max_slew -max_capacitance -violators -digits 1
-foreach corner {slow fast} {
-  puts "eco: $mode after $corner setup [format %.1f [worst_slack -max -corner $corner]] hold [format %.1f [worst_slack -min -corner $corner]]"
+foreach scene $timing_scenes {
+  puts "eco: $mode after $scene setup [format %.1f [worst_slack -max -corner $scene]] hold [format %.1f [worst_slack -min -corner $scene]]"
 }
 
 # The functional setup after this stage is held against it in the final stage, since the shift session's delay

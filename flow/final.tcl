@@ -38,7 +38,8 @@ if {$from eq "eco"} {
   set eco_setup [string trim [read $record]]
   close $record
   set final_setup [worst_slack -max -corner slow]
-  if {$final_setup < min($eco_setup, $setup_margin)} {
+  # The record holds a tenth of a ps, so a fall within that is no fall
+  if {$final_setup < min($eco_setup, $setup_margin) - 0.1} {
     error [format "final: slow-corner setup fell from %.1f ps after the functional ECO to %.1f ps" $eco_setup $final_setup]
   }
 }

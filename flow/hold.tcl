@@ -9,6 +9,7 @@ set to [dict get {func hold_func shift hold} $mode]
 
 read_db $results_dir/$from.odb
 set ::clock_tree_built 1
+set_mode $mode
 read_constraints [dict get $mode_sdc $mode] $hold_corner
 guard_sram_hold
 set_propagated_clock [all_clocks]
@@ -33,7 +34,7 @@ if {$mode eq "shift"} {
 # In scan shift scan_clk drives both trees, and the scan port budgets count from the mean arrival over both. The
 # fclk tree is shallower, so without a delay on its branch the fclk port registers are clocked early, and every
 # ha_out_data and fab_rx output takes hold cells that then cost setup in functional mode. Buffers on the scan_clk
-# input of the fclk mux close the gap, which leaves functional mode untouched.
+# input of the earlier tree's mux close the gap, which leaves functional mode untouched.
 if {$mode eq "shift"} {
   set block [ord::get_db_block]
   proc clock_mux_of {block port} {
@@ -111,45 +112,80 @@ if {$mode eq "shift"} {
     return 0
   }
 
-  set lclk_registers [registers_behind [clock_mux_of $block lclk]]
-  set fclk_mux [clock_mux_of $block fclk]
-  set fclk_registers [registers_behind $fclk_mux]
-  set scan_pin ""
-  foreach iterm [$fclk_mux getITerms] {
-    if {[$iterm isInputSignal] && [driven_from_port [$iterm getNet] scan_clk]} {
-      set scan_pin $iterm
+  # The mux is an and-or cell that may take scan_clk on more than one pin, and every one goes behind the buffers
+  proc scan_inputs_of {mux} {
+    set found {}
+    foreach iterm [$mux getITerms] {
+      if {[$iterm isInputSignal] && [driven_from_port [$iterm getNet] scan_clk]} {
+        lappend found $iterm
+      }
     }
-  }
-  if {$scan_pin eq ""} {
-    error "hold: no scan_clk input on the fclk clock mux [$fclk_mux getName]"
+    if {![llength $found]} {
+      error "hold: no scan_clk input on the clock mux [$mux getName]"
+    }
+    return $found
   }
 
+  # The registers that the skew schedule moves are left out of the means, so that they keep their offset in shift
+  proc unscheduled {registers clock} {
+    global skew_schedule
+    foreach pattern [planned_offset_patterns $skew_schedule $clock] {
+      foreach pin [dict keys $registers] {
+        if {[string match $pattern $pin]} {
+          dict unset registers $pin
+        }
+      }
+    }
+    return $registers
+  }
+
+  set lclk_mux [clock_mux_of $block lclk]
+  set fclk_mux [clock_mux_of $block fclk]
+  set lclk_registers [unscheduled [registers_behind $lclk_mux] lclk]
+  set fclk_registers [unscheduled [registers_behind $fclk_mux] fclk]
+
+  # The later tree's mux gets no buffer: the earlier one's scan_clk input is delayed until the means meet
   set balance_master [[ord::get_db] findMaster $scan_balance_buffer]
-  lassign [$fclk_mux getLocation] mux_x mux_y
   set gap [expr {[mean_late_arrival $lclk_registers] - [mean_late_arrival $fclk_registers]}]
   puts [format "hold: scan_clk reaches the fclk registers %.1f ps before the lclk registers" $gap]
-  for {set index 0} {$index < $scan_balance_limit && $gap > $scan_balance_step / 2} {incr index} {
+  set delayed [expr {$gap > 0 ? $fclk_mux : $lclk_mux}]
+  set sign [expr {$gap > 0 ? 1 : -1}]
+  set scan_pins [scan_inputs_of $delayed]
+  lassign [$delayed getLocation] mux_x mux_y
+  set balance_cells {}
+  for {set index 0} {$index < $scan_balance_limit && $sign * $gap > $scan_balance_step / 2} {incr index} {
     set buffer [odb::dbInst_create $block $balance_master "scan_balance_$index"]
     set net [odb::dbNet_create $block "scan_balance_${index}_net"]
-    set feed [$scan_pin getNet]
-    $scan_pin disconnect
+    set feed [[lindex $scan_pins 0] getNet]
+    foreach pin $scan_pins {
+      $pin disconnect
+      $pin connect $net
+    }
     [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $net
-    $scan_pin connect $net
     $buffer setLocation $mux_x $mux_y
     $buffer setPlacementStatus PLACED
+    lappend balance_cells $buffer $net
     estimate_parasitics -placement
     set new_gap [expr {[mean_late_arrival $lclk_registers] - [mean_late_arrival $fclk_registers]}]
-    set scan_balance_step [expr {$gap - $new_gap}]
+    set scan_balance_step [expr {abs($gap - $new_gap)}]
     set gap $new_gap
-    puts [format "hold: scan balance buffer %d, gap %.1f ps" $index $gap]
+    puts [format "hold: scan balance buffer %d on [$delayed getName], gap %.1f ps" $index $gap]
+  }
+  # Later repairs would take the buffers out again as needless ones
+  foreach object $balance_cells {
+    $object setDoNotTouch 1
   }
   detailed_placement
   estimate_parasitics -placement
 }
 
 # HOLD REPAIR
-# Setup is held at the slow corner while buffers are added for hold at both
+# Setup is held at the slow corner while buffers are added for hold at both. In scan shift the functional mode is
+# timed too, so that no delay cell for shift hold takes functional setup.
+if {$mode eq "shift"} {
+  read_second_mode shift func
+}
 report_worst_slack -min -digits 1
 set setup_before [worst_slack -max -corner slow]
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 {*}$hold_repair_options
@@ -169,8 +205,8 @@ if {$mode eq "func"} {
   detailed_placement
   estimate_parasitics -placement
 }
-foreach corner {slow fast} {
-  puts "hold: $mode $corner setup [format %.1f [worst_slack -max -corner $corner]] hold [format %.1f [worst_slack -min -corner $corner]]"
+foreach scene $timing_scenes {
+  puts "hold: $mode $scene setup [format %.1f [worst_slack -max -corner $scene]] hold [format %.1f [worst_slack -min -corner $scene]]"
 }
 
 # The delay cells must not cost slow-corner setup below the margin
