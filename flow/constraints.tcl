@@ -115,9 +115,30 @@ proc guard_reset_wires {} {
   puts "constraints: reset pin wires bounded at [format %.1f $reset_wire_bound] ps"
 }
 
+# The register patterns that a skew schedule moves on one clock
+proc planned_offset_patterns {schedule clock} {
+  set source [open $schedule]
+  set lines [split [read $source] \n]
+  close $source
+  set patterns {}
+  foreach line $lines {
+    if {[string trim $line] eq "" || [string index [string trim $line] 0] eq "#"} {
+      continue
+    }
+    set fields [split $line \t]
+    if {[llength $fields] != 4} {
+      error "planned_offset_patterns: unparsed schedule line: $line"
+    }
+    if {[lindex $fields 0] eq $clock} {
+      lappend patterns {*}[lindex $fields 1]
+    }
+  }
+  return $patterns
+}
+
 # Before the clock tree the offsets that the product's skew schedule plans are taken as ideal latencies on the
 # clock pins of their registers, so that placement and its repair see the clock that the tree will build
-proc apply_planned_offsets {schedule} {
+proc apply_planned_offsets {schedule {late_aim 0.0}} {
   set source [open $schedule]
   set lines [split [read $source] \n]
   close $source
@@ -140,6 +161,9 @@ proc apply_planned_offsets {schedule} {
     }
     if {![llength $pins]} {
       error "apply_planned_offsets: $registers names no register of $clock"
+    }
+    if {$offset > 0} {
+      set offset [expr {$offset + $late_aim}]
     }
     set_clock_latency -clock [get_clocks $clock] $offset $pins
     puts "constraints: planned offset [format %+.1f $offset] ps on [llength $pins] $clock registers ($registers)"

@@ -72,7 +72,27 @@ foreach port {lclk fclk} {
         }
       }
     }
-    $mux setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+
+    # A middle over a macro row, or in a channel of it, would leave the legalizer to pick a side. The mux of a clock
+    # with an insertion limit goes to the side of its pin, so that the wire from the pin does not cross the row and
+    # the tree start back over it.
+    set pin_box [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    foreach inst [$block getInsts] {
+      if {$port ni $insertion_limited_clocks || ![[$inst getMaster] isBlock]} {
+        continue
+      }
+      set box [$inst getBBox]
+      set clearance [expr {round($root_clearance * [$block getDbUnitsPerMicron])}]
+      set reach [expr {round($channel_reach * [$block getDbUnitsPerMicron])}]
+      if {$x > [$box xMin] - $reach && $x < [$box xMax] + $reach && $y > [$box yMin] && $y < [$box yMax]} {
+        set y [expr {$pin_y < $y ? [$box yMin] - $clearance : [$box yMax] + $clearance}]
+        puts "cts: the middle of the loads of $port lies over [$inst getName], so its mux stands on the pin's side"
+      }
+    }
+    $mux setLocation $x $y
     $mux setPlacementStatus PLACED
     puts "cts: [$mux getName] of $port moved to the middle of its $count loads"
   }
@@ -102,19 +122,34 @@ puts "cts: $port_buffers port buffers kept"
 # A gate whose registers spread over the die would need a deep tree of its own behind it, and the rest of the
 # tree would be padded to match. Each gate is copied once for every cluster of its registers, and each copy
 # stands in the middle of its cluster with the same enable and test enable.
+# The sinks are halved along the longer side of their box until each part is small enough. A part is cut at its
+# widest empty stretch where that is wider than a macro channel, so that no cluster spans a macro row and needs a
+# deep tree of its own across it, and at the median otherwise.
 proc register_clusters {sinks size} {
-  set count [expr {int(ceil(double([llength $sinks]) / $size))}]
-  set columns [expr {int(ceil(sqrt($count)))}]
-  set by_x [lsort -integer -index 1 $sinks]
-  set per_column [expr {int(ceil(double([llength $by_x]) / $columns))}]
-  set clusters {}
-  for {set first 0} {$first < [llength $by_x]} {incr first $per_column} {
-    set column [lsort -integer -index 2 [lrange $by_x $first [expr {$first + $per_column - 1}]]]
-    for {set start 0} {$start < [llength $column]} {incr start $size} {
-      lappend clusters [lrange $column $start [expr {$start + $size - 1}]]
+  global cluster_gap
+  if {[llength $sinks] <= $size} {
+    return [list $sinks]
+  }
+  set xs [lmap sink $sinks {lindex $sink 1}]
+  set ys [lmap sink $sinks {lindex $sink 2}]
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  set index [expr {$width >= $height ? 1 : 2}]
+  set sorted [lsort -integer -index $index $sinks]
+  set cut [expr {[llength $sorted] / 2}]
+  set widest 0
+  for {set at 1} {$at < [llength $sorted]} {incr at} {
+    set gap [expr {[lindex $sorted $at $index] - [lindex $sorted [expr {$at - 1}] $index]}]
+    if {$gap > $widest} {
+      set widest $gap
+      set widest_at $at
     }
   }
-  return $clusters
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  if {$widest > $cluster_gap * $dbu} {
+    set cut $widest_at
+  }
+  concat [register_clusters [lrange $sorted 0 [expr {$cut - 1}]] $size] [register_clusters [lrange $sorted $cut end] $size]
 }
 set db [ord::get_db]
 set gate_master [$db findMaster $clock_gate_copy]
@@ -181,6 +216,9 @@ set_case_analysis 0 [get_ports {test_mode scan_clk scan_en}]
 estimate_parasitics -placement
 
 # TREES
+# The skew schedule's offsets stand as latencies on their registers' clock pins, which the tree builds as skew.
+# A late offset comes out short on the routed wires, so the tree is asked for a little more.
+apply_planned_offsets $skew_schedule $late_offset_aim
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
 
 # SRAM CLOCK PINS BACK ON THE TREE

@@ -25,11 +25,17 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRIDS
 # M5 straps over each macro join its M4 supply pins and rise to M8
-define_pdn_grid -name macros -macro -cells [list $ring_master $rx_buffer_master $error_log_master] \
-  -voltage_domains CORE
+define_pdn_grid -name macros -macro -cells [list $ring_master $error_log_master] -voltage_domains CORE
 add_pdn_stripe -grid macros -layer M5 -width $m5_width -pitch $macro_m5_pitch -offset 1.0
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M8} -cut_pitch 0.078
+
+# The receive-buffer macros draw the most current for their area. Their first strap is placed by product, and
+# nearer the pin edge it makes room for a fourth strap of each net.
+define_pdn_grid -name rx_buffer_macros -macro -cells [list $rx_buffer_master] -voltage_domains CORE
+add_pdn_stripe -grid rx_buffer_macros -layer M5 -width $m5_width -pitch $macro_m5_pitch -offset $rx_buffer_m5_offset
+add_pdn_connect -grid rx_buffer_macros -layers {M4 M5}
+add_pdn_connect -grid rx_buffer_macros -layers {M5 M8} -cut_pitch 0.078
 
 pdngen
 

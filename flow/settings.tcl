@@ -92,12 +92,16 @@ set path_causes {
 set clock_layer M5                             ;# tree wires are estimated on the layer they are routed on
 set clock_flavor SLVT                          ;# tree buffers only, to keep lclk insertion near 350 ps
 set clock_root_buffer BUFx24_ASAP7_75t_SL
-set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set clock_tree_options {}                      ;# the tool layer may add its own
 set sram_clock_pins {clk wclk rclk}
 set sram_clock_buffer BUFx12f_ASAP7_75t_SL
+set late_offset_aim 7.0                         ;# ps asked of the tree beyond a late offset: routed, the 35 ps verdict offset fell 10 to 17 ps short
+set insertion_limited_clocks {lclk}             ;# balanced with the PHY, so their insertion is bounded
+set root_clearance 3.0                          ;# from a macro edge to a clock mux moved off it
+set channel_reach 8.0                           ;# half the widest macro channel
 set clock_gate_cluster 24                     ;# registers behind one copy of a clock gate
 set clock_gate_copy ICGx4_ASAP7_75t_L
+set cluster_gap 20.0                            ;# um; an empty stretch this wide between registers splits their clock gate
 
 # REPAIR
 set setup_margin 5.0

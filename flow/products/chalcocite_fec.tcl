@@ -20,6 +20,13 @@ set edge_column 16.0                           ;# least logic width at the west 
 set macro_orientations [dict create \
   fakeram_256x128 {MY R0} fakeregfile_128x64 {MY R0} fakeram7_256x34 {MY R0}]
 
+# CLOCK TREE
+set tree_skew_bound 50                         ;# ps, the tree's own skew and its reserve for routing
+set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+
+# POWER GRID
+set rx_buffer_m5_offset 1.0                    ;# three VDD and four VSS M5 straps over each receive-buffer macro
+
 # PINS
 # Ranges are in um from the die's lower left corner
 set pin_groups {

@@ -22,6 +22,18 @@ set edge_column 16.0                           ;# least logic width at the west 
 set macro_orientations [dict create \
   fakeram_256x128 {MY R0} fakeregfile_128x64 {R180 MX} fakeram7_256x34 {R180 MX}]
 
+# CLOCK TREE
+# Across the ring row a tree held to 50 ps pads its early branches, and its mean lclk insertion came out at 362 ps
+# against the 350 ps limit. At 70 ps the tree pads less, and the routed skew stays under the 80 ps limit.
+set tree_skew_bound 70
+# The tree builds the planned offsets with its buffers, and a smaller one gives it finer steps
+set clock_buffers {BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+
+# POWER GRID
+# The first M5 strap over a receive-buffer macro stands 0.4 um from its west edge, which leaves room for four straps of
+# each net over the macro's 8.36 um, where the 1.0 GHz product has three VDD straps
+set rx_buffer_m5_offset 0.4
+
 # PINS
 # Ranges are in um from the die's lower left corner. The west stretches are those of the 1.0 GHz product, and
 # the east ones end as far from the east edge.
