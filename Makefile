@@ -6,6 +6,7 @@ SHELL := /bin/bash
 PRODUCTS := chalcocite_fec chalcocite_fec_36g
 PRODUCT ?= chalcocite_fec
 DESIGN_JSON := $(if $(filter chalcocite_fec_36g,$(PRODUCT)),design_36g.json,design.json)
+PRODUCT_SCHEDULE := $(if $(filter chalcocite_fec_36g,$(PRODUCT)),flow/skew_schedule_36g.tsv,flow/skew_schedule.tsv)
 CONFIG := signoff/$(PRODUCT).toml
 
 include flow/flow.mk

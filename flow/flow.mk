@@ -18,7 +18,7 @@ FLOW_DIR := $(PRODUCT_DIR)/flow
 # The tool layer's targets name the product's folders, so it is read after them
 include tools/tools.mk
 
-FLOW_SETTINGS := flow/settings.tcl flow/products/$(PRODUCT).tcl flow/skew_schedule*.tsv tools/layout_options.tcl flow/libraries.tcl flow/lefs.tcl \
+FLOW_SETTINGS := flow/settings.tcl flow/products/$(PRODUCT).tcl $(PRODUCT_SCHEDULE) tools/layout_options.tcl flow/libraries.tcl flow/lefs.tcl \
   flow/constraints.tcl flow/ports.tcl $(DESIGN_SDC)
 
 SYNTH_SDC := $(DESIGN_SDC)
@@ -164,13 +164,18 @@ flow-early: $(FLOW_DIR)/placed.def
 # The floorplan with the cells by kind, and the placement density, drawn from the DEF
 .PHONY: picture picture-final
 picture: $(FLOW_DIR)/placed.png
-picture-final: $(FLOW_DIR)/final.png $(FLOW_DIR)/final_density.png
+SCHEDULE_ROWS := $(shell grep -cv '^\#' $(PRODUCT_SCHEDULE))
+picture-final: $(FLOW_DIR)/final.png $(FLOW_DIR)/final_density.png $(if $(filter-out 0,$(SCHEDULE_ROWS)),$(FLOW_DIR)/final_offsets.png)
 
 $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def flow/picture.py
 	python3 flow/picture.py $< $@ --kind floorplan
 
 $(FLOW_DIR)/final_density.png: $(FLOW_DIR)/final.def flow/picture.py
 	python3 flow/picture.py $< $@ --kind density
+
+# The registers that the skew schedule moves, over the cells in faint colours
+$(FLOW_DIR)/final_offsets.png: $(FLOW_DIR)/final.def flow/picture.py $(PRODUCT_SCHEDULE)
+	python3 flow/picture.py $< $@ --kind offsets --schedule $(PRODUCT_SCHEDULE)
 
 # OWN LAYOUT CHECKS
 # Hold-buffer share, SLVT share and the skew schedule on the final layout
@@ -212,25 +217,33 @@ include flow/views.mk
 include tools/base.mk
 
 # SIGN-OFF
-# Everything is built again from the sources: the base layout at its pinned thread count (tools/) with its
-# hand-off views, and the change in metal on it with its own. Then the sign-off command judges each, and the own
-# checks of each run. The own checks run even where the sign-off command fails, and make fails if any did.
+# Each product is built again from the sources at the pinned thread count (tools/) with its hand-off views, then
+# the sign-off command judges it and its own checks run, one product after the other. The own checks run even
+# where the sign-off command fails, and make fails if any check of either product did.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_OUT ?= $(PRODUCT_DIR)/signoff/full
-.PHONY: signoff own-checks
+.PHONY: signoff product-signoff own-checks
 signoff:
+	@status=0; for product in $(PRODUCTS); do \
+	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory product-signoff PRODUCT=$$product || status=1; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "make signoff: SIGNOFF PASS of $(words $(PRODUCTS)) products and every own check passed"; \
+	else echo "make signoff: FAILED"; fi; \
+	exit $$status
+
+product-signoff:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(VIEWS_DIR)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory final FLOW_THREADS=$(BASE_THREADS) FLOW_CPUS=$(BASE_CPUS)
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory views picture-final FLOW_THREADS=$(BASE_THREADS) FLOW_CPUS=$(BASE_CPUS)
 	status=0; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) || status=1; \
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory own-checks || status=1; \
-	if [ $$status -eq 0 ]; then echo "make signoff: SIGNOFF PASS of both and every own check passed"; else echo "make signoff: FAILED"; fi; \
+	if [ $$status -eq 0 ]; then echo "make signoff $(PRODUCT): SIGNOFF PASS and every own check passed"; else echo "make signoff $(PRODUCT): FAILED"; fi; \
 	exit $$status
 
 # The own checks on the routed layout, each with the bad input on which it must fail. Every check runs, and
 # the target fails if any did.
-OWN_CHECKS := check-floorplan check-floorplan-case check-layout check-layout-cases check-spares check-spares-case \
+OWN_CHECKS := check-floorplan check-floorplan-case check-layout check-layout-cases check-spares check-spares-case check-base check-base-case \
   check-views check-views-case scan-shift-final scan-shift-case reset-x reset-x-case counter-clear counter-clear-case
 own-checks:
 	@status=0; failed=; \

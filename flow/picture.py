@@ -2,6 +2,7 @@
 """Pictures of a placed or routed DEF: the floorplan with its cells by kind, or the placement density."""
 
 import argparse
+import fnmatch
 import os
 import re
 import struct
@@ -24,6 +25,7 @@ KINDS = {
     "spare": (230, 60, 230),
 }
 CLUSTER_SPARE = (60, 230, 230)
+OFFSET_COLOURS = [(250, 80, 60), (60, 230, 230), (250, 250, 250), (230, 60, 230)]
 USED_SPARE = (250, 250, 250)
 MACRO_FILL = (60, 60, 80)
 
@@ -126,10 +128,11 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("png_file")
-    parser.add_argument("--kind", choices=["floorplan", "density", "spares"], default="floorplan")
+    parser.add_argument("--kind", choices=["floorplan", "density", "spares", "offsets"], default="floorplan")
     parser.add_argument("--width", type=int, default=900)
     parser.add_argument("--bin", type=float, default=5.4, help="density bin in um")
     parser.add_argument("--used", help="with --kind spares: a change's plan, whose spares are marked")
+    parser.add_argument("--schedule", help="with --kind offsets: the skew schedule, whose registers are marked")
     arguments = parser.parse_args()
 
     platform = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "lef")
@@ -148,6 +151,7 @@ def main():
 
     # CELLS AND MACROS
     cells = []
+    registers = []
     macros = []
     groups = {}
     spare_boxes = {}
@@ -163,6 +167,8 @@ def main():
             macros.append((left, bottom, size_x, size_y))
         elif not re.match(r"(FILLER|TAPCELL|DECAP)", master):
             cells.append((left, bottom, size_x, size_y, kind_of(name, master)))
+            if kind_of(name, master) == "register":
+                registers.append((name, left, bottom, size_x, size_y))
         if name.startswith("spare_"):
             spare_boxes[name] = (left, bottom, left + size_x, bottom + size_y)
             group = groups.setdefault(name.split("_")[1], [left, bottom, left + size_x, bottom + size_y])
@@ -173,7 +179,7 @@ def main():
     for left, bottom, size_x, size_y in macros:
         box(pixels, left * scale, bottom * scale, (left + size_x) * scale, (bottom + size_y) * scale, MACRO_FILL, fill=True)
 
-    if arguments.kind in ("floorplan", "spares"):
+    if arguments.kind in ("floorplan", "spares", "offsets"):
         # Cells are smaller than a pixel, so each pixel takes the colours of its cells weighted by their area
         coverage = numpy.zeros((height, width, len(KINDS)))
         kinds = list(KINDS)
@@ -184,10 +190,33 @@ def main():
         total = coverage.sum(axis=2)
         mixed = coverage @ numpy.array([KINDS[kind] for kind in kinds], dtype=float)
         occupied = total > 0
-        weight = numpy.minimum(1.0, total)[..., None] * (0.35 if arguments.kind == "spares" else 1.0)
+        weight = numpy.minimum(1.0, total)[..., None] * (1.0 if arguments.kind == "floorplan" else 0.35)
         colour = numpy.where(occupied[..., None], mixed / numpy.maximum(total, 1e-9)[..., None], 0)
         pixels = numpy.where(occupied[..., None], weight * colour + (1 - weight) * pixels, pixels)
         legend = [(kind, KINDS[kind]) for kind in kinds]
+        if arguments.kind == "offsets":
+            # The registers of each row of the schedule, each as a box a little larger than the cell
+            if not arguments.schedule:
+                raise ReadError("--kind offsets needs --schedule")
+            rows = []
+            for line in open(arguments.schedule):
+                if line.strip() and not line.startswith("#"):
+                    fields = line.rstrip("\n").split("\t")
+                    if len(fields) != 4:
+                        raise ReadError("unparsed schedule line: " + line.strip())
+                    rows.append(fields)
+            if not rows:
+                raise ReadError(arguments.schedule + " plans no offset")
+            legend = []
+            for index, (clock, patterns, offset, _) in enumerate(rows):
+                colour = OFFSET_COLOURS[index % len(OFFSET_COLOURS)]
+                marked = [item for item in registers if any(fnmatch.fnmatchcase(item[0], pattern) for pattern in patterns.split())]
+                if not marked:
+                    raise ReadError("no register of the layout matches %s" % patterns)
+                for _, left, bottom, size_x, size_y in marked:
+                    box(pixels, left * scale - 1, bottom * scale - 1, (left + size_x) * scale + 1, (bottom + size_y) * scale + 1, colour, fill=True)
+                legend.append(("%s %s ps" % (clock, offset), colour))
+                print("picture: %d registers of %s at %s ps" % (len(marked), patterns, offset))
         if arguments.kind == "spares":
             # Each group as a box a little larger than its strip, the cluster in its own colour
             if not groups:

@@ -21,7 +21,7 @@ views:
 	$(call step,VIEWS_MODE=shift $(LAYOUT) flow/views_readback.tcl,$(VIEWS_LOGS)/readback_shift.log)
 	$(call step,SKEW_LAYOUT=$(VIEWS_INPUT)/final.odb SKEW_SPEF=$(VIEWS_DIR)/work/skew.spef $(LAYOUT) scripts/check_skew.tcl,$(VIEWS_LOGS)/skew.log)
 	@grep -h "^check_skew" $(VIEWS_LOGS)/skew.log > $(VIEWS_DIR)/skew_arrivals.txt
-	cp doc/skew_schedule.rst flow/skew_schedule.tsv views/README.rst $(VIEWS_DIR)/
+	cp doc/skew_schedule.rst $(PRODUCT_SCHEDULE) views/README.rst $(VIEWS_DIR)/
 	@grep -h "^views_readback" $(VIEWS_LOGS)/readback_*.log
 	@echo "views $$(( $$(date +%s) - $$(cat $(VIEWS_LOGS)/start) )) s" | tee -a $(VIEWS_LOGS)/times.txt
 

@@ -73,3 +73,21 @@ reason = "reset pins: each is asserted at once and released on the clock by the 
 what = "constant_output"
 names = ["pl_cfg_rsp_data[34]", "pl_cfg_rsp_data[35]", "pl_cfg_rsp_data[36]", "pl_cfg_rsp_data[37]", "pl_cfg_rsp_data[38]", "pl_cfg_rsp_data[39]", "pl_cfg_rsp_data[40]", "pl_cfg_rsp_data[41]", "pl_cfg_rsp_data[42]", "pl_cfg_rsp_data[43]", "pl_cfg_rsp_data[44]", "pl_cfg_rsp_data[45]", "pl_cfg_rsp_data[46]", "pl_cfg_rsp_data[47]", "pl_cfg_rsp_data[48]", "pl_cfg_rsp_data[49]", "pl_cfg_rsp_data[50]", "pl_cfg_rsp_data[51]", "pl_cfg_rsp_data[52]", "pl_cfg_rsp_data[53]", "pl_cfg_rsp_data[54]", "pl_cfg_rsp_data[55]", "pl_cfg_rsp_data[56]", "pl_cfg_rsp_data[57]", "pl_cfg_rsp_data[58]", "pl_cfg_rsp_data[59]", "pl_cfg_rsp_data[60]", "pl_cfg_rsp_data[61]", "pl_cfg_rsp_data[62]", "pl_cfg_rsp_data[63]"]
 reason = "configuration responses are at most 34 bits wide, so the upper response bits are 0 by the interface note"
+
+# SKEW SCHEDULE
+# The pass-through's first stage is clocked early on purpose (skew schedule of the speed grade), so that its input
+# hold in scan shift is met by the tree rather than by delay cells that the 800 ps fclk budget cannot carry
+[[timing.offset]]
+name = ["u_ha_pipe.first_stage*", "u_fab_egress.credit_in*"]
+reason = "pass-through capture clocked early by the skew schedule: the input hold of ha_in_data in scan shift is taken by the tree, since delay cells on these ports would cost the functional setup that the 300 ps left of the 800 ps fclk period cannot give"
+
+# HAND-OFF VIEWS
+# The block's LEF abstract, written by make views from the routed database
+[[rebuilt]]
+committed = "views/chalcocite_fec_36g.lef"
+built = "build/chalcocite_fec_36g/views/chalcocite_fec_36g.lef"
+
+# The pin order, written by make views from the routed database and the functional constraints
+[[rebuilt]]
+committed = "views/chalcocite_fec_36g.pins.txt"
+built = "build/chalcocite_fec_36g/views/chalcocite_fec_36g.pins.txt"
