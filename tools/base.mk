@@ -1,16 +1,17 @@
 # BASE BUILD
-# The layout of release 1.2 is the base that later metal-only changes are made on. The placer and the router give
-# exactly the same layout only at the same thread count, so make signoff builds the base with these settings
-# whatever the caller's, and check-base holds the final DEF to the digest recorded with the release.
+# The layout of each product of release 2.0 is the base that later metal-only changes are made on. The placer and
+# the router give exactly the same layout only at the same thread count, so make signoff builds each product with
+# these settings whatever the caller's, and check-base holds its final DEF to the digest recorded with the release.
 BASE_THREADS := 8
 BASE_CPUS := 0-7
 BASE_TOOLS := gatesyn 0.19.0 source=058d8684d804|laypnr 0.25.0 source=a6fef608b6be
-BASE_FINAL_DEF_SHA256 := a76ead49506c6edf475c9c9518b583695d6fa7004f4fe1137cf4e290e0227963
+BASE_FINAL_DEF_SHA256_chalcocite_fec := 3ef9839244f7ce79a4e8922f7c38c30b217e7abe429c707ffb97c784de74c8f6
+BASE_FINAL_DEF_SHA256_chalcocite_fec_36g := a0500c427665dfff9de2cfc41a216b0203242a710d513cb62c46b17ad0c4e5b9
 BASE_SETTINGS = $(BASE_THREADS) threads on CPUs $(BASE_CPUS) with $(subst |, and ,$(BASE_TOOLS))
 
 .PHONY: check-base check-base-case
 check-base: $(FLOW_DIR)/final.def
-	@python3 scripts/check_base.py $(FLOW_DIR)/final.def --digest "$(BASE_FINAL_DEF_SHA256)" \
+	@python3 scripts/check_base.py $(FLOW_DIR)/final.def --digest "$(BASE_FINAL_DEF_SHA256_$(PRODUCT))" \
 	  --tools "$(BASE_TOOLS)" --versions "$$(gatesyn --version | head -1)|$$(laypnr --version | head -1)" \
 	  --settings "$(BASE_SETTINGS)"
 
