@@ -32,14 +32,15 @@ foreach corner {slow fast} {
 }
 
 # SETUP AFTER THE ECO
-# The shift repair of the ECO stage must not have cost functional setup below the margin
+# The shift repair of the ECO stage times the functional mode too and may spend its setup down to zero, but not
+# below
 if {$from eq "eco"} {
   set record [open $results_dir/eco_setup.txt]
   set eco_setup [string trim [read $record]]
   close $record
   set final_setup [worst_slack -max -corner slow]
   # The record holds a tenth of a ps, so a fall within that is no fall
-  if {$final_setup < min($eco_setup, $setup_margin) - 0.1} {
+  if {$final_setup < 0 && $final_setup < $eco_setup - 0.1} {
     error [format "final: slow-corner setup fell from %.1f ps after the functional ECO to %.1f ps" $eco_setup $final_setup]
   }
 }

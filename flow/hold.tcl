@@ -146,8 +146,10 @@ if {$mode eq "shift"} {
 
   # The later tree's mux gets no buffer: the earlier one's scan_clk input is delayed until the means meet
   set balance_master [[ord::get_db] findMaster $scan_balance_buffer]
-  set gap [expr {[mean_late_arrival $lclk_registers] - [mean_late_arrival $fclk_registers]}]
-  puts [format "hold: scan_clk reaches the fclk registers %.1f ps before the lclk registers" $gap]
+  # The product may ask for the fclk registers to see scan_clk a little before the lclk registers, where the fclk
+  # input ports need more shift hold than their functional setup can give in delay cells
+  set gap [expr {[mean_late_arrival $lclk_registers] - [mean_late_arrival $fclk_registers] - $scan_fclk_lead}]
+  puts [format "hold: scan_clk reaches the fclk registers %.1f ps before the lclk registers, %.1f ps asked" [expr {$gap + $scan_fclk_lead}] $scan_fclk_lead]
   set delayed [expr {$gap > 0 ? $fclk_mux : $lclk_mux}]
   set sign [expr {$gap > 0 ? 1 : -1}]
   set scan_pins [scan_inputs_of $delayed]
@@ -167,10 +169,10 @@ if {$mode eq "shift"} {
     $buffer setPlacementStatus PLACED
     lappend balance_cells $buffer $net
     estimate_parasitics -placement
-    set new_gap [expr {[mean_late_arrival $lclk_registers] - [mean_late_arrival $fclk_registers]}]
+    set new_gap [expr {[mean_late_arrival $lclk_registers] - [mean_late_arrival $fclk_registers] - $scan_fclk_lead}]
     set scan_balance_step [expr {abs($gap - $new_gap)}]
     set gap $new_gap
-    puts [format "hold: scan balance buffer %d on [$delayed getName], gap %.1f ps" $index $gap]
+    puts [format "hold: scan balance buffer %d on [$delayed getName], %.1f ps from the asked gap" $index $gap]
   }
   # Later repairs would take the buffers out again as needless ones
   foreach object $balance_cells {

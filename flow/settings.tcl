@@ -115,7 +115,7 @@ set slew_margin 20                              ;# percent of the slew limit kep
 set hold_slew_margin 35                        ;# behind the weak delay cells
 set hold_repair_options {}                      ;# the tool layer may add its own
 set hold_delay_cells {*/HB1xp67_ASAP7_75t_R */HB2xp67_ASAP7_75t_R */HB3xp67_ASAP7_75t_R */HB4xp67_ASAP7_75t_R}
-set scan_balance_buffer BUFx2_ASAP7_75t_R          ;# on scan_clk's branch into the fclk mux
+set scan_balance_buffer BUFx2_ASAP7_75t_SL         ;# on scan_clk's branch into the earlier tree's mux, SLVT as the tree so that the balance holds at both corners
 set scan_balance_step 20.0                     ;# first guess of one buffer's delay, in ps
 set scan_balance_limit 8
 

@@ -19,8 +19,11 @@ views:
 	$(call step,VIEWS_MODE=shift $(LAYOUT) flow/views_sdc.tcl,$(VIEWS_LOGS)/sdc_shift.log)
 	$(call step,VIEWS_MODE=func $(LAYOUT) flow/views_readback.tcl,$(VIEWS_LOGS)/readback_func.log)
 	$(call step,VIEWS_MODE=shift $(LAYOUT) flow/views_readback.tcl,$(VIEWS_LOGS)/readback_shift.log)
-	$(call step,SKEW_LAYOUT=$(VIEWS_INPUT)/final.odb SKEW_SPEF=$(VIEWS_DIR)/work/skew.spef $(LAYOUT) scripts/check_skew.tcl,$(VIEWS_LOGS)/skew.log)
+	@# The routed arrivals go to the top level whether or not the schedule's checks pass, which check-layout judges.
+	@# The view must hold every check's line, so a run that stopped early still fails here.
+	-SKEW_LAYOUT=$(VIEWS_INPUT)/final.odb SKEW_SPEF=$(VIEWS_DIR)/work/skew.spef $(LAYOUT) scripts/check_skew.tcl > $(VIEWS_LOGS)/skew.log 2>&1
 	@grep -h "^check_skew" $(VIEWS_LOGS)/skew.log > $(VIEWS_DIR)/skew_arrivals.txt
+	@grep -q "^check_skew fclk port registers" $(VIEWS_DIR)/skew_arrivals.txt || { tail -5 $(VIEWS_LOGS)/skew.log; echo "views: the skew arrivals are incomplete"; exit 1; }
 	cp doc/skew_schedule.rst $(PRODUCT_SCHEDULE) views/README.rst $(VIEWS_DIR)/
 	@grep -h "^views_readback" $(VIEWS_LOGS)/readback_*.log
 	@echo "views $$(( $$(date +%s) - $$(cat $(VIEWS_LOGS)/start) )) s" | tee -a $(VIEWS_LOGS)/times.txt

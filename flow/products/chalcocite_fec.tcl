@@ -24,6 +24,8 @@ set macro_orientations [dict create \
 set tree_skew_bound 50                         ;# ps, the tree's own skew and its reserve for routing
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 
+set scan_fclk_lead 0.0                         ;# ps, fclk registers before lclk registers in scan shift
+
 # POWER GRID
 set rx_buffer_m5_offset 1.0                    ;# three VDD and four VSS M5 straps over each receive-buffer macro
 

@@ -29,6 +29,11 @@ set tree_skew_bound 70
 # The tree builds the planned offsets with its buffers, and a smaller one gives it finer steps
 set clock_buffers {BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 
+# In scan shift the fclk registers see scan_clk this much before the lclk registers. The pass-through's inputs
+# then gain shift hold that their 300 ps of functional setup cannot buy in delay cells, and the fclk outputs, which
+# have setup to spare, take the hold cells instead.
+set scan_fclk_lead 10.0
+
 # POWER GRID
 # The first M5 strap over a receive-buffer macro stands 0.4 um from its west edge, which leaves room for four straps of
 # each net over the macro's 8.36 um, where the 1.0 GHz product has three VDD straps
