@@ -13,7 +13,9 @@ Row R32 reviews the counter clear of release 1.3, which is made in metal on the
 frozen release 1.2 layout, and its results come from the patched copy of the
 sources. Rows R33 to R37 review the plan of the 36 GT/s speed grade (Speed
 grade in the plan), and their results come from the trial placement of both
-products on the RTL of release 2.0.
+products on the RTL of release 2.0. Rows R38 to R42 come from a reading of
+that trial, and their results from the routed layouts of release 2.0 (runs C1
+to C15 in runs/release_2_0.rst).
 
 .. list-table::
    :header-rows: 1
@@ -373,3 +375,47 @@ products on the RTL of release 2.0.
      - bench latencies unchanged on both products (7, 6, 8 and 7 cycles);
        the 1.0 GHz product starts at 52.3% (10,027 of 10,335 um2 of cells
        allowed), within its outline
+   * - R38
+     - the speed grade's receive logic has 28 um of rows under the ring, the
+       verdict stage into ``link_rx`` placed at -63.2 ps and +6.9 ps on the
+       same input, and it closes only with its capture 35 ps late
+     - serious
+     - the tree builds the offset (asked 42 ps, since routed offsets come out
+       short) and the skew check holds it to 35 ps within 15 ps; the receive
+       stages are reported routed, path by path; no floorplan change was
+       needed
+     - run C15, routed at SS and FF: offset built 20.2 to 36 ps (worst 14.8
+       ps off, pass); syndromes +53.7 ps, CRC +19.9 ps, verdict +63.2 ps setup
+       (about +33 ps without the offset); the offset's cost: +40.9 ps setup out
+       of the verdict registers, +9.6 ps hold into them and +18.0 ps out of
+       them at FF (runs/release_2_0.rst)
+   * - R39
+     - no picture of the speed grade
+     - minor
+     - pictures of both products placed and routed, macros outlined and cells
+       by kind, and one of the speed grade with the offset registers marked;
+       the README shows both final pictures
+     - runs/chalcocite_fec_placed.png, runs/chalcocite_fec_final.png,
+       runs/chalcocite_fec_36g_placed.png, runs/chalcocite_fec_36g_final.png,
+       runs/chalcocite_fec_36g_offsets.png (run C15 and run C14)
+   * - R40
+     - the speed grade's grid estimate sits at the 3% limit with the M9 pitch
+       at its bound
+     - serious
+     - the first M5 strap over each receive-buffer macro moves to 0.4 um from
+       the macro's west edge, which gives four VDD and four VSS straps where
+       there were three and four (the estimate takes a quarter off the M5 and
+       stack terms, 3.9 mV); the plan's table is updated
+     - sign-off IR of both products (runs S3 and S4 in runs/signoff.rst)
+   * - R41
+     - runs/signoff.rst quotes the base check's lines, which name the tools
+     - minor
+     - those lines stand in tools/README.rst, and runs/signoff.rst points there
+     - read at the commit that moved them
+   * - R42
+     - the own simulations clock the speed grade at the 1.0 GHz periods
+     - minor
+     - scan shift, four-state reset and counter clear take 0.889 and 0.800 ns
+       under ``SPEED_GRADE_36G``
+     - ``make reset-x counter-clear scan-shift-final`` of the speed grade:
+       pass at its own periods

@@ -19,6 +19,57 @@ Changes in release 1.1. Everything that passes
 through an SRAM rests on the macros' typical-only Liberty views and is an
 estimate.
 
+Products of release 2.0
+-----------------------
+
+Release 2.0 is two hard macros of one RTL. The 1.0 GHz product
+``chalcocite_fec`` keeps the outline, pins, macros, grid and clocking of the
+releases before it, and the sections below give its figures. The 36 GT/s
+speed grade ``chalcocite_fec_36g`` differs in what this table lists and is
+the same in everything else: port names, order and protocols, the edge of
+each interface, scan, resets, the supply pins and the routing layers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ``chalcocite_fec``
+     - ``chalcocite_fec_36g``
+   * - ``lclk``, ``fclk`` periods
+     - 1000 ps, 909 ps
+     - 888.89 ps, 800 ps
+   * - replay ring, timer reset value
+     - 128 flits in 8 macros, 768 cycles
+     - 192 flits in 12 macros, 1152 cycles
+   * - outline
+     - 308.718 x 156.6 um (48,345 um2)
+     - 342.738 x 173.61 um (59,503 um2)
+   * - macros
+     - 18: the ring and receive buffer in rows, the error log beside them
+     - 22: the ring in one row, the receive buffer and error log in a row
+       under the north band at the west end
+   * - pins
+     - views/chalcocite_fec.pins.txt
+     - views/chalcocite_fec_36g.pins.txt: the west stretches of the 1.0 GHz
+       product, the east ones as far from the east edge
+   * - skew schedule
+     - no offset
+     - verdict capture 35 ps late, fclk input capture early (Chalcocite-FEC
+       skew schedule, Speed grade schedule)
+   * - lclk insertion, mean at SS (run C15)
+     - 346.9 ps
+     - 398.2 ps, above the 350 ps target (a listed miss)
+   * - lclk skew at SS (run C15)
+     - 42.2 ps
+     - 38.1 ps outside the offsets
+   * - scan shift
+     - fclk and lclk registers see ``scan_clk`` at the same mean
+     - fclk registers 10 ps before the lclk registers
+
+The speed grade's lclk tree is about 50 ps longer than the 1.0 GHz product's,
+so a PHY balanced to it must allow for that. Its timing models carry the tree
+delay as for the 1.0 GHz product.
+
 Clocks
 ------
 

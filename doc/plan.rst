@@ -1271,9 +1271,11 @@ die.
 Power grid of the speed grade
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The grid is that of the 1.0 GHz product. The receive-buffer pairs again stand
-back to back in blocks 17 um wide, with three VDD and four VSS M5 straps over
-each macro. The specification gives the speed grade's macros 3.375 mW (ring
+The grid is that of the 1.0 GHz product but over the receive buffer. The
+receive-buffer pairs again stand back to back in blocks 17 um wide, and the
+first M5 strap over each of their macros stands 0.4 um from its west edge
+instead of 1.0 um, which leaves room for four VDD and four VSS straps where the
+1.0 GHz product has three and four. The specification gives the speed grade's macros 3.375 mW (ring
 and log) and 3.75 mW (receive buffer), 1.125 and 1.25 times 3 mW. Scaling
 the workload loads of run F5 the same way gives 11.1 mW for each
 receive-buffer macro (0.61 mA per um along a pair), and every term of the
@@ -1284,27 +1286,33 @@ estimate grows by 1.25.
 
    * - term, VDD
      - run F5
-     - speed grade
+     - speed grade, three VDD straps
+     - speed grade, four VDD straps
    * - M8 run
      - 4.4 mV
+     - 5.5 mV
      - 5.5 mV
    * - M5 over the macro
      - 7.0 mV
      - 8.8 mV
+     - 6.6 mV
    * - stacks
      - 5.5 mV
      - 6.9 mV
+     - 5.2 mV
    * - estimate
      - 16.8 mV (2.4%)
      - 21.1 mV (3.0%)
+     - 17.3 mV (2.5%)
 
 The estimate runs 12 to 20% above the measurements, which puts the drop near
 17.6 to 18.8 mV (2.5 to 2.7%). With the M5 and stack terms at 15.6 mV, the
 remaining 5.4 mV bound the M9 pitch to
 sqrt(8 x 5.4 mV / (0.62 ohm/um x 0.61 mA/um)) = 10.7 um, about the 10.8 um
-that the grid has, so the speed grade keeps the grid with no margin in the
-estimate. A fourth VDD strap over each receive-buffer macro would take a
-quarter off the M5 and stack terms (3.9 mV). The core's 169.29 um hold 2,645
+that the grid has, so with three VDD straps the grid had no margin in the
+estimate. The fourth VDD strap over each receive-buffer macro takes a quarter
+off the M5 and stack terms (3.9 mV) and leaves 0.5% of the budget in hand in
+the estimate; sign-off's static analysis measures the drop (Sign-off runs). The core's 169.29 um hold 2,645
 M6 tracks, of which the stack rows close about 12%, as in the 1.0 GHz
 product.
 

@@ -1,12 +1,13 @@
 Chalcocite-FEC skew schedule
 ============================
 
-Both functional clocks are built as balanced trees. The schedule in this
-layout holds no intentional offset: every register of lclk and every register
-of fclk is clocked at its tree's mean arrival, within the skew that the tree
-leaves. The offsets that the plan named were measured against the placed and
-routed paths and dropped, for the reasons below. The schedule itself is the
-file ``flow/skew_schedule.tsv``, which ``scripts/check_skew.tcl`` compares with
+Both functional clocks are built as balanced trees. The 1.0 GHz product's
+schedule holds no intentional offset: every register is clocked at its tree's
+mean arrival, within the skew that the tree leaves, and the offsets that the
+first plan named were measured against the placed and routed paths and dropped,
+for the reasons below. The speed grade's schedule holds two offsets (Speed grade
+schedule). Each product's schedule is a file, ``flow/skew_schedule.tsv`` and
+``flow/skew_schedule_36g.tsv``, which ``scripts/check_skew.tcl`` compares with
 the routed arrivals at the slow corner.
 
 Clock trees
@@ -142,92 +143,108 @@ register pattern, offset in ps, reason), built with
 ``insert_buffer -load_pins`` on its leaf nets after the tree, and listed under
 ``[[timing.offset]]`` when it moves a port register.
 
-Speed grade plan
-----------------
+Speed grade schedule
+--------------------
 
 The speed grade loses 111 ps on every lclk path and 109 ps on every fclk path,
-so the schedule is planned again for it, and each offset is costed on both
-sides of the registers it moves before it is built. An early register takes
-setup from the paths into it and gives setup to the paths out of it, and hold
-moves the other way. One offset is planned from the placed paths and counted at placement: the
-flow reads the product's schedule (``flow/skew_schedule_36g.tsv``) and takes
-each line as an ideal latency on its registers until the tree is built. The
-other rows are for the routed layout, where the hold cells and the tree's
-skew come in.
+so its schedule (``flow/skew_schedule_36g.tsv``) was planned from the placed
+paths and then held against the routed ones. Each row stands as an ideal
+latency on its registers from placement on, and the tree builds it as skew.
+The tree builds an offset short on the routed wires, so a late offset is asked
+of the tree 7 ps larger than planned. The 1.0 GHz product's routed paths call
+for no offset, and its schedule stays empty.
 
 .. list-table::
    :header-rows: 1
 
    * - registers
-     - plan
+     - plan and build
      - path and reason
-     - cost at FF and in shift
-   * - verdict capture: the registers of ``u_link_rx`` and the monitor's
-       ``count_corrected`` and ``count_failed`` (62)
-     - 35 ps late, listed in ``flow/skew_schedule_36g.tsv`` and taken at
-       placement
-     - the flit verdict into the link state, ack, NAK number and the
-       monitor's flags is the deepest receive stage (16 cells) and no
-       receive stage may take a cycle; it failed by 63.2 ps at placement
-       before the offset
-     - the worst path out of the group (``rx_ack_seq`` into the T0 CRC
-       partial sums) had 35.6 ps of setup at SS, and the worst functional
-       hold into it 44.4 ps at FF (``header_decoded`` into ``far_nak_num``),
-       both with ideal clocks; a scan link into the group had 19.8 ps of
-       hold at FF and needs a delay cell or a restitch
-   * - ``u_ha_pipe.first_stage`` (576)
-     - early, sized at FF in shift so that the ``ha_in_data`` hold cells come
-       off; fclk has no insertion limit, so it may be built by clocking the
-       rest of fclk later
-     - ``ha_in_data`` to ``first_stage``, which at 909 ps carried 185.9 ps of
-       shift hold cells at SS and at 800 ps would fall to about -33 ps with
-       them; ``first_stage`` to ``out_data`` crosses 322 um and gains setup
-     - setup of ``ha_in_data`` at SS falls by the offset against 273 ps
-       inside the block and about 40 ps of pin wire; hold of ``first_stage``
-       to ``out_data`` falls by the offset against a path that crosses the
-       block
+     - cost on both sides, routed (run C15)
+   * - verdict capture: ``u_link_rx`` and the monitor's ``count_corrected``
+       and ``count_failed`` (62)
+     - 35 ps late; built 20.2 to 36 ps after the mean of the unmoved lclk
+       registers at SS (worst 14.8 ps off, tolerance 15)
+     - the verdict into the link state, ack, NAK number and monitor flags is
+       the deepest receive stage, which may take no cycle, and it lies in the
+       28 um strip under the ring, whose placement moved it by 70 ps between
+       two runs of the trial
+     - verdict stage +63.2 ps at SS (about +33 ps without the offset); paths
+       out of the group +40.9 ps at SS; hold into the group +9.6 ps and out of
+       it +18.0 ps at FF
+   * - fclk input capture: ``u_ha_pipe.first_stage`` and
+       ``u_fab_egress.credit_in`` (577)
+     - 40 ps early; built 21.0 ps early (19.0 ps off, a listed miss)
+     - ``ha_in_data`` and ``fab_rx_credit`` into their first registers. In
+       scan shift the inputs count from the mean ``scan_clk`` arrival, with
+       0 ps of minimum delay and no common clock path credited, and they need
+       about 45 ps more hold at FF than the port path gives. Delay cells for
+       all of it would cost setup that the 300 and 345 ps left of the 800 ps
+       period cannot carry
+     - ``ha_in_data`` setup +0.7 ps at SS with one delay cell on most inputs;
+       shift hold +5.3 ps at FF; ``first_stage`` to ``out_data`` gains setup
+       and its hold is met without cells
    * - ``u_ha_pipe.out_data``, ``u_fab_egress.fab_rx_*``
-     - on the mean or early, never late, and early only where an output path
-       needs it
-     - register to ``ha_out_data`` (273 ps inside the block) and
-       ``fab_rx_*`` (318 ps)
-     - each early ps is a ps of output hold at FF, where the budget is 0, so
-       the output hold cells that it adds are counted with it
+     - not moved
+     - the output paths met setup and hold without an offset
+     - none
    * - replay ring SRAM clock pins
-     - early only for the read path into T0, and only once the write side is
-       fixed in the RTL
-     - ring read data to the T0 registers of ``tx_pipe``
-     - an early macro clock takes setup from the ring's write data and
-       address and adds hold at the T0 registers; if the two slacks together
-       stay below zero, the read data gets a register after the ring instead
-       (the replay latency's spare cycle, Latency and spare cycles in the plan)
-   * - syndrome and CRC stages (``u_rx_front.beat_data``,
-       ``u_rs_decoder``, ``u_crc_check``)
-     - launch or capture moved only where a stage has slack on one side
-     - the syndrome sums and the CRC trees, the longest receive logic
-     - an early ``beat_data`` takes setup from the PHY input path (508.9 ps
-       inside the block) and hold from the receive logic
+     - not moved
+     - the ring's read path into T0 met setup on the routed layout (an
+       estimate on the SRAMs' typical-only views)
+     - none
+   * - syndrome and CRC stages
+     - not moved
+     - syndromes +53.7 ps and CRC +19.9 ps at SS with no offset
+     - none
 
-Each offset that is built gets its registers, path, reason and method in
-``flow/skew_schedule.tsv`` of its product, is checked against routed arrivals
-within 15 ps at SS, and is listed under ``[[timing.offset]]`` where it moves a
-port register. lclk insertion stays at most 350 ps, so an lclk offset is a tap
-nearer the root, never a delay of the rest of lclk.
+Two steps outside the schedule shape the speed grade's shift mode. In scan
+shift the fclk registers see ``scan_clk`` 10 ps before the lclk registers
+(``scan_fclk_lead``), so that the pass-through inputs gain shift hold and the
+fclk outputs, which have setup to spare, take their hold cells instead. The
+functional mode is untouched by it, since the balance buffers stand on the
+``scan_clk`` input of the clock mux.
+
+An early fclk offset makes the tree builder delay the rest of fclk, and it
+delayed lclk with it: on one placed database the mean lclk arrival at the tree
+stage was 387 ps with the verdict offset alone and 423 ps with the fclk
+capture 100 ps early. The fclk offset is therefore kept at 40 ps, the least
+that closed shift hold, and the speed grade's lclk insertion stays a listed
+miss (398.2 ps against 350 ps).
+
+Each built offset is checked against routed arrivals within 15 ps at SS, and
+the fclk one is listed under ``[[timing.offset]]`` since it moves port
+registers. Offsets count from the mean of the clock's registers that the
+schedule does not move, which is what the tree builds them against.
 
 Routed figures
 --------------
 
-On the release 1.1 layout, which run F7 judged (Sign-off runs, F7),
-``scripts/check_skew.tcl`` gives:
+On the release 2.0 layouts (run C15 of both products), ``scripts/check_skew.tcl``
+gives for the 1.0 GHz product:
 
 .. code-block:: text
 
-   check_skew lclk skew pass: 28.9 ps, limit 80.0 (12085 registers from 314.7 to 343.6 ps, mean 329.6 ps)
-   check_skew lclk insertion pass: mean 329.6 ps, limit 350.0
-   check_skew fclk: 16.4 ps of skew (1755 registers from 307.1 to 323.5 ps, mean 311.6 ps)
+   check_skew lclk skew pass: 42.2 ps, limit 80.0 (12628 registers from 333.0 to 375.2 ps, mean 346.9 ps)
+   check_skew lclk insertion pass: mean 346.9 ps, limit 350.0
+   check_skew fclk: 27.1 ps of skew (1755 registers from 281.6 to 308.8 ps, mean 287.4 ps)
+   check_skew lclk port registers pass: 1613 registers, worst +16.6 ps from the mean of all (u_cfg_regs.response_data[12]$_DFFE_PP_/CLK), bound 50.0
+   check_skew fclk port registers pass: 1668 registers, worst +15.0 ps from the mean of all (u_ha_pipe.first_stage[556]$_DFF_P_/CLK), bound 45.5
 
-Release 1.0 (run F5) had 26.7 ps of lclk skew around a 327.9 ps mean, and
-17.1 ps of fclk skew around 310.7 ps.
+and for the speed grade:
+
+.. code-block:: text
+
+   check_skew offset u_link_rx.* u_err_monitor.count_corrected* u_err_monitor.count_failed* pass: 62 registers at +35 ps from the lclk mean, worst -14.8 ps off, tolerance 15
+   check_skew offset u_ha_pipe.first_stage* u_fab_egress.credit_in* FAIL: 577 registers at -40 ps from the fclk mean, worst +19.0 ps off, tolerance 15
+   check_skew lclk skew pass: 38.1 ps, limit 80.0 (12578 registers from 382.5 to 420.6 ps, mean 398.2 ps)
+   check_skew lclk insertion FAIL: mean 398.2 ps, limit 350.0
+   check_skew fclk: 37.0 ps of skew (1178 registers from 351.4 to 388.3 ps, mean 364.0 ps)
+   check_skew lclk port registers pass: 1613 registers, worst -8.5 ps from the mean of all (u_tx_ingress.in_data[208]$_DFF_P_/CLK), bound 44.4
+   check_skew fclk port registers pass: 1091 registers, worst +19.2 ps from the mean of all (u_fab_egress.fab_rx_data[42]$_DFF_P_/CLK), bound 40.0
+
+The release 1.1 layout (run F7) had 28.9 ps of lclk skew around a 329.6 ps
+mean, and 16.4 ps of fclk skew around 311.6 ps.
 
 The script writes the extracted wires to a SPEF and reads them back, so the
 figures above include the wires. Before that fix its extraction never reached
@@ -237,9 +254,11 @@ the clock wires.
 Check
 -----
 
-``make check-layout`` runs ``scripts/check_skew.tcl`` on the final layout.
-It fails on any offset more than 15 ps from its target, on lclk skew over
-80 ps and on lclk insertion over 350 ps, and on a schedule line that names no
-register. ``make check-layout-cases`` runs it on
+``make check-layout`` runs ``scripts/check_skew.tcl`` on the final layout with
+the product's schedule. It fails on any offset more than 15 ps from its target,
+on lclk skew over 80 ps and on lclk insertion over 350 ps, on a register of a
+port path that the schedule does not move and that lies more than 5% of its
+clock's period from the mean of all the clock's registers, and on a schedule
+line that names no register. ``make check-layout-cases`` runs it on
 ``tests/cases/skew_schedule_unbuilt_offset.tsv``, which asks for the planned
 early offset on ``out_data``, and requires it to fail.

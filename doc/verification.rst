@@ -915,6 +915,10 @@ the corruption handle of ``counted_flit`` from one call to the next, so a
 replay point was planned from the previous flit and ``REPLAYS`` failed at
 offsets 1 to 3. The handle is now set to null on every call.
 
+The project's own simulations (scan shift, four-state reset and counter clear)
+clock each product at its own periods: 1.0 and 0.909 ns, or 0.889 and 0.800
+ns under ``SPEED_GRADE_36G``, with ``scan_clk`` at 10 ns.
+
 ``make counter-clear`` runs ``tests/counter_clear_tb.sv`` on the RTL of the
 checkout, outside the sign-off command. It forces each counter's register to two counts
 below all ones (300 below for ``INIT_DISCARDS``, which adds 200 a time), forces

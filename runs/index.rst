@@ -416,3 +416,80 @@ rest on the typical-only macro views and are estimates.
      - not routed
      - 12,285
      - speed_grade_trial.rst
+   * - C1
+     - 1c88b0b
+     - 1.0 GHz product, routed and filled, trial flow
+     - +18.0 (worst of both clocks)
+     - in the lclk column
+     - 0.0
+     - +6.5 FF
+     - 0
+     - 0
+     - not counted
+     - release_2_0.rst
+   * - C1
+     - 1c88b0b
+     - speed grade, stopped in detailed routing (DRT-0073)
+     - not routed
+     - in the lclk column
+     - in the lclk column
+     - not run
+     - 0
+     - not routed
+     - not counted
+     - release_2_0.rst
+   * - C3
+     - 748fb30 work tree
+     - speed grade, final, shift sessions without the functional mode
+     - -73.0 (pl_tx_cfg)
+     - -58.2 (ha_in_data)
+     - -19,015.3
+     - +5.7 FF
+     - 0
+     - 0
+     - not counted
+     - release_2_0.rst
+   * - C6
+     - 6beebe3 work tree
+     - speed grade, final, fclk capture 100 ps early
+     - +4.1 (worst of both)
+     - in the lclk column
+     - 0.0
+     - +5.2 FF shift
+     - 0
+     - 0
+     - not counted
+     - release_2_0.rst
+   * - C13
+     - 6beebe3 work tree
+     - speed grade, ECO stage, plan 25 asked 40, RVT balance buffers
+     - -0.8 (worst of both)
+     - in the lclk column
+     - -1.3
+     - -92.3 SS shift
+     - 0
+     - 0
+     - not counted
+     - release_2_0.rst
+   * - C15
+     - this commit
+     - 1.0 GHz product, final
+     - +9.5 (worst of both)
+     - in the lclk column
+     - 0.0
+     - +5.7 FF shift
+     - 0
+     - 0
+     - 12,929 (standard cells)
+     - release_2_0.rst
+   * - C15
+     - this commit
+     - speed grade, final
+     - +19.9 (CRC)
+     - +0.7 (ha_in_data)
+     - 0.0
+     - +5.3 FF shift
+     - 0
+     - 0
+     - 13,623 (standard cells)
+     - release_2_0.rst

@@ -1,0 +1,261 @@
+Release 2.0 closure: clock trees, routing and sign-off of both products
+======================================================================
+
+Runs C1 to C13 took both products of one RTL from the trial's placement
+through the clock tree, hold repair, routing, the ECO stage and fill, and then
+to the sign-off command. Every run is at 8 threads, the 1.0 GHz product on
+CPUs 0 to 7 and the speed grade on CPUs 7 to 14. Slacks are the flow's own
+figures on extracted wires at SS (setup) and FF (hold) unless a line names a
+sign-off run. Slacks through the SRAMs rest on their typical-only views and
+are estimates.
+
+C1: the trial's flow, unchanged
+-------------------------------
+
+The 1.0 GHz product routed clean and met timing at once (+18.0 ps setup, hold
++6.5 ps at FF), and a whole sign-off run (S1) passed every check but
+``rebuilt``: the committed LEF is that of release 1.3.
+
+The speed grade stopped in detailed routing:
+
+.. code-block:: text
+
+   [ERROR DRT-0073] No access point for u_err_monitor.g_bank\[0\].u_log.u_macro/rd_out[0] (fakeram7_256x34).
+   1838 pins have none ... 1838 pins of blocks lie on no track of their layer
+
+The receive buffer and error log stand in R180 and MX, which flip the macro in
+y. With the lower edge on the 2.16 um row grid the M4 pin centres then lie
+24 nm, half a track, off the M4 tracks. The floorplan now moves every macro
+down by what its first signal pin lies off its track (0.024 um for the 10
+flipped macros, nothing for the ring).
+
+C2 and C3: shift hold against functional setup
+----------------------------------------------
+
+With routing through, the speed grade's final timing fell to -73.0 ps at SS
+after the ECO stage. The shift-mode session had repaired hold on the input
+ports with no sight of the functional mode: three delay cells (182 ps at SS)
+on each ``ha_in_data`` path, and a buffer after the port buffer of
+``pl_tx_cfg`` that all its 14 loads shared.
+
+.. code-block:: text
+
+   -73.0 pl_tx_cfg -> u_tx_ingress.cfg_ready$_DFF_P_/D
+   -58.2 ha_in_data[120] -> u_ha_pipe.first_stage[120]$_DFF_P_/D
+
+The shift sessions of the hold and ECO stages now read the functional
+constraints into a second mode with scenes of their own, so the hold repair
+sees functional setup. On the same database the repair then stopped at +0.2 ps
+of functional setup and left -16.5 ps of shift hold at FF, all on the
+pass-through inputs: a real conflict, which the next runs took apart.
+
+C4 to C6: the scan clock balance and the pass-through inputs
+------------------------------------------------------------
+
+In scan shift the input budgets count from the mean ``scan_clk`` arrival over
+both trees. The hold stage delays the earlier tree's branch until the means of
+the lclk and fclk registers meet. Two faults of that step showed in the routed
+paths of the sign-off run P1:
+
+- The clock muxes are OA222 cells that take ``scan_clk`` on two pins, and only
+  one pin was put behind the balance buffers. The timer took the other, so the
+  balance had no effect on the routed arrivals (fclk registers 37 ps after the
+  lclk registers at FF in shift).
+- The step could only delay fclk. Once an early fclk offset had made the fclk
+  tree later, it had nothing to do.
+
+The step now buffers every ``scan_clk`` pin of the mux, delays whichever tree
+is earlier, leaves the registers that the schedule moves out of the means,
+and marks its buffers so that later repairs keep them. In C6 the speed grade
+met functional setup (+4.1 ps) and every hold at FF in both modes, with the
+fclk input capture 100 ps early.
+
+C4 to C10: lclk insertion at the speed grade
+--------------------------------------------
+
+The 1.0 GHz product's mean lclk insertion is 332 ps at SS. The speed grade's
+came out between 362 and 400 ps, against the specification's 350 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - attempt
+     - reasoning
+     - mean lclk insertion at SS
+   * - none (C3)
+     - the legalizer put the lclk mux north of the ring, so the wire from the
+       south pin crossed the ring (104 ps of buffers before the mux) and the
+       tree crossed it again to the receive logic
+     - 389 ps
+   * - mux on its pin's side of the macro row (C4)
+     - pin to mux 70 ps, mux 45 ps, as in the 1.0 GHz product
+     - 362 ps
+   * - tree skew bound 50 to 70 ps (C5)
+     - a looser bound should pad the early branches less
+     - 372 ps
+   * - clock gates split at wide gaps (C9)
+     - the reference register sat behind a copy of the ring's hold gate whose
+       24 registers spanned the ring row, with a three-level tree behind the
+       gate; the copies are now cut at the widest empty stretch over 20 um
+     - 383 ps
+
+An experiment on the tree stage alone (same placed database, estimated
+wires) showed that the early fclk offset raises lclk too: the mean lclk
+arrival was 387 ps with the verdict offset alone and 423 ps with the fclk
+input capture 100 ps early. The tree builder balances both trees under
+``scan_clk``.
+
+None of the three attempts brought it under the limit, and the later runs,
+with the fclk input capture early, came out at 397 to 400 ps. The speed
+grade's lclk insertion stays in signoff/pending with 398.2 ps (run C15).
+
+C6 to C15: the fclk input capture
+---------------------------------
+
+With the scan clock balance repaired, the pass-through inputs still asked
+about 45 ps more hold at FF in shift than their port path gives, because the
+budgets count from the mean arrival with 0 ps of minimum input delay and no
+common clock path is credited to a port. At 800 ps the 500 ps input delay
+leaves 300 ps, and a delay cell costs about 2.5 ps of SS setup for each ps
+of FF hold. An early capture costs about 2 ps for each ps, and it moves the
+hold at the inputs into the first stage's path to the second, which has a
+whole period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - fclk input capture, asked
+     - func setup at SS
+     - shift hold at FF
+     - offsets against the plan
+     - lclk insertion
+   * - C6
+     - 100 ps early
+     - +4.1 ps
+     - +5.2 ps
+     - 16.2 and 17.7 ps off
+     - 400.4 ps
+   * - C10
+     - 40 ps early
+     - -1.7 ps
+     - -3.7 ps (68 inputs)
+     - pass
+     - 397.0 ps
+   * - C11
+     - 100 ps early
+     - -1.1 ps
+     - -17.5 ps
+     - not measured
+     - not measured
+   * - C12, C15
+     - 40 ps early, fclk 10 ps ahead of lclk in shift
+     - +0.7 ps
+     - +5.3 ps
+     - verdict 14.8 ps off (pass), fclk capture 19.0 ps off
+     - 398.2 ps
+   * - C13
+     - planned 25 ps, asked 40 ps
+     - +2.2 ps before the shift ECO
+     - -92.3 ps at SS
+     - not measured
+     - not measured
+
+C11 and C13 placed differently and had two RVT balance buffers on the fclk
+mux, which scale from FF to SS far more than the SLVT tree: the fclk
+registers sat 45 ps after the mean at SS in shift and 6 ps after it at FF.
+The balance buffers are now SLVT, as the tree. C12 asked for the fclk
+registers to see ``scan_clk`` 10 ps before the lclk registers in shift
+(``scan_fclk_lead``), which gives the inputs shift hold and leaves the fclk
+outputs, with setup to spare, the hold cells. C15 repeated C12 from the same
+settings and gave the same final DEF.
+
+The fclk capture is built 21.0 ps early where 40 ps was asked. A plan of
+25 ps with 40 ps asked of the tree placed differently (C13) and failed, so
+the row keeps its 40 ps plan and its build stays in signoff/pending as 19.0 ps
+off against the 15 ps tolerance.
+
+Receive stages of the speed grade (C15)
+---------------------------------------
+
+Routed, at SS for setup and FF for hold, functional mode:
+
+.. code-block:: text
+
+   syndromes    setup +53.7  u_rx_front.beat_data[138] -> u_rs_decoder.s1[20]
+   raw CRC      setup +19.9  u_rs_decoder.s0[18] -> u_crc_check/weight[186]
+   verdict      setup +63.2  u_crc_check/weight[127] -> u_link_rx.rx_nak_num[3]
+   verdict      hold  +9.6   u_rs_decoder.header_decoded[36] -> u_link_rx.bypass_start[4]
+   ack loop     setup +40.9  u_link_rx.far_ack_seq[1] -> u_tx_framer.timer_hit
+   ack loop     hold  +18.0  u_link_rx.far_ack_seq[1] -> u_link_rx.far_ack_seq[2]/SI
+
+The verdict registers are built 20.2 to 36 ps late, so without the offset
+the verdict stage would keep about +33 ps and the ack loop gain as much. The
+offset stays as planned: it gives the stage the margin that the trial's
+placements took from it (70 ps between two placements of the same input). In
+scan shift the worst hold of the whole layout is +5.3 ps at FF. The floorplan
+needed no change for the receive logic.
+
+Final figures
+-------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (own checks on the final layout, run C15)
+     - ``chalcocite_fec``
+     - ``chalcocite_fec_36g``
+   * - flow setup at SS, func
+     - +9.5 ps
+     - +0.7 ps
+   * - flow hold at FF, func and shift
+     - +6.3 ps, +5.7 ps
+     - +6.4 ps, +5.3 ps
+   * - hold cells (``scripts/hold_share.py``)
+     - 3.69% (5,947 cells, 477.5 of 12,929.1 um2)
+     - 3.88% (6,800 cells, 528.7 of 13,623.2 um2)
+   * - SLVT share
+     - 0.68% (566 of 82,906)
+     - 1.04% (931 of 89,617)
+   * - lclk insertion, mean at SS
+     - 346.9 ps
+     - 398.2 ps (miss)
+   * - lclk skew outside the offsets
+     - 42.2 ps
+     - 38.1 ps
+   * - spare cells
+     - 2,485 (1.89% of the other cell area)
+     - 2,774 (2.00%)
+   * - final DEF SHA-256, 8 threads
+     - 3ef9839244f7ce79...
+     - a0500c427665dfff...
+
+Hold cells by cause (``scripts/hold_causes.py``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - ``chalcocite_fec``
+     - ``chalcocite_fec_36g``
+   * - input ports
+     - 3,133 cells, 257.3 um2 (1.99%)
+     - 3,017, 240.5 (1.77%)
+   * - output ports
+     - 0
+     - 902, 70.7 (0.52%)
+   * - SRAM inputs
+     - 954, 69.9 (0.54%)
+     - 722, 48.8 (0.36%)
+   * - scan links
+     - 19, 1.3 (0.01%)
+     - 20, 1.4 (0.01%)
+   * - other
+     - 1,841, 149.0 (1.15%)
+     - 2,139, 167.2 (1.23%)
+   * - all
+     - 5,947, 477.5 (3.69%)
+     - 6,800, 528.7 (3.88%)
+
+Not run: ``make signoff`` from a fresh clone and ``--release`` (see the
+README).
