@@ -680,7 +680,34 @@ layout to 81,481 standard cells (run F7), without fill and the 3,897 tap
 cells. Of these, 5,944 are hold cells, with 3.86% of the standard-cell area
 (492.7 of 12,754.4 um2) against a limit under 10% and the release 1.1 target
 of 4.5%. Release 1.0 had 91,495 cells, 16,588 of them hold cells (8.55%);
-the hold-repair record gives the split by cause.
+the hold-repair record gives the split by cause. The plan sets the 4.5% line
+for all hold cells together, not for each cause. Release 2.0 stays under it on
+both products (run C15):
+
+.. list-table::
+   :header-rows: 1
+
+   * - cause
+     - ``chalcocite_fec``
+     - ``chalcocite_fec_36g``
+   * - input ports
+     - 1.99%
+     - 1.77%
+   * - output ports
+     - 0.00%
+     - 0.52%
+   * - SRAM inputs
+     - 0.54%
+     - 0.36%
+   * - scan links
+     - 0.01%
+     - 0.01%
+   * - other
+     - 1.15%
+     - 1.23%
+   * - all, against the 4.5% line
+     - 3.69%
+     - 3.88%
 
 ``REPLAY_FLITS`` stays 128. A new flit leaves every 4 ns, and its ring slot is
 freed only when the ack returns after the 512 ns round trip, so the ring must

@@ -493,3 +493,14 @@ rest on the typical-only macro views and are estimates.
      - 0
      - 13,623 (standard cells)
      - release_2_0.rst
+   * - S3
+     - 81e22ad
+     - 1.0 GHz product, whole sign-off with --record: SIGNOFF PASS
+     - +20.9 (worst of both clocks, func)
+     - in the lclk column
+     - 0.0
+     - +4.5 FF shift
+     - none over the real tracks
+     - 0 beyond the stock classes
+     - 13,174
+     - signoff.rst

@@ -988,3 +988,53 @@ same build and passed in 36 minutes with nothing open and nothing pending:
 
 Not run for release 1.3: DRC outside the command's default draw of 100 of the
 496 windows, on either layout.
+
+Release 2.0: S3 and S4
+----------------------
+
+S3 ran ``signoff run signoff/chalcocite_fec.toml -j 6 --record`` on the 1.0
+GHz product's C15 layout (final DEF SHA-256 3ef98392..., built from commit
+81e22ad's flow at 8 threads), after ``make views`` and with the new LEF in
+views/. It passed every check in 43 minutes and renewed the product's rows of
+runs/signoff.csv:
+
+.. code-block:: text
+
+   PASS  slack        42 of 42 items passed, 480 s
+   PASS  ir           2 of 2 items passed, 1467 s
+   PASS  drc          3 of 3 items passed, 2017 s
+   PASS  clocks       13 of 13 items passed, 2055 s
+   PASS  faults       4 of 4 items passed, 471 s
+   SIGNOFF PASS chalcocite_fec: 30 passed; not applicable: frozen, antenna, levels, record
+
+Its figures: setup +20.9 ps at SS in ``func`` and +275.9 ps in ``shift``; hold
++29.2 ps at SS and +7.2 ps (``func``) and +4.5 ps (``shift``) at FF; mean clock
+arrival at SS 347.6 ps (lclk) and 288.9 ps (fclk); port skew 36.5 ps; IR drop
+2.08% (14.6 mV); power 198.9 mW on the workload at TT, 129.2 mW of it the
+macros; 85,391 placed cells and 13,173.6 um2 of cell area; no DRC marker
+beyond the stock classes. The own checks of the same build (``make
+own-checks``) all passed, ``check-layout`` among them.
+
+DRC on further windows of the 1.0 GHz product: run D1 (``--only drc --seed
+1``) judged another 100 windows with no marker beyond the stock classes.
+``scripts/drc_windows.py`` places the windows of S3's default draw and of D1
+on the die's 31 x 16 grid: 159 of the 496 windows were judged at least once.
+
+.. code-block:: text
+
+   15 1.....1..1.1.1....1.........121
+   14 ....1.1.1.1.2..1..1.1.1......11
+   13 ........21.....................
+   12 .1...........................1.
+   11 ..1.....21................1..1.
+   10 ..1111.22........1...........11
+    9 .2.....11..........1.....1.....
+    8 ........1......................
+    7 ....11.........................
+    6 .1.....11...11.......1.........
+    5 ...1122.1111..111.11112112.2.1.
+    4 .111122...212211..1.12.2211.1..
+    3 ..11211.1212112.2.11.11.1.1111.
+    2 .21212..1111211.121.1121....12.
+    1 1..11..2221.2....1212.2112..1..
+    0 1.1..1...21..............1.....

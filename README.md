@@ -53,7 +53,7 @@ cells out.
 | power on the workload at TT | 198.9 mW, 129.2 mW of it the macros | S4_POWER | sign-off power |
 | cells | 63,560 synthesized; 85,391 placed with 2,485 spares | 64,227 synthesized; S4_CELLS placed with 2,774 spares | sign-off size, spare check |
 | DRC, LVS, routing | no marker beyond the kit's stock classes in the default draw and in draw 1 (100 windows each); traced clean; no router violation | S4_DRC | sign-off drc, lvs, routing |
-| timing models within 2 ps of flat timing | pass | worst +0.92 ps SS, +0.86 ps FF | `make check-views` |
+| timing models within 2 ps of flat timing | worst +1.23 ps SS, +0.81 ps FF | worst +0.92 ps SS, +0.86 ps FF | `make check-views` |
 | bench, coverage, mutants | 17 of 17; lines 100%, branches 99.3%; pass | S4_BENCH | sign-off bench, coverage, mutants |
 
 ## What is closed and what is open
@@ -97,13 +97,14 @@ Open:
   synthesis through placement with the placed timing in both modes and the
   floorplan check, equivalence of the placed netlist to the RTL, the early
   sign-off on the placed layout, and the scan-shift and reset checks with
-  their bad inputs, and the counter clear simulation with its case (616 s from
-  a clean clone of commit 682a0be with an empty HOME, both products passed;
-  the placed figures came out as in runs T4 and T6).
+  their bad inputs, and the counter clear simulation with its case. CI of
+  commit 1cc01c1 from a clean clone with an empty HOME passed both products
+  in 14 minutes (855 and 859 s), while a sign-off run shared the machine.
 - `make bench`, `make place`, `make timing`, `make final`, `make views`,
-  `make picture` and `make model` run single steps. `make signoff` rebuilds
-  everything from the sources, builds the views and pictures, and runs the
-  sign-off command and every own check with its bad input.
+  `make picture` and `make model` run single steps for `PRODUCT`. `make signoff`
+  rebuilds both products from the sources, one after the other, with the
+  views and pictures of each, and runs the sign-off command and every own
+  check with its bad input on each.
 - `make counter-clear` runs the counter saturation and clear simulation on
   the RTL of the checkout, and `make counter-clear-case` runs it on a copy
   without the clear, on which it must fail (Verification, Counter clear).
