@@ -33,6 +33,13 @@ foreach scene $timing_scenes {
 global_route -start_incremental
 if {$mode eq "func"} {
   repair_design -slew_margin 5
+
+  # test_mode, scan_clk and scan_en are constants in both modes, so the repairs above leave their nets alone, and
+  # hold cells that later steps put on the scan_en tree are never checked. The case analysis is lifted for one
+  # repair of their slew, as in the tree stage.
+  unset_case_analysis [get_ports {test_mode scan_clk scan_en}]
+  repair_design -slew_margin 5
+  set_case_analysis 0 [get_ports {test_mode scan_clk scan_en}]
 }
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 {*}$hold_repair_options
 detailed_placement
