@@ -504,3 +504,25 @@ rest on the typical-only macro views and are estimates.
      - 0 beyond the stock classes
      - 13,174
      - signoff.rst
+   * - S4
+     - 81e22ad
+     - speed grade C15, whole sign-off with --record: FAIL on electrical (scan enable slew)
+     - +19.9 lclk (flow)
+     - +4.7 (sign-off, func)
+     - 0.0
+     - +6.1 FF
+     - none over the real tracks
+     - 0 beyond the stock classes
+     - 13,896
+     - signoff.rst
+   * - C16
+     - 75323cb
+     - both products, ECO stage with the scan enable tree repaired
+     - +9.5 (1.0 GHz), +0.7 (speed grade)
+     - in the lclk column
+     - 0.0
+     - met in both modes
+     - none over the real tracks
+     - 0
+     - unchanged (1.0 GHz), +6 cells (speed grade)
+     - release_2_0.rst

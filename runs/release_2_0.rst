@@ -259,3 +259,15 @@ Hold cells by cause (``scripts/hold_causes.py``):
 
 Not run: ``make signoff`` from a fresh clone and ``--release`` (see the
 README).
+
+C16: the scan enable tree
+-------------------------
+
+Sign-off run S4 failed the speed grade's electrical check on 89 scan enable
+pins (418 ps of slew against 320 ps) behind a delay cell that a hold repair
+had put in the tree. The nets of ``scan_en``, ``test_mode`` and ``scan_clk``
+are constants in both modes, so every repair after the tree stage passed them
+by. The ECO stage now lifts their case analysis for one slew repair. C16
+reran the ECO stage and fill of both products: the speed grade gained 6 cells
+with the same timing in the flow (+0.7 ps setup, hold met in both modes), and
+the 1.0 GHz product's final DEF came out byte for byte as in C15.

@@ -1038,3 +1038,58 @@ on the die's 31 x 16 grid: 159 of the 496 windows were judged at least once.
     2 .21212..1111211.121.1121....12.
     1 1..11..2221.2....1212.2112..1..
     0 1.1..1...21..............1.....
+
+S4 ran ``signoff run signoff/chalcocite_fec_36g.toml -j 8 --record`` on the
+speed grade's C15 layout (final DEF SHA-256 a0500c42...). Every check passed
+but one, in 49 minutes with CI sharing the machine:
+
+.. code-block:: text
+
+   FAIL  electrical   11 of 13 items passed, 586 s
+           fail slew/func/SS: 89 pins over; worst rebuffer245/A 0.4178 ns (at most 0.32), load_slew50283/A 0.4178 ns (at most 0.32)
+           fail slew/shift/SS: 89 pins over; worst rebuffer245/A 0.4178 ns (at most 0.32), load_slew50283/A 0.4178 ns (at most 0.32)
+   PASS  slack        42 of 42 items passed, 590 s
+   PASS  ir           2 of 2 items passed, 1225 s
+   PASS  clocks       13 of 13 items passed, 2374 s
+   SIGNOFF FAIL chalcocite_fec_36g (not signed off): 29 passed; failed: electrical; not applicable: frozen, antenna, levels, record
+
+The 89 pins are the scan enable tree behind ``load_slew50338``, a buffer that
+a hold repair had turned into an ``HB3xp67`` delay cell. ``scan_en``,
+``test_mode`` and ``scan_clk`` are held by case analysis in both modes, so no
+repair after the tree stage looked at their nets. The ECO stage now lifts the
+case analysis for one slew repair of them, as the tree stage does (C16). The
+1.0 GHz layout came out of C16 with the same final DEF as before, so S3 stands
+for it.
+
+S4's figures: setup +4.7 ps at SS in ``func`` and +212.7 ps in ``shift``; hold
++27.0 ps at SS and +6.1 ps at FF in both modes; mean clock arrival at SS
+400.2 ps (lclk) and 356.1 ps (fclk); port skew 26.8 ps; IR drop 2.03%
+(14.2 mV), against the plan's estimate of 17.3 mV; power 264.5 mW on the
+workload at TT, 174.1 mW of it the macros; 92,391 placed cells and
+13,896.2 um2 of cell area; no DRC marker beyond the stock classes; bench 17 of
+17, lines 100%, branches 99.3%, mutants and planted faults passed.
+
+DRC on further windows of the speed grade: run D2 (``--only drc --seed 1``)
+judged another 126 windows with no marker beyond the stock classes. With S4's
+default draw, 201 of the die's 630 windows (35 x 18) were judged at least once:
+
+.. code-block:: text
+
+   17 1.......11....12.....11....1.1..2..
+   16 .1...12...1..1..21.1.12....111.1.21
+   15 .......1........21.2121111..1112.1.
+   14 .1................11111.121.1...12.
+   13 .1...1...1......221.211..2..2..2.2.
+   12 .112.2..1.1......2212112.22112121..
+   11 .1111....11.........1.1............
+   10 ..11.1.....2....1...1.....1...1....
+    9 .11.1.......1......................
+    8 .1121.............1......1.......1.
+    7 .112...............................
+    6 ..1.1..........1...................
+    5 ...1.............1...............1.
+    4 ..112..........1.................1.
+    3 .1111.........1.11....1..1.1.......
+    2 ..111111111112.221211111111112121..
+    1 12.21212.12112.12121..12.1211..1...
+    0 ..1.221...1..1.........1........11.

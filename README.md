@@ -16,22 +16,28 @@ products of one RTL in ASAP7, flat: `chalcocite_fec` at 1.0 GHz with a
 |---|---|
 | ![1.0 GHz product, routed: macros outlined, cells by kind (logic green, registers blue, hold cells orange, clock yellow, spares magenta)](runs/chalcocite_fec_final.png) | ![speed grade, routed, same colours](runs/chalcocite_fec_36g_final.png) |
 
-**Status of release 2.0 on main (commit of this README's figures: the C15
-layouts, built from commit 81e22ad).** The 1.0 GHz product is signed off:
-whole sign-off run S3 with `--record` gave SIGNOFF PASS, and its own checks
-all pass. The speed grade meets timing, hold, IR, DRC and the other checks of
-the flow but is not signed off: its lclk insertion (398.2 ps) misses the
-specification's 350 ps after three attempts, and its early fclk offset is
-built 19 ps from its plan against a 15 ps tolerance; both stand in
-signoff/pending. `make signoff` from a fresh clone and `--release` have not
-been run on release 2.0. Release 1.3 (commit 8d34dc1) is the last release with
-a clean `make signoff` and `--release`, and it builds at its commit.
+**Status of release 2.0 on main.** The figures below come from the C15 and
+C16 layouts, built with the flow of commit 75323cb at 8 threads (final DEF
+SHA-256 3ef98392... and 42058b9a..., recorded in tools/base.mk). The 1.0 GHz
+product is signed off: whole sign-off run S3 with `--record` gave SIGNOFF
+PASS, and all 16 of its own checks pass. The speed grade is not signed off.
+Its whole sign-off run S4 on the C15 layout passed every check but
+`electrical`, where 89 scan enable pins were over the slew limit; the ECO
+stage now repairs that tree (C16), and on C16 the `electrical` and `slack`
+checks pass (partial run E1), but no whole sign-off of C16 has run. Two of its
+own targets stay missed after three attempts or more and stand in
+signoff/pending: lclk insertion (398.2 ps against 350 ps) and the build of the
+early fclk offset (19.0 ps from its plan against 15 ps). `make signoff` from a
+fresh clone and `--release` have not been run on release 2.0. Release 1.3
+(commit 8d34dc1) is the last release with a clean `make signoff` and
+`--release`, and it builds at its commit.
 
 ## Targets and results
 
-Figures of the 1.0 GHz product come from sign-off run S3 of its C15 layout;
-those of the speed grade from its own checks on its C15 layout and from
-sign-off run S4 where a row says so. Slack and power through the SRAMs rest on
+Figures of the 1.0 GHz product come from sign-off run S3 and its own checks.
+Those of the speed grade come from its own checks on the C16 layout and from
+sign-off run S4 on C15 where a row says so (C16 differs from C15 only by 6
+cells on the scan enable tree). Slack and power through the SRAMs rest on
 their typical-only views and are estimates. The own counts leave the spare
 cells out.
 
@@ -40,21 +46,21 @@ cells out.
 | one flit every 4 lclk cycles each way, both modes | 4.0 cycles | 4.0 cycles | bench `workload`, sign-off goals |
 | ack latency at most 10 cycles (7 in bypass) | 7 (6) | 7 (6) | bench `latency` |
 | NAK to replay at most 11 cycles (8 in bypass) | 8 (7) | 8 (7) | bench `latency` |
-| setup at SS, 5% OCV | +20.9 ps func, +275.9 ps shift | S4_SETUP | sign-off slack (S3, S4) |
-| hold at SS and FF, both modes | +29.2 ps SS, +4.5 ps FF | S4_HOLD | sign-off slack |
+| setup at SS, 5% OCV | +20.9 ps func, +275.9 ps shift | +4.7 ps func, +212.7 ps shift (S4) | sign-off slack (S3, S4) |
+| hold at SS and FF, both modes | +29.2 ps SS, +4.5 ps FF | +27.0 ps SS, +6.1 ps FF (S4) | sign-off slack |
 | outline 2:1 from 52% | 308.7 x 156.6 um = 48,345 um2, 1.971 | 342.7 x 173.6 um = 59,503 um2, 1.974 | sign-off goals |
-| SLVT at most 32% of cells | 0.68% (566 of 82,906) | 1.04% (931 of 89,617) | scripts/slvt_share.py |
+| SLVT at most 32% of cells | 0.68% (566 of 82,906) | 1.04% (931 of 89,623) | scripts/slvt_share.py |
 | lclk insertion at most 350 ps | 346.9 ps mean at SS | **398.2 ps, missed** | scripts/check_skew.tcl |
 | lclk skew at most 80 ps outside the offsets | 42.2 ps | 38.1 ps | scripts/check_skew.tcl |
 | each offset within 15 ps of its plan | no offset | verdict capture +35 ps: worst 14.8 ps off; fclk input capture -40 ps: **19.0 ps off, missed** | scripts/check_skew.tcl, doc/skew_schedule.rst |
 | port registers within 5% of the period of the mean | 16.6 ps worst, lclk | 19.2 ps worst, fclk | scripts/check_skew.tcl, sign-off clocks |
 | hold cells at most 4.5% of cell area | 3.69% (5,947 cells) | 3.88% (6,800 cells) | scripts/hold_share.py, runs/release_2_0.rst by cause |
-| static IR drop at most 3% per rail | 2.08% | S4_IR | sign-off ir |
-| power on the workload at TT | 198.9 mW, 129.2 mW of it the macros | S4_POWER | sign-off power |
-| cells | 63,560 synthesized; 85,391 placed with 2,485 spares | 64,227 synthesized; S4_CELLS placed with 2,774 spares | sign-off size, spare check |
-| DRC, LVS, routing | no marker beyond the kit's stock classes in the default draw and in draw 1 (100 windows each); traced clean; no router violation | S4_DRC | sign-off drc, lvs, routing |
+| static IR drop at most 3% per rail | 2.08% | 2.03% (S4) | sign-off ir |
+| power on the workload at TT | 198.9 mW, 129.2 mW of it the macros | 264.5 mW, 174.1 mW of it the macros (S4) | sign-off power |
+| cells | 63,560 synthesized; 85,391 placed with 2,485 spares | 64,227 synthesized; 92,391 placed with 2,774 spares | sign-off size, spare check |
+| DRC, LVS, routing | no marker beyond the kit's stock classes in the default draw and in draw 1 (100 windows each); traced clean; no router violation | no marker beyond the stock classes in the default draw and in draw 1 (126 windows each); traced clean; no router violation (S4, D2) | sign-off drc, lvs, routing |
 | timing models within 2 ps of flat timing | worst +1.23 ps SS, +0.81 ps FF | worst +0.92 ps SS, +0.86 ps FF | `make check-views` |
-| bench, coverage, mutants | 17 of 17; lines 100%, branches 99.3%; pass | S4_BENCH | sign-off bench, coverage, mutants |
+| bench, coverage, mutants | 17 of 17; lines 100%, branches 99.3%; pass | 17 of 17; lines 100%, branches 99.3%; pass (S4) | sign-off bench, coverage, mutants |
 
 ## What is closed and what is open
 
@@ -77,10 +83,13 @@ Open:
 - Global routing ends with 1,088 (speed grade) and 1,064 (1.0 GHz) tracks over
   the capacity that the flow keeps back (25% of each layer), none over the
   real tracks, and detailed routing finishes with no violation.
+- The speed grade has no whole sign-off run on its C16 layout; S4 judged C15,
+  and E1 judged C16's `electrical` and `slack` only.
 - `make signoff` from a fresh clone with an empty build folder and `--release`
   have not been run on release 2.0, so release 2.0 is not released.
-- DRC windows beyond the default draw: draw 1 of the 1.0 GHz product is judged
-  (runs/signoff.rst); the windows of each run are listed there.
+- DRC beyond the default draw: draw 1 of each product was judged with no
+  marker beyond the stock classes, which covers 159 of the 496 windows of the
+  1.0 GHz product and 201 of the 630 of the speed grade (runs/signoff.rst).
 - Mutant survivors that no legal input shows are argued in
   doc/verification.rst (Known weaknesses, Mutant draws of release 2.0).
 
