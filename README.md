@@ -93,6 +93,17 @@ Open:
 - Mutant survivors that no legal input shows are argued in
   doc/verification.rst (Known weaknesses, Mutant draws of release 2.0).
 
+## Hand-off
+
+`make views PRODUCT=...` writes the GDS, the LEF abstract, Liberty models at SS
+and FF, the final netlist, the SPEF, plain SDC for the `func` and `shift`
+modes, the pin order and the skew schedule with its routed arrivals into
+`build/PRODUCT/views/`. The LEF and pin order of both products are committed
+in views/, and sign-off holds them equal to the ones just built.
+doc/integration.rst gives the top-level owner what differs between the
+products and what is the same, and views/README.rst how each view was made
+and checked.
+
 ## Using the repository
 
 - `PRODUCT` picks the product that a target builds: `chalcocite_fec` (the
