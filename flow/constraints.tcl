@@ -138,7 +138,7 @@ proc planned_offset_patterns {schedule clock} {
 
 # Before the clock tree the offsets that the product's skew schedule plans are taken as ideal latencies on the
 # clock pins of their registers, so that placement and its repair see the clock that the tree will build
-proc apply_planned_offsets {schedule {late_aim 0.0}} {
+proc apply_planned_offsets {schedule {late_aim 0.0} {early_aim 0.0}} {
   set source [open $schedule]
   set lines [split [read $source] \n]
   close $source
@@ -164,6 +164,8 @@ proc apply_planned_offsets {schedule {late_aim 0.0}} {
     }
     if {$offset > 0} {
       set offset [expr {$offset + $late_aim}]
+    } elseif {$offset < 0} {
+      set offset [expr {$offset - $early_aim}]
     }
     set_clock_latency -clock [get_clocks $clock] $offset $pins
     puts "constraints: planned offset [format %+.1f $offset] ps on [llength $pins] $clock registers ($registers)"

@@ -217,8 +217,8 @@ estimate_parasitics -placement
 
 # TREES
 # The skew schedule's offsets stand as latencies on their registers' clock pins, which the tree builds as skew.
-# A late offset comes out short on the routed wires, so the tree is asked for a little more.
-apply_planned_offsets $skew_schedule $late_offset_aim
+# An offset comes out short on the routed wires, so the tree is asked for a little more.
+apply_planned_offsets $skew_schedule $late_offset_aim $early_offset_aim
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
 
 # SRAM CLOCK PINS BACK ON THE TREE

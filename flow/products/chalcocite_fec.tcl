@@ -23,6 +23,7 @@ set macro_orientations [dict create \
 # CLOCK TREE
 set tree_skew_bound 50                         ;# ps, the tree's own skew and its reserve for routing
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set early_offset_aim 0.0                       ;# ps asked of the tree beyond an early offset
 
 set scan_fclk_lead 0.0                         ;# ps, fclk registers before lclk registers in scan shift
 

@@ -28,6 +28,8 @@ set macro_orientations [dict create \
 set tree_skew_bound 70
 # The tree builds the planned offsets with its buffers, and a smaller one gives it finer steps
 set clock_buffers {BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+# Routed, the fclk input capture registers sat 31 ps early on average with 40 ps asked, and 56 ps with 60 ps asked
+set early_offset_aim 8.0
 
 # In scan shift the fclk registers see scan_clk this much before the lclk registers. The pass-through's inputs
 # then gain shift hold that their 300 ps of functional setup cannot buy in delay cells, and the fclk outputs, which
