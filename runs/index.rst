@@ -526,3 +526,25 @@ rest on the typical-only macro views and are estimates.
      - 0
      - unchanged (1.0 GHz), +6 cells (speed grade)
      - release_2_0.rst
+   * - C17
+     - 390fb9d with an early aim of 20 ps
+     - speed grade, fclk capture asked 60 ps early: built 47.8 to 61.1 ps early, 21.1 ps off its plan
+     - +5.4
+     - in the lclk column
+     - 0.0
+     - +4.8 FF shift
+     - none over the real tracks
+     - 0
+     - not kept
+     - release_2_0.rst
+   * - C18
+     - 31773c8
+     - speed grade, fclk capture asked 48 ps early: both offsets within 15 ps, lclk insertion 392.5 ps
+     - +4.9
+     - in the lclk column
+     - 0.0
+     - +5.5 FF shift
+     - none over the real tracks
+     - 0
+     - 13,507 (standard cells)
+     - release_2_0.rst

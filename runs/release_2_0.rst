@@ -1,7 +1,7 @@
 Release 2.0 closure: clock trees, routing and sign-off of both products
 ======================================================================
 
-Runs C1 to C13 took both products of one RTL from the trial's placement
+Runs C1 to C18 took both products of one RTL from the trial's placement
 through the clock tree, hold repair, routing, the ECO stage and fill, and then
 to the sign-off command. Every run is at 8 threads, the 1.0 GHz product on
 CPUs 0 to 7 and the speed grade on CPUs 7 to 14. Slacks are the flow's own
@@ -106,8 +106,12 @@ input capture 100 ps early. The tree builder balances both trees under
 ``scan_clk``.
 
 None of the three attempts brought it under the limit, and the later runs,
-with the fclk input capture early, came out at 397 to 400 ps. The speed
-grade's lclk insertion stays in signoff/pending with 398.2 ps (run C15).
+with the fclk input capture early, came out at 392 to 400 ps. The speed
+grade's lclk insertion stays in signoff/pending with 392.5 ps (run C18). On
+the routed C18 layout a register near the mean (``u_tx_ingress.in_data[208]``)
+is clocked through three buffers from the pin to the scan clock mux (64 ps at
+SS with the early derate), the OA222 mux (45 ps) and eight levels of tree and
+clock gate (237 ps), which spread the clock across the ring row.
 
 C6 to C15: the fclk input capture
 ---------------------------------
@@ -160,6 +164,18 @@ whole period.
      - -92.3 ps at SS
      - not measured
      - not measured
+   * - C17
+     - planned 40 ps, asked 60 ps
+     - +5.4 ps
+     - +4.8 ps
+     - verdict 14.5 ps off (pass), fclk capture 21.1 ps off (built 47.8 to 61.1 ps early)
+     - 395.4 ps
+   * - C18
+     - planned 40 ps, asked 48 ps
+     - +4.9 ps
+     - +5.5 ps
+     - verdict 11.7 ps off, fclk capture 10.5 ps off (built 37.7 to 50.5 ps early), both pass
+     - 392.5 ps
 
 C11 and C13 placed differently and had two RVT balance buffers on the fclk
 mux, which scale from FF to SS far more than the SLVT tree: the fclk
@@ -170,10 +186,10 @@ registers to see ``scan_clk`` 10 ps before the lclk registers in shift
 outputs, with setup to spare, the hold cells. C15 repeated C12 from the same
 settings and gave the same final DEF.
 
-The fclk capture is built 21.0 ps early where 40 ps was asked. A plan of
-25 ps with 40 ps asked of the tree placed differently (C13) and failed, so
-the row keeps its 40 ps plan and its build stays in signoff/pending as 19.0 ps
-off against the 15 ps tolerance.
+In C15 the fclk capture was built 21.0 to 36.9 ps early where 40 ps was
+asked, 19.0 ps off the plan at its worst register. A plan of 25 ps with 40 ps
+asked of the tree placed differently (C13) and failed. C17 and C18 then left
+the plan and the placement alone and asked the tree for more (below).
 
 Receive stages of the speed grade (C15)
 ---------------------------------------
@@ -202,33 +218,33 @@ Final figures
 .. list-table::
    :header-rows: 1
 
-   * - figure (own checks on the final layout, run C15)
+   * - figure (own checks on the final layout, runs C15 and C18)
      - ``chalcocite_fec``
      - ``chalcocite_fec_36g``
    * - flow setup at SS, func
      - +9.5 ps
-     - +0.7 ps
+     - +4.9 ps
    * - flow hold at FF, func and shift
      - +6.3 ps, +5.7 ps
-     - +6.4 ps, +5.3 ps
+     - +6.1 ps, +5.5 ps
    * - hold cells (``scripts/hold_share.py``)
      - 3.69% (5,947 cells, 477.5 of 12,929.1 um2)
-     - 3.88% (6,800 cells, 528.7 of 13,623.2 um2)
+     - 3.07% (5,451 cells, 415.0 of 13,506.9 um2)
    * - SLVT share
      - 0.68% (566 of 82,906)
-     - 1.04% (931 of 89,617)
+     - 1.08% (953 of 88,492)
    * - lclk insertion, mean at SS
      - 346.9 ps
-     - 398.2 ps (miss)
+     - 392.5 ps (miss)
    * - lclk skew outside the offsets
      - 42.2 ps
-     - 38.1 ps
+     - 41.9 ps
    * - spare cells
      - 2,485 (1.89% of the other cell area)
-     - 2,774 (2.00%)
+     - 2,774 (2.02%)
    * - final DEF SHA-256, 8 threads
      - 3ef9839244f7ce79...
-     - a0500c427665dfff...
+     - 1046b626f1ba5ff5...
 
 Hold cells by cause (``scripts/hold_causes.py``):
 
@@ -240,25 +256,26 @@ Hold cells by cause (``scripts/hold_causes.py``):
      - ``chalcocite_fec_36g``
    * - input ports
      - 3,133 cells, 257.3 um2 (1.99%)
-     - 3,017, 240.5 (1.77%)
+     - 2,943, 236.0 (1.75%)
    * - output ports
      - 0
-     - 902, 70.7 (0.52%)
+     - 205, 12.2 (0.09%)
    * - SRAM inputs
      - 954, 69.9 (0.54%)
-     - 722, 48.8 (0.36%)
+     - 703, 48.8 (0.36%)
    * - scan links
      - 19, 1.3 (0.01%)
-     - 20, 1.4 (0.01%)
+     - 9, 0.6 (0.00%)
    * - other
      - 1,841, 149.0 (1.15%)
-     - 2,139, 167.2 (1.23%)
+     - 1,591, 117.3 (0.87%)
    * - all
      - 5,947, 477.5 (3.69%)
-     - 6,800, 528.7 (3.88%)
+     - 5,451, 415.0 (3.07%)
 
-Not run: ``make signoff`` from a fresh clone and ``--release`` (see the
-README).
+The speed grade's C15 figures, for comparison: 6,800 hold cells (3.88%), of
+them 902 on output ports and 2,139 other, 1.04% SLVT, lclk insertion 398.2 ps
+and skew 38.1 ps.
 
 C16: the scan enable tree
 -------------------------
@@ -271,3 +288,60 @@ by. The ECO stage now lifts their case analysis for one slew repair. C16
 reran the ECO stage and fill of both products: the speed grade gained 6 cells
 with the same timing in the flow (+0.7 ps setup, hold met in both modes), and
 the 1.0 GHz product's final DEF came out byte for byte as in C15.
+
+C17 and C18: the early offset asked beyond its plan
+---------------------------------------------------
+
+The 19.0 ps by which C15 missed the fclk capture's plan was its worst
+register. Its 577 registers sat 21.0 to 36.9 ps before the mean of the
+unmoved fclk registers, 31.0 ps on average, so the tree built the offset about
+9 ps short on the routed wires, as it builds the verdict's late offset 7 ps
+short, and spread it over 16 ps. The placement sees the planned offset as an
+ideal latency, so a larger ask of the tree alone leaves the placement as it
+was. The tree stage now asks for an early offset ``early_offset_aim`` beyond
+its plan, as it does for a late one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - asked
+     - built, from the unmoved fclk mean (min, mean, max)
+     - worst off the 40 ps plan
+   * - C15
+     - 40 ps
+     - 21.0, 31.0, 36.9 ps early
+     - +19.0 ps
+   * - C17
+     - 60 ps
+     - 47.8, 56.0, 61.1 ps early
+     - -21.1 ps
+   * - C18
+     - 48 ps
+     - 37.7, 47.1, 50.5 ps early
+     - -10.5 ps (pass)
+
+C18 keeps the aim of 8 ps. Its verdict capture is built 23.3 to 45.0 ps late
+(11.7 ps off at worst) and its lclk insertion came down to 392.5 ps. Routed,
+at SS for setup and FF for hold, the paths on both sides of the fclk capture
+and the receive stages are:
+
+.. code-block:: text
+
+   ha_in_data   setup +4.9   ha_in_data[153] -> u_ha_pipe.first_stage[153]
+   ha_in_data   hold  +25.2 func, +7.0 shift  ha_in_data[503] -> u_ha_pipe.first_stage[503]
+   first stage  setup +84.4  u_ha_pipe.first_stage[50] -> u_ha_pipe.out_data[50]
+   first stage  hold  +17.2  u_ha_pipe.first_stage[568] -> u_ha_pipe.first_stage[513]/SI
+   ha_out_data  setup +76.4, hold +16.6 func, +12.3 shift
+   syndromes    setup +58.5  u_rx_front.beat_data[449] -> u_rs_decoder.s1[19]
+   raw CRC      setup +23.8  u_rs_decoder.s0[6] -> u_crc_check/weight[23]
+   verdict      setup +53.6  u_crc_check/weight[191] -> u_link_rx.bypass_start[2]
+   verdict      hold  +6.1   u_rs_decoder.header_decoded[36] -> u_link_rx.bypass_start[4]
+   ack loop     setup +47.3  u_link_rx.far_ack_seq[1] -> u_tx_framer.unacked[7]
+   ack loop     hold  +18.5  u_link_rx.far_ack_seq[1] -> u_link_rx.far_ack_seq[2]/SI
+
+From C15 to C18 the output port hold cells fell from 902 to 205 and the
+other hold cells from 2,139 to 1,591. We have not traced that to single
+paths. The 1.0 GHz product has no
+early offset, and its final DEF is unchanged (3ef98392...).
+
