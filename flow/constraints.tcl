@@ -28,21 +28,24 @@ proc read_constraints {files {output_hold_corner ""}} {
     }]
   }
 
-  # OUTPUT HOLD REFERENCE
+  # HOLD REFERENCE
   # With both corners loaded, the port budgets count from one register nearest the mean arrival over both, which
   # at the fast corner is clocked later than the register that a one-corner timing run picks there. Output hold
-  # is then asked for more than sign-off asks, so the output minimum delays take the named corner's own pick.
-  # Setup and input hold keep the common reference.
+  # is then asked for more than sign-off asks, and input hold for less (the speed grade's pass-through inputs met
+  # shift hold by 7.0 ps in the flow and missed it by 8.1 ps at sign-off), so the minimum delays of both take the
+  # named corner's own pick. Setup keeps the common reference.
   if {$output_hold_corner ne ""} {
-    rename ::set_output_delay ::set_output_delay_as_given
-    proc ::set_output_delay {args} [string map [list CORNER $output_hold_corner] {
-      set at [lsearch -exact $args -reference_pin]
-      if {"-min" in $args && $at >= 0} {
-        set clock [lindex $args [expr {[lsearch -exact $args -clock] + 1}]]
-        lset args [expr {$at + 1}] [corner_reference_pin $clock CORNER]
-      }
-      return [set_output_delay_as_given {*}$args]
-    }]
+    foreach command {set_input_delay set_output_delay} {
+      rename ::$command ::${command}_as_given
+      proc ::$command {args} [string map [list CORNER $output_hold_corner COMMAND $command] {
+        set at [lsearch -exact $args -reference_pin]
+        if {"-min" in $args && $at >= 0} {
+          set clock [lindex $args [expr {[lsearch -exact $args -clock] + 1}]]
+          lset args [expr {$at + 1}] [corner_reference_pin $clock CORNER]
+        }
+        return [COMMAND_as_given {*}$args]
+      }]
+    }
   }
 
   set failed [catch {
@@ -55,8 +58,10 @@ proc read_constraints {files {output_hold_corner ""}} {
     rename ::${query}_as_given ::$query
   }
   if {$output_hold_corner ne ""} {
-    rename ::set_output_delay {}
-    rename ::set_output_delay_as_given ::set_output_delay
+    foreach command {set_input_delay set_output_delay} {
+      rename ::$command {}
+      rename ::${command}_as_given ::$command
+    }
   }
   if {$failed} {
     error "constraints $file: $message"
@@ -75,7 +80,7 @@ proc corner_reference_pin {clock corner} {
     set mean [::clock_arrival::mean $pins]
     set ranked [lmap {pin time} $pins {list [expr {abs($time - $mean)}] [get_full_name $pin] $pin}]
     set corner_references($clock,$corner) [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
-    puts "constraints: output hold of $clock counts from [get_full_name $corner_references($clock,$corner)] at the $corner corner"
+    puts "constraints: port hold of $clock counts from [get_full_name $corner_references($clock,$corner)] at the $corner corner"
   }
   return $corner_references($clock,$corner)
 }

@@ -33,8 +33,8 @@ set early_offset_aim 8.0
 
 # In scan shift the fclk registers see scan_clk this much before the lclk registers. The pass-through's inputs
 # then gain shift hold that their 300 ps of functional setup cannot buy in delay cells, and the fclk outputs, which
-# have setup to spare, take the hold cells instead.
-set scan_fclk_lead 10.0
+# have setup to spare, take the hold cells instead. Without a balance buffer the fclk registers come 27 ps early.
+set scan_fclk_lead 27.0
 
 # POWER GRID
 # The first M5 strap over a receive-buffer macro stands 0.4 um from its west edge, which leaves room for four straps of
