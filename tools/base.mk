@@ -5,8 +5,8 @@
 BASE_THREADS := 8
 BASE_CPUS := 0-7
 BASE_TOOLS := gatesyn 0.19.0 source=058d8684d804|laypnr 0.25.0 source=a6fef608b6be
-BASE_FINAL_DEF_SHA256_chalcocite_fec := 3ef9839244f7ce79a4e8922f7c38c30b217e7abe429c707ffb97c784de74c8f6
-BASE_FINAL_DEF_SHA256_chalcocite_fec_36g := 1046b626f1ba5ff508221ad3dc9e2614e8ee1b8cb14993c98645c1f3b6dd5693
+BASE_FINAL_DEF_SHA256_chalcocite_fec := 4d1075a272ec588c1d919da312ccc23967385e20b31273a6d81c720f4673116b
+BASE_FINAL_DEF_SHA256_chalcocite_fec_36g := 2bb40c7f82ea852219f341e458e4a805aa3d7759133b1629540179fed73beef6
 BASE_SETTINGS = $(BASE_THREADS) threads on CPUs $(BASE_CPUS) with $(subst |, and ,$(BASE_TOOLS))
 
 .PHONY: check-base check-base-case
