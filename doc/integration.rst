@@ -56,15 +56,15 @@ each interface, scan, resets, the supply pins and the routing layers.
      - no offset
      - verdict capture 35 ps late, fclk input capture early (Chalcocite-FEC
        skew schedule, Speed grade schedule)
-   * - lclk insertion, mean at SS (runs C15 and C18)
-     - 346.9 ps
-     - 392.5 ps, above the 350 ps target (a listed miss)
-   * - lclk skew at SS (runs C15 and C18)
-     - 42.2 ps
-     - 41.9 ps outside the offsets
+   * - lclk insertion, mean at SS (run C19)
+     - 346.6 ps
+     - 394.1 ps, above the 350 ps target (a listed miss)
+   * - lclk skew at SS (run C19)
+     - 44.6 ps
+     - 35.1 ps outside the offsets
    * - scan shift
      - fclk and lclk registers see ``scan_clk`` at the same mean
-     - fclk registers 10 ps before the lclk registers
+     - fclk registers 27 ps before the lclk registers
 
 The speed grade's lclk tree is about 45 ps longer than the 1.0 GHz product's,
 so a PHY balanced to it must allow for that. Its timing models carry the tree

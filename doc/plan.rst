@@ -682,7 +682,7 @@ cells. Of these, 5,944 are hold cells, with 3.86% of the standard-cell area
 of 4.5%. Release 1.0 had 91,495 cells, 16,588 of them hold cells (8.55%);
 the hold-repair record gives the split by cause. The plan sets the 4.5% line
 for all hold cells together, not for each cause. Release 2.0 stays under it on
-both products (run C15):
+both products (run C19):
 
 .. list-table::
    :header-rows: 1
@@ -692,22 +692,22 @@ both products (run C15):
      - ``chalcocite_fec_36g``
    * - input ports
      - 1.99%
-     - 1.77%
+     - 1.71%
    * - output ports
      - 0.00%
-     - 0.52%
+     - 0.29%
    * - SRAM inputs
      - 0.54%
-     - 0.36%
+     - 0.37%
    * - scan links
      - 0.01%
      - 0.01%
    * - other
-     - 1.15%
-     - 1.23%
+     - 1.06%
+     - 1.44%
    * - all, against the 4.5% line
-     - 3.69%
-     - 3.88%
+     - 3.60%
+     - 3.81%
 
 ``REPLAY_FLITS`` stays 128. A new flit leaves every 4 ns, and its ring slot is
 freed only when the ack returns after the 512 ns round trip, so the ring must

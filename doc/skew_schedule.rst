@@ -160,30 +160,30 @@ for no offset, and its schedule stays empty.
    * - registers
      - plan and build
      - path and reason
-     - cost on both sides, routed (run C18)
+     - cost on both sides, routed (run C19)
    * - verdict capture: ``u_link_rx`` and the monitor's ``count_corrected``
        and ``count_failed`` (62)
-     - 35 ps late; built 23.3 to 45.0 ps after the mean of the unmoved lclk
-       registers at SS (worst 11.7 ps off, tolerance 15)
+     - 35 ps late; built within 14.7 ps of it at SS at every register,
+       counted from the mean of the unmoved lclk registers (tolerance 15)
      - the verdict into the link state, ack, NAK number and monitor flags is
        the deepest receive stage, which may take no cycle, and it lies in the
        28 um strip under the ring, whose placement moved it by 70 ps between
        two runs of the trial
-     - verdict stage +53.6 ps at SS, 23 to 45 ps of it from the offset; paths
-       out of the group +47.3 ps at SS; hold into the group +6.1 ps and out of
-       it +18.5 ps at FF
+     - verdict stage +47.9 ps at SS with the offset built; paths
+       out of the group +37.8 ps at SS; hold into the group +12.8 ps and out of
+       it +18.6 ps at FF
    * - fclk input capture: ``u_ha_pipe.first_stage`` and
        ``u_fab_egress.credit_in`` (577)
-     - 40 ps early; built 37.7 to 50.5 ps early (worst 10.5 ps off)
+     - 40 ps early; built within 8.0 ps of it at every register
      - ``ha_in_data`` and ``fab_rx_credit`` into their first registers. In
        scan shift the inputs count from the mean ``scan_clk`` arrival, with
        0 ps of minimum delay and no common clock path credited, and they need
        about 45 ps more hold at FF than the port path gives. Delay cells for
        all of it would cost setup that the 300 and 345 ps left of the 800 ps
        period cannot carry
-     - ``ha_in_data`` setup +4.9 ps at SS; hold +25.2 ps at FF and +7.0 ps
-       in shift; ``first_stage`` to ``out_data`` +84.4 ps setup at SS, and
-       the first stage's worst hold +17.2 ps at FF
+     - ``ha_in_data`` setup +5.5 ps at SS; hold +29.8 ps at FF and +8.6 ps
+       in shift; ``first_stage`` to ``out_data`` +68.7 ps setup at SS, and
+       the first stage's worst hold +14.9 ps at FF
    * - ``u_ha_pipe.out_data``, ``u_fab_egress.fab_rx_*``
      - not moved
      - the output paths met setup and hold without an offset
@@ -195,11 +195,11 @@ for no offset, and its schedule stays empty.
      - none
    * - syndrome and CRC stages
      - not moved
-     - syndromes +53.7 ps and CRC +19.9 ps at SS with no offset
+     - syndromes +51.3 ps and CRC +20.9 ps at SS with no offset
      - none
 
 Two steps outside the schedule shape the speed grade's shift mode. In scan
-shift the fclk registers see ``scan_clk`` 10 ps before the lclk registers
+shift the fclk registers see ``scan_clk`` 27 ps before the lclk registers
 (``scan_fclk_lead``), so that the pass-through inputs gain shift hold and the
 fclk outputs, which have setup to spare, take their hold cells instead. The
 functional mode is untouched by it, since the balance buffers stand on the
@@ -210,7 +210,7 @@ delayed lclk with it: on one placed database the mean lclk arrival at the tree
 stage was 387 ps with the verdict offset alone and 423 ps with the fclk
 capture 100 ps early. The fclk offset is therefore kept at 40 ps, the least
 that closed shift hold, and the speed grade's lclk insertion stays a listed
-miss (392.5 ps against 350 ps).
+miss (394.1 ps against 350 ps).
 
 Each built offset is checked against routed arrivals within 15 ps at SS, and
 the fclk one is listed under ``[[timing.offset]]`` since it moves port
@@ -220,28 +220,28 @@ schedule does not move, which is what the tree builds them against.
 Routed figures
 --------------
 
-On the release 2.0 layouts (run C15 of the 1.0 GHz product, C18 of the speed
-grade), ``scripts/check_skew.tcl`` gives for the 1.0 GHz product:
+On the release 2.0 layouts (run C19), ``scripts/check_skew.tcl`` gives for the
+1.0 GHz product:
 
 .. code-block:: text
 
-   check_skew lclk skew pass: 42.2 ps, limit 80.0 (12628 registers from 333.0 to 375.2 ps, mean 346.9 ps)
-   check_skew lclk insertion pass: mean 346.9 ps, limit 350.0
-   check_skew fclk: 27.1 ps of skew (1755 registers from 281.6 to 308.8 ps, mean 287.4 ps)
-   check_skew lclk port registers pass: 1613 registers, worst +16.6 ps from the mean of all (u_cfg_regs.response_data[12]$_DFFE_PP_/CLK), bound 50.0
-   check_skew fclk port registers pass: 1668 registers, worst +15.0 ps from the mean of all (u_ha_pipe.first_stage[556]$_DFF_P_/CLK), bound 45.5
+   check_skew lclk skew pass: 44.6 ps, limit 80.0 (12628 registers from 332.8 to 377.4 ps, mean 346.6 ps)
+   check_skew lclk insertion pass: mean 346.6 ps, limit 350.0
+   check_skew fclk: 25.0 ps of skew (1755 registers from 282.7 to 307.7 ps, mean 287.7 ps)
+   check_skew lclk port registers pass: 1613 registers, worst +17.2 ps from the mean of all (u_cfg_regs.response_data[12]$_DFFE_PP_/CLK), bound 50.0
+   check_skew fclk port registers pass: 1668 registers, worst +13.8 ps from the mean of all (u_ha_pipe.first_stage[547]$_DFF_P_/CLK), bound 45.5
 
 and for the speed grade:
 
 .. code-block:: text
 
-   check_skew offset u_link_rx.* u_err_monitor.count_corrected* u_err_monitor.count_failed* pass: 62 registers at +35 ps from the lclk mean, worst -11.7 ps off, tolerance 15
-   check_skew offset u_ha_pipe.first_stage* u_fab_egress.credit_in* pass: 577 registers at -40 ps from the fclk mean, worst -10.5 ps off, tolerance 15
-   check_skew lclk skew pass: 41.9 ps, limit 80.0 (12578 registers from 374.5 to 416.4 ps, mean 392.5 ps)
-   check_skew lclk insertion FAIL: mean 392.5 ps, limit 350.0
-   check_skew fclk: 55.5 ps of skew (1178 registers from 304.5 to 360.0 ps, mean 339.8 ps)
-   check_skew lclk port registers pass: 1613 registers, worst -8.2 ps from the mean of all (u_tx_ingress.in_data[208]$_DFF_P_/CLK), bound 44.4
-   check_skew fclk port registers pass: 1091 registers, worst +35.8 ps from the mean of all (u_fab_egress.fab_rx_data[511]$_DFF_P_/CLK), bound 40.0
+   check_skew offset u_link_rx.* u_err_monitor.count_corrected* u_err_monitor.count_failed* pass: 62 registers at +35 ps from the lclk mean, worst -14.7 ps off, tolerance 15
+   check_skew offset u_ha_pipe.first_stage* u_fab_egress.credit_in* pass: 577 registers at -40 ps from the fclk mean, worst -8.0 ps off, tolerance 15
+   check_skew lclk skew pass: 35.1 ps, limit 80.0 (12578 registers from 380.1 to 415.2 ps, mean 394.1 ps)
+   check_skew lclk insertion FAIL: mean 394.1 ps, limit 350.0
+   check_skew fclk: 49.6 ps of skew (1178 registers from 305.4 to 355.0 ps, mean 338.1 ps)
+   check_skew lclk port registers pass: 1613 registers, worst -10.9 ps from the mean of all (u_tx_ingress.in_data[208]$_DFF_P_/CLK), bound 44.4
+   check_skew fclk port registers pass: 1091 registers, worst +31.7 ps from the mean of all (u_fab_egress.fab_rx_data[511]$_DFF_P_/CLK), bound 40.0
 
 The release 1.1 layout (run F7) had 28.9 ps of lclk skew around a 329.6 ps
 mean, and 16.4 ps of fclk skew around 311.6 ps.

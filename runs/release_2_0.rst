@@ -1,7 +1,7 @@
 Release 2.0 closure: clock trees, routing and sign-off of both products
 ======================================================================
 
-Runs C1 to C18 took both products of one RTL from the trial's placement
+Runs C1 to C19 took both products of one RTL from the trial's placement
 through the clock tree, hold repair, routing, the ECO stage and fill, and then
 to the sign-off command. Every run is at 8 threads, the 1.0 GHz product on
 CPUs 0 to 7 and the speed grade on CPUs 7 to 14. Slacks are the flow's own
@@ -107,7 +107,8 @@ input capture 100 ps early. The tree builder balances both trees under
 
 None of the three attempts brought it under the limit, and the later runs,
 with the fclk input capture early, came out at 392 to 400 ps. The speed
-grade's lclk insertion stays in signoff/pending with 392.5 ps (run C18). On
+grade's lclk insertion stays in signoff/pending with 394.1 ps (run C19; the
+best was 392.5 ps, C18). On
 the routed C18 layout a register near the mean (``u_tx_ingress.in_data[208]``)
 is clocked through three buffers from the pin to the scan clock mux (64 ps at
 SS with the early derate), the OA222 mux (45 ps) and eight levels of tree and
@@ -218,33 +219,33 @@ Final figures
 .. list-table::
    :header-rows: 1
 
-   * - figure (own checks on the final layout, runs C15 and C18)
+   * - figure (own checks on the final layout, run C19)
      - ``chalcocite_fec``
      - ``chalcocite_fec_36g``
    * - flow setup at SS, func
-     - +9.5 ps
-     - +4.9 ps
+     - +9.9 ps
+     - +5.5 ps
    * - flow hold at FF, func and shift
-     - +6.3 ps, +5.7 ps
-     - +6.1 ps, +5.5 ps
+     - +6.3 ps, +6.3 ps
+     - +7.6 ps, +5.2 ps
    * - hold cells (``scripts/hold_share.py``)
-     - 3.69% (5,947 cells, 477.5 of 12,929.1 um2)
-     - 3.07% (5,451 cells, 415.0 of 13,506.9 um2)
+     - 3.60% (5,626 cells, 464.5 of 12,919.2 um2)
+     - 3.81% (6,731 cells, 520.5 of 13,655.0 um2)
    * - SLVT share
-     - 0.68% (566 of 82,906)
-     - 1.08% (953 of 88,492)
+     - 0.69% (566 of 82,323)
+     - 0.95% (850 of 89,593)
    * - lclk insertion, mean at SS
-     - 346.9 ps
-     - 392.5 ps (miss)
+     - 346.6 ps
+     - 394.1 ps (miss)
    * - lclk skew outside the offsets
-     - 42.2 ps
-     - 41.9 ps
+     - 44.6 ps
+     - 35.1 ps
    * - spare cells
      - 2,485 (1.89% of the other cell area)
-     - 2,774 (2.02%)
+     - 2,774 (2.00%)
    * - final DEF SHA-256, 8 threads
-     - 3ef9839244f7ce79...
-     - 1046b626f1ba5ff5...
+     - 4d1075a272ec588c...
+     - 2bb40c7f82ea8522...
 
 Hold cells by cause (``scripts/hold_causes.py``):
 
@@ -255,27 +256,28 @@ Hold cells by cause (``scripts/hold_causes.py``):
      - ``chalcocite_fec``
      - ``chalcocite_fec_36g``
    * - input ports
-     - 3,133 cells, 257.3 um2 (1.99%)
-     - 2,943, 236.0 (1.75%)
+     - 3,137 cells, 257.2 um2 (1.99%)
+     - 2,947, 234.1 (1.71%)
    * - output ports
      - 0
-     - 205, 12.2 (0.09%)
+     - 469, 39.4 (0.29%)
    * - SRAM inputs
-     - 954, 69.9 (0.54%)
-     - 703, 48.8 (0.36%)
+     - 957, 69.1 (0.54%)
+     - 750, 49.9 (0.37%)
    * - scan links
-     - 19, 1.3 (0.01%)
-     - 9, 0.6 (0.00%)
+     - 17, 1.1 (0.01%)
+     - 11, 0.8 (0.01%)
    * - other
-     - 1,841, 149.0 (1.15%)
-     - 1,591, 117.3 (0.87%)
+     - 1,515, 137.1 (1.06%)
+     - 2,554, 196.4 (1.44%)
    * - all
-     - 5,947, 477.5 (3.69%)
-     - 5,451, 415.0 (3.07%)
+     - 5,626, 464.5 (3.60%)
+     - 6,731, 520.5 (3.81%)
 
-The speed grade's C15 figures, for comparison: 6,800 hold cells (3.88%), of
-them 902 on output ports and 2,139 other, 1.04% SLVT, lclk insertion 398.2 ps
-and skew 38.1 ps.
+The plan sets its 4.5% line for all hold cells together. For comparison, C15
+had 5,947 hold cells (3.69%) on the 1.0 GHz product and 6,800 (3.88%, 902 of
+them on output ports) on the speed grade, and C18 had 5,451 (3.07%) on the
+speed grade.
 
 C16: the scan enable tree
 -------------------------
@@ -344,4 +346,82 @@ From C15 to C18 the output port hold cells fell from 902 to 205 and the
 other hold cells from 2,139 to 1,591. We have not traced that to single
 paths. The 1.0 GHz product has no
 early offset, and its final DEF is unchanged (3ef98392...).
+
+S6 and C19: the input hold reference
+------------------------------------
+
+Sign-off run S6 judged C18 and failed one item, shift hold at FF on 530
+pass-through inputs, where the flow had reported +7.0 ps:
+
+.. code-block:: text
+
+   FAIL  slack        41 of 42 items passed, 458 s
+           fail hold/shift/FF: -0.008146 ns (at least 0), ha_in_data[526] to u_ha_pipe.first_stage[526]$_DFF_P_/D; 530 of 31503 endpoints miss, by 1.865 ns in all
+
+The port budgets count from the register nearest the mean clock arrival.
+Sign-off times one corner a run and picks that register at FF, where its
+early clock arrival on the path was 288.5 ps. The flow loads both corners and
+took one register nearest the mean over both, clocked at 304.2 ps at FF, so
+it launched every input 15.7 ps later than sign-off and saw that much more
+input hold. Output hold already took the hold corner's own pick, for the
+opposite reason. The capture clock of ``first_stage[526]`` agreed within
+1 ps (320.2 and 321.1 ps).
+
+Two changes followed, both in C19:
+
+- The minimum input delays take the hold corner's own reference register, as
+  the minimum output delays do. The flow then saw -12.8 ps of shift hold at FF
+  before the ECO stage, as sign-off would have.
+- The speed grade's scan balance asks for the fclk registers 27 ps before the
+  lclk registers in shift (was 10 ps). A first balance buffer on the fclk
+  mux's ``scan_clk`` inputs takes the long feed wire's load off the mux and
+  makes fclk earlier, and each further one delays it by about 15.5 ps at SS,
+  so the gaps that the buffers can give are 43.8, 28.3 and 12.6 ps, and
+  27.1 ps with none. 27 ps asks for none. Functional timing is unchanged,
+  since the balance stands on the scan clock's branch only.
+
+Placement and the clock tree are the same as in C18. Partial sign-off runs
+on C19 (``--only slack,electrical``) passed both products, and the own checks
+of ``check-layout`` passed but the speed grade's lclk insertion:
+
+.. list-table::
+   :header-rows: 1
+
+   * - C19, sign-off timing
+     - ``chalcocite_fec``
+     - ``chalcocite_fec_36g``
+   * - setup at SS
+     - +21.1 ps
+     - +20.8 ps
+   * - hold, worst of SS and FF in both modes
+     - +6.1 ps
+     - +4.8 ps
+   * - final DEF
+     - 4d1075a2... (3ef98392... before)
+     - 2bb40c7f...
+
+The 1.0 GHz product changed too, since its input hold is now timed from its
+own FF reference: 5,626 hold cells (3.60%) where C15 had 5,947. Routed, the
+speed grade's paths around the fclk capture and the receive stages (flow
+timing, SS for setup, FF for hold) are:
+
+.. code-block:: text
+
+   ha_in_data   setup +5.5   ha_in_data[118] -> u_ha_pipe.first_stage[118]
+   ha_in_data   hold  +29.8 func, +8.6 shift  ha_in_data[520] -> u_ha_pipe.first_stage[520]
+   first stage  setup +68.7  u_ha_pipe.first_stage[87] -> u_ha_pipe.out_data[87]
+   first stage  hold  +14.9 func, +13.7 shift
+   ha_out_data  setup +23.3, hold +40.9 func, +5.2 shift
+   syndromes    setup +51.3  u_rx_front.beat_data[213] -> u_rs_decoder.s1[20]
+   raw CRC      setup +20.9  u_rs_decoder.s0[7] -> u_crc_check/weight[55]
+   verdict      setup +47.9  u_crc_check/weight[125] -> u_link_rx.rx_ack_seq[2]
+   verdict      hold  +12.8  u_rs_decoder.header_decoded[32] -> u_link_rx.bypass_start[0]
+   ack loop     setup +37.8  u_link_rx.far_ack_seq[1] -> u_tx_framer.timer_hit
+   ack loop     hold  +18.6  u_link_rx.far_ack_seq[1] -> u_link_rx.far_ack_seq[2]/SI
+
+The fclk outputs took the shift hold cells that the earlier fclk tree asks
+for: 469 output port cells against 205 in C18, and ``ha_out_data`` setup fell
+from +76.4 to +23.3 ps. The verdict capture is built 14.7 ps off its plan at
+the worst register, close to the 15 ps tolerance, and the fclk capture 8.0 ps
+off.
 
