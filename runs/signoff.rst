@@ -1093,3 +1093,38 @@ default draw, 201 of the die's 630 windows (35 x 18) were judged at least once:
     2 ..111111111112.221211111111112121..
     1 12.21212.12112.12121..12.1211..1...
     0 ..1.221...1..1.........1........11.
+
+Release 2.0: S6 and the C19 layouts
+-----------------------------------
+
+S6 ran ``signoff run signoff/chalcocite_fec_36g.toml -j 8 --record`` on the
+speed grade's C18 layout (final DEF SHA-256 1046b626...), in which the fclk
+input capture is built within 15 ps of its plan. A first start stopped on
+``rebuilt``, since the committed LEF was still C16's, and ran again once it
+was renewed. Every check passed but one, in 40 minutes:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 454 s
+   FAIL  slack        41 of 42 items passed, 458 s
+           fail hold/shift/FF: -0.008146 ns (at least 0), ha_in_data[526] to u_ha_pipe.first_stage[526]$_DFF_P_/D; 530 of 31503 endpoints miss, by 1.865 ns in all
+   PASS  ir           2 of 2 items passed, 1144 s
+   PASS  drc          3 of 3 items passed, 1543 s
+   PASS  clocks       13 of 13 items passed, 1954 s
+   SIGNOFF FAIL chalcocite_fec_36g (not signed off): 29 passed; failed: slack; not applicable: frozen, antenna, levels, record
+
+The flow had timed the input hold from a later reference register than
+sign-off picks at FF (runs/release_2_0.rst, S6 and C19). Its other figures:
+setup +19.8 ps at SS, IR drop 2.03% (14.2 mV), power 264.0 mW at TT, 174.2 mW
+of it the macros. Its ``--record`` wrote the speed grade's rows of
+runs/signoff.csv, which stand until a passing run renews them.
+
+A draw of further DRC windows on C18 (``--only drc --seed 1``) passed, and
+was superseded with the layout.
+
+On C19, ``--only slack,electrical`` passed both products (E2):
+
+.. code-block:: text
+
+   chalcocite_fec      PASS  slack  42 of 42   setup_slack_ns=0.021104 hold_slack_ns=0.00612
+   chalcocite_fec_36g  PASS  slack  42 of 42   setup_slack_ns=0.020775 hold_slack_ns=0.004806
