@@ -548,3 +548,36 @@ rest on the typical-only macro views and are estimates.
      - 0
      - 13,507 (standard cells)
      - release_2_0.rst
+   * - S6
+     - 10d972e
+     - speed grade C18, whole sign-off with --record: FAIL on slack (shift input hold at FF)
+     - +19.8 (sign-off, func)
+     - in the lclk column
+     - 0.0
+     - -8.1 FF shift (530 endpoints)
+     - none over the real tracks
+     - 0 beyond the stock classes
+     - 13,780
+     - signoff.rst
+   * - C19
+     - 0cdd06c
+     - both products, input hold timed from the FF reference; speed grade's scan fclk lead 27 ps
+     - +9.9 (1.0 GHz), +5.5 (speed grade)
+     - in the lclk column
+     - 0.0
+     - +6.3 and +5.2 FF shift
+     - none over the real tracks
+     - 0
+     - 12,919 and 13,655 (standard cells)
+     - release_2_0.rst
+   * - E2
+     - 9f075d7
+     - C19 of both products, sign-off slack and electrical: PASS
+     - +21.1 (1.0 GHz), +20.8 (speed grade)
+     - in the lclk column
+     - 0.0
+     - +6.1 and +4.8
+     - not judged
+     - not judged
+     - not judged
+     - signoff.rst
