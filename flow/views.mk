@@ -1,7 +1,9 @@
 # HAND-OFF VIEWS
 # The views are built from a routed layout that is already there, so no flow stage is a prerequisite
-VIEWS_INPUT ?= $(FLOW_DIR)
-VIEWS_DIR ?= $(PRODUCT_DIR)/views
+# Set here and not taken from the environment, since they are exported and make signoff builds one product after
+# the other in sub-makes
+VIEWS_INPUT := $(FLOW_DIR)
+VIEWS_DIR := $(PRODUCT_DIR)/views
 VIEWS_LOGS = $(VIEWS_DIR)/logs
 export VIEWS_INPUT VIEWS_DIR
 
