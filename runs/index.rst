@@ -581,3 +581,25 @@ rest on the typical-only macro views and are estimates.
      - not judged
      - not judged
      - signoff.rst
+   * - M1
+     - 9f075d7, f43358a
+     - make signoff from a fresh clone: SIGNOFF PASS of both products; own checks pass but the speed grade's lclk insertion
+     - +21.1 (1.0 GHz), +20.8 (speed grade)
+     - in the lclk column
+     - 0.0
+     - +6.1 and +4.8 FF
+     - none over the real tracks
+     - 0 beyond the stock classes
+     - 13,164 and 13,928
+     - signoff.rst
+   * - D4, D5
+     - f43358a
+     - DRC draw 1 on both C19 layouts: no marker beyond the stock classes
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 0 beyond the stock classes
+     - not judged
+     - signoff.rst
