@@ -603,3 +603,14 @@ rest on the typical-only macro views and are estimates.
      - 0 beyond the stock classes
      - not judged
      - signoff.rst
+   * - R1, R2
+     - 6112b97
+     - --release on both products: SIGNOFF PASS
+     - +21.1 (1.0 GHz), +20.8 (speed grade)
+     - in the lclk column
+     - 0.0
+     - +6.1 and +4.8 FF
+     - none over the real tracks
+     - 0 beyond the stock classes
+     - 13,164 and 13,928
+     - signoff.rst

@@ -16,80 +16,74 @@ products of one RTL in ASAP7, flat: `chalcocite_fec` at 1.0 GHz with a
 |---|---|
 | ![1.0 GHz product, routed: macros outlined, cells by kind (logic green, registers blue, hold cells orange, clock yellow, spares magenta)](runs/chalcocite_fec_final.png) | ![speed grade, routed, same colours](runs/chalcocite_fec_36g_final.png) |
 
-**Status of release 2.0 on main.** The figures below come from the C15 and
-C16 layouts, built with the flow of commit 75323cb at 8 threads (final DEF
-SHA-256 3ef98392... and 42058b9a..., recorded in tools/base.mk). The 1.0 GHz
-product is signed off: whole sign-off run S3 with `--record` gave SIGNOFF
-PASS, and all 16 of its own checks pass. The speed grade is not signed off.
-Its whole sign-off run S4 on the C15 layout passed every check but
-`electrical`, where 89 scan enable pins were over the slew limit; the ECO
-stage now repairs that tree (C16), and on C16 the `electrical` and `slack`
-checks pass (partial run E1), but no whole sign-off of C16 has run. Two of its
-own targets stay missed after three attempts or more and stand in
-signoff/pending: lclk insertion (398.2 ps against 350 ps) and the build of the
-early fclk offset (19.0 ps from its plan against 15 ps). `make signoff` from a
-fresh clone and `--release` have not been run on release 2.0. Release 1.3
-(commit 8d34dc1) is the last release with a clean `make signoff` and
-`--release`, and it builds at its commit.
+**Status of release 2.0 on main.** The figures below come from the C19
+layouts, built with the flow of commit 0cdd06c at 8 threads (final DEF
+SHA-256 4d1075a2... and 2bb40c7f..., recorded in tools/base.mk), and from
+run M1, `make signoff` in a fresh clone with an empty build folder, which
+rebuilt both layouts to those digests. The sign-off command gave SIGNOFF PASS
+on both products in M1. The 1.0 GHz product passes all 16 of its own checks
+and is signed off. The speed grade passes every own check but one: its lclk
+insertion is 394.1 ps against 350 ps after three attempts, and stands in
+signoff/pending, so the speed grade is not signed off. M1 judged the 1.0 GHz
+product in the loop of `make signoff` and, after a fix to the make rules
+that the loop had exposed (f43358a), the speed grade by `make product-signoff`
+in the same clone. `--release` then gave SIGNOFF PASS on both products (R1,
+R2), so release 2.0 of the 1.0 GHz product is released, and the speed grade
+is released with its one open target listed. Release 1.3 (commit 8d34dc1)
+builds at its commit.
 
 ## Targets and results
 
-Figures of the 1.0 GHz product come from sign-off run S3 and its own checks.
-Those of the speed grade come from its own checks on the C16 layout and from
-sign-off run S4 on C15 where a row says so (C16 differs from C15 only by 6
-cells on the scan enable tree). Slack and power through the SRAMs rest on
-their typical-only views and are estimates. The own counts leave the spare
-cells out.
+Sign-off figures come from run M1, the rest from the own checks on the C19
+layouts. Slack and power through the SRAMs rest on their typical-only views
+and are estimates. The own counts leave the spare cells out.
 
 | target (specification) | `chalcocite_fec` | `chalcocite_fec_36g` | source |
 |---|---|---|---|
 | one flit every 4 lclk cycles each way, both modes | 4.0 cycles | 4.0 cycles | bench `workload`, sign-off goals |
 | ack latency at most 10 cycles (7 in bypass) | 7 (6) | 7 (6) | bench `latency` |
 | NAK to replay at most 11 cycles (8 in bypass) | 8 (7) | 8 (7) | bench `latency` |
-| setup at SS, 5% OCV | +20.9 ps func, +275.9 ps shift | +4.7 ps func, +212.7 ps shift (S4) | sign-off slack (S3, S4) |
-| hold at SS and FF, both modes | +29.2 ps SS, +4.5 ps FF | +27.0 ps SS, +6.1 ps FF (S4) | sign-off slack |
+| setup at SS, 5% OCV | +21.1 ps func, +273.6 ps shift | +20.8 ps func, +209.5 ps shift | sign-off slack (M1) |
+| hold at SS and FF, both modes | +28.8 ps SS, +6.1 ps FF | +28.9 ps SS, +4.8 ps FF | sign-off slack (M1) |
 | outline 2:1 from 52% | 308.7 x 156.6 um = 48,345 um2, 1.971 | 342.7 x 173.6 um = 59,503 um2, 1.974 | sign-off goals |
-| SLVT at most 32% of cells | 0.68% (566 of 82,906) | 1.04% (931 of 89,623) | scripts/slvt_share.py |
-| lclk insertion at most 350 ps | 346.9 ps mean at SS | **398.2 ps, missed** | scripts/check_skew.tcl |
-| lclk skew at most 80 ps outside the offsets | 42.2 ps | 38.1 ps | scripts/check_skew.tcl |
-| each offset within 15 ps of its plan | no offset | verdict capture +35 ps: worst 14.8 ps off; fclk input capture -40 ps: **19.0 ps off, missed** | scripts/check_skew.tcl, doc/skew_schedule.rst |
-| port registers within 5% of the period of the mean | 16.6 ps worst, lclk | 19.2 ps worst, fclk | scripts/check_skew.tcl, sign-off clocks |
-| hold cells at most 4.5% of cell area | 3.69% (5,947 cells) | 3.88% (6,800 cells) | scripts/hold_share.py, runs/release_2_0.rst by cause |
-| static IR drop at most 3% per rail | 2.08% | 2.03% (S4) | sign-off ir |
-| power on the workload at TT | 198.9 mW, 129.2 mW of it the macros | 264.5 mW, 174.1 mW of it the macros (S4) | sign-off power |
-| cells | 63,560 synthesized; 85,391 placed with 2,485 spares | 64,227 synthesized; 92,391 placed with 2,774 spares | sign-off size, spare check |
-| DRC, LVS, routing | no marker beyond the kit's stock classes in the default draw and in draw 1 (100 windows each); traced clean; no router violation | no marker beyond the stock classes in the default draw and in draw 1 (126 windows each); traced clean; no router violation (S4, D2) | sign-off drc, lvs, routing |
-| timing models within 2 ps of flat timing | worst +1.23 ps SS, +0.81 ps FF | worst +0.92 ps SS, +0.86 ps FF | `make check-views` |
-| bench, coverage, mutants | 17 of 17; lines 100%, branches 99.3%; pass | 17 of 17; lines 100%, branches 99.3%; pass (S4) | sign-off bench, coverage, mutants |
+| SLVT at most 32% of cells | 0.69% (566 of 82,323) | 0.95% (850 of 89,593) | scripts/slvt_share.py |
+| lclk insertion at most 350 ps | 346.6 ps mean at SS | **394.1 ps, missed** | scripts/check_skew.tcl |
+| lclk skew at most 80 ps outside the offsets | 44.6 ps | 35.1 ps | scripts/check_skew.tcl |
+| each offset within 15 ps of its plan | no offset | verdict capture +35 ps: 14.7 ps off at worst; fclk input capture -40 ps: 8.0 ps off | scripts/check_skew.tcl, doc/skew_schedule.rst |
+| port registers within 5% of the period of the mean | 17.2 ps worst, lclk | 31.7 ps worst, fclk | scripts/check_skew.tcl, sign-off clocks |
+| hold cells at most 4.5% of cell area | 3.60% (5,626 cells) | 3.81% (6,731 cells) | scripts/hold_share.py, runs/release_2_0.rst by cause |
+| static IR drop at most 3% per rail | 2.08% | 2.05% | sign-off ir (M1) |
+| power on the workload at TT | 198.9 mW, 129.1 mW of it the macros | 264.9 mW, 174.2 mW of it the macros | sign-off power (M1) |
+| cells | 63,560 synthesized; 84,808 placed with 2,485 spares | 64,205 synthesized; 92,367 placed with 2,774 spares | sign-off size and placement, spare check |
+| DRC, LVS, routing | no marker beyond the kit's stock classes in the default draw and draw 1 (158 of 496 windows judged); traced clean; no router violation | the same, 201 of 630 windows judged | sign-off drc, lvs, routing (M1, D4, D5) |
+| timing models within 2 ps of flat timing | worst +1.14 ps SS, +0.64 ps FF | worst +0.92 ps SS, +0.73 ps FF | `make check-views` (M1) |
+| bench, coverage, mutants | 17 of 17; lines 100%, branches 99.3%; pass | 17 of 17; lines 100%, branches 99.3%; pass | sign-off bench, coverage, mutants (M1) |
 
 ## What is closed and what is open
 
 Closed for release 2.0: the review rows R38 to R42 (doc/design_review.rst),
 both products routed with no router violation, the skew schedule built by the
-tree and checked against routed arrivals, scan with both modes repaired in
-one session, the views of both products with their LEF and pin order
-committed, the spare cells of both, and the 1.0 GHz product's SIGNOFF PASS
+tree with both offsets within 15 ps of their plans, scan with both modes
+repaired in one session, the views of both products with their LEF and pin
+order committed, the spare cells of both, SIGNOFF PASS of both products from
+a fresh clone (M1) and with `--release` (R1, R2), and every own check of the
+1.0 GHz product
 (runs/release_2_0.rst, runs/signoff.rst).
 
 Open:
 
-- The speed grade's lclk insertion is 398.2 ps against 350 ps. Three attempts
-  (the lclk mux on its pin's side of the ring row, a looser tree skew bound,
-  clock gates split at wide gaps) missed; the early fclk offset lengthens both
-  trees (runs/release_2_0.rst).
-- The speed grade's fclk input capture is built 21.0 ps early against its
-  40 ps plan (tolerance 15 ps). Its shift hold and functional setup close with
-  it (+5.3 ps and +0.7 ps in the flow).
-- Global routing ends with 1,088 (speed grade) and 1,064 (1.0 GHz) tracks over
-  the capacity that the flow keeps back (25% of each layer), none over the
-  real tracks, and detailed routing finishes with no violation.
-- The speed grade has no whole sign-off run on its C16 layout; S4 judged C15,
-  and E1 judged C16's `electrical` and `slack` only.
-- `make signoff` from a fresh clone with an empty build folder and `--release`
-  have not been run on release 2.0, so release 2.0 is not released.
-- DRC beyond the default draw: draw 1 of each product was judged with no
-  marker beyond the stock classes, which covers 159 of the 496 windows of the
-  1.0 GHz product and 201 of the 630 of the speed grade (runs/signoff.rst).
+- The speed grade's lclk insertion is 394.1 ps against 350 ps (best 392.5 ps,
+  C18). Three attempts (the lclk mux on its pin's side of the ring row, a
+  looser tree skew bound, clock gates split at wide gaps) missed; a register
+  near the mean sees three buffers to the scan clock mux, the mux and eight
+  levels of tree and clock gate (runs/release_2_0.rst).
+- `make signoff` judged the speed grade with `make product-signoff` after the
+  make fix, not in one call of the whole loop.
+- Global routing ends with about 1,070 tracks over the capacity that the flow
+  keeps back (25% of each layer) on each product, none over the real tracks,
+  and detailed routing finishes with no violation.
+- DRC beyond the default draw covers 158 of the 1.0 GHz product's 496 windows
+  and 201 of the speed grade's 630 (runs/signoff.rst).
 - Mutant survivors that no legal input shows are argued in
   doc/verification.rst (Known weaknesses, Mutant draws of release 2.0).
 
@@ -118,8 +112,8 @@ and checked.
   floorplan check, equivalence of the placed netlist to the RTL, the early
   sign-off on the placed layout, and the scan-shift and reset checks with
   their bad inputs, and the counter clear simulation with its case. CI of
-  commit 1cc01c1 from a clean clone with an empty HOME passed both products
-  in 14 minutes (855 and 859 s), while a sign-off run shared the machine.
+  commit 6112b97 from a clean clone with an empty HOME passed both products
+  in 18 minutes (1033 and 1049 s), while sign-off runs shared the machine.
 - `make bench`, `make place`, `make timing`, `make final`, `make views`,
   `make picture` and `make model` run single steps for `PRODUCT`. `make signoff`
   rebuilds both products from the sources, one after the other, with the
