@@ -22,9 +22,10 @@ def main():
     failures = []
     recorded = [tool.strip() for tool in arguments.tools.split("|")]
     found = [version.strip() for version in arguments.versions.split("|")]
-    for tool in recorded:
+    # The messages name the settings only: the tools and their versions stand in the tools notes
+    for index, tool in enumerate(recorded):
         if not any(version.startswith(tool) for version in found):
-            failures.append("tool %s not found (found: %s)" % (tool, "; ".join(found)))
+            failures.append("recorded tool version %d of %d is not the one installed" % (index + 1, len(recorded)))
     if digest != arguments.digest:
         failures.append("final DEF %s... is not the recorded %s..." % (digest[:16], arguments.digest[:16]))
     if failures:
