@@ -143,7 +143,8 @@ proc planned_offset_patterns {schedule clock} {
 
 # Before the clock tree the offsets that the product's skew schedule plans are taken as ideal latencies on the
 # clock pins of their registers, so that placement and its repair see the clock that the tree will build
-proc apply_planned_offsets {schedule {late_aim 0.0} {early_aim 0.0}} {
+# Late offsets are left out where the product builds them with cells of their own after the tree (skip_late).
+proc apply_planned_offsets {schedule {late_aim 0.0} {early_aim 0.0} {skip_late 0}} {
   set source [open $schedule]
   set lines [split [read $source] \n]
   close $source
@@ -156,6 +157,9 @@ proc apply_planned_offsets {schedule {late_aim 0.0} {early_aim 0.0}} {
       error "apply_planned_offsets: unparsed schedule line: $line"
     }
     lassign $fields clock registers offset reason
+    if {$skip_late && $offset > 0} {
+      continue
+    }
     set pins {}
     foreach pattern $registers {
       foreach cell [get_cells -quiet $pattern] {
@@ -174,5 +178,110 @@ proc apply_planned_offsets {schedule {late_aim 0.0} {early_aim 0.0}} {
     }
     set_clock_latency -clock [get_clocks $clock] $offset $pins
     puts "constraints: planned offset [format %+.1f $offset] ps on [llength $pins] $clock registers ($registers)"
+  }
+}
+
+# The cell pairs that build a product's late offsets (clkbuf_offset_N_a and _b, made after the tree) take the cells,
+# among those named (buffers only in the second place), whose mean arrival at their registers lands nearest the offset and its aim from the mean of
+# the clock's registers that the schedule does not move. The skew check takes the midpoint of the early and the late
+# arrival at the slow corner, which is the late arrival over the late derate; with both corners loaded the early
+# arrival is the fast corner's, so the late one is taken here. Wires are as estimated at the time of the call.
+proc size_late_offset_cells {schedule aim cells} {
+  global clock_late_derate
+  set block [ord::get_db_block]
+  set masters [lmap name $cells {[ord::get_db] findMaster $name}]
+  set rows {}
+  set moved {}
+  set source [open $schedule]
+  foreach line [split [read $source] \n] {
+    if {[string trim $line] eq "" || [string index [string trim $line] 0] eq "#"} {
+      continue
+    }
+    lassign [split $line \t] clock patterns offset
+    lappend moved {*}$patterns
+    if {$offset > 0} {
+      lappend rows [list $clock $patterns $offset]
+    }
+  }
+  close $source
+  proc midpoint_of {pins} {
+    set sum 0.0
+    foreach pin $pins {
+      set sum [expr {$sum + [get_property $pin arrival_max_rise] / $::clock_late_derate}]
+    }
+    expr {$sum / [llength $pins]}
+  }
+  foreach row $rows {
+    lassign $row clock patterns offset
+    set others {}
+    foreach pin [all_registers -clock $clock -rise_clock $clock -edge_triggered -clock_pins] {
+      set cell [get_cells -of_objects $pin]
+      if {[get_property $cell is_macro] || [string match ICG* [get_property [get_lib_cells -of_objects $cell] name]]} {
+        continue
+      }
+      set name [get_full_name $pin]
+      set scheduled 0
+      foreach pattern $moved {
+        if {[string match $pattern $name]} {
+          set scheduled 1
+        }
+      }
+      if {!$scheduled} {
+        lappend others $pin
+      }
+    }
+    set mean_other [midpoint_of $others]
+    set target [expr {$offset + $aim}]
+    set built {}
+    for {set index 0} {[set first [$block findInst "clkbuf_offset_${index}_a"]] ne "NULL"} {incr index} {
+      set second [$block findInst "clkbuf_offset_${index}_b"]
+      set pins {}
+      foreach iterm [[[$second findITerm Y] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+          set cell [get_cells [[$iterm getInst] getName]]
+          lappend pins {*}[get_pins -of_objects $cell -filter "is_clock"]
+        }
+      }
+      set name [get_full_name [get_cells -of_objects [lindex $pins 0]]]
+      set ours 0
+      foreach pattern $patterns {
+        if {[string match $pattern $name]} {
+          set ours 1
+        }
+      }
+      if {!$ours} {
+        continue
+      }
+      # The pairs are held against the repairs, not against this pick
+      foreach inst [list $first $second] {
+        $inst setDoNotTouch 0
+      }
+      set best ""
+      foreach master_a $masters {
+        foreach master_b $masters {
+          # Only a buffer drives the registers, for their clock slew; a delay cell may stand first
+          if {![string match BUF* [$master_b getName]]} {
+            continue
+          }
+          $first swapMaster $master_a
+          $second swapMaster $master_b
+          set error [expr {[midpoint_of $pins] - $mean_other - $target}]
+          if {$best eq "" || abs($error) < abs([lindex $best 2])} {
+            set best [list $master_a $master_b $error]
+          }
+        }
+      }
+      $first swapMaster [lindex $best 0]
+      $second swapMaster [lindex $best 1]
+      foreach inst [list $first $second] {
+        $inst setDoNotTouch 1
+      }
+      lappend built [lindex $best 2]
+    }
+    if {![llength $built]} {
+      error "size_late_offset_cells: no cell pair clocks the registers of $patterns"
+    }
+    puts [format "constraints: late offset %+.0f ps (%s) on %d cell pairs, %+.1f to %+.1f ps from %+.1f ps asked" $offset \
+      [lindex $patterns 0] [llength $built] [tcl::mathfunc::min {*}$built] [tcl::mathfunc::max {*}$built] $target]
   }
 }

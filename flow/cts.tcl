@@ -218,7 +218,7 @@ estimate_parasitics -placement
 # TREES
 # The skew schedule's offsets stand as latencies on their registers' clock pins, which the tree builds as skew.
 # An offset comes out short on the routed wires, so the tree is asked for a little more.
-apply_planned_offsets $skew_schedule $late_offset_aim $early_offset_aim
+apply_planned_offsets $skew_schedule $late_offset_aim $early_offset_aim [expr {[llength $late_offset_cells] > 0}]
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers {*}$clock_tree_options
 
 # SRAM CLOCK PINS BACK ON THE TREE
@@ -291,6 +291,144 @@ foreach item $sram_clocks {
     [[$iterm getMTerm] getName] [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
 }
 detailed_placement
+
+# CLOCK PIN WIRES
+# The tree builder builds a tree of its own on the net from a clock pin to its single mux: on the speed grade it took
+# three buffer stages, 63 to 76 ps, to the mux of lclk (release 2.0). Where the product names a cell, that wire of
+# each insertion-limited clock keeps only the buffer beside the pin, in that cell, and the mux takes the product's
+# cell. The whole tree below the mux comes earlier by the same time, so its balance and offsets stand.
+if {$clock_port_buffer ne ""} {
+  foreach port $insertion_limited_clocks {
+    # The buffers between the pin and the mux, which may take the clock on more than one pin
+    set chain {}
+    set loads {}
+    set pending [list [[$block findBTerm $port] getNet]]
+    while {[llength $pending]} {
+      set pending [lassign $pending net]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set cell [$iterm getInst]
+        if {[string match BUF* [[$cell getMaster] getName]]} {
+          lappend chain $cell
+          lappend pending [[$cell findITerm Y] getNet]
+        } else {
+          lappend loads $iterm
+        }
+      }
+    }
+    set mux [[lindex $loads 0] getInst]
+    foreach load $loads {
+      if {[$load getInst] ne $mux} {
+        error "cts: $port drives more than its clock mux"
+      }
+    }
+    if {![llength $chain]} {
+      error "cts: the tree left no buffer at the pin of $port"
+    }
+    set first [lindex $chain 0]
+    set first_net [[$first findITerm Y] getNet]
+    foreach load $loads {
+      $load disconnect
+      $load connect $first_net
+    }
+    foreach cell [lrange $chain 1 end] {
+      set out [[$cell findITerm Y] getNet]
+      odb::dbInst_destroy $cell
+      odb::dbNet_destroy $out
+    }
+    $first swapMaster [[ord::get_db] findMaster $clock_port_buffer]
+    if {$clock_mux_cell ne ""} {
+      $mux swapMaster [[ord::get_db] findMaster $clock_mux_cell]
+    }
+    foreach object [list $first $first_net $mux] {
+      $object setDoNotTouch 1
+    }
+    puts "cts: the wire of $port to [$mux getName] ([[$mux getMaster] getName]) keeps [$first getName] ($clock_port_buffer) of [llength $chain] buffers"
+  }
+  estimate_parasitics -placement
+}
+
+# LATE OFFSETS BY CELLS OF THEIR OWN
+# Where the product names cells for them, late offsets are not asked of the tree, which lifted the whole lclk tree
+# by 34 ps to build the verdict offset (speed grade, release 2.1 diagnosis). The tree is built without them, and the
+# registers of a late offset that share a tree net are moved behind a pair of cells of their own, placed in the middle
+# of them. The pairs are sized here and again at global route (size_late_offset_cells).
+if {[llength $late_offset_cells]} {
+  set_propagated_clock [all_clocks]
+  # The sizes are picked on the estimates that the later stages use, with the extraction rules read
+  eval $wire_estimate_setup
+  estimate_parasitics -placement
+  set master [[ord::get_db] findMaster [lindex $late_offset_cells 0]]
+  set cell_index 0
+  set source [open $skew_schedule]
+  foreach line [split [read $source] \n] {
+    if {[string trim $line] eq "" || [string index [string trim $line] 0] eq "#"} {
+      continue
+    }
+    lassign [split $line \t] clock patterns offset
+    if {$offset <= 0} {
+      continue
+    }
+    # The offset's registers by the tree net that clocks them
+    set groups {}
+    foreach pattern $patterns {
+      foreach cell [get_cells -quiet $pattern] {
+        if {![get_property $cell is_sequential] || [get_property $cell is_macro]} {
+          continue
+        }
+        set iterm [[$block findInst [get_full_name $cell]] findITerm CLK]
+        dict lappend groups [[$iterm getNet] getName] $iterm
+      }
+    }
+    dict for {net_name iterms} $groups {
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $iterms {
+        lassign [pin_center $iterm] x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set first [odb::dbInst_create $block $master "clkbuf_offset_${cell_index}_a"]
+      set second [odb::dbInst_create $block $master "clkbuf_offset_${cell_index}_b"]
+      set middle [odb::dbNet_create $block "clknet_offset_${cell_index}_a"]
+      set out [odb::dbNet_create $block "clknet_offset_${cell_index}_b"]
+      # Fed from the input of the buffer that drives the group, where one does, so that the pair has room to build
+      # the offset on a leaf that the tree made late; never from above a clock gate
+      set feed [$block findNet $net_name]
+      foreach iterm [$feed getITerms] {
+        if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+          set feed [[[$iterm getInst] findITerm A] getNet]
+        }
+      }
+      [$first findITerm A] connect $feed
+      [$first findITerm Y] connect $middle
+      [$second findITerm A] connect $middle
+      [$second findITerm Y] connect $out
+      foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $out
+      }
+      # Held as they are by the repairs, which would take them out as needless
+      foreach object [list $first $second $middle $out] {
+        $object setDoNotTouch 1
+      }
+      foreach net [list $middle $out] {
+        $net setSigType CLOCK
+      }
+      foreach inst [list $first $second] {
+        $inst setLocation [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]
+        $inst setPlacementStatus PLACED
+      }
+      incr cell_index
+    }
+  }
+  close $source
+  detailed_placement
+  estimate_parasitics -placement
+  size_late_offset_cells $skew_schedule $late_offset_cell_aim $late_offset_cells
+}
 
 # CONSTRAINTS AFTER THE TREE
 # Port budgets now count from the mean arrival of the built tree

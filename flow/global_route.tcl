@@ -25,6 +25,11 @@ foreach corner {slow fast} {
 
 # REPAIR AT GLOBAL ROUTE
 global_route -start_incremental
+# The cell pairs of late offsets are sized again on the global routes, which moved them by up to 16 ps from their
+# pick on the placement estimates
+if {[llength $late_offset_cells]} {
+  size_late_offset_cells $skew_schedule $late_offset_cell_aim $late_offset_cells
+}
 repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $route_setup_margin
 repair_timing -hold -hold_margin $hold_margin {*}$hold_repair_options

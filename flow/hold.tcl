@@ -153,6 +153,9 @@ if {$mode eq "shift"} {
   set delayed [expr {$gap > 0 ? $fclk_mux : $lclk_mux}]
   set sign [expr {$gap > 0 ? 1 : -1}]
   set scan_pins [scan_inputs_of $delayed]
+  # A mux that the tree stage holds as it is takes the buffers on its scan_clk pins all the same
+  set mux_kept [$delayed isDoNotTouch]
+  $delayed setDoNotTouch 0
   lassign [$delayed getLocation] mux_x mux_y
   set balance_cells {}
   for {set index 0} {$index < $scan_balance_limit && $sign * $gap > $scan_balance_step / 2} {incr index} {
@@ -174,6 +177,22 @@ if {$mode eq "shift"} {
     set gap $new_gap
     puts [format "hold: scan balance buffer %d on [$delayed getName], %.1f ps from the asked gap" $index $gap]
   }
+  # The product may name cells for the last buffer, which is given the one that lands nearest the asked gap, so that
+  # the balance is not left up to half a buffer's step (about 8 ps) from it
+  if {[llength $balance_cells] && [llength $scan_balance_trim_cells]} {
+    set last [lindex $balance_cells end-1]
+    set best ""
+    foreach name $scan_balance_trim_cells {
+      $last swapMaster [[ord::get_db] findMaster $name]
+      set trial [expr {[mean_late_arrival $lclk_registers] - [mean_late_arrival $fclk_registers] - $scan_fclk_lead}]
+      if {$best eq "" || abs($trial) < abs([lindex $best 1])} {
+        set best [list $name $trial]
+      }
+    }
+    $last swapMaster [[ord::get_db] findMaster [lindex $best 0]]
+    puts [format "hold: scan balance buffer %d takes %s, %.1f ps from the asked gap" [expr {[llength $balance_cells] / 2 - 1}] {*}$best]
+  }
+  $delayed setDoNotTouch $mux_kept
   # Later repairs would take the buffers out again as needless ones
   foreach object $balance_cells {
     $object setDoNotTouch 1

@@ -96,6 +96,7 @@ set clock_tree_options {}                      ;# the tool layer may add its own
 set sram_clock_pins {clk wclk rclk}
 set sram_clock_buffer BUFx12f_ASAP7_75t_SL
 set late_offset_aim 7.0                         ;# ps asked of the tree beyond a late offset: routed, the 35 ps verdict offset fell 10 to 17 ps short
+set clock_late_derate 1.05                      ;# the constraints' late derate, for the midpoint arrival (func.sdc)
 set insertion_limited_clocks {lclk}             ;# balanced with the PHY, so their insertion is bounded
 set root_clearance 3.0                          ;# from a macro edge to a clock mux moved off it
 set channel_reach 8.0                           ;# half the widest macro channel

@@ -24,8 +24,13 @@ set macro_orientations [dict create \
 set tree_skew_bound 50                         ;# ps, the tree's own skew and its reserve for routing
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set early_offset_aim 0.0                       ;# ps asked of the tree beyond an early offset
+set clock_port_buffer ""                       ;# the tree builder buffers each clock pin's wire to its mux
+set clock_mux_cell ""                          ;# with a pin buffer, the clock muxes' cell
+set late_offset_cells {}                       ;# late offsets are asked of the tree
+set late_offset_cell_aim 0.0                    ;# ps beyond a late offset built by cells of its own
 
 set scan_fclk_lead 0.0                         ;# ps, fclk registers before lclk registers in scan shift
+set scan_balance_trim_cells {}                  ;# the last scan balance buffer keeps the flow's cell
 
 # POWER GRID
 set rx_buffer_m5_offset 1.0                    ;# three VDD and four VSS M5 straps over each receive-buffer macro

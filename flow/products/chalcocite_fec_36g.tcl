@@ -23,18 +23,30 @@ set macro_orientations [dict create \
   fakeram_256x128 {MY R0} fakeregfile_128x64 {R180 MX} fakeram7_256x34 {R180 MX}]
 
 # CLOCK TREE
-# Across the ring row a tree held to 50 ps pads its early branches, and its mean lclk insertion came out at 362 ps
-# against the 350 ps limit. At 70 ps the tree pads less, and the routed skew stays under the 80 ps limit.
+# The tree's skew bound. On release 2.0's tree 50 ps gave the lower mean lclk insertion (362 ps at 50 ps against
+# 372 ps at 70 ps, runs C4 and C5). On release 2.1's tree, with the verdict offset built apart and the pin's wire
+# bare, 70 ps gives the lower one: 328.8 ps against 352.0 ps at 50 ps, at global route (runs A10 and A11).
 set tree_skew_bound 70
 # The tree builds the planned offsets with its buffers, and a smaller one gives it finer steps
 set clock_buffers {BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 # Routed, the fclk input capture registers sat 31 ps early on average with 40 ps asked, and 56 ps with 60 ps asked
 set early_offset_aim 8.0
+# The wire from the lclk pin to its mux keeps the buffer beside the pin: the tree builder's tree of its own there took
+# three stages, 63 to 76 ps, to the one mux. The mux keeps the LVT cell that the builder gave it.
+set clock_port_buffer BUFx24_ASAP7_75t_SL
+set clock_mux_cell OA222x2_ASAP7_75t_L
+# Asked of the tree, the verdict offset lifted the whole lclk tree by 34 ps (mean 390.3 ps against 356.7 ps without
+# it, release 2.1 diagnosis). The verdict registers are moved behind cell pairs of their own instead, after the tree.
+set late_offset_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R}
+# Routed, the verdict registers sat within 3 ps of their global-route arrivals in release 2.0 (C19)
+set late_offset_cell_aim 1.0
 
 # In scan shift the fclk registers see scan_clk this much before the lclk registers. The pass-through's inputs
 # then gain shift hold that their 300 ps of functional setup cannot buy in delay cells, and the fclk outputs, which
 # have setup to spare, take the hold cells instead. Without a balance buffer the fclk registers come 27 ps early.
 set scan_fclk_lead 27.0
+# The last balance buffer takes the size that lands nearest the asked lead, since one buffer moves it by about 15 ps
+set scan_balance_trim_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 
 # POWER GRID
 # The first M5 strap over a receive-buffer macro stands 0.4 um from its west edge, which leaves room for four straps of
