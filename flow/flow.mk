@@ -165,13 +165,17 @@ flow-early: $(FLOW_DIR)/placed.def
 .PHONY: picture picture-final
 picture: $(FLOW_DIR)/placed.png
 SCHEDULE_ROWS := $(shell grep -cv '^\#' $(PRODUCT_SCHEDULE))
-picture-final: $(FLOW_DIR)/final.png $(FLOW_DIR)/final_density.png $(if $(filter-out 0,$(SCHEDULE_ROWS)),$(FLOW_DIR)/final_offsets.png)
+picture-final: $(FLOW_DIR)/final.png $(FLOW_DIR)/final_density.png $(FLOW_DIR)/final_tree.png $(if $(filter-out 0,$(SCHEDULE_ROWS)),$(FLOW_DIR)/final_offsets.png)
 
 $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.def flow/picture.py
 	python3 flow/picture.py $< $@ --kind floorplan
 
 $(FLOW_DIR)/final_density.png: $(FLOW_DIR)/final.def flow/picture.py
 	python3 flow/picture.py $< $@ --kind density
+
+# The lclk tree from the pin through the mux and clock gates, its registers as faint dots
+$(FLOW_DIR)/final_tree.png: $(FLOW_DIR)/final.def flow/picture.py
+	python3 flow/picture.py $< $@ --kind tree
 
 # The registers that the skew schedule moves, over the cells in faint colours
 $(FLOW_DIR)/final_offsets.png: $(FLOW_DIR)/final.def flow/picture.py $(PRODUCT_SCHEDULE)

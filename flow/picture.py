@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Pictures of a placed or routed DEF: the floorplan with its cells by kind, or the placement density."""
+"""Pictures of a placed or routed DEF: the floorplan with its cells by kind, the placement density, or the clock tree."""
 
 import argparse
 import fnmatch
@@ -28,6 +28,10 @@ CLUSTER_SPARE = (60, 230, 230)
 OFFSET_COLOURS = [(250, 80, 60), (60, 230, 230), (250, 250, 250), (230, 60, 230)]
 USED_SPARE = (250, 250, 250)
 MACRO_FILL = (60, 60, 80)
+DEPTH_COLOURS = [(250, 60, 50), (250, 110, 40), (250, 160, 40), (240, 210, 50), (200, 230, 60), (130, 220, 70),
+                 (60, 210, 110), (50, 200, 180), (50, 170, 230), (60, 120, 240), (90, 90, 240), (120, 70, 220)]
+OFFSET_CELL = (240, 60, 240)
+CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 
 
 def kind_of(name, master):
@@ -82,6 +86,43 @@ def read_placement(path):
     return die, units, [(name, master) + positions[name] for name, master in placed if name in positions]
 
 
+def read_nets(path):
+    """Names of the top-level pins, and the (instance, pin) connections of every net, without its routing."""
+    pins = set()
+    nets = {}
+    section = None
+    connections = None
+    with open(path) as design:
+        for line in design:
+            if line.startswith("PINS"):
+                section = "pins"
+            elif line.startswith("NETS"):
+                section = "nets"
+            elif line.startswith("END "):
+                if section == "nets":
+                    break
+                section = None
+            elif section == "pins":
+                words = line.split()
+                if words[:1] == ["-"]:
+                    pins.add(words[1].replace("\\", ""))
+            elif section == "nets":
+                words = line.split(None, 2)
+                if words[:1] == ["-"]:
+                    connections = nets.setdefault(words[1].replace("\\", ""), [])
+                    line = words[2] if len(words) > 2 else ""
+                elif connections is None or words[:1] != ["("]:
+                    connections = None
+                    continue
+
+                # The connections end at the first option or at the end of the statement
+                parts = re.split(r"(?:^|\s)[+;]", line, maxsplit=1)
+                connections += [(instance.replace("\\", ""), pin) for instance, pin in CONNECTION.findall(parts[0])]
+                if len(parts) > 1:
+                    connections = None
+    return pins, nets
+
+
 def lef_dimensions(paths):
     dimensions = {}
     for path in paths:
@@ -112,9 +153,9 @@ def write_png(path, pixels):
 
 
 def box(pixels, left, bottom, right, top, colour, fill=False):
-    height = pixels.shape[0]
-    x0, x1 = int(left), max(int(left) + 1, int(right))
-    y0, y1 = height - max(int(bottom) + 1, int(top)), height - int(bottom)
+    height, width, _ = pixels.shape
+    x0, x1 = max(0, int(left)), min(width, max(int(left) + 1, int(right)))
+    y0, y1 = max(0, height - max(int(bottom) + 1, int(top))), min(height, height - int(bottom))
     if fill:
         pixels[y0:y1, x0:x1] = colour
     else:
@@ -124,11 +165,19 @@ def box(pixels, left, bottom, right, top, colour, fill=False):
         pixels[y1 - 1, x0:x1] = colour
 
 
+def segment(pixels, start, end, colour):
+    height, width, _ = pixels.shape
+    steps = int(max(abs(end[0] - start[0]), abs(end[1] - start[1]))) + 1
+    columns = numpy.linspace(start[0], end[0], steps).astype(int).clip(0, width - 1)
+    rows = (height - 1 - numpy.linspace(start[1], end[1], steps).astype(int)).clip(0, height - 1)
+    pixels[rows, columns] = colour
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("def_file")
     parser.add_argument("png_file")
-    parser.add_argument("--kind", choices=["floorplan", "density", "spares", "offsets"], default="floorplan")
+    parser.add_argument("--kind", choices=["floorplan", "density", "spares", "offsets", "tree"], default="floorplan")
     parser.add_argument("--width", type=int, default=900)
     parser.add_argument("--bin", type=float, default=5.4, help="density bin in um")
     parser.add_argument("--used", help="with --kind spares: a change's plan, whose spares are marked")
@@ -155,6 +204,7 @@ def main():
     macros = []
     groups = {}
     spare_boxes = {}
+    centres = {}
     for name, master, x, y, orient in placed:
         if master not in dimensions:
             raise ReadError("no LEF size for %s (%s)" % (master, name))
@@ -163,6 +213,7 @@ def main():
             size_x, size_y = size_y, size_x
         left = (x - die[0]) / units
         bottom = (y - die[1]) / units
+        centres[name] = ((left + size_x / 2) * scale, (bottom + size_y / 2) * scale)
         if classes.get(master, "").startswith("BLOCK"):
             macros.append((left, bottom, size_x, size_y))
         elif not re.match(r"(FILLER|TAPCELL|DECAP)", master):
@@ -179,7 +230,7 @@ def main():
     for left, bottom, size_x, size_y in macros:
         box(pixels, left * scale, bottom * scale, (left + size_x) * scale, (bottom + size_y) * scale, MACRO_FILL, fill=True)
 
-    if arguments.kind in ("floorplan", "spares", "offsets"):
+    if arguments.kind in ("floorplan", "spares", "offsets", "tree"):
         # Cells are smaller than a pixel, so each pixel takes the colours of its cells weighted by their area
         coverage = numpy.zeros((height, width, len(KINDS)))
         kinds = list(KINDS)
@@ -190,7 +241,7 @@ def main():
         total = coverage.sum(axis=2)
         mixed = coverage @ numpy.array([KINDS[kind] for kind in kinds], dtype=float)
         occupied = total > 0
-        weight = numpy.minimum(1.0, total)[..., None] * (1.0 if arguments.kind == "floorplan" else 0.35)
+        weight = numpy.minimum(1.0, total)[..., None] * {"floorplan": 1.0, "tree": 0.15}.get(arguments.kind, 0.35)
         colour = numpy.where(occupied[..., None], mixed / numpy.maximum(total, 1e-9)[..., None], 0)
         pixels = numpy.where(occupied[..., None], weight * colour + (1 - weight) * pixels, pixels)
         legend = [(kind, KINDS[kind]) for kind in kinds]
@@ -217,6 +268,90 @@ def main():
                     box(pixels, left * scale - 1, bottom * scale - 1, (left + size_x) * scale + 1, (bottom + size_y) * scale + 1, colour, fill=True)
                 legend.append(("%s %s ps" % (clock, offset), colour))
                 print("picture: %d registers of %s at %s ps" % (len(marked), patterns, offset))
+        if arguments.kind == "tree":
+            # CLOCK TREE
+            # Followed level by level from the pin, through buffers, the mux (the first other cell) and clock gates.
+            # Only the outputs of cells reached from lclk are followed, so the mux's scan clock side stays out.
+            pins, nets = read_nets(arguments.def_file)
+            if "lclk" not in pins:
+                raise ReadError(arguments.def_file + " has no pin lclk")
+            start = [name for name, connections in nets.items() if ("PIN", "lclk") in connections]
+            if not start:
+                raise ReadError(arguments.def_file + " has no net on the pin lclk")
+            driven = {connection: name for name, connections in nets.items() for connection in connections}
+            masters = {name: master for name, master, _, _, _ in placed}
+            pin_cells = [instance for instance, _ in nets[start[0]] if instance != "PIN"]
+            depths = {}
+            edges = []
+            reached = []
+            macro_pins = 0
+            others = 0
+            mux = None
+            level = [(start[0], None)]
+            while level:
+                following = []
+                for net, driver in level:
+                    depth = depths.get(driver, -1)
+                    for instance, pin in nets[net]:
+                        master = masters.get(instance, "")
+                        if re.match(r"(DFF|SDF)", master) and pin == "CLK":
+                            reached.append((instance, depth))
+                            continue
+                        if classes.get(master, "").startswith("BLOCK") and pin in ("clk", "wclk", "rclk"):
+                            macro_pins += 1
+                            continue
+                        if instance in depths or instance == "PIN":
+                            continue
+                        if pin == "A" and (master.startswith("BUF") or instance.startswith("clkbuf_offset_")):
+                            output = "Y"
+                        elif master.startswith("ICG") and pin == "CLK":
+                            output = "GCLK"
+                        elif mux is None and master.startswith("OA222"):
+                            output = "Y"
+                            mux = instance
+                        else:
+                            others += 1
+                            continue
+                        depths[instance] = -1 if mux is None else 0 if instance == mux else depth + 1
+                        if driver is not None:
+                            edges.append((driver, instance))
+                        if (instance, output) in driven:
+                            following.append((driven[(instance, output)], instance))
+                level = following
+            if not reached:
+                raise ReadError("no register of %s is clocked from lclk" % arguments.def_file)
+
+            # DOTS, LINES AND MARKERS
+            # The cells before the mux take the colour of the mux
+            last = len(DEPTH_COLOURS) - 1
+            deepest = max(depths.values(), default=-1)
+            shades = {depth: DEPTH_COLOURS[min(max(depth, 0), last)] for depth in range(-1, deepest + 1)}
+            for name, depth in reached:
+                column = min(width - 1, int(centres[name][0]))
+                row = min(height - 1, height - 1 - int(centres[name][1]))
+                pixels[row, column] = 0.5 * pixels[row, column] + 0.5 * numpy.array(shades[depth])
+            for driver, load in edges:
+                segment(pixels, centres[driver], centres[load], shades[depths[driver]])
+            for name, depth in depths.items():
+                x, y = centres[name]
+                if name == mux or name in pin_cells:
+                    continue
+                if name.startswith("clkbuf_offset_"):
+                    box(pixels, x - 1, y - 1, x + 2, y + 2, OFFSET_CELL, fill=True)
+                elif masters[name].startswith("ICG"):
+                    box(pixels, x - 2, y - 2, x + 3, y + 3, shades[depth])
+                else:
+                    box(pixels, x - 1, y - 1, x + 2, y + 2, shades[depth], fill=True)
+            for name in pin_cells + [mux] if mux else pin_cells:
+                x, y = centres[name]
+                box(pixels, x - 4, y - 4, x + 5, y + 5, OUTLINE, fill=True)
+            legend = [("depth %d" % depth, DEPTH_COLOURS[depth]) for depth in range(min(deepest, last) + 1)]
+            counts = [list(depths.values()).count(index) for index in range(deepest + 1)]
+            print("picture: lclk tree of %d cells, %d before the mux %s; by depth from the mux: %s"
+                  % (len(depths), list(depths.values()).count(-1), mux, " ".join("%d:%d" % item for item in enumerate(counts))))
+            print("picture: %d clock gates, %d offset cells, %d registers, %d macro clock pins, deepest level %d, %d other loads"
+                  % (sum(1 for name in depths if masters[name].startswith("ICG")),
+                     sum(1 for name in depths if name.startswith("clkbuf_offset_")), len(reached), macro_pins, deepest, others))
         if arguments.kind == "spares":
             # Each group as a box a little larger than its strip, the cluster in its own colour
             if not groups:
