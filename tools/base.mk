@@ -6,7 +6,7 @@ BASE_THREADS := 8
 BASE_CPUS := 0-7
 BASE_TOOLS := gatesyn 0.19.0 source=058d8684d804|laypnr 0.25.0 source=a6fef608b6be
 BASE_FINAL_DEF_SHA256_chalcocite_fec := 4d1075a272ec588c1d919da312ccc23967385e20b31273a6d81c720f4673116b
-BASE_FINAL_DEF_SHA256_chalcocite_fec_36g := 2bb40c7f82ea852219f341e458e4a805aa3d7759133b1629540179fed73beef6
+BASE_FINAL_DEF_SHA256_chalcocite_fec_36g := 0f1ef7ea4c06b201137bb7a605915ba5e7a899e24eb8dddb1891b16bcecc1e12
 # The messages name the settings and point to the tools notes, where the versions stand
 BASE_SETTINGS = $(BASE_THREADS) threads on CPUs $(BASE_CPUS) with the tool versions of tools/README.rst
 
