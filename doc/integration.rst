@@ -56,19 +56,40 @@ each interface, scan, resets, the supply pins and the routing layers.
      - no offset
      - verdict capture 35 ps late, fclk input capture early (Chalcocite-FEC
        skew schedule, Speed grade schedule)
-   * - lclk insertion, mean at SS (run C19)
+   * - lclk insertion, mean at SS (run C19 for the 1.0 GHz product, C20 for
+       the speed grade)
      - 346.6 ps
-     - 394.1 ps, above the 350 ps target (a listed miss)
-   * - lclk skew at SS (run C19)
+     - 325.8 ps (394.1 ps in release 2.0)
+   * - lclk skew at SS (same runs)
      - 44.6 ps
-     - 35.1 ps outside the offsets
+     - 31.7 ps outside the offsets
    * - scan shift
      - fclk and lclk registers see ``scan_clk`` at the same mean
-     - fclk registers 27 ps before the lclk registers
+     - fclk registers 27 ps before the lclk registers (30.1 ps as the hold
+       stage built it, run C20)
 
-The speed grade's lclk tree is about 45 ps longer than the 1.0 GHz product's,
-so a PHY balanced to it must allow for that. Its timing models carry the tree
-delay as for the 1.0 GHz product.
+The speed grade's lclk tree is about 21 ps shorter than the 1.0 GHz
+product's, and a PHY balanced to it must allow for that. Its timing models
+carry the tree delay as for the 1.0 GHz product.
+
+Change of the speed grade in release 2.1
+----------------------------------------
+
+Release 2.1 rebuilds the speed grade's lclk tree and nothing else: the RTL,
+outline, pins, pin order, macros, grid and skew schedule's plan are those of
+release 2.0, and the 1.0 GHz product is as released in 2.0. For the top level:
+
+- The mean lclk insertion at SS falls from 394.1 ps to 325.8 ps (run C20),
+  since the wire from the ``lclk`` pin to the clock mux keeps only the pin's
+  buffer and the verdict offset is built by cells of its own, not by the
+  whole tree (Chalcocite-FEC skew schedule).
+- The LEF abstract was rebuilt. Its pins, their shapes and the pin order are
+  unchanged; obstruction shapes inside the 2 um edge band differ where the
+  block's own wires near the pins moved.
+- The Liberty models keep their ports and arcs, with the lclk tree delay and
+  the values of the lclk ports moved by the shorter tree.
+- The scan chains keep their ports, clocks and lengths, in the order of
+  ``build/chalcocite_fec_36g/flow/scan_chains_tree.txt`` of the release build.
 
 Clocks
 ------

@@ -36,6 +36,16 @@ registers (release 1.1 layout, on the estimated wires of that stage).
   then gets a buffer beside the macro, fed from the net that drives the
   nearest leaf buffer, so that the macro is clocked ungated at the depth of
   the registers around it.
+- On the speed grade the tree is shortened in two places (release 2.1). The
+  tree builder builds a tree of its own on the wire from the ``lclk`` pin to
+  the mux, three buffer stages for one load (63 to 76 ps). After the tree only
+  the buffer beside the pin (``BUFx24``) is kept, so the wire of about 70 um
+  runs bare to the mux, and the mux takes the LVT ``OA222x2``. The whole tree
+  below the mux comes 30 ps earlier and keeps its balance. The 1.0 GHz
+  product keeps the builder's wire.
+- The speed grade's tree is built with a 70 ps skew bound, which gave the
+  lower insertion on this tree (328.8 ps at global route, against 352.0 ps at
+  50 ps).
 - The port register bands of placement are regions, and the legalizer keeps
   every cell that is not in a region's group out of it. The bands are dropped
   before the tree, once the port registers have their places, or tree
@@ -148,11 +158,24 @@ Speed grade schedule
 
 The speed grade loses 111 ps on every lclk path and 109 ps on every fclk path,
 so its schedule (``flow/skew_schedule_36g.tsv``) was planned from the placed
-paths and then held against the routed ones. Each row stands as an ideal
-latency on its registers from placement on, and the tree builds it as skew.
-The tree builds an offset short on the routed wires, so a late offset is asked
-of the tree 7 ps larger than planned and an early one 8 ps larger. The 1.0 GHz product's routed paths call
-for no offset, and its schedule stays empty.
+paths and then held against the routed ones. The two offsets are built in
+different ways.
+
+- The verdict capture is not asked of the tree. Asked of it as a latency, it
+  lifted the whole lclk tree by 34 ps (mean 390.3 ps against 356.7 ps without
+  it, on one placed database). After the tree, the verdict registers that
+  share a tree net are moved behind a pair of cells of their own (12 pairs),
+  fed from the input of the leaf buffer that drove them, or from the clock
+  gate where one does. Each pair is sized at the tree stage and again at
+  global route, from buffers and delay cells, so that its registers' mean
+  arrival lands 35 ps (1 ps aim) after the mean of the unmoved lclk
+  registers.
+- The fclk input capture stands as an ideal latency from placement on, and
+  the tree builds it as skew, asked 8 ps larger than planned, since the tree
+  builds an early offset short on the routed wires.
+
+The 1.0 GHz product's routed paths call for no offset, and its schedule stays
+empty.
 
 .. list-table::
    :header-rows: 1
@@ -160,30 +183,30 @@ for no offset, and its schedule stays empty.
    * - registers
      - plan and build
      - path and reason
-     - cost on both sides, routed (run C19)
+     - cost on both sides, routed (run C20, the flow's figures)
    * - verdict capture: ``u_link_rx`` and the monitor's ``count_corrected``
        and ``count_failed`` (62)
-     - 35 ps late; built within 14.7 ps of it at SS at every register,
+     - 35 ps late; built within 2.1 ps of it at SS at every register,
        counted from the mean of the unmoved lclk registers (tolerance 15)
      - the verdict into the link state, ack, NAK number and monitor flags is
        the deepest receive stage, which may take no cycle, and it lies in the
        28 um strip under the ring, whose placement moved it by 70 ps between
        two runs of the trial
-     - verdict stage +47.9 ps at SS with the offset built; paths
-       out of the group +37.8 ps at SS; hold into the group +12.8 ps and out of
-       it +18.6 ps at FF
+     - verdict stage +63.4 ps at SS with the offset built; paths
+       out of the group +60.8 ps at SS; hold into the group +14.9 ps and out of
+       it +9.1 ps at FF, the same in shift
    * - fclk input capture: ``u_ha_pipe.first_stage`` and
        ``u_fab_egress.credit_in`` (577)
-     - 40 ps early; built within 8.0 ps of it at every register
+     - 40 ps early; built within 10.4 ps of it at every register
      - ``ha_in_data`` and ``fab_rx_credit`` into their first registers. In
        scan shift the inputs count from the mean ``scan_clk`` arrival, with
        0 ps of minimum delay and no common clock path credited, and they need
        about 45 ps more hold at FF than the port path gives. Delay cells for
        all of it would cost setup that the 300 and 345 ps left of the 800 ps
        period cannot carry
-     - ``ha_in_data`` setup +5.5 ps at SS; hold +29.8 ps at FF and +8.6 ps
-       in shift; ``first_stage`` to ``out_data`` +68.7 ps setup at SS, and
-       the first stage's worst hold +14.9 ps at FF
+     - ``ha_in_data`` setup +20.9 ps at SS; hold +22.2 ps at FF and +9.3 ps
+       in shift; ``first_stage`` to ``out_data`` +102.5 ps setup at SS, and
+       the first stage's worst hold +20.0 ps at FF
    * - ``u_ha_pipe.out_data``, ``u_fab_egress.fab_rx_*``
      - not moved
      - the output paths met setup and hold without an offset
@@ -195,7 +218,7 @@ for no offset, and its schedule stays empty.
      - none
    * - syndrome and CRC stages
      - not moved
-     - syndromes +51.3 ps and CRC +20.9 ps at SS with no offset
+     - syndromes +72.7 ps and CRC +43.0 ps at SS with no offset
      - none
 
 Two steps outside the schedule shape the speed grade's shift mode. In scan
@@ -203,14 +226,17 @@ shift the fclk registers see ``scan_clk`` 27 ps before the lclk registers
 (``scan_fclk_lead``), so that the pass-through inputs gain shift hold and the
 fclk outputs, which have setup to spare, take their hold cells instead. The
 functional mode is untouched by it, since the balance buffers stand on the
-``scan_clk`` input of the clock mux.
+``scan_clk`` input of the clock mux. On release 2.0's tree the lclk tree below
+the mux was late enough to give the lead with no buffer. The release 2.1 tree
+is not, so the hold stage puts four buffers on the lclk mux's ``scan_clk``
+input, each about 15 ps, and gives the last one the size that lands nearest
+the asked lead (``BUFx6f``, 30.1 ps at that stage, run C20).
 
-An early fclk offset makes the tree builder delay the rest of fclk, and it
-delayed lclk with it: on one placed database the mean lclk arrival at the tree
-stage was 387 ps with the verdict offset alone and 423 ps with the fclk
-capture 100 ps early. The fclk offset is therefore kept at 40 ps, the least
-that closed shift hold, and the speed grade's lclk insertion stays a listed
-miss (394.1 ps against 350 ps).
+The fclk capture's early offset is built by clocking the rest of fclk later.
+Measured on one placed database at global route, it cost lclk 7.8 ps of mean
+insertion while the verdict offset was asked of the tree (398.1 ps against
+390.3 ps) and 0.7 ps once it was not (357.4 ps against 356.7 ps), so it is kept
+at 40 ps.
 
 Each built offset is checked against routed arrivals within 15 ps at SS, and
 the fclk one is listed under ``[[timing.offset]]`` since it moves port
@@ -220,7 +246,7 @@ schedule does not move, which is what the tree builds them against.
 Routed figures
 --------------
 
-On the release 2.0 layouts (run C19), ``scripts/check_skew.tcl`` gives for the
+On the release 2.0 layout (run C19), ``scripts/check_skew.tcl`` gives for the
 1.0 GHz product:
 
 .. code-block:: text
@@ -231,17 +257,20 @@ On the release 2.0 layouts (run C19), ``scripts/check_skew.tcl`` gives for the
    check_skew lclk port registers pass: 1613 registers, worst +17.2 ps from the mean of all (u_cfg_regs.response_data[12]$_DFFE_PP_/CLK), bound 50.0
    check_skew fclk port registers pass: 1668 registers, worst +13.8 ps from the mean of all (u_ha_pipe.first_stage[547]$_DFF_P_/CLK), bound 45.5
 
-and for the speed grade:
+and for the speed grade, on the release 2.1 layout (run C20):
 
 .. code-block:: text
 
-   check_skew offset u_link_rx.* u_err_monitor.count_corrected* u_err_monitor.count_failed* pass: 62 registers at +35 ps from the lclk mean, worst -14.7 ps off, tolerance 15
-   check_skew offset u_ha_pipe.first_stage* u_fab_egress.credit_in* pass: 577 registers at -40 ps from the fclk mean, worst -8.0 ps off, tolerance 15
-   check_skew lclk skew pass: 35.1 ps, limit 80.0 (12578 registers from 380.1 to 415.2 ps, mean 394.1 ps)
-   check_skew lclk insertion FAIL: mean 394.1 ps, limit 350.0
-   check_skew fclk: 49.6 ps of skew (1178 registers from 305.4 to 355.0 ps, mean 338.1 ps)
-   check_skew lclk port registers pass: 1613 registers, worst -10.9 ps from the mean of all (u_tx_ingress.in_data[208]$_DFF_P_/CLK), bound 44.4
-   check_skew fclk port registers pass: 1091 registers, worst +31.7 ps from the mean of all (u_fab_egress.fab_rx_data[511]$_DFF_P_/CLK), bound 40.0
+   check_skew offset u_link_rx.* u_err_monitor.count_corrected* u_err_monitor.count_failed* pass: 62 registers at +35 ps from the lclk mean, worst +2.1 ps off, tolerance 15
+   check_skew offset u_ha_pipe.first_stage* u_fab_egress.credit_in* pass: 577 registers at -40 ps from the fclk mean, worst -10.4 ps off, tolerance 15
+   check_skew lclk skew pass: 31.7 ps, limit 80.0 (12578 registers from 314.9 to 346.6 ps, mean 325.8 ps)
+   check_skew lclk insertion pass: mean 325.8 ps, limit 350.0
+   check_skew fclk: 49.1 ps of skew (1178 registers from 307.3 to 356.4 ps, mean 342.2 ps)
+   check_skew lclk port registers pass: 1613 registers, worst +13.8 ps from the mean of all (u_rs_decoder.syndrome_s1[4]$_DFFE_PP_/CLK), bound 44.4
+   check_skew fclk port registers pass: 1091 registers, worst +29.7 ps from the mean of all (u_fab_egress.fab_rx_data[481]$_DFF_P_/CLK), bound 40.0
+
+Release 2.0's speed grade layout (run C19) had the verdict offset 14.7 ps off
+and a mean lclk insertion of 394.1 ps.
 
 The release 1.1 layout (run F7) had 28.9 ps of lclk skew around a 329.6 ps
 mean, and 16.4 ps of fclk skew around 311.6 ps.
