@@ -15,7 +15,10 @@ sources. Rows R33 to R37 review the plan of the 36 GT/s speed grade (Speed
 grade in the plan), and their results come from the trial placement of both
 products on the RTL of release 2.0. Rows R38 to R42 come from a reading of
 that trial, and their results from the routed layouts of release 2.0 (runs C1
-to C15 in runs/release_2_0.rst).
+to C15 in runs/release_2_0.rst). Rows R43 to R45 come from a reading of
+release 2.0 and rows R46 to R49 from a review of the plan for release 2.1, the
+speed grade's lclk tree; their results come from runs D0 to C20 in
+runs/release_2_1.rst and the sign-off runs of release 2.1.
 
 .. list-table::
    :header-rows: 1
@@ -419,3 +422,67 @@ to C15 in runs/release_2_0.rst).
        under ``SPEED_GRADE_36G``
      - ``make reset-x counter-clear scan-shift-final`` of the speed grade:
        pass at its own periods
+   * - R43
+     - the base check's pass line names the synthesis and layout tools, and
+       runs/signoff.rst quotes it again
+     - minor
+     - the check's lines name the settings and point to the tools notes for
+       the versions; the quoted lines of run M1 stand in tools/README.rst
+     - a search of every file outside tools/ and the build folder for the
+       four tool names: none; the base check's line in run C20:
+       ``check_base pass: final DEF 0f1ef7ea4c06b201... as recorded, built
+       with 8 threads on CPUs 0-7 with the tool versions of
+       tools/README.rst``
+   * - R44
+     - the speed grade's insertion attempts left the fclk coupling untried,
+       and the settings claimed that a 70 ps skew bound pads less, against
+       the figures
+     - serious
+     - a measured breakdown first (D0, D1 and C19 at global route), then
+       attempts on each share; the product's comment on the skew bound gives
+       both sets of figures (release 2.0: 362 ps at 50 ps, 372 ps at 70 ps;
+       release 2.1's tree: 352.0 ps at 50 ps, 328.8 ps at 70 ps)
+     - routed mean lclk insertion 325.8 ps (run C20); the coupling measured
+       7.8 ps with the verdict offset asked of the tree and 0.7 ps without it
+   * - R45
+     - the verdict capture was built 14.7 ps off over a 21.7 ps spread, and
+       ``make signoff`` had not run in one whole call since the views fix
+     - serious
+     - the verdict registers are clocked by cell pairs of their own, sized at
+       the tree stage and again at global route; release 2.1 runs ``make
+       signoff`` once, whole, from a fresh clone
+     - run C20: built -1.7 to +2.1 ps off its plan (spread 3.8 ps); the
+       fresh-clone run M2 (runs/signoff.rst)
+   * - R46
+     - a shorter lclk tree removes the shift lead that closes the
+       pass-through's input hold
+     - serious
+     - the balance stage's last buffer takes the size that lands nearest the
+       asked lead; each attempt's lead and its pass-through slacks at global
+       route are recorded
+     - lead built 28.0 to 30.1 ps against 27 ps asked (A7, A8, A13);
+       C20: ``ha_in_data`` shift hold at FF +9.3 ps in the flow, the input
+       hold class smaller than release 2.0's (Hold cells, runs/release_2_1.rst)
+   * - R47
+     - the tree stage cannot judge a trunk
+     - serious
+     - attempts are judged at global route with the flow's wire estimates,
+       calibrated against routed layouts, and the best one is routed
+     - calibration: C19 398.1 ps at global route, 394.1 ps routed; A13 328.1
+       ps at global route, C20 325.8 ps routed
+   * - R48
+     - the insertion breakdown did not add up
+     - serious
+     - ``scripts/tree_segments.tcl`` takes arrivals as the skew check does and
+       stops with an error where a register's segments do not add up to its
+       arrival within 1 ps
+     - the diagnosis table of runs/release_2_1.rst (every one of the 12,578
+       registers adds up)
+   * - R49
+     - the release steps would fail on the committed LEF and the base digest
+     - serious
+     - the speed grade's LEF from the C20 layout and its final DEF digest
+       (0f1ef7ea...) are committed, the digest in a tools commit of its own,
+       before the record and the fresh-clone run; the integration note says
+       that the LEF changed and the pins did not
+     - run S7 (``--record``) and the fresh-clone run M2 (runs/signoff.rst)

@@ -614,3 +614,102 @@ rest on the typical-only macro views and are estimates.
      - 0 beyond the stock classes
      - 13,164 and 13,928
      - signoff.rst
+   * - D0, D1
+     - e5175f1 (schedule varied)
+     - speed grade from C19's placement to global route with no offset (D0) and the verdict offset alone (D1): mean lclk 356.7 and 390.3 ps
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not judged
+     - release_2_1.rst
+   * - A1
+     - d2c8c78 (settings varied)
+     - global route: verdict offset by cell pairs of its own, mean lclk 357.4 ps
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not judged
+     - release_2_1.rst
+   * - A2, A3, A5, A6
+     - d2c8c78 (settings varied)
+     - global route: trees from the mux outputs, 367.0 ps (A2); the rest stopped (mux in RVT, balance refused by a held mux)
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not judged
+     - release_2_1.rst
+   * - A4, A8
+     - d2c8c78 (settings varied)
+     - global route: leaf slew aim 56 ps, 346.1 and 317.1 ps, lclk skew 46.8 and 54.1 ps
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not judged
+     - release_2_1.rst
+   * - A7
+     - d2c8c78 (settings varied)
+     - global route: the pin's wire cut back to its buffer, mux in LVT, 328.7 ps
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not judged
+     - release_2_1.rst
+   * - A9, A10, A12
+     - d2c8c78 (settings varied)
+     - global route: verdict pairs sized again at global route; built +7.3 to +14.0, -1.3 to +11.6 ps off; A12 stopped
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not judged
+     - release_2_1.rst
+   * - A11
+     - d2c8c78 (settings varied)
+     - global route: tree skew bound 50 ps, 352.0 ps
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not judged
+     - release_2_1.rst
+   * - A13
+     - d2c8c78
+     - global route: the release 2.1 flow, 328.1 ps, verdict pairs within 1.6 ps
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not routed
+     - not judged
+     - release_2_1.rst
+   * - C20
+     - d2c8c78
+     - speed grade routed: mean lclk 325.8 ps, skew 31.7 ps, verdict offset within 2.1 ps, fclk capture within 10.4 ps
+     - 0.0 (flow, ha_out_data[136])
+     - in the lclk column
+     - 0.0
+     - +6.5 FF func, +4.9 FF shift
+     - none over the real tracks
+     - 0
+     - 13,483 (standard cells)
+     - release_2_1.rst
