@@ -16,26 +16,25 @@ products of one RTL in ASAP7, flat: `chalcocite_fec` at 1.0 GHz with a
 |---|---|
 | ![1.0 GHz product, routed: macros outlined, cells by kind (logic green, registers blue, hold cells orange, clock yellow, spares magenta)](runs/chalcocite_fec_final.png) | ![speed grade, routed, same colours](runs/chalcocite_fec_36g_final.png) |
 
-**Status of release 2.0 on main.** The figures below come from the C19
-layouts, built with the flow of commit 0cdd06c at 8 threads (final DEF
-SHA-256 4d1075a2... and 2bb40c7f..., recorded in tools/base.mk), and from
-run M1, `make signoff` in a fresh clone with an empty build folder, which
-rebuilt both layouts to those digests. The sign-off command gave SIGNOFF PASS
-on both products in M1. The 1.0 GHz product passes all 16 of its own checks
-and is signed off. The speed grade passes every own check but one: its lclk
-insertion is 394.1 ps against 350 ps after three attempts, and stands in
-signoff/pending, so the speed grade is not signed off. M1 judged the 1.0 GHz
-product in the loop of `make signoff` and, after a fix to the make rules
-that the loop had exposed (f43358a), the speed grade by `make product-signoff`
-in the same clone. `--release` then gave SIGNOFF PASS on both products (R1,
-R2), so release 2.0 of the 1.0 GHz product is released, and the speed grade
-is released with its one open target listed. Release 1.3 (commit 8d34dc1)
-builds at its commit.
+**Status on main: release 2.0 of the 1.0 GHz product, release 2.1 of the
+speed grade.** Release 2.1 changes the speed grade's clock tree only: its lclk
+tree was rebuilt (runs/release_2_1.rst) and its mean lclk insertion fell from
+394.1 ps to 325.8 ps against the 350 ps target. RTL, testbench, outline,
+macros, pins and pin order are those of release 2.0. The 1.0 GHz product is as
+released in 2.0 and rebuilds to its 2.0 final DEF (4d1075a2..., run C19); the
+speed grade's figures come from its C20 layout, built with the flow of commit
+d2c8c78 at 8 threads (final DEF 0f1ef7ea..., recorded in tools/base.mk), and
+from sign-off run S7 on it with `--record`, which gave SIGNOFF PASS. Both
+products now pass every own check. Release 2.0 builds at commit e5175f1 and
+release 1.3 at 8d34dc1. Runs M2 (one whole `make signoff` from a fresh clone)
+and R3 (`--release` on the speed grade) are the release 2.1 steps that follow
+S7; runs/signoff.rst gives their results once they have run.
 
 ## Targets and results
 
-Sign-off figures come from run M1, the rest from the own checks on the C19
-layouts. Slack and power through the SRAMs rest on their typical-only views
+Sign-off figures of the 1.0 GHz product come from run M1 and the speed
+grade's from run S7; the rest come from the own checks on the C19 (1.0 GHz)
+and C20 (speed grade) layouts. Slack and power through the SRAMs rest on their typical-only views
 and are estimates. The own counts leave the spare cells out.
 
 | target (specification) | `chalcocite_fec` | `chalcocite_fec_36g` | source |
@@ -43,47 +42,50 @@ and are estimates. The own counts leave the spare cells out.
 | one flit every 4 lclk cycles each way, both modes | 4.0 cycles | 4.0 cycles | bench `workload`, sign-off goals |
 | ack latency at most 10 cycles (7 in bypass) | 7 (6) | 7 (6) | bench `latency` |
 | NAK to replay at most 11 cycles (8 in bypass) | 8 (7) | 8 (7) | bench `latency` |
-| setup at SS, 5% OCV | +21.1 ps func, +273.6 ps shift | +20.8 ps func, +209.5 ps shift | sign-off slack (M1) |
-| hold at SS and FF, both modes | +28.8 ps SS, +6.1 ps FF | +28.9 ps SS, +4.8 ps FF | sign-off slack (M1) |
+| setup at SS, 5% OCV | +21.1 ps func, +273.6 ps shift | +16.1 ps func, +268.7 ps shift | sign-off slack (M1, S7) |
+| hold at SS and FF, both modes | +28.8 ps SS, +6.1 ps FF | +31.3 ps SS, +6.8 ps FF func, +1.8 ps FF shift | sign-off slack (M1, S7) |
 | outline 2:1 from 52% | 308.7 x 156.6 um = 48,345 um2, 1.971 | 342.7 x 173.6 um = 59,503 um2, 1.974 | sign-off goals |
-| SLVT at most 32% of cells | 0.69% (566 of 82,323) | 0.95% (850 of 89,593) | scripts/slvt_share.py |
-| lclk insertion at most 350 ps | 346.6 ps mean at SS | **394.1 ps, missed** | scripts/check_skew.tcl |
-| lclk skew at most 80 ps outside the offsets | 44.6 ps | 35.1 ps | scripts/check_skew.tcl |
-| each offset within 15 ps of its plan | no offset | verdict capture +35 ps: 14.7 ps off at worst; fclk input capture -40 ps: 8.0 ps off | scripts/check_skew.tcl, doc/skew_schedule.rst |
-| port registers within 5% of the period of the mean | 17.2 ps worst, lclk | 31.7 ps worst, fclk | scripts/check_skew.tcl, sign-off clocks |
-| hold cells at most 4.5% of cell area | 3.60% (5,626 cells) | 3.81% (6,731 cells) | scripts/hold_share.py, runs/release_2_0.rst by cause |
-| static IR drop at most 3% per rail | 2.08% | 2.05% | sign-off ir (M1) |
-| power on the workload at TT | 198.9 mW, 129.1 mW of it the macros | 264.9 mW, 174.2 mW of it the macros | sign-off power (M1) |
-| cells | 63,560 synthesized; 84,808 placed with 2,485 spares | 64,205 synthesized; 92,367 placed with 2,774 spares | sign-off size and placement, spare check |
-| DRC, LVS, routing | no marker beyond the kit's stock classes in the default draw and draw 1 (158 of 496 windows judged); traced clean; no router violation | the same, 201 of 630 windows judged | sign-off drc, lvs, routing (M1, D4, D5) |
-| timing models within 2 ps of flat timing | worst +1.14 ps SS, +0.64 ps FF | worst +0.92 ps SS, +0.73 ps FF | `make check-views` (M1) |
-| bench, coverage, mutants | 17 of 17; lines 100%, branches 99.3%; pass | 17 of 17; lines 100%, branches 99.3%; pass | sign-off bench, coverage, mutants (M1) |
+| SLVT at most 32% of cells | 0.69% (566 of 82,323) | 0.91% (805 of 88,537) | scripts/slvt_share.py |
+| lclk insertion at most 350 ps | 346.6 ps mean at SS | 325.8 ps mean at SS (394.1 ps in 2.0) | scripts/check_skew.tcl |
+| lclk skew at most 80 ps outside the offsets | 44.6 ps | 31.7 ps | scripts/check_skew.tcl |
+| each offset within 15 ps of its plan | no offset | verdict capture +35 ps: 2.1 ps off at worst; fclk input capture -40 ps: 10.4 ps off | scripts/check_skew.tcl, doc/skew_schedule.rst |
+| port registers within 5% of the period of the mean | 17.2 ps worst, lclk | 29.7 ps worst, fclk | scripts/check_skew.tcl, sign-off clocks |
+| hold cells at most 4.5% of cell area | 3.60% (5,626 cells) | 3.08% (5,181 cells) | scripts/hold_share.py; by cause in runs/release_2_0.rst and runs/release_2_1.rst |
+| static IR drop at most 3% per rail | 2.08% | 2.03% | sign-off ir (M1, S7) |
+| power on the workload at TT | 198.9 mW, 129.1 mW of it the macros | 263.5 mW, 174.1 mW of it the macros, 10.3 mW the clock network | sign-off power (M1, S7) |
+| cells | 63,560 synthesized; 84,808 placed with 2,485 spares | 64,205 synthesized; 91,311 placed with 2,774 spares | sign-off size and placement, spare check |
+| DRC, LVS, routing | no marker beyond the kit's stock classes in the default draw and draw 1 (158 of 496 windows judged); traced clean; no router violation | the same in the default draw of S7 (126 of 630 windows); traced clean; no router violation | sign-off drc, lvs, routing (M1, D4, S7) |
+| timing models within 2 ps of flat timing | worst +1.14 ps SS, +0.64 ps FF | worst +1.00 ps SS, +0.78 ps FF | `make check-views` (M1, C20) |
+| bench, coverage, mutants | 17 of 17; lines 100%, branches 99.3%; pass | 17 of 17; lines 100%, branches 99.3%; pass | sign-off bench, coverage, mutants (M1, S7) |
 
 ## What is closed and what is open
 
-Closed for release 2.0: the review rows R38 to R42 (doc/design_review.rst),
-both products routed with no router violation, the skew schedule built by the
-tree with both offsets within 15 ps of their plans, scan with both modes
+Closed for release 2.1: the speed grade's lclk insertion (325.8 ps, run C20,
+after a diagnosis by segment and three attempts, runs/release_2_1.rst), its
+verdict offset built within 2.1 ps of its plan, the review rows R43 to R49
+(doc/design_review.rst), SIGNOFF PASS of the speed grade with `--record`
+(S7), and every own check of the speed grade (C20) and of the 1.0 GHz product
+(M1). Closed for release 2.0: rows R38
+to R42, both products routed with no router violation, scan with both modes
 repaired in one session, the views of both products with their LEF and pin
-order committed, the spare cells of both, SIGNOFF PASS of both products from
-a fresh clone (M1) and with `--release` (R1, R2), and every own check of the
-1.0 GHz product
+order committed, the spare cells of both, and SIGNOFF PASS of the 1.0 GHz
+product from a fresh clone (M1) and with `--release` (R1, R2)
 (runs/release_2_0.rst, runs/signoff.rst).
 
 Open:
 
-- The speed grade's lclk insertion is 394.1 ps against 350 ps (best 392.5 ps,
-  C18). Three attempts (the lclk mux on its pin's side of the ring row, a
-  looser tree skew bound, clock gates split at wide gaps) missed; a register
-  near the mean sees three buffers to the scan clock mux, the mux and eight
-  levels of tree and clock gate (runs/release_2_0.rst).
-- `make signoff` judged the speed grade with `make product-signoff` after the
-  make fix, not in one call of the whole loop.
-- Global routing ends with about 1,070 tracks over the capacity that the flow
-  keeps back (25% of each layer) on each product, none over the real tracks,
-  and detailed routing finishes with no violation.
+- Runs M2 and R3 of release 2.1 (above).
+- The speed grade's shift hold at FF on `phy_rx_data` is +1.8 ps in sign-off
+  (S7), where the flow saw +4.9 ps; the two pick their port reference
+  registers apart.
+- The speed grade's input and output hold-cell classes (184.1 and 61.7 um2)
+  stand above release 1.1's lines (130 and 25 um2), with all hold cells at
+  3.08% against the 4.5% line.
+- Global routing ends with about 900 to 1,070 tracks over the capacity that
+  the flow keeps back (25% of each layer) on each product, none over the real
+  tracks, and detailed routing finishes with no violation.
 - DRC beyond the default draw covers 158 of the 1.0 GHz product's 496 windows
-  and 201 of the speed grade's 630 (runs/signoff.rst).
+  and, on release 2.0's speed grade, 201 of 630 (runs/signoff.rst).
 - Mutant survivors that no legal input shows are argued in
   doc/verification.rst (Known weaknesses, Mutant draws of release 2.0).
 
