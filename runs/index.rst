@@ -713,3 +713,25 @@ rest on the typical-only macro views and are estimates.
      - 0
      - 13,483 (standard cells)
      - release_2_1.rst
+   * - S7
+     - db97aac
+     - speed grade C20, --record: SIGNOFF PASS
+     - +16.1 func SS
+     - in the lclk column
+     - 0.0
+     - +1.8 FF shift
+     - none over the real tracks
+     - 0 beyond the stock classes
+     - 13,756
+     - signoff.rst
+   * - D6, D7
+     - db97aac
+     - DRC draws 2 and 3 on C20: no marker beyond the stock classes; 252 of 630 windows judged with S7
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 0 beyond the stock classes
+     - not judged
+     - signoff.rst

@@ -54,7 +54,7 @@ and are estimates. The own counts leave the spare cells out.
 | static IR drop at most 3% per rail | 2.08% | 2.03% | sign-off ir (M1, S7) |
 | power on the workload at TT | 198.9 mW, 129.1 mW of it the macros | 263.5 mW, 174.1 mW of it the macros, 10.3 mW the clock network | sign-off power (M1, S7) |
 | cells | 63,560 synthesized; 84,808 placed with 2,485 spares | 64,205 synthesized; 91,311 placed with 2,774 spares | sign-off size and placement, spare check |
-| DRC, LVS, routing | no marker beyond the kit's stock classes in the default draw and draw 1 (158 of 496 windows judged); traced clean; no router violation | the same in the default draw of S7 (126 of 630 windows); traced clean; no router violation | sign-off drc, lvs, routing (M1, D4, S7) |
+| DRC, LVS, routing | no marker beyond the kit's stock classes in the default draw and draw 1 (158 of 496 windows judged); traced clean; no router violation | the same in the default draw of S7 and draws 2 and 3 (252 of 630 windows judged); traced clean; no router violation | sign-off drc, lvs, routing (M1, D4, S7, D6, D7) |
 | timing models within 2 ps of flat timing | worst +1.14 ps SS, +0.64 ps FF | worst +1.00 ps SS, +0.78 ps FF | `make check-views` (M1, C20) |
 | bench, coverage, mutants | 17 of 17; lines 100%, branches 99.3%; pass | 17 of 17; lines 100%, branches 99.3%; pass | sign-off bench, coverage, mutants (M1, S7) |
 
@@ -85,7 +85,8 @@ Open:
   the flow keeps back (25% of each layer) on each product, none over the real
   tracks, and detailed routing finishes with no violation.
 - DRC beyond the default draw covers 158 of the 1.0 GHz product's 496 windows
-  and, on release 2.0's speed grade, 201 of 630 (runs/signoff.rst).
+  and 252 of the speed grade's 630 (runs/signoff.rst); the rest were not
+  judged.
 - Mutant survivors that no legal input shows are argued in
   doc/verification.rst (Known weaknesses, Mutant draws of release 2.0).
 
