@@ -714,7 +714,7 @@ rest on the typical-only macro views and are estimates.
      - 13,483 (standard cells)
      - release_2_1.rst
    * - S7
-     - db97aac
+     - 09d80da
      - speed grade C20, --record: SIGNOFF PASS
      - +16.1 func SS
      - in the lclk column
@@ -725,7 +725,7 @@ rest on the typical-only macro views and are estimates.
      - 13,756
      - signoff.rst
    * - D6, D7
-     - db97aac
+     - 6e49316
      - DRC draws 2 and 3 on C20: no marker beyond the stock classes; 252 of 630 windows judged with S7
      - not judged
      - not judged
