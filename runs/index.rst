@@ -735,3 +735,14 @@ rest on the typical-only macro views and are estimates.
      - 0 beyond the stock classes
      - not judged
      - signoff.rst
+   * - M2
+     - db97aac
+     - make signoff from a fresh clone, both products: SIGNOFF PASS and all 16 own checks each; final DEFs 4d1075a2... and 0f1ef7ea...
+     - +21.1 (1.0 GHz), +16.1 (speed grade)
+     - in the lclk column
+     - 0.0
+     - +6.1 FF and +1.8 FF shift
+     - none over the real tracks
+     - 0 beyond the stock classes
+     - 13,164 and 13,756
+     - signoff.rst

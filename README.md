@@ -26,9 +26,10 @@ speed grade's figures come from its C20 layout, built with the flow of commit
 d2c8c78 at 8 threads (final DEF 0f1ef7ea..., recorded in tools/base.mk), and
 from sign-off run S7 on it with `--record`, which gave SIGNOFF PASS. Both
 products now pass every own check. Release 2.0 builds at commit e5175f1 and
-release 1.3 at 8d34dc1. Runs M2 (one whole `make signoff` from a fresh clone)
-and R3 (`--release` on the speed grade) are the release 2.1 steps that follow
-S7; runs/signoff.rst gives their results once they have run.
+release 1.3 at 8d34dc1. One whole `make signoff` call from a fresh clone of
+db97aac (run M2) rebuilt both products to their recorded digests and gave
+SIGNOFF PASS and every own check on both; `--release` on the speed grade (R3)
+is the last step of release 2.1, and runs/signoff.rst gives its result.
 
 ## Targets and results
 
@@ -64,8 +65,8 @@ Closed for release 2.1: the speed grade's lclk insertion (325.8 ps, run C20,
 after a diagnosis by segment and three attempts, runs/release_2_1.rst), its
 verdict offset built within 2.1 ps of its plan, the review rows R43 to R49
 (doc/design_review.rst), SIGNOFF PASS of the speed grade with `--record`
-(S7), and every own check of the speed grade (C20) and of the 1.0 GHz product
-(M1). Closed for release 2.0: rows R38
+(S7) and from one whole `make signoff` call in a fresh clone (M2), and every
+own check of both products (M2). Closed for release 2.0: rows R38
 to R42, both products routed with no router violation, scan with both modes
 repaired in one session, the views of both products with their LEF and pin
 order committed, the spare cells of both, and SIGNOFF PASS of the 1.0 GHz
@@ -74,7 +75,6 @@ product from a fresh clone (M1) and with `--release` (R1, R2)
 
 Open:
 
-- Runs M2 and R3 of release 2.1 (above).
 - The speed grade's shift hold at FF on `phy_rx_data` is +1.8 ps in sign-off
   (S7), where the flow saw +4.9 ps; the two pick their port reference
   registers apart.
