@@ -746,3 +746,14 @@ rest on the typical-only macro views and are estimates.
      - 0 beyond the stock classes
      - 13,164 and 13,756
      - signoff.rst
+   * - R3
+     - 1839596
+     - --release on the speed grade's C20 layout: SIGNOFF PASS
+     - +16.1
+     - in the lclk column
+     - 0.0
+     - +1.8 FF shift
+     - none over the real tracks
+     - 0 beyond the stock classes
+     - 13,756
+     - signoff.rst

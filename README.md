@@ -21,15 +21,17 @@ speed grade.** Release 2.1 changes the speed grade's clock tree only: its lclk
 tree was rebuilt (runs/release_2_1.rst) and its mean lclk insertion fell from
 394.1 ps to 325.8 ps against the 350 ps target. RTL, testbench, outline,
 macros, pins and pin order are those of release 2.0. The 1.0 GHz product is as
-released in 2.0 and rebuilds to its 2.0 final DEF (4d1075a2..., run C19); the
+released in 2.0, rebuilds to its 2.0 final DEF (4d1075a2..., run C19) and was
+judged again in M2; the
 speed grade's figures come from its C20 layout, built with the flow of commit
 d2c8c78 at 8 threads (final DEF 0f1ef7ea..., recorded in tools/base.mk), and
 from sign-off run S7 on it with `--record`, which gave SIGNOFF PASS. Both
 products now pass every own check. Release 2.0 builds at commit e5175f1 and
 release 1.3 at 8d34dc1. One whole `make signoff` call from a fresh clone of
 db97aac (run M2) rebuilt both products to their recorded digests and gave
-SIGNOFF PASS and every own check on both; `--release` on the speed grade (R3)
-is the last step of release 2.1, and runs/signoff.rst gives its result.
+SIGNOFF PASS and every own check on both, and `--release` on the speed grade
+(R3) gave SIGNOFF PASS, so release 2.1 of the speed grade is released and
+signed off against every target.
 
 ## Targets and results
 
@@ -65,8 +67,8 @@ Closed for release 2.1: the speed grade's lclk insertion (325.8 ps, run C20,
 after a diagnosis by segment and three attempts, runs/release_2_1.rst), its
 verdict offset built within 2.1 ps of its plan, the review rows R43 to R49
 (doc/design_review.rst), SIGNOFF PASS of the speed grade with `--record`
-(S7) and from one whole `make signoff` call in a fresh clone (M2), and every
-own check of both products (M2). Closed for release 2.0: rows R38
+(S7), from one whole `make signoff` call in a fresh clone (M2) and with
+`--release` (R3), and every own check of both products (M2). Closed for release 2.0: rows R38
 to R42, both products routed with no router violation, scan with both modes
 repaired in one session, the views of both products with their LEF and pin
 order committed, the spare cells of both, and SIGNOFF PASS of the 1.0 GHz
