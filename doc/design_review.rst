@@ -451,8 +451,9 @@ runs/release_2_1.rst and the sign-off runs of release 2.1.
      - the verdict registers are clocked by cell pairs of their own, sized at
        the tree stage and again at global route; release 2.1 runs ``make
        signoff`` once, whole, from a fresh clone
-     - run C20: built -1.7 to +2.1 ps off its plan (spread 3.8 ps); the
-       fresh-clone run M2 (runs/signoff.rst)
+     - run C20: built -1.7 to +2.1 ps off its plan (spread 3.8 ps); run M2,
+       one whole ``make signoff`` from a fresh clone: SIGNOFF PASS and all 16
+       own checks on both products (runs/signoff.rst)
    * - R46
      - a shorter lclk tree removes the shift lead that closes the
        pass-through's input hold
@@ -485,4 +486,6 @@ runs/release_2_1.rst and the sign-off runs of release 2.1.
        (0f1ef7ea...) are committed, the digest in a tools commit of its own,
        before the record and the fresh-clone run; the integration note says
        that the LEF changed and the pins did not
-     - run S7 (``--record``) and the fresh-clone run M2 (runs/signoff.rst)
+     - ``rebuilt`` and the base check pass in S7 (``--record``), in the
+       fresh-clone run M2 (both products at their digests) and in R3
+       (``--release``): SIGNOFF PASS in each (runs/signoff.rst)
