@@ -681,8 +681,9 @@ cells. Of these, 5,944 are hold cells, with 3.86% of the standard-cell area
 (492.7 of 12,754.4 um2) against a limit under 10% and the release 1.1 target
 of 4.5%. Release 1.0 had 91,495 cells, 16,588 of them hold cells (8.55%);
 the hold-repair record gives the split by cause. The plan sets the 4.5% line
-for all hold cells together, not for each cause. Release 2.0 stays under it on
-both products (run C19):
+for all hold cells together, not for each cause. Both products stay under it,
+the 1.0 GHz product as released in 2.0 (run C19) and the speed grade as
+released in 2.1 (run C20, with release 2.0's share in parentheses):
 
 .. list-table::
    :header-rows: 1
@@ -692,22 +693,22 @@ both products (run C19):
      - ``chalcocite_fec_36g``
    * - input ports
      - 1.99%
-     - 1.71%
+     - 1.37% (1.71%)
    * - output ports
      - 0.00%
-     - 0.29%
+     - 0.46% (0.29%)
    * - SRAM inputs
      - 0.54%
-     - 0.37%
+     - 0.35% (0.37%)
    * - scan links
      - 0.01%
-     - 0.01%
+     - 0.00% (0.01%)
    * - other
      - 1.06%
-     - 1.44%
+     - 0.91% (1.44%)
    * - all, against the 4.5% line
      - 3.60%
-     - 3.81%
+     - 3.08% (3.81%)
 
 ``REPLAY_FLITS`` stays 128. A new flit leaves every 4 ns, and its ring slot is
 freed only when the ack returns after the 512 ns round trip, so the ring must
