@@ -1,6 +1,6 @@
 # Reads a mode's constraint files in order, with every pattern of an object query held to find something, so that
 # a constraint that matches nothing stops the flow instead of being dropped with a warning
-proc read_constraints {files {output_hold_corner ""}} {
+proc read_constraints {files {port_timing {}}} {
   set queries {get_ports get_pins get_cells get_nets get_clocks get_lib_cells}
   foreach query $queries {
     rename ::$query ::${query}_as_given
@@ -28,22 +28,18 @@ proc read_constraints {files {output_hold_corner ""}} {
     }]
   }
 
-  # HOLD REFERENCE
-  # With both corners loaded, the port budgets count from one register nearest the mean arrival over both, which
-  # at the fast corner is clocked later than the register that a one-corner timing run picks there. Output hold
-  # is then asked for more than sign-off asks, and input hold for less (the speed grade's pass-through inputs met
-  # shift hold by 7.0 ps in the flow and missed it by 8.1 ps at sign-off), so the minimum delays of both take the
-  # named corner's own pick. Setup keeps the common reference.
-  if {$output_hold_corner ne ""} {
+  # PORT DELAYS HELD BACK
+  # Given a mode with its setup and hold scenes, the port delays that count from a reference register are kept
+  # for apply_port_delays, which sets them once the session has its wires and its final tree
+  if {[llength $port_timing]} {
     foreach command {set_input_delay set_output_delay} {
       rename ::$command ::${command}_as_given
-      proc ::$command {args} [string map [list CORNER $output_hold_corner COMMAND $command] {
-        set at [lsearch -exact $args -reference_pin]
-        if {"-min" in $args && $at >= 0} {
-          set clock [lindex $args [expr {[lsearch -exact $args -clock] + 1}]]
-          lset args [expr {$at + 1}] [corner_reference_pin $clock CORNER]
+      proc ::$command {args} [string map [list TIMING [list $port_timing] COMMAND $command] {
+        if {"-reference_pin" ni $args} {
+          return [COMMAND_as_given {*}$args]
         }
-        return [COMMAND_as_given {*}$args]
+        dict lappend ::held_port_delays TIMING [list COMMAND [lrange $args 0 end-1] [lindex $args end]]
+        return
       }]
     }
   }
@@ -57,7 +53,7 @@ proc read_constraints {files {output_hold_corner ""}} {
     rename ::$query {}
     rename ::${query}_as_given ::$query
   }
-  if {$output_hold_corner ne ""} {
+  if {[llength $port_timing]} {
     foreach command {set_input_delay set_output_delay} {
       rename ::$command {}
       rename ::${command}_as_given ::$command
@@ -68,21 +64,101 @@ proc read_constraints {files {output_hold_corner ""}} {
   }
 }
 
-# The register nearest one corner's mean arrival of a clock, as a one-corner timing run picks it
-proc corner_reference_pin {clock corner} {
-  global corner_references
-  if {![info exists corner_references($clock,$corner)]} {
-    set arrivals [::clock_arrival::sinks $clock]
-    if {![dict exists $arrivals $corner]} {
-      error "corner_reference_pin: no arrivals of $clock at corner $corner"
-    }
-    set pins [dict get $arrivals $corner]
-    set mean [::clock_arrival::mean $pins]
-    set ranked [lmap {pin time} $pins {list [expr {abs($time - $mean)}] [get_full_name $pin] $pin}]
-    set corner_references($clock,$corner) [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0 2]
-    puts "constraints: port hold of $clock counts from [get_full_name $corner_references($clock,$corner)] at the $corner corner"
+# PORT DELAYS ON THE STAGE'S WIRES
+# Sign-off times each mode and corner in a session of its own with the wires read first, counts the port delays
+# from the register nearest that corner's mean clock arrival, and takes that register's arrival as a latency: the
+# late one for setup and the early one for hold, without reconvergence credit. This timer takes a reference register
+# as a capture clock instead (early for output setup, late for output hold, with credit), and the constraints pick
+# it when they are read, before a stage has its wires. So the held-back delays are set here, after the wires and
+# the tree's last change: inputs from the register nearest the mean of the setup scene (maximum delays) or of the
+# hold scene (minimum delays), outputs as numbers against the clock's ideal edge, from the same register's late or
+# early arrival. One number serves both corners of a session, so output setup at the fast corner and output hold
+# at the slow corner, which never bind, are read optimistically here.
+proc apply_port_delays {} {
+  global held_port_delays port_references
+  if {![info exists held_port_delays] || ![dict size $held_port_delays]} {
+    error "apply_port_delays: no port delays were held back"
   }
-  return $corner_references($clock,$corner)
+  set port_references {}
+  set first_mode ""
+  dict for {timing calls} $held_port_delays {
+    lassign $timing mode setup_scene hold_scene
+    if {$first_mode eq ""} {
+      set first_mode $mode
+    }
+    if {$mode ne ""} {
+      set_mode $mode
+    }
+    foreach call $calls {
+      lassign $call command options ports
+      set clock [lindex $options [expr {[lsearch -exact $options -clock] + 1}]]
+      set clock [get_name [get_clocks $clock]]
+      set at [lsearch -exact $options -reference_pin]
+      set options [lreplace $options $at [expr {$at + 1}]]
+      if {"-max" in $options} {
+        set scene $setup_scene
+        set side late
+      } elseif {"-min" in $options} {
+        set scene $hold_scene
+        set side early
+      } else {
+        error "apply_port_delays: $command without -min or -max on [llength $ports] ports"
+      }
+      if {![dict exists $port_references $mode $clock $scene]} {
+        dict set port_references $mode $clock $scene [scene_reference $clock $scene]
+        lassign [dict get $port_references $mode $clock $scene] pin early late mean count
+        puts [format "constraints: %s ports of %s count from %s in scene %s, early %.2f late %.2f ps, mean %.2f ps of %d registers" \
+          $mode $clock [get_full_name $pin] $scene $early $late $mean $count]
+      }
+      lassign [dict get $port_references $mode $clock $scene] pin early late
+      set value [lindex $options end]
+      set options [lrange $options 0 end-1]
+      if {$command eq "set_input_delay"} {
+        set_input_delay {*}$options -reference_pin $pin $value $ports
+      } else {
+        set_output_delay {*}$options [expr {$value - [set $side]}] $ports
+      }
+    }
+  }
+  if {$first_mode ne ""} {
+    set_mode $first_mode
+  }
+  set held_port_delays {}
+}
+
+# {pin early late mean count}: the clock pin of the rising-edge register of a clock nearest its mean arrival in one scene, the
+# midpoint of early and late, with macros and clock gates left out as sign-off leaves them out
+proc scene_reference {clock scene} {
+  set block [ord::get_db_block]
+  set head "($clock ^) r "
+  set rise [sta::time_sta_ui [lindex [[get_clocks $clock] waveform] 0]]
+  set found {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [$pin instance]
+    if {[[[$block findInst [get_full_name $cell]] getMaster] isBlock]} {
+      continue
+    }
+    if {1 in [lmap out [get_pins -of_objects $cell -filter "direction == output"] {sta::is_clock $out}]} {
+      continue
+    }
+    with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
+    set at [string first $head $text]
+    if {$at < 0 || [scan [string range $text [expr {$at + [string length $head]}] end] %f:%f early late] != 2} {
+      continue
+    }
+    lappend found [list [get_full_name $pin] $pin [expr {$early - $rise}] [expr {$late - $rise}]]
+  }
+  if {![llength $found]} {
+    error "scene_reference: no register arrivals of $clock in scene $scene"
+  }
+  set sum 0.0
+  foreach entry $found {
+    set sum [expr {$sum + ([lindex $entry 2] + [lindex $entry 3]) / 2}]
+  }
+  set mean [expr {$sum / [llength $found]}]
+  set ranked [lmap entry $found {list [expr {abs(([lindex $entry 2] + [lindex $entry 3]) / 2 - $mean)}] {*}$entry}]
+  lassign [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0] gap name pin early late
+  return [list $pin $early $late $mean [llength $found]]
 }
 
 # The SRAM views are typical only and stand for every corner, so the flow keeps more hold in hand at the SRAM

@@ -38,7 +38,7 @@ proc read_second_mode {mode other} {
   set_mode $other
   define_scene ${other}_slow -mode $other -liberty [corner_libraries SS]
   define_scene ${other}_fast -mode $other -liberty [corner_libraries FF]
-  read_constraints [dict get $mode_sdc $other] ${other}_fast
+  read_constraints [dict get $mode_sdc $other] [list $other ${other}_slow ${other}_fast]
   guard_sram_hold
   set_propagated_clock [all_clocks]
   set_mode $mode

@@ -10,7 +10,7 @@ set to [dict get {func eco_func shift eco} $mode]
 read_db $results_dir/$from.odb
 set ::clock_tree_built 1
 set_mode $mode
-read_constraints [dict get $mode_sdc $mode] $hold_corner
+read_constraints [dict get $mode_sdc $mode] [list $mode slow fast]
 guard_sram_hold
 set_propagated_clock [all_clocks]
 if {$mode eq "shift"} {
@@ -23,6 +23,7 @@ unset_dont_use [get_lib_cells $hold_delay_cells]
 
 # TIMING ON EXTRACTED WIRES
 read_extracted_wires $results_dir/${to}_before.spef
+apply_port_delays
 report_check_types -max_slew -max_capacitance -violators -digits 1
 foreach scene $timing_scenes {
   puts "eco: $mode before $scene setup [format %.1f [worst_slack -max -corner $scene]] hold [format %.1f [worst_slack -min -corner $scene]]"

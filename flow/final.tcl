@@ -6,7 +6,7 @@ source flow/constraints.tcl
 set from [expr {[info exists ::env(FLOW_FINAL_FROM)] ? $::env(FLOW_FINAL_FROM) : "routed"}]
 read_db $results_dir/$from.odb
 set ::clock_tree_built 1
-read_constraints $func_sdc $hold_corner
+read_constraints $func_sdc {"" slow fast}
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 
@@ -27,6 +27,7 @@ write_verilog -remove_cells $filler_cells $results_dir/final.v
 # TIMING ON EXTRACTED WIRES
 # A quick look at both corners; the sign-off command extracts and times the layout again
 read_extracted_wires $results_dir/final.spef
+apply_port_delays
 foreach corner {slow fast} {
   puts "final: $corner setup [format %.1f [worst_slack -max -corner $corner]] tns [format %.1f [total_negative_slack -max -corner $corner]] hold [format %.1f [worst_slack -min -corner $corner]]"
 }

@@ -4,7 +4,7 @@ source flow/constraints.tcl
 
 read_db $results_dir/hold.odb
 set ::clock_tree_built 1
-read_constraints $func_sdc $hold_corner
+read_constraints $func_sdc {"" slow fast}
 guard_sram_hold
 guard_reset_wires
 set_propagated_clock [all_clocks]
@@ -19,6 +19,7 @@ set_routing_layers -signal $signal_layers -clock $signal_layers
 set_global_routing_layer_adjustment $signal_layers $routing_adjustment
 global_route -congestion_report_file $results_dir/congestion.rpt -verbose
 estimate_parasitics -global_routing
+apply_port_delays
 foreach corner {slow fast} {
   puts "global_route: before repair $corner setup [format %.1f [worst_slack -max -corner $corner]] hold [format %.1f [worst_slack -min -corner $corner]]"
 }

@@ -10,7 +10,7 @@ set to [dict get {func hold_func shift hold} $mode]
 read_db $results_dir/$from.odb
 set ::clock_tree_built 1
 set_mode $mode
-read_constraints [dict get $mode_sdc $mode] $hold_corner
+read_constraints [dict get $mode_sdc $mode] [list $mode slow fast]
 guard_sram_hold
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
@@ -206,7 +206,9 @@ if {$mode eq "shift"} {
 # timed too, so that no delay cell for shift hold takes functional setup.
 if {$mode eq "shift"} {
   read_second_mode shift func
+  estimate_parasitics -placement
 }
+apply_port_delays
 report_worst_slack -min -digits 1
 set setup_before [worst_slack -max -corner slow]
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 {*}$hold_repair_options

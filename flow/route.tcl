@@ -4,7 +4,7 @@ source flow/constraints.tcl
 
 read_db $results_dir/global_route.odb
 set ::clock_tree_built 1
-read_constraints $func_sdc $hold_corner
+read_constraints $func_sdc
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 

@@ -111,7 +111,6 @@ set reset_wire_bound 350.0                     ;# ps, in the global-route repair
 set route_setup_margin 20.0                    ;# kept at global route: routed wires took up to 15 ps from the syndrome paths
 set wire_estimate_setup {}                      ;# the tool layer may add its own
 set sram_hold_uncertainty 20.0                 ;# ps at the SRAM clock pins, against 10 in the constraints
-set hold_corner fast                            ;# output hold counts from this corner's reference register
 set slew_margin 20                              ;# percent of the slew limit kept in hand for routing
 set hold_slew_margin 35                        ;# behind the weak delay cells
 set hold_repair_options {}                      ;# the tool layer may add its own

@@ -3,7 +3,7 @@ source flow/constraints.tcl
 source flow/views_common.tcl
 
 # Hold slack of chosen ports at the fast corner on the final layout, read as the flow reads it (both corners loaded,
-# output hold from the fast corner's reference register), with both corners and one common reference (common), or
+# port delays set on the extracted wires by apply_port_delays), with both corners and one common reference (common), or
 # with the fast corner alone, as a one-corner timing run reads it
 set mode $::env(PORT_HOLD_MODE)
 set session $::env(PORT_HOLD_SESSION)
@@ -19,7 +19,7 @@ if {$session in {flow common}} {
 }
 read_db $results_dir/final.odb
 set ::clock_tree_built 1
-read_constraints [dict get $mode_sdc $mode] [expr {$session eq "flow" ? $hold_corner : ""}]
+read_constraints [dict get $mode_sdc $mode] [expr {$session eq "flow" ? [list "" slow fast] : ""}]
 set_propagated_clock [all_clocks]
 source $platform_dir/setRC.tcl
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
@@ -30,6 +30,9 @@ if {$session in {flow common}} {
   }
 } else {
   read_spef $results_dir/port_hold_$session.spef
+}
+if {$session eq "flow"} {
+  apply_port_delays
 }
 
 foreach port $ports {
