@@ -21,11 +21,15 @@ set macro_orientations [dict create \
   fakeram_256x128 {MY R0} fakeregfile_128x64 {MY R0} fakeram7_256x34 {MY R0}]
 
 # CLOCK TREE
-set tree_skew_bound 50                         ;# ps, the tree's own skew and its reserve for routing
+# The tree's skew bound. With the pin's wire bare, 50 ps gives the lower mean lclk insertion on this tree: 319.3 ps
+# against 321.1 ps at 70 ps, at global route (runs B2 and B3).
+set tree_skew_bound 50
 set clock_buffers {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set early_offset_aim 0.0                       ;# ps asked of the tree beyond an early offset
-set clock_port_buffer ""                       ;# the tree builder buffers each clock pin's wire to its mux
-set clock_mux_cell ""                          ;# with a pin buffer, the clock muxes' cell
+# The wire from the lclk pin to its mux keeps one buffer, beside the pin: the tree builder's two stages there took
+# 61.8 ps to the mux (release 2.0). The mux keeps the LVT cell that the builder gave it.
+set clock_port_buffer BUFx24_ASAP7_75t_SL
+set clock_mux_cell OA222x2_ASAP7_75t_L
 set late_offset_cells {}                       ;# late offsets are asked of the tree
 set late_offset_cell_aim 0.0                    ;# ps beyond a late offset built by cells of its own
 
