@@ -1,12 +1,12 @@
 # BASE BUILD
-# The layout of each product of release 2.0 is the base that later metal-only changes are made on. The placer and
+# The layout of each product of release 2.2 is the base that later metal-only changes are made on. The placer and
 # the router give exactly the same layout only at the same thread count, so make signoff builds each product with
 # these settings whatever the caller's, and check-base holds its final DEF to the digest recorded with the release.
 BASE_THREADS := 8
 BASE_CPUS := 0-7
 BASE_TOOLS := gatesyn 0.19.0 source=058d8684d804|laypnr 0.25.0 source=a6fef608b6be
-BASE_FINAL_DEF_SHA256_chalcocite_fec := 4d1075a272ec588c1d919da312ccc23967385e20b31273a6d81c720f4673116b
-BASE_FINAL_DEF_SHA256_chalcocite_fec_36g := 0f1ef7ea4c06b201137bb7a605915ba5e7a899e24eb8dddb1891b16bcecc1e12
+BASE_FINAL_DEF_SHA256_chalcocite_fec := 3d0eea3d02728b496cf4a9fca853d9bb5cec82f8ec7a09e609571e0f0eb5d9de
+BASE_FINAL_DEF_SHA256_chalcocite_fec_36g := 853632e8220d3ef74b0cf52db72c36cd0632da98765ffb4af9992f88f5b5c833
 # The messages name the settings and point to the tools notes, where the versions stand
 BASE_SETTINGS = $(BASE_THREADS) threads on CPUs $(BASE_CPUS) with the tool versions of tools/README.rst
 
