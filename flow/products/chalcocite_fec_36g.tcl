@@ -42,9 +42,10 @@ set late_offset_cells {BUFx2_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx2_ASAP7_75t_SL BU
 set late_offset_cell_aim 1.0
 
 # In scan shift the fclk registers see scan_clk this much before the lclk registers. The pass-through's inputs
-# then gain shift hold that their 300 ps of functional setup cannot buy in delay cells, and the fclk outputs, which
-# have setup to spare, take the hold cells instead. Without a balance buffer the fclk registers come 27 ps early.
-set scan_fclk_lead 27.0
+# gain shift hold from it, while the lclk inputs lose a share through the mean. With the port delays counted as
+# sign-off counts them, 13 ps gave the smallest input hold class at the hold stage: 179.5 um2 against 187.1, 201.9
+# and 205.5 um2 at 20, 27 and 34 ps, with no output hold cells at any of them (release 2.2, runs L13 to L34).
+set scan_fclk_lead 13.0
 # The last balance buffer takes the size that lands nearest the asked lead, since one buffer moves it by about 15 ps
 set scan_balance_trim_cells {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx4_ASAP7_75t_SL BUFx4f_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL}
 
