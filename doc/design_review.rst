@@ -18,7 +18,10 @@ that trial, and their results from the routed layouts of release 2.0 (runs C1
 to C15 in runs/release_2_0.rst). Rows R43 to R45 come from a reading of
 release 2.0 and rows R46 to R49 from a review of the plan for release 2.1, the
 speed grade's lclk tree; their results come from runs D0 to C20 in
-runs/release_2_1.rst and the sign-off runs of release 2.1.
+runs/release_2_1.rst and the sign-off runs of release 2.1. Rows R50 to R52 come
+from a reading of release 2.1 and row R53 from a review of the plan for release
+2.2; their results come from runs K1 to C22 in runs/release_2_2.rst and the
+sign-off runs S8 and S9 of release 2.2.
 
 .. list-table::
    :header-rows: 1
@@ -489,3 +492,45 @@ runs/release_2_1.rst and the sign-off runs of release 2.1.
      - ``rebuilt`` and the base check pass in S7 (``--record``), in the
        fresh-clone run M2 (both products at their digests) and in R3
        (``--release``): SIGNOFF PASS in each (runs/signoff.rst)
+   * - R50
+     - the flow and sign-off count port delays from different reference
+       registers: on the speed grade's C20 layout ``phy_rx_data[384]`` shift
+       hold at FF was +4.9 ps in the flow and +1.8 ps at sign-off, and
+       ``ha_out_data`` setup at SS 0.0 ps in the flow and +16.1 ps at sign-off
+     - serious
+     - the flow holds the port delays back when it reads the constraints and
+       sets them on each stage's wires and final tree: inputs from the register
+       nearest each corner's mean, outputs as numbers from that register's late
+       or early arrival, as sign-off counts them (``apply_port_delays``)
+     - K1 (before) and K2 (after) in runs/release_2_2.rst: after the fix every
+       group's hold at FF lies within 3.7 ps of sign-off's on the 1.0 GHz
+       product and 2.8 ps on the speed grade, except the scan-shift
+       inputs of the tree that the timers place apart (flow pessimistic, named
+       there)
+   * - R51
+     - the 1.0 GHz product had the weaker lclk tree, 346.6 ps against 350 ps
+     - serious
+     - the pin's wire keeps one ``BUFx24``, moved beside the pin, and the mux
+       is held in LVT
+     - C21: 318.4 ps routed, 43.7 ps of skew; B1 to B3 at global route; S8
+       gave SIGNOFF PASS on it
+   * - R52
+     - the speed grade's shift lead was set on the flow's ``ha_out_data``
+       figure, and the output hold class grew to 61.7 um2 against a 25 um2
+       line
+     - moderate
+     - the lead was chosen again at the hold stage with the corrected port
+       timing, on the input and output classes: 13 ps
+     - L13 to L34; C22: no output hold cell, input class 190.8 um2 (184.1 um2
+       in C20); ``ha_in_data`` and ``ha_out_data`` shift hold at FF
+       +17.3 and +26.7 ps at sign-off (S9)
+   * - R53
+     - a fixed port hold aim would grow the input hold class
+     - moderate
+     - no aim beyond the flow's 5 ps repair margin and the released figures;
+       the correction's cost is stated by class
+     - at the speed grade's hold stage, at the same 27 ps lead, the correction
+       added 19.1 um2 to the input class and removed 58.5 um2 from the output
+       class (runs/release_2_2.rst); port hold at FF at sign-off: 1.0 GHz
+       +11.6 ps in shift and +25.4 ps in func at the least (S8), speed grade
+       +2.6 ps in shift (``phy_rx_data``, under the 5 ps margin, open in runs/release_2_2.rst) and +15.3 ps in func (``ha_in_data``) at the least (S9)

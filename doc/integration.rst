@@ -56,21 +56,44 @@ each interface, scan, resets, the supply pins and the routing layers.
      - no offset
      - verdict capture 35 ps late, fclk input capture early (Chalcocite-FEC
        skew schedule, Speed grade schedule)
-   * - lclk insertion, mean at SS (run C19 for the 1.0 GHz product, C20 for
+   * - lclk insertion, mean at SS (run C21 for the 1.0 GHz product, C22 for
        the speed grade)
-     - 346.6 ps
-     - 325.8 ps (394.1 ps in release 2.0)
+     - 318.4 ps (346.6 ps in release 2.1)
+     - 326.0 ps (325.8 ps in release 2.1, 394.1 ps in release 2.0)
    * - lclk skew at SS (same runs)
-     - 44.6 ps
-     - 31.7 ps outside the offsets
+     - 43.7 ps
+     - 30.3 ps outside the offsets
    * - scan shift
-     - fclk and lclk registers see ``scan_clk`` at the same mean
-     - fclk registers 27 ps before the lclk registers (30.1 ps as the hold
-       stage built it, run C20)
+     - the balance stage brings the two trees' means together: fclk
+       registers 6.4 ps before the lclk registers as the hold stage built it
+       (run C21)
+     - fclk registers 13 ps before the lclk registers (15.9 ps as the hold
+       stage built it, run C22; 27 ps asked in release 2.1)
 
-The speed grade's lclk tree is about 21 ps shorter than the 1.0 GHz
-product's, and a PHY balanced to it must allow for that. Its timing models
-carry the tree delay as for the 1.0 GHz product.
+The two products' lclk trees now differ by 7.6 ps of mean insertion, and a PHY
+balanced to either must allow for its own figure. Their timing models carry
+the tree delay.
+
+Change of both products in release 2.2
+--------------------------------------
+
+Release 2.2 rebuilds both products with the flow's port timing counted as
+sign-off counts it and the 1.0 GHz product's lclk tree on the release 2.1
+method. RTL, outline, pins, pin order, macros, grid and the skew schedule's
+plan are unchanged. For the top level:
+
+- The 1.0 GHz product's mean lclk insertion at SS falls from 346.6 ps to
+  318.4 ps (run C21): the wire from the ``lclk`` pin to the clock mux keeps one
+  buffer, beside the pin. The speed grade's stays at 326.0 ps (run C22).
+- The speed grade's scan-shift lead of the fclk registers is 13 ps (27 ps in
+  release 2.1).
+- The LEF abstracts of both products were rebuilt. Their pins, the pin shapes
+  and the pin order are unchanged; obstruction shapes inside the 2 um edge
+  band differ where the block's own wires near the pins moved.
+- The Liberty models keep their ports and arcs, with the lclk tree delay and
+  the values of the ports moved by the rebuilt layouts.
+- The scan chains keep their ports, clocks and lengths, in the order of
+  ``build/PRODUCT/flow/scan_chains_tree.txt`` of the release build.
 
 Change of the speed grade in release 2.1
 ----------------------------------------

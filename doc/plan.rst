@@ -681,9 +681,9 @@ cells. Of these, 5,944 are hold cells, with 3.86% of the standard-cell area
 (492.7 of 12,754.4 um2) against a limit under 10% and the release 1.1 target
 of 4.5%. Release 1.0 had 91,495 cells, 16,588 of them hold cells (8.55%);
 the hold-repair record gives the split by cause. The plan sets the 4.5% line
-for all hold cells together, not for each cause. Both products stay under it,
-the 1.0 GHz product as released in 2.0 (run C19) and the speed grade as
-released in 2.1 (run C20, with release 2.0's share in parentheses):
+for all hold cells together, not for each cause. Both products stay under it
+as released in 2.2 (runs C21 and C22, with release 2.1's share in
+parentheses, runs C19 and C20):
 
 .. list-table::
    :header-rows: 1
@@ -692,23 +692,23 @@ released in 2.1 (run C20, with release 2.0's share in parentheses):
      - ``chalcocite_fec``
      - ``chalcocite_fec_36g``
    * - input ports
-     - 1.99%
-     - 1.37% (1.71%)
+     - 1.86% (1.99%)
+     - 1.43% (1.37%)
    * - output ports
-     - 0.00%
-     - 0.46% (0.29%)
+     - 0.00% (0.00%)
+     - 0.00% (0.46%)
    * - SRAM inputs
-     - 0.54%
-     - 0.35% (0.37%)
+     - 0.32% (0.54%)
+     - 0.18% (0.35%)
    * - scan links
-     - 0.01%
      - 0.00% (0.01%)
+     - 0.00% (0.00%)
    * - other
-     - 1.06%
-     - 0.91% (1.44%)
+     - 0.92% (1.06%)
+     - 0.46% (0.91%)
    * - all, against the 4.5% line
-     - 3.60%
-     - 3.08% (3.81%)
+     - 3.10% (3.60%)
+     - 2.08% (3.08%)
 
 ``REPLAY_FLITS`` stays 128. A new flit leaves every 4 ns, and its ring slot is
 freed only when the ack returns after the 512 ns round trip, so the ring must

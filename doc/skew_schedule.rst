@@ -19,10 +19,11 @@ of its tree. Placement had pulled both muxes to the west test pins through
 each mux to the middle of its loads before the tree is built. The wire from
 the clock pin to the mux is buffered by the tree builder, and the ``scan_clk``
 wire to both muxes by the shift-mode hold stage. That stage also puts one
-``BUFx2`` on the ``scan_clk`` branch into the fclk mux, since in shift
-``scan_clk`` reaches the fclk registers 32.0 ps before the lclk registers
-without it. With it the fclk registers see ``scan_clk`` 2.5 ps after the lclk
-registers (release 1.1 layout, on the estimated wires of that stage).
+``BUFx2`` buffers on the ``scan_clk`` branch into the earlier tree's mux
+until the two trees' means meet in shift. On the 1.0 GHz product of release
+2.2 ``scan_clk`` reaches the fclk registers 72.7 ps before the lclk registers
+without them, and six buffers leave the fclk registers 6.4 ps before the lclk
+registers (run C21, on the estimated wires of that stage).
 
 - Tree buffers are SLVT (``BUFx24`` at the root, ``BUFx12f`` and ``BUFx16f``
   below). Clock wires are estimated on M5, where the tree is routed.
@@ -36,16 +37,19 @@ registers (release 1.1 layout, on the estimated wires of that stage).
   then gets a buffer beside the macro, fed from the net that drives the
   nearest leaf buffer, so that the macro is clocked ungated at the depth of
   the registers around it.
-- On the speed grade the tree is shortened in two places (release 2.1). The
-  tree builder builds a tree of its own on the wire from the ``lclk`` pin to
-  the mux, three buffer stages for one load (63 to 76 ps). After the tree only
-  the buffer beside the pin (``BUFx24``) is kept, so the wire of about 70 um
-  runs bare to the mux, and the mux takes the LVT ``OA222x2``. The whole tree
-  below the mux comes 30 ps earlier and keeps its balance. The 1.0 GHz
-  product keeps the builder's wire.
+- The tree builder builds a tree of its own on the wire from the ``lclk`` pin
+  to the mux, two or three buffer stages for one load (61.8 ps on the 1.0 GHz
+  product, 63 to 76 ps on the speed grade). After the tree only one buffer
+  (``BUFx24``) is kept, moved to the core edge beside the pin, so that it and
+  not the pin's weak driver drives the wire of 52 to 70 um to the mux, and the
+  mux takes the LVT ``OA222x2``. The whole tree below the mux comes earlier by
+  the same time and keeps its balance. The speed grade took this in release
+  2.1 (its buffer already stood beside the pin), the 1.0 GHz product in
+  release 2.2, where it saved 28 ps (346.6 to 318.4 ps, runs C19 and C21).
 - The speed grade's tree is built with a 70 ps skew bound, which gave the
   lower insertion on this tree (328.8 ps at global route, against 352.0 ps at
-  50 ps).
+  50 ps). The 1.0 GHz product keeps 50 ps, which gave 319.3 ps against 321.1
+  ps at 70 ps (runs B2 and B3).
 - The port register bands of placement are regions, and the legalizer keeps
   every cell that is not in a region's group out of it. The bands are dropped
   before the tree, once the port registers have their places, or tree
@@ -222,15 +226,17 @@ empty.
      - none
 
 Two steps outside the schedule shape the speed grade's shift mode. In scan
-shift the fclk registers see ``scan_clk`` 27 ps before the lclk registers
-(``scan_fclk_lead``), so that the pass-through inputs gain shift hold and the
-fclk outputs, which have setup to spare, take their hold cells instead. The
+shift the fclk registers see ``scan_clk`` 13 ps before the lclk registers
+(``scan_fclk_lead``), so that the pass-through inputs gain shift hold. The
 functional mode is untouched by it, since the balance buffers stand on the
-``scan_clk`` input of the clock mux. On release 2.0's tree the lclk tree below
-the mux was late enough to give the lead with no buffer. The release 2.1 tree
-is not, so the hold stage puts four buffers on the lclk mux's ``scan_clk``
-input, each about 15 ps, and gives the last one the size that lands nearest
-the asked lead (``BUFx6f``, 30.1 ps at that stage, run C20).
+``scan_clk`` input of the clock mux. Release 2.1 asked 27 ps against the flow's
+``ha_out_data`` figure, which counted the outputs' port delays apart from
+sign-off; with the port delays counted as sign-off counts them no output needs
+a hold cell at any lead from 13 to 34 ps, and 13 ps gave the smallest input
+hold class (runs L13 to L34 in runs/release_2_2.rst). The hold stage puts
+three buffers on the lclk mux's ``scan_clk`` input, each about 15 ps, and
+gives the last one the size that lands nearest the asked lead (``BUFx6f``,
+15.9 ps at that stage, runs L13 and C22).
 
 The fclk capture's early offset is built by clocking the rest of fclk later.
 Measured on one placed database at global route, it cost lclk 7.8 ps of mean
@@ -246,28 +252,32 @@ schedule does not move, which is what the tree builds them against.
 Routed figures
 --------------
 
-On the release 2.0 layout (run C19), ``scripts/check_skew.tcl`` gives for the
-1.0 GHz product:
+On the release 2.2 layouts, ``scripts/check_skew.tcl`` gives for the 1.0 GHz
+product (run C21):
 
 .. code-block:: text
 
-   check_skew lclk skew pass: 44.6 ps, limit 80.0 (12628 registers from 332.8 to 377.4 ps, mean 346.6 ps)
-   check_skew lclk insertion pass: mean 346.6 ps, limit 350.0
-   check_skew fclk: 25.0 ps of skew (1755 registers from 282.7 to 307.7 ps, mean 287.7 ps)
-   check_skew lclk port registers pass: 1613 registers, worst +17.2 ps from the mean of all (u_cfg_regs.response_data[12]$_DFFE_PP_/CLK), bound 50.0
-   check_skew fclk port registers pass: 1668 registers, worst +13.8 ps from the mean of all (u_ha_pipe.first_stage[547]$_DFF_P_/CLK), bound 45.5
+   check_skew lclk skew pass: 43.7 ps, limit 80.0 (12628 registers from 304.6 to 348.3 ps, mean 318.4 ps)
+   check_skew lclk insertion pass: mean 318.4 ps, limit 350.0
+   check_skew fclk: 25.0 ps of skew (1755 registers from 282.1 to 307.1 ps, mean 287.2 ps)
+   check_skew lclk port registers pass: 1613 registers, worst +18.2 ps from the mean of all (u_cfg_regs.response_data[11]$_DFFE_PP_/CLK), bound 50.0
+   check_skew fclk port registers pass: 1668 registers, worst +13.4 ps from the mean of all (u_ha_pipe.first_stage[556]$_DFF_P_/CLK), bound 45.5
 
-and for the speed grade, on the release 2.1 layout (run C20):
+and for the speed grade (run C22):
 
 .. code-block:: text
 
-   check_skew offset u_link_rx.* u_err_monitor.count_corrected* u_err_monitor.count_failed* pass: 62 registers at +35 ps from the lclk mean, worst +2.1 ps off, tolerance 15
-   check_skew offset u_ha_pipe.first_stage* u_fab_egress.credit_in* pass: 577 registers at -40 ps from the fclk mean, worst -10.4 ps off, tolerance 15
-   check_skew lclk skew pass: 31.7 ps, limit 80.0 (12578 registers from 314.9 to 346.6 ps, mean 325.8 ps)
-   check_skew lclk insertion pass: mean 325.8 ps, limit 350.0
-   check_skew fclk: 49.1 ps of skew (1178 registers from 307.3 to 356.4 ps, mean 342.2 ps)
-   check_skew lclk port registers pass: 1613 registers, worst +13.8 ps from the mean of all (u_rs_decoder.syndrome_s1[4]$_DFFE_PP_/CLK), bound 44.4
-   check_skew fclk port registers pass: 1091 registers, worst +29.7 ps from the mean of all (u_fab_egress.fab_rx_data[481]$_DFF_P_/CLK), bound 40.0
+   check_skew offset u_link_rx.* u_err_monitor.count_corrected* u_err_monitor.count_failed* pass: 62 registers at +35 ps from the lclk mean, worst +2.3 ps off, tolerance 15
+   check_skew offset u_ha_pipe.first_stage* u_fab_egress.credit_in* pass: 577 registers at -40 ps from the fclk mean, worst -9.1 ps off, tolerance 15
+   check_skew lclk skew pass: 30.3 ps, limit 80.0 (12578 registers from 317.2 to 347.5 ps, mean 326.0 ps)
+   check_skew lclk insertion pass: mean 326.0 ps, limit 350.0
+   check_skew fclk: 47.4 ps of skew (1178 registers from 302.1 to 349.4 ps, mean 334.8 ps)
+   check_skew lclk port registers pass: 1613 registers, worst +13.9 ps from the mean of all (u_rx_front.hold[5][490]$_DFF_P_/CLK), bound 44.4
+   check_skew fclk port registers pass: 1091 registers, worst +29.5 ps from the mean of all (u_fab_egress.fab_rx_data[510]$_DFF_P_/CLK), bound 40.0
+
+Release 2.1 had a mean lclk insertion of 346.6 ps on the 1.0 GHz product
+(C19) and 325.8 ps on the speed grade (C20), with the speed grade's offsets
+2.1 and 10.4 ps off their plan.
 
 Release 2.0's speed grade layout (run C19) had the verdict offset 14.7 ps off
 and a mean lclk insertion of 394.1 ps.

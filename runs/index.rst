@@ -757,3 +757,80 @@ rest on the typical-only macro views and are estimates.
      - 0 beyond the stock classes
      - 13,756
      - signoff.rst
+   * - K1
+     - 4926717
+     - port correlation on C19 and C20 against M2's timing output: flow up to 3.3 ps optimistic on input hold at FF, up to 66.7 ps pessimistic on outputs; five causes named
+     - not judged
+     - not judged
+     - not judged
+     - see record
+     - not routed again
+     - not judged
+     - not judged
+     - release_2_2.rst
+   * - B1, B2, B3
+     - ff0a906 with the settings of the record
+     - 1.0 GHz global route: lclk mean 334.0 (pin buffer kept where built), 319.3 (beside the pin), 321.1 ps (with a 70 ps skew bound), against C19's 347.3 ps
+     - not judged
+     - not judged
+     - not judged
+     - repaired at the hold stage
+     - not judged
+     - not routed
+     - not judged
+     - release_2_2.rst
+   * - L13, L20, L27, L34
+     - 6bcacfb with the lead of the record
+     - speed grade hold stage at leads 13, 20, 27, 34 ps: input class 179.5, 187.1, 201.9, 205.5 um2, no output hold cell
+     - not judged
+     - not judged
+     - not judged
+     - repaired at the hold stage
+     - not judged
+     - not routed
+     - not judged
+     - release_2_2.rst
+   * - C21
+     - 902b792
+     - 1.0 GHz routed: mean lclk 318.4 ps, skew 43.7 ps; hold cells 3.10%, none on outputs
+     - +31.6 (flow)
+     - in the lclk column
+     - 0.0
+     - +7.5 FF (flow)
+     - 872 tracks over the 25% reserve, none over the real tracks
+     - 0
+     - 13,052
+     - release_2_2.rst
+   * - C22
+     - 902b792
+     - speed grade routed: mean lclk 326.0 ps, skew 30.3 ps, offsets within 2.3 and 9.1 ps; hold cells 2.08%, none on outputs; lead built 15.9 ps
+     - +19.2 (flow)
+     - in the lclk column
+     - 0.0
+     - +7.4 FF (flow)
+     - 2,178 tracks over the 25% reserve, none over the real tracks
+     - 0
+     - 13,316 (standard cells)
+     - release_2_2.rst
+   * - S8
+     - 902b792
+     - 1.0 GHz C21, --record: SIGNOFF PASS
+     - +37.6 func SS
+     - in the lclk column
+     - 0.0
+     - +6.7 FF
+     - none over the real tracks
+     - 0 beyond the stock classes
+     - 13,052
+     - signoff.rst
+   * - K2
+     - 6bcacfb
+     - port correlation on C21 and C22 against S8 and S9: hold at FF within 3.7 ps except the scan-shift inputs of one tree (timer difference, named)
+     - not judged
+     - not judged
+     - not judged
+     - see record
+     - not routed again
+     - not judged
+     - not judged
+     - release_2_2.rst

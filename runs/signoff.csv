@@ -4,39 +4,39 @@ chalcocite_fec,bench_bypass_ack_latency_cycles,6
 chalcocite_fec,bench_bypass_replay_latency_cycles,7
 chalcocite_fec,bench_flit_interval_cycles,4
 chalcocite_fec,bench_replay_latency_cycles,8
-chalcocite_fec,cell_area_um2,13173.6
+chalcocite_fec,cell_area_um2,13051.5
 chalcocite_fec,core_area_um2,46353.7
 chalcocite_fec,die_area_um2,48345.2
 chalcocite_fec,die_aspect,1.97138
 chalcocite_fec,excepted_endpoints,52
 chalcocite_fec,exceptions,14
-chalcocite_fec,hold_slack_ns,0.004525
+chalcocite_fec,hold_slack_ns,0.006748
 chalcocite_fec,max_delays_ns,1.3
 chalcocite_fec,period_ns,1
-chalcocite_fec,power_mw,198.943
-chalcocite_fec,setup_slack_ns,0.020867
+chalcocite_fec,power_mw,198.223
+chalcocite_fec,setup_slack_ns,0.03757
 chalcocite_fec,synth_cells,63560
 chalcocite_fec,timed_endpoints,65140
-chalcocite_fec,wire_length_um,1.08579e+06
+chalcocite_fec,wire_length_um,1.07512e+06
 chalcocite_fec_36g,bench_ack_latency_cycles,7
 chalcocite_fec_36g,bench_bypass_ack_latency_cycles,6
 chalcocite_fec_36g,bench_bypass_replay_latency_cycles,7
 chalcocite_fec_36g,bench_flit_interval_cycles,4
 chalcocite_fec_36g,bench_replay_latency_cycles,8
-chalcocite_fec_36g,cell_area_um2,13755.6
+chalcocite_fec_36g,cell_area_um2,13588.9
 chalcocite_fec_36g,core_area_um2,57290.8
 chalcocite_fec_36g,die_area_um2,59502.7
 chalcocite_fec_36g,die_aspect,1.97418
 chalcocite_fec_36g,excepted_endpoints,52
 chalcocite_fec_36g,exceptions,14
-chalcocite_fec_36g,hold_slack_ns,0.001805
+chalcocite_fec_36g,hold_slack_ns,0.002594
 chalcocite_fec_36g,max_delays_ns,1.204
 chalcocite_fec_36g,period_ns,0.88889
-chalcocite_fec_36g,power_mw,263.524
-chalcocite_fec_36g,setup_slack_ns,0.016078
+chalcocite_fec_36g,power_mw,262.761
+chalcocite_fec_36g,setup_slack_ns,0.01753
 chalcocite_fec_36g,synth_cells,64205
 chalcocite_fec_36g,timed_endpoints,66332
-chalcocite_fec_36g,wire_length_um,1.49338e+06
+chalcocite_fec_36g,wire_length_um,1.47292e+06
 chalcocite_fec_eco,bench_ack_latency_cycles,7
 chalcocite_fec_eco,bench_bypass_ack_latency_cycles,6
 chalcocite_fec_eco,bench_bypass_replay_latency_cycles,7
