@@ -834,3 +834,25 @@ rest on the typical-only macro views and are estimates.
      - not judged
      - not judged
      - release_2_2.rst
+   * - S9
+     - 615b894
+     - speed grade C22, --record: SIGNOFF PASS
+     - +17.5 func SS
+     - in the lclk column
+     - 0.0
+     - +2.6 FF shift
+     - none over the real tracks
+     - 0 beyond the stock classes
+     - 13,589
+     - signoff.rst
+   * - D8 to D11
+     - 902b792
+     - DRC draws 2 and 3 on C21 and C22: no marker beyond the stock classes; 192 of 496 and 251 of 630 windows judged with S8 and S9
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 0 beyond the stock classes
+     - not judged
+     - signoff.rst

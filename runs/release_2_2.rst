@@ -612,7 +612,72 @@ Speed grade, ``shift``, C20 before and C22 after (ps, flow / sign-off, flow minu
 Sign-off
 --------
 
-SIGNOFF_RESULTS
+``--record`` on each product gave SIGNOFF PASS: S8 on C21 and S9 on C22
+(runs/signoff.rst). Worst slack by mode and corner (ps), release 2.1's in
+parentheses (M1 for the 1.0 GHz product, S7 for the speed grade):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode, corner, check
+     - 1.0 GHz (S8)
+     - speed grade (S9)
+   * - func SS setup
+     - +37.6 (+21.1), ``u_cfg_regs.accepted_flits[3]`` to ``[30]``
+     - +17.5 (+16.1), ``ha_in_data[469]`` to ``u_ha_pipe.first_stage[469]``
+   * - func SS hold
+     - +27.9, ``u_fab_egress.fab_rx_data[480]`` to ``[483]`` (scan link)
+     - +28.7 (+31.3), ``u_ha_pipe.out_data[486]`` to ``second_clear[9]``
+   * - func FF setup
+     - +226.6, ``ha_in_data[558]`` to ``u_ha_pipe.first_stage[558]``
+     - +135.1 (+143.8), as at SS
+   * - func FF hold
+     - +6.7 (+6.1), ``u_rx_front.hold[1][159]`` to ``hold[2][159]``
+     - +7.0 (+6.8), ``u_rx_buffer.u_read_to_write.stage1[0]`` to ``q[0]``
+   * - shift SS setup
+     - +241.1 (+273.6), ``lrst_n`` to ``u_lrst_to_fclk.stage1``
+     - +255.7 (+268.7), the same wire
+   * - shift SS hold
+     - +27.9, as in func
+     - +28.1, ``scan_in[1]`` to ``u_rx_front.hold[3][86]``
+   * - shift FF setup
+     - +373.2, as at SS
+     - +358.7, as at SS
+   * - shift FF hold
+     - +6.7, as in func
+     - +2.6 (+1.8), ``phy_rx_data[61]`` to ``u_rx_front.beat_data[61]``
+
+The shift setup losses (32.5 and 13.0 ps) are on the ``lrst_n`` wire to the
+fclk side's reset synchronizer, bounded by ``set_max_delay 500`` and not
+clocked; its buffer chain takes 220.8 and 206.8 ps on the rebuilt layouts.
+Every ``scan_clk`` path keeps more than 7,300 ps. Setup at SS in ``func`` gained
+on both products.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - 1.0 GHz (S8)
+     - speed grade (S9)
+   * - static IR drop
+     - 2.08% (14.6 mV)
+     - 2.03% (14.2 mV)
+   * - power at TT on the workload
+     - 198.2 mW; macros 129.2 mW, clock network 8.6 mW
+     - 262.8 mW; macros 174.1 mW, clock network 10.3 mW
+   * - cells
+     - 63,560 synthesized, 84,079 placed with 2,485 spares
+     - 64,205 synthesized, 90,008 placed with 2,774 spares
+   * - DRC
+     - default draw and draws 2 and 3 (D8, D9): 192 of 496 windows, no marker
+       beyond the stock classes
+     - default draw and draws 2 and 3 (D10, D11): 251 of 630 windows, the same
+   * - LVS, routing, electrical
+     - pass
+     - pass
+
+The fresh-clone run and the ``--release`` runs of release 2.2 are recorded in
+runs/signoff.rst.
 
 What is open
 ------------
