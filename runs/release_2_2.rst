@@ -113,13 +113,14 @@ Five causes stand behind the differences:
   FF and +7.9 ps at SS, speed grade fclk registers +6.7 and +14.9 ps, the other
   tree within 1.1 ps at FF). Sign-off's timing reads a copy of the sequential
   Liberty files without the ``when`` conditions of the clock gates' arcs,
-  which the flow keeps; the scan-shift difference falls on the gated branches.
-  This is not corrected in the flow and is named where it shows below.
+  which the flow keeps, and that is one candidate cause; it was not traced
+  further. This is not corrected in the flow and is named where it shows
+  below.
 
 Each group's worst slack at the corner that binds it (setup at SS, hold at
 FF) is in the tables under Correlation after the rebuild, before and after.
-At the other corners the flow was within 30 ps on inputs and 19 to 83 ps
-pessimistic on outputs, by the same causes.
+At the other corners the differences had the same causes: inputs within 16
+ps, outputs from 8 ps optimistic to 83 ps pessimistic.
 
 The fix
 -------
@@ -141,10 +142,11 @@ the hold, global-route, ECO and final stages and in both modes of a session:
 
 One number serves both corners of a session, so the flow reads output setup at
 FF and output hold at SS optimistically (by about 200 ps); neither binds, and
-sign-off checks both. On the released layouts K1's script with the fix put
-every group's FF hold within 2.1 ps of sign-off's except the scan-shift inputs
-of the later tree (1.0 GHz lclk inputs -7.0 ps, speed grade fclk inputs
--12.1 to -13.0 ps, flow pessimistic), which is the timer difference above.
+sign-off checks both. On the released layouts the script of commit 6bcacfb,
+with the fix, put every group's FF hold within 4.1 ps of sign-off's (2.1 ps on
+all but four) except the scan-shift inputs of the later tree (1.0 GHz lclk
+inputs -7.0 to -7.5 ps, speed grade fclk inputs -12.1 and -13.0 ps, flow
+pessimistic), which is the timer difference above.
 
 The 1.0 GHz product's lclk tree
 -------------------------------
@@ -229,8 +231,9 @@ without them: six ``BUFx2`` in B2, B3 and C21 (fclk 6.4 to 7.1 ps before lclk),
 seven in B1 and C19 (fclk 3.4 and 6.9 ps after lclk). The input hold class at
 the hold stage was 255.3 to 259.9 um2 in B1 to B3 and 257.5 um2 in C19, on the
 release 2.1 port timing; C21, with the corrected port timing, had 238.5 um2.
-``ha_in_data`` and ``ha_out_data`` shift hold at FF are in the correlation
-tables.
+The attempts' ``ha_in_data`` and ``ha_out_data`` shift hold at FF were not
+taken apart at global route; C21's are in the correlation tables (sign-off
++15.2 and +56.7 ps).
 
 The speed grade's shift lead
 ----------------------------
@@ -252,7 +255,7 @@ the speed grade (runs L13 to L34, C20's placed database, 4 threads):
      - 182.8
      - 58.5
      - 576
-     - 
+     - not taken
    * - L27
      - 27 (31.5)
      - 201.9
