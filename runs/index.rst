@@ -856,3 +856,14 @@ rest on the typical-only macro views and are estimates.
      - 0 beyond the stock classes
      - not judged
      - signoff.rst
+   * - K3
+     - 6bcacfb
+     - C22 in shift with the flow's timer on sign-off's Liberty copy (no change) and on sign-off's SPEF (``phy_rx`` hold at FF 1.7 against sign-off's 2.6 ps): the flow's extraction counts vias without resistance
+     - not judged
+     - not judged
+     - not judged
+     - see record
+     - not routed again
+     - not judged
+     - not judged
+     - release_2_2.rst

@@ -111,10 +111,8 @@ Five causes stand behind the differences:
   same layout: in func within -0.6 to -3.0 ps of sign-off on average, and in
   scan shift one tree later than the other (1.0 GHz lclk registers +3.2 ps at
   FF and +7.9 ps at SS, speed grade fclk registers +6.7 and +14.9 ps, the other
-  tree within 1.1 ps at FF). Sign-off's timing reads a copy of the sequential
-  Liberty files without the ``when`` conditions of the clock gates' arcs,
-  which the flow keeps, and that is one candidate cause; it was not traced
-  further. This is not corrected in the flow and is named where it shows
+  tree within 1.1 ps at FF). Run K3 below traces part of it to the flow's
+  extraction. It is not corrected in this release and is named where it shows
   below.
 
 Each group's worst slack at the corner that binds it (setup at SS, hold at
@@ -682,21 +680,64 @@ on both products.
 The fresh-clone run and the ``--release`` runs of release 2.2 are recorded in
 runs/signoff.rst.
 
+Diagnosis of the remaining difference (K3)
+------------------------------------------
+
+K3 timed the C22 layout in shift with the flow's timer and K2's script, once
+with sign-off's copy of the sequential Liberty files (which drops the clock
+gates' ``when`` conditions) and once with sign-off's own SPEF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - shift hold at FF (ps, flow / sign-off)
+     - K2
+     - sign-off's Liberty copy
+     - sign-off's SPEF
+   * - ``phy_rx`` in
+     - 5.2 / 2.6
+     - 5.2 / 2.6
+     - 1.7 / 2.6
+   * - ``pl_tx`` in
+     - 5.2 / 5.1
+     - 5.2 / 5.1
+     - 4.2 / 5.1
+   * - ``ha_in`` in
+     - 5.2 / 17.3
+     - 5.2 / 17.3
+     - 5.6 / 17.3
+   * - ``fab_rx`` in
+     - 14.3 / 25.1
+     - 14.3 / 25.1
+     - 13.4 / 25.1
+
+The Liberty copy changes nothing. The SPEF moves ``phy_rx`` from 2.6 ps
+optimistic to 0.9 ps pessimistic. The one difference that we found between the
+two extraction setups is the vias: sign-off writes the kit's via resistances
+(17.2 ohm on V1 to V3, down to 6.3 ohm on V8 and V9) into the database's cut
+layers before it extracts, while the technology LEF gives the cut layers none,
+so the flow's extraction in the ECO and final stages counts every via as free.
+The fclk inputs stay 11.7 ps pessimistic with the same Liberty and the same
+wires, so that part lies in the two timers themselves; it was not traced
+further.
+
 What is open
 ------------
 
 - The speed grade's shift hold at FF on ``phy_rx_data`` is +2.6 ps at
   sign-off (S9), above the released +1.8 ps but under the flow's 5 ps repair
-  margin on 90 endpoints; the flow reads those paths 2.6 ps more
-  optimistically. The two timers place the registers of the scan-shift trees
-  apart on the same layout (C20: lclk registers -5.0 to +1.5 ps, fclk
-  registers +4.1 to +7.5 ps at FF against sign-off); sign-off's timing reads a
-  copy of the sequential Liberty files without the clock gates' ``when``
-  conditions, which the flow keeps, and that is the likely cause, not isolated
-  here.
-- The same difference leaves the flow pessimistic on the other tree's
-  scan-shift inputs (up to 12.1 ps on ``ha_in_data``), where it pays for hold
-  cells that sign-off does not need.
+  margin on 90 endpoints; the flow read those paths 2.6 ps more
+  optimistically, by its own extraction, which counts vias without
+  resistance (K3).
+  The fix, the kit's via resistances on the cut layers before each
+  extraction of the flow, changes both layouts and needs a new release chain;
+  it is not made in 2.2.
+- With the same Liberty and wires the flow's timer still places the speed
+  grade's fclk registers later in scan shift than sign-off's, so the flow is
+  pessimistic on the fclk inputs in shift (up to 12.1 ps on ``ha_in_data``),
+  where it pays for hold cells that sign-off does not need. The 1.0 GHz
+  product's lclk inputs in shift are 5.1 to 7.8 ps pessimistic in the flow;
+  K3 was not run on that product.
 - Output setup at FF and output hold at SS are read optimistically by the
   flow, since one number serves both corners of a session; sign-off checks
   both, and neither binds.

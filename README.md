@@ -72,11 +72,13 @@ Open:
 
 - The speed grade's shift hold at FF on `phy_rx_data` is +2.6 ps at sign-off
   (S9), above release 2.1's +1.8 ps but under the flow's 5 ps repair margin on
-  90 endpoints: the flow's timer places the scan-shift trees' registers up to
-  a few ps apart from sign-off's on the same layout, so it reads these paths
-  2.6 ps more optimistically, and pessimistically by up to 12.1 ps on the
-  other tree's inputs (runs/release_2_2.rst, What is open). The cause in the
-  timers is not isolated.
+  90 endpoints. The flow read these paths 2.6 ps more optimistically: its
+  extraction counts vias without resistance, since the technology LEF gives
+  the cut layers none, where sign-off writes the kit's via resistances first
+  (run K3, runs/release_2_2.rst). The fix changes both layouts and is left to
+  the next release. With the same wires the flow's timer is still up to 12.1
+  ps pessimistic on the speed grade's fclk inputs in scan shift; that part was
+  not traced.
 - The input hold-cell classes (238.6 and 190.8 um2) stand above release 1.1's
   130 um2 line; all hold cells are at 3.10% and 2.08% against the 4.5% line.
 - Global routing ends with 872 (1.0 GHz) and 2,178 (speed grade, about 930 in
