@@ -867,3 +867,14 @@ rest on the typical-only macro views and are estimates.
      - not judged
      - not judged
      - release_2_2.rst
+   * - M3
+     - 8966b97
+     - make signoff from a fresh clone, both products: SIGNOFF PASS and all 16 own checks each; final DEFs 3d0eea3d... and 853632e8...
+     - +37.6 (1.0 GHz), +17.5 (speed grade)
+     - in the lclk column
+     - 0.0
+     - +6.7 FF and +2.6 FF shift
+     - none over the real tracks
+     - 0 beyond the stock classes
+     - 13,052 and 13,589
+     - signoff.rst
