@@ -878,3 +878,14 @@ rest on the typical-only macro views and are estimates.
      - 0 beyond the stock classes
      - 13,052 and 13,589
      - signoff.rst
+   * - R4
+     - 5229d9f
+     - --release on the 1.0 GHz product's C21 layout: SIGNOFF PASS
+     - +37.6
+     - in the lclk column
+     - 0.0
+     - +6.7 FF
+     - none over the real tracks
+     - 0 beyond the stock classes
+     - 13,052
+     - signoff.rst
