@@ -889,3 +889,14 @@ rest on the typical-only macro views and are estimates.
      - 0 beyond the stock classes
      - 13,052
      - signoff.rst
+   * - R5
+     - 066db46
+     - --release on the speed grade's C22 layout: SIGNOFF PASS
+     - +17.5
+     - in the lclk column
+     - 0.0
+     - +2.6 FF shift
+     - none over the real tracks
+     - 0 beyond the stock classes
+     - 13,589
+     - signoff.rst

@@ -25,7 +25,11 @@ release 2.0. The figures come from the C21 (1.0 GHz) and C22 (speed grade)
 layouts, built with the flow of commit 902b792 at 8 threads (final DEFs
 3d0eea3d... and 853632e8..., recorded in tools/base.mk), and from sign-off runs
 S8 and S9 on them with `--record`, which gave SIGNOFF PASS on both. Both
-products pass every own check. One whole `make signoff` call from a fresh clone of 8966b97 (run M3) and `--release` on each product (R4, R5) follow, in that order; until they pass, release 2.2 is not released, and release 2.1 stands. Release 2.1 builds at commit
+products pass every own check. One whole `make signoff` call from a fresh clone of 8966b97 (run M3) rebuilt
+both products to their recorded digests and gave SIGNOFF PASS and every own
+check on both, and `--release` gave SIGNOFF PASS on the 1.0 GHz product (R4)
+and on the speed grade (R5), so release 2.2 of both products is released and
+signed off against every target. Release 2.1 builds at commit
 ff0a906, release 2.0 at e5175f1 and release 1.3 at 8d34dc1.
 
 ## Targets and results
@@ -64,7 +68,8 @@ product's lclk insertion (318.4 ps, C21, after a breakdown by segment and
 three attempts), the speed grade's shift lead chosen again on the hold classes
 (13 ps), no output hold cell on either product, the review rows R50 to R53
 (doc/design_review.rst), SIGNOFF PASS of both products with `--record` (S8,
-S9), and every own check of both products. Release 2.1 closed the
+S9), from one whole `make signoff` call in a fresh clone (M3) and with
+`--release` (R4, R5), and every own check of both products. Release 2.1 closed the
 speed grade's lclk tree, release 2.0 both products' layouts, views, spares and
 scan (runs/release_2_1.rst, runs/release_2_0.rst, runs/signoff.rst).
 
