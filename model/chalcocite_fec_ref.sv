@@ -214,7 +214,8 @@ module chalcocite_fec (
       8'h02: return {16'd0, fec_threshold_register};
       8'h03: return {16'd0, bypass_threshold_register};
       8'h04: return {16'd0, replay_timeout_register};
-      8'h10: return {16'd0, 8'(engine.unacked()), engine.unacked() >= REPLAY_FLITS, engine.announcing,
+      8'h10: return {16'd0, 8'(engine.unacked()), engine.unacked() >= REPLAY_FLITS,
+                     engine.local_vote() == VOTE_BYPASS && engine.far_vote == VOTE_BYPASS,
                      engine.armed, engine.far_vote, engine.local_vote(), engine.rx_bypass, 2'(engine.state)};
       8'h11: return shown_count(0);
       8'h12: return shown_count(1);

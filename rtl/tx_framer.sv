@@ -230,9 +230,13 @@ module tx_framer
   end
 
   // BYPASS ANNOUNCEMENT
+  // The announcement follows the votes of the header's own cycle, so that a header never carries
+  // announce 1 beside an FEC vote. S follows next + 2 while either vote is FEC and holds from the
+  // first cycle in which both are bypass.
+  assign announcing = local_vote && far_vote;
+
   always_ff @(posedge clk) begin
-    announcing <= local_vote && far_vote;
-    if (local_vote && far_vote && !announcing)
+    if (!announcing)
       bypass_sequence <= next_sequence + 10'd2;
   end
 

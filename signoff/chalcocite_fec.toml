@@ -49,6 +49,11 @@ fails = "bench"
 patch = "tests/cases/counter_clear_removed.patch"
 fails = "bench"
 
+# A header must never announce bypass beside an FEC vote
+[[fault]]
+patch = "tests/cases/announce_one_cycle_late.patch"
+fails = "bench"
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0 }

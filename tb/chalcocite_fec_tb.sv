@@ -287,6 +287,9 @@ module chalcocite_fec_tb;
   bit     far_epoch_matches;          // the block's ack refers to the far end's current numbering
   bit     dut_announcing;             // the last RUN header sent announced bypass
   int     dut_announce_seq;
+  bit          header_watch;          // keep each RUN header sent, with its beat 0 edge
+  header_t     watched_header[$];
+  longint      watched_edge[$];
   bit     block_forced_fec;           // MODE_CTRL forces FEC, so the block corrects every flit
   logic [47:0] raw_check_bytes[int][$]; // check bytes of raw copies of a unit that bypass may deliver
   longint rx_flits_since_reset;       // flits received since the lclk logic left reset
@@ -619,6 +622,8 @@ module chalcocite_fec_tb;
     bit  fresh = ahead == 2;
     if (!header.announce && header.bypass_seq != 0)
       fail($sformatf("transmitted bypass_sequence %0d without announce", header.bypass_seq));
+    if (header.announce && header.vote != VOTE_BYPASS)
+      fail($sformatf("transmitted announcement of bypass from %0d beside an FEC vote", header.bypass_seq));
     if (header.announce && !(dut_announcing && int'(header.bypass_seq) == dut_announce_seq) && !fresh)
       fail($sformatf("transmitted announcement of bypass from %0d with the next new flit %0d",
                      header.bypass_seq, dut_next_new));
@@ -742,6 +747,10 @@ module chalcocite_fec_tb;
       measure_latency(header_t'(phy_tx_data[47:0]), beat_cycle);
       if (shadow_on)
         compare_shadow(header_t'(phy_tx_data[47:0]));
+      if (header_watch) begin
+        watched_header.push_back(header_t'(phy_tx_data[47:0]));
+        watched_edge.push_back(beat_cycle);
+      end
     end
     dut_tx_beat = (dut_tx_beat + 1) % 4;
     if (dut_tx_beat == 0)
@@ -2191,6 +2200,76 @@ module chalcocite_fec_tb;
     far.engine.set_override(0);
   endtask
 
+  // A MODE_CTRL write taken at edge n moves the local vote at n + 1, and the header whose beat 0
+  // leaves at n + 4 is the first to show it. The announcement and S must end in that same header,
+  // whichever phase of the transmit slot the write falls in.
+  task automatic announce_end_each_phase();
+    int     seen[4];
+    int     attempts;
+    longint taken;
+    int     lead;
+    int     held_seq;
+    bit     complete;
+
+    traffic_to_far = 1;
+    far.engine.set_override(2);
+    for (attempts = 0; attempts < 64; attempts++) begin
+      complete = 1;
+      foreach (seen[index])
+        if (seen[index] < 2)
+          complete = 0;
+      if (complete)
+        break;
+
+      // both votes bypass and the block announcing
+      cfg_write(REG_MODE_CTRL, 2);
+      wait_status(32'h58, 32'h58, 400, "modes announce end set-up");
+      wait_cycles(8 + $urandom_range(7));
+
+      // force FEC and keep the headers around it
+      watched_header.delete();
+      watched_edge.delete();
+      header_watch = 1;
+      cfg_write(REG_MODE_CTRL, 1);
+      taken = cfg_taken_edge;
+      wait_cycles(16);
+      header_watch = 0;
+
+      lead = -1;
+      held_seq = -1;
+      foreach (watched_edge[index]) begin
+        header_t header = watched_header[index];
+        longint  offset = watched_edge[index] - taken;
+        bit      old_votes = offset < 4;
+        string   what = $sformatf("modes announce end: header %0d edges after the MODE_CTRL write", offset);
+        if (offset >= 1 && lead < 0)
+          lead = int'(offset);
+        if (old_votes && (header.vote != VOTE_BYPASS || !header.announce))
+          fail($sformatf("%s: vote %0d, announce %0d before the vote could move", what, header.vote,
+                         header.announce));
+        if (old_votes && held_seq >= 0 && int'(header.bypass_seq) != held_seq)
+          fail($sformatf("%s: S moved from %0d to %0d", what, held_seq, header.bypass_seq));
+        if (old_votes)
+          held_seq = header.bypass_seq;
+        if (!old_votes && (header.vote != VOTE_FEC || header.announce || header.bypass_seq != 0))
+          fail($sformatf("%s: vote %0d, announce %0d, bypass_sequence %0d, expected 0, 0, 0", what,
+                         header.vote, header.announce, header.bypass_seq));
+      end
+      if (lead < 1 || lead > 4)
+        fail($sformatf("modes announce end: no header within 4 edges of the write at edge %0d", taken));
+      else
+        seen[lead - 1]++;
+    end
+    if (!complete)
+      fail($sformatf("modes announce end: beat 0 leads of 1 to 4 edges seen %0d, %0d, %0d, %0d times",
+                     seen[0], seen[1], seen[2], seen[3]));
+    else
+      $display("modes: announcement ended with the FEC vote at beat 0 leads of 1 to 4 edges (%0d attempts)",
+               attempts);
+    cfg_write(REG_MODE_CTRL, 3);
+    far.engine.set_override(0);
+  endtask
+
   task automatic test_modes();
     int delivered_before;
     corruption every_near;
@@ -2249,6 +2328,7 @@ module chalcocite_fec_tb;
     bypass_from_flit_s();
     bypass_switch_at_s(1);
     bypass_switch_at_s(0);
+    announce_end_each_phase();
     drain("modes");
   endtask
 
