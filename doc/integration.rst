@@ -250,14 +250,15 @@ Resets
      - ``lclk``
      - low, asynchronous at the pin
      - 32 lclk cycles (32 ns)
-     - ``pl_tx_ready``, ``pl_cfg_ready`` and ``phy_tx_valid`` fall with the
-       pin
+     - ``pl_tx_ready``, ``pl_cfg_ready``, ``pl_cfg_rsp_valid`` and
+       ``phy_tx_valid`` fall with the pin
    * - ``frst_n``
      - ``fclk``
      - low, asynchronous at the pin
      - 32 lclk cycles (32 ns)
-     - ``fab_rx_valid`` falls with the pin, and the first credit must come no
-       earlier than eight fclk cycles after the pin rises
+     - ``fab_rx_valid`` falls with the pin. Credit pulses are counted from
+       fclk edge 5 after the pin rises, or from edge 6 for a pin edge within
+       30 ps of a clock edge, and earlier ones are dropped
 
 Each reset is released on its own clock by two-flop synchronizers inside the
 block, so the top level need not release it on a clock edge. The shortest

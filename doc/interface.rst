@@ -302,7 +302,8 @@ Fabric egress
   mode is a whole codeword. In bypass they are passed on unchanged, errors
   included.
 - ``fab_rx_data`` and ``fab_rx_sof`` keep their last values while
-  ``fab_rx_valid`` is low. The fclk reset clears ``fab_rx_sof``, which then
+  ``fab_rx_valid`` is low, except that the beats of a flit in progress still
+  load them up to edge 3 after ``frst_n`` falls. The fclk reset clears ``fab_rx_sof``, which then
   stays 0 until the first beat after the reset.
 - Flits leave in the order in which they were accepted, without loss or
   duplication, except that a reset discards the flits in the receive buffer.
@@ -396,7 +397,9 @@ earlier in bypass, so each edge there is one later.
 Configuration
 -------------
 
-A configuration beat uses ``pl_tx_data[63:0]``; the other bits are ignored.
+A configuration beat uses ``pl_tx_data[63:0]``. The other bits, and bits of
+``pl_tx_data[63:0]`` outside the fields of the table (bits 7:2 and 31:25), are
+ignored.
 
 .. list-table::
    :header-rows: 1
@@ -417,20 +420,22 @@ one-cycle ``pl_cfg_rsp_valid`` pulse. A register read or write responds with
 the register's value after the operation in ``pl_cfg_rsp_data[31:0]``, bits
 63:32 zero, except that a write to a counter responds with the counter's
 value before its clear (see Counter clear). A log read responds with the 34-bit
-entry in bits 33:0, bits 63:34 zero. Register
-responses come two cycles after the beat is taken. A log read waits for a cycle
-in which the log is not written, so its response can be later.
-``pl_cfg_ready`` is low while a response is outstanding. ``pl_cfg_rsp_valid``
-is low while the lclk logic is in reset. ``pl_cfg_rsp_data``
-keeps its last value while ``pl_cfg_rsp_valid`` is low.
+entry in bits 33:0, bits 63:34 zero. With edge n the edge that takes the
+beat, a register response is on the port from edge n + 1. A log read reads the
+log at the first edge from n + 2 on that writes no log entry, and responds from
+the edge after it. ``pl_cfg_ready`` is low while a response is outstanding.
+``pl_cfg_rsp_valid`` is low while the lclk logic is in reset.
+``pl_cfg_rsp_data`` keeps its last value while ``pl_cfg_rsp_valid`` is low, and
+is 0 from edge 3 after ``lrst_n`` falls.
 
 Registers
 ~~~~~~~~~
 
 All registers are 32 bits. Counters saturate at all ones. They are cleared
 by ``lrst_n`` and by a write to the counter's own address (access ``rc``
-below, see Counter clear). Unknown addresses read 0, and writes to them or to read-only registers
-are ignored.
+below, see Counter clear). Unknown addresses read 0, and writes to them or to
+read-only registers are ignored. Bits outside a register's field read 0 and are
+not stored. A write to a setting acts from edge n + 1.
 
 The monitor counts the flits received since the lclk logic left reset, so the
 first window after an lclk reset starts with the first flit whose beat 0 is
@@ -454,7 +459,9 @@ taken after the reset. The vote of a window is in ``STATUS`` for a read taken
      - WINDOW
      - rw
      - 1024
-     - bits 15:0 flits per monitor window; 0 acts as 1
+     - bits 15:0 flits per monitor window; 0 acts as 1; a value below the
+       count of the window under way ends that window with the next flit
+       counted
    * - 0x02
      - FEC_THRESHOLD
      - rw
@@ -652,7 +659,8 @@ is in reset.
      - lclk domain (``lrst_n``)
      - fclk domain (``frst_n``)
    * - fall, at once
-     - ``pl_tx_ready``, ``pl_cfg_ready`` and ``phy_tx_valid`` low
+     - ``pl_tx_ready``, ``pl_cfg_ready``, ``pl_cfg_rsp_valid`` and
+       ``phy_tx_valid`` low
      - ``fab_rx_valid`` low
    * - fall, edge 3
      - registers take their reset values
@@ -671,12 +679,16 @@ is in reset.
      - beat 0 of INIT at ``phy_tx``, ``phy_tx_valid`` high from then on
      -
 
+A configuration response due after ``lrst_n`` falls, before the logic is in
+reset, is lost.
+
 A beat at ``phy_rx`` sampled at edge 4 after ``lrst_n`` rises or earlier is
 ignored, and one sampled at edge 5 is taken. An ingress beat offered while
 the readies are low is taken at edge 6, the first edge that sees them high.
 
-A credit pulse sampled at edge 4 after ``frst_n`` rises or earlier is dropped,
-and one sampled at edge 5 is counted. After ``frst_n`` falls, ``ha_out_data``
+Credit pulses are counted from fclk edge 5 after ``frst_n`` rises, or from
+edge 6 for a pin edge within 30 ps of a clock edge, and earlier ones are
+dropped. After ``frst_n`` falls, ``ha_out_data``
 shows the value sampled at edge 2 from edge 3 and is 0 from edge 4. After
 ``frst_n`` rises it stays 0 until edge 7, from which it shows the value sampled
 at edge 6.

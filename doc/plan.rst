@@ -75,8 +75,8 @@ zero. NOP flits carry the piggybacked fields with sequence 0 and a zero payload.
 CRC-64
 ~~~~~~
 
-The CRC is CRC-64/ECMA-182 in its non-reflected form: generator polynomial
-``0x42F0E1EBA9EA3693``, initial value all ones, no final inversion. It covers
+The CRC uses the CRC-64/ECMA-182 polynomial ``0x42F0E1EBA9EA3693``, not
+reflected, but starts from all ones, with no final inversion. It covers
 bytes 0 to 241 in order, each byte most significant bit first. The 64-bit result
 is stored with bits 63:56 in byte 242 and bits 7:0 in byte 249.
 
@@ -210,15 +210,24 @@ starts. When it reaches ``REPLAY_TIMEOUT`` (a configuration register, reset to
 6 x ``REPLAY_FLITS`` cycles: 768 on the 1.0 GHz product, 1152 on the speed
 grade) a replay starts from ``acked + 1`` as for a NAK, and
 the echo is unchanged. The timer covers a lost NAK and the loss of every flit
-of a replay.
+of a replay. A timer replay that starts in the cycle of an ack starts from
+``acked + 1`` as held before that ack. ``REPLAYS`` counts one for each cycle in
+which a NAK or the timer starts or restarts a replay, so an expiry and a NAK in
+the same cycle count once, and a cycle apart twice. The count is compared at
+each edge with the limit in force at that edge.
 
 Further transmitter rules:
 
 - Acks that arrive during a replay do not move its pointer, so flits acked
   meanwhile may be sent again; the far receiver drops them as duplicates.
 - A slot in which a NAK or the timer starts a replay never carries a new flit.
-  Room for a new flit is judged on the unacknowledged count before that
-  cycle's ack.
+  This is the slot whose boundary falls in the cycle in which the replay
+  starts; for a NAK that is the slot at exactly the replay latency. With
+  nothing unacknowledged that slot carries a NOP, and the next one may carry a
+  new flit.
+- Room for a new flit is judged on the unacknowledged count before that
+  cycle's ack, so an ack frees room one cycle after a new NAK number in the
+  same header can start a replay.
 - A NAK event with nothing unacknowledged still counts in ``REPLAYS``, and no
   flit is sent again.
 - The timer expires when it equals ``REPLAY_TIMEOUT``. Lowering the register
@@ -238,7 +247,10 @@ INIT exchange
 
 After its lclk reset a block is in INIT_WAIT and sends INIT. For the first
 1023 lclk cycles after its logic leaves reset it ignores every received flit
-(the quiet time); the error monitor still counts them. The quiet time is longer
+(the quiet time); the error monitor, the error log, ``CORRECTED_FLITS`` and
+``FAILED_FLITS`` still count them. A flit is heard when its last beat is taken
+at edge 1020 or later after the logic leaves reset (edge 1025 after ``lrst_n``
+rises), and earlier flits are ignored. The quiet time is longer
 than the round trip, so an INIT_SEEN that the far end sent to the block before
 this reset, in answer to an INIT of the block's earlier life, has arrived and
 been dropped before the block listens. Without it, a second reset within one
@@ -302,16 +314,26 @@ Mode votes and bypass
 - The receiver decodes in FEC whenever the local or the far vote is FEC, from
   the cycle after the vote shows it, and clears any arming. At the last flit of
   a window the end-of-window vote wins over the vote for FEC at once.
+- With m the edge that takes a flit's last beat and n the edge that takes a
+  configuration beat, the monitor's vote moves at edge m + 6 for the flit that
+  decides it (m + 5 in bypass), the local vote of a ``MODE_CTRL`` write at
+  edge n + 1, and the far vote at m + 4 (m + 3 in bypass) for its header's
+  flit. The receive mode follows one edge later.
 - The transmitter announces bypass while both votes are bypass: when the
   condition becomes true it sets ``S = next + 2`` and sends announce 1 with
   that S in every header while the condition holds; otherwise announce is 0.
   ``next`` is taken before the first announcing slot is given a flit, so when
-  that slot carries new flit N, S is N + 2.
+  that slot carries new flit N, S is N + 2. A NOP or PAYLOAD header whose beat
+  0 is at the transmit port from edge p carries the vote, announce and S of the
+  votes held after edge p - 3, so announce 1 never stands beside an FEC vote.
 - The receiver arms on a good header with announce 1 when both votes are
   bypass, and while armed it decodes in bypass once
   ``(expected - S) mod 1024 < 512``. An announcement that arrives with flit S
   or later therefore switches at the next flit. A lost announcement leaves the
-  link in FEC.
+  link in FEC. An announcing header arms the receiver only when the far vote
+  was bypass before that header. A new S that arrives while the receiver
+  decodes in bypass is taken, and the receiver stays in bypass until a vote is
+  FEC.
 
 A receiver in bypass that is losing flits counts errors, votes FEC and returns
 to FEC by itself, so it never waits for a header that it cannot read.
