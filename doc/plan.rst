@@ -315,9 +315,9 @@ Mode votes and bypass
   the cycle after the vote shows it, and clears any arming. At the last flit of
   a window the end-of-window vote wins over the vote for FEC at once.
 - With m the edge that takes a flit's last beat and n the edge that takes a
-  configuration beat, the monitor's vote moves at edge m + 6 for the flit that
-  decides it (m + 5 in bypass), the local vote of a ``MODE_CTRL`` write at
-  edge n + 1, and the far vote at m + 4 (m + 3 in bypass) for its header's
+  configuration beat, the monitor's vote moves at edge m + 5 for the flit that
+  decides it (m + 4 in bypass), the local vote of a ``MODE_CTRL`` write at
+  edge n + 1, and the far vote at m + 3 (m + 2 in bypass) for its header's
   flit. The receive mode follows one edge later.
 - The transmitter announces bypass while both votes are bypass: when the
   condition becomes true it sets ``S = next + 2`` and sends announce 1 with

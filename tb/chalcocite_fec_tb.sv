@@ -290,6 +290,8 @@ module chalcocite_fec_tb;
   bit          header_watch;          // keep each RUN header sent, with its beat 0 edge
   header_t     watched_header[$];
   longint      watched_edge[$];
+  bit          far_drop_watch;        // note the last beat edge of the first far header voting FEC
+  longint      far_drop_edge;
   bit     block_forced_fec;           // MODE_CTRL forces FEC, so the block corrects every flit
   logic [47:0] raw_check_bytes[int][$]; // check bytes of raw copies of a unit that bypass may deliver
   longint rx_flits_since_reset;       // flits received since the lclk logic left reset
@@ -817,6 +819,9 @@ module chalcocite_fec_tb;
       end
       if (!result.fec_good || !lclk_live)
         return;
+      if (far_drop_watch && far_drop_edge < 0 && header.vote == VOTE_FEC &&
+          (header.kind == KIND_NOP || header.kind == KIND_PAYLOAD))
+        far_drop_edge = down_rx_last_edge;
       if (header.kind == KIND_INIT && down_sent_cycle > far_reset_cycle)
         near_heard_new_init = 1;
       if (header.kind == KIND_PAYLOAD) begin
@@ -2270,6 +2275,85 @@ module chalcocite_fec_tb;
     far.engine.set_override(0);
   endtask
 
+  // In bypass the far vote moves at edge m + 2 for the flit whose header shows it, so the block's
+  // header whose beat 0 leaves at m + 5 is the first without the announcement. The far end's flits
+  // move by one cycle per attempt to cover the four phases of the transmit slot.
+  task automatic announce_end_far_vote();
+    int     seen[4];
+    int     attempts;
+    int     lead;
+    int     held_seq;
+    bit     complete;
+
+    traffic_to_far = 1;
+    cfg_write(REG_MODE_CTRL, 2);
+    for (attempts = 0; attempts < 64; attempts++) begin
+      complete = 1;
+      foreach (seen[index])
+        if (seen[index] < 2)
+          complete = 0;
+      if (complete)
+        break;
+
+      // both ends in bypass
+      far.engine.set_override(2);
+      wait_both_receivers(1, 3000, "modes far vote drop set-up");
+      far.hold_cycles = 1;
+      wait_cycles(8 + $urandom_range(7));
+
+      // the far end votes FEC
+      watched_header.delete();
+      watched_edge.delete();
+      far_drop_edge = -1;
+      far_drop_watch = 1;
+      header_watch = 1;
+      far.engine.set_override(1);
+      for (int index = 0; index < 64 && far_drop_edge < 0; index++)
+        @(posedge lclk);
+      wait_cycles(16);
+      header_watch = 0;
+      far_drop_watch = 0;
+      if (far_drop_edge < 0) begin
+        fail("modes far vote drop: no far header voting FEC arrived");
+        break;
+      end
+
+      lead = -1;
+      held_seq = -1;
+      foreach (watched_edge[index]) begin
+        header_t header = watched_header[index];
+        longint  offset = watched_edge[index] - far_drop_edge;
+        bit      old_votes = offset < 5;
+        string   what = $sformatf("modes far vote drop: header %0d edges after the far flit", offset);
+        if (offset >= 2 && lead < 0)
+          lead = int'(offset) - 2;
+        if (header.vote != VOTE_BYPASS)
+          fail($sformatf("%s: local vote %0d under a forced bypass", what, header.vote));
+        if (old_votes && !header.announce)
+          fail($sformatf("%s: no announcement before the far vote could move", what));
+        if (old_votes && held_seq >= 0 && int'(header.bypass_seq) != held_seq)
+          fail($sformatf("%s: S moved from %0d to %0d", what, held_seq, header.bypass_seq));
+        if (old_votes)
+          held_seq = header.bypass_seq;
+        if (!old_votes && (header.announce || header.bypass_seq != 0))
+          fail($sformatf("%s: announce %0d, bypass_sequence %0d, expected 0, 0", what, header.announce,
+                         header.bypass_seq));
+      end
+      if (lead < 0 || lead > 3)
+        fail($sformatf("modes far vote drop: no header within 4 edges of edge %0d", far_drop_edge + 2));
+      else
+        seen[lead]++;
+    end
+    if (!complete)
+      fail($sformatf("modes far vote drop: beat 0 leads of 0 to 3 edges seen %0d, %0d, %0d, %0d times",
+                     seen[0], seen[1], seen[2], seen[3]));
+    else
+      $display("modes: announcement ended with the far FEC vote at beat 0 leads of 0 to 3 edges (%0d attempts)",
+               attempts);
+    cfg_write(REG_MODE_CTRL, 3);
+    far.engine.set_override(0);
+  endtask
+
   task automatic test_modes();
     int delivered_before;
     corruption every_near;
@@ -2329,6 +2413,7 @@ module chalcocite_fec_tb;
     bypass_switch_at_s(1);
     bypass_switch_at_s(0);
     announce_end_each_phase();
+    announce_end_far_vote();
     drain("modes");
   endtask
 
