@@ -449,6 +449,8 @@ if {[llength $late_offset_cells]} {
 set ::clock_tree_built 1
 read_constraints $func_sdc
 set_propagated_clock [all_clocks]
+# The tree is built on the per-layer estimates, but its setup repair times with those of the later stages
+eval $wire_estimate_setup
 estimate_parasitics -placement
 report_clock_skew -digits 1
 source flow/scan_restitch.tcl

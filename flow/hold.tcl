@@ -23,9 +23,22 @@ unset_dont_use [get_lib_cells $hold_delay_cells]
 estimate_parasitics -placement
 
 # SCAN CLOCK WIRE
-# scan_clk is a constant in functional mode, so the tree left its wire to the two clock muxes unbuffered
+# scan_clk is a constant in functional mode, so the tree left its wire to the two clock muxes unbuffered. The
+# repair takes every net that the clock reaches, so the nets of both trees are held for it: a buffer on a long
+# tree net would delay its leaves in both modes.
 if {$mode eq "shift"} {
+  set scan_wire [[[ord::get_db_block] findBTerm scan_clk] getNet]
+  set tree_nets {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] eq "CLOCK" && $net ne $scan_wire && ![$net isDoNotTouch]} {
+      $net setDoNotTouch 1
+      lappend tree_nets $net
+    }
+  }
   repair_clock_nets
+  foreach net $tree_nets {
+    $net setDoNotTouch 0
+  }
   detailed_placement
   estimate_parasitics -placement
 }
