@@ -1,12 +1,12 @@
 # BASE BUILD
-# The layout of each product of release 2.2 is the base that later metal-only changes are made on. The placer and
+# The layout of each product of release 2.3 is the base that later metal-only changes are made on. The placer and
 # the router give exactly the same layout only at the same thread count, so make signoff builds each product with
 # these settings whatever the caller's, and check-base holds its final DEF to the digest recorded with the release.
 BASE_THREADS := 8
 BASE_CPUS := 0-7
 BASE_TOOLS := gatesyn 0.19.0 source=058d8684d804|laypnr 0.25.0 source=a6fef608b6be
-BASE_FINAL_DEF_SHA256_chalcocite_fec := 3d0eea3d02728b496cf4a9fca853d9bb5cec82f8ec7a09e609571e0f0eb5d9de
-BASE_FINAL_DEF_SHA256_chalcocite_fec_36g := 853632e8220d3ef74b0cf52db72c36cd0632da98765ffb4af9992f88f5b5c833
+BASE_FINAL_DEF_SHA256_chalcocite_fec := df188b712be23945b016e286ed8f9eaa15a3fea6a24cf81ac6467a5b7f38e194
+BASE_FINAL_DEF_SHA256_chalcocite_fec_36g := afe6fa04ee5ecc5c716c30e51fa863e081291aab4ef034cbbe305492c9af7ea6
 # The messages name the settings and point to the tools notes, where the versions stand
 BASE_SETTINGS = $(BASE_THREADS) threads on CPUs $(BASE_CPUS) with the tool versions of tools/README.rst
 
