@@ -72,7 +72,9 @@ trip again when it is sent again, since its first copy may have been lost.
        correctable error in every flit, a bypass announcement first seen in
        flit S itself (the pipeline model's counterexample), an arming on flit
        S - 2 with a correctable error in S - 1 (corrected) and in S + 1
-       (NAKed), the announced S in every transmitted header
+       (NAKed), the announced S in every transmitted header, and the end of
+       an announcement at each phase of the transmit slot, after a
+       ``MODE_CTRL`` write that forces FEC and after a drop of the far vote
    * - ``config``
      - ring full at the product's depth and the replay of the whole window,
        a whole window lost at the far end and replayed across the index wrap,
@@ -171,6 +173,33 @@ sign-off command:
 
 Mutant 7 (bit 14 of the monitor's window count stuck at 0) is now caught by
 ``credits``.
+
+Announcement against the votes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A NOP or PAYLOAD header carries the vote, announce and S of the votes held
+three edges before its beat 0 leaves (Chalcocite-FEC design plan, Mode votes
+and bypass). Every run fails a transmitted header with announce 1 beside an
+FEC vote, as well as one with S but no announce. Two parts of ``modes`` time
+the end of an announcement while both ends vote bypass:
+
+- A ``MODE_CTRL`` write forcing FEC, taken at edge n while the block
+  announces. Headers from edge n + 4 on must carry vote 0, announce 0 and S 0,
+  and the earlier ones vote 1, announce 1 and the held S. The write is moved
+  by a random wait until beat 0 has followed it by 1, 2, 3 and 4 edges at
+  least twice each (8 writes on both products).
+- A far end that turns to FEC while both ends decode in bypass. With m the
+  edge that takes the last beat of its first FEC header's flit, the block's
+  headers from edge m + 5 on must carry announce 0 and S 0, and the earlier
+  ones the held S. The far end's flits are moved by one cycle before each
+  drop until all four phases are seen twice (8 drops).
+
+The planted fault ``tests/cases/announce_one_cycle_late.patch`` restores
+the framer that registered the announcement a cycle behind the votes. On it
+``modes`` fails both parts at the one phase of four where a header follows
+the vote change by exactly three edges (announce 1 with vote 0 at n + 4, and
+announce 1 at m + 5), and the general check fails with them. Both parts
+pass on the RTL of both products.
 
 Mutants of other draws
 ----------------------
@@ -1642,6 +1671,13 @@ Every remaining survivor belongs to a class that no legal input shows:
 
 Known weaknesses
 ----------------
+
+- The end of an announcement is timed at each phase only for a ``MODE_CTRL``
+  write and for a far-vote drop while the block decodes in bypass. A drop of
+  the monitor's vote, a far-vote drop while the block still decodes in FEC,
+  and a discard are covered by the check on every header (announce 1 only
+  beside vote 1), which cannot see the far vote, and by the form of the
+  framer, where announce is the two votes of the same cycle.
 
 - The high bits of the 32-bit counters are out of reach of any bench run.
   The counters are read-only, are cleared only by ``lrst_n`` and saturate at
