@@ -41,6 +41,9 @@ if {$mode eq "func"} {
   unset_case_analysis [get_ports {test_mode scan_clk scan_en}]
   repair_design -slew_margin 5
   set_case_analysis 0 [get_ports {test_mode scan_clk scan_en}]
+
+  # Setup misses that only the routed wires show are sized away here, ahead of the hold repair that keeps them
+  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp
 }
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0 {*}$hold_repair_options
 detailed_placement

@@ -142,8 +142,27 @@ foreach chain $chains index [lsearch -all $chains *] {
   }
   set order [concat [lreplace $order $last $last] [list [lindex $order $last]]]
 
-  set input_buffer [[lindex [[[$block findBTerm "scan_in\[$index\]"] getNet] getITerms] 0] getInst]
-  set net [[$input_buffer findITerm Y] getNet]
+  # The repairs may have put an inverter pair on the port's wire, so the chain starts at the first net behind the
+  # port that has its polarity
+  set net [[$block findBTerm "scan_in\[$index\]"] getNet]
+  set inverted 0
+  while 1 {
+    set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+    if {[llength $loads] != 1} {
+      error "scan restitch: scan_in\[$index\] reaches [llength $loads] pins before its chain"
+    }
+    set cell [[lindex $loads 0] getInst]
+    set master [[$cell getMaster] getName]
+    if {[string match INV* $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match BUF* $master]} {
+      error "scan restitch: scan_in\[$index\] reaches $master before its chain"
+    }
+    set net [[$cell findITerm Y] getNet]
+    if {!$inverted} {
+      break
+    }
+  }
   set replaced {}
   foreach name $order {
     set inst [$block findInst $name]
