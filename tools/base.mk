@@ -6,7 +6,7 @@ BASE_THREADS := 8
 BASE_CPUS := 0-7
 BASE_TOOLS := gatesyn 0.19.0 source=058d8684d804|laypnr 0.25.0 source=a6fef608b6be
 BASE_FINAL_DEF_SHA256_chalcocite_fec := df188b712be23945b016e286ed8f9eaa15a3fea6a24cf81ac6467a5b7f38e194
-BASE_FINAL_DEF_SHA256_chalcocite_fec_36g := afe6fa04ee5ecc5c716c30e51fa863e081291aab4ef034cbbe305492c9af7ea6
+BASE_FINAL_DEF_SHA256_chalcocite_fec_36g := 27d745278599dcc2b486ce33e81f560c4c98c5eb6fd87febdca114a4790c2573
 # The messages name the settings and point to the tools notes, where the versions stand
 BASE_SETTINGS = $(BASE_THREADS) threads on CPUs $(BASE_CPUS) with the tool versions of tools/README.rst
 
