@@ -4,20 +4,20 @@ chalcocite_fec,bench_bypass_ack_latency_cycles,6
 chalcocite_fec,bench_bypass_replay_latency_cycles,7
 chalcocite_fec,bench_flit_interval_cycles,4
 chalcocite_fec,bench_replay_latency_cycles,8
-chalcocite_fec,cell_area_um2,13051.5
+chalcocite_fec,cell_area_um2,13012.3
 chalcocite_fec,core_area_um2,46353.7
 chalcocite_fec,die_area_um2,48345.2
 chalcocite_fec,die_aspect,1.97138
 chalcocite_fec,excepted_endpoints,52
 chalcocite_fec,exceptions,14
-chalcocite_fec,hold_slack_ns,0.006748
+chalcocite_fec,hold_slack_ns,0.008317
 chalcocite_fec,max_delays_ns,1.3
 chalcocite_fec,period_ns,1
-chalcocite_fec,power_mw,198.223
-chalcocite_fec,setup_slack_ns,0.03757
-chalcocite_fec,synth_cells,63560
-chalcocite_fec,timed_endpoints,65140
-chalcocite_fec,wire_length_um,1.07512e+06
+chalcocite_fec,power_mw,198.629
+chalcocite_fec,setup_slack_ns,0.053882
+chalcocite_fec,synth_cells,63588
+chalcocite_fec,timed_endpoints,65244
+chalcocite_fec,wire_length_um,1.10262e+06
 chalcocite_fec_36g,bench_ack_latency_cycles,7
 chalcocite_fec_36g,bench_bypass_ack_latency_cycles,6
 chalcocite_fec_36g,bench_bypass_replay_latency_cycles,7
