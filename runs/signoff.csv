@@ -23,20 +23,20 @@ chalcocite_fec_36g,bench_bypass_ack_latency_cycles,6
 chalcocite_fec_36g,bench_bypass_replay_latency_cycles,7
 chalcocite_fec_36g,bench_flit_interval_cycles,4
 chalcocite_fec_36g,bench_replay_latency_cycles,8
-chalcocite_fec_36g,cell_area_um2,13588.9
+chalcocite_fec_36g,cell_area_um2,14008
 chalcocite_fec_36g,core_area_um2,57290.8
 chalcocite_fec_36g,die_area_um2,59502.7
 chalcocite_fec_36g,die_aspect,1.97418
 chalcocite_fec_36g,excepted_endpoints,52
 chalcocite_fec_36g,exceptions,14
-chalcocite_fec_36g,hold_slack_ns,0.002594
+chalcocite_fec_36g,hold_slack_ns,0.005676
 chalcocite_fec_36g,max_delays_ns,1.204
 chalcocite_fec_36g,period_ns,0.88889
-chalcocite_fec_36g,power_mw,262.761
-chalcocite_fec_36g,setup_slack_ns,0.01753
-chalcocite_fec_36g,synth_cells,64205
-chalcocite_fec_36g,timed_endpoints,66332
-chalcocite_fec_36g,wire_length_um,1.47292e+06
+chalcocite_fec_36g,power_mw,267.616
+chalcocite_fec_36g,setup_slack_ns,0.00503
+chalcocite_fec_36g,synth_cells,64178
+chalcocite_fec_36g,timed_endpoints,66334
+chalcocite_fec_36g,wire_length_um,1.52383e+06
 chalcocite_fec_eco,bench_ack_latency_cycles,7
 chalcocite_fec_eco,bench_bypass_ack_latency_cycles,6
 chalcocite_fec_eco,bench_bypass_replay_latency_cycles,7
