@@ -56,23 +56,46 @@ each interface, scan, resets, the supply pins and the routing layers.
      - no offset
      - verdict capture 35 ps late, fclk input capture early (Chalcocite-FEC
        skew schedule, Speed grade schedule)
-   * - lclk insertion, mean at SS (run C21 for the 1.0 GHz product, C22 for
+   * - lclk insertion, mean at SS (run C25 for the 1.0 GHz product, C28 for
        the speed grade)
-     - 318.4 ps (346.6 ps in release 2.1)
-     - 326.0 ps (325.8 ps in release 2.1, 394.1 ps in release 2.0)
+     - 291.4 ps (318.4 ps in release 2.2)
+     - 342.5 ps (326.0 ps in release 2.2)
    * - lclk skew at SS (same runs)
-     - 43.7 ps
-     - 30.3 ps outside the offsets
+     - 55.0 ps
+     - 30.2 ps outside the offsets
    * - scan shift
-     - the balance stage brings the two trees' means together: fclk
-       registers 6.4 ps before the lclk registers as the hold stage built it
-       (run C21)
-     - fclk registers 13 ps before the lclk registers (15.9 ps as the hold
-       stage built it, run C22; 27 ps asked in release 2.1)
+     - fclk registers 8.0 ps before the lclk registers as the hold stage
+       built it, with no balance buffer (run C25)
+     - 13 ps asked; fclk registers about 35 ps after the lclk registers as
+       the hold stage built it (run C28, see Change of both products in
+       release 2.3)
 
-The two products' lclk trees now differ by 7.6 ps of mean insertion, and a PHY
-balanced to either must allow for its own figure. Their timing models carry
+The two products' lclk trees now differ by 51.1 ps of mean insertion, and a
+PHY balanced to either must allow for its own figure. Their timing models carry
 the tree delay.
+
+Change of both products in release 2.3
+--------------------------------------
+
+Release 2.3 changes the transmit header of both products: announce is 1 only
+while both votes are bypass in the cycle that builds the header, and
+``bypass_sequence`` is 0 whenever announce is 0 (Chalcocite-FEC design plan,
+Mode votes and bypass). The ``STATUS`` announcing bit follows the same two
+votes. Both products were laid out again from the new netlist. For the top
+level:
+
+- Outline, macros, pins, pin shapes, pin order, grid and the skew schedule's
+  plan are unchanged. The LEF abstracts were rebuilt, and their obstruction
+  shapes inside the 2 um edge band differ.
+- The mean lclk insertion at SS is 291.4 ps on the 1.0 GHz product (run
+  C25) and 342.5 ps on the speed grade (run C28).
+- In scan shift the speed grade's fclk registers see ``scan_clk`` about 35 ps
+  after its lclk registers, not 13 ps before as planned; the 1.0 GHz
+  product's trees stay within 8 ps. Shift timing is signed off on the layout
+  as built.
+- The Liberty models keep their ports and arcs. The scan chains keep their
+  ports, clocks and lengths, in the order of
+  ``build/PRODUCT/flow/scan_chains_tree.txt`` of the release build.
 
 Change of both products in release 2.2
 --------------------------------------

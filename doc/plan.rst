@@ -704,8 +704,8 @@ cells. Of these, 5,944 are hold cells, with 3.86% of the standard-cell area
 of 4.5%. Release 1.0 had 91,495 cells, 16,588 of them hold cells (8.55%);
 the hold-repair record gives the split by cause. The plan sets the 4.5% line
 for all hold cells together, not for each cause. Both products stay under it
-as released in 2.2 (runs C21 and C22, with release 2.1's share in
-parentheses, runs C19 and C20):
+as released in 2.3 (runs C25 and C28, with release 2.2's share in
+parentheses, runs C21 and C22):
 
 .. list-table::
    :header-rows: 1
@@ -714,23 +714,23 @@ parentheses, runs C19 and C20):
      - ``chalcocite_fec``
      - ``chalcocite_fec_36g``
    * - input ports
-     - 1.86% (1.99%)
-     - 1.43% (1.37%)
+     - 1.95% (1.86%)
+     - 1.53% (1.43%)
    * - output ports
      - 0.00% (0.00%)
-     - 0.00% (0.46%)
+     - 0.00% (0.00%)
    * - SRAM inputs
-     - 0.32% (0.54%)
-     - 0.18% (0.35%)
+     - 0.44% (0.32%)
+     - 0.24% (0.18%)
    * - scan links
-     - 0.00% (0.01%)
+     - 0.00% (0.00%)
      - 0.00% (0.00%)
    * - other
-     - 0.92% (1.06%)
-     - 0.46% (0.91%)
+     - 0.99% (0.92%)
+     - 0.52% (0.46%)
    * - all, against the 4.5% line
-     - 3.10% (3.60%)
-     - 2.08% (3.08%)
+     - 3.38% (3.10%)
+     - 2.28% (2.08%)
 
 ``REPLAY_FLITS`` stays 128. A new flit leaves every 4 ns, and its ring slot is
 freed only when the ack returns after the 512 ns round trip, so the ring must

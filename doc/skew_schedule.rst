@@ -21,9 +21,11 @@ the clock pin to the mux is buffered by the tree builder, and the ``scan_clk``
 wire to both muxes by the shift-mode hold stage. That stage also puts one
 ``BUFx2`` buffers on the ``scan_clk`` branch into the earlier tree's mux
 until the two trees' means meet in shift. On the 1.0 GHz product of release
-2.2 ``scan_clk`` reaches the fclk registers 72.7 ps before the lclk registers
-without them, and six buffers leave the fclk registers 6.4 ps before the lclk
-registers (run C21, on the estimated wires of that stage).
+2.3 ``scan_clk`` reaches the fclk registers 8.0 ps before the lclk registers,
+so no buffer is needed (run C25, on the estimated wires of that stage). The
+``scan_clk`` wire is buffered at placement, where ``scan_clk`` is a constant,
+with ``BUFx2`` cells in RVT whose output slew reaches 171 to 192 ps, and the
+stage does not resize them (open, see the speed grade below).
 
 - Tree buffers are SLVT (``BUFx24`` at the root, ``BUFx12f`` and ``BUFx16f``
   below). Clock wires are estimated on M5, where the tree is routed.
@@ -236,7 +238,13 @@ a hold cell at any lead from 13 to 34 ps, and 13 ps gave the smallest input
 hold class (runs L13 to L34 in runs/release_2_2.rst). The hold stage puts
 three buffers on the lclk mux's ``scan_clk`` input, each about 15 ps, and
 gives the last one the size that lands nearest the asked lead (``BUFx6f``,
-15.9 ps at that stage, runs L13 and C22).
+15.9 ps at that stage, runs L13 and C22). On the release 2.3 layout (C28) the
+fclk registers start 22.8 ps after the lclk registers. The first buffer, which
+takes the lclk mux's pins off a ``scan_clk`` buffer with a 192 ps slew, moves
+the lclk registers 129 ps earlier, and after the limit of eight buffers the
+fclk registers see ``scan_clk`` about 35 ps after the lclk registers. The
+lead is therefore not built on this layout, and the ``ha_in_data`` inputs take
+the shift hold in delay cells (runs/release_2_3.rst).
 
 The fclk capture's early offset is built by clocking the rest of fclk later.
 Measured on one placed database at global route, it cost lclk 7.8 ps of mean
@@ -252,28 +260,32 @@ schedule does not move, which is what the tree builds them against.
 Routed figures
 --------------
 
-On the release 2.2 layouts, ``scripts/check_skew.tcl`` gives for the 1.0 GHz
-product (run C21):
+On the release 2.3 layouts, ``scripts/check_skew.tcl`` gives for the 1.0 GHz
+product (run C25):
 
 .. code-block:: text
 
-   check_skew lclk skew pass: 43.7 ps, limit 80.0 (12628 registers from 304.6 to 348.3 ps, mean 318.4 ps)
-   check_skew lclk insertion pass: mean 318.4 ps, limit 350.0
-   check_skew fclk: 25.0 ps of skew (1755 registers from 282.1 to 307.1 ps, mean 287.2 ps)
-   check_skew lclk port registers pass: 1613 registers, worst +18.2 ps from the mean of all (u_cfg_regs.response_data[11]$_DFFE_PP_/CLK), bound 50.0
-   check_skew fclk port registers pass: 1668 registers, worst +13.4 ps from the mean of all (u_ha_pipe.first_stage[556]$_DFF_P_/CLK), bound 45.5
+   check_skew lclk skew pass: 55.0 ps, limit 80.0 (12627 registers from 280.7 to 335.8 ps, mean 291.4 ps)
+   check_skew lclk insertion pass: mean 291.4 ps, limit 350.0
+   check_skew fclk: 30.8 ps of skew (1755 registers from 315.0 to 345.7 ps, mean 324.8 ps)
+   check_skew lclk port registers pass: 1605 registers, worst +22.9 ps from the mean of all (u_tx_ingress.unit_beat[0]$_DFFE_PP_/CLK), bound 50.0
+   check_skew fclk port registers pass: 1671 registers, worst +20.9 ps from the mean of all (u_fab_egress.fab_rx_data[511]$_DFF_P_/CLK), bound 45.5
 
-and for the speed grade (run C22):
+and for the speed grade (run C28):
 
 .. code-block:: text
 
-   check_skew offset u_link_rx.* u_err_monitor.count_corrected* u_err_monitor.count_failed* pass: 62 registers at +35 ps from the lclk mean, worst +2.3 ps off, tolerance 15
-   check_skew offset u_ha_pipe.first_stage* u_fab_egress.credit_in* pass: 577 registers at -40 ps from the fclk mean, worst -9.1 ps off, tolerance 15
-   check_skew lclk skew pass: 30.3 ps, limit 80.0 (12578 registers from 317.2 to 347.5 ps, mean 326.0 ps)
-   check_skew lclk insertion pass: mean 326.0 ps, limit 350.0
-   check_skew fclk: 47.4 ps of skew (1178 registers from 302.1 to 349.4 ps, mean 334.8 ps)
-   check_skew lclk port registers pass: 1613 registers, worst +13.9 ps from the mean of all (u_rx_front.hold[5][490]$_DFF_P_/CLK), bound 44.4
-   check_skew fclk port registers pass: 1091 registers, worst +29.5 ps from the mean of all (u_fab_egress.fab_rx_data[510]$_DFF_P_/CLK), bound 40.0
+   check_skew offset u_link_rx.* u_err_monitor.count_corrected* u_err_monitor.count_failed* pass: 62 registers at +35 ps from the lclk mean, worst +7.5 ps off, tolerance 15
+   check_skew offset u_ha_pipe.first_stage* u_fab_egress.credit_in* pass: 577 registers at -40 ps from the fclk mean, worst -12.4 ps off, tolerance 15
+   check_skew lclk skew pass: 30.2 ps, limit 80.0 (12577 registers from 330.8 to 361.0 ps, mean 342.5 ps)
+   check_skew lclk insertion pass: mean 342.5 ps, limit 350.0
+   check_skew fclk: 56.6 ps of skew (1178 registers from 346.3 to 402.8 ps, mean 376.3 ps)
+   check_skew lclk port registers pass: 1608 registers, worst -10.4 ps from the mean of all (u_tx_ingress.in_data[205]$_DFF_P_/CLK), bound 44.4
+   check_skew fclk port registers pass: 1091 registers, worst +23.3 ps from the mean of all (u_ha_pipe.out_data[301]$_DFF_P_/CLK), bound 40.0
+
+Release 2.2 had a mean lclk insertion of 318.4 ps on the 1.0 GHz product
+(C21) and 326.0 ps on the speed grade (C22), with the speed grade's offsets
+2.3 and 9.1 ps off their plan.
 
 Release 2.1 had a mean lclk insertion of 346.6 ps on the 1.0 GHz product
 (C19) and 325.8 ps on the speed grade (C20), with the speed grade's offsets

@@ -900,3 +900,102 @@ rest on the typical-only macro views and are estimates.
      - 0 beyond the stock classes
      - 13,589
      - signoff.rst
+   * - C23
+     - 6e602c9
+     - 1.0 GHz, release 2.3 RTL: stopped at the hold stage's guard (tree stage +43.8 on per-layer estimates, hold stage -15.3 on the extraction rules, CRC paths)
+     - -15.3 (hold stage)
+     - in the lclk column
+     - not judged
+     - not run
+     - not routed
+     - not routed
+     - not judged
+     - release_2_3.rst
+   * - C24
+     - 76f3cc5 without the tree-net hold
+     - 1.0 GHz routed: lclk skew 89.8 ps, port register +56.7 ps (a BUFx6f on an lclk tree net from the scan_clk wire repair)
+     - not judged
+     - in the lclk column
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - release_2_3.rst
+   * - C25
+     - 76f3cc5
+     - 1.0 GHz routed: mean lclk 291.4 ps, skew 55.0 ps; hold cells 3.38%, none on outputs; final DEF df188b71...
+     - +46.8 (flow)
+     - in the lclk column
+     - 0.0
+     - +8.6 FF (flow)
+     - 946 tracks over the 25% reserve, none over the real tracks
+     - 0 (router)
+     - 13,012
+     - release_2_3.rst
+   * - K4
+     - cd32852
+     - speed grade, release 2.3 RTL on release 2.2's flow: mean lclk 341.7 ps, flow setup +1.7 ps
+     - +1.7 (flow)
+     - in the lclk column
+     - 0.0
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - release_2_3.rst
+   * - C26
+     - 76f3cc5
+     - speed grade routed: scan chain 11 inverted at its port, slow model 4.97 ps from flat on pl_tx hold; T2 (--only timing) +1.2 setup, +5.8 hold FF
+     - +1.2 (T2)
+     - in the lclk column
+     - 0.0
+     - +5.8 FF (T2)
+     - not judged
+     - not judged
+     - not judged
+     - release_2_3.rst
+   * - C27
+     - 76f3cc5 with the restitch fix
+     - speed grade routed: scan shift passes; flow setup -0.3 ps, slow model 4.66 ps from flat
+     - -0.3 (flow)
+     - in the lclk column
+     - -0.3
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - release_2_3.rst
+   * - C28
+     - 7073607
+     - speed grade routed: mean lclk 342.5 ps, skew 30.2 ps, offsets +7.5 and -12.4 ps off; hold cells 2.28%, none on outputs; final DEF 27d74527...
+     - +2.0 (flow)
+     - in the lclk column
+     - 0.0
+     - +5.4 FF (flow)
+     - 1,228 tracks over the 25% reserve, none over the real tracks
+     - 0 (router)
+     - 14,008
+     - release_2_3.rst
+   * - S10
+     - 0e2b082
+     - 1.0 GHz C25, --record: SIGNOFF PASS
+     - +53.9
+     - in the lclk column
+     - 0.0
+     - +8.3 FF
+     - none over the real tracks
+     - 0 beyond the stock classes
+     - 13,012
+     - signoff.rst
+   * - S11
+     - 8045aea
+     - speed grade C28, --record: SIGNOFF PASS
+     - +5.0
+     - in the lclk column
+     - 0.0
+     - +5.7 FF
+     - none over the real tracks
+     - 0 beyond the stock classes
+     - 14,008
+     - signoff.rst

@@ -16,85 +16,96 @@ products of one RTL in ASAP7, flat: `chalcocite_fec` at 1.0 GHz with a
 |---|---|
 | ![1.0 GHz product, routed: macros outlined, cells by kind (logic green, registers blue, hold cells orange, clock yellow, spares magenta)](runs/chalcocite_fec_final.png) | ![speed grade, routed, same colours](runs/chalcocite_fec_36g_final.png) |
 
-**Status on main: release 2.2 of both products.** Release 2.2 rebuilds both
-products with the flow's port timing counted as sign-off counts it, and the
-1.0 GHz product's lclk tree on the release 2.1 method (runs/release_2_2.rst):
-its mean lclk insertion fell from 346.6 ps to 318.4 ps against the 350 ps
-target. RTL, testbench, outline, macros, pins and pin order are those of
-release 2.0. The figures come from the C21 (1.0 GHz) and C22 (speed grade)
-layouts, built with the flow of commit 902b792 at 8 threads (final DEFs
-3d0eea3d... and 853632e8..., recorded in tools/base.mk), and from sign-off runs
-S8 and S9 on them with `--record`, which gave SIGNOFF PASS on both. Both
-products pass every own check. One whole `make signoff` call from a fresh clone of 8966b97 (run M3) rebuilt
-both products to their recorded digests and gave SIGNOFF PASS and every own
-check on both, and `--release` gave SIGNOFF PASS on the 1.0 GHz product (R4)
-and on the speed grade (R5), so release 2.2 of both products is released and
-signed off against every target. Release 2.1 builds at commit
-ff0a906, release 2.0 at e5175f1 and release 1.3 at 8d34dc1.
+**Status on main: release 2.3 of both products, signed off by `--record`
+runs; the fresh-clone run and `--release` are still to come.** Release 2.3
+mends the transmit header: announce and `bypass_sequence` now follow the two
+votes of the header's own cycle, so a header never announces bypass beside
+an FEC vote (runs/release_2_3.rst). Both products were laid out again from
+the new netlist, with four fixes of the flow that the new placements exposed.
+Outline, macros, pins and pin order are those of release 2.0. The figures
+come from the C25 (1.0 GHz) and C28 (speed grade) layouts, built with the
+flow of commit 7073607 at 8 threads (final DEFs df188b71... and 27d74527...,
+recorded in tools/base.mk), and from sign-off runs S10 and S11 on them with
+`--record`, which gave SIGNOFF PASS on both. Both products pass every own
+check. Release 2.2 builds at commit 3e92f56, release 2.1 at ff0a906, release
+2.0 at e5175f1 and release 1.3, the metal-only change whose scripts left the
+tree with release 2.0, at 8d34dc1.
 
 ## Targets and results
 
-Sign-off figures come from runs S8 (1.0 GHz) and S9 (speed grade); the rest
-come from the own checks on the C21 and C22 layouts. Slack and power through
-the SRAMs rest on their typical-only views and are estimates. The own counts
-leave the spare cells out.
+Sign-off figures come from runs S10 (1.0 GHz) and S11 (speed grade); the
+rest come from the own checks on the C25 and C28 layouts. Slack and power
+through the SRAMs rest on their typical-only views and are estimates. The own
+counts leave the spare cells out.
 
 | target (specification) | `chalcocite_fec` | `chalcocite_fec_36g` | source |
 |---|---|---|---|
 | one flit every 4 lclk cycles each way, both modes | 4.0 cycles | 4.0 cycles | bench `workload`, sign-off goals |
 | ack latency at most 10 cycles (7 in bypass) | 7 (6) | 7 (6) | bench `latency` |
 | NAK to replay at most 11 cycles (8 in bypass) | 8 (7) | 8 (7) | bench `latency` |
-| setup at SS, 5% OCV | +37.6 ps func, +241.1 ps shift | +17.5 ps func, +255.7 ps shift | sign-off slack (S8, S9) |
-| hold at SS and FF, both modes | +27.9 ps SS, +6.7 ps FF | +28.1 ps SS, +7.0 ps FF func, +2.6 ps FF shift | sign-off slack (S8, S9) |
+| setup at SS, 5% OCV | +53.9 ps func, +208.1 ps shift | +5.0 ps func, +180.5 ps shift | sign-off slack (S10, S11) |
+| hold at SS and FF, both modes | +31.0 ps SS, +8.3 ps FF | +28.2 ps SS, +5.7 ps FF | sign-off slack (S10, S11) |
 | outline 2:1 from 52% | 308.7 x 156.6 um = 48,345 um2, 1.971 | 342.7 x 173.6 um = 59,503 um2, 1.974 | sign-off goals |
-| SLVT at most 32% of cells | 0.69% (563 of 81,594) | 0.84% (736 of 87,234) | scripts/slvt_share.py |
-| lclk insertion at most 350 ps | 318.4 ps mean at SS (346.6 ps in 2.1) | 326.0 ps mean at SS | scripts/check_skew.tcl |
-| lclk skew at most 80 ps outside the offsets | 43.7 ps | 30.3 ps | scripts/check_skew.tcl |
-| each offset within 15 ps of its plan | no offset | verdict capture +35 ps: 2.3 ps off at worst; fclk input capture -40 ps: 9.1 ps off | scripts/check_skew.tcl, doc/skew_schedule.rst |
-| port registers within 5% of the period of the mean | 18.2 ps worst, lclk | 29.5 ps worst, fclk (listed offset) | scripts/check_skew.tcl, sign-off clocks |
-| hold cells at most 4.5% of cell area | 3.10% (5,030 cells) | 2.08% (3,747 cells) | scripts/hold_share.py; by cause in runs/release_2_2.rst |
-| static IR drop at most 3% per rail | 2.08% | 2.03% | sign-off ir (S8, S9) |
-| power on the workload at TT | 198.2 mW, 129.2 mW of it the macros, 8.6 mW the clock network | 262.8 mW, 174.1 mW of it the macros, 10.3 mW the clock network | sign-off power (S8, S9) |
-| cells | 63,560 synthesized; 84,079 placed with 2,485 spares | 64,205 synthesized; 90,008 placed with 2,774 spares | sign-off size and placement, spare check |
-| DRC, LVS, routing | no marker beyond the kit's stock classes in the default draw and draws 2 and 3 (192 of 496 windows judged); traced clean; no router violation | the same in the default draw of S9 and draws 2 and 3 (251 of 630 windows judged); traced clean; no router violation | sign-off drc, lvs, routing (S8, S9, D8 to D11) |
-| timing models within 2 ps of flat timing | worst +0.97 ps SS, +0.80 ps FF | worst +0.88 ps SS, +0.83 ps FF | `make check-views` (C21, C22) |
-| bench, coverage, mutants | 17 of 17; lines 100%, branches 99.3%; pass | 17 of 17; lines 100%, branches 99.3%; pass | sign-off bench, coverage, mutants (S8, S9) |
+| SLVT at most 32% of cells | 0.54% (437 of 80,702) | 1.56% (1,385 of 88,553) | scripts/slvt_share.py |
+| lclk insertion at most 350 ps | 291.4 ps mean at SS (318.4 ps in 2.2) | 342.5 ps mean at SS (326.0 ps in 2.2) | scripts/check_skew.tcl |
+| lclk skew at most 80 ps outside the offsets | 55.0 ps | 30.2 ps | scripts/check_skew.tcl |
+| each offset within 15 ps of its plan | no offset | verdict capture +35 ps: 7.5 ps off at worst; fclk input capture -40 ps: 12.4 ps off | scripts/check_skew.tcl, doc/skew_schedule.rst |
+| port registers within 5% of the period of the mean | 22.9 ps worst, lclk | 23.3 ps worst, fclk; 41.9 ps of 44.4 at sign-off, lclk | scripts/check_skew.tcl, sign-off clocks |
+| hold cells at most 4.5% of cell area | 3.38% (5,472 cells) | 2.28% (4,149 cells) | scripts/hold_share.py; by cause in doc/plan.rst |
+| static IR drop at most 3% per rail | 2.08% | 2.03% | sign-off ir (S10, S11) |
+| power on the workload at TT | 198.6 mW, 129.2 mW of it the macros, 8.4 mW the clock network | 267.6 mW, 174.1 mW of it the macros, 12.6 mW the clock network | sign-off power (S10, S11) |
+| cells | 63,588 synthesized; 83,187 placed with 2,485 spares | 64,178 synthesized; 91,327 placed with 2,774 spares | sign-off size and placement, spare check |
+| DRC, LVS, routing | no marker beyond the kit's stock classes in the default draw (100 of 496 windows); traced clean; no router violation | the same in the default draw (126 of 630 windows); traced clean; no router violation | sign-off drc, lvs, routing (S10, S11) |
+| timing models within 2 ps of flat timing | worst +0.74 ps SS, +0.66 ps FF | worst +0.73 ps SS, +0.82 ps FF | `make check-views` (C25, C28) |
+| bench, coverage, mutants | 17 of 17; lines 100%, branches 99.3%; pass | 17 of 17; lines 100%, branches 99.3%; pass | sign-off bench, coverage, mutants (S10, S11) |
 
 ## What is closed and what is open
 
-Closed for release 2.2: the flow's port timing counted as sign-off counts it
-(correlation K1 before and K2 after, runs/release_2_2.rst), the 1.0 GHz
-product's lclk insertion (318.4 ps, C21, after a breakdown by segment and
-three attempts), the speed grade's shift lead chosen again on the hold classes
-(13 ps), no output hold cell on either product, the review rows R50 to R53
-(doc/design_review.rst), SIGNOFF PASS of both products with `--record` (S8,
-S9), from one whole `make signoff` call in a fresh clone (M3) and with
-`--release` (R4, R5), and every own check of both products. Release 2.1 closed the
-speed grade's lclk tree, release 2.0 both products' layouts, views, spares and
-scan (runs/release_2_1.rst, runs/release_2_0.rst, runs/signoff.rst).
+Closed for release 2.3: the transmit announcement against the votes (RTL,
+bench checks at every phase of the transmit slot after a `MODE_CTRL` write
+and after a far-vote drop, and the old framer kept as a planted fault that the
+bench catches), the plan's and interface note's rules that were left open or
+stated wrongly, four faults of the flow found on the new placements (the tree
+stage's setup repair on the later stages' wire estimates, the scan-shift
+clock repair holding the trees as built, the scan restitch at the port's
+polarity, and setup sizing in the functional ECO), and SIGNOFF PASS of both
+products with `--record` (S10, S11) with every own check. Release 2.2 closed
+the port timing as sign-off counts it and the 1.0 GHz product's lclk tree,
+release 2.1 the speed grade's lclk tree, release 2.0 both products' layouts,
+views, spares and scan (runs/release_2_2.rst, runs/release_2_1.rst,
+runs/release_2_0.rst, runs/signoff.rst).
 
 Open:
 
-- The speed grade's shift hold at FF on `phy_rx_data` is +2.6 ps at sign-off
-  (S9), above release 2.1's +1.8 ps but under the flow's 5 ps repair margin on
-  90 endpoints. The flow read these paths 2.6 ps more optimistically: its
-  extraction counts vias without resistance, since the technology LEF gives
-  the cut layers none, where sign-off writes the kit's via resistances first
-  (run K3, runs/release_2_2.rst). The fix changes both layouts and is left to
-  the next release. With the same wires the flow's timer is still up to 12.1
-  ps pessimistic on the speed grade's fclk inputs in scan shift; that part was
-  not traced.
-- The input hold-cell classes (238.6 and 190.8 um2) stand above release 1.1's
-  130 um2 line; all hold cells are at 3.10% and 2.08% against the 4.5% line.
-- Global routing ends with 872 (1.0 GHz) and 2,178 (speed grade, about 930 in
-  release 2.1) tracks over the capacity that the flow keeps back (25% of each
-  layer), none over the real tracks, and detailed routing finishes with no
-  violation. Less reserve is left for a metal-only change on the speed grade.
-- DRC beyond the default draw covers 192 of the 1.0 GHz product's 496 windows
-  and 251 of the speed grade's 630 (runs/signoff.rst); the rest were not
+- One whole `make signoff` call from a fresh clone, and `--release` on both
+  products, have not been run on release 2.3 yet.
+- The speed grade's scan-shift lead is not built: the `scan_clk` wire keeps
+  the weak `BUFx2` cells that placement gave it (171 to 192 ps slew), the
+  first balance buffer moves the lclk registers 129 ps earlier, and the fclk
+  registers see `scan_clk` about 35 ps after the lclk registers instead of 13
+  ps before. The `ha_in_data` inputs take the shift hold in delay cells, and
+  their functional setup at SS is +5.0 ps (S11), against +17.5 ps in release
+  2.2. Clock buffers on that wire change both layouts and are left to the next
+  release.
+- The speed grade's mean lclk insertion is 342.5 ps, 7.5 ps inside the 350
+  ps target (326.0 ps in release 2.2), on the tree that the builder made from
+  the new placement; release 2.2's flow gives 341.7 ps on the same RTL (K4).
+- The flow's extraction counts vias without resistance, where sign-off
+  writes the kit's via resistances first (run K3, runs/release_2_2.rst); with
+  the same wires the flow's timer was up to 12.1 ps pessimistic on the speed
+  grade's fclk inputs in scan shift, which was not traced.
+- The input hold-cell classes (248.8 and 209.5 um2) stand above release 1.1's
+  130 um2 line; all hold cells are at 3.38% and 2.28% against the 4.5% line.
+- Global routing ends with 946 (1.0 GHz) and 1,228 (speed grade) tracks over
+  the capacity that the flow keeps back (25% of each layer), none over the
+  real tracks, and detailed routing finishes with no violation.
+- DRC of release 2.3 covers the default draw alone: 100 of the 1.0 GHz
+  product's 496 windows and 126 of the speed grade's 630. The rest were not
   judged.
 - Mutant survivors that no legal input shows are argued in
-  doc/verification.rst (Known weaknesses, Mutant draws of release 2.0).
+  doc/verification.rst (Known weaknesses, Mutant draws of release 2.0), and
+  the end of an announcement is timed at each phase only for a `MODE_CTRL`
+  write and a far-vote drop in bypass (Known weaknesses).
 
 ## Hand-off
 
