@@ -132,8 +132,8 @@ and checked.
   floorplan check, equivalence of the placed netlist to the RTL, the early
   sign-off on the placed layout, and the scan-shift and reset checks with
   their bad inputs, and the counter clear simulation with its case. CI of
-  commit c735f96 from a clean clone with an empty HOME passed both products
-  in 10 minutes.
+  commit 094e061 from a clean clone with an empty HOME passed both products
+  in 15 minutes, with a sign-off run beside it.
 - `make bench`, `make place`, `make timing`, `make final`, `make views`,
   `make picture` and `make model` run single steps for `PRODUCT`. `make signoff`
   rebuilds both products from the sources, one after the other, with the
