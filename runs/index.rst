@@ -999,3 +999,14 @@ rest on the typical-only macro views and are estimates.
      - 0 beyond the stock classes
      - 14,008
      - signoff.rst
+   * - D12 to D15
+     - 881e2a9
+     - --only drc, seeds 2 and 3, on C25 and C28: pass; 197 of 496 and 254 of 630 windows judged with S10 and S11
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+     - 0 beyond the stock classes
+     - not judged
+     - signoff.rst

@@ -55,7 +55,7 @@ counts leave the spare cells out.
 | static IR drop at most 3% per rail | 2.08% | 2.03% | sign-off ir (S10, S11) |
 | power on the workload at TT | 198.6 mW, 129.2 mW of it the macros, 8.4 mW the clock network | 267.6 mW, 174.1 mW of it the macros, 12.6 mW the clock network | sign-off power (S10, S11) |
 | cells | 63,588 synthesized; 83,187 placed with 2,485 spares | 64,178 synthesized; 91,327 placed with 2,774 spares | sign-off size and placement, spare check |
-| DRC, LVS, routing | no marker beyond the kit's stock classes in the default draw (100 of 496 windows); traced clean; no router violation | the same in the default draw (126 of 630 windows); traced clean; no router violation | sign-off drc, lvs, routing (S10, S11) |
+| DRC, LVS, routing | no marker beyond the kit's stock classes in the default draw and draws 2 and 3 (197 of 496 windows judged); traced clean; no router violation | the same in the default draw of S11 and draws 2 and 3 (254 of 630 windows judged); traced clean; no router violation | sign-off drc, lvs, routing (S10, S11, D12 to D15) |
 | timing models within 2 ps of flat timing | worst +0.74 ps SS, +0.66 ps FF | worst +0.73 ps SS, +0.82 ps FF | `make check-views` (C25, C28) |
 | bench, coverage, mutants | 17 of 17; lines 100%, branches 99.3%; pass | 17 of 17; lines 100%, branches 99.3%; pass | sign-off bench, coverage, mutants (S10, S11) |
 
@@ -99,9 +99,9 @@ Open:
 - Global routing ends with 946 (1.0 GHz) and 1,228 (speed grade) tracks over
   the capacity that the flow keeps back (25% of each layer), none over the
   real tracks, and detailed routing finishes with no violation.
-- DRC of release 2.3 covers the default draw alone: 100 of the 1.0 GHz
-  product's 496 windows and 126 of the speed grade's 630. The rest were not
-  judged.
+- DRC beyond the default draw covers 197 of the 1.0 GHz product's 496
+  windows and 254 of the speed grade's 630 (runs/signoff.rst); the rest were
+  not judged.
 - Mutant survivors that no legal input shows are argued in
   doc/verification.rst (Known weaknesses, Mutant draws of release 2.0), and
   the end of an announcement is timed at each phase only for a `MODE_CTRL`
