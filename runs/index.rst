@@ -1010,3 +1010,14 @@ rest on the typical-only macro views and are estimates.
      - 0 beyond the stock classes
      - not judged
      - signoff.rst
+   * - M4
+     - 881e2a9
+     - make signoff from a fresh clone, both products: SIGNOFF PASS and all 16 own checks each; final DEFs df188b71... and 27d74527...
+     - +53.9 (1.0 GHz), +5.0 (speed grade)
+     - in the lclk column
+     - 0.0
+     - +8.3 FF and +5.7 FF
+     - none over the real tracks
+     - 0 beyond the stock classes
+     - 13,012 and 14,008
+     - signoff.rst

@@ -128,6 +128,16 @@ delay cells for shift hold, which is where its functional setup at SS went.
 Giving the ``scan_clk`` wire clock buffers before the balance changes both
 layouts and is left open.
 
+Sign-off
+--------
+
+S10 and S11 ran ``--record`` on C25 and C28 and gave SIGNOFF PASS on both,
+each with the old framer caught as a planted fault. One whole ``make
+signoff`` call from a fresh clone of 881e2a9 (M4) rebuilt both layouts to
+their recorded digests and gave SIGNOFF PASS and all 16 own checks on each,
+with the record check comparing S10's and S11's figures. DRC draws 2 and 3
+(D12 to D15) passed on both. ``--release`` was not run on this release.
+
 Results
 -------
 

@@ -16,8 +16,7 @@ products of one RTL in ASAP7, flat: `chalcocite_fec` at 1.0 GHz with a
 |---|---|
 | ![1.0 GHz product, routed: macros outlined, cells by kind (logic green, registers blue, hold cells orange, clock yellow, spares magenta)](runs/chalcocite_fec_final.png) | ![speed grade, routed, same colours](runs/chalcocite_fec_36g_final.png) |
 
-**Status on main: release 2.3 of both products, signed off by `--record`
-runs; the fresh-clone run and `--release` are still to come.** Release 2.3
+**Status on main: release 2.3 of both products, signed off.** Release 2.3
 mends the transmit header: announce and `bypass_sequence` now follow the two
 votes of the header's own cycle, so a header never announces bypass beside
 an FEC vote (runs/release_2_3.rst). Both products were laid out again from
@@ -26,10 +25,13 @@ Outline, macros, pins and pin order are those of release 2.0. The figures
 come from the C25 (1.0 GHz) and C28 (speed grade) layouts, built with the
 flow of commit 7073607 at 8 threads (final DEFs df188b71... and 27d74527...,
 recorded in tools/base.mk), and from sign-off runs S10 and S11 on them with
-`--record`, which gave SIGNOFF PASS on both. Both products pass every own
-check. Release 2.2 builds at commit 3e92f56, release 2.1 at ff0a906, release
-2.0 at e5175f1 and release 1.3, the metal-only change whose scripts left the
-tree with release 2.0, at 8d34dc1.
+`--record`, which gave SIGNOFF PASS on both. One whole `make signoff` call
+from a fresh clone of 881e2a9 (run M4) rebuilt both products to their
+recorded digests and gave SIGNOFF PASS and every own check on both, so
+release 2.3 is signed off against every target. `--release` has not been run
+on it yet (see What is open). Release 2.2 builds at commit 3e92f56, release
+2.1 at ff0a906, release 2.0 at e5175f1 and release 1.3, the metal-only change
+whose scripts left the tree with release 2.0, at 8d34dc1.
 
 ## Targets and results
 
@@ -69,7 +71,8 @@ stated wrongly, four faults of the flow found on the new placements (the tree
 stage's setup repair on the later stages' wire estimates, the scan-shift
 clock repair holding the trees as built, the scan restitch at the port's
 polarity, and setup sizing in the functional ECO), and SIGNOFF PASS of both
-products with `--record` (S10, S11) with every own check. Release 2.2 closed
+products with `--record` (S10, S11) and from one whole `make signoff` call in a
+fresh clone (M4), with every own check. Release 2.2 closed
 the port timing as sign-off counts it and the 1.0 GHz product's lclk tree,
 release 2.1 the speed grade's lclk tree, release 2.0 both products' layouts,
 views, spares and scan (runs/release_2_2.rst, runs/release_2_1.rst,
@@ -77,8 +80,8 @@ runs/release_2_0.rst, runs/signoff.rst).
 
 Open:
 
-- One whole `make signoff` call from a fresh clone, and `--release` on both
-  products, have not been run on release 2.3 yet.
+- `--release` has not been run on release 2.3 (M4 compared the records and
+  nothing is pending).
 - The speed grade's scan-shift lead is not built: the `scan_clk` wire keeps
   the weak `BUFx2` cells that placement gave it (171 to 192 ps slew), the
   first balance buffer moves the lclk registers 129 ps earlier, and the fclk
