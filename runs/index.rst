@@ -1021,3 +1021,14 @@ rest on the typical-only macro views and are estimates.
      - 0 beyond the stock classes
      - 13,012 and 14,008
      - signoff.rst
+   * - R6
+     - b664582
+     - --release on the 1.0 GHz product's C25 layout: SIGNOFF PASS
+     - +53.9
+     - in the lclk column
+     - 0.0
+     - +8.3 FF
+     - none over the real tracks
+     - 0 beyond the stock classes
+     - 13,012
+     - signoff.rst

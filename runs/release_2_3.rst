@@ -136,7 +136,8 @@ each with the old framer caught as a planted fault. One whole ``make
 signoff`` call from a fresh clone of 881e2a9 (M4) rebuilt both layouts to
 their recorded digests and gave SIGNOFF PASS and all 16 own checks on each,
 with the record check comparing S10's and S11's figures. DRC draws 2 and 3
-(D12 to D15) passed on both. ``--release`` was not run on this release.
+(D12 to D15) passed on both. ``--release`` gave SIGNOFF PASS on the 1.0 GHz
+product (R6) and was not run on the speed grade.
 
 Results
 -------

@@ -28,10 +28,11 @@ recorded in tools/base.mk), and from sign-off runs S10 and S11 on them with
 `--record`, which gave SIGNOFF PASS on both. One whole `make signoff` call
 from a fresh clone of 881e2a9 (run M4) rebuilt both products to their
 recorded digests and gave SIGNOFF PASS and every own check on both, so
-release 2.3 is signed off against every target. `--release` has not been run
-on it yet (see What is open). Release 2.2 builds at commit 3e92f56, release
-2.1 at ff0a906, release 2.0 at e5175f1 and release 1.3, the metal-only change
-whose scripts left the tree with release 2.0, at 8d34dc1.
+release 2.3 is signed off against every target. `--release` gave SIGNOFF
+PASS on the 1.0 GHz product (R6); on the speed grade it has not been run
+yet. Release 2.2 builds at commit 3e92f56, release 2.1 at ff0a906, release
+2.0 at e5175f1 and release 1.3, the metal-only change whose scripts left the
+tree with release 2.0, at 8d34dc1.
 
 ## Targets and results
 
@@ -80,8 +81,9 @@ runs/release_2_0.rst, runs/signoff.rst).
 
 Open:
 
-- `--release` has not been run on release 2.3 (M4 compared the records and
-  nothing is pending).
+- `--release` has not been run on the speed grade's release 2.3 layout (M4
+  compared its records and nothing is pending); the 1.0 GHz product's gave
+  SIGNOFF PASS (R6).
 - The speed grade's scan-shift lead is not built: the `scan_clk` wire keeps
   the weak `BUFx2` cells that placement gave it (171 to 192 ps slew), the
   first balance buffer moves the lclk registers 129 ps earlier, and the fclk
