@@ -425,8 +425,9 @@ beat, a register response is on the port from edge n + 1. A log read reads the
 log at the first edge from n + 2 on that writes no log entry, and responds from
 the edge after it. ``pl_cfg_ready`` is low while a response is outstanding.
 ``pl_cfg_rsp_valid`` is low while the lclk logic is in reset.
-``pl_cfg_rsp_data`` keeps its last value while ``pl_cfg_rsp_valid`` is low, and
-is 0 from edge 3 after ``lrst_n`` falls.
+``pl_cfg_rsp_data`` keeps its last value while ``pl_cfg_rsp_valid`` is low,
+except that a response due at edge 1 or 2 after ``lrst_n`` falls, which is
+lost, still loads it. It is 0 from edge 3 after ``lrst_n`` falls.
 
 Registers
 ~~~~~~~~~

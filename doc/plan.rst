@@ -318,7 +318,8 @@ Mode votes and bypass
   configuration beat, the monitor's vote moves at edge m + 5 for the flit that
   decides it (m + 4 in bypass), the local vote of a ``MODE_CTRL`` write at
   edge n + 1, and the far vote at m + 3 (m + 2 in bypass) for its header's
-  flit. The receive mode follows one edge later.
+  flit. The receive mode follows one edge later. A flit is decoded in the
+  receive mode held after edge m + 1.
 - The transmitter announces bypass while both votes are bypass: when the
   condition becomes true it sets ``S = next + 2`` and sends announce 1 with
   that S in every header while the condition holds; otherwise announce is 0.

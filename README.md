@@ -6,7 +6,7 @@ Reed-Solomon codewords over GF(2^8), checks a 64-bit CRC and delivers good
 flits in order to the fabric on its own clock. It frames protocol-layer
 traffic, keeps every unacknowledged flit in a replay ring, replays from a NAK,
 and moves the link between FEC and FEC-bypass on measured error rates. A
-576-bit home-agent bus passes through on the fabric clock. Release 2.2 is two
+576-bit home-agent bus passes through on the fabric clock. Release 2.3 is two
 products of one RTL in ASAP7, flat: `chalcocite_fec` at 1.0 GHz with a
 128-flit ring in 18 SRAM macros, and the 36 GT/s speed grade
 `chalcocite_fec_36g` (lclk 1.125 GHz, fclk 1.25 GHz) with a 192-flit ring in
